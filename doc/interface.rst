@@ -1,0 +1,785 @@
+=================================
+VTA ports and registers
+=================================
+
+The VTA aligns one lidar tile of sparse voxels at a time. It inserts the
+current frame's voxels into a hash table of 1,024 slots, moves each voxel of
+the prior frame by the ego-motion pose and merges it into its match by
+per-channel maximum or inserts it with its age incremented, and then drains
+the table to its output stream. Voxels arrive and leave on three AXI4-Stream
+interfaces of 288 bits in the clk_core domain (800 MHz). The pose, the age
+limit, the counters and the status are reached through an APB3 slave on
+pclk (100 MHz), which is asynchronous to clk_core.
+
+This document gives everything that can be seen at the ports and registers of
+the top module ``vta``. The internal structure is described in the *VTA
+specification*. Numbers in this document are clk_core cycles
+unless they are stated in pclk cycles.
+
+
+Ports
+=====
+
+Ports are listed in the order of the module header. Every port is synchronous
+to the clock named in the table and active-high unless its name ends in
+``_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 7 12 51
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - clk_core
+     - in
+     - 1
+     -
+     - Core clock, 1.25 ns in func mode, 10 ns in shift mode
+   * - rst_core_n
+     - in
+     - 1
+     - async
+     - Resets the clk_core domain, low active
+   * - pclk
+     - in
+     - 1
+     -
+     - APB clock, 10 ns, asynchronous to clk_core
+   * - presetn
+     - in
+     - 1
+     - async
+     - Resets the pclk domain, low active
+   * - s_cur_tvalid
+     - in
+     - 1
+     - clk_core
+     - Current-frame stream, beat valid
+   * - s_cur_tready
+     - out
+     - 1
+     - clk_core
+     - Current-frame stream, ready (driven from a register)
+   * - s_cur_tdata
+     - in
+     - 288
+     - clk_core
+     - Current-frame beat, see `Beat format`_
+   * - s_cur_tlast
+     - in
+     - 1
+     - clk_core
+     - Last beat of the current-frame part of a tile
+   * - s_cur_tuser
+     - in
+     - 1
+     - clk_core
+     - Beat carries no voxel
+   * - s_prior_tvalid
+     - in
+     - 1
+     - clk_core
+     - Prior-frame stream, beat valid
+   * - s_prior_tready
+     - out
+     - 1
+     - clk_core
+     - Prior-frame stream, ready (driven from a register)
+   * - s_prior_tdata
+     - in
+     - 288
+     - clk_core
+     - Prior-frame beat
+   * - s_prior_tlast
+     - in
+     - 1
+     - clk_core
+     - Last beat of the prior-frame part of a tile
+   * - s_prior_tuser
+     - in
+     - 1
+     - clk_core
+     - Beat carries no voxel
+   * - m_out_tvalid
+     - out
+     - 1
+     - clk_core
+     - Output stream, beat valid
+   * - m_out_tready
+     - in
+     - 1
+     - clk_core
+     - Output stream, ready
+   * - m_out_tdata
+     - out
+     - 288
+     - clk_core
+     - Output beat, one table slot
+   * - m_out_tlast
+     - out
+     - 1
+     - clk_core
+     - Last beat of a tile
+   * - m_out_tuser
+     - out
+     - 1
+     - clk_core
+     - Empty beat (no voxel)
+   * - apb_psel
+     - in
+     - 1
+     - pclk
+     - APB select
+   * - apb_penable
+     - in
+     - 1
+     - pclk
+     - APB enable
+   * - apb_pwrite
+     - in
+     - 1
+     - pclk
+     - APB direction, 1 for a write
+   * - apb_paddr
+     - in
+     - 12
+     - pclk
+     - Byte address, bits [1:0] ignored
+   * - apb_pwdata
+     - in
+     - 32
+     - pclk
+     - Write data
+   * - apb_prdata
+     - out
+     - 32
+     - pclk
+     - Read data, valid in the cycle in which apb_pready completes a read
+   * - apb_pready
+     - out
+     - 1
+     - pclk
+     - Ends the access phase
+   * - apb_pslverr
+     - out
+     - 1
+     - pclk
+     - Error response, valid with apb_pready
+   * - scan_en
+     - in
+     - 1
+     - static
+     - Scan enable, 0 in func mode, 1 in shift mode
+   * - test_mode
+     - in
+     - 1
+     - static
+     - Test mode, 0 in func mode, 1 in shift mode
+   * - scan_in
+     - in
+     - 16
+     - clk_core, pclk
+     - Scan chain inputs (chain 15 on pclk), not connected in the RTL
+   * - scan_out
+     - out
+     - 16
+     - clk_core, pclk
+     - Scan chain outputs, tied to 0 in the RTL
+
+The module has one parameter, IFB_DEPTH, the number of entries of the
+in-flight buffer (4 to 7, default 6). It changes only the throughput.
+
+scan_en and test_mode are held at 0 for every functional test. The scan
+chains are stitched in the layout, so scan_in and scan_out are connected only
+in the netlist.
+
+
+Streams
+=======
+
+Beat format
+-----------
+
+The three streams carry the same beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bits of tdata
+     - Field
+   * - [255:0]
+     - 32 signed INT8 feature channels, channel c in bits 8c+7 to 8c
+   * - [263:256]
+     - x, unsigned 0 to 255
+   * - [271:264]
+     - y, unsigned 0 to 255
+   * - [279:272]
+     - z, unsigned 0 to 255
+   * - [282:280]
+     - Age
+   * - [287:283]
+     - Reserved, ignored on input and 0 on output
+
+The age of a current-frame voxel is ignored. On a prior-frame voxel it is the
+age the voxel had in its own frame. On an output beat it is the age field of
+the slot.
+
+tuser = 1 marks a beat that carries no voxel. Such an input beat is accepted
+and its tdata is ignored, but its tlast still ends its stream's part of the
+tile. Output beats have tuser = 0, except the empty beat described below.
+
+Handshake
+---------
+
+A beat is transferred in a cycle in which tvalid and tready are both 1. The
+sources must follow the AXI4-Stream rules: once tvalid is asserted it stays
+asserted, with tdata, tlast and tuser unchanged, until the beat is
+transferred. The VTA keeps the same rule on m_out. Both tready outputs come
+from registers and do not depend on tvalid in the same cycle. s_cur_tready
+and s_prior_tready can fall in any cycle of their phase when the in-flight
+buffer is full, and m_out_tready can be held low for any number of cycles
+without loss. The values of m_out_tdata, m_out_tlast and m_out_tuser are not
+specified while m_out_tvalid is 0.
+
+Tile phases
+-----------
+
+A tile is one sequence of beats on s_cur ending with tlast, followed by one
+sequence on s_prior ending with tlast. The VTA works on one tile at a time in
+the phases below, and STATUS.PHASE shows the phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 80
+
+   * - Phase
+     - PHASE
+     - Behaviour at the ports
+   * - Init
+     - 0
+     - Entered when the core reset ends. The table is cleared (256 rows). No
+       stream is ready and m_out_tvalid is 0.
+   * - Current
+     - 1
+     - s_cur is ready, subject to space in the in-flight buffer, up to and
+       including the beat with tlast. s_prior_tready is 0.
+   * - Prior
+     - 2
+     - Starts after the s_cur beat with tlast has been accepted. The pose of
+       the tile is loaded first (see `Pose double buffer`_). s_prior is then
+       ready, subject to space in the in-flight buffer, up to and including
+       the beat with tlast. s_cur_tready is 0.
+   * - Drain
+     - 3
+     - Starts when the s_prior beat with tlast has been accepted and every
+       voxel of the tile has been written to the table. The table is sent on
+       m_out and cleared. Neither input stream is ready.
+
+s_prior_tready is 0 in every cycle up to and including the one in which the
+s_cur beat with tlast is accepted. s_cur_tready is 0 from the cycle after its
+tlast beat is accepted until the drain has ended. The drain ends when all 256
+rows have been cleared and the beat with tlast has been accepted on m_out.
+The current phase of the next tile then begins.
+
+Init takes about 260 cycles from the release of rst_core_n. s_cur_tready
+rises within 300 cycles of the release.
+
+Empty tiles and the empty beat
+------------------------------
+
+A stream whose part of the tile holds no voxel sends exactly one beat with
+tuser = 1 and tlast = 1. An empty part on either stream, or on both, is a
+normal tile.
+
+The drain keeps a count of valid, unexpired slots during the tile. If that
+count is zero when the drain starts, the VTA sends exactly one empty beat
+(tuser = 1, tlast = 1, tdata all 0) as the whole output of the tile. This
+happens for a tile with no voxel, for one in which every voxel was dropped,
+and for one whose slots are all expired. The drain still scans and clears
+the table, and expired slots are still counted, whenever the empty beat is
+sent.
+
+Output order and tlast
+----------------------
+
+The drain scans rows 0 to 255. Every valid slot is cleared. A slot that is
+still marked expired is dropped and counted in CNT_EXPIRED. Every other valid
+slot is sent on m_out in ascending slot number, where slot s is held in bank
+s mod 4 at row s div 4. tlast is 1 on the beat of the slot that brings the
+number of beats sent to the count of valid, unexpired slots.
+
+If the scan ends before that count is reached, which a correct design never
+does, one extra empty beat with tlast = 1 is sent and STATUS.DRAIN_ERR is
+set. A count that is reached before the scan ends is not detected.
+
+
+Table semantics
+===============
+
+The reference for the output of a tile is the processing of its voxels one
+at a time: every current voxel of the tile in arrival order, then every prior
+voxel in arrival order, each finished before the next starts. The VTA
+pipelines this work, but the set of output beats, their contents and their
+order, and every counter, equal the reference exactly.
+
+Hash and probe order
+--------------------
+
+The key of a voxel is {z, y, x} (24 bits). Its 10-bit hash is::
+
+   h = {2'b00, x} ^ {y, 2'b00} ^ {z[4:0], z[7:3]}
+
+The probe visits slots h, h+1, ..., h+7, modulo 1024. The first window is
+h to h+3 and the second is h+4 to h+7. Each window holds one slot of every
+bank. For example, x = 0x12, y = 0x34, z = 0x56 gives h = 520, which is
+bank 0, row 130.
+
+Along the probe, the voxel takes the first slot that is valid and holds the
+same key (a match). If there is none, it takes the first empty slot (an
+insert). If the 8 slots are all valid with other keys, the voxel is dropped
+and CNT_OVERFLOW is incremented. This applies to both streams. An expired
+slot is valid, so it matches its own key and is never taken by another key.
+
+Current voxels
+--------------
+
+An insert stores the key and the features with age 0 and not expired. A match
+replaces each stored channel by the signed maximum of the stored and incoming
+values and sets the age to 0 and the slot to not expired. Two current voxels
+on one cell in one tile therefore give one slot, at the position claimed by
+the first of them, with the channel maximum of both.
+
+Prior voxels
+------------
+
+The pose is applied first. For each axis i (0 for x, 1 for y, 2 for z)::
+
+   v_i = (R_i0*x + R_i1*y + R_i2*z + t_i + 2**13) >>> 14
+
+x, y and z are the unsigned input coordinates, R_ij are signed 16-bit
+coefficients and t_i signed 24-bit translations, both with 14 fraction bits.
+The sum is computed exactly (27 signed bits are enough) and shifted
+arithmetically, so results that lie exactly halfway round up toward positive
+infinity. If any v_i lies outside 0 to 255, the voxel is dropped and
+CNT_RANGE is incremented, and it takes no part in the probe. Otherwise the
+voxel is probed with the key {v_2, v_1, v_0}.
+
+Examples with the identity rotation (0x4000 on the diagonal) and x = 5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - t_0
+     - v_0
+     - Reason
+   * - 0x002000 (+0.5)
+     - 6
+     - 5.5 rounds up to 6
+   * - 0xFFE000 (-0.5)
+     - 5
+     - 4.5 rounds up to 5
+   * - 0xFFDFFF
+     - 4
+     - just below 4.5
+   * - 0xFEA000 (-5.5)
+     - 0
+     - -0.5 rounds up to 0, in range
+   * - 0xFE9000 (-5.75)
+     - -1
+     - out of range, dropped
+
+The incoming age is I = age + 1 (1 to 8, computed without wrap) and the
+incoming expired mark is E = (I > age limit), with the age limit of the
+active set.
+
+* Insert: the slot takes the key and the features, the age field min(I, 7)
+  and the expired mark E.
+* Match with a stored age field A and expired mark S: each channel becomes
+  the signed maximum of the stored and incoming values, the age field becomes
+  min(A, min(I, 7)) and the expired mark becomes S & E.
+
+A match with a current voxel's slot (A = 0, S = 0) keeps age 0 and not
+expired. The result for one cell does not depend on the order of the prior
+voxels that land on it: its features are the maximum over all of them and any
+current voxel, its age field is the smallest, and it is expired only if every
+voxel that reached it was over the limit. An incoming age of 7 gives I = 8,
+which exceeds every age limit, so such a voxel alone always ends expired.
+
+Slot order
+----------
+
+Which slot a key takes depends on the slots claimed by earlier voxels of the
+tile in the reference order, so the order of the output beats can change
+with the arrival order of voxels whose probes overlap. The features, age and
+expired mark of each cell never depend on that order. The testbench compares the
+output with the reference model beat by beat.
+
+
+Registers
+=========
+
+The registers sit in the clk_core domain and are reset by the core reset.
+Addresses are byte offsets on apb_paddr[11:0]. Bits [1:0] of the address are
+ignored. Unused bits read as 0 and are ignored on writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 16 60
+
+   * - Offset
+     - Name
+     - Access
+     - Fields and reset values
+   * - 0x000
+     - CTRL
+     - rw
+     - [0] ONE_POSE, every prior phase waits for a commit and consumes it
+       (reset 0)
+   * - 0x004
+     - STATUS
+     - ro, [18:16] W1C
+     - [1:0] PHASE (0 init, 1 current, 2 prior, 3 drain), [2] COMMIT_PENDING,
+       [3] POSE_WAIT, [15:8] TILE_COUNT, [16] DRAIN_ERR, [17] OVERFLOW_SEEN,
+       [18] RANGE_SEEN (reset all 0)
+   * - 0x008
+     - COMMIT
+     - wo, reads 0
+     - A write with [0] = 1 sets COMMIT_PENDING. A write with [0] = 0 has no
+       effect.
+   * - 0x00C
+     - AGE_LIMIT
+     - rw
+     - [2:0] next age limit (reset 3)
+   * - 0x010 + 4k, k = 0 to 8
+     - ROT_k
+     - rw
+     - [15:0] next rotation coefficient, row-major R00, R01, R02, R10, ...,
+       R22 (reset 0x4000 for k = 0, 4, 8, else 0)
+   * - 0x040 + 4i, i = 0 to 2
+     - TRANS_i
+     - rw
+     - [23:0] next translation t_i (reset 0)
+   * - 0x080
+     - CNT_TILES
+     - rw, a write clears
+     - Tiles drained, 32 bits (reset 0)
+   * - 0x084
+     - CNT_OVERFLOW
+     - rw, a write clears
+     - Voxels of either stream dropped after 8 full slots (reset 0)
+   * - 0x088
+     - CNT_RANGE
+     - rw, a write clears
+     - Prior voxels dropped out of range (reset 0)
+   * - 0x08C
+     - CNT_EXPIRED
+     - rw, a write clears
+     - Slots dropped at the drain as expired (reset 0)
+
+An access to any other offset (0x034 to 0x03C, 0x04C to 0x07C, 0x090 and
+above) ends with pslverr, has no effect and reads 0.
+
+Counters
+--------
+
+The four counters are 32 bits wide and wrap at 2^32. A write of any value
+clears a counter to 0. CNT_OVERFLOW and CNT_RANGE count one for each dropped
+voxel and CNT_EXPIRED one for each dropped slot. CNT_TILES counts one for
+each completed drain, after the beat with tlast of that tile has been
+accepted and before the next s_cur beat is accepted. TILE_COUNT in STATUS is
+bits [7:0] of CNT_TILES, so it is cleared with it.
+
+STATUS
+------
+
+PHASE and TILE_COUNT follow the tile. COMMIT_PENDING is 1 from the commit
+write until the commit is consumed. POSE_WAIT is 1 while a prior phase waits
+for a commit. DRAIN_ERR, OVERFLOW_SEEN and RANGE_SEEN are sticky. They are
+set by a drain error, by any overflow drop and by any range drop, and are
+cleared by writing 1 to the bit. Writes to the other STATUS bits are ignored
+and do not give pslverr.
+
+Pose double buffer
+------------------
+
+ROT_k, TRANS_i and AGE_LIMIT hold the next set. An active set, which cannot be
+read, is used by the transform and the expired marks. Reads return the next
+set. Both sets reset to the identity pose, zero translation and age limit 3.
+
+Software writes the next set and then writes 1 to COMMIT, which sets
+COMMIT_PENDING. While COMMIT_PENDING is 1, a write to AGE_LIMIT, to any ROT_k
+or TRANS_i, or to COMMIT ends with pslverr and has no effect, so the
+committed values cannot change before they are used. Reads stay allowed.
+
+A commit is consumed at the start of a prior phase. Consuming copies the next
+set into the active set and clears COMMIT_PENDING. The whole prior phase of a
+tile, and the expired marks of that tile, use one active set.
+
+* With ONE_POSE = 0, a pending commit is consumed at the start of the prior
+  phase. If none is pending, the active set stays as it is.
+* With ONE_POSE = 1, every prior phase waits for a commit. While it waits,
+  POSE_WAIT is 1, PHASE is 2 and s_prior_tready is 0. When COMMIT_PENDING is
+  1 the commit is consumed and the phase goes on. Each tile then uses exactly
+  one commit, in order.
+
+If ONE_POSE is cleared while a prior phase waits, the wait ends and the phase
+goes on with the active set as it stands. The programming sequence for a pose
+per tile is given in *VTA integration notes*, section *Pose per tile*.
+
+APB accesses
+------------
+
+The slave follows APB3. Every access has at least one wait state, because it
+crosses into clk_core. The number of wait states is not fixed. When neither
+domain is in reset, an access ends within 16 pclk cycles of its setup phase.
+A write has taken effect in the core when apb_pready rises for it, so a
+following read returns the written value. A read samples its register in one
+core cycle.
+
+An access ends with pslverr and no effect in these cases:
+
+* an offset outside the register map
+* a write to AGE_LIMIT, ROT_k, TRANS_i or COMMIT while COMMIT_PENDING is 1
+* an access while the core is in reset, and the other reset cases in `APB
+  bridge at resets`_
+
+A read that ends with pslverr returns 0.
+
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+clk_core runs at 1.25 ns in func mode. pclk runs at 10 ns and has no phase
+relation to clk_core. In shift mode both clocks run at 10 ns.
+
+Resets
+------
+
+rst_core_n and presetn are asynchronous at the pins. Each passes a
+synchronizer of two plain flops in its own domain, on assertion as well as on
+release, and only the synchronizer output resets the logic and gates the
+ports. A reset therefore takes effect two to three cycles of its own clock
+after the pin falls and ends two to three cycles after it rises. In shift
+mode (test_mode = 1) each reset drives its domain straight from the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Minimum length
+   * - rst_core_n
+     - Low for at least 32 clk_core cycles and at least 4 pclk cycles (40 ns
+       at the func periods)
+   * - presetn
+     - Low for at least 4 pclk cycles
+
+The core reset alone returns the whole clk_core domain to its reset values.
+The registers return to their defaults (identity pose, age limit 3, counters
+0, ONE_POSE 0, no commit pending), the init sweep runs, and any tile in
+progress is lost. From the third clk_core cycle after rst_core_n falls until
+init has ended, s_cur_tready and s_prior_tready are 0 and m_out_tvalid is 0.
+A beat taken or sent in the two cycles before that belongs to the lost tile.
+
+Before rst_core_n is released, both stream sources must abandon the
+interrupted tile and restart at its first beat (the first s_cur beat of that
+tile), and the consumer on m_out must discard the beats of a partial output
+tile. After init the VTA expects a new tile on s_cur and nothing else.
+
+The pclk reset alone leaves the core running with its registers and counters.
+An APB access in progress is abandoned. While the pclk domain is in reset,
+apb_pready and apb_pslverr are 0.
+
+APB bridge at resets
+--------------------
+
+Each APB access is carried into clk_core and answered from there. The table
+gives the outcome of every access that meets a reset. "The core in reset as
+seen in pclk" means the core reset synchronized into pclk by two flops, which
+follows rst_core_n by two to three pclk cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Access while the core is in reset as seen in pclk
+     - Ends in its first access cycle with pslverr and no effect.
+   * - Core reset while an access waits for the core
+     - Ends with pslverr once the reset is seen in pclk. Whatever the write
+       did, the reset returns every register to its default. A late answer
+       from the core is never used for a later access.
+   * - Access that starts within 3 pclk cycles after rst_core_n rises
+     - Either ends with pslverr and no effect (the core is still in reset as
+       seen in pclk) or is served normally. Later accesses are served
+       normally, also during init.
+   * - Core leaves reset while a request from before the reset is still
+       raised
+     - The core answers it with an error and no effect and serves nothing
+       until the request falls. This case cannot arise when the minimum
+       reset length is kept.
+   * - pclk reset during an access
+     - The access is abandoned and the master sees no response. A write
+       already taken by the core may or may not have taken effect.
+   * - Access in the first pclk cycle after presetn rises
+     - Held with wait states (apb_pready = 0) until the pclk domain has left
+       reset, then served normally.
+   * - Both resets at once
+     - Both domains reset. Accesses after presetn rises follow the rows
+       above for the core reset as seen in pclk.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 22 22
+
+   * - Mode
+     - scan_en
+     - test_mode
+     - clk_core
+     - pclk
+   * - func
+     - 0
+     - 0
+     - 1.25 ns
+     - 10 ns
+   * - shift
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+
+Only func mode has a function at the stream and APB ports. Shift mode shifts
+the 16 scan chains, chains 0 to 14 on clk_core and chain 15 on pclk.
+
+
+Performance
+===========
+
+Fixed latencies
+---------------
+
+These hold for a voxel that meets no contention and no probe chain, that is,
+whose slot is found in the first window while no other operation waits for
+its banks and its bank's key write queue has room.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Path
+     - Limit
+     - Design
+   * - Prior voxel accepted on s_prior to the write of its feature bank
+     - 12 cycles
+     - 8 cycles
+   * - Read of a drained slot's feature bank to m_out_tvalid with that slot
+     - 4 cycles
+     - 3 cycles
+
+Counting starts at the clock edge at which the beat is accepted or the read
+is taken. In the merge cycle the read data of the feature bank passes the
+forwarding select, the channel maximum and the write select into the bank's
+write port within one cycle (*VTA specification*, section *Merge*).
+
+Throughput
+----------
+
+The standard tile has 384 current voxels on distinct cells and 384 prior
+voxels, all in range and under the age limit, of which 192 land on a current
+cell and 192 on distinct other cells. Both sources offer a beat every cycle
+and m_out_tready is held at 1. The tile time runs from the acceptance of the
+first s_cur beat to the acceptance of the m_out beat with tlast.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - IFB_DEPTH
+     - Limit
+     - Estimate
+   * - 5 to 7
+     - 2,000 cycles
+     - 1,850 to 1,900 cycles at 6
+   * - 4
+     - 2,400 cycles
+     - about 2,250 cycles
+
+The estimates come from the terms derived in *VTA specification*, section
+*Throughput*, and are replaced by the workload run, which prints
+``FIGURE tile_cycles N`` for the largest tile time of the run.
+
+
+Requests that meet
+==================
+
+The table lists every case in which two requests can meet on one slot, bank,
+register or port, with the outcome or the statement that the order is free.
+"In one cycle" means one clk_core cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Two current voxels on one cell in one tile
+     - One slot, claimed by the first. Channel maximum of both, age 0.
+   * - A prior voxel on the cell of a current voxel
+     - Merge into that slot. Channel maximum, age 0, not expired.
+   * - Several prior voxels on one cell, in any order
+     - One slot, claimed by the first. Channel maximum, smallest age field,
+       expired only if every one of them was over the limit. Independent of
+       their order.
+   * - Voxels with different keys whose probes overlap
+     - Each takes the slot that the reference gives in arrival order. The
+       output order follows.
+   * - A voxel whose 8 slots hold other keys
+     - Dropped and counted, also when some of those slots are expired.
+   * - Counter clear and a counted event in one cycle
+     - The clear wins. The counter reads 0 and the event is not counted.
+   * - Read of a counter and an event in one cycle
+     - The read returns the value before the event. The event is counted.
+   * - W1C of a STATUS bit and an event that sets it in one cycle
+     - The set wins. The bit stays 1.
+   * - Write to AGE_LIMIT, ROT_k, TRANS_i or COMMIT while COMMIT_PENDING is 1
+     - pslverr, no effect. This includes a write in the cycle in which the
+       commit is consumed.
+   * - COMMIT_PENDING set in the cycle in which a prior phase starts, ONE_POSE
+       = 0
+     - The phase does not see it. The commit stays pending and is consumed
+       at the start of the next prior phase.
+   * - COMMIT_PENDING set in the cycle in which a prior phase starts, ONE_POSE
+       = 1
+     - The phase waits one cycle and then consumes it.
+   * - Write to CTRL in the cycle in which a prior phase starts
+     - The phase uses the old ONE_POSE value.
+   * - Writes to the next set while no commit is pending, during a prior
+       phase
+     - No effect on the running tile. They are used from the next consumed
+       commit.
+   * - Core reset during an APB access
+     - See `APB bridge at resets`_.
+   * - pclk reset during an APB access
+     - Abandoned. A write may or may not have taken effect.
+   * - Core reset during a tile
+     - The tile is lost. The sources restart it after the reset and the
+       consumer discards the partial output.
+   * - pclk reset during a tile
+     - No effect on the tile.
+   * - s_prior beats offered during the current phase or a pose wait
+     - Held until s_prior_tready rises.
+   * - s_cur beats of the next tile offered during the prior phase or the
+       drain
+     - Held until the drain has ended.
