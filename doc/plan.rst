@@ -357,9 +357,9 @@ Clock gating
 ------------
 
 Every gate is a ``vta_icg`` with its test enable on scan_en. Gates are placed
-on each in-flight entry, the transform, each merge unit, each bank's drain
-capture and the counters, about 16 gates at depth 6. Each gated group has at
-least 32 flops.
+on the in-flight entries, the transform stages, the merge units, the drain
+captures and the counters, so that flops holding wide data load only when
+they take new data.
 
 Scan
 ----
