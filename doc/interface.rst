@@ -625,8 +625,8 @@ follows rst_core_n by two to three pclk cycles.
    * - Core leaves reset while a request from before the reset is still
        raised
      - The core answers it with an error and no effect and serves nothing
-       until the request falls. This case cannot arise when the minimum
-       reset length is kept.
+       until the request falls. When the minimum reset length is kept, the
+       request falls before the core leaves reset, so this is a safeguard.
    * - pclk reset during an access
      - The access is abandoned and the master sees no response. A write
        already taken by the core may or may not have taken effect.
