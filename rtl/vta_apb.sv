@@ -73,8 +73,10 @@ module vta_apb (
   );
 
   // access control
-  assign launch = (state == IDLE) && apb_psel && core_rst_n && !ack;
-  assign capture = (state == WAIT) && core_rst_n && ack;
+  // an access refused during the core reset also loads the payload and the
+  // sequence bit, which is harmless because the request stays low
+  assign launch = (state == IDLE) && apb_psel && !ack;
+  assign capture = (state == WAIT) && ack;
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
@@ -96,8 +98,6 @@ module vta_apb (
         CHECK: begin
           if (match)
             state <= IDLE;
-          else if (!core_rst_n)
-            state <= FAIL;
           else
             state <= WAIT;
         end
@@ -137,7 +137,7 @@ module vta_apb (
   assign match = ack_seq == seq;
   assign done = (state == CHECK) && match;
 
-  assign apb_prdata = rdata;
+  assign apb_prdata = done ? rdata : '0;
   assign apb_pready = done || (state == FAIL);
   assign apb_pslverr = (done && err) || (state == FAIL);
 

@@ -33,31 +33,36 @@ module vta_regs (
   };
   localparam logic [2:0] AGE_LIMIT_RESET = 3'd3;
 
+  // one-hot register selects
+  localparam int HIT_CTRL = 0;
+  localparam int HIT_STATUS = 1;
+  localparam int HIT_COMMIT = 2;
+  localparam int HIT_AGE = 3;
+  localparam int HIT_ROT = 4;
+  localparam int HIT_TRANS = 13;
+  localparam int HIT_COUNT = 16;
+  localparam int HITS = 20;
+
   logic              req;
   logic              fresh;
   logic              start;
-  logic              take;
+  logic              decode;
+  logic              serve;
   logic              ack;
   logic [9:0]        word;
   logic [23:0]       wdata;
   logic              write;
   logic              seq;
   logic              reject;
+  logic [HITS-1:0]   next_hit;
+  logic [HITS-1:0]   hit;
+  logic              lockable;
+  logic              error;
+  logic [31:0]       read_value;
   logic [31:0]       rdata;
   logic              err;
-
-  logic              hit_ctrl;
-  logic              hit_status;
-  logic              hit_commit;
-  logic              hit_age;
-  logic [8:0]        hit_rot;
-  logic [2:0]        hit_trans;
-  logic [3:0]        hit_count;
-  logic              mapped;
-  logic              lockable;
-  logic [31:0]       read_value;
-  logic              error;
   logic              store;
+  logic              store_next;
 
   logic [2:0]        age_next;
   logic [8:0][15:0]  rot_next;
@@ -86,20 +91,20 @@ module vta_regs (
     .q   (req)
   );
 
-  // handshake
-  // a request that is already high in the first cycle after reset was sent
-  // before the reset, so it is answered with an error and not served
-  assign start = req && !take && !ack;
+  // handshake: capture, decode, serve, then hold the acknowledge
+  assign start = req && !decode && !serve && !ack;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fresh <= 1'b1;
-      take <= 1'b0;
+      decode <= 1'b0;
+      serve <= 1'b0;
       ack <= 1'b0;
     end else begin
       fresh <= 1'b0;
-      take <= start;
-      ack <= take || (ack && req);
+      decode <= start;
+      serve <= decode;
+      ack <= serve || (ack && req);
     end
   end
 
@@ -114,110 +119,62 @@ module vta_regs (
     end
   end
 
-  // address decode and read mux
+  // address decode
   always_comb begin
-    hit_ctrl = 1'b0;
-    hit_status = 1'b0;
-    hit_commit = 1'b0;
-    hit_age = 1'b0;
-    hit_rot = '0;
-    hit_trans = '0;
-    hit_count = '0;
-    read_value = '0;
+    next_hit = '0;
     case ({word, 2'b00})
-      12'h000: begin
-        hit_ctrl = 1'b1;
-        read_value[0] = one_pose;
-      end
-      12'h004: begin
-        hit_status = 1'b1;
-        read_value = status;
-      end
-      12'h008: begin
-        hit_commit = 1'b1;
-      end
-      12'h00C: begin
-        hit_age = 1'b1;
-        read_value[2:0] = age_next;
-      end
-      12'h010: begin
-        hit_rot[0] = 1'b1;
-        read_value[15:0] = rot_next[0];
-      end
-      12'h014: begin
-        hit_rot[1] = 1'b1;
-        read_value[15:0] = rot_next[1];
-      end
-      12'h018: begin
-        hit_rot[2] = 1'b1;
-        read_value[15:0] = rot_next[2];
-      end
-      12'h01C: begin
-        hit_rot[3] = 1'b1;
-        read_value[15:0] = rot_next[3];
-      end
-      12'h020: begin
-        hit_rot[4] = 1'b1;
-        read_value[15:0] = rot_next[4];
-      end
-      12'h024: begin
-        hit_rot[5] = 1'b1;
-        read_value[15:0] = rot_next[5];
-      end
-      12'h028: begin
-        hit_rot[6] = 1'b1;
-        read_value[15:0] = rot_next[6];
-      end
-      12'h02C: begin
-        hit_rot[7] = 1'b1;
-        read_value[15:0] = rot_next[7];
-      end
-      12'h030: begin
-        hit_rot[8] = 1'b1;
-        read_value[15:0] = rot_next[8];
-      end
-      12'h040: begin
-        hit_trans[0] = 1'b1;
-        read_value[23:0] = trans_next[0];
-      end
-      12'h044: begin
-        hit_trans[1] = 1'b1;
-        read_value[23:0] = trans_next[1];
-      end
-      12'h048: begin
-        hit_trans[2] = 1'b1;
-        read_value[23:0] = trans_next[2];
-      end
-      12'h080: begin
-        hit_count[0] = 1'b1;
-        read_value = count_tiles;
-      end
-      12'h084: begin
-        hit_count[1] = 1'b1;
-        read_value = count_overflow;
-      end
-      12'h088: begin
-        hit_count[2] = 1'b1;
-        read_value = count_range;
-      end
-      12'h08C: begin
-        hit_count[3] = 1'b1;
-        read_value = count_expired;
-      end
-      default: begin
-      end
+      12'h000: next_hit[HIT_CTRL] = 1'b1;
+      12'h004: next_hit[HIT_STATUS] = 1'b1;
+      12'h008: next_hit[HIT_COMMIT] = 1'b1;
+      12'h00C: next_hit[HIT_AGE] = 1'b1;
+      12'h010: next_hit[HIT_ROT + 0] = 1'b1;
+      12'h014: next_hit[HIT_ROT + 1] = 1'b1;
+      12'h018: next_hit[HIT_ROT + 2] = 1'b1;
+      12'h01C: next_hit[HIT_ROT + 3] = 1'b1;
+      12'h020: next_hit[HIT_ROT + 4] = 1'b1;
+      12'h024: next_hit[HIT_ROT + 5] = 1'b1;
+      12'h028: next_hit[HIT_ROT + 6] = 1'b1;
+      12'h02C: next_hit[HIT_ROT + 7] = 1'b1;
+      12'h030: next_hit[HIT_ROT + 8] = 1'b1;
+      12'h040: next_hit[HIT_TRANS + 0] = 1'b1;
+      12'h044: next_hit[HIT_TRANS + 1] = 1'b1;
+      12'h048: next_hit[HIT_TRANS + 2] = 1'b1;
+      12'h080: next_hit[HIT_COUNT + 0] = 1'b1;
+      12'h084: next_hit[HIT_COUNT + 1] = 1'b1;
+      12'h088: next_hit[HIT_COUNT + 2] = 1'b1;
+      12'h08C: next_hit[HIT_COUNT + 3] = 1'b1;
+      default: next_hit = '0;
     endcase
   end
 
-  assign mapped = hit_ctrl || hit_status || hit_commit || hit_age || (|hit_rot) || (|hit_trans) || (|hit_count);
-  assign lockable = hit_commit || hit_age || (|hit_rot) || (|hit_trans);
+  // a request already high in the first cycle after reset was sent before the
+  // reset, so it selects no register and ends like an unmapped access
+  always_ff @(posedge clk) begin
+    if (decode)
+      hit <= reject ? '0 : next_hit;
+  end
+
+  // read mux
+  always_comb begin
+    read_value = {31'd0, one_pose} & {32{hit[HIT_CTRL]}};
+    read_value |= status & {32{hit[HIT_STATUS]}};
+    read_value |= {29'd0, age_next} & {32{hit[HIT_AGE]}};
+    for (int k = 0; k < 9; k++)
+      read_value |= {16'd0, rot_next[k]} & {32{hit[HIT_ROT + k]}};
+    for (int i = 0; i < 3; i++)
+      read_value |= {8'd0, trans_next[i]} & {32{hit[HIT_TRANS + i]}};
+    read_value |= count_tiles & {32{hit[HIT_COUNT + 0]}};
+    read_value |= count_overflow & {32{hit[HIT_COUNT + 1]}};
+    read_value |= count_range & {32{hit[HIT_COUNT + 2]}};
+    read_value |= count_expired & {32{hit[HIT_COUNT + 3]}};
+  end
 
   // access outcome
-  assign error = reject || !mapped || (write && lockable && commit_pending);
-  assign store = take && write && !error;
+  assign lockable = hit[HIT_COMMIT] || hit[HIT_AGE] || (|hit[HIT_ROT +: 9]) || (|hit[HIT_TRANS +: 3]);
+  assign error = !(|hit) || (write && lockable && commit_pending);
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (serve) begin
       rdata <= read_value;
       err <= error;
     end
@@ -228,6 +185,10 @@ module vta_regs (
   assign bridge_err = err;
   assign bridge_ack_seq = seq;
 
+  // writes, the next set is locked while a commit is pending
+  assign store = serve && write;
+  assign store_next = store && !commit_pending;
+
   // control and next pose
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -236,24 +197,22 @@ module vta_regs (
       rot_next <= ROT_IDENTITY;
       trans_next <= '0;
     end else begin
-      if (store && hit_ctrl)
+      if (store && hit[HIT_CTRL])
         one_pose <= wdata[0];
-      if (store && hit_age)
+      if (store_next && hit[HIT_AGE])
         age_next <= wdata[2:0];
       for (int k = 0; k < 9; k++) begin
-        if (store && hit_rot[k])
+        if (store_next && hit[HIT_ROT + k])
           rot_next[k] <= wdata[15:0];
       end
       for (int i = 0; i < 3; i++) begin
-        if (store && hit_trans[i])
+        if (store_next && hit[HIT_TRANS + i])
           trans_next[i] <= wdata[23:0];
       end
     end
   end
 
   // commit and active pose
-  // a commit write is refused while one is pending, so it never meets a take
-  // that finds the flag set
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_pending <= 1'b0;
@@ -265,7 +224,7 @@ module vta_regs (
       age_limit <= age_next;
       rot_active <= rot_next;
       trans_active <= trans_next;
-    end else if (store && hit_commit && wdata[0]) begin
+    end else if (store_next && hit[HIT_COMMIT] && wdata[0]) begin
       commit_pending <= 1'b1;
     end
   end
@@ -274,7 +233,7 @@ module vta_regs (
   assign pose_trans = trans_active;
 
   // sticky status, a new event wins over write-1-to-clear
-  assign clear_status = store && hit_status;
+  assign clear_status = store && hit[HIT_STATUS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -295,7 +254,7 @@ module vta_regs (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .clear     (store && hit_count[0]),
+    .clear     (store && hit[HIT_COUNT + 0]),
     .increment (ev_tile_done),
     .count     (count_tiles)
   );
@@ -304,7 +263,7 @@ module vta_regs (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .clear     (store && hit_count[1]),
+    .clear     (store && hit[HIT_COUNT + 1]),
     .increment (ev_overflow),
     .count     (count_overflow)
   );
@@ -313,7 +272,7 @@ module vta_regs (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .clear     (store && hit_count[2]),
+    .clear     (store && hit[HIT_COUNT + 2]),
     .increment (ev_range),
     .count     (count_range)
   );
@@ -322,7 +281,7 @@ module vta_regs (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .clear     (store && hit_count[3]),
+    .clear     (store && hit[HIT_COUNT + 3]),
     .increment (ev_expired),
     .count     (count_expired)
   );
