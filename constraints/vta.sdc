@@ -1,0 +1,151 @@
+# times in ps, capacitance in fF
+
+# mode and corner
+set vta_mode func
+foreach name {SIGNOFF_MODE VTA_MODE} {
+  if {[info exists ::env($name)]} { set vta_mode $::env($name) }
+  if {[info exists ::$name]} { set vta_mode [set ::$name] }
+}
+if {$vta_mode ni {func shift}} { error "vta.sdc: unknown mode $vta_mode" }
+
+set vta_role slow
+foreach name {SIGNOFF_ROLE VTA_ROLE} {
+  if {[info exists ::env($name)]} { set vta_role $::env($name) }
+  if {[info exists ::$name]} { set vta_role [set ::$name] }
+}
+if {$vta_role ni {slow fast typical}} { error "vta.sdc: unknown corner role $vta_role" }
+
+# grade written by flow/grade.tcl; a copy of this file elsewhere names it by VTA_GRADE
+set vta_grade [file join [file dirname [info script]] .. build grade grade.tcl]
+if {[info exists ::env(VTA_GRADE)]} { set vta_grade $::env(VTA_GRADE) }
+if {![file exists $vta_grade]} { error "vta.sdc: $vta_grade is missing, run make grade" }
+source $vta_grade
+
+set vta_tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+
+# clocks
+set core_period [expr {$vta_mode eq "shift" ? 10000 : 1250}]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup 35 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+if {$vta_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# test controls
+if {$vta_mode eq "func"} {
+  # func mode: scan muxes select functional data and clock gates follow their enables
+  set_case_analysis 0 [get_ports scan_en]
+  # func mode: reset synchronisers in the reset path
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  # shift mode: scan muxes select the chain and every clock gate is open
+  set_case_analysis 1 [get_ports scan_en]
+  # shift mode: resets come straight from their pins
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# port electrical
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
+
+# grade
+set_max_transition $grade(data_transition_ps) [current_design]
+set_max_transition -clock_path $grade(clock_transition_ps) [all_clocks]
+
+set_timing_derate -early -cell_delay $grade(derate,$vta_role,cell_early)
+set_timing_derate -late -cell_delay $grade(derate,$vta_role,cell_late)
+set_timing_derate -early -net_delay $grade(derate,$vta_role,net_early)
+set_timing_derate -late -net_delay $grade(derate,$vta_role,net_late)
+foreach macro $grade(typical_view_macros) {
+  set cells [get_lib_cells -quiet */$macro]
+  if {[llength $cells]} {
+    set_timing_derate -early -cell_delay $grade(derate,$vta_role,macro_early) $cells
+    set_timing_derate -late -cell_delay $grade(derate,$vta_role,macro_late) $cells
+  }
+}
+
+# port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set apb [at_mean_arrival pclk]
+
+# west streams
+set west_in [get_ports -filter "direction == input" {s_cur_* s_prior_*}]
+set west_out [get_ports -filter "direction == output" {s_cur_* s_prior_*}]
+set_input_delay {*}$core -max 500 $west_in
+set_input_delay {*}$core -min 0 $west_in
+set_output_delay {*}$core -max 500 $west_out
+set_output_delay {*}$core -min 0 $west_out
+
+# east stream
+set east_in [get_ports -filter "direction == input" m_out_*]
+set east_out [get_ports -filter "direction == output" m_out_*]
+set_input_delay {*}$core -max 625 $east_in
+set_input_delay {*}$core -min 0 $east_in
+set_output_delay {*}$core -max 625 $east_out
+set_output_delay {*}$core -min 0 $east_out
+
+# apb
+set apb_in [get_ports -filter "direction == input" apb_*]
+set apb_out [get_ports -filter "direction == output" apb_*]
+set_input_delay {*}$apb -max 4000 $apb_in
+set_input_delay {*}$apb -min 0 $apb_in
+set_output_delay {*}$apb -max 4000 $apb_out
+set_output_delay {*}$apb -min 0 $apb_out
+
+# scan, chains 0 to 14 on clk_core and chain 15 on pclk
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_in {*}[get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out {*}[get_ports "scan_out\[$chain\]"]
+}
+set apb_scan_in [get_ports {scan_in[15]}]
+set apb_scan_out [get_ports {scan_out[15]}]
+
+# in func the scan ports carry nothing, and a zero outside delay keeps their paths timed without an exception
+set scan_budget [expr {$vta_mode eq "shift" ? 4000 : 0}]
+set_input_delay {*}$core -max $scan_budget $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max $scan_budget $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$apb -max $scan_budget $apb_scan_in
+set_input_delay {*}$apb -min 0 $apb_scan_in
+set_output_delay {*}$apb -max $scan_budget $apb_scan_out
+set_output_delay {*}$apb -min 0 $apb_scan_out
+
+if {$vta_mode eq "shift"} {
+  set_input_delay {*}$core -max 4000 [get_ports scan_en]
+  set_input_delay {*}$core -min 0 [get_ports scan_en]
+}
+
+# resets
+set rst_core [get_ports rst_core_n]
+set rst_apb [get_ports presetn]
+set_input_delay {*}$core 0 $rst_core
+set_input_delay {*}$apb 0 $rst_apb
+
+# both resets are asynchronous, and in func they reach only two-flop
+# synchronisers, so each is bounded to one core period
+set_max_delay $core_period -ignore_clock_latency -from [list $rst_core $rst_apb]
+# an asynchronous reset has no hold relation to either clock
+set_false_path -hold -from [list $rst_core $rst_apb]
+
+# apb bridge
+# pclk and clk_core are asynchronous: request and acknowledge pass two-flop
+# synchronisers and the words beside them are held while those are high, so
+# each direction is bounded to one core period
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+# no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
+# core to apb, bounded as above
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+# no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]

@@ -1,0 +1,89 @@
+include = "signoff/vta.limits.toml"
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vta.sdc"]
+vars = { VTA_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vta.sdc"]
+vars = { VTA_MODE = "shift" }
+
+# shift keeps the functional port budgets, as the neighbours stay where they are
+[[timing.port]]
+name = "s_cur_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "s_prior_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "m_out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[files]
+synth = "build/synth/vta.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# resets
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "presetn"]
+reason = "test_mode bypasses both reset synchronisers in shift, and the tester holds the resets still while it shifts"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "presetn"]
+reason = "outside pins, asserted and released through two-flop reset synchronisers in each clock domain that they reset"
+
+# apb bridge, pclk to clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.state[0]*"]
+reason = "the bridge request, a pclk register, passes a two-flop synchroniser in clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.addr*", "u_apb.wdata*", "u_apb.write*", "u_apb.seq*"]
+reason = "address, write data, direction and sequence bit stay still while the request is high, and the core takes them only after its synchronised request"
+
+# apb bridge, clk_core to pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack*"]
+reason = "the bridge acknowledge, a clk_core register, passes a two-flop synchroniser in pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata*", "u_regs.err*", "u_regs.seq*"]
+reason = "read data, response and returned sequence bit stay still while the acknowledge is high, and pclk takes them only after its synchronised acknowledge"
