@@ -23,7 +23,7 @@ module vta_apb (
   input  logic        bridge_ack_seq
 );
 
-  // bit 0 of the state is the request, so the core synchronises a register output
+  // state bit 0 is the request, so the core synchronizes a flop output
   localparam logic [1:0] IDLE = 2'b00;
   localparam logic [1:0] WAIT = 2'b01;
   localparam logic [1:0] FAIL = 2'b10;
