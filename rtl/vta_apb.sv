@@ -124,7 +124,7 @@ module vta_apb (
     end
   end
 
-  // response, taken once the acknowledge is synchronised
+  // response, taken once the acknowledge is synchronized
   always_ff @(posedge pclk) begin
     if (capture) begin
       rdata <= bridge_rdata;

@@ -82,7 +82,7 @@ module vta_regs (
   logic unused_bits;
   assign unused_bits = ^{bridge_addr[1:0], bridge_wdata[31:24]};
 
-  // request synchroniser
+  // request synchronizer
   vta_sync #(
     .WIDTH (1)
   ) u_req_sync (
