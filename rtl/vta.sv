@@ -380,8 +380,9 @@ module vta #(
     .probe_row     (probe_row),
     .compare_valid (compare_valid),
     .compare_entry (compare_entry),
-    .second_window (second_window),
-    .cancel        (cancel),
+    .second_window   (second_window),
+    .compare_settled (op_push || ev_overflow),
+    .cancel          (cancel),
     .claim_valid   (claim_valid),
     .claim_bank    (claim_bank),
     .claim_hit     (claim_hit),
@@ -500,6 +501,19 @@ module vta #(
       .rdata (feat_rdata[b])
     );
   end
+
+  // checks
+  // a voxel accepted into an idle pipeline that claims in its first window is
+  // written at the eighth edge after its acceptance if it is a prior voxel,
+  // and at the fifth if it is a current voxel
+  logic idle_accept;
+  assign idle_accept = accept_voxel && buffer_empty && queue_empty;
+
+  a_prior_latency: assert property (@(posedge clk_core) disable iff (!rst_n)
+    $past(idle_accept && prior_enable, 8) && $past(moved_valid, 4) && $past(op_push, 2) |-> |writing);
+
+  a_current_latency: assert property (@(posedge clk_core) disable iff (!rst_n)
+    $past(idle_accept && cur_enable, 5) && $past(hash_valid, 4) && $past(op_push, 2) |-> |writing);
 
   // drain
   vta_drain u_drain (

@@ -164,4 +164,11 @@ module vta_compare (
   // a slot becomes valid and unexpired
   assign live_add = claim && !new_expired && (!found_match || stored[3]);
 
+  // checks
+  a_one_match: assert property (@(posedge clk) disable iff (!rst_n)
+    active |-> (match & (match - 4'd1)) == 4'd0);
+
+  a_one_hit: assert property (@(posedge clk) disable iff (!rst_n)
+    active |-> (hit_slot[bank] & (hit_slot[bank] - 4'd1)) == 4'd0);
+
 endmodule

@@ -327,6 +327,15 @@ module vta_drain (
   assign m_out_tlast = o_last;
   assign m_out_tuser = o_user;
 
+  // checks
+  a_row_buffer_room: assert property (@(posedge clk) disable iff (!rst_n)
+    push |-> kept_valid != 2'b11);
+
+  // a slot read while the output moves leaves the east edge 3 edges later
+  a_drain_latency: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(r_valid && !r_empty && advance, 3) && $past(advance, 2) && $past(advance && !k_valid && (!o_valid || tail_out))
+      |-> o_valid && o_data[282:256] == $past(r_key, 3));
+
   // end of the drain
   assign done = running && scan_finished && !rb_valid[0] && final_done && !r_valid && !c_valid && !s_valid && !o_valid && !k_valid;
 

@@ -96,6 +96,9 @@ module vta_fop #(
     place = push ? (~shift_valid & filled_below) : '0;
   end
 
+  a_room: assert property (@(posedge clk) disable iff (!rst_n)
+    push |-> place != '0);
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       valid <= '0;

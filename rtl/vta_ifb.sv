@@ -94,6 +94,12 @@ module vta_ifb #(
 
   assign empty = ~|busy;
 
+  a_free_entry: assert property (@(posedge clk) disable iff (!rst_n)
+    accept_voxel |-> available != '0);
+
+  a_probe_busy: assert property (@(posedge clk) disable iff (!rst_n)
+    hash_valid |-> hashing != '0 && (busy & hashing) == hashing);
+
   // entry storage
   for (genvar e = 0; e < IFB_DEPTH; e++) begin : g_entry
     logic feature_clk;

@@ -32,6 +32,7 @@ module vta_issue #(
   input  logic                  compare_valid,
   input  logic [2:0]            compare_entry,
   input  logic                  second_window,
+  input  logic                  compare_settled,
   output logic                  cancel,
   input  logic                  claim_valid,
   input  logic [1:0]            claim_bank,
@@ -248,6 +249,50 @@ module vta_issue #(
         key_we[b] = 1'b1;
         key_addr[b] = write_row[b];
         key_wdata[b] = {3'b000, write_word[b]};
+      end
+    end
+  end
+
+  // checks
+  // arrival tags exist only for the claim order check
+  logic [3:0]      arrival;
+  logic [3:0]      settled;
+  logic [7:0][3:0] arrival_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival <= '0;
+      settled <= '0;
+    end else begin
+      if (hash_valid)
+        arrival <= arrival + 4'd1;
+      if (compare_settled)
+        settled <= settled + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hash_valid)
+      arrival_tag[hash_entry] <= arrival;
+  end
+
+  a_claim_order: assert property (@(posedge clk) disable iff (!rst_n)
+    compare_settled |-> arrival_tag[compare_entry] == settled);
+
+  a_one_source: assert property (@(posedge clk) disable iff (!rst_n)
+    !(cur_valid && prior_valid));
+
+  a_window_first: assert property (@(posedge clk) disable iff (!rst_n)
+    second_window |=> w2_pending && !replay_valid);
+
+  for (genvar b = 0; b < 4; b++) begin : g_check
+    a_queue_room: assert property (@(posedge clk) disable iff (!rst_n)
+      g_queue[b].claim_here && !claim_hit |-> free_onehot[b] != 4'd0);
+
+    for (genvar i = 0; i < 4; i++) begin : g_word
+      for (genvar j = i + 1; j < 4; j++) begin : g_other
+        a_one_word_per_slot: assert property (@(posedge clk) disable iff (!rst_n)
+          !(queue_valid[b][i] && queue_valid[b][j] && queue_row[b][i] == queue_row[b][j]));
       end
     end
   end

@@ -24,7 +24,9 @@ module vta_merge (
 );
 
   logic         writing_merge;
+  logic         forward_hit;
   logic         forward_select;
+  logic [7:0]   forward_row;
   logic [255:0] channel;
   logic [255:0] forward;
   logic [255:0] source;
@@ -40,13 +42,16 @@ module vta_merge (
       writing <= op_valid;
   end
 
-  // an operation issued while the bank writes goes to the same row, so a
-  // merge then takes the data being written from the forwarding register
+  // the forwarding register holds the bank's last written word, so a merge
+  // to that row never reads the macro right after its write; an operation
+  // issued while the bank writes always goes to the row being written
+  assign forward_hit = writing || forward_row == op_row;
+
   always_ff @(posedge clk) begin
     writing_row <= op_row;
     writing_entry <= op_entry;
     writing_merge <= op_merge;
-    forward_select <= writing;
+    forward_select <= forward_hit;
   end
 
   // channel and forwarding registers
@@ -67,8 +72,10 @@ module vta_merge (
   always_ff @(posedge channel_clk)
     channel <= op_features;
 
-  always_ff @(posedge forward_clk)
+  always_ff @(posedge forward_clk) begin
     forward <= bank_wdata;
+    forward_row <= writing_row;
+  end
 
   // read data straight into the write data
   assign source = forward_select ? forward : bank_rdata;
@@ -80,13 +87,16 @@ module vta_merge (
 
   assign bank_wdata = writing_merge ? maximum : channel;
 
+  a_forward_row: assert property (@(posedge clk) disable iff (!rst_n)
+    op_valid && op_merge && writing |-> op_row == writing_row);
+
   // bank port: write, merge read or drain read
   always_comb begin
     if (writing) begin
       bank_ce = 1'b1;
       bank_we = 1'b1;
       bank_addr = writing_row;
-    end else if (op_valid && op_merge) begin
+    end else if (op_valid && op_merge && !forward_hit) begin
       bank_ce = 1'b1;
       bank_we = 1'b0;
       bank_addr = op_row;
