@@ -128,12 +128,11 @@ module vta #(
   logic [2:0]            entry_age;
   logic                  entry_expired;
   logic                  second_window;
-  logic                  claim_valid;
-  logic [1:0]            claim_bank;
-  logic                  claim_hit;
-  logic [3:0]            claim_slot;
-  logic [7:0]            claim_row;
-  logic [28:0]           claim_word;
+  logic [3:0]            claim_take;
+  logic [3:0]            claim_change;
+  logic [3:0][3:0]       claim_slot;
+  logic [3:0][7:0]       claim_row;
+  logic [3:0][28:0]      claim_word;
   logic                  op_push;
   logic [1:0]            op_bank;
   logic [7:0]            op_row;
@@ -383,9 +382,8 @@ module vta #(
     .second_window   (second_window),
     .compare_settled (op_push || ev_overflow),
     .cancel          (cancel),
-    .claim_valid   (claim_valid),
-    .claim_bank    (claim_bank),
-    .claim_hit     (claim_hit),
+    .claim_take    (claim_take),
+    .claim_change  (claim_change),
     .claim_slot    (claim_slot),
     .claim_row     (claim_row),
     .claim_word    (claim_word),
@@ -425,9 +423,8 @@ module vta #(
     .queue_row     (queue_row),
     .queue_word    (queue_word),
     .second_window (second_window),
-    .claim_valid   (claim_valid),
-    .claim_bank    (claim_bank),
-    .claim_hit     (claim_hit),
+    .claim_take    (claim_take),
+    .claim_change  (claim_change),
     .claim_slot    (claim_slot),
     .claim_row     (claim_row),
     .claim_word    (claim_word),

@@ -22,12 +22,11 @@ module vta_compare (
   input  logic [3:0][3:0][28:0] queue_word,
 
   output logic                  second_window,
-  output logic                  claim_valid,
-  output logic [1:0]            claim_bank,
-  output logic                  claim_hit,
-  output logic [3:0]            claim_slot,
-  output logic [7:0]            claim_row,
-  output logic [28:0]           claim_word,
+  output logic [3:0]            claim_take,
+  output logic [3:0]            claim_change,
+  output logic [3:0][3:0]       claim_slot,
+  output logic [3:0][7:0]       claim_row,
+  output logic [3:0][28:0]      claim_word,
 
   output logic                  op_push,
   output logic [1:0]            op_bank,
@@ -48,21 +47,16 @@ module vta_compare (
   logic [3:0]       hit;
   logic [3:0][28:0] queued;
   logic [3:0][28:0] word;
-  logic [3:0]       used;
   logic [3:0]       match;
   logic [3:0]       empty;
-  logic [3:0]       empty_order;
-  logic [3:0]       first_order;
+  logic [3:0][3:0]  earlier;
   logic [3:0]       first_empty;
   logic             found_match;
   logic             found_empty;
   logic [3:0]       take;
-  logic [1:0]       bank;
-  logic [3:0]       stored;
-  logic [2:0]       new_age;
-  logic             new_expired;
-  logic             changed;
-  logic             claim;
+  logic [3:0][2:0]  new_age;
+  logic [3:0]       new_expired;
+  logic [3:0]       live;
 
   logic unused_bits;
   assign unused_bits = ^{key_rdata[3][31:29], key_rdata[2][31:29], key_rdata[1][31:29], key_rdata[0][31:29]};
@@ -96,20 +90,19 @@ module vta_compare (
       end
       hit[b] = |hit_slot[b];
       word[b] = hit[b] ? queued[b] : key_rdata[b][28:0];
-      used[b] = word[b][24];
-      match[b] = used[b] && word[b][23:0] == entry_key;
+      match[b] = word[b][24] && word[b][23:0] == entry_key;
+      empty[b] = !word[b][24];
     end
   end
 
-  // first empty slot in probe order, which starts at bank offset
-  assign empty = ~used;
-
+  // first empty slot in probe order, which starts at bank offset; the
+  // order masks come from the registered offset, beside the bank read
   always_comb begin
-    for (int p = 0; p < 4; p++)
-      empty_order[p] = empty[2'(p) + offset];
-    first_order = empty_order & ~(empty_order - 4'd1);
-    for (int b = 0; b < 4; b++)
-      first_empty[b] = first_order[2'(b) - offset];
+    for (int b = 0; b < 4; b++) begin
+      for (int c = 0; c < 4; c++)
+        earlier[b][c] = (2'(c) - offset) < (2'(b) - offset);
+      first_empty[b] = empty[b] && (empty & earlier[b]) == 4'd0;
+    end
   end
 
   // a key sits in at most one slot, so a match needs no priority
@@ -117,58 +110,57 @@ module vta_compare (
   assign found_empty = |empty;
   assign take = found_match ? match : first_empty;
 
+  // new key word of each bank, used where the claim lands
   always_comb begin
-    bank = '0;
-    stored = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (match[b]) begin
+        new_age[b] = (entry_age < word[b][27:25]) ? entry_age : word[b][27:25];
+        new_expired[b] = entry_expired && word[b][28];
+      end else begin
+        new_age[b] = entry_age;
+        new_expired[b] = entry_expired;
+      end
+      claim_change[b] = !match[b] || new_age[b] != word[b][27:25] || new_expired[b] != word[b][28];
+      claim_word[b] = {new_expired[b], new_age[b], 1'b1, entry_key};
+      live[b] = take[b] && !new_expired[b] && (!match[b] || word[b][28]);
+    end
+  end
+
+  // claim into the key write queue of its bank
+  assign claim_take = active ? take : 4'd0;
+  assign claim_slot = hit_slot;
+  assign claim_row = row;
+
+  // feature operation
+  assign op_push = |claim_take;
+  assign op_entry = compare_entry;
+  assign op_merge = found_match;
+
+  always_comb begin
+    op_bank = '0;
+    op_row = '0;
     for (int b = 0; b < 4; b++) begin
       if (take[b]) begin
-        bank = 2'(b);
-        stored = word[b][28:25];
+        op_bank = 2'(b);
+        op_row = row[b];
       end
     end
   end
-
-  // new key word
-  always_comb begin
-    if (found_match) begin
-      new_age = (entry_age < stored[2:0]) ? entry_age : stored[2:0];
-      new_expired = entry_expired && stored[3];
-    end else begin
-      new_age = entry_age;
-      new_expired = entry_expired;
-    end
-  end
-
-  assign changed = !found_match || new_age != stored[2:0] || new_expired != stored[3];
-  assign claim = active && (found_match || found_empty);
-
-  // key write queue update, only for a changed word
-  assign claim_valid = claim && changed;
-  assign claim_bank = bank;
-  assign claim_hit = hit[bank];
-  assign claim_slot = hit_slot[bank];
-  assign claim_row = row[bank];
-  assign claim_word = {new_expired, new_age, 1'b1, entry_key};
-
-  // feature operation
-  assign op_push = claim;
-  assign op_bank = bank;
-  assign op_row = row[bank];
-  assign op_entry = compare_entry;
-  assign op_merge = found_match;
 
   // no slot in this window
   assign second_window = active && !found_match && !found_empty && !window;
   assign overflow = active && !found_match && !found_empty && window;
 
   // a slot becomes valid and unexpired
-  assign live_add = claim && !new_expired && (!found_match || stored[3]);
+  assign live_add = active && (|live);
 
   // checks
   a_one_match: assert property (@(posedge clk) disable iff (!rst_n)
     active |-> (match & (match - 4'd1)) == 4'd0);
 
-  a_one_hit: assert property (@(posedge clk) disable iff (!rst_n)
-    active |-> (hit_slot[bank] & (hit_slot[bank] - 4'd1)) == 4'd0);
+  for (genvar b = 0; b < 4; b++) begin : g_check
+    a_one_hit: assert property (@(posedge clk) disable iff (!rst_n)
+      active |-> (hit_slot[b] & (hit_slot[b] - 4'd1)) == 4'd0);
+  end
 
 endmodule

@@ -34,12 +34,11 @@ module vta_issue #(
   input  logic                  second_window,
   input  logic                  compare_settled,
   output logic                  cancel,
-  input  logic                  claim_valid,
-  input  logic [1:0]            claim_bank,
-  input  logic                  claim_hit,
-  input  logic [3:0]            claim_slot,
-  input  logic [7:0]            claim_row,
-  input  logic [28:0]           claim_word,
+  input  logic [3:0]            claim_take,
+  input  logic [3:0]            claim_change,
+  input  logic [3:0][3:0]       claim_slot,
+  input  logic [3:0][7:0]       claim_row,
+  input  logic [3:0][28:0]      claim_word,
 
   output logic [3:0][3:0]       queue_valid,
   output logic [3:0][3:0][7:0]  queue_row,
@@ -194,32 +193,40 @@ module vta_issue #(
     end
   end
 
-  // a word updated by a claim at the edge it is written stays queued with
-  // the new value and is written again
+  // a claim that changes the word of a slot with a queued word updates it
+  // in place, else it takes the lowest free entry; a word updated at the edge
+  // it is written stays queued with the new value and is written again
   for (genvar b = 0; b < 4; b++) begin : g_queue
-    logic       claim_here;
-    logic [3:0] update;
+    logic       claim_hit;
+    logic       claim_new;
+    logic [3:0] load;
     logic [3:0] alloc;
+    logic [3:0] keep;
     logic [3:0] written;
 
-    assign claim_here = claim_valid && claim_bank == 2'(b);
-    assign update = (claim_here && claim_hit) ? claim_slot : 4'd0;
-    assign alloc = (claim_here && !claim_hit) ? free_onehot[b] : 4'd0;
+    assign claim_hit = |claim_slot[b];
+    assign claim_new = claim_take[b] && claim_change[b];
+    assign alloc = (claim_new && !claim_hit) ? free_onehot[b] : 4'd0;
+    assign keep = claim_new ? claim_slot[b] : 4'd0;
     assign written = write_go ? write_onehot[b] : 4'd0;
+
+    // free entries load every claim of their bank, and only the valid bit
+    // depends on the word having changed
+    assign load = claim_take[b] ? (~queue_valid[b] | claim_slot[b]) : 4'd0;
 
     always_ff @(posedge clk) begin
       if (!rst_n)
         queue_valid[b] <= '0;
       else
-        queue_valid[b] <= alloc | update | (queue_valid[b] & ~written);
+        queue_valid[b] <= alloc | keep | (queue_valid[b] & ~written);
     end
 
     always_ff @(posedge clk) begin
       for (int i = 0; i < 4; i++) begin
-        if (alloc[i])
-          queue_row[b][i] <= claim_row;
-        if (alloc[i] || update[i])
-          queue_word[b][i] <= claim_word;
+        if (load[i]) begin
+          queue_row[b][i] <= claim_row[b];
+          queue_word[b][i] <= claim_word[b];
+        end
       end
     end
   end
@@ -287,7 +294,7 @@ module vta_issue #(
 
   for (genvar b = 0; b < 4; b++) begin : g_check
     a_queue_room: assert property (@(posedge clk) disable iff (!rst_n)
-      g_queue[b].claim_here && !claim_hit |-> free_onehot[b] != 4'd0);
+      g_queue[b].claim_new && !g_queue[b].claim_hit |-> free_onehot[b] != 4'd0);
 
     for (genvar i = 0; i < 4; i++) begin : g_word
       for (genvar j = i + 1; j < 4; j++) begin : g_other

@@ -21,7 +21,7 @@ module vta_pose (
   output logic [2:0]   range_entry
 );
 
-  localparam logic signed [26:0] ROUND = 27'sd8192;
+  localparam logic signed [24:0] ROUND = 25'sd8192;
 
   logic                    product_valid;
   logic                    sum_valid;
@@ -30,13 +30,15 @@ module vta_pose (
   logic                    sum_clk;
   logic                    result_clk;
 
-  logic [8:0][24:0]        product;
+  logic [8:0][19:0]        low_product;
+  logic [8:0][19:0]        high_product;
   logic [2:0]              product_entry;
   logic [2:0]              product_age;
-  logic [2:0][26:0]        total;
-  logic [2:0][12:0]        sum;
+  logic [2:0][24:0]        low_sum;
+  logic [2:0][21:0]        high_sum;
   logic [2:0]              sum_entry;
   logic [2:0]              sum_age;
+  logic [2:0][26:0]        total;
   logic [23:0]             result_key;
   logic                    result_in_range;
   logic [2:0]              result_age;
@@ -79,37 +81,39 @@ module vta_pose (
     .gated_clk   (result_clk)
   );
 
-  // nine products, coordinate j of row i
+  // nine products, coordinate j of row i, each split at the coordinate's
+  // nibbles so that a product fits the stage
   always_ff @(posedge product_clk) begin
     for (int i = 0; i < 3; i++) begin
-      for (int j = 0; j < 3; j++)
-        product[3*i+j] <= $signed(pose_rot[16*(3*i+j) +: 16]) * $signed({1'b0, voxel_key[8*j +: 8]});
+      for (int j = 0; j < 3; j++) begin
+        low_product[3*i+j] <= 20'($signed(pose_rot[16*(3*i+j) +: 16]) * $signed({1'b0, voxel_key[8*j +: 4]}));
+        high_product[3*i+j] <= 20'($signed(pose_rot[16*(3*i+j) +: 16]) * $signed({1'b0, voxel_key[8*j+4 +: 4]}));
+      end
     end
     product_entry <= voxel_entry;
     product_age <= voxel_age;
   end
 
-  // sums with translation and rounding, the fraction bits are dropped
-  always_comb begin
-    for (int i = 0; i < 3; i++)
-      total[i] = 27'($signed(product[3*i])) + 27'($signed(product[3*i+1])) + 27'($signed(product[3*i+2])) + 27'($signed(pose_trans[24*i +: 24])) + ROUND;
-  end
-
+  // partial sums, translation and rounding with the low nibbles
   always_ff @(posedge sum_clk) begin
-    for (int i = 0; i < 3; i++)
-      sum[i] <= total[i][26:14];
+    for (int i = 0; i < 3; i++) begin
+      low_sum[i] <= 25'($signed(low_product[3*i])) + 25'($signed(low_product[3*i+1])) + 25'($signed(low_product[3*i+2])) + 25'($signed(pose_trans[24*i +: 24])) + ROUND;
+      high_sum[i] <= 22'($signed(high_product[3*i])) + 22'($signed(high_product[3*i+1])) + 22'($signed(high_product[3*i+2]));
+    end
     sum_entry <= product_entry;
     sum_age <= product_age;
   end
 
-  // range check and incoming age
+  // full sum and range check, the fraction bits are dropped
   always_comb begin
-    for (int i = 0; i < 3; i++)
-      in_range[i] = sum[i][12:8] == 5'd0;
+    for (int i = 0; i < 3; i++) begin
+      total[i] = 27'($signed(low_sum[i])) + {high_sum[i][21], high_sum[i], 4'd0};
+      in_range[i] = total[i][26:22] == 5'd0;
+    end
   end
 
   always_ff @(posedge result_clk) begin
-    result_key <= {sum[2][7:0], sum[1][7:0], sum[0][7:0]};
+    result_key <= {total[2][21:14], total[1][21:14], total[0][21:14]};
     result_in_range <= &in_range;
     result_age <= (sum_age == 3'd7) ? 3'd7 : sum_age + 3'd1;
     result_expired <= sum_age >= age_limit;
