@@ -15,8 +15,10 @@ foreach name {SIGNOFF_ROLE VTA_ROLE} {
 }
 if {$vta_role ni {slow fast typical}} { error "vta.sdc: unknown corner role $vta_role" }
 
-# grade written by flow/grade.tcl; a copy of this file elsewhere names it by VTA_GRADE
+# grade written by flow/grade.tcl, found beside the checkout unless VTA_GRADE
+# names it, since the flow runs a copy of this file from its results folder
 set vta_grade [file join [file dirname [info script]] .. build grade grade.tcl]
+if {[info exists ::env(FLOW_SCRIPTS)]} { set vta_grade [file join $::env(FLOW_SCRIPTS) .. build grade grade.tcl] }
 if {[info exists ::env(VTA_GRADE)]} { set vta_grade $::env(VTA_GRADE) }
 if {![file exists $vta_grade]} { error "vta.sdc: $vta_grade is missing, run make grade" }
 source $vta_grade
