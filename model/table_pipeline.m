@@ -1,0 +1,740 @@
+-- cycle-by-cycle model of bank issue, key compare, key write queues, feature
+-- queues and merge units; one rule is one clock cycle
+
+const
+  BANKS: 2;
+  ROWS: 2;
+  SLOTS: 4;
+  LIVE_KEYS: 2;
+  VOXELS: 3;
+  IFB_DEPTH: 3;
+  KEY_QUEUE: 3;
+  FEATURE_QUEUE: 1;
+  AGE_LIMIT: 1;
+  FILLER_PATTERNS: 16;
+
+  -- design rules, each of which a copy of the model turns off
+  UPDATE_IN_PLACE: true;
+  CANCEL_YOUNGER: true;
+  REWRITE_UPDATED_WORD: true;
+  COMPARE_WHOLE_QUEUE: true;
+  HOLD_KEY_WORDS: true;
+  HOLD_TAKES_KEY_WRITES: true;
+  FORWARD_WRITTEN_WORD: true;
+
+  -- off in those copies, so that they fail on the table rather than the view
+  CHECK_VIEW: true;
+
+type
+  slot_t: 0..SLOTS-1;
+  bank_t: 0..BANKS-1;
+  row_t: 0..ROWS-1;
+  key_t: 1..LIVE_KEYS+SLOTS;
+  live_t: 1..LIVE_KEYS;
+  feature_t: 0..1;
+  age_t: 0..3;
+  incoming_age_t: 0..2;
+  window_t: 1..2;
+  sequence_t: 0..VOXELS-1;
+  voxel_count_t: 0..VOXELS;
+
+  word_t: record
+    valid: boolean;
+    key: key_t;
+    age: age_t;
+    expired: boolean;
+  end;
+  words_t: array [bank_t] of word_t;
+
+  entry_state_t: enum { WAITING, PROBING, CLAIMED };
+
+  entry_t: record
+    key: live_t;
+    feature: feature_t;
+    age: age_t;
+    sequence: sequence_t;
+    state: entry_state_t;
+    window: window_t;
+  end;
+
+  probe_t: record
+    sequence: sequence_t;
+    window: window_t;
+    words: words_t;
+  end;
+
+  key_entry_t: record
+    row: row_t;
+    word: word_t;
+  end;
+
+  feature_op_t: record
+    row: row_t;
+    insert: boolean;
+    feature: feature_t;
+    sequence: sequence_t;
+  end;
+
+  merge_t: record
+    op: feature_op_t;
+    forwarded: boolean;
+    read_data: feature_t;
+  end;
+
+  phase_t: enum { IDLE, RUNNING };
+
+var
+  phase: phase_t;
+  hash: array [live_t] of slot_t;
+  key_bank: array [slot_t] of word_t;
+  feature_bank: array [slot_t] of feature_t;
+
+  entries: array [0..IFB_DEPTH-1] of entry_t;
+  entry_count: 0..IFB_DEPTH;
+  arrived: voxel_count_t;
+  claimed: voxel_count_t;
+
+  -- the probe whose window the key banks read in the last cycle
+  read_probe: probe_t;
+  -- the probe held in the compare stage, with its key words
+  held: boolean;
+  held_probe: probe_t;
+  second_window: boolean;
+  second_sequence: sequence_t;
+  last_claim: key_entry_t;
+  last_claim_bank: bank_t;
+
+  key_queue: array [bank_t] of array [0..KEY_QUEUE-1] of key_entry_t;
+  key_queue_count: array [bank_t] of 0..KEY_QUEUE;
+
+  feature_queue: array [bank_t] of array [0..FEATURE_QUEUE-1] of feature_op_t;
+  feature_queue_count: array [bank_t] of 0..FEATURE_QUEUE;
+  merging: array [bank_t] of merge_t;
+  forward_row: array [bank_t] of row_t;
+  forward_data: array [bank_t] of feature_t;
+
+  overflow: voxel_count_t;
+  reference_key: array [slot_t] of word_t;
+  reference_feature: array [slot_t] of feature_t;
+  reference_overflow: voxel_count_t;
+  stored_feature: array [live_t] of feature_t;
+  stored_age: array [live_t] of age_t;
+
+-- helpers
+
+function bank_of(s: slot_t): bank_t;
+begin
+  return s % BANKS;
+end;
+
+function row_of(s: slot_t): row_t;
+begin
+  return s / BANKS;
+end;
+
+function window_base(k: live_t; w: window_t): slot_t;
+begin
+  return (hash[k] + (w - 1) * BANKS) % SLOTS;
+end;
+
+function min_age(a: age_t; b: age_t): age_t;
+begin
+  if a < b then return a; else return b; end;
+end;
+
+function is_expired(a: age_t): boolean;
+begin
+  return a > AGE_LIMIT;
+end;
+
+function bit_or(a: 0..7; b: 0..7): 0..7;
+var x: 0..7; y: 0..7; r: 0..7; m: 0..8;
+begin
+  x := a;
+  y := b;
+  r := 0;
+  m := 1;
+  while m <= 4 do
+    if x % 2 = 1 | y % 2 = 1 then r := r + m; end;
+    x := x / 2;
+    y := y / 2;
+    m := m * 2;
+  end;
+  return r;
+end;
+
+function words_equal(a: word_t; b: word_t): boolean;
+begin
+  if a.valid != b.valid then return false; end;
+  if !a.valid then return true; end;
+  return a.key = b.key & a.age = b.age & a.expired = b.expired;
+end;
+
+function queue_index(b: bank_t; r: row_t): 0..KEY_QUEUE;
+begin
+  for i := 0 to KEY_QUEUE - 1 do
+    if i < key_queue_count[b] then
+      if key_queue[b][i].row = r then return i; end;
+    end;
+  end;
+  return KEY_QUEUE;
+end;
+
+function current_word(s: slot_t): word_t;
+var w: word_t;
+begin
+  w := key_bank[s];
+  for i := 0 to KEY_QUEUE - 1 do
+    if i < key_queue_count[bank_of(s)] then
+      if key_queue[bank_of(s)][i].row = row_of(s) then w := key_queue[bank_of(s)][i].word; end;
+    end;
+  end;
+  return w;
+end;
+
+function keys_unique(): boolean;
+var a: word_t; b: word_t;
+begin
+  for s: slot_t do
+    for t: slot_t do
+      a := current_word(s);
+      b := current_word(t);
+      if s < t & a.valid & b.valid then
+        if a.key = b.key then return false; end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+-- the word that the compare stage sees for one slot of its window
+function compare_word(p: probe_t; s: slot_t): word_t;
+var b: bank_t; i: 0..KEY_QUEUE; w: word_t;
+begin
+  b := bank_of(s);
+  w := p.words[b];
+  if COMPARE_WHOLE_QUEUE then
+    if UPDATE_IN_PLACE then
+      i := queue_index(b, row_of(s));
+      if i < KEY_QUEUE then w := key_queue[b][i].word; end;
+    else
+      -- several words for one slot, read through an and-or select
+      for j := 0 to KEY_QUEUE - 1 do
+        if j < key_queue_count[b] then
+          if key_queue[b][j].row = row_of(s) then
+            if w.valid & key_queue[b][j].word.valid then
+              w.key := bit_or(w.key, key_queue[b][j].word.key);
+              w.age := bit_or(w.age, key_queue[b][j].word.age);
+              w.expired := w.expired | key_queue[b][j].word.expired;
+            else
+              if !w.valid then w := key_queue[b][j].word; end;
+            end;
+          end;
+        end;
+      end;
+    end;
+  else
+    -- only the claim of the previous cycle is forwarded
+    if !isundefined(last_claim.row) then
+      if last_claim_bank = b & last_claim.row = row_of(s) then w := last_claim.word; end;
+    end;
+  end;
+  return w;
+end;
+
+function entry_index(q: sequence_t): 0..IFB_DEPTH;
+begin
+  for i := 0 to IFB_DEPTH - 1 do
+    if i < entry_count then
+      if entries[i].sequence = q then return i; end;
+    end;
+  end;
+  return IFB_DEPTH;
+end;
+
+function oldest_waiting(): 0..IFB_DEPTH;
+begin
+  for i := 0 to IFB_DEPTH - 1 do
+    if i < entry_count then
+      if entries[i].state = WAITING then return i; end;
+    end;
+  end;
+  return IFB_DEPTH;
+end;
+
+function pipeline_empty(): boolean;
+begin
+  if entry_count != 0 | held | second_window | !isundefined(read_probe.sequence) then return false; end;
+  for b: bank_t do
+    if key_queue_count[b] != 0 | feature_queue_count[b] != 0 | !isundefined(merging[b].op.row) then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+procedure reference_step(k: live_t; f: feature_t; a: age_t);
+var s: slot_t; found: boolean;
+begin
+  found := false;
+  for p := 0 to 2 * BANKS - 1 do
+    s := (hash[k] + p) % SLOTS;
+    if !found & reference_key[s].valid then
+      if reference_key[s].key = k then
+        found := true;
+        if f > reference_feature[s] then reference_feature[s] := f; end;
+        reference_key[s].age := min_age(reference_key[s].age, a);
+        reference_key[s].expired := reference_key[s].expired & is_expired(a);
+      end;
+    end;
+  end;
+  for p := 0 to 2 * BANKS - 1 do
+    s := (hash[k] + p) % SLOTS;
+    if !found & !reference_key[s].valid then
+      found := true;
+      reference_key[s].valid := true;
+      reference_key[s].key := k;
+      reference_key[s].age := a;
+      reference_key[s].expired := is_expired(a);
+      reference_feature[s] := f;
+    end;
+  end;
+  if !found then
+    reference_overflow := reference_overflow + 1;
+  elsif isundefined(stored_age[k]) then
+    stored_age[k] := a;
+    stored_feature[k] := f;
+  else
+    stored_age[k] := min_age(stored_age[k], a);
+    if f > stored_feature[k] then stored_feature[k] := f; end;
+  end;
+end;
+
+procedure remove_entry(q: sequence_t);
+var i: 0..IFB_DEPTH;
+begin
+  i := entry_index(q);
+  assert i < IFB_DEPTH "retire of an entry that is not in flight";
+  for j := 0 to IFB_DEPTH - 1 do
+    if j > i then entries[j - 1] := entries[j]; end;
+  end;
+  undefine entries[IFB_DEPTH - 1];
+  entry_count := entry_count - 1;
+end;
+
+procedure clear_all();
+begin
+  undefine hash;
+  undefine key_bank;
+  undefine feature_bank;
+  undefine entries;
+  entry_count := 0;
+  arrived := 0;
+  claimed := 0;
+  undefine read_probe;
+  held := false;
+  undefine held_probe;
+  second_window := false;
+  undefine second_sequence;
+  undefine last_claim;
+  undefine last_claim_bank;
+  undefine key_queue;
+  undefine feature_queue;
+  for b: bank_t do
+    key_queue_count[b] := 0;
+    feature_queue_count[b] := 0;
+  end;
+  undefine merging;
+  undefine forward_row;
+  undefine forward_data;
+  overflow := 0;
+  undefine reference_key;
+  undefine reference_feature;
+  reference_overflow := 0;
+  undefine stored_feature;
+  undefine stored_age;
+end;
+
+-- one clock cycle; every stage reads the registers as they stood at its start
+procedure clock(offer: boolean; k: live_t; f: feature_t; a: age_t);
+var
+  probe: probe_t; active: boolean; from_read: boolean;
+  k_probe: live_t; base: slot_t; s: slot_t; w: word_t; truth: word_t;
+  found: boolean; insert: boolean; target: slot_t; b: bank_t; i: 0..IFB_DEPTH; qi: 0..KEY_QUEUE;
+  old: word_t; new: word_t; stall: boolean; claim_bank: bank_t; claim_row: row_t; claim_made: boolean;
+  want_second: boolean; second_of: sequence_t;
+  issue_probe: boolean; issue_second: boolean; issue_write: boolean; issue_sequence: sequence_t;
+  in_flight: 0..1; room: boolean;
+  next_read: probe_t; next_held: boolean; next_held_probe: probe_t;
+  start_queue: array [bank_t] of array [0..KEY_QUEUE-1] of key_entry_t;
+  start_count: array [bank_t] of 0..KEY_QUEUE;
+  start_feature_count: array [bank_t] of 0..FEATURE_QUEUE;
+  data: feature_t; source: feature_t; writing: boolean;
+  next_merging: array [bank_t] of merge_t; op: feature_op_t;
+  free_entries: 0..IFB_DEPTH;
+begin
+  start_queue := key_queue;
+  start_count := key_queue_count;
+  start_feature_count := feature_queue_count;
+  free_entries := IFB_DEPTH - entry_count;
+  undefine next_read;
+  next_held := false;
+  undefine next_held_probe;
+  claim_made := false;
+  want_second := false;
+
+  -- merge units issue: the operation issued in the last cycle writes in this
+  -- one, and the next one issues while the bank is free, or during a write to
+  -- its own row, when it takes the written word from the forwarding register;
+  -- a queue entry freed here can take a claim in the same cycle
+  undefine next_merging;
+  for c: bank_t do
+    writing := !isundefined(merging[c].op.row);
+    if start_feature_count[c] > 0 then
+      op := feature_queue[c][0];
+      s := op.row * BANKS + c;
+      if !writing then
+        next_merging[c].op := op;
+        next_merging[c].forwarded := false;
+        if !isundefined(forward_row[c]) then
+          if forward_row[c] = op.row then next_merging[c].forwarded := true; end;
+        end;
+        if !op.insert & !next_merging[c].forwarded then
+          assert !isundefined(feature_bank[s]) "merge reads a slot that was never written";
+          next_merging[c].read_data := feature_bank[s];
+        end;
+      elsif !op.insert & merging[c].op.row = op.row then
+        next_merging[c].op := op;
+        if FORWARD_WRITTEN_WORD then
+          next_merging[c].forwarded := true;
+        else
+          -- the macro returns the old word in a write cycle
+          next_merging[c].forwarded := false;
+          if isundefined(feature_bank[s]) then
+            next_merging[c].read_data := 0;
+          else
+            next_merging[c].read_data := feature_bank[s];
+          end;
+        end;
+      end;
+      if !isundefined(next_merging[c].op.row) then
+        for j := 0 to FEATURE_QUEUE - 1 do
+          if j > 0 then feature_queue[c][j - 1] := feature_queue[c][j]; end;
+        end;
+        undefine feature_queue[c][FEATURE_QUEUE - 1];
+        feature_queue_count[c] := feature_queue_count[c] - 1;
+      end;
+    end;
+  end;
+
+  -- compare stage: a held probe first; a probe read behind a held probe, or
+  -- behind a probe that asked for its second window, is cancelled
+  active := false;
+  from_read := false;
+  if held then
+    probe := held_probe;
+    active := true;
+  elsif !isundefined(read_probe.sequence) & (!second_window | !CANCEL_YOUNGER) then
+    probe := read_probe;
+    active := true;
+    from_read := true;
+  end;
+  if !isundefined(read_probe.sequence) & !from_read then
+    i := entry_index(read_probe.sequence);
+    entries[i].state := WAITING;
+  end;
+
+  if active then
+    i := entry_index(probe.sequence);
+    k_probe := entries[i].key;
+    base := window_base(k_probe, probe.window);
+    found := false;
+    insert := false;
+    for p := 0 to BANKS - 1 do
+      s := (base + p) % SLOTS;
+      w := compare_word(probe, s);
+      assert !CHECK_VIEW | words_equal(w, current_word(s)) "compare sees a stale key word";
+      if !found & w.valid then
+        if w.key = k_probe then found := true; target := s; end;
+      end;
+    end;
+    for p := 0 to BANKS - 1 do
+      s := (base + p) % SLOTS;
+      w := compare_word(probe, s);
+      if !found & !w.valid then found := true; insert := true; target := s; end;
+    end;
+
+    stall := false;
+    if !found then
+      if probe.window = 1 then
+        want_second := true;
+        second_of := probe.sequence;
+        entries[i].window := 2;
+      else
+        overflow := overflow + 1;
+        assert entries[i].sequence = claimed "claim out of arrival order";
+        claimed := claimed + 1;
+        remove_entry(probe.sequence);
+      end;
+    elsif feature_queue_count[bank_of(target)] = FEATURE_QUEUE then
+      stall := true;
+    else
+      b := bank_of(target);
+      old := compare_word(probe, target);
+      truth := current_word(target);
+      assert entries[i].sequence = claimed "claim out of arrival order";
+      claimed := claimed + 1;
+      if insert then
+        assert !truth.valid "slot holds two keys";
+        new.valid := true;
+        new.key := k_probe;
+        new.age := entries[i].age;
+        new.expired := is_expired(entries[i].age);
+      else
+        assert truth.valid "match on an empty slot";
+        assert truth.key = k_probe "match on a slot of another key";
+        new := old;
+        new.age := min_age(old.age, entries[i].age);
+        new.expired := old.expired & is_expired(entries[i].age);
+      end;
+
+      if !words_equal(old, new) then
+        qi := queue_index(b, row_of(target));
+        if qi < KEY_QUEUE & UPDATE_IN_PLACE then
+          key_queue[b][qi].word := new;
+        else
+          assert key_queue_count[b] < KEY_QUEUE "key write queue overflow";
+          key_queue[b][key_queue_count[b]].row := row_of(target);
+          key_queue[b][key_queue_count[b]].word := new;
+          key_queue_count[b] := key_queue_count[b] + 1;
+        end;
+        claim_made := true;
+        claim_bank := b;
+        claim_row := row_of(target);
+      end;
+
+      feature_queue[b][feature_queue_count[b]].row := row_of(target);
+      feature_queue[b][feature_queue_count[b]].insert := insert;
+      feature_queue[b][feature_queue_count[b]].feature := entries[i].feature;
+      feature_queue[b][feature_queue_count[b]].sequence := entries[i].sequence;
+      feature_queue_count[b] := feature_queue_count[b] + 1;
+      entries[i].state := CLAIMED;
+    end;
+
+    if stall then
+      next_held := true;
+      next_held_probe := probe;
+      if !HOLD_KEY_WORDS then
+        -- without the hold the words come from the key banks again, which
+        -- return an unknown word after a cycle without a read
+        for c: bank_t do
+          next_held_probe.words[c].valid := false;
+          undefine next_held_probe.words[c].key;
+          undefine next_held_probe.words[c].age;
+          undefine next_held_probe.words[c].expired;
+        end;
+      end;
+    end;
+  end;
+
+  -- bank issue: the second window, else the oldest waiting probe, else a key
+  -- write cycle; a probe issues only while every queue has room for the
+  -- claim of the probe in the compare stage and its own
+  in_flight := 0;
+  if held | !isundefined(read_probe.sequence) then in_flight := 1; end;
+  room := forall c: bank_t do start_count[c] + in_flight + 1 <= KEY_QUEUE end;
+  issue_probe := false;
+  issue_second := false;
+  issue_write := false;
+  if second_window then
+    if room then
+      issue_second := true;
+      issue_sequence := second_sequence;
+    end;
+  elsif !held then
+    i := oldest_waiting();
+    if i < IFB_DEPTH & room then
+      issue_probe := true;
+      issue_sequence := entries[i].sequence;
+    end;
+  end;
+  if !issue_second & !issue_probe then
+    if exists c: bank_t do start_count[c] > 0 end then issue_write := true; end;
+  end;
+
+  if issue_probe | issue_second then
+    i := entry_index(issue_sequence);
+    entries[i].state := PROBING;
+    next_read.sequence := issue_sequence;
+    next_read.window := entries[i].window;
+    base := window_base(entries[i].key, entries[i].window);
+    for p := 0 to BANKS - 1 do
+      s := (base + p) % SLOTS;
+      next_read.words[bank_of(s)] := key_bank[s];
+    end;
+  end;
+
+  -- key write cycle: the head word of every queue; a word that the compare
+  -- stage updated in this cycle stays queued and is written again
+  if issue_write then
+    for c: bank_t do
+      if start_count[c] > 0 then
+        s := start_queue[c][0].row * BANKS + c;
+        key_bank[s] := start_queue[c][0].word;
+        if next_held & HOLD_TAKES_KEY_WRITES then
+          base := window_base(entries[entry_index(next_held_probe.sequence)].key, next_held_probe.window);
+          for p := 0 to BANKS - 1 do
+            if (base + p) % SLOTS = s then next_held_probe.words[c] := start_queue[c][0].word; end;
+          end;
+        end;
+        if !REWRITE_UPDATED_WORD | words_equal(key_queue[c][0].word, start_queue[c][0].word) then
+          for j := 0 to KEY_QUEUE - 1 do
+            if j > 0 then key_queue[c][j - 1] := key_queue[c][j]; end;
+          end;
+          undefine key_queue[c][KEY_QUEUE - 1];
+          key_queue_count[c] := key_queue_count[c] - 1;
+        end;
+      end;
+    end;
+  end;
+
+  -- merge units write
+  for c: bank_t do
+    writing := !isundefined(merging[c].op.row);
+    if writing then
+      op := merging[c].op;
+      s := op.row * BANKS + c;
+      w := current_word(s);
+      assert w.valid & w.key = entries[entry_index(op.sequence)].key "feature write to a slot of another key";
+      if op.insert then
+        data := op.feature;
+      else
+        if merging[c].forwarded then source := forward_data[c]; else source := merging[c].read_data; end;
+        if source > op.feature then data := source; else data := op.feature; end;
+      end;
+      feature_bank[s] := data;
+      forward_row[c] := op.row;
+      forward_data[c] := data;
+      remove_entry(op.sequence);
+    end;
+  end;
+  merging := next_merging;
+
+  -- input stage, with a registered ready
+  if offer then
+    assert arrived < VOXELS & free_entries > 0 "voxel offered without ready";
+    entries[entry_count].key := k;
+    entries[entry_count].feature := f;
+    entries[entry_count].age := a;
+    entries[entry_count].sequence := arrived;
+    entries[entry_count].state := WAITING;
+    entries[entry_count].window := 1;
+    entry_count := entry_count + 1;
+    arrived := arrived + 1;
+    reference_step(k, f, a);
+  end;
+
+  -- stage registers
+  read_probe := next_read;
+  held := next_held;
+  held_probe := next_held_probe;
+  if want_second then
+    second_window := true;
+    second_sequence := second_of;
+  elsif issue_second then
+    second_window := false;
+    undefine second_sequence;
+  end;
+  undefine last_claim;
+  undefine last_claim_bank;
+  if claim_made & !COMPARE_WHOLE_QUEUE then
+    last_claim.row := claim_row;
+    last_claim.word := key_queue[claim_bank][queue_index(claim_bank, claim_row)].word;
+    last_claim_bank := claim_bank;
+  end;
+end;
+
+startstate
+begin
+  phase := IDLE;
+  clear_all();
+end;
+
+-- tile start: filler keys stand for earlier voxels of the tile, so that short
+-- tiles reach second windows and overflow; key 1 hashes to slot 0 by rotation
+ruleset pattern: 0..FILLER_PATTERNS-1; second_hash: slot_t do
+  rule "start tile"
+    phase = IDLE
+  ==>
+  var m: 0..FILLER_PATTERNS-1;
+  begin
+    hash[1] := 0;
+    hash[2] := second_hash;
+    m := pattern;
+    for s: slot_t do
+      if m % 2 = 1 then
+        key_bank[s].valid := true;
+        key_bank[s].key := LIVE_KEYS + 1 + s;
+        key_bank[s].age := 0;
+        key_bank[s].expired := false;
+        feature_bank[s] := 0;
+      else
+        key_bank[s].valid := false;
+      end;
+      m := m / 2;
+    end;
+    reference_key := key_bank;
+    reference_feature := feature_bank;
+    phase := RUNNING;
+  end;
+end;
+
+rule "cycle without a voxel"
+  phase = RUNNING & !(arrived = VOXELS & pipeline_empty())
+==>
+begin
+  clock(false, 1, 0, 0);
+end;
+
+ruleset k: live_t; f: feature_t; a: incoming_age_t do
+  rule "cycle with a voxel"
+    phase = RUNNING & arrived < VOXELS & entry_count < IFB_DEPTH
+  ==>
+  begin
+    clock(true, k, f, a);
+  end;
+end;
+
+-- the drain starts once every voxel has retired and every queue is empty; the
+-- table must then equal the one-at-a-time reference
+rule "tile retired"
+  phase = RUNNING & arrived = VOXELS & pipeline_empty()
+==>
+begin
+  for s: slot_t do
+    assert words_equal(key_bank[s], reference_key[s]) "key word differs from arrival order";
+    if key_bank[s].valid then
+      assert !isundefined(feature_bank[s]) "valid slot without features";
+      assert feature_bank[s] = reference_feature[s] "features differ from arrival order";
+      if key_bank[s].key <= LIVE_KEYS then
+        assert feature_bank[s] = stored_feature[key_bank[s].key] "features are not the maximum";
+        assert key_bank[s].age = stored_age[key_bank[s].key] "age is not the minimum";
+        assert key_bank[s].expired = is_expired(key_bank[s].age) "expired mark differs from the age";
+      end;
+    end;
+  end;
+  assert overflow = reference_overflow "overflow count differs";
+  phase := IDLE;
+  clear_all();
+end;
+
+invariant "no key in two slots"
+  phase = RUNNING -> keys_unique();
+
+invariant "one queued word per slot"
+  UPDATE_IN_PLACE -> forall b: bank_t do forall i: 0..KEY_QUEUE-1 do forall j: 0..KEY_QUEUE-1 do
+    (i < j & j < key_queue_count[b]) -> key_queue[b][i].row != key_queue[b][j].row
+  end end end;
+
+liveness "every tile retires"
+  phase = IDLE;
