@@ -36,20 +36,29 @@ module vta_drain (
   logic                   read_go;
   logic                   scan_finished;
 
-  logic [1:0]             rb_valid;
-  logic [1:0][7:0]        rb_row;
-  logic [1:0][3:0]        rb_send;
-  logic [1:0][3:0]        rb_old;
-  logic [1:0][3:0][26:0]  rb_key;
+  // three rows let the scan, which takes two cycles for a row with valid
+  // words, run ahead through dense rows and cover sparse ones
+  localparam int ROWS = 3;
+
+  logic [ROWS-1:0]             rb_valid;
+  logic [ROWS-1:0][7:0]        rb_row;
+  logic [ROWS-1:0][3:0]        rb_send;
+  logic [ROWS-1:0][3:0]        rb_old;
+  logic [ROWS-1:0][3:0][26:0]  rb_key;
+  logic [ROWS-1:0][7:0]        up_row;
+  logic [ROWS-1:0][3:0]        up_send;
+  logic [ROWS-1:0][3:0]        up_old;
+  logic [ROWS-1:0][3:0][26:0]  up_key;
   logic [3:0]             send_pick;
   logic [3:0]             old_pick;
   logic [3:0]             send_left;
   logic [3:0]             old_left;
   logic                   pop;
   logic                   push;
-  logic [1:0]             kept_valid;
-  logic [1:0]             place;
-  logic [1:0]             next_rb_valid;
+  logic [ROWS-1:0]        kept_valid;
+  logic [ROWS-1:0]        place;
+  logic [ROWS-1:0]        next_rb_valid;
+  logic [3:0][26:0]       row_key;
   logic [1:0]             pick_bank;
   logic [26:0]            pick_key;
 
@@ -146,10 +155,19 @@ module vta_drain (
   assign pop = rb_valid[0] && send_left == 4'd0 && old_left == 4'd0;
   assign ev_expired = rb_valid[0] && (|rb_old[0]);
 
-  assign kept_valid = pop ? {1'b0, rb_valid[1]} : rb_valid;
-  assign place[0] = push && !kept_valid[0];
-  assign place[1] = push && kept_valid[0] && !kept_valid[1];
+  assign kept_valid = pop ? (rb_valid >> 1) : rb_valid;
+  assign place = push ? (~kept_valid & {kept_valid[ROWS-2:0], 1'b1}) : '0;
   assign next_rb_valid = kept_valid | place;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++)
+      row_key[b] = {key_rdata[b][27:25], key_rdata[b][23:0]};
+  end
+
+  assign up_row = {8'd0, rb_row[ROWS-1:1]};
+  assign up_send = {4'd0, rb_send[ROWS-1:1]};
+  assign up_old = {4'd0, rb_old[ROWS-1:1]};
+  assign up_key = {108'd0, rb_key[ROWS-1:1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -159,30 +177,21 @@ module vta_drain (
   end
 
   always_ff @(posedge clk) begin
-    if (place[0]) begin
-      rb_row[0] <= pending_row;
-      rb_send[0] <= row_used & ~row_expired;
-      rb_old[0] <= row_expired;
-    end else if (pop) begin
-      rb_row[0] <= rb_row[1];
-      rb_send[0] <= rb_send[1];
-      rb_old[0] <= rb_old[1];
-    end else begin
-      rb_send[0] <= send_left;
-      rb_old[0] <= old_left;
-    end
-    if (place[1]) begin
-      rb_row[1] <= pending_row;
-      rb_send[1] <= row_used & ~row_expired;
-      rb_old[1] <= row_expired;
-    end
-    for (int b = 0; b < 4; b++) begin
-      if (place[0])
-        rb_key[0][b] <= {key_rdata[b][27:25], key_rdata[b][23:0]};
-      else if (pop)
-        rb_key[0][b] <= rb_key[1][b];
-      if (place[1])
-        rb_key[1][b] <= {key_rdata[b][27:25], key_rdata[b][23:0]};
+    for (int i = 0; i < ROWS; i++) begin
+      if (place[i]) begin
+        rb_row[i] <= pending_row;
+        rb_send[i] <= row_used & ~row_expired;
+        rb_old[i] <= row_expired;
+        rb_key[i] <= row_key;
+      end else if (pop) begin
+        rb_row[i] <= up_row[i];
+        rb_send[i] <= up_send[i];
+        rb_old[i] <= up_old[i];
+        rb_key[i] <= up_key[i];
+      end else if (i == 0) begin
+        rb_send[i] <= send_left;
+        rb_old[i] <= old_left;
+      end
     end
   end
 
@@ -329,7 +338,7 @@ module vta_drain (
 
   // checks
   a_row_buffer_room: assert property (@(posedge clk) disable iff (!rst_n)
-    push |-> kept_valid != 2'b11);
+    push |-> !(&kept_valid));
 
   // a slot read while the output moves leaves the east edge 3 edges later
   a_drain_latency: assert property (@(posedge clk) disable iff (!rst_n)
