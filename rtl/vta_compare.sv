@@ -78,8 +78,8 @@ module vta_compare (
 
   assign active = compare_valid && !cancel;
 
-  // queued words replace the bank words; the row compare runs beside the
-  // bank read, from registered rows
+  // queued words replace the bank words, and the row compares run beside
+  // the bank read from registered rows
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       queued[b] = '0;
@@ -95,8 +95,8 @@ module vta_compare (
     end
   end
 
-  // first empty slot in probe order, which starts at bank offset; the
-  // order masks come from the registered offset, beside the bank read
+  // first empty slot in probe order from bank offset, with order masks
+  // taken from the registered offset beside the bank read
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       for (int c = 0; c < 4; c++)

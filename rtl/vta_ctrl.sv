@@ -95,7 +95,7 @@ module vta_ctrl (
     endcase
   end
 
-  // retirement: no voxel in flight and every key word written
+  // drain start once no voxel is in flight and every key word is written
   assign drain_start = state == PRIOR_RETIRE && buffer_empty && queue_empty;
 
   // live count of valid unexpired slots

@@ -20,8 +20,8 @@ module vta_fop #(
   output logic            issue_merge
 );
 
-  // one queue in claim order; an operation waits only for older operations of
-  // its own bank, so the queue acts as one queue per bank
+  // one queue in claim order, in which an operation waits only for older
+  // operations of its own bank, so it acts as one queue per bank
   logic [IFB_DEPTH-1:0]      valid;
   logic [IFB_DEPTH-1:0][1:0] bank;
   logic [IFB_DEPTH-1:0][7:0] row;
@@ -45,8 +45,8 @@ module vta_fop #(
   logic [IFB_DEPTH-1:0]      filled_below;
   logic [IFB_DEPTH-1:0]      place;
 
-  // a merge reads its bank, which is free unless the bank writes at this
-  // edge; a merge to the row being written takes the forwarded data instead
+  // a merge reads its bank, so it waits while the bank writes unless it goes
+  // to the row being written and takes the forwarded word
   always_comb begin
     for (int i = 0; i < IFB_DEPTH; i++) begin
       older_same[i] = 1'b0;

@@ -193,9 +193,9 @@ module vta_issue #(
     end
   end
 
-  // a claim that changes the word of a slot with a queued word updates it
-  // in place, else it takes the lowest free entry; a word updated at the edge
-  // it is written stays queued with the new value and is written again
+  // a changed word updates the queued word of its slot in place or takes the
+  // lowest free entry. A word updated at the edge at which it is written stays
+  // queued with the new value and is written again.
   for (genvar b = 0; b < 4; b++) begin : g_queue
     logic       claim_hit;
     logic       claim_new;

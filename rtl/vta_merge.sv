@@ -42,9 +42,9 @@ module vta_merge (
       writing <= op_valid;
   end
 
-  // the forwarding register holds the bank's last written word, so a merge
-  // to that row never reads the macro right after its write; an operation
-  // issued while the bank writes always goes to the row being written
+  // the forwarding register holds the last word written with its row, so a
+  // merge to that row never reads the macro right after its write. A merge
+  // issued while the bank writes always goes to the row being written.
   assign forward_hit = writing || forward_row == op_row;
 
   always_ff @(posedge clk) begin
