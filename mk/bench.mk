@@ -1,0 +1,54 @@
+# top-level testbench in Verilator
+BENCH_DIR := $(BUILD)/bench
+BENCH_TOP := vta_tb
+BENCH_THREADS ?= 4
+BENCH_PERIOD_NS ?= 1.25
+BENCH_SOURCES := tb/vta_tb_pkg.sv tb/vta_tb.sv
+BENCH_MODELS := tb/models/icg_model.sv $(BENCH_DIR)/fakeram7_256x32.v $(BENCH_DIR)/fakeram7_256x256.v
+BENCH_RTL ?= $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+BENCH_RUNS ?= test=workload test=random test=collisions test=overflow test=ages test=range test=empty \
+  test=backpressure test=pose_per_tile test=core_reset test=pclk_reset test=random,seed=2
+BENCH_KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
+BENCH_BINARY := $(BENCH_DIR)/obj/$(BENCH_TOP)
+
+.PHONY: bench bench-build bench-run
+
+bench: bench-run
+
+bench-build: $(BENCH_BINARY)
+
+# the kit model ORs each write into the old word, so the copy writes the new word alone
+$(BENCH_DIR)/fakeram7_%.v: $(BENCH_KIT_VERILOG)/fakeram7_%.v
+	mkdir -p $(BENCH_DIR)
+	sed 's/(wd_in) | (mem\[addr_in\])/(wd_in)/' $< > $@.tmp
+	grep -q 'mem\[addr_in\] <= (wd_in);' $@.tmp
+	mv $@.tmp $@
+
+$(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_RTL)
+	mkdir -p $(BENCH_DIR)/obj
+	verilator --binary --timing -j $(BENCH_THREADS) --top-module $(BENCH_TOP) --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
+	  $(BENCH_MODELS) $(filter %_pkg.sv,$(BENCH_SOURCES)) $(BENCH_RTL) $(filter-out %_pkg.sv,$(BENCH_SOURCES)) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -n 40 $(BENCH_DIR)/build.log; exit 1; }
+
+# a run passes when it exits 0, prints no error and its last own line is BENCH PASS
+bench-run: $(BENCH_BINARY)
+	mkdir -p $(BENCH_DIR)/logs
+	@passed=0; failed=0; start=$$(date +%s.%N); \
+	for run in $(BENCH_RUNS); do \
+	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)"; \
+	  log=$(BENCH_DIR)/logs/$$run.log; \
+	  t0=$$(date +%s.%N); \
+	  $(BENCH_BINARY) $$args > $$log 2>&1; rc=$$?; \
+	  t1=$$(date +%s.%N); \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '^%Error' -e 'Assertion failed' $$log; then \
+	    passed=$$((passed + 1)); verdict=pass; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAIL; \
+	  fi; \
+	  printf '%-28s %-4s %6.2f s  %s\n' "$$run" "$$verdict" "$$(echo "$$t1 - $$t0" | bc)" "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	done; \
+	printf 'all runs %.2f s\n' "$$(echo "$$(date +%s.%N) - $$start" | bc)"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
