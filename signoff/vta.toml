@@ -53,6 +53,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL leaves scan_in unread and ties scan_out low"
 
+# inputs that the specification leaves unread
+[[allow]]
+what = "unread_input"
+names = ["s_cur_tdata[283]", "s_cur_tdata[284]", "s_cur_tdata[285]", "s_cur_tdata[286]", "s_cur_tdata[287]",
+         "s_prior_tdata[283]", "s_prior_tdata[284]", "s_prior_tdata[285]", "s_prior_tdata[286]", "s_prior_tdata[287]"]
+reason = "tdata bits 287 to 283 are reserved and ignored on input"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave starts an access on psel alone, so penable carries nothing it needs"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned and the two low address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+         "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable field lies above bit 23, so the top write data byte is never stored"
+
 # resets
 [[crossing]]
 scheme = "other"
