@@ -1,0 +1,52 @@
+export FLOW_SCRIPTS := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+# design
+export DESIGN_NAME = vta
+export DESIGN_NICKNAME = vta
+export PLATFORM = asap7
+export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
+export SDC_FILE = $(FLOW_SDC)
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# libraries and corners
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# macros
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_HALO = 2.0
+export KEY_CHANNEL_WIDTH = 10.0
+export FEATURE_CHANNEL_WIDTH = 20.0
+export EAST_COLUMN_WIDTH = 9.0
+export WEST_COLUMN_MIN_WIDTH = 12.0
+export MACRO_ROWS_HALO_X = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+
+# taps and power grid
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export TAP_DISTANCE = 25
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# pins
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export PLACE_PINS_ARGS = -exclude bottom:*
+
+# placement
+export PLACE_DENSITY = 0.60

@@ -1,0 +1,101 @@
+proc scan_twin { master_name } {
+  if { [regexp {^DFFHQN?x(\d)_(ASAP7_75t_\w+)$} $master_name -> drive flavor] } {
+    return "SDFHx${drive}_$flavor"
+  }
+  return ""
+}
+
+proc is_flop { inst } {
+  set name [[$inst getMaster] getName]
+  expr { [scan_twin $name] ne "" || [string match SDFH* $name] }
+}
+
+proc is_macro { inst } {
+  expr { [[$inst getMaster] getType] eq "BLOCK" }
+}
+
+proc microns { dbu } {
+  expr { double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron] }
+}
+
+proc dbu { microns } {
+  expr { round($microns * [[ord::get_db_block] getDbUnitsPerMicron]) }
+}
+
+# instance terminal by pin name
+proc pin_of { inst name } {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getName] eq $name } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc output_iterm { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc driver_iterm { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# passes buffers, inverters and clock gates on the way to the port that drives a net
+proc source_port { net } {
+  for { set depth 0 } { $net ne "NULL" && $depth < 64 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_iterm $net]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(BUF|INV|HB|CKINV)} $master] } {
+      set net [[pin_of $inst A] getNet]
+    } elseif { [string match ICG* $master] } {
+      set net [[pin_of $inst CLK] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# flops whose D a net reaches, through buffers and inverters
+proc fanout_flops { net } {
+  set flops {}
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [is_flop $inst] && [[$iterm getMTerm] getName] eq "D" } {
+        lappend flops $inst
+      } elseif { [regexp {^(BUF|INV|HB)} $master] } {
+        set next [[output_iterm $inst] getNet]
+        if { $next ne "NULL" } {
+          lappend nets $next
+        }
+      }
+    }
+  }
+  return $flops
+}

@@ -1,0 +1,35 @@
+FLOW_DIR ?= $(BUILD)/flow
+FLOW_NETLIST ?= $(BUILD)/synth/vta.v
+FLOW_SDC ?= constraints/vta.sdc
+FLOW_CONFIG := $(CURDIR)/flow/config.mk
+FLOW_RESULTS = $(FLOW_DIR)/results/asap7/vta/base
+FLOW_LOGS = $(FLOW_DIR)/logs/asap7/vta/base
+
+# stock flow from the synthesized netlist
+# make is told that the netlist and constraints are up to date, so it starts at the floorplan
+FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=$(NUM_THREADS) \
+  FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
+  -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
+
+.PHONY: place picture floorplan-check floorplan-check-test
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+# any change starts again from the netlist, since make is told to take it as it is
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(BUILD)/grade/grade.tcl \
+  $(wildcard flow/*.tcl) flow/config.mk
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
+	$(FLOW_MAKE) place
+
+# placed layout for the early sign-off run and the checks
+$(FLOW_DIR)/vta_placed.def: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@)
+
+place: $(FLOW_DIR)/vta_placed.def
