@@ -23,6 +23,7 @@ export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.6667
 export CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -50,3 +51,8 @@ export PLACE_PINS_ARGS = -exclude bottom:*
 
 # placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export SCAN_CORE_CLOCK = clk_core
+export SCAN_APB_CLOCK = pclk
+export SCAN_RESET_PORTS = rst_core_n presetn
