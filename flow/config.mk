@@ -29,6 +29,7 @@ export MAX_ROUTING_LAYER = M7
 
 # macros
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/check_macros.tcl
 export MACRO_HALO = 2.0
 export KEY_CHANNEL_WIDTH = 10.0
 export FEATURE_CHANNEL_WIDTH = 20.0
@@ -42,6 +43,7 @@ export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export TAP_DISTANCE = 25
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_supply.tcl
 
 # pins
 export IO_PLACER_H = M4 M6
@@ -52,6 +54,7 @@ export PLACE_PINS_ARGS = -exclude bottom:*
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/check_timing.tcl
 export SCAN_CHAINS = 16
 export SCAN_CORE_CLOCK = clk_core
 export SCAN_APB_CLOCK = pclk

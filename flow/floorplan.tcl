@@ -1,4 +1,5 @@
 source $::env(FLOW_SCRIPTS)/util.tcl
+source $::env(FLOW_SCRIPTS)/check_sdc.tcl
 
 # areas, with every flop at its scan twin
 set db [ord::get_db]
