@@ -49,7 +49,7 @@ $(MODEL_DIR)/rules/%.failed: model/table_protocol.m model/table_pipeline.m
 
 cycle-model:
 	mkdir -p $(MODEL_DIR)
-	$(MODEL_PYTHON) model/cycle.py | tee $(MODEL_DIR)/cycle.log
+	set -o pipefail; $(MODEL_PYTHON) model/cycle.py | tee $(MODEL_DIR)/cycle.log
 
 reference-check:
 	$(MODEL_PYTHON) model/test_reference.py
