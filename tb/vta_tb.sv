@@ -20,6 +20,7 @@ module vta_tb;
   typedef struct {
     beat_t b;
     int    tile;
+    int    gap;
   } queued_beat_t;
 
   typedef struct {
@@ -150,6 +151,9 @@ module vta_tb;
   int           init_cycles;
   bit           prior_blocked;
   int           user_beat_pct;
+  int           prior_fixed_gap;
+  bit           prior_head_armed;
+  int           prior_idle_left;
 
   // tile records
   longint      cur_first_cyc [MAX_TILES];
@@ -298,6 +302,8 @@ module vta_tb;
       s_prior_tvalid = 1'b0;
       cur_fire = 0;
       prior_fire = 0;
+      prior_head_armed = 0;
+      prior_idle_left = 0;
       cur_last_count = 0;
       prior_last_count = 0;
       out_last_count = 0;
@@ -350,12 +356,19 @@ module vta_tb;
         void'(prior_q.pop_front());
         s_prior_tvalid = 1'b0;
         prior_fire = 0;
+        prior_head_armed = 0;
       end
       if (s_prior_tvalid === 1'b1) begin
         return;
       end
       s_prior_tvalid = 1'b0;
-      if (prior_q.size() > 0 && rst_core_n === 1'b1 && !chance(prior_gap_pct)) begin
+      if (prior_q.size() > 0 && !prior_head_armed) begin
+        prior_head_armed = 1;
+        prior_idle_left = prior_q[0].gap;
+      end
+      if (prior_idle_left > 0) begin
+        prior_idle_left--;
+      end else if (prior_q.size() > 0 && rst_core_n === 1'b1 && !chance(prior_gap_pct)) begin
         s_prior_tvalid = 1'b1;
         s_prior_tdata = prior_q[0].b.data;
         s_prior_tlast = prior_q[0].b.last;
@@ -839,18 +852,21 @@ module vta_tb;
         queued_beat_t q;
         q.b = out_beats[i];
         q.tile = t;
+        q.gap = 0;
         exp_q.push_back(q);
       end
       foreach (cur_beats[i]) begin
         queued_beat_t q;
         q.b = cur_beats[i];
         q.tile = t;
+        q.gap = 0;
         cur_q.push_back(q);
       end
       foreach (prior_beats[i]) begin
         queued_beat_t q;
         q.b = prior_beats[i];
         q.tile = t;
+        q.gap = (i > 0) ? prior_fixed_gap : 0;
         prior_q.push_back(q);
       end
       if (sched_enabled) begin
@@ -1310,6 +1326,114 @@ module vta_tb;
       end
     endfunction
 
+    // features int8(base + step * c), as in the directed cases
+    static function automatic voxel_t case_voxel(int x, int y, int z, int age, int base, int step);
+      voxel_t v;
+      v = make_voxel(x, y, z, age);
+      for (int c = 0; c < 32; c++) begin
+        v.feat[8*c +: 8] = 8'(base + step * c);
+      end
+      return v;
+    endfunction
+
+    // the directed cases of the table models, with 0 to 4 idle cycles before each prior voxel
+    static task automatic directed_cases();
+      voxel_t cur[$];
+      voxel_t prior[$];
+      int first;
+      first = tiles_sent;
+      for (int gap = 0; gap < 5; gap++) begin
+        prior_fixed_gap = gap;
+
+        // falling ages
+        cur = {};
+        prior = {};
+        cur.push_back(case_voxel(140, 0, 0, 0, 69, 11));
+        prior.push_back(case_voxel(40, 0, 0, 2, -42, 11));
+        prior.push_back(case_voxel(40, 0, 0, 0, -5, 11));
+        prior.push_back(case_voxel(40, 0, 0, 1, 32, 11));
+        send_tile(cur, prior, 0, identity_pose());
+
+        // held compare
+        cur = {};
+        prior = {};
+        cur.push_back(case_voxel(40, 0, 0, 0, 44, 11));
+        cur.push_back(case_voxel(44, 0, 0, 0, 81, 11));
+        cur.push_back(case_voxel(48, 0, 0, 0, 118, 11));
+        prior.push_back(case_voxel(40, 0, 0, 1, -98, 11));
+        prior.push_back(case_voxel(44, 0, 0, 1, -61, 11));
+        prior.push_back(case_voxel(48, 0, 0, 1, -24, 11));
+        prior.push_back(case_voxel(32, 2, 0, 0, 87, 11));
+        send_tile(cur, prior, 0, identity_pose());
+
+        // hold and write
+        cur = {};
+        prior = {};
+        prior.push_back(case_voxel(40, 0, 0, 1, 16, 11));
+        prior.push_back(case_voxel(44, 0, 0, 2, 53, 11));
+        prior.push_back(case_voxel(40, 0, 0, 0, 90, 11));
+        prior.push_back(case_voxel(44, 0, 0, 0, 127, 11));
+        prior.push_back(case_voxel(40, 0, 0, 0, -92, 11));
+        send_tile(cur, prior, 0, identity_pose());
+
+        // merge behind merge
+        cur = {};
+        prior = {};
+        cur.push_back(case_voxel(40, 0, 0, 0, -126, 11));
+        prior.push_back(case_voxel(40, 0, 0, 1, -128, 7));
+        prior.push_back(case_voxel(40, 0, 0, 1, -83, 7));
+        prior.push_back(case_voxel(40, 0, 0, 1, -38, 7));
+        prior.push_back(case_voxel(40, 0, 0, 1, 7, 7));
+        send_tile(cur, prior, 0, identity_pose());
+
+        // write and update
+        cur = {};
+        prior = {};
+        cur.push_back(case_voxel(40, 0, 0, 0, 35, 11));
+        prior.push_back(case_voxel(44, 1, 0, 2, -110, 11));
+        prior.push_back(case_voxel(44, 1, 0, 0, 72, 11));
+        send_tile(cur, prior, 0, identity_pose());
+        cur = {};
+        prior = {};
+        cur.push_back(case_voxel(40, 0, 0, 0, -107, 11));
+        prior.push_back(case_voxel(44, 1, 0, 6, -104, 11));
+        prior.push_back(case_voxel(44, 1, 0, 5, 115, 11));
+        prior.push_back(case_voxel(44, 1, 0, 4, 78, 11));
+        prior.push_back(case_voxel(44, 1, 0, 3, 41, 11));
+        prior.push_back(case_voxel(44, 1, 0, 2, 4, 11));
+        prior.push_back(case_voxel(44, 1, 0, 1, -33, 11));
+        prior.push_back(case_voxel(44, 1, 0, 0, -70, 11));
+        send_tile(cur, prior, 0, identity_pose());
+      end
+      prior_fixed_gap = 0;
+
+      // second window claim, both tiles, and second window replay
+      cur = {};
+      prior = {};
+      cur.push_back(case_voxel(40, 0, 0, 0, -128, 11));
+      cur.push_back(case_voxel(41, 0, 0, 0, -91, 11));
+      cur.push_back(case_voxel(42, 0, 0, 0, -54, 11));
+      cur.push_back(case_voxel(43, 0, 0, 0, -17, 11));
+      cur.push_back(case_voxel(44, 0, 0, 0, 20, 11));
+      cur.push_back(case_voxel(45, 0, 0, 0, -14, 11));
+      cur.push_back(case_voxel(44, 1, 0, 0, 60, 11));
+      send_tile(cur, prior, 0, identity_pose());
+      cur[5] = case_voxel(46, 1, 0, 0, 23, 11);
+      send_tile(cur, prior, 0, identity_pose());
+      cur = {};
+      cur.push_back(case_voxel(40, 0, 0, 0, -128, 11));
+      cur.push_back(case_voxel(41, 0, 0, 0, -91, 11));
+      cur.push_back(case_voxel(42, 0, 0, 0, -54, 11));
+      cur.push_back(case_voxel(43, 0, 0, 0, -17, 11));
+      cur.push_back(case_voxel(44, 1, 0, 0, 100, 11));
+      cur.push_back(case_voxel(40, 1, 0, 0, -119, 11));
+      send_tile(cur, prior, 0, identity_pose());
+      check_counters();
+      for (int t = first; t < tiles_sent; t++) begin
+        print_tile(t);
+      end
+    endtask
+
     static task automatic test_collisions();
       voxel_t cur[$];
       voxel_t prior[$];
@@ -1354,6 +1478,7 @@ module vta_tb;
       o1_chain(1022, prior, 2);
       send_tile(cur, prior, 0, identity_pose());
       check_counters();
+      directed_cases();
     endtask
 
     static task automatic test_overflow();
@@ -2153,6 +2278,7 @@ module vta_tb;
     burst_state = 0;
     hold_cur_last = 1;
     user_beat_pct = 0;
+    prior_fixed_gap = 0;
     tiles_sent = 0;
     last_progress = 0;
     prior_phase_tile = 0;
