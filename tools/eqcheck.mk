@@ -1,6 +1,6 @@
 EQ_DIR := $(BUILD)/eq
 EQ_THREADS ?= 4
-EQ_NETLIST ?= $(FLOW_DIR)/vta_placed.v
+EQ_NETLIST ?= $(EQ_DIR)/vta_placed.v
 
 .PHONY: eqcheck
 
@@ -8,5 +8,6 @@ EQ_NETLIST ?= $(FLOW_DIR)/vta_placed.v
 eqcheck: $(EQ_NETLIST)
 	tclsh tools/eqcheck.tcl $(EQ_DIR) $(EQ_NETLIST) $(SYNTH_DIR)/stages $(DESIGN_TOP) $(EQ_THREADS) $(RTL_FILES)
 
-$(FLOW_DIR)/vta_placed.v: $(FLOW_RESULTS)/3_place.odb
+$(EQ_DIR)/vta_placed.v: $(FLOW_RESULTS)/3_place.odb
+	mkdir -p $(@D)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl ODB_FILE=$(abspath $<) VERILOG_FILE=$(abspath $@)
