@@ -46,15 +46,16 @@ set band_y [expr { $core_lly + ($core_ury - $core_lly - $band_height) / 2 }]
 set band_y [expr { round($band_y / $band_grid) * $band_grid }]
 
 # columns from the east edge: east column, pair B, pair A, key block
+# Banks that meet back to back abut exactly, the others start on a site.
 set site_width 0.054
 proc snap { x } {
   expr { floor($x / $::site_width + 1e-6) * $::site_width }
 }
 set feature_x(3) [snap [expr { $core_urx - $::env(EAST_COLUMN_WIDTH) - $feature_width }]]
 set feature_x(2) [snap [expr { $feature_x(3) - $::env(FEATURE_CHANNEL_WIDTH) - $feature_width }]]
-set feature_x(1) [snap [expr { $feature_x(2) - $feature_width }]]
+set feature_x(1) [expr { $feature_x(2) - $feature_width }]
 set feature_x(0) [snap [expr { $feature_x(1) - $::env(FEATURE_CHANNEL_WIDTH) - $feature_width }]]
-set key_east_x [snap [expr { $feature_x(0) - $key_width }]]
+set key_east_x [expr { $feature_x(0) - $key_width }]
 set key_west_x [snap [expr { $key_east_x - $::env(KEY_CHANNEL_WIDTH) - $key_width }]]
 set west_column [expr { $key_west_x - $core_llx }]
 if { $west_column < $::env(WEST_COLUMN_MIN_WIDTH) } {

@@ -33,3 +33,25 @@ $(FLOW_DIR)/vta_placed.def: $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@)
 
 place: $(FLOW_DIR)/vta_placed.def
+
+# layout picture, drawn by openroad from the placed DEF
+picture: $(FLOW_DIR)/vta_placed.png
+
+$(FLOW_DIR)/vta_placed.png: $(FLOW_DIR)/vta_placed.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) \
+	  openroad -no_splash -exit flow/picture.tcl < /dev/null
+
+# floorplan and scan targets held against the placed design and the settings
+FLOORPLAN_CHECK = CHECK_DEF=$(abspath $(FLOW_DIR)/vta_placed.def) CHECK_CONFIG=$(CURDIR)/flow/config.mk \
+  $(OPENROAD_EXE) -exit -no_splash scripts/check_floorplan.tcl
+
+floorplan-check: $(FLOW_DIR)/vta_placed.def
+	$(FLOORPLAN_CHECK)
+
+# the check must fail on the faults of the test case, each of them named
+floorplan-check-test: $(FLOW_DIR)/vta_placed.def
+	! CHECK_EDIT=$(CURDIR)/tests/cases/floorplan_fault.tcl $(FLOORPLAN_CHECK) > $(FLOW_DIR)/floorplan_fault.log 2>&1
+	cat $(FLOW_DIR)/floorplan_fault.log
+	while read -r expected; do \
+	  grep -Eq "^FAIL .*$$expected" $(FLOW_DIR)/floorplan_fault.log || { echo "not reported: $$expected"; exit 1; }; \
+	done < tests/cases/floorplan_fault.expected
