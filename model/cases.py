@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the directed cases of the table's ordering hazards to tests/cases,
-with the expected results of the reference model."""
 
 import json
 import os

@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Cycle model of one standard tile through the VTA pipeline. It is a model:
-it counts cycles by the rules of bank issue, compare, key write queues,
-feature queues, merge units and drain, and is not the RTL."""
 
 import argparse
 import random

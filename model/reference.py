@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Reference model of one VTA tile: voxels are processed one at a time, every
-current voxel in arrival order and then every prior voxel in arrival order."""
 
 import argparse
 import json

@@ -1,6 +1,3 @@
--- cycle-by-cycle model of bank issue, key compare, key write queues, feature
--- queues and merge units; one rule is one clock cycle
-
 const
   BANKS: 2;
   ROWS: 2;

@@ -1,6 +1,3 @@
--- hash table message protocol: probes, claims, queued key words, key write
--- cycles, feature operations and drain, with messages interleaved freely
-
 const
   BANKS: 2;
   ROWS: 2;

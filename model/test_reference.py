@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Worked cases of the table semantics, checked against the reference model,
-and the expected results stored in the case files."""
 
 import glob
 import json
