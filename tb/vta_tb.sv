@@ -1,9 +1,9 @@
 module vta_tb;
 
-  import vta_tb_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import vta_tb_pkg::*;
 
   localparam int MAX_TILES = 256;
   localparam int MAX_ERRORS = 20;
@@ -214,7 +214,7 @@ module vta_tb;
       run_over = 1;
       $display("---- %s checks", test_name);
       foreach (check_count[name]) begin
-        $display("CHECK %-46s %0d", name, check_count[name]);
+        $display("CHECK %s: %0d", name, check_count[name]);
       end
       $display("%0d errors", errors);
       if (errors == 0) begin
@@ -339,15 +339,15 @@ module vta_tb;
       s_cur_tvalid = 1'b0;
       if (cur_q.size() > 0 && rst_core_n === 1'b1
           && !(hold_cur_last && cur_q[0].b.last && cur_q[0].tile > cur_allow_last)
-          && !chance(cur_gap_pct)) begin
+          && !engine_chance(cur_gap_pct)) begin
         s_cur_tvalid = 1'b1;
         s_cur_tdata = cur_q[0].b.data;
         s_cur_tlast = cur_q[0].b.last;
         s_cur_tuser = cur_q[0].b.user;
-      end else if (chance(25)) begin
-        s_cur_tdata = rand_word();
-        s_cur_tlast = rand32() % 2 == 0;
-        s_cur_tuser = rand32() % 2 == 0;
+      end else if (engine_chance(25)) begin
+        s_cur_tdata = engine_word();
+        s_cur_tlast = engine32() % 2 == 0;
+        s_cur_tuser = engine32() % 2 == 0;
       end
     endfunction
 
@@ -368,15 +368,15 @@ module vta_tb;
       end
       if (prior_idle_left > 0) begin
         prior_idle_left--;
-      end else if (prior_q.size() > 0 && rst_core_n === 1'b1 && !chance(prior_gap_pct)) begin
+      end else if (prior_q.size() > 0 && rst_core_n === 1'b1 && !engine_chance(prior_gap_pct)) begin
         s_prior_tvalid = 1'b1;
         s_prior_tdata = prior_q[0].b.data;
         s_prior_tlast = prior_q[0].b.last;
         s_prior_tuser = prior_q[0].b.user;
-      end else if (chance(25)) begin
-        s_prior_tdata = rand_word();
-        s_prior_tlast = rand32() % 2 == 0;
-        s_prior_tuser = rand32() % 2 == 0;
+      end else if (engine_chance(25)) begin
+        s_prior_tdata = engine_word();
+        s_prior_tlast = engine32() % 2 == 0;
+        s_prior_tuser = engine32() % 2 == 0;
       end
     endfunction
 
@@ -388,11 +388,11 @@ module vta_tb;
         mode = out_mode[exp_q[0].tile];
       end
       if (mode <= 100) begin
-        m_out_tready = chance(mode);
+        m_out_tready = engine_chance(mode);
       end else if (mode == 101) begin
         if (burst_left <= 0) begin
           burst_state = !burst_state;
-          burst_left = rand_range(1, burst_state ? 40 : 70);
+          burst_left = 1 + int'(engine32() % (burst_state ? 40 : 70));
         end
         burst_left--;
         m_out_tready = burst_state;
@@ -629,7 +629,7 @@ module vta_tb;
       apb_penable = 1'b0;
       apb_pwrite = write;
       apb_paddr = addr;
-      apb_pwdata = write ? wdata : rand32();
+      apb_pwdata = write ? wdata : apb32();
       r.setup_pcycle = pcycle + 1;
       r.normal = (presetn === 1'b1 && preset_high_edges >= 4 && rst_core_n === 1'b1 && pcore_high_edges >= 4);
       @(negedge pclk);
@@ -741,16 +741,16 @@ module vta_tb;
     static task automatic write_next_set(input pose_t p);
       for (int k = 0; k < 9; k++) begin
         if (p.rot[k] != next_pose.rot[k]) begin
-          reg_write(REG_ROT + 12'(4 * k), {16'(rand32()), p.rot[k]});
+          reg_write(REG_ROT + 12'(4 * k), {16'(apb32()), p.rot[k]});
         end
       end
       for (int i = 0; i < 3; i++) begin
         if (p.trans[i] != next_pose.trans[i]) begin
-          reg_write(REG_TRANS + 12'(4 * i), {8'(rand32()), p.trans[i]});
+          reg_write(REG_TRANS + 12'(4 * i), {8'(apb32()), p.trans[i]});
         end
       end
       if (p.age_limit != next_pose.age_limit) begin
-        reg_write(REG_AGE_LIMIT, {29'(rand32()), p.age_limit});
+        reg_write(REG_AGE_LIMIT, {29'(apb32()), p.age_limit});
       end
       next_pose = p;
     endtask
@@ -988,6 +988,20 @@ module vta_tb;
       end
     endfunction
 
+    // random draws one per statement, since argument order is free
+    static function automatic voxel_t rand_voxel(int x_low, int x_high, int y_low, int y_high, int z_low, int z_high,
+                                                 int age_low, int age_high);
+      int x;
+      int y;
+      int z;
+      int age;
+      x = rand_range(x_low, x_high);
+      y = rand_range(y_low, y_high);
+      z = rand_range(z_low, z_high);
+      age = rand_range(age_low, age_high);
+      return make_voxel(x, y, z, age);
+    endfunction
+
     static function automatic voxel_t again(voxel_t v, int age);
       voxel_t a;
       a = v;
@@ -1012,7 +1026,7 @@ module vta_tb;
       prior = {};
       while (cur.size() < 384) begin
         voxel_t v;
-        v = make_voxel(rand_range(0, 255), rand_range(0, 255), rand_range(0, 255), rand_range(0, 7));
+        v = rand_voxel(0, 255, 0, 255, 0, 255, 0, 7);
         if (!used.exists(int'(voxel_key(v)))) begin
           used[int'(voxel_key(v))] = 1;
           cur.push_back(v);
@@ -1034,7 +1048,7 @@ module vta_tb;
       end
       while (prior.size() < 384) begin
         voxel_t v;
-        v = make_voxel(rand_range(0, 255), rand_range(0, 255), rand_range(0, 255), rand_range(0, 2));
+        v = rand_voxel(0, 255, 0, 255, 0, 255, 0, 2);
         if (!used.exists(int'(voxel_key(v)))) begin
           used[int'(voxel_key(v))] = 1;
           prior.push_back(v);
@@ -1055,16 +1069,19 @@ module vta_tb;
       ox = rand_range(0, 256 - box);
       oy = rand_range(0, 256 - box);
       oz = rand_range(0, 256 - box);
+      n_cur = (n_cur < 0) ? 0 : n_cur;
+      n_prior = (n_prior < 0) ? 0 : n_prior;
       for (int i = 0; i < n_prior; i++) begin
         voxel_t v;
         bit [7:0] tx;
         bit [7:0] ty;
         bit [7:0] tz;
         if (i > 0 && chance(dup_pct)) begin
-          v = again(prior[rand_range(0, i - 1)], rand_range(0, max_age));
+          int pick;
+          pick = rand_range(0, i - 1);
+          v = again(prior[pick], rand_range(0, max_age));
         end else begin
-          v = make_voxel(ox + rand_range(0, box - 1), oy + rand_range(0, box - 1), oz + rand_range(0, box - 1),
-                         rand_range(0, max_age));
+          v = rand_voxel(ox, ox + box - 1, oy, oy + box - 1, oz, oz + box - 1, 0, max_age);
         end
         prior.push_back(v);
         if (cur.size() < n_cur && chance(match_pct) && pose_apply(pose, v.x, v.y, v.z, tx, ty, tz)) begin
@@ -1073,10 +1090,11 @@ module vta_tb;
       end
       while (cur.size() < n_cur) begin
         if (cur.size() > 0 && chance(dup_pct)) begin
-          cur.push_back(again(cur[rand_range(0, cur.size() - 1)], rand_range(0, 7)));
+          int pick;
+          pick = rand_range(0, cur.size() - 1);
+          cur.push_back(again(cur[pick], rand_range(0, 7)));
         end else begin
-          cur.push_back(make_voxel(ox + rand_range(0, box - 1), oy + rand_range(0, box - 1),
-                                   oz + rand_range(0, box - 1), rand_range(0, 7)));
+          cur.push_back(rand_voxel(ox, ox + box - 1, oy, oy + box - 1, oz, oz + box - 1, 0, 7));
         end
       end
       shuffle_voxels(cur);
@@ -1101,18 +1119,21 @@ module vta_tb;
 
     static function automatic pose_t random_pose();
       int kind;
+      int r [12];
+      int limit;
       kind = rand_range(0, 6);
+      for (int i = 0; i < 12; i++) begin
+        r[i] = rand32();
+      end
+      limit = rand_range(0, 7);
       case (kind)
         0: return identity_pose();
-        1: return make_pose(ONE, 0, 0, 0, ONE, 0, 0, 0, ONE, rand_range(-3, 3) * ONE, rand_range(-3, 3) * ONE,
-                            rand_range(-2, 2) * ONE, rand_range(0, 7));
-        2: return make_pose(ONE, 0, 0, 0, ONE, 0, 0, 0, ONE, rand_range(-40000, 40000), rand_range(-40000, 40000),
-                            rand_range(-40000, 40000), rand_range(0, 7));
-        3: return rot_z_pose(0, ONE, rand_range(-8192, 8192), rand_range(-8192, 8192), rand_range(0, 7));
-        4: return rot_z_pose(14189, 8192, rand_range(-20000, 20000), rand_range(-20000, 20000), rand_range(0, 7));
-        5: return rot_x_pose(16135, -2845, rand_range(0, 7));
-        default: return make_pose(rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32(),
-                                  rand32(), rand32(), rand32(), rand32(), rand_range(0, 7));
+        1: return make_pose(ONE, 0, 0, 0, ONE, 0, 0, 0, ONE, (r[0] % 4) * ONE, (r[1] % 4) * ONE, (r[2] % 3) * ONE, limit);
+        2: return make_pose(ONE, 0, 0, 0, ONE, 0, 0, 0, ONE, r[0] % 40000, r[1] % 40000, r[2] % 40000, limit);
+        3: return rot_z_pose(0, ONE, r[0] % 8192, r[1] % 8192, limit);
+        4: return rot_z_pose(14189, 8192, r[0] % 20000, r[1] % 20000, limit);
+        5: return rot_x_pose(16135, -2845, limit);
+        default: return make_pose(r[0], r[1], r[2], r[3], r[4], r[5], r[6], r[7], r[8], r[9], r[10], r[11], limit);
       endcase
     endfunction
 
@@ -1182,13 +1203,24 @@ module vta_tb;
       user_beat_pct = 5;
       for (int t = 0; t < 12; t++) begin
         bit commit;
+        int n_cur;
+        int n_prior;
+        int box;
         commit = chance(60);
-        p = commit ? random_pose() : model_pose;
+        p = model_pose;
+        if (commit) begin
+          p = random_pose();
+        end
         cur_gap_pct = rand_range(0, 40);
         prior_gap_pct = rand_range(0, 40);
-        default_out_mode = chance(50) ? 100 : rand_range(30, 95);
-        gen_box_tile(chance(10) ? 0 : rand_range(1, 200), chance(10) ? 0 : rand_range(1, 200), rand_range(4, 40), p,
-                     40, 20, 7, cur, prior);
+        default_out_mode = rand_range(30, 130);
+        if (default_out_mode > 95) begin
+          default_out_mode = 100;
+        end
+        n_cur = rand_range(-20, 200);
+        n_prior = rand_range(-20, 200);
+        box = rand_range(4, 40);
+        gen_box_tile(n_cur, n_prior, box, p, 40, 20, 7, cur, prior);
         send_tile(cur, prior, commit, p);
         if (t == 5) begin
           check_counters();
@@ -1520,7 +1552,7 @@ module vta_tb;
       end
       shuffle_voxels(cur);
       for (int i = 0; i < 16; i++) begin
-        cur.push_back(make_voxel(rand_range(0, 255), rand_range(0, 255), rand_range(1, 255), 0));
+        cur.push_back(rand_voxel(0, 255, 0, 255, 1, 255, 0, 0));
       end
       while (prior.size() < 64) begin
         int i;
@@ -1531,7 +1563,7 @@ module vta_tb;
         end
       end
       for (int i = 0; i < 16; i++) begin
-        prior.push_back(make_voxel(rand_range(0, 255), rand_range(0, 255), rand_range(1, 255), rand_range(0, 7)));
+        prior.push_back(rand_voxel(0, 255, 0, 255, 1, 255, 0, 7));
       end
       shuffle_voxels(prior);
       send_tile(cur, prior, 0, identity_pose());
@@ -1609,7 +1641,7 @@ module vta_tb;
       end
       prior.push_back(make_voxel(5, 7, 9, 0));
       for (int i = 0; i < 40; i++) begin
-        prior.push_back(make_voxel(rand_range(0, 255), rand_range(0, 255), rand_range(0, 255), rand_range(0, 3)));
+        prior.push_back(rand_voxel(0, 255, 0, 255, 0, 255, 0, 3));
       end
       foreach (prior[i]) begin
         bit [7:0] tx;
@@ -1620,7 +1652,7 @@ module vta_tb;
         end
       end
       for (int i = 0; i < 10; i++) begin
-        cur.push_back(make_voxel(rand_range(0, 255), rand_range(0, 255), rand_range(0, 255), 0));
+        cur.push_back(rand_voxel(0, 255, 0, 255, 0, 255, 0, 0));
       end
       shuffle_voxels(prior);
     endfunction
@@ -1640,8 +1672,18 @@ module vta_tb;
       poses.push_back(rot_x_pose(11585, 11585, 3));
       poses.push_back(make_pose(-ONE, 0, 0, 0, ONE, 0, 0, 0, -ONE, 254 * ONE, 0, 255 * ONE, 3));
       poses.push_back(make_pose(ONE, 0, 0, 0, ONE, 0, 0, 0, ONE, 0, 0, 300 * ONE, 3));
-      poses.push_back(make_pose(rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32(),
-                                rand32(), rand32(), rand32(), rand32(), 3));
+      begin
+        pose_t p;
+        p = random_pose();
+        p.age_limit = 3'd3;
+        for (int k = 0; k < 9; k++) begin
+          p.rot[k] = 16'(rand32());
+        end
+        for (int i = 0; i < 3; i++) begin
+          p.trans[i] = 24'(rand32());
+        end
+        poses.push_back(p);
+      end
       poses.push_back(make_pose(ONE, 0, 0, 0, ONE, 0, 0, 0, ONE, 32'hFE9000, 0, 0, 3));
       poses.push_back(make_pose(ONE, 0, 0, 0, ONE, 0, 0, 0, ONE, 32'hFEA000, 0, 0, 3));
       foreach (poses[i]) begin

@@ -44,21 +44,50 @@ package vta_tb_pkg;
   // routines are class methods so that each is compiled once
   class vta_tb_common;
 
-    // random numbers, splitmix64
+    // random numbers, splitmix64; the stream engine and the apb master draw from their own
+    // states, so the stimulus does not depend on the order of processes in a time step
     static longint unsigned rng_state;
+    static longint unsigned engine_state;
+    static longint unsigned apb_state;
 
-    static function automatic void rng_seed(longint unsigned seed);
-      rng_state = seed ^ 64'h5DEECE66D1234567;
-    endfunction
-
-    static function automatic bit [31:0] rand32();
+    static function automatic bit [31:0] mix(inout longint unsigned state);
       longint unsigned z;
-      rng_state = rng_state + 64'h9E3779B97F4A7C15;
-      z = rng_state;
+      state = state + 64'h9E3779B97F4A7C15;
+      z = state;
       z = (z ^ (z >> 30)) * 64'hBF58476D1CE4E5B9;
       z = (z ^ (z >> 27)) * 64'h94D049BB133111EB;
       z = z ^ (z >> 31);
       return z[63:32];
+    endfunction
+
+    static function automatic void rng_seed(longint unsigned seed);
+      rng_state = seed ^ 64'h5DEECE66D1234567;
+      engine_state = seed ^ 64'h0123456789ABCDEF;
+      apb_state = seed ^ 64'hFEDCBA9876543210;
+    endfunction
+
+    static function automatic bit [31:0] rand32();
+      return mix(rng_state);
+    endfunction
+
+    static function automatic bit [31:0] engine32();
+      return mix(engine_state);
+    endfunction
+
+    static function automatic bit [31:0] apb32();
+      return mix(apb_state);
+    endfunction
+
+    static function automatic bit engine_chance(int percent);
+      return (engine32() % 100) < percent;
+    endfunction
+
+    static function automatic bit [287:0] engine_word();
+      bit [287:0] w;
+      for (int i = 0; i < 9; i++) begin
+        w[32*i +: 32] = engine32();
+      end
+      return w;
     endfunction
 
     static function automatic int rand_range(int low, int high);
@@ -191,14 +220,22 @@ package vta_tb_pkg;
       b = {};
       if (v.size() == 0) begin
         beat_t e;
-        e.data = junk ? rand_word() : '0;
+        e.data = '0;
+        if (junk) begin
+          e.data = rand_word();
+        end
         e.last = 1'b1;
         e.user = 1'b1;
         b.push_back(e);
         return;
       end
       foreach (v[i]) begin
-        b.push_back(voxel_beat(v[i], i == v.size() - 1, junk ? 5'(rand32()) : 5'd0));
+        bit [4:0] reserved;
+        reserved = '0;
+        if (junk) begin
+          reserved = 5'(rand32());
+        end
+        b.push_back(voxel_beat(v[i], i == v.size() - 1, reserved));
       end
     endfunction
 
