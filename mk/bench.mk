@@ -11,6 +11,11 @@ BENCH_RUNS ?= test=workload test=random test=collisions test=overflow test=ages 
 BENCH_KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
 BENCH_BINARY := $(BENCH_DIR)/obj/$(BENCH_TOP)
 
+# e.g. a random start: BENCH_DIR=build/bench/random BENCH_VERILATOR_FLAGS='--x-initial unique'
+# BENCH_RUN_FLAGS='+verilator+rand+reset+2 +verilator+seed+5'
+BENCH_VERILATOR_FLAGS ?=
+BENCH_RUN_FLAGS ?=
+
 .PHONY: bench bench-build bench-run
 
 bench: bench-run
@@ -26,7 +31,7 @@ $(BENCH_DIR)/fakeram7_%.v: $(BENCH_KIT_VERILOG)/fakeram7_%.v
 
 $(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_RTL)
 	mkdir -p $(BENCH_DIR)/obj
-	verilator --binary --timing -j $(BENCH_THREADS) --top-module $(BENCH_TOP) --timescale 1ns/1ps \
+	verilator --binary --timing -j $(BENCH_THREADS) --top-module $(BENCH_TOP) --timescale 1ns/1ps $(BENCH_VERILATOR_FLAGS) \
 	  -Wno-fatal -Wno-lint -Wno-style -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
 	  $(BENCH_MODELS) $(filter %_pkg.sv,$(BENCH_SOURCES)) $(BENCH_RTL) $(filter-out %_pkg.sv,$(BENCH_SOURCES)) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -n 40 $(BENCH_DIR)/build.log; exit 1; }
@@ -39,7 +44,7 @@ bench-run: $(BENCH_BINARY)
 	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)"; \
 	  log=$(BENCH_DIR)/logs/$$run.log; \
 	  t0=$$(date +%s.%N); \
-	  $(BENCH_BINARY) $$args > $$log 2>&1; rc=$$?; \
+	  $(BENCH_BINARY) $$args $(BENCH_RUN_FLAGS) > $$log 2>&1; rc=$$?; \
 	  t1=$$(date +%s.%N); \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '^%Error' -e 'Assertion failed' $$log; then \
