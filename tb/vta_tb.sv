@@ -2163,6 +2163,33 @@ module vta_tb;
         first_cycle_trial(0, offset);
       end
 
+      // core reset in a current phase, and in a drain with part of the output sent
+      gen_standard_tile(keep_cur, keep_prior);
+      send_tile(keep_cur, keep_prior, 0, identity_pose());
+      t = tiles_sent - 1;
+      while (cur_first_cyc[t] < 0) begin
+        @(negedge pclk);
+      end
+      repeat (rand_range(10, 40)) begin
+        @(negedge pclk);
+      end
+      core_reset_pulse();
+      note("core resets in a current phase");
+      send_tile(keep_cur, keep_prior, 0, identity_pose());
+      t = tiles_sent - 1;
+      default_out_mode = 70;
+      while (out_first_cyc[t] < 0) begin
+        @(negedge pclk);
+      end
+      repeat (rand_range(5, 30)) begin
+        @(negedge pclk);
+      end
+      core_reset_pulse();
+      note("core resets in a drain");
+      default_out_mode = 100;
+      send_tile(keep_cur, keep_prior, 0, identity_pose());
+      check_counters();
+
       // still working
       gen_box_tile(100, 100, 14, identity_pose(), 50, 20, 5, cur, prior);
       send_tile(cur, prior, 1, next_pose);
@@ -2275,6 +2302,35 @@ module vta_tb;
       end
       check_counters();
       check_next_set();
+
+      // both resets at once, an access in the first pclk cycle after they end
+      for (int offset = 0; offset < 2; offset++) begin
+        rst_core_n = 1'b0;
+        presetn = 1'b0;
+        repeat (6) begin
+          @(negedge pclk);
+        end
+        rst_core_n = 1'b1;
+        presetn = 1'b1;
+        apb_access(offset == 0, REG_AGE_LIMIT, 32'd6, r, 1);
+        if (!r.done) begin
+          fail("access after both resets: no response");
+        end else if (r.slverr === 1'b1) begin
+          note("accesses right after both resets refused");
+        end else begin
+          if (offset == 0) begin
+            next_pose.age_limit = 3'd6;
+          end else if (r.rdata !== 32'd3) begin
+            fail($sformatf("read right after both resets returned %h", r.rdata));
+          end
+          note("accesses right after both resets served");
+        end
+        wait_init();
+        reg_expect(REG_AGE_LIMIT, {29'd0, next_pose.age_limit}, "AGE_LIMIT after both resets");
+        gen_box_tile(60, 60, 14, identity_pose(), 50, 20, 3, cur, prior);
+        send_tile(cur, prior, 0, identity_pose());
+        check_counters();
+      end
     endtask
 
   endclass
