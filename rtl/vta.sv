@@ -1,5 +1,5 @@
 module vta #(
-  parameter int IFB_DEPTH = 6
+  parameter int IFB_DEPTH = 7
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
