@@ -112,8 +112,8 @@ for {set chain 0} {$chain < 15} {incr chain} {
 set apb_scan_in [get_ports {scan_in[15]}]
 set apb_scan_out [get_ports {scan_out[15]}]
 
-# in func the scan ports carry nothing, and a zero outside delay keeps their paths timed without an exception
-set scan_budget [expr {$vta_mode eq "shift" ? 4000 : 0}]
+# in func the scan ports carry nothing and keep 40% of the period outside, as in shift
+set scan_budget [expr {$vta_mode eq "shift" ? 4000 : 500}]
 set_input_delay {*}$core -max $scan_budget $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max $scan_budget $core_scan_out

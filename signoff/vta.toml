@@ -36,6 +36,17 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# in func the scan ports carry nothing, and keep the share of the period that shift gives them
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
 [files]
 synth = "build/synth/vta.v"
 def = "build/flow/6_final.def"
