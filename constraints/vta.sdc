@@ -43,7 +43,7 @@ if {$vta_tree_built} {
 if {$vta_mode eq "func"} {
   # func mode: scan muxes select functional data and clock gates follow their enables
   set_case_analysis 0 [get_ports scan_en]
-  # func mode: reset synchronisers in the reset path
+  # func mode: reset synchronizers in the reset path
   set_case_analysis 0 [get_ports test_mode]
 } else {
   # shift mode: scan muxes select the chain and every clock gate is open
@@ -123,6 +123,7 @@ set_input_delay {*}$apb -min 0 $apb_scan_in
 set_output_delay {*}$apb -max $scan_budget $apb_scan_out
 set_output_delay {*}$apb -min 0 $apb_scan_out
 
+# scan_en, held by case analysis, falls under the scan budget in shift
 if {$vta_mode eq "shift"} {
   set_input_delay {*}$core -max 4000 [get_ports scan_en]
   set_input_delay {*}$core -min 0 [get_ports scan_en]
@@ -135,14 +136,14 @@ set_input_delay {*}$core 0 $rst_core
 set_input_delay {*}$apb 0 $rst_apb
 
 # both resets are asynchronous, and in func they reach only two-flop
-# synchronisers, so each is bounded to one core period
+# synchronizers, so each is bounded to one core period
 set_max_delay $core_period -ignore_clock_latency -from [list $rst_core $rst_apb]
 # an asynchronous reset has no hold relation to either clock
 set_false_path -hold -from [list $rst_core $rst_apb]
 
 # apb bridge
 # pclk and clk_core are asynchronous: request and acknowledge pass two-flop
-# synchronisers and the words beside them are held while those are high, so
+# synchronizers and the words beside them are held while those are high, so
 # each direction is bounded to one core period
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
 # no hold relation between asynchronous clocks

@@ -49,8 +49,8 @@ output_ns = [0.0, 0.5]
 
 [files]
 synth = "build/synth/vta.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "build/flow/vta_final.def"
+gds = "build/flow/vta_final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"
@@ -62,7 +62,7 @@ name = "fakeram7_256x256"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement; the RTL leaves scan_in unread and ties scan_out low"
+reason = "scan chains are stitched after global placement, and the RTL leaves scan_in unread and ties scan_out low"
 
 # inputs that the specification leaves unread
 [[allow]]
@@ -92,32 +92,32 @@ reason = "no writable field lies above bit 23, so the top write data byte is nev
 scheme = "other"
 modes = ["shift"]
 from = ["rst_core_n", "presetn"]
-reason = "test_mode bypasses both reset synchronisers in shift, and the tester holds the resets still while it shifts"
+reason = "test_mode bypasses both reset synchronizers in shift, and the tester holds the resets still while it shifts"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n", "presetn"]
-reason = "outside pins, asserted and released through two-flop reset synchronisers in each clock domain that they reset"
+reason = "outside pins, asserted and released through two-flop reset synchronizers in each clock domain that they reset"
 
 # apb bridge, pclk to clk_core
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.state[0]*"]
-reason = "the bridge request, a pclk register, passes a two-flop synchroniser in clk_core"
+reason = "the bridge request, a pclk register, passes a two-flop synchronizer in clk_core"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.addr*", "u_apb.wdata*", "u_apb.write*", "u_apb.seq*"]
-reason = "address, write data, direction and sequence bit stay still while the request is high, and the core takes them only after its synchronised request"
+reason = "address, write data, direction and sequence bit stay still while the request is high, and the core takes them only after its synchronized request"
 
 # apb bridge, clk_core to pclk
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.ack*"]
-reason = "the bridge acknowledge, a clk_core register, passes a two-flop synchroniser in pclk"
+reason = "the bridge acknowledge, a clk_core register, passes a two-flop synchronizer in pclk"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.rdata*", "u_regs.err*", "u_regs.seq*"]
-reason = "read data, response and returned sequence bit stay still while the acknowledge is high, and pclk takes them only after its synchronised acknowledge"
+reason = "read data, response and returned sequence bit stay still while the acknowledge is high, and pclk takes them only after its synchronized acknowledge"
