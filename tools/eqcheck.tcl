@@ -1,5 +1,5 @@
 # tclsh tools/eqcheck.tcl EQ_DIR NETLIST STAGES_DIR TOP THREADS RTL_FILES..
-# proves NETLIST, with scan stitched, against the RTL; exits with eqcheck's code
+# proves NETLIST, scan stitched, against the RTL and exits with the checker's code
 lassign $argv eq_dir netlist stages top threads
 set rtl_files [lrange $argv 5 end]
 

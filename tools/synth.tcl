@@ -33,8 +33,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# hierarchy groups the cells by unit; the reset and data synchronisers keep
-# their borders so that their flops and the test bypass stay cells of their own
+# hierarchy groups the cells by unit. The reset and data synchronizers keep
+# their borders, so that their flops and the test bypass stay cells of their own.
 if {$grouping eq "across"} {
   set_keep_hierarchy -all -across
   set_keep_hierarchy vta_reset_sync vta_sync
@@ -44,7 +44,8 @@ if {$grouping eq "across"} {
 
 read_rtl -top $top -ignore_assertions $rtl_files
 
-# the constraints read the grade and the port budget helper; each read opens one more folder
+# constraints in func, reading the grade and the port budget helper. Each read
+# opens one more folder to the confined constraints reader.
 set ::VTA_MODE func
 set ::env(VTA_GRADE) [file normalize $grade_dir/grade.tcl]
 read_sdc -read_dir /opt/signoff /opt/signoff/sdc.tcl
