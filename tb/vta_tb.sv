@@ -143,6 +143,7 @@ module vta_tb;
   int           cur_allow_last;
   bit           abandoned;
   longint       last_progress;
+  longint       last_stream_progress;
   bit           out_stall_prev;
   logic [289:0] out_prev;
   int           out_beat_index;
@@ -152,6 +153,10 @@ module vta_tb;
   bit           prior_blocked;
   int           user_beat_pct;
   int           prior_fixed_gap;
+  bit           cur_ready_seen;
+  int           drained_base;
+  bit           poll_run;
+  bit           poll_busy;
   bit           prior_head_armed;
   int           prior_idle_left;
 
@@ -189,6 +194,8 @@ module vta_tb;
 
   // apb master
   bit     apb_busy;
+  int     apb_next_ticket;
+  int     apb_serving;
   bit     apb_abort;
   bit     apb_in_access;
 
@@ -307,6 +314,8 @@ module vta_tb;
       cur_last_count = 0;
       prior_last_count = 0;
       out_last_count = 0;
+      drained_base = 0;
+      cur_ready_seen = 0;
       prior_last_at = -100000;
       out_stall_prev = 0;
       out_beat_index = 0;
@@ -446,6 +455,12 @@ module vta_tb;
         fail($sformatf("no transfer on any port for %0d cycles", HANG_CYCLES));
         end_run();
       end
+      if (cur_q.size() + prior_q.size() + exp_q.size() == 0) begin
+        last_stream_progress = edge_no;
+      end else if (edge_no - last_stream_progress > HANG_CYCLES) begin
+        fail($sformatf("beats waiting and no stream transfer for %0d cycles", HANG_CYCLES));
+        end_run();
+      end
 
       // two cycles after the fall belong to the lost tile
       if (rst_core_n !== 1'b1 && core_low_edges < 3) begin
@@ -507,6 +522,10 @@ module vta_tb;
       end
       note("cycles checked at the stream ports");
 
+      if (s_cur_tready === 1'b1) begin
+        cur_ready_seen = 1;
+      end
+
       // s_cur transfer
       if (s_cur_tvalid === 1'b1 && s_cur_tready === 1'b1) begin
         int t;
@@ -515,10 +534,12 @@ module vta_tb;
         if (cur_first_cyc[t] < 0) begin
           cur_first_cyc[t] = edge_no;
         end
+        last_stream_progress = edge_no;
         if (cur_q[0].b.last) begin
           cur_last_cyc[t] = edge_no;
           cur_last_count++;
           prior_phase_tile = t;
+          cur_ready_seen = 0;
         end
         last_progress = edge_no;
       end
@@ -535,6 +556,7 @@ module vta_tb;
           prior_first_cyc[t] = edge_no;
         end
         prior_accepted[t]++;
+        last_stream_progress = edge_no;
         if (prior_q[0].b.last) begin
           prior_last_cyc[t] = edge_no;
           prior_last_count++;
@@ -557,6 +579,7 @@ module vta_tb;
         end
         if (m_out_tready === 1'b1) begin
           take_out_beat(edge_no);
+          last_stream_progress = edge_no;
           last_progress = edge_no;
         end
         out_stall_prev = (m_out_tready !== 1'b1);
@@ -611,13 +634,16 @@ module vta_tb;
     // apb master
     static task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                               output apb_result_t r, input bit now = 0);
+      int ticket;
       r.done = 0;
       r.slverr = 0;
       r.rdata = 'x;
       r.waits = 0;
       r.normal = 0;
       r.end_pcycle = -1;
-      while (apb_busy) begin
+      ticket = apb_next_ticket;
+      apb_next_ticket++;
+      while (apb_busy || ticket != apb_serving) begin
         @(negedge pclk);
       end
       apb_busy = 1;
@@ -673,6 +699,7 @@ module vta_tb;
       apb_penable = 1'b0;
       apb_in_access = 0;
       apb_busy = 0;
+      apb_serving++;
       if (r.done) begin
         last_progress = cycle;
       end
@@ -786,6 +813,81 @@ module vta_tb;
         cur_allow_last = sched_q[0].tile;
         void'(sched_q.pop_front());
         sched_busy = 0;
+      end
+    endtask
+
+    // STATUS and counters read during traffic, judged where the ports fix the phase
+    static task automatic status_poller();
+      logic [31:0] status;
+      logic [31:0] value;
+      int snap_start [4];
+      int snap_end [4];
+      bit ready_before;
+      int last_count [4];
+      bit [11:0] counter_addr [4];
+      counter_addr = '{REG_CNT_TILES, REG_CNT_OVERFLOW, REG_CNT_RANGE, REG_CNT_EXPIRED};
+      for (int i = 0; i < 4; i++) begin
+        last_count[i] = 0;
+      end
+      poll_busy = 1;
+      while (poll_run) begin
+        snap_start = '{cur_last_count, prior_last_count, out_last_count, out_beat_index};
+        ready_before = cur_ready_seen;
+        reg_read(REG_STATUS, status);
+        snap_end = '{cur_last_count, prior_last_count, out_last_count, out_beat_index};
+        if (snap_start == snap_end && rst_core_n === 1'b1 && init_seen_ready) begin
+          int phase;
+          phase = -1;
+          if (snap_end[0] > snap_end[1]) begin
+            phase = 2;
+          end else if (snap_end[1] > snap_end[2] && (snap_end[3] > 0 || m_out_tvalid === 1'b1 || out_stall_prev)) begin
+            phase = 3;
+          end else if (snap_end[0] == snap_end[2] && ready_before) begin
+            phase = 1;
+          end
+          if (phase >= 0) begin
+            if (status[1:0] !== 2'(phase)) begin
+              fail($sformatf("STATUS.PHASE %0d during traffic, the ports show phase %0d", status[1:0], phase));
+            end else begin
+              note($sformatf("STATUS.PHASE %0d during traffic", phase));
+            end
+            if (status[15:8] !== 8'(snap_end[2] - drained_base)) begin
+              fail($sformatf("STATUS.TILE_COUNT %0d during traffic, %0d tiles drained", status[15:8], snap_end[2] - drained_base));
+            end else begin
+              note("STATUS.TILE_COUNT during traffic");
+            end
+          end
+        end
+        for (int i = 0; i < 4; i++) begin
+          int bound;
+          bound = (i == 0) ? exp_tiles : (i == 1) ? exp_overflow : (i == 2) ? exp_range : exp_expired;
+          reg_read(counter_addr[i], value);
+          if (int'(value) < last_count[i] || int'(value) > bound) begin
+            fail($sformatf("counter 0x%03h read %0d during traffic, after %0d, at most %0d", counter_addr[i], value,
+                           last_count[i], bound));
+          end else begin
+            note("counters rising during traffic");
+          end
+          last_count[i] = int'(value);
+        end
+        repeat (12) begin
+          @(negedge pclk);
+        end
+      end
+      poll_busy = 0;
+    endtask
+
+    static task automatic poller_start();
+      poll_run = 1;
+      fork
+        status_poller();
+      join_none
+    endtask
+
+    static task automatic poller_stop();
+      poll_run = 0;
+      while (poll_busy) begin
+        @(negedge pclk);
       end
     endtask
 
@@ -1201,6 +1303,7 @@ module vta_tb;
       pose_t p;
       reset_both();
       user_beat_pct = 5;
+      poller_start();
       for (int t = 0; t < 12; t++) begin
         bit commit;
         int n_cur;
@@ -1223,8 +1326,11 @@ module vta_tb;
         gen_box_tile(n_cur, n_prior, box, p, 40, 20, 7, cur, prior);
         send_tile(cur, prior, commit, p);
         if (t == 5) begin
+          wait_idle();
+          poller_stop();
           check_counters();
           reg_write(REG_CNT_TILES, rand32());
+        drained_base = out_last_count;
           reg_write(REG_CNT_OVERFLOW, rand32());
           reg_write(REG_CNT_RANGE, rand32());
           reg_write(REG_CNT_EXPIRED, rand32());
@@ -1236,8 +1342,11 @@ module vta_tb;
           exp_overflow_seen = 0;
           exp_range_seen = 0;
           check_counters();
+          poller_start();
         end
       end
+      wait_idle();
+      poller_stop();
       check_counters();
     endtask
 
@@ -1466,6 +1575,40 @@ module vta_tb;
       end
     endtask
 
+    // merges and inserts that all go to one feature bank, back to back, so feature
+    // operations queue behind each other
+    static task automatic bank_storm(input int bank, input int other_pct);
+      voxel_t cur[$];
+      voxel_t prior[$];
+      voxel_t cells[$];
+      voxel_t others[$];
+      for (int k = 0; k < 8; k++) begin
+        cells.push_back(slot_voxel(4 * (16 * k + 3) + bank, 0));
+        others.push_back(slot_voxel(4 * (16 * k + 5) + (bank + 1 + k % 3) % 4, 0));
+      end
+      for (int i = 0; i < 160; i++) begin
+        int pick;
+        pick = (i % 2 == 0) ? (i / 2) % 8 : 7 - (i / 2) % 8;
+        if (chance(other_pct)) begin
+          cur.push_back(again(others[pick], 0));
+        end else begin
+          cur.push_back(again(cells[pick], 0));
+        end
+      end
+      for (int i = 0; i < 160; i++) begin
+        int pick;
+        pick = rand_range(0, 7);
+        if (chance(other_pct)) begin
+          prior.push_back(again(others[pick], rand_range(0, 3)));
+        end else if (i % 5 == 4) begin
+          prior.push_back(slot_voxel(4 * (16 * (i % 16) + 9) + bank, rand_range(0, 3)));
+        end else begin
+          prior.push_back(again(cells[pick], rand_range(0, 3)));
+        end
+      end
+      send_tile(cur, prior, 0, identity_pose());
+    endtask
+
     static task automatic test_collisions();
       voxel_t cur[$];
       voxel_t prior[$];
@@ -1509,6 +1652,12 @@ module vta_tb;
       end
       o1_chain(1022, prior, 2);
       send_tile(cur, prior, 0, identity_pose());
+      check_counters();
+      for (int b = 0; b < 4; b++) begin
+        bank_storm(b, 0);
+        bank_storm(b, 15);
+        bank_storm(b, 35);
+      end
       check_counters();
       directed_cases();
     endtask
@@ -1784,11 +1933,14 @@ module vta_tb;
       modes = '{50, 101, 102, 10, 101, 90};
       cur_gap_pct = 20;
       prior_gap_pct = 20;
+      poller_start();
       for (int t = 0; t < 6; t++) begin
         default_out_mode = modes[t];
         gen_box_tile(150, 150, 12, identity_pose(), 40, 20, 4, cur, prior);
         send_tile(cur, prior, 0, identity_pose());
       end
+      wait_idle();
+      poller_stop();
       check_counters();
     endtask
 
@@ -2377,11 +2529,16 @@ module vta_tb;
     hold_cur_last = 1;
     user_beat_pct = 0;
     prior_fixed_gap = 0;
+    poll_run = 0;
+    poll_busy = 0;
     tiles_sent = 0;
     last_progress = 0;
+    last_stream_progress = 0;
     prior_phase_tile = 0;
     init_cycles = 0;
     apb_busy = 0;
+    apb_next_ticket = 0;
+    apb_serving = 0;
     apb_abort = 0;
     apb_in_access = 0;
     sched_enabled = 1;
