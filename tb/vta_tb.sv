@@ -593,8 +593,10 @@ module vta_tb;
     endfunction
 
     static task automatic core_engine();
+      logic [1:0] ready_at_edge;
       forever begin
         @(negedge clk_core);
+        ready_at_edge = {s_cur_tready, s_prior_tready};
         if (rst_core_n !== 1'b1) begin
           if (!abandoned) begin
             abandon_core();
@@ -606,6 +608,10 @@ module vta_tb;
         present_prior();
         drive_out_ready();
         #(core_quarter);
+        if (judge && {s_cur_tready, s_prior_tready} !== ready_at_edge) begin
+          fail($sformatf("tready moved with the inputs between clock edges: %b, then %b", ready_at_edge,
+                         {s_cur_tready, s_prior_tready}));
+        end
         sample_core_ports();
       end
     endtask
