@@ -33,33 +33,40 @@ and synchronizers sit behind the wrappers ``vta_sram_key``,
      - Stages
    * - Input stage and in-flight buffer (``vta_in``, ``vta_ifb``)
      - Registered tready on both west streams. An accepted voxel takes a free
-       entry, which holds its features, key, age and state until its feature
-       write. IFB_DEPTH entries (4 to 7, planned at 6).
+       entry, which holds its features, key, hash, age and expired mark until
+       its feature write. IFB_DEPTH entries (4 to 7, set to 7).
      - 1
    * - Pose transform (``vta_pose``)
-     - Nine 16 by 9 bit signed products, three sums with translation and
-       rounding, range check. Prior voxels only.
+     - Nine products of a signed 16-bit coefficient and an 8-bit
+       coordinate, each formed from the coordinate's two 4-bit halves, three
+       sums with translation and rounding, range check. Prior voxels only.
      - 3
    * - Hash and bank issue (``vta_issue``)
-     - 10-bit hash, one row address per bank for a window of 4 slots, the key
-       write queues, and the choice each cycle between a new probe, a second
-       window, a replay and a key write cycle.
-     - 1
+     - 10-bit hash, the probe queue, one row address per bank for a window
+       of 4 slots, the key write queues, and the choice each cycle between a
+       second window, a replay, a new probe and a key write cycle.
+     - 1 for the hash
    * - Key compare (``vta_compare``)
      - Reads the 4 slots of a window, replaces each by its queued key word if
        there is one, picks the match or the empty slot, asks for the second
        window, makes the claim.
      - 1 per window
+   * - Feature operation queue (``vta_fop``)
+     - One queue of IFB_DEPTH operations in claim order, ordered per bank.
+       Starts one operation per cycle on the feature bus.
+     - 1
    * - Merge (``vta_merge``, one per feature bank)
      - Reads the slot, takes the channel maximum and writes back in the next
-       cycle, with same-slot forwarding. Inserts write without reading.
+       cycle, with forwarding of the last word written. Inserts write
+       without reading.
      - 2
    * - Drain and output (``vta_drain``)
      - Key row scan and clear, valid-slot queue, feature read, capture beside
        each bank, selection toward the east edge, output register and skid
        buffer.
      - 3 after the feature read
-   * - APB slave and registers (``vta_apb``, ``vta_regs``)
+   * - APB slave and registers (``vta_apb``, ``vta_regs``,
+       ``vta_event_counter``)
      - APB3 on pclk, a four-phase bridge into clk_core, the registers,
        counters and STATUS.
      -
@@ -68,19 +75,40 @@ and synchronizers sit behind the wrappers ``vta_sram_key``,
        tracking, pose take.
      -
 
-A prior voxel is registered at the west edge (edge 0), transformed (edges 1
-to 3), hashed (4), read from the key banks (5), compared and claimed (6),
-read from its feature bank (7), and merged and written (8). That is 8 cycles
-against the limit of 12, and the entry is held for 9. A current voxel skips
-the transform, so its feature write is at edge 5 and its entry is held for 6
-cycles. The spare cycles are not free. Every cycle added between acceptance
-and the feature write lengthens the residence of every entry and costs
+A prior voxel is registered at the west edge (edge 0), where its features
+are also written into its entry. It is transformed (edges 1 to 3), hashed
+into the probe queue (4), read from the key banks (5), compared and claimed
+into the feature operation queue (6), started on its feature bank, with the
+slot read for a merge (7), and written (8). That is 8 cycles against the
+limit of 12. A current voxel skips the transform, so its feature write is at
+edge 5. These are the latencies of a voxel accepted into an idle pipeline
+that claims in its first window, and the RTL asserts both.
+
+An entry can take a new voxel at the edge of its feature write, because the
+voxel's features are in the channel register of its merge unit by then. The
+residence of an entry is therefore 8 cycles for a prior voxel and 5 for a
+current one. The ready of each stream for the next cycle counts the free
+entries, the entries written at this edge and the entries whose feature
+operation starts now, which are written at the next edge. An entry freed by
+a range or overflow drop is seen by the ready one cycle later.
+
+The spare cycles are not free. Every cycle added between acceptance and the
+feature write lengthens the residence of every entry and costs
 384/IFB_DEPTH cycles of the standard tile (see `Throughput`_), so at most one
-register may be added on that path, and only where timing needs it.
+register may be added on that path, and only where timing needs it. The RTL
+adds none.
+
+The transform never stalls. Between the hash and bank issue sits a probe
+queue of IFB_DEPTH entry numbers in arrival order. The probe fields (key,
+hash, incoming age and expired mark) are written into the entry at the hash
+edge, and bank issue and the compare read them from there. Every voxel in the
+probe queue holds an entry, so the queue can never overflow and the
+transform needs no hold logic.
 
 A drained slot is read from its feature bank (edge f), captured beside its
 bank (f+1), selected and carried east (f+2) and registered at the east edge
-(f+3), which meets the limit of 4 cycles.
+(f+3), which meets the limit of 4 cycles. The RTL asserts this latency for a
+slot read while the output moves.
 
 
 Memories and ordering
@@ -118,23 +146,32 @@ Key write queues and claims
 ---------------------------
 
 Every probe window reads the key banks, so key writes wait in a queue per bank
-of up to 4 entries, each holding a row and a key word. The depth is set by the
-cycle model. Queued words are written one per bank in a key write cycle, a
-cycle in which no window is read. Bank issue inserts a write cycle when a
-queue is full, counting claims still in flight, or when no probe is waiting.
-A key word is written only when it changes: on an insert, on a change of age
-or expired mark, and on a drain clear. A match that changes nothing queues
-nothing.
+of 4 entries, each with a valid bit, a row and a key word. The depth of 4 is
+set by the cycle model. A key word is written only when it changes: on an
+insert, on a change of age or expired mark, and on a drain clear. A match
+that changes nothing queues nothing.
 
 A queued key word is a claim. The compare stage compares the 4 slots of its
 window against every queued word of the same bank, in parallel with the SRAM
 read, and a hit replaces the SRAM word. The row compares use addresses
 registered at issue, so only the final select follows the SRAM data. A claim
-on a slot that already has a queued word updates that word in place, so a
-slot never has two. A claim that updates a queued word in the cycle in which
-that word is being written to its bank keeps the updated word in the queue
-and writes it again in a later write cycle, because the bank has taken the
-old word.
+that changes a slot with a queued word updates that word in place, so a slot
+never has two. Any other changed claim takes the lowest free entry of its
+bank's queue.
+
+A key write cycle is a cycle in which no window is read. It writes the lowest
+valid entry of every bank at once. This is equivalent to writing each queue
+in order, because a slot has at most one queued word and words of different
+slots can be written in any order. A claim that updates a queued word in the
+cycle in which that word is written keeps the updated word queued, and it is
+written again in a later write cycle, because the bank has taken the old
+word.
+
+Bank issue issues a probe only while every bank's queue has room for one
+more claim beyond the claim of the probe now in the compare stage. That
+claim is counted against every bank, because its bank is not known until
+the compare. If a queue lacks room, bank issue makes a write cycle instead.
+With no probe waiting, it makes a write cycle whenever a word is queued.
 
 Claims are made in the compare stage, one per cycle, in arrival order.
 Because slots are never freed during a tile, a key can sit in the second
@@ -144,30 +181,37 @@ that finds an empty slot in its first window never needs its second window.
 Second windows and replays
 --------------------------
 
-When a probe finds neither a match nor an empty slot in its first window, its
-second window is issued in the next cycle, and every younger probe already
-issued is cancelled and issued again after it. A later voxel with the same key
-therefore always sees the earlier claim and merges into the same slot. A
-second window that also holds neither drops the voxel and raises the overflow
-event. The result of a tile, including the slot order, equals processing its
-voxels one at a time in arrival order, current stream first.
+When a probe finds neither a match nor an empty slot in its first window, the
+need for its second window is registered at the end of the compare cycle.
+Bank issue drives the key banks' addresses in its own cycle, so exactly one
+younger probe can have been issued by then. In the next cycle that probe is
+cancelled in the compare stage and kept in a one-entry replay register, and
+the second window issues, or a write cycle if a queue lacks room. The replay
+issues next, and then the probe queue. A second window therefore costs two
+issue cycles. A later voxel with the same key always sees the earlier claim
+and merges into the same slot. A second window that also holds neither drops
+the voxel and raises the overflow event. The result of a tile, including the
+slot order, equals processing its voxels one at a time in arrival order,
+current stream first.
 
-Feature queues
---------------
+Feature operations
+------------------
 
 The feature banks are read for merges and drains and written for merges and
-inserts. Each bank has a queue of feature operations, each holding a row, the
-kind (insert or merge) and the in-flight entry. Operations of one bank are
-done in claim order. The features of the voxel travel from its entry over the
-feature bus to the channel register of its bank when the operation starts.
-Bank issue counts the free places of each feature queue, including claims in
-flight, and holds new probes rather than let the compare stage meet a full
-queue.
+inserts. A claim pushes one feature operation, holding the bank, the row,
+the kind (insert or merge) and the in-flight entry, into one collapsing queue
+of IFB_DEPTH places in claim order. An operation waits only for the older
+operations of its own bank, so the queue acts as one queue per bank, and of
+the bank heads that can start, the oldest starts. One operation starts per
+cycle, because one feature bus carries the features from the in-flight
+buffer to the channel registers of the four merge units. Claims come at most
+one per cycle, so one start per cycle keeps up with them.
 
-If the compare stage must stall nonetheless, it keeps its 4 key words in a
-register, and the younger probes already issued are cancelled and replayed as
-for a second window. The compare stage never uses key words read in an
-earlier cycle without that register.
+Every queued operation holds an in-flight entry, so the queue can never be
+full. Bank issue needs no count of feature-queue places, and the compare
+stage never stalls. No key word is therefore used after the cycle that
+follows its read, and the compare stage has no register to hold its key
+words.
 
 Merge
 -----
@@ -175,31 +219,114 @@ Merge
 A merge takes 2 cycles of its bank. The slot is read in the first. In the
 second, the read data passes the forwarding select, the 32 signed maximum
 units with the incoming features and the insert or merge select straight into
-the bank's write data, and is written. An insert is a single write cycle.
-The forwarding register holds the last word written with its row. A merge
-whose read follows, in the next cycle, a write to the same row takes the word
-from the forwarding register, so the merge never depends on the macro's
-behaviour right after a write. The entry is freed when its write is done.
+the bank's write data, and is written. An insert does not read, and it writes
+in the cycle after it starts.
+
+A merge may start in a cycle in which its bank writes only if it goes to the
+row being written. An insert may start in any such cycle, and its write
+follows the one in progress. The forwarding register of each merge unit
+holds the last word that the unit wrote, with its row. Every merge to that
+row takes the word from the forwarding register instead of the macro, which
+covers a merge started during the write of its row as well as one whose read
+would follow that write. Merges to one slot can therefore follow each other
+every cycle, and no merge depends on the macro's behaviour right after a
+write. The register needs no valid bit, because a merge in a tile always
+follows the insert of its slot in the same tile, which writes through the
+same unit. The entry is freed at the edge of its write.
+
+Ordering rules
+--------------
+
+The table models (*Table models*, sections *Results* and *Findings and
+decisions*) showed which rules the pipeline needs to give the one-at-a-time
+result. Where a rule was turned off in a copy of a model, the copy failed as
+shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - Rule
+     - Failure without it
+     - Where it is met
+   * - A window, a second window included, is compared against every queued
+       word of its banks.
+     - A second window reads a slot whose claim is still queued, and a
+       second key is inserted into it.
+     - Key compare
+   * - A slot has at most one queued word, and a claim updates it in place.
+     - The compare selects from two words and, with three prior voxels of
+       falling ages on one cell, stores the wrong age.
+     - Key write queues
+   * - A word updated in its own write cycle stays queued and is written
+       again.
+     - The update is lost, and the slot keeps the older age.
+     - Key write queues
+   * - A key word leaves its queue only when no probe still holds an earlier
+       read of the key banks.
+     - The probe's read predates the write and the word leaves the queue, so
+       neither view holds it and the slot takes a second key.
+     - By timing. A read is compared in the next cycle, and a word written
+       in that cycle is still queued while the compare runs.
+   * - The probe issued behind a probe that asks for its second window is
+       cancelled and replayed after it.
+     - The younger probe claims before the older one.
+     - Bank issue
+   * - The claim in the compare stage is counted against the room of every
+       bank's key write queue.
+     - Not turned off in the models. With the rule, the models never
+       overflow a queue and never deadlock.
+     - Bank issue
+   * - A merge to the row being written, or to the row last written by its
+       unit, takes the forwarding register.
+     - The macro returns the old word in a write cycle, and the features
+       differ from the one-at-a-time result.
+     - Merge
+   * - Within a window the first match is taken, else the first empty slot.
+     - None. This equals the first match among 8 slots, else the first empty
+       one, because no slot is freed during a tile. The models check it
+       against that rule.
+     - Key compare
+
+The models also showed that a compare stage that can stall needs a register
+for its key words, and that this register must take the data of every key
+write to one of its slots, in the stall cycle and while it holds, with no
+probe issued meanwhile. A stall cannot occur in this design (see `Feature
+operations`_), so none of this is built.
 
 Drain
 -----
 
 Tile control starts the drain when the s_prior beat with tlast has been
-accepted, the in-flight buffer holds no voxel of either stream, and every key
-write queue and feature queue is empty. The drain reads key rows 0 to 255 in
-order and writes every row with a valid word back as zero. Valid slots enter
-the valid-slot queue in slot order. Each leaves it in its own cycle. An
-unexpired slot is read from its feature bank and sent. An expired slot is
-dropped, and raises the expired event, so at most one expired event occurs
-per cycle.
+accepted, the in-flight buffer holds no voxel of either stream, and every
+key write queue is empty. The feature operation queue is then empty as well,
+because each of its operations holds an entry.
+
+The drain reads key rows 0 to 255 in order. In the cycle after a read it
+writes zero to the banks whose word in that row was valid, or it reads the
+next row at once if none was. A row with a valid word enters the valid-slot
+queue, which is three rows deep, and a row is read only when that queue has
+room for it. The head row of the queue is walked in slot order. Each cycle,
+one unexpired slot is read from its feature bank and sent, and, independently,
+one expired slot is dropped and raises the expired event. An expired slot
+therefore costs no output cycle, and at most one expired event occurs per
+cycle.
+
+The feature read, the capture, the selection and the output register advance
+together on one registered signal. It is computed from the occupancy of the
+output register and the one-beat skid buffer, including the m_out handshake
+of the cycle. While the output stalls, the read stage reads the same row
+again, so that its data is still on the macro's outputs when the pipeline
+moves.
 
 Tile control keeps the count of valid, unexpired slots. A claim adds one for
 an insert that is not expired and for a merge that clears the expired mark of
 a slot. The drain marks tlast on the beat that reaches this count. If the
 count is zero when the drain starts, one empty beat is sent. If the scan ends
 before the count is reached, an empty beat with tlast is sent and the drain
-error event is raised. The next current phase starts when the scan has ended
-and the beat with tlast has been accepted.
+error event is raised. Either empty beat is sent after the scan has ended.
+The next current phase starts when the scan has ended and the beat with
+tlast has been accepted.
 
 Init
 ----
@@ -212,14 +339,25 @@ read.
 Models
 ------
 
-Two Murphi models are planned before the RTL of bank issue, compare and merge
-is finished. The protocol model holds the table at its smallest colliding
-size and checks that every voxel lands in the slot of the one-at-a-time
-reference. The pipeline model follows issue, compare, the key write queues,
-the feature queues and merge cycle by cycle, with only the stalls, replays
-and forwarding stated above, and checks slot ownership, data, order and
-deadlock. A cycle model of the whole tile counts the throughput terms below
-and sets the queue depths.
+Two Murphi models check the ordering of the table, and both pass (*Table
+models*, section *Results*). The
+protocol model holds the table at its smallest colliding size and checks that
+every voxel lands in the slot of the one-at-a-time reference. The pipeline
+model follows issue, compare, the key write queues, the feature queues and
+merge cycle by cycle, and checks slot ownership, data, order and deadlock. A
+cycle model of the whole tile counts the throughput terms below and set the
+key write queue depth.
+
+The pipeline model has the RTL's issue timing, one probe behind a second
+window and one claim in flight. It differs from the RTL in three points. Its
+feature queue holds one operation per bank and can fill, so it has the
+compare hold that the RTL does not need. It lets only a merge to the row
+being written start while its bank writes, where the RTL also lets an insert
+start. Its source can take an entry only in the cycle after the entry's write,
+where the RTL reuses the entry at the edge of its write. These three points are covered by the
+testbench's collisions run, which drives every directed case of the models
+back to back and with 1 to 4 idle cycles before each prior voxel, and not by
+the model checker.
 
 
 Throughput
@@ -229,7 +367,8 @@ The standard tile has 384 current voxels on distinct cells and 384 prior
 voxels, of which 192 match and 192 insert, so 576 slots are drained. With D
 the in-flight buffer depth, each phase is bound either by issue (one probe per
 cycle plus the cycles in which no new probe issues) or by the buffer (voxels
-times residence over D).
+times residence over D). The residence is 5 cycles for a current voxel and 8
+for a prior voxel (see `Units and pipeline`_).
 
 .. list-table::
    :header-rows: 1
@@ -239,11 +378,11 @@ times residence over D).
      - Term
      - Estimate
    * - Current
-     - max(384 + W_c + R_c, 384 x 6 / D)
+     - max(384 + W_c + R_c, 384 x 5 / D)
      - W_c, key write cycles, 130 to 170. R_c, second windows with replays,
        about 30.
    * - Prior
-     - 384 x 9 / D + C_p + R_p
+     - 384 x 8 / D + C_p + R_p
      - C_p, feature-bank conflicts, about 40. R_p, second windows with
        replays, about 60. Key writes fit in the cycles without a probe.
    * - Drain
@@ -253,57 +392,69 @@ times residence over D).
      -
      - about 40
 
-All terms are estimates until the cycle model and the workload run replace
-them.
+The table compares these estimates with the cycle model (*Table models*,
+section *Cycle model*, key write queues of 4) and, at the depth in use, with
+the workload run of the testbench.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 15 15 15 15 15 15
+   :widths: 8 12 12 14 14 14 12 14
 
    * - D
      - Current
      - Prior
-     - Tile
+     - Tile, estimate
+     - Cycle model
+     - Workload run
      - Limit
-     - Margin
      - Cost per added cycle
    * - 7
      - 564
-     - 594
-     - 1,790
+     - 539
+     - 1,733
+     - 1,731
+     - 1,634
      - 2,000
-     - 210
      - 55
    * - 6
      - 564
-     - 676
-     - 1,870
+     - 612
+     - 1,806
+     - 1,788
+     -
      - 2,000
-     - 130
      - 64
    * - 5
      - 564
-     - 791
-     - 1,985
+     - 714
+     - 1,908
+     - 1,895
+     -
      - 2,000
-     - 15
      - 77
    * - 4
-     - 576
-     - 964
-     - 2,170
+     - 564
+     - 868
+     - 2,062
+     - 2,103
+     -
      - 2,400
-     - 230
      - 96
 
-The current phase is issue-bound at depths 5 to 7 and the prior phase is
-buffer-bound at every depth. The cost of a cycle added to the residence is
-384/D, taken in the prior phase. At depth 6 one added register leaves 66
-cycles of margin. Depth 5 has no room for an added register or for a
-pessimistic write or conflict estimate, so depth 5 is chosen only if the
-workload run shows it meeting the limit. The workload run prints ``FIGURE
-tile_cycles N`` together with the write, replay and conflict cycles, and
-sign-off holds bench_tile_cycles to 2,000.
+The current phase is bound by issue at every depth in this estimate, and the
+prior phase by the buffer. The cost of a cycle added to the residence is
+384/D, taken in the prior phase. The cycle model frees an entry one cycle
+after its feature write and cancels up to two probes behind a second window,
+one cycle and one probe more than the RTL. At depth 7 it counts 1,731 cycles
+where the workload run measures 1,634.
+
+IFB_DEPTH is 7, chosen on size (see `Size`_). The workload run drives four
+standard tiles at this depth and prints ``FIGURE tile_cycles N`` for the
+largest of them, 1,634 cycles, 366 below the limit. It also prints the
+cycles of each phase per tile (526 current, 511 prior and 598 drain for that
+tile). The key write, replay and conflict cycles are counted by the cycle
+model only, because the testbench sees only the ports. Sign-off holds
+bench_tile_cycles to 2,000.
 
 
 Clocks, resets and modes
@@ -344,31 +495,35 @@ synchronize assertion as well as release. Only that output resets logic, and
 it also gates s_cur_tready, s_prior_tready and m_out_tvalid, so no port takes
 a transfer while the logic behind it is in reset. Every other flop has a
 synchronous reset or none, because ASAP7 has no scan flop with an
-asynchronous reset. Datapath flops (entry features, transform, channel and
-forwarding registers, drain captures, the core's read-data register) have no
-reset. While a domain is in reset, its synchronized reset forces every clock
-gate of that domain on, so that gated flops see the edges that reset them.
-The minimum reset lengths in *VTA ports and registers* follow from this. The
-synchronizer takes 2 to 3 of the 32 clk_core cycles and the rest are margin
-for the gated flops. The 4 pclk cycles let the pclk side see every core
-reset. With test_mode = 1 each reset comes straight from its pin.
+asynchronous reset. Datapath flops (entry features and probe fields,
+transform, probe and feature queue contents, key write queue rows and words,
+channel and forwarding registers, drain captures, the core's read-data
+register) have no reset. Only their valid bits are reset. While a domain is
+in reset, its synchronized reset forces every clock gate of that domain on,
+so that gated flops see the edges that reset them. The minimum reset lengths
+in *VTA ports and registers* follow from this. The synchronizer takes 2 to 3
+of the 32 clk_core cycles and the rest are margin for the gated flops. The 4
+pclk cycles let the pclk side see every core reset. With test_mode = 1 each
+reset comes straight from its pin.
 
 Clock gating
 ------------
 
 Every gate is a ``vta_icg`` with its test enable on scan_en. Gates are placed
-on the in-flight entries, the transform stages, the merge units, the drain
-captures and the counters, so that flops holding wide data load only when
-they take new data.
+on the in-flight entries (features and probe fields separately), the three
+transform stages, the channel and forwarding registers of the merge units,
+the drain captures and selection, and the counters, so that flops holding
+wide data load only when they take new data.
 
 Scan
 ----
 
-Every flop except those of the reset synchronizers is on one of 16 chains. Chains 0 to 14 are on clk_core, about 490 flops each, and chain 15
+Every flop except those of the reset synchronizers is on one of 16 chains.
+Chains 0 to 14 are on clk_core, about 490 flops each (estimate), and chain 15
 is on pclk, so no chain changes clock. No chain ends on the first stage of a
 synchronizer. The chains are stitched by location after the first global
 placement. In shift mode both clocks run at 10 ns, and a load of the longest
-chain takes about 4.9 us.
+chain takes about 4.9 us (estimate).
 
 Modes
 -----
@@ -410,44 +565,46 @@ Ports and pin budgets
      - Edge
      - Layers
      - Budget outside the block (func)
-   * - s_prior
-     - 292
-     - west, north half
-     - M4, M6
-     - 500 ps in and out on clk_core
-   * - s_cur
-     - 292
-     - west, south half
+   * - s_cur and s_prior
+     - 584
+     - west
      - M4, M6
      - 500 ps in and out on clk_core
    * - m_out
      - 292
      - east
-     - M4
+     - M4, M6
      - 625 ps in and out on clk_core
    * - APB
      - 81
      - north
-     - M5
+     - M5, M7
      - 4.0 ns each way on pclk
    * - Clocks and resets
      - 4
-     - north, middle
-     - M7 (clocks), M5
+     - north
+     - M7 (clk_core), M5, M7
      - resets asynchronous
    * - Test
      - 34
      - north
-     - M5
+     - M5, M7
      - 4.0 ns each way in shift mode
 
 The budgets apply to both directions of a stream, because its neighbour sits
 at the same distance both ways. Every port is driven by a BUFx4 and loaded by
-5 fF in the constraints. s_prior takes the north half of the west edge,
-nearer the transform in the north strip. The south edge has no pins.
+5 fF in the constraints.
 
-The pin pitch follows from the outline below (core height 154.4 um,
-width 231.8 um) with 5 um kept clear at each corner.
+The pin script spreads each stream edge evenly from south to north, 2 um
+clear of each corner, and alternates the pins between M4 and M6. On the west
+edge the two input streams are interleaved bit by bit, because both feed the
+same input register and in-flight entries. Each stream's tdata runs in bit
+order with the handshake pins in the middle. m_out is laid out the same way
+on the east edge, so the output register sits at the east edge. clk_core is
+placed at the middle of the north edge on M7. The pin placer places the
+other north pins on M5 or M7. The south edge has no pins.
+
+With the planned outline (die 234.9 by 156.6 um) the pitches are these.
 
 .. list-table::
    :header-rows: 1
@@ -459,19 +616,16 @@ width 231.8 um) with 5 um kept clear at each corner.
      - Pitch
    * - West
      - 584
-     - 144.4 um
-     - 0.25 um mean, 0.49 um per layer on M4 and M6 (10 M4 or 7 M6 tracks)
+     - 152.6 um
+     - 0.26 um mean, 0.52 um per layer (10.9 M4 or 8.2 M6 tracks)
    * - East
      - 292
-     - 144.4 um
-     - 0.49 um on M4 (10 tracks)
+     - 152.6 um
+     - 0.52 um mean, 1.05 um per layer
    * - North
      - 119
-     - 221.8 um
-     - 1.86 um mean on M5, clear of the M5 straps
-
-The clock pins sit at the middle of the north edge, rst_core_n beside
-clk_core, and the APB pins with pclk and presetn above the APB block.
+     - up to 234.9 um
+     - 1.97 um mean, placed by the pin placer
 
 
 Size
@@ -505,23 +659,30 @@ Size
        input)
      - 3,050
 
-About 7,500 of the synthesized cells are flops. The first synthesis replaces
-these counts, and IFB_DEPTH is then set within 4 to 7 to come nearest 50,000
-cells while the throughput limit for that depth holds.
+The table is the plan's estimate, with about 7,500 flops. The first
+synthesis counts about 29,600 cells, and that count is the figure in use.
+IFB_DEPTH was to be set within 4 to 7 to come nearest 50,000 cells while the
+throughput limit for that depth holds. It is set to 7, its maximum, and the
+design is still well below the planned size. No function was added or cut to
+bring the count nearer the plan.
 
-The cell area is estimated from the ASAP7 footprints, with a flop (DFFHQNx1)
-at 0.292 um2, a mean combinational cell at 0.090 um2 (an assumption, between
-a NAND2 at 0.058 um2 and a full adder at 0.204 um2) and a hold buffer
-(BUFx2) at 0.073 um2::
+The plan's cell area was estimated from the ASAP7 footprints, with a flop
+(DFFHQNx1) at 0.292 um2, a mean combinational cell at 0.090 um2 (an
+assumption, between a NAND2 at 0.058 um2 and a full adder at 0.204 um2) and a
+hold buffer (BUFx2) at 0.073 um2::
 
    A_cells = 7,500 x 0.292 + 40,500 x 0.090 + 3,050 x 0.073
            = 2,190 + 3,645 + 223 = 6,058 um2   (estimate)
 
 The hold buffers are counted for 1,232 macro inputs (266 on each feature bank,
 42 on each key bank) and 583 port inputs. The macros take
-4 x 33.25 x 84 + 4 x 8.36 x 42 = 12,576 um2. Every size in `Floorplan`_
-follows from A_cells, which is the one number that the first synthesis
-updates.
+4 x 33.25 x 84 + 4 x 8.36 x 42 = 12,576 um2.
+
+The floorplan script does not use this estimate. It adds up the cell area of
+the synthesized netlist, with every flop at the area of its scan flop, and
+sizes the core from that (see `Outline`_). The sizes in `Floorplan`_ that
+follow from A_cells are the plan's, and the floorplan run gives the figures
+in use.
 
 
 Floorplan
@@ -530,20 +691,23 @@ Floorplan
 Outline
 -------
 
-The core is a 3:2 rectangle with west and east as the short edges, sized for
-52% starting utilization of macros and cells::
+The die is a 3:2 rectangle with west and east as the short edges, and the
+core lies inside it with a margin of 1.08 um at every edge for pin access.
+The floorplan script sizes the core for 52% starting utilization of macros
+and cells. It solves for the die height H at which the core area
+(1.5 H - 2.16) (H - 2.16) equals the area needed, and rounds the core up to
+whole rows and sites. With the plan's A_cells::
 
    A_core = (12,576 + A_cells) / 0.52 = 35,835 um2
-   H = sqrt(A_core / 1.5) = 154.6 um,   W = 1.5 H = 231.8 um
+   (1.5 H - 2.16) (H - 2.16) = A_core   gives   H = 156.4 um
 
-Rounded to the placement grid, the core is 231.8 um (4,293 sites) by
-154.4 um (572 rows), 35,800 um2 at 52.0%. The die adds 1.62 um at west and
-east and 1.08 um at north and south for pin access, 235.1 by 156.6 um, which
-keeps 3:2 within 0.1%. The macro row sets a lower bound on the
-width: the macros and the gaps between them take 207.7 um (below), and the
-two edge columns need at least 20 um. If the first synthesis gives a cell
-area below about 5,400 um2, the width stays at 227.7 um and the starting
-utilization falls below 52% rather than the columns shrinking.
+Rounded to the placement grid, the planned core is 232.7 um (4,310 sites) by
+154.4 um (572 rows), 35,944 um2 at 51.8%, and the die is 234.9 by 156.6 um.
+The macro row sets a lower bound on the width. The macros and channels take
+199.72 um (below) and the east column 9 um, and the west column must keep at
+least 12 um, or the macro script stops with an error. The core must
+therefore be at least about 220.7 um wide, which holds for a cell area above
+about 4,300 um2 at 52%.
 
 Regions
 -------
@@ -551,7 +715,9 @@ Regions
 Data flows west to east in a loop. Features enter at the west edge, cross the
 north strip to the merge channels, and leave from the feature banks through
 the south strip to the east edge. The macros form one band 84 um tall in the
-middle of the core, with logic strips north and south.
+middle of the core, with logic strips north and south. The macro script
+places the columns from the east edge, and banks that meet back to back
+abut with no gap.
 
 .. list-table::
    :header-rows: 1
@@ -561,43 +727,35 @@ middle of the core, with logic strips north and south.
      - Width
      - Contents
    * - West column
-     - 15.1 um (the remainder less the east column)
+     - The remainder, at least 12 um (24.0 um at the planned width)
      - Input registers and in-flight buffer beside the west pins, spilling
-       into the strips
-   * - Gap
-     - 2 um
-     - Halo of the key banks' backs
+       into the strips. Its east 2 um are the halo of the key banks' backs.
    * - Key block
      - 8.36 + 10 + 8.36 um
      - Key banks around one channel with the key compare and the queue heads
-   * - Gap
-     - 2 um
-     - Backs of key banks 1 and 3 and feature bank 0
    * - Feature pair A
      - 33.25 + 20 + 33.25 um
-     - Feature banks 0 and 1 around the channel of merge units 0 and 1
-   * - Gap
-     - 2 um
-     - Backs of feature banks 1 and 2
+     - Feature banks 0 and 1 around the channel of merge units 0 and 1.
+       Feature bank 0's back abuts key banks 1 and 3.
    * - Feature pair B
      - 33.25 + 20 + 33.25 um
-     - Feature banks 2 and 3 around the channel of merge units 2 and 3
-   * - Gap
-     - 2 um
-     - Halo of feature bank 3's back
+     - Feature banks 2 and 3 around the channel of merge units 2 and 3.
+       Feature bank 2's back abuts feature bank 1.
    * - East column
      - 9 um
-     - Output register and skid buffer beside the east pins
+     - Halo of feature bank 3's back (2 um), output register and skid
+       buffer beside the east pins
 
-The macro row is 199.72 um of macros and channels plus 4 gaps of 2 um, or
-207.72 um. At W = 231.8 um that leaves 24.1 um for the two columns. The
-in-flight buffer (about 1,450 um2 at 6 entries, estimate) does not fit in a
-15 um column at a sensible density, so its entries extend into the west ends
-of both strips, which keeps the west column to the input registers and entry
-muxes.
+The macro row is 199.72 um of macros and channels. At the planned core width
+of 232.7 um that leaves 33.0 um for the two columns. The in-flight buffer
+(about 1,450 um2 at 6 entries in the plan's estimate, more at 7) may extend
+from the west column into the west ends of both strips, which keeps the west
+column to the input registers and entry muxes.
 
 The strips take the height left by the band and its halos,
-(154.4 - 84 - 2 x 2) / 2 = 33.2 um each. The north strip holds the
+(154.4 - 84 - 2 x 2) / 2 = 33.2 um each at the planned height. The macro
+script centres the band and puts its lower edge on a 2.16 um grid, where
+rows (0.27 um) and M4 tracks (0.048 um) coincide. The north strip holds the
 transform, hash, bank issue, tile control and the APB block under the north
 pins, carries the feature bus east, and holds each merge channel's input
 register at the channel's north mouth. The south strip holds each bank's
@@ -606,6 +764,9 @@ the east.
 
 Macros
 ------
+
+The macro script finds the banks by their macro and numbers them by the last
+index in the instance name.
 
 .. list-table::
    :header-rows: 1
@@ -616,16 +777,16 @@ Macros
      - Position
    * - Key bank 0
      - MY
-     - Key block, west column, north half, pins east
+     - Key block, west column, south half, pins east
    * - Key bank 1
      - R0
-     - Key block, east column, north half, pins west
-   * - Key bank 2
-     - R180
-     - Key block, west column, south half, pins east
-   * - Key bank 3
-     - MX
      - Key block, east column, south half, pins west
+   * - Key bank 2
+     - MY
+     - Key block, west column, north half, pins east
+   * - Key bank 3
+     - R0
+     - Key block, east column, north half, pins west
    * - Feature bank 0, 2
      - MY
      - West side of pair A, pair B, pins east
@@ -633,29 +794,36 @@ Macros
      - R0
      - East side of pair A, pair B, pins west
 
-The south key banks are flipped in Y, so the read data pins of all four key
-banks (the lowest 16.4 um of an unflipped bank) meet at the mid-height of the
-key channel, where the compare sits. Each feature bank has its read data
-pins in its lowest 36.8 um and its write data pins from 39.7 um to 76.5 um,
-with address, enables and clock at the top. Each merge loop therefore runs
-up its channel, and about 512 of its nets cross the channel's mid-height.
+No bank is flipped in Y. The macros' M4 pins start one M4 track above the
+macro's lower edge, and both macro heights (42 and 84 um) are whole numbers
+of 0.048 um tracks, so a bank flipped in Y would have every pin half a track
+(0.024 um) off the M4 grid. Unflipped on the 2.16 um grid, every pin of all
+eight banks lies on a track. The read data pins of a key bank are in its
+lowest 16.4 um, so in the key channel they form two groups 42 um apart, one
+at the band's lower edge for banks 0 and 1 and one from the band's
+mid-height for banks 2 and 3. The compare and the queue heads are placed in
+the channel between them. Each feature bank has its read data pins in its
+lowest 36.8 um and its write data pins from 39.7 um to 76.5 um, with address,
+enables and clock at the top. Each merge loop therefore runs up its channel,
+and about 512 of its nets cross the channel's mid-height.
 
-Every macro has a halo of 2 um. The key channel is 10 um between macros, or
-6 um of rows (504 um2) for the compare and the queue heads. A feature channel
-is 20 um between macros, or 16 um of rows (1,344 um2). Two merge units with
-their maximum units, selects and forwarding registers take about 450 um2, and
-their hold buffers about 80 um2, which fills about 40% of the channel before
-the clock tree and repair (estimate). The drain captures and the channel
-input registers are placed at the mouths, outside the channel, to keep that
-room.
+Every macro has a halo of 2 um, in which no rows are cut. The key channel is
+10 um between macros, or 6 um of rows (504 um2 at the planned height) for the
+compare and the queue heads. A feature channel is 20 um between macros, or
+16 um of rows (1,344 um2). Two merge units with their maximum units, selects
+and forwarding registers take about 450 um2, and their hold buffers about
+80 um2, which fills about 40% of the channel before the clock tree and repair
+(estimate). The drain captures and the channel input registers are placed at
+the mouths, outside the channel, to keep that room.
 
 Taps and rows
 -------------
 
-The stock tap insertion skips rows shorter than 14 um, which covers the key
-channel (6 um) and the east column (9 um). The floorplan script places the
-taps in those rows itself. Soft blockages are added at the channel mouths if
-global routing shows crowding there.
+Rows are cut around the macros with their halo. After the tap command, the
+tap script checks every row, the short rows of the key channel (6 um) and
+the east column included, and adds a tap wherever a point of the row would
+be farther than 25 um from one. Soft blockages are added at the channel
+mouths if global routing shows crowding there.
 
 Power grid
 ----------
@@ -669,18 +837,19 @@ Power grid
    * - M1, M2
      - Rails on every row
    * - M5
-     - Straps 0.12 um wide, a VDD and VSS pair every 2.16 um (planned),
-       across the whole core and over the macros, where they meet the
-       macros' M4 power pins
+     - Straps 0.12 um wide, a VDD and VSS pair every 5.4 um, across the
+       whole core and over the macros, where they meet the macros' M4 power
+       pins
    * - M6, M7
      - No straps. Only the via stacks from M5 to M8 pass.
    * - M8, M9
-     - Mesh of straps 0.32 um wide, a pair every 10.8 um each way (planned)
+     - Mesh of straps 1.6 um wide, a pair every 10.8 um each way. The M9
+       straps are the block's power pins.
 
-The pitches are planned values for the static IR analysis to confirm. The
-analysis uses 5 mW for each 256x256 macro and 1.5 mW for each 256x32 macro
-(26 mW together), and the cells' power from the workload run's activity,
-against 3% per rail.
+The pitches are for the static IR analysis to confirm. The analysis uses
+5 mW for each 256x256 macro and 1.5 mW for each 256x32 macro (26 mW
+together), and the cells' power from the workload run's activity, against 3%
+per rail.
 
 Clock distribution
 ------------------
@@ -688,11 +857,11 @@ Clock distribution
 The clock enters at the middle of the north edge. Above the leaf buffers it
 is routed on M7 (vertical) and M6 (horizontal) only, which puts the trunk
 down the middle of the die, short from the north entry. The macros' clock
-pins, at the top edge of each unflipped macro and the bottom edge of the two
-flipped key banks, are balanced with the register tree. The port registers
-of the west and east columns get short branches, because input hold at the
-fast corner grows with their insertion delay. pclk has its own small tree
-over the APB block.
+pins, at the top edge of every macro (mid-height of the band for key banks
+0 and 1), are balanced with the register tree. The port registers of the
+west and east columns get short branches, because input hold at the fast
+corner grows with their insertion delay. pclk has its own small tree over
+the APB block.
 
 
 Timing budgets
@@ -739,9 +908,10 @@ Key compare
 
 The key compare has the same macro read (254 ps), then the queued-word
 select, a 24-bit equality and the valid test for 4 slots, the priority pick
-and the claim into the queue, in about 850 ps with setup and uncertainty
-(estimate). The row compares against the queued words run beside the read,
-from registered addresses.
+and the claim into the key write queue and the feature operation queue, in
+about 850 ps with setup and uncertainty (estimate). The row compares against
+the queued words and the order masks of the window run beside the read, from
+registered addresses and offset.
 
 Ports
 -----
@@ -772,11 +942,12 @@ the fast corner. The short branches keep this to about one buffer per input.
 Feature bus and hold
 --------------------
 
-The feature bus has one cycle from the in-flight buffer's read select to a
-channel register, over at most about 200 um from the west column to the north
-mouth of pair B's channel. Buffered, this is about 300 ps of wire at the slow
-corner, plus the 6-to-1 select (estimate). The spare register allowed on the
-residence path is kept for this bus.
+The feature bus has one cycle from the grant of the feature operation queue,
+through the in-flight buffer's 7-to-1 select, to a channel register, over at
+most about 200 um from the west column to the north mouth of pair B's
+channel. Buffered, this is about 300 ps of wire at the slow corner, plus the
+grant and the select (estimate). The spare register allowed on the residence
+path is kept for this bus.
 
 Every macro input has a hold time of 50 ps in the library, which is also
 used at the fast corner. A macro input driven straight from a flop needs
@@ -805,17 +976,21 @@ Risks
      - Facing pairs put each loop in a channel beside its own pins, read
        side low and write side high, with drain captures and input
        registers moved to the channel mouths.
-   * - Bank issue compares every in-flight slot against every bank each
-       cycle, a high-fanout cone.
+   * - The compare checks every slot of its window against every queued key
+       word each cycle, a high-fanout cone.
      - The row compares run beside the SRAM read from registered addresses,
        off the path from the SRAM data.
+   * - The read data of the lower and upper key pairs reach the key channel
+       42 um apart.
+     - The compare and the queue heads sit in the channel between them. A
+       bank flipped in Y to bring them together would put its pins off the
+       M4 tracks.
    * - The clock-layer rule takes M6 and M7 tracks from the buses.
      - No power straps on M6 and M7, buses kept on M2 to M5 in the strips
        where possible, a short trunk from the north entry.
-   * - The macro row leaves 24 um for the two edge columns.
-     - The in-flight buffer extends into the strips, and the width does not
-       go below 227.7 um.
+   * - The macro row leaves about 33 um for the two edge columns at the
+       planned width, and less for a smaller netlist.
+     - The in-flight buffer may extend into the strips. The macro script
+       stops if the west column falls below 12 um.
    * - Input hold at the west registers with a minimum input delay of 0.
      - Short clock branches to the port registers, hold buffers budgeted.
-   * - Depth 5 has almost no throughput margin.
-     - Depth 5 is used only if the workload run meets the limit with it.
