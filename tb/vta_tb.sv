@@ -1812,6 +1812,55 @@ module vta_tb;
       shuffle_voxels(prior);
     endfunction
 
+    // a pose that puts one voxel exactly on a rounding boundary of every axis (low = 0), or one
+    // below it (low = 1), so a change of any coefficient or translation bit moves that voxel
+    static function automatic pose_t boundary_pose(input voxel_t v, input int low);
+      pose_t p;
+      longint c [3];
+      c[0] = v.x;
+      c[1] = v.y;
+      c[2] = v.z;
+      p = identity_pose();
+      for (int k = 0; k < 9; k++) begin
+        int r;
+        r = (k % 4 == 0) ? ONE : 0;
+        p.rot[k] = 16'(r + rand_range(-3000, 3000) + 1);
+      end
+      for (int i = 0; i < 3; i++) begin
+        longint sum;
+        longint target;
+        sum = 8192;
+        for (int j = 0; j < 3; j++) begin
+          sum = sum + longint'($signed(p.rot[3*i+j])) * c[j];
+        end
+        target = longint'(c[i]) * ONE;
+        p.trans[i] = 24'(target - sum - low);
+      end
+      return p;
+    endfunction
+
+    static task automatic boundary_tiles();
+      voxel_t cur[$];
+      voxel_t prior[$];
+      voxel_t v;
+      bit [7:0] tx;
+      bit [7:0] ty;
+      bit [7:0] tz;
+      for (int n = 0; n < 3; n++) begin
+        v = rand_voxel(20, 235, 20, 235, 20, 235, 0, 2);
+        for (int low = 0; low < 2; low++) begin
+          pose_t p;
+          p = boundary_pose(v, low);
+          range_tile(p, cur, prior);
+          prior.push_back(again(v, 1));
+          if (pose_apply(p, v.x, v.y, v.z, tx, ty, tz)) begin
+            cur.push_back(make_voxel(tx, ty, tz, 0));
+          end
+          send_tile(cur, prior, 1, p);
+        end
+      end
+    endtask
+
     static task automatic test_range();
       voxel_t cur[$];
       voxel_t prior[$];
@@ -1840,6 +1889,25 @@ module vta_tb;
         poses.push_back(p);
       end
       poses.push_back(make_pose(ONE, 0, 0, 0, ONE, 0, 0, 0, ONE, 32'hFE9000, 0, 0, 3));
+
+      // one axis scaled far out of range, the other two at identity
+      for (int axis = 0; axis < 3; axis++) begin
+        int offsets [5];
+        offsets = '{255, 500, -256, -511, 511};
+        for (int k = 0; k < 5; k++) begin
+          pose_t p;
+          p = identity_pose();
+          if (k < 4) begin
+            p.rot[4 * axis] = (k < 2) ? 16'sd32767 : -16'sd32768;
+          end else begin
+            for (int j = 0; j < 3; j++) begin
+              p.rot[3 * axis + j] = 16'sd32767;
+            end
+          end
+          p.trans[axis] = 24'(offsets[k] * ONE);
+          poses.push_back(p);
+        end
+      end
       poses.push_back(make_pose(ONE, 0, 0, 0, ONE, 0, 0, 0, ONE, 32'hFEA000, 0, 0, 3));
       foreach (poses[i]) begin
         range_tile(poses[i], cur, prior);
@@ -1848,6 +1916,7 @@ module vta_tb;
           check_counters();
         end
       end
+      boundary_tiles();
       check_counters();
 
       // sticky bit and counter clear
