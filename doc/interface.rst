@@ -137,7 +137,7 @@ to the clock named in the table and active-high unless its name ends in
      - in
      - 1
      - pclk
-     - APB enable
+     - APB enable, not read (see `APB accesses`_)
    * - apb_pwrite
      - in
      - 1
@@ -190,7 +190,7 @@ to the clock named in the table and active-high unless its name ends in
      - Scan chain outputs, tied to 0 in the RTL
 
 The module has one parameter, IFB_DEPTH, the number of entries of the
-in-flight buffer (4 to 7, default 6). It changes only the throughput.
+in-flight buffer (4 to 7, default 7). It changes only the throughput.
 
 scan_en and test_mode are held at 0 for every functional test. The scan
 chains are stitched in the layout, so scan_in and scan_out are connected only
@@ -301,7 +301,7 @@ count is zero when the drain starts, the VTA sends exactly one empty beat
 happens for a tile with no voxel, for one in which every voxel was dropped,
 and for one whose slots are all expired. The drain still scans and clears
 the table, and expired slots are still counted, whenever the empty beat is
-sent.
+sent. The empty beat is sent after the scan of the 256 rows has ended.
 
 Output order and tlast
 ----------------------
@@ -313,8 +313,9 @@ s mod 4 at row s div 4. tlast is 1 on the beat of the slot that brings the
 number of beats sent to the count of valid, unexpired slots.
 
 If the scan ends before that count is reached, which a correct design never
-does, one extra empty beat with tlast = 1 is sent and STATUS.DRAIN_ERR is
-set. A count that is reached before the scan ends is not detected.
+does, one extra empty beat with tlast = 1 is sent after the scan has ended,
+and STATUS.DRAIN_ERR is set. A count that is reached before the scan ends is
+not detected.
 
 
 Table semantics
@@ -534,12 +535,22 @@ per tile is given in *VTA integration notes*, section *Pose per tile*.
 APB accesses
 ------------
 
-The slave follows APB3. Every access has at least one wait state, because it
-crosses into clk_core. The number of wait states is not fixed. When neither
-domain is in reset, an access ends within 16 pclk cycles of its setup phase.
-A write has taken effect in the core when apb_pready rises for it, so a
-following read returns the written value. A read samples its register in one
-core cycle.
+The slave follows APB3. It starts an access on apb_psel alone and takes
+apb_paddr, apb_pwrite and apb_pwdata when it starts, which is in the setup
+phase unless the previous access has just ended. apb_penable is not read,
+because APB holds the address, direction and data stable through the access.
+Only bits [23:0] of apb_pwdata reach the registers, which hold no field
+above bit 23.
+
+Every access that is carried into clk_core has at least one wait state. The
+number of wait states is not fixed. An access that follows another at once
+is carried only after the acknowledge of the previous access has fallen, so
+it can wait a few pclk cycles more. When neither domain is in reset, an
+access ends within 16 pclk cycles of its setup phase. A write has taken
+effect in the core when apb_pready rises for it, so a following read returns
+the written value. A read samples its register in one core cycle.
+apb_prdata is 0 in every cycle except the one in which apb_pready completes
+an access that reached the core.
 
 An access ends with pslverr and no effect in these cases:
 
@@ -670,9 +681,12 @@ Performance
 Fixed latencies
 ---------------
 
-These hold for a voxel that meets no contention and no probe chain, that is,
-whose slot is found in the first window while no other operation waits for
-its banks and its bank's key write queue has room.
+These hold for a voxel whose slot is found in its first window and that
+waits for nothing: no older probe, second window or replay waits for bank
+issue, every key write queue has room for its claim, and no older operation
+waits for its feature bank. In particular they hold for a voxel accepted
+while no voxel is in flight and no key word is queued. A current voxel is written to
+its feature bank 5 cycles after its acceptance under the same conditions.
 
 .. list-table::
    :header-rows: 1
@@ -704,21 +718,28 @@ first s_cur beat to the acceptance of the m_out beat with tlast.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 20 25 55
 
    * - IFB_DEPTH
      - Limit
-     - Estimate
-   * - 5 to 7
+     - Result
+   * - 7 (default)
      - 2,000 cycles
-     - 1,850 to 1,900 cycles at 6
+     - 1,634 cycles, workload run
+   * - 6
+     - 2,000 cycles
+     - 1,788 cycles, cycle model
+   * - 5
+     - 2,000 cycles
+     - 1,895 cycles, cycle model
    * - 4
      - 2,400 cycles
-     - about 2,250 cycles
+     - 2,103 cycles, cycle model
 
-The estimates come from the terms derived in *VTA specification*, section
-*Throughput*, and are replaced by the workload run, which prints
-``FIGURE tile_cycles N`` for the largest tile time of the run.
+The workload run of the testbench prints ``FIGURE tile_cycles N`` for the
+largest tile time of the run. The other depths are not run. Their figures
+come from the cycle model (*VTA specification*, section *Throughput*), which
+counts 1,731 cycles at depth 7.
 
 
 Requests that meet
