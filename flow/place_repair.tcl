@@ -1,0 +1,18 @@
+source $::env(FLOW_SCRIPTS)/util.tcl
+
+# setup repair on placement wires, ahead of the clock tree
+estimate_parasitics -placement
+puts "place repair: before"
+report_wns
+report_tns
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement
+estimate_parasitics -placement
+puts "place repair: after"
+report_wns
+report_tns
+
+# cells added since the grid was built join the supplies
+global_connect
+source $::env(FLOW_SCRIPTS)/check_supply.tcl
