@@ -88,3 +88,14 @@ foreach inst [concat [dict values $key_banks] [dict values $feature_banks]] {
 }
 puts [format "macros: band %.3f to %.3f um, west column %.2f um" $band_y \
   [expr { $band_y + $band_height }] $west_column]
+
+# soft blockages at the mouths of the feature channels keep the global placer from
+# crowding the read and write data as they leave the channels
+set depth $::env(CHANNEL_MOUTH_DEPTH)
+foreach {west east} {0 1 2 3} {
+  set x0 [expr { $feature_x($west) + $feature_width }]
+  set x1 $feature_x($east)
+  create_blockage -region [list $x0 [expr { $band_y - $depth }] $x1 $band_y] -soft
+  create_blockage -region [list $x0 [expr { $band_y + $band_height }] $x1 [expr { $band_y + $band_height + $depth }]] -soft
+}
+puts [format "macros: soft blockages %.1f um deep at the feature channel mouths" $depth]
