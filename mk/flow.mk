@@ -12,7 +12,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
   FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
   -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
-.PHONY: place picture floorplan-check floorplan-check-test
+.PHONY: place picture place-report floorplan-check floorplan-check-test
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(@D)
@@ -55,3 +55,11 @@ floorplan-check-test: $(FLOW_DIR)/vta_placed.def
 	while read -r expected; do \
 	  grep -Eq "^FAIL .*$$expected" $(FLOW_DIR)/floorplan_fault.log || { echo "not reported: $$expected"; exit 1; }; \
 	done < tests/cases/floorplan_fault.expected
+
+# slack, worst paths and congestion of the placed design
+place-report: $(FLOW_DIR)/place_report.txt
+
+$(FLOW_DIR)/place_report.txt: $(FLOW_RESULTS)/3_place.odb flow/report_place.tcl
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl \
+	  PLACE_REPORT=$(abspath $@) PLACE_CONGESTION=$(abspath $(FLOW_DIR))/place_congestion.rpt
+	grep -E 'wns|tns' $@
