@@ -148,23 +148,28 @@ Floorplan and pins
      - Ports
      - Neighbour budget (func mode)
    * - West
-     - s_prior (north half), s_cur (south half), 584 pins on M4 and M6
+     - s_cur and s_prior interleaved bit by bit, 584 pins on M4 and M6
      - 500 ps outside the block, both directions
    * - East
-     - m_out, 292 pins on M4
+     - m_out, 292 pins on M4 and M6
      - 625 ps outside the block, both directions
    * - North
-     - APB, clocks, resets, scan, 119 pins on M5 (clocks on M7)
+     - APB, clocks, resets, scan, 119 pins on M5 and M7 (clk_core on M7 at
+       the middle of the edge)
      - APB and scan 4.0 ns each way, resets asynchronous
    * - South
      - none
      -
 
-The block's core is planned at 231.8 by 154.4 um and the die at 235.1 by
-156.6 um, which the first synthesis may change (*VTA specification*, section
-*Floorplan*). The input sources should sit against the west edge and the
-output consumer against the east edge, because the budgets leave little wire
-outside the block. Each port is modelled with a BUFx4 driver and a 5 fF load.
+The stream pins are spread evenly along their edges, with tdata in bit order
+from south to north and the handshake pins in the middle. The die is a 3:2
+rectangle sized by the floorplan script from the synthesized netlist. The
+plan's estimate was 234.9 by 156.6 um, and the first synthesis gives fewer
+cells than planned, so the block will be smaller (*VTA specification*,
+sections *Size* and *Floorplan*). The input sources should sit against the
+west edge and the output consumer against the east edge, because the budgets
+leave little wire outside the block. Each port is modelled with a BUFx4
+driver and a 5 fF load.
 Signal routing inside the block uses M1 to M7, and M8 and M9 carry its power
 grid.
 
@@ -181,8 +186,8 @@ functional operation.
 Power
 =====
 
-The block has one supply pair, VDD and VSS, reached through its M8 and M9
-mesh. The power grid is designed with these assumptions:
+The block has one supply pair, VDD and VSS. Its power pins are the M9 straps
+of its M8 and M9 mesh. The power grid is designed with these assumptions:
 
 .. list-table::
    :header-rows: 1
@@ -198,14 +203,14 @@ mesh. The power grid is designed with these assumptions:
      - 4 x 1.5 mW
      - assumption
    * - Standard cells
-     - from the workload run
-     - measured activity, not yet run
+     - from the workload run's activity
+     - power analysis not yet run
 
 IR drop
 -------
 
 Static IR drop inside the block is held to 3% per rail, measured from the
-power pins of the block's M8 and M9 mesh with those pins at the ideal supply.
+block's power pins on M9 with those pins at the ideal supply.
 The drop of the chip's grid from its bumps to those pins adds to it, so the
 chip's budget for that path is its total allowance less the block's 3%. The
 block's analysis holds only if the chip grid connects to the block's M9
@@ -226,8 +231,7 @@ The Makefile builds every view from a clean checkout.
    * - GDS
      - Layout of the block with the macros merged
    * - LEF
-     - Abstract with the outline, pins, power pins on M8 and M9 and
-       obstructions
+     - Abstract with the outline, pins, power pins on M9 and obstructions
    * - Liberty
      - Timing model of the block at the signed-off corners
    * - Netlist
