@@ -822,8 +822,10 @@ Taps and rows
 Rows are cut around the macros with their halo. After the tap command, the
 tap script checks every row, the short rows of the key channel (6 um) and
 the east column included, and adds a tap wherever a point of the row would
-be farther than 25 um from one. Soft blockages are added at the channel
-mouths if global routing shows crowding there.
+be farther than 25 um from one. The macro script adds soft blockages 6 um
+deep at the north and south mouths of both feature channels, so that the
+global placer does not crowd the read and write data where they leave the
+channels.
 
 Power grid
 ----------
