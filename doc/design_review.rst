@@ -6,13 +6,18 @@ The architecture of the VTA was reviewed against its requirements before
 design work, by working concrete cases through it: the table's ordering
 hazards, resets and mode changes, and the area, pin and cycle budgets. Each
 row below is a fault shown by such a case, with the fix now in the *VTA
-specification* and *VTA ports and registers*, and the test or run that covers
-it. Rows R1 to R6 come from the review of the revised architecture. A run
-marked planned has not been made yet, and no result is claimed for it.
+specification* and *VTA ports and registers*, and the runs that cover it.
+Rows R1 to R6 come from the review of the revised architecture.
+
+A row passes when every run that covers it passes. The testbench runs named
+are those of ``make bench``, and all 12 of them pass on the RTL. The Murphi
+models and the cycle model are described in *Table models*. A row is
+planned while one of its runs has not been made, and no result is claimed for
+it. A row is open when one of its runs has been made and does not pass yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 9 30 18 8
+   :widths: 5 28 8 31 20 8
 
    * - ID
      - Failing case
@@ -28,30 +33,35 @@ marked planned has not been made yet, and no result is claimed for it.
      - serious
      - The compare stage checks its window against every queued word beside
        the SRAM read. Claims are made in arrival order. A second window
-       issues next and younger probes are cancelled and replayed.
-     - collisions run, Murphi models
-     - planned
+       issues next, and the one younger probe already issued is cancelled
+       and replayed.
+     - collisions run (cases second_window_claim and second_window_replay),
+       Murphi models
+     - pass
    * - O2
      - B stalls on a busy feature bank after C has read its key window. The
        key banks then give unknown data, a written word or the next probe's
        words, so C compares wrong words and inserts a duplicate key.
      - serious
-     - A queue of feature operations per bank, so a busy feature bank does
-       not hold the compare stage. The compare stage holds its 4 words in a
-       register while it stalls.
-     - collisions run, Murphi models
-     - planned
+     - One feature operation queue with a place for every in-flight entry,
+       ordered per bank. It can never be full, so the compare stage never
+       stalls and never uses key words after the cycle that follows their
+       read. The fix is met by construction, and the hold register for the
+       compare's key words is not needed.
+     - Murphi pipeline model, collisions run (cases held_compare and
+       hold_and_write)
+     - pass
    * - O3
      - The throughput estimate left out key write cycles (about 172, not
        140), feature-bank conflicts and second windows. With the four spare
        latency cycles used, both the 2,000 and 2,400 cycle limits fail.
      - serious
-     - Estimate restated at 1,850 to 1,900 cycles at depth 6. At most one
-       register added on the residence path. Key words written only when
-       they change. Queue depth set by the cycle model.
-     - cycle model, workload run (tile_cycles with write, replay and
-       conflict cycles)
-     - planned
+     - Estimate restated with key write cycles, conflicts and second
+       windows. At most one register added on the residence path, and none
+       is added. Key words written only when they change. Key write queues
+       4 deep, from the cycle model.
+     - cycle model, workload run (tile_cycles 1,634 at depth 7)
+     - pass
    * - O4
      - P1 inserts with age 3, P2 matches and queues age 1, P3 sees both
        queued words and selects age 3, so it stores 2 where arrival order
@@ -59,8 +69,8 @@ marked planned has not been made yet, and no result is claimed for it.
      - minor
      - A claim on a slot with a queued word updates that word in place, so a
        slot has at most one.
-     - collisions run, Murphi models
-     - planned
+     - collisions run (case falling_ages), Murphi models
+     - pass
    * - L1
      - A core reset of 15 ns during a commit write. The pclk side gives
        pslverr, but the core leaves reset first, finds the request high and
@@ -72,7 +82,7 @@ marked planned has not been made yet, and no result is claimed for it.
        at reset release gets an error and no effect. The read-data register
        has no reset.
      - core_reset run, with an access in the first cycle after the reset
-     - planned
+     - pass
    * - L2
      - A core reset in the prior phase with all entries full. Closed clock
        gates keep the entries' state bits and the counters, so s_cur_tready
@@ -80,8 +90,9 @@ marked planned has not been made yet, and no result is claimed for it.
      - serious
      - The domain's reset forces every clock gate on. The minimum reset
        length is stated in cycles.
-     - core_reset run, four-state reset simulation
-     - planned
+     - core_reset run (reset in a prior phase with the buffer full),
+       four-state runs
+     - open
    * - L3
      - Limit 3. P1 (age 3) then P2 (age 0) on one empty cell drops P1, while
        P2 then P1 merges both. An incoming age of 7 wraps to 0.
@@ -89,8 +100,8 @@ marked planned has not been made yet, and no result is claimed for it.
      - An unmatched voxel over the limit is stored with an expired mark and
        dropped at the drain only if no later voxel lowered its age. The
        incoming age is computed without wrap.
-     - ages run (both orders, age 7 with limits 0 and 7)
-     - planned
+     - ages run (both orders, age 7 at every limit from 0 to 7)
+     - pass
    * - L4
      - With tiles back to back, a commit meant for tile 41 lands in tile
        40's prior phase, and no register shows the window.
@@ -99,14 +110,15 @@ marked planned has not been made yet, and no result is claimed for it.
        consume one commit. STATUS shows the phase, a tile count and the
        pending commit.
      - pose_per_tile run
-     - planned
+     - pass
    * - B1
      - A 2 by 2 key block with all pins west puts the eastern banks' pins
        0.28 um from the western banks' backs, so 150 pins have no access
        below M5 and hold buffers have no rows.
      - serious
      - Key banks in two facing pairs around one channel with the compare.
-       The floorplan script places taps in rows under 14 um.
+       The tap script checks every row, the short rows of the key channel
+       included.
      - floorplan run (layout picture, placement check, key channel overflow)
      - planned
    * - B2
@@ -124,7 +136,7 @@ marked planned has not been made yet, and no result is claimed for it.
      - minor
      - As O3.
      - cycle model, workload run
-     - planned
+     - pass
    * - R1
      - Software writes the next pose while a commit is pending, so the tile
        that consumes the commit uses a mix of two poses.
@@ -132,15 +144,15 @@ marked planned has not been made yet, and no result is claimed for it.
      - While a commit is pending, writes to the pose, the age limit and
        COMMIT end with pslverr and no effect.
      - pose_per_tile run
-     - planned
+     - pass
    * - R2
      - A claim updates a queued key word in the cycle in which that word is
        written to its bank. The bank takes the old word and the entry
        leaves the queue, so the update is lost.
      - serious
      - The updated word stays queued and is written again.
-     - collisions run (same-cycle update), Murphi models
-     - planned
+     - collisions run (case write_and_update), Murphi models
+     - pass
    * - R3
      - A reset asserted straight from the pin drops tready in mid-cycle while
        the source still sees it high, and flops with synchronous reset see
@@ -148,8 +160,8 @@ marked planned has not been made yet, and no result is claimed for it.
      - serious
      - Both resets pass two plain flops on assertion and release. Only that
        output resets logic and gates the ports.
-     - core_reset and pclk_reset runs, four-state reset simulation
-     - planned
+     - core_reset and pclk_reset runs, four-state runs
+     - open
    * - R4
      - The drain starts when the last prior beat is accepted while a key or
        feature queue still holds work, so it scans rows whose last words
@@ -158,8 +170,8 @@ marked planned has not been made yet, and no result is claimed for it.
      - The drain starts only after the s_prior tlast is accepted, no voxel
        of either stream is in flight and every key and feature queue is
        empty.
-     - random, collisions and backpressure runs
-     - planned
+     - random runs (seeds 1 and 2), collisions and backpressure runs
+     - pass
    * - R5
      - A tile whose slots are all expired sends no beat, so the consumer
        never sees the end of the tile.
@@ -167,7 +179,7 @@ marked planned has not been made yet, and no result is claimed for it.
      - The empty beat is sent whenever the count of valid, unexpired slots
        is zero at the start of the drain.
      - empty and ages runs
-     - planned
+     - pass
    * - R6
      - After a core reset the sources go on mid-tile, and the core takes the
        rest of the old tile as a new one.
@@ -175,8 +187,14 @@ marked planned has not been made yet, and no result is claimed for it.
      - Before the release, both sources abandon the tile and restart at its
        first beat, and the consumer discards the partial output tile.
      - core_reset run
-     - planned
+     - pass
 
-The workload, overflow and range runs, and the pclk_reset run with an access
-in the first cycle after the pclk reset, cover the specification beyond these
+The four-state runs are the testbench's runs in the four-state simulator,
+started from unknown values. They do not pass yet. In every one made so far
+the testbench's own checks pass, but concurrent assertions of bank issue are
+evaluated at the first clk_core edge, before the synchronized core reset has
+a known value, and fail.
+
+The workload, overflow, range and pclk_reset runs, the last with an access in
+the first cycle after the pclk reset, cover the specification beyond these
 rows.
