@@ -167,7 +167,7 @@ cycle in which that word is written keeps the updated word queued, and it is
 written again in a later write cycle, because the bank has taken the old
 word.
 
-Bank issue issues a probe only while every bank's queue has room for one
+Bank issue sends a probe only while every bank's queue has room for one
 more claim beyond the claim of the probe now in the compare stage. That
 claim is counted against every bank, because its bank is not known until
 the compare. If a queue lacks room, bank issue makes a write cycle instead.
@@ -340,9 +340,9 @@ Models
 ------
 
 Two Murphi models check the ordering of the table, and both pass (*Table
-models*, section *Results*). The
-protocol model holds the table at its smallest colliding size and checks that
-every voxel lands in the slot of the one-at-a-time reference. The pipeline
+models*, section *Results*). The protocol model holds the table at its
+smallest colliding size and checks that every voxel lands in the slot of the
+one-at-a-time reference. The pipeline
 model follows issue, compare, the key write queues, the feature queues and
 merge cycle by cycle, and checks slot ownership, data, order and deadlock. A
 cycle model of the whole tile counts the throughput terms below and set the
@@ -353,11 +353,11 @@ window and one claim in flight. It differs from the RTL in three points. Its
 feature queue holds one operation per bank and can fill, so it has the
 compare hold that the RTL does not need. It lets only a merge to the row
 being written start while its bank writes, where the RTL also lets an insert
-start. Its source can take an entry only in the cycle after the entry's write,
-where the RTL reuses the entry at the edge of its write. These three points are covered by the
-testbench's collisions run, which drives every directed case of the models
-back to back and with 1 to 4 idle cycles before each prior voxel, and not by
-the model checker.
+start. Its source can take an entry only in the cycle after the entry's
+write, where the RTL reuses the entry at the edge of its write. These three
+points are covered by the testbench's collisions run, which drives every
+directed case of the models back to back and with 1 to 4 idle cycles before
+each prior voxel, and not by the model checker.
 
 
 Throughput
