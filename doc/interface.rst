@@ -685,8 +685,9 @@ These hold for a voxel whose slot is found in its first window and that
 waits for nothing: no older probe, second window or replay waits for bank
 issue, every key write queue has room for its claim, and no older operation
 waits for its feature bank. In particular they hold for a voxel accepted
-while no voxel is in flight and no key word is queued. A current voxel is written to
-its feature bank 5 cycles after its acceptance under the same conditions.
+while no voxel is in flight and no key word is queued. A current voxel is
+written to its feature bank 5 cycles after its acceptance under the same
+conditions.
 
 .. list-table::
    :header-rows: 1
