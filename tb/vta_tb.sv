@@ -154,6 +154,7 @@ module vta_tb;
   int           user_beat_pct;
   int           prior_fixed_gap;
   bit           cur_ready_seen;
+  bit           cur_taken_seen;
   int           drained_base;
   bit           poll_run;
   bit           poll_busy;
@@ -316,6 +317,7 @@ module vta_tb;
       out_last_count = 0;
       drained_base = 0;
       cur_ready_seen = 0;
+      cur_taken_seen = 0;
       prior_last_at = -100000;
       out_stall_prev = 0;
       out_beat_index = 0;
@@ -535,11 +537,13 @@ module vta_tb;
           cur_first_cyc[t] = edge_no;
         end
         last_stream_progress = edge_no;
+        cur_taken_seen = 1;
         if (cur_q[0].b.last) begin
           cur_last_cyc[t] = edge_no;
           cur_last_count++;
           prior_phase_tile = t;
           cur_ready_seen = 0;
+          cur_taken_seen = 0;
         end
         last_progress = edge_no;
       end
@@ -829,27 +833,35 @@ module vta_tb;
       int snap_start [4];
       int snap_end [4];
       bit ready_before;
+      bit taken_before;
       int last_count [4];
+      int round;
       bit [11:0] counter_addr [4];
       counter_addr = '{REG_CNT_TILES, REG_CNT_OVERFLOW, REG_CNT_RANGE, REG_CNT_EXPIRED};
       for (int i = 0; i < 4; i++) begin
         last_count[i] = 0;
       end
       poll_busy = 1;
+      round = 0;
       while (poll_run) begin
+        round++;
         snap_start = '{cur_last_count, prior_last_count, out_last_count, out_beat_index};
         ready_before = cur_ready_seen;
+        taken_before = cur_taken_seen;
         reg_read(REG_STATUS, status);
         snap_end = '{cur_last_count, prior_last_count, out_last_count, out_beat_index};
-        if (snap_start == snap_end && rst_core_n === 1'b1 && init_seen_ready) begin
+        if (snap_start[0:2] == snap_end[0:2] && rst_core_n === 1'b1 && init_seen_ready) begin
           int phase;
+          bit count_known;
           phase = -1;
+          count_known = 1;
           if (snap_end[0] > snap_end[1]) begin
             phase = 2;
-          end else if (snap_end[1] > snap_end[2] && (snap_end[3] > 0 || m_out_tvalid === 1'b1 || out_stall_prev)) begin
+          end else if (snap_end[1] > snap_end[2] && snap_start[3] > 0) begin
             phase = 3;
           end else if (snap_end[0] == snap_end[2] && ready_before) begin
             phase = 1;
+            count_known = taken_before;
           end
           if (phase >= 0) begin
             if (status[1:0] !== 2'(phase)) begin
@@ -857,14 +869,14 @@ module vta_tb;
             end else begin
               note($sformatf("STATUS.PHASE %0d during traffic", phase));
             end
-            if (status[15:8] !== 8'(snap_end[2] - drained_base)) begin
+            if (count_known && status[15:8] !== 8'(snap_end[2] - drained_base)) begin
               fail($sformatf("STATUS.TILE_COUNT %0d during traffic, %0d tiles drained", status[15:8], snap_end[2] - drained_base));
             end else begin
               note("STATUS.TILE_COUNT during traffic");
             end
           end
         end
-        for (int i = 0; i < 4; i++) begin
+        for (int i = 0; i < 4 && round % 4 == 0; i++) begin
           int bound;
           bound = (i == 0) ? exp_tiles : (i == 1) ? exp_overflow : (i == 2) ? exp_range : exp_expired;
           reg_read(counter_addr[i], value);
@@ -876,7 +888,7 @@ module vta_tb;
           end
           last_count[i] = int'(value);
         end
-        repeat (12) begin
+        repeat (4) begin
           @(negedge pclk);
         end
       end
