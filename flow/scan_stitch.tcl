@@ -16,7 +16,7 @@ proc net_source { net } {
       return ""
     }
     set inst [$driver getInst]
-    if { ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+    if { ![is_buffer $inst] } {
       return $inst
     }
     set net [[pin_of $inst A] getNet]

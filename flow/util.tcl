@@ -10,6 +10,11 @@ proc is_flop { inst } {
   expr { [scan_twin $name] ne "" || [string match SDFH* $name] }
 }
 
+# buffers and inverters, the clock kinds too, which repair may choose for data
+proc is_buffer { inst } {
+  regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
+}
+
 proc is_macro { inst } {
   expr { [[$inst getMaster] getType] eq "BLOCK" }
 }
@@ -63,10 +68,9 @@ proc source_port { net } {
       return ""
     }
     set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if { [regexp {^(BUF|INV|HB|CKINV)} $master] } {
+    if { [is_buffer $inst] } {
       set net [[pin_of $inst A] getNet]
-    } elseif { [string match ICG* $master] } {
+    } elseif { [string match ICG* [[$inst getMaster] getName]] } {
       set net [[pin_of $inst CLK] getNet]
     } else {
       return ""
@@ -86,10 +90,9 @@ proc fanout_flops { net } {
         continue
       }
       set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
       if { [is_flop $inst] && [[$iterm getMTerm] getName] eq "D" } {
         lappend flops $inst
-      } elseif { [regexp {^(BUF|INV|HB)} $master] } {
+      } elseif { [is_buffer $inst] } {
         set next [[output_iterm $inst] getNet]
         if { $next ne "NULL" } {
           lappend nets $next

@@ -263,8 +263,9 @@ proc pin_of { inst name } {
   }
   return NULL
 }
+# repair may choose clock inverters for data too
 proc is_buffer { inst } {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+  regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
 }
 
 # the port that drives a net, past buffers, inverters and clock gates
