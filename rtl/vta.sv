@@ -506,10 +506,10 @@ module vta #(
   logic idle_accept;
   assign idle_accept = accept_voxel && buffer_empty && queue_empty;
 
-  a_prior_latency: assert property (@(posedge clk_core) disable iff (!rst_n)
+  a_prior_latency: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     $past(idle_accept && prior_enable, 8) && $past(moved_valid, 4) && $past(op_push, 2) |-> |writing);
 
-  a_current_latency: assert property (@(posedge clk_core) disable iff (!rst_n)
+  a_current_latency: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     $past(idle_accept && cur_enable, 5) && $past(hash_valid, 4) && $past(op_push, 2) |-> |writing);
 
   // drain

@@ -155,11 +155,11 @@ module vta_compare (
   assign live_add = active && (|live);
 
   // checks
-  a_one_match: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     active |-> (match & (match - 4'd1)) == 4'd0);
 
   for (genvar b = 0; b < 4; b++) begin : g_check
-    a_one_hit: assert property (@(posedge clk) disable iff (!rst_n)
+    a_one_hit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       active |-> (hit_slot[b] & (hit_slot[b] - 4'd1)) == 4'd0);
   end
 

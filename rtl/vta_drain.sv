@@ -337,11 +337,11 @@ module vta_drain (
   assign m_out_tuser = o_user;
 
   // checks
-  a_row_buffer_room: assert property (@(posedge clk) disable iff (!rst_n)
+  a_row_buffer_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push |-> !(&kept_valid));
 
   // a slot read while the output moves leaves the east edge 3 edges later
-  a_drain_latency: assert property (@(posedge clk) disable iff (!rst_n)
+  a_drain_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $past(r_valid && !r_empty && advance, 3) && $past(advance, 2) && $past(advance && !k_valid && (!o_valid || tail_out))
       |-> o_valid && o_data[282:256] == $past(r_key, 3));
 

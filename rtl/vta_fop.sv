@@ -96,7 +96,7 @@ module vta_fop #(
     place = push ? (~shift_valid & filled_below) : '0;
   end
 
-  a_room: assert property (@(posedge clk) disable iff (!rst_n)
+  a_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push |-> place != '0);
 
   always_ff @(posedge clk) begin

@@ -94,10 +94,10 @@ module vta_ifb #(
 
   assign empty = ~|busy;
 
-  a_free_entry: assert property (@(posedge clk) disable iff (!rst_n)
+  a_free_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     accept_voxel |-> available != '0);
 
-  a_probe_busy: assert property (@(posedge clk) disable iff (!rst_n)
+  a_probe_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     hash_valid |-> hashing != '0 && (busy & hashing) == hashing);
 
   // entry storage

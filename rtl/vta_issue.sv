@@ -283,22 +283,22 @@ module vta_issue #(
       arrival_tag[hash_entry] <= arrival;
   end
 
-  a_claim_order: assert property (@(posedge clk) disable iff (!rst_n)
+  a_claim_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     compare_settled |-> arrival_tag[compare_entry] == settled);
 
-  a_one_source: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(cur_valid && prior_valid));
 
-  a_window_first: assert property (@(posedge clk) disable iff (!rst_n)
+  a_window_first: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     second_window |=> w2_pending && !replay_valid);
 
   for (genvar b = 0; b < 4; b++) begin : g_check
-    a_queue_room: assert property (@(posedge clk) disable iff (!rst_n)
+    a_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       g_queue[b].claim_new && !g_queue[b].claim_hit |-> free_onehot[b] != 4'd0);
 
     for (genvar i = 0; i < 4; i++) begin : g_word
       for (genvar j = i + 1; j < 4; j++) begin : g_other
-        a_one_word_per_slot: assert property (@(posedge clk) disable iff (!rst_n)
+        a_one_word_per_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
           !(queue_valid[b][i] && queue_valid[b][j] && queue_row[b][i] == queue_row[b][j]));
       end
     end

@@ -87,7 +87,7 @@ module vta_merge (
 
   assign bank_wdata = writing_merge ? maximum : channel;
 
-  a_forward_row: assert property (@(posedge clk) disable iff (!rst_n)
+  a_forward_row: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     op_valid && op_merge && writing |-> op_row == writing_row);
 
   // bank port: write, merge read or drain read

@@ -128,7 +128,7 @@ module vta_pose (
   assign range_valid = result_valid && !result_in_range;
   assign range_entry = result_entry;
 
-  a_transform_latency: assert property (@(posedge clk) disable iff (!rst_n)
+  a_transform_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $past(voxel_valid, 3) |-> result_valid);
 
 endmodule
