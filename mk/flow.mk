@@ -12,7 +12,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
   FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
   -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
-.PHONY: place picture place-report floorplan-check floorplan-check-test
+.PHONY: place picture place-report floorplan-check floorplan-check-test flow-checks-test
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(@D)
@@ -63,3 +63,12 @@ $(FLOW_DIR)/place_report.txt: $(FLOW_RESULTS)/3_place.odb flow/report_place.tcl
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl \
 	  PLACE_REPORT=$(abspath $@) PLACE_CONGESTION=$(abspath $(FLOW_DIR))/place_congestion.rpt
 	grep -E 'wns|tns' $@
+
+# the flow's own checks must each stop on the fault that the test case gives it
+flow-checks-test: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/tests/cases/flow_checks_fault.tcl FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) \
+	  CASE_DIR=$(abspath $(FLOW_DIR))/flow_checks_fault > $(FLOW_DIR)/flow_checks_fault.log 2>&1
+	grep -E '^result|check:' $(FLOW_DIR)/flow_checks_fault.log
+	while read -r expected; do \
+	  grep -Eq "$$expected" $(FLOW_DIR)/flow_checks_fault.log || { echo "not reported: $$expected"; exit 1; }; \
+	done < tests/cases/flow_checks_fault.expected

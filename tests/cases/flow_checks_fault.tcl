@@ -1,0 +1,45 @@
+# the flow's own checks, each given a fault on the placed design
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+set block [ord::get_db_block]
+
+# a constraint that names a port the design lacks
+set ::env(RESULTS_DIR) $::env(CASE_DIR)
+file mkdir $::env(CASE_DIR)
+file copy -force $::env(FLOW_RESULTS)/1_2_yosys.sdc $::env(CASE_DIR)/1_2_yosys.sdc
+set channel [open $::env(CASE_DIR)/1_2_yosys.sdc a]
+puts $channel {set_false_path -from [get_ports s_cur_tdata_typo*]}
+close $channel
+catch { source $::env(FLOW_SCRIPTS)/check_sdc.tcl } message
+puts "result: $message"
+
+# a register whose clock was cut
+set ::env(REPORTS_DIR) $::env(CASE_DIR)
+foreach iterm [[$block findInst {u_drain.o_data[0]$_DFFE_PP_}] getITerms] {
+  if { [[$iterm getMTerm] getName] eq "CLK" } {
+    $iterm disconnect
+  }
+}
+catch { source $::env(FLOW_SCRIPTS)/check_timing.tcl } message
+puts "result: $message"
+
+# feature bank 1 moved onto bank 0 and left unfixed
+set bank [$block findInst {g_bank[1].u_feat_bank.u_macro}]
+$bank setPlacementStatus PLACED
+$bank setLocation [expr { [[[$block findInst {g_bank[0].u_feat_bank.u_macro}] getBBox] xMax] - 1000 }] [[$bank getBBox] yMin]
+catch { source $::env(FLOW_SCRIPTS)/check_macros.tcl } message
+puts "result: $message"
+
+# an inverter taken off VSS
+foreach inst [$block getInsts] {
+  if { [string match INV* [[$inst getMaster] getName]] } {
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getName] eq "VSS" } {
+        $iterm disconnect
+      }
+    }
+    break
+  }
+}
+catch { source $::env(FLOW_SCRIPTS)/check_supply.tcl } message
+puts "result: $message"
