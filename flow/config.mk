@@ -54,6 +54,8 @@ export PLACE_PINS_ARGS = -exclude bottom:*
 
 # placement
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/regions.tcl
+export OUTPUT_STAGE_CELLS = ^u_drain\.(o|k)_
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/check_timing.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
