@@ -2310,6 +2310,75 @@ module vta_tb;
       wait_init();
     endtask
 
+    // each counter cleared alone while every counter is nonzero
+    static task automatic clear_counters_one_by_one();
+      bit [11:0] counter_addr [4];
+      counter_addr = '{REG_CNT_TILES, REG_CNT_OVERFLOW, REG_CNT_RANGE, REG_CNT_EXPIRED};
+      for (int i = 0; i < 4; i++) begin
+        reg_write(counter_addr[i], apb32());
+        case (i)
+          0: begin
+            exp_tiles = 0;
+            drained_base = out_last_count;
+          end
+          1: exp_overflow = 0;
+          2: exp_range = 0;
+          default: exp_expired = 0;
+        endcase
+        reg_expect(REG_CNT_TILES, 32'(exp_tiles), "CNT_TILES after a counter clear");
+        reg_expect(REG_CNT_OVERFLOW, 32'(exp_overflow), "CNT_OVERFLOW after a counter clear");
+        reg_expect(REG_CNT_RANGE, 32'(exp_range), "CNT_RANGE after a counter clear");
+        reg_expect(REG_CNT_EXPIRED, 32'(exp_expired), "CNT_EXPIRED after a counter clear");
+      end
+      note("counters cleared alone while nonzero", 4);
+    endtask
+
+    // a core reset shorter than the minimum while an access waits: the core leaves reset with
+    // the request raised, must answer it with an error and no effect, and serve the next one
+    static task automatic short_reset_trial(input bit write, input int delay, input int low_cycles);
+      apb_result_t r;
+      logic [31:0] data;
+      wait_sched_idle();
+      reg_write(REG_AGE_LIMIT, 32'd5);
+      next_pose.age_limit = 3'd5;
+      fork
+        begin
+          if (write) begin
+            apb_access(1, REG_AGE_LIMIT, 32'd6, r);
+          end else begin
+            apb_access(0, REG_AGE_LIMIT, 32'd0, r);
+          end
+        end
+        begin
+          while (!apb_in_access) begin
+            @(negedge pclk);
+          end
+          repeat (delay) begin
+            @(negedge clk_core);
+          end
+          rst_core_n = 1'b0;
+          repeat (low_cycles) begin
+            @(negedge clk_core);
+          end
+          rst_core_n = 1'b1;
+        end
+      join
+      if (!r.done) begin
+        fail("access cut by a short core reset: no response");
+      end else if (r.slverr !== 1'b1 && (write || r.rdata !== 32'd5)) begin
+        fail($sformatf("%s cut by a short core reset ended without pslverr, data %h", write ? "write" : "read", r.rdata));
+      end else begin
+        note("accesses cut by a short core reset refused or served before it");
+      end
+      wait_init();
+      reg_read(REG_AGE_LIMIT, data);
+      if (data !== 32'd3) begin
+        fail($sformatf("AGE_LIMIT after a short core reset during an access: %h", data));
+      end else begin
+        note("no effect of an access cut by a short core reset");
+      end
+    endtask
+
     static task automatic test_core_reset();
       voxel_t cur[$];
       voxel_t prior[$];
@@ -2335,6 +2404,9 @@ module vta_tb;
       if (exp_range == 0 || exp_overflow == 0 || exp_expired == 0) begin
         fail("the first tile left a counter at 0");
       end
+      clear_counters_one_by_one();
+      send_tile(cur, prior, 0, p1);
+      check_counters();
 
       // core reset in a prior phase with the in-flight buffer full
       gen_standard_tile(keep_cur, keep_prior);
@@ -2428,6 +2500,30 @@ module vta_tb;
       default_out_mode = 100;
       send_tile(keep_cur, keep_prior, 0, identity_pose());
       check_counters();
+
+      // init clears every row, so a tile other than the lost one also comes out right
+      for (int n = 0; n < 2; n++) begin
+        gen_standard_tile(keep_cur, keep_prior);
+        send_tile(keep_cur, keep_prior, 0, identity_pose());
+        t = tiles_sent - 1;
+        while ((n == 0 ? prior_first_cyc[t] : out_first_cyc[t]) < 0) begin
+          @(negedge pclk);
+        end
+        repeat (20) begin
+          @(negedge pclk);
+        end
+        core_reset_pulse();
+        gen_standard_tile(cur, prior);
+        send_tile(cur, prior, 0, identity_pose());
+        check_counters();
+      end
+      note("tiles other than the lost one after a core reset", 2);
+
+      // the safeguard for a reset shorter than the minimum
+      for (int d = 0; d < 12; d += 3) begin
+        short_reset_trial(1, d, 4);
+        short_reset_trial(0, d, 4);
+      end
 
       // still working
       gen_box_tile(100, 100, 14, identity_pose(), 50, 20, 5, cur, prior);
