@@ -3,12 +3,12 @@ FLOW_NETLIST ?= $(BUILD)/synth/vta.v
 FLOW_SDC ?= constraints/vta.sdc
 FLOW_CONFIG := $(CURDIR)/flow/config.mk
 FLOW_RESULTS = $(FLOW_DIR)/results/asap7/vta/base
-FLOW_LOGS = $(FLOW_DIR)/logs/asap7/vta/base
+FLOW_THREADS := 8
 
 # stock flow from the synthesized netlist
 # make is told that the netlist and constraints are up to date, so it starts at the floorplan
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=$(NUM_THREADS) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=$(FLOW_THREADS) \
   FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
   -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
