@@ -1602,7 +1602,11 @@ module vta_tb;
       voxel_t others[$];
       for (int k = 0; k < 8; k++) begin
         cells.push_back(slot_voxel(4 * (16 * k + 3) + bank, 0));
-        others.push_back(slot_voxel(4 * (16 * k + 5) + (bank + 1 + k % 3) % 4, 0));
+        if (other_pct >= 50) begin
+          others.push_back(slot_voxel(4 * (16 * k + 5) + (bank ^ 1), 0));
+        end else begin
+          others.push_back(slot_voxel(4 * (16 * k + 5) + (bank + 1 + k % 3) % 4, 0));
+        end
       end
       for (int i = 0; i < 160; i++) begin
         int pick;
@@ -1675,6 +1679,7 @@ module vta_tb;
         bank_storm(b, 0);
         bank_storm(b, 15);
         bank_storm(b, 35);
+        bank_storm(b, 50);
       end
       check_counters();
       directed_cases();
@@ -2331,6 +2336,19 @@ module vta_tb;
         reg_expect(REG_CNT_EXPIRED, 32'(exp_expired), "CNT_EXPIRED after a counter clear");
       end
       note("counters cleared alone while nonzero", 4);
+
+      // sticky bits cleared one at a time, writes of 0 leave them
+      if (!exp_overflow_seen || !exp_range_seen) begin
+        fail("sticky bits not both set before the clear check");
+      end
+      reg_write(REG_STATUS, 32'h0000_0000);
+      reg_expect(REG_STATUS, expected_status(), "STATUS after a write of 0");
+      reg_write(REG_STATUS, 32'h0002_0000);
+      exp_overflow_seen = 0;
+      reg_expect(REG_STATUS, expected_status(), "STATUS after clearing OVERFLOW_SEEN");
+      reg_write(REG_STATUS, 32'h0004_0000);
+      exp_range_seen = 0;
+      reg_expect(REG_STATUS, expected_status(), "STATUS after clearing RANGE_SEEN");
     endtask
 
     // a core reset shorter than the minimum while an access waits: the core leaves reset with
