@@ -28,9 +28,10 @@ foreach vt {R L SL} {
 }
 set macro_libs [list $lib_dir/fakeram7_256x32.lib $lib_dir/fakeram7_256x256.lib]
 
-# reference without the scan outputs, which the rtl ties off
+# reference without the scan outputs, which the rtl ties off; the RVT cells
+# cover the kit cells that the rtl instantiates
 set ref_args [list --top $top --remove-port scan_out --ignore-assertions -o $work/in/ref.v --findings $work/in/ref.findings]
-foreach lib [list [lindex $cell_libs 0] {*}$macro_libs] {
+foreach lib [list {*}[lrange $cell_libs 0 4] {*}$macro_libs] {
   lappend ref_args --lib $lib
 }
 if {[catch {exec gatesyn ref {*}$ref_args {*}$rtl_files 2>@stderr} message]} { fail "reference: $message" }
