@@ -65,7 +65,8 @@
       "+test=backpressure",
       "+test=pose_per_tile",
       "+test=core_reset",
-      "+test=pclk_reset"
+      "+test=pclk_reset",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
