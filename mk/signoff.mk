@@ -32,3 +32,32 @@ reset-check-test: $(BENCH_MODELS) $(OWN_RTL) scripts/reset_sim_tb.sv tests/cases
 	cat $(OWN_DIR)/reset_fault.log
 	$(call own_expect,tests/cases/reset_fault.expected,$(OWN_DIR)/reset_fault.log)
 	@echo "reset-check-test: the register without reset is caught"
+
+.PHONY: scan-check scan-check-test
+
+# scan shift: chains traced in the layout for their length and polarity, its netlist written and shifted
+# in the simulator; a test case may edit the layout after the trace: $(call scan_check,DIR,EDIT)
+SCAN_MODELS = $(OWN_DIR)/cells.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x32.v \
+  $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x256.v
+scan_check = { rm -rf $(1); mkdir -p $(1); \
+  SCAN_DEF=$(abspath $(OWN_DEF)) SCAN_NETLIST=$(abspath $(1))/vta_scan.v SCAN_TABLE=$(abspath $(1))/chains.svh $(2) \
+    $(OWN_TOOL) scripts/scan_chains.tcl > $(1)/trace.log 2>&1; trace=$$?; \
+  $(OWN_QUIET) $(1)/trace.log; \
+  test -s $(1)/chains.svh && test -s $(1)/vta_scan.v && tools/scan_sim.sh $(1) $(SCAN_MODELS) $(1)/vta_scan.v; simulation=$$?; \
+  [ $$trace -eq 0 ] && [ $$simulation -eq 0 ]; }
+
+$(OWN_DIR)/cells.v: scripts/cell_models.tcl
+	mkdir -p $(@D)
+	CELL_MODELS=$(abspath $@) TMPDIR=/tmp yosys -q -c scripts/cell_models.tcl > $(OWN_DIR)/cells.log 2>&1 \
+	  || { tail -n 20 $(OWN_DIR)/cells.log; exit 1; }
+	tail -n 1 $(OWN_DIR)/cells.log
+
+scan-check: $(OWN_DEF) $(OWN_DIR)/cells.v scripts/scan_chains.tcl scripts/scan_shift_tb.sv
+	@$(call scan_check,$(OWN_DIR)/scan,)
+
+# a netlist with chain 7 cut must fail, with a good trace
+scan-check-test: $(OWN_DEF) $(OWN_DIR)/cells.v tests/cases/scan_cut.tcl
+	! $(call scan_check,$(OWN_DIR)/scan_cut,SCAN_EDIT=$(CURDIR)/tests/cases/scan_cut.tcl) > $(OWN_DIR)/scan_cut.log 2>&1
+	grep -E '^(test case|FAIL|[0-9]+ passed)' $(OWN_DIR)/scan_cut.log
+	$(call own_expect,tests/cases/scan_cut.expected,$(OWN_DIR)/scan_cut.log)
+	@echo "scan-check-test: the cut chain is caught"
