@@ -61,3 +61,25 @@ scan-check-test: $(OWN_DEF) $(OWN_DIR)/cells.v tests/cases/scan_cut.tcl
 	grep -E '^(test case|FAIL|[0-9]+ passed)' $(OWN_DIR)/scan_cut.log
 	$(call own_expect,tests/cases/scan_cut.expected,$(OWN_DIR)/scan_cut.log)
 	@echo "scan-check-test: the cut chain is caught"
+
+.PHONY: clock-layers clock-layers-test
+
+# clock wiring by layer, trunk and leaf nets, from the routed layout
+clock_layers = CLOCK_DEF=$(abspath $(1)) CLOCK_REPORT=$(abspath $(2)) $(3) $(OWN_TOOL) scripts/clock_layers.tcl
+
+clock-layers: $(OWN_DEF) scripts/clock_layers.tcl
+	mkdir -p $(OWN_DIR)
+	$(call clock_layers,$(OWN_DEF),$(OWN_DIR)/clock_layers.rpt,) > $(OWN_DIR)/clock_layers.log 2>&1; \
+	  status=$$?; echo "net by net in $(OWN_DIR)/clock_layers.rpt"; $(OWN_QUIET) $(OWN_DIR)/clock_layers.log | tail -n 40; \
+	  exit $$status
+
+# the hand-written routed case must pass, and its copy with a trunk on M4 must fail
+clock-layers-test: scripts/clock_layers.tcl tests/cases/clock_layers_good.def tests/cases/clock_layers_fault.def
+	mkdir -p $(OWN_DIR)/clock_layers_case
+	$(call clock_layers,tests/cases/clock_layers_good.def,$(OWN_DIR)/clock_layers_case/good.rpt,CLOCK_PORTS=clk) \
+	  > $(OWN_DIR)/clock_layers_case/good.log 2>&1 || { cat $(OWN_DIR)/clock_layers_case/good.log; exit 1; }
+	! $(call clock_layers,tests/cases/clock_layers_fault.def,$(OWN_DIR)/clock_layers_case/fault.rpt,CLOCK_PORTS=clk) \
+	  > $(OWN_DIR)/clock_layers_case/fault.log 2>&1
+	$(OWN_QUIET) $(OWN_DIR)/clock_layers_case/fault.log
+	$(call own_expect,tests/cases/clock_layers_fault.expected,$(OWN_DIR)/clock_layers_case/fault.log)
+	@echo "clock-layers-test: the good case passes and the trunk on M4 is caught"
