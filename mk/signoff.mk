@@ -83,3 +83,24 @@ clock-layers-test: scripts/clock_layers.tcl tests/cases/clock_layers_good.def te
 	$(OWN_QUIET) $(OWN_DIR)/clock_layers_case/fault.log
 	$(call own_expect,tests/cases/clock_layers_fault.expected,$(OWN_DIR)/clock_layers_case/fault.log)
 	@echo "clock-layers-test: the good case passes and the trunk on M4 is caught"
+
+.PHONY: final-check final-check-test
+
+# final layout: the floorplan targets again (outline, utilization, pin sides and the rest), and the SLVT share
+final_cells = CHECK_DEF=$(abspath $(OWN_DEF)) $(1) $(OWN_TOOL) scripts/check_cells.tcl
+
+final-check: $(OWN_DEF) scripts/check_cells.tcl scripts/check_floorplan.tcl
+	mkdir -p $(OWN_DIR)
+	CHECK_DEF=$(abspath $(OWN_DEF)) CHECK_CONFIG=$(CURDIR)/flow/config.mk $(OWN_TOOL) scripts/check_floorplan.tcl \
+	  > $(OWN_DIR)/final_floorplan.log 2>&1; floorplan=$$?; \
+	  $(final_cells) > $(OWN_DIR)/final_cells.log 2>&1; cells=$$?; \
+	  $(OWN_QUIET) $(OWN_DIR)/final_floorplan.log; $(OWN_QUIET) $(OWN_DIR)/final_cells.log; \
+	  [ $$floorplan -eq 0 ] && [ $$cells -eq 0 ]
+
+# a third of the RVT cells turned SLVT must fail
+final-check-test: $(OWN_DEF) scripts/check_cells.tcl tests/cases/cells_fault.tcl
+	mkdir -p $(OWN_DIR)
+	! $(call final_cells,CHECK_EDIT=$(CURDIR)/tests/cases/cells_fault.tcl) > $(OWN_DIR)/cells_fault.log 2>&1
+	$(OWN_QUIET) $(OWN_DIR)/cells_fault.log
+	$(call own_expect,tests/cases/cells_fault.expected,$(OWN_DIR)/cells_fault.log)
+	@echo "final-check-test: the SLVT share is caught"
