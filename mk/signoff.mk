@@ -104,3 +104,24 @@ final-check-test: $(OWN_DEF) scripts/check_cells.tcl tests/cases/cells_fault.tcl
 	$(OWN_QUIET) $(OWN_DIR)/cells_fault.log
 	$(call own_expect,tests/cases/cells_fault.expected,$(OWN_DIR)/cells_fault.log)
 	@echo "final-check-test: the SLVT share is caught"
+
+.PHONY: signoff signoff-run own-checks own-checks-test
+
+# the whole sign-off: every stage rebuilt to GDS, the sign-off command, then the own checks and their faults
+signoff: $(BUILD)/synth/vta.v $(FLOW_DIR)/vta_final.def $(FLOW_DIR)/vta_final.gds
+	MAKE="$(MAKE)" scripts/run_checks.sh $(OWN_DIR)/logs OWN_STAGE=final signoff-run \
+	  scan-check reset-check clock-layers final-check \
+	  scan-check-test reset-check-test clock-layers-test final-check-test
+
+# passes only on SIGNOFF PASS; OPEN means misses that are listed as pending
+signoff-run:
+	mkdir -p $(OWN_DIR)
+	signoff run signoff/vta.toml -j $(OWN_THREADS) > $(OWN_DIR)/signoff.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|ERROR)' $(OWN_DIR)/signoff.log | head -n 40; tail -n 1 $(OWN_DIR)/signoff.log; \
+	  [ $$status -eq 0 ] && tail -n 1 $(OWN_DIR)/signoff.log | grep -qx 'SIGNOFF PASS'
+
+own-checks:
+	MAKE="$(MAKE)" scripts/run_checks.sh $(OWN_DIR)/logs scan-check reset-check clock-layers final-check
+
+own-checks-test:
+	MAKE="$(MAKE)" scripts/run_checks.sh $(OWN_DIR)/logs scan-check-test reset-check-test clock-layers-test final-check-test
