@@ -151,6 +151,7 @@ foreach net [lsort -command { apply { { a b } { string compare [$a getName] [$b 
   dict incr nets_of "$clock $kind"
   set wire [$net getWire]
   if { $wire eq "NULL" } {
+    puts $report [format "%-10s %-5s %-40s %s" $clock $kind [$net getName] unrouted]
     if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
       fault "$kind net [$net getName] of $clock has no routing"
     }
