@@ -117,8 +117,9 @@ signoff: $(BUILD)/synth/vta.v $(FLOW_DIR)/vta_final.def $(FLOW_DIR)/vta_final.gd
 signoff-run:
 	mkdir -p $(OWN_DIR)
 	signoff run signoff/vta.toml -j $(OWN_THREADS) > $(OWN_DIR)/signoff.log 2>&1; \
-	  status=$$?; grep -E '^(FAIL|ERROR)' $(OWN_DIR)/signoff.log | head -n 40; tail -n 1 $(OWN_DIR)/signoff.log; \
-	  [ $$status -eq 0 ] && tail -n 1 $(OWN_DIR)/signoff.log | grep -qx 'SIGNOFF PASS'
+	  status=$$?; grep -E '^([A-Z/]+  [a-z]|figures:)' $(OWN_DIR)/signoff.log; \
+	  verdict=$$(grep '^SIGNOFF ' $(OWN_DIR)/signoff.log | tail -n 1); echo "$${verdict:-no verdict in $(OWN_DIR)/signoff.log}"; \
+	  [ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS"* ]]
 
 own-checks:
 	MAKE="$(MAKE)" scripts/run_checks.sh $(OWN_DIR)/logs scan-check reset-check clock-layers final-check
