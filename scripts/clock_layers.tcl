@@ -176,10 +176,10 @@ foreach net [lsort -command { apply { { a b } { string compare [$a getName] [$b 
             [expr { [dict exists $totals "$clock access $layer"] ? [dict get $totals "$clock access $layer"] + $length : $length }]
         }
       } else {
-        if { [string match via:* $layer] } {
-          lappend stray [format "a via above %s at (%.3f %.3f)" $name [um $x0] [um $y0]]
-        } else {
-          lappend stray [format "%.3f um of %s from (%.3f %.3f)" [um $length] $layer [um $x0] [um $y0]]
+        lappend stray [list $length $layer $x0 $y0]
+        if { ![string match via:* $layer] } {
+          dict set totals "$clock away $layer" \
+            [expr { [dict exists $totals "$clock away $layer"] ? [dict get $totals "$clock away $layer"] + $length : $length }]
         }
       }
     }
@@ -187,7 +187,21 @@ foreach net [lsort -command { apply { { a b } { string compare [$a getName] [$b 
   set columns [lmap layer [lsort [dict keys $lengths]] { format "%s %.3f" $layer [um [dict get $lengths $layer]] }]
   puts $report [format "%-10s %-5s %-40s %s" $clock $kind [$net getName] [join $columns {, }]]
   if { [llength $stray] > 0 } {
-    fault "trunk net [$net getName] of $clock has [llength $stray] pieces below M6 away from its pins: [join [lrange $stray 0 2] {; }]"
+    set away [dict create]
+    set vias 0
+    foreach piece $stray {
+      lassign $piece length layer
+      if { [string match via:* $layer] } {
+        incr vias
+      } else {
+        dict incr away $layer $length
+      }
+    }
+    set by_layer [lmap layer [lsort [dict keys $away]] { format "%s %.3f um" $layer [um [dict get $away $layer]] }]
+    lassign [lindex [lsort -integer -decreasing -index 0 $stray] 0] length layer x y
+    fault [format "trunk net %s of %s has wiring below M6 away from its pins: %s, %s; longest %.3f um of %s at (%.3f %.3f)" \
+      [$net getName] $clock [join $by_layer {, }] [expr { $vias == 1 ? "1 via" : "$vias vias" }] \
+      [um $length] $layer [um $x] [um $y]]
   }
 }
 close $report
@@ -200,17 +214,17 @@ foreach key [dict keys $totals] {
 set layers [lsort -unique $layers]
 puts [format "%-10s %-6s %6s  %s" clock kind nets [join [lmap layer $layers { format "%9s" $layer }] ""]]
 foreach clock $clock_ports {
-  foreach kind {trunk access leaf} {
+  foreach kind {trunk access away leaf} {
     set row {}
     foreach layer $layers {
       set key "$clock $kind $layer"
       lappend row [format "%9.2f" [expr { [dict exists $totals $key] ? [um [dict get $totals $key]] : 0.0 }]]
     }
-    set count [expr { $kind eq "access" ? "" : [expr { [dict exists $nets_of "$clock $kind"] ? [dict get $nets_of "$clock $kind"] : 0 }] }]
+    set count [expr { $kind in {access away} ? "" : [expr { [dict exists $nets_of "$clock $kind"] ? [dict get $nets_of "$clock $kind"] : 0 }] }]
     puts [format "%-10s %-6s %6s  %s" $clock $kind $count [join $row ""]]
   }
 }
-puts "access: trunk wiring below M6 within $access_um um of a pin, part of the trunk row; vias not counted in lengths"
+puts "access and away: trunk wiring below M6 within $access_um um of a pin and farther, both part of the trunk row"
 if { [dict size $kind_of] == 0 } {
   fault "no clock nets found"
 }
