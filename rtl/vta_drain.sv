@@ -314,15 +314,26 @@ module vta_drain (
     end
   end
 
+  // tlast and tuser are reset so that no control output is unknown while
+  // m_out_tvalid is low
   always_ff @(posedge clk) begin
-    if (tail_out && k_valid) begin
-      o_data <= k_data;
+    if (!rst_n) begin
+      o_last <= 1'b0;
+      o_user <= 1'b0;
+    end else if (tail_out && k_valid) begin
       o_last <= k_last;
       o_user <= k_user;
     end else if (tail_in && (!o_valid || tail_out)) begin
-      o_data <= s_data;
       o_last <= s_last;
       o_user <= s_user;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tail_out && k_valid) begin
+      o_data <= k_data;
+    end else if (tail_in && (!o_valid || tail_out)) begin
+      o_data <= s_data;
     end
     if (tail_in && (k_valid || (o_valid && !tail_out))) begin
       k_data <= s_data;
