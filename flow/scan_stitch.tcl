@@ -148,14 +148,16 @@ foreach chain $chains {
   incr index
 }
 
-# scan enable: one buffer per 32 flops along the chain, under one buffer per chain
+# scan enable: one buffer per 32 flops along the chain, under one buffer per chain.
+# buffers and nets take different names, since a netlist reader refuses a
+# cell named like a net
 set scan_en_net [[port_net scan_en] getNet]
 set flavor [lindex [regexp -inline {_ASAP7_75t_\w+$} $::env(TAP_CELL_NAME)] 0]
 set buffer_master [$db findMaster BUFx4$flavor]
 set index 0
 foreach chain $chains {
   set chain_net [odb::dbNet_create $block scan_en_chain$index]
-  set chain_buffer [odb::dbInst_create $block $buffer_master scan_en_chain$index]
+  set chain_buffer [odb::dbInst_create $block $buffer_master scan_en_buffer$index]
   [pin_of $chain_buffer A] connect $scan_en_net
   [pin_of $chain_buffer Y] connect $chain_net
   set leaves {}
@@ -163,7 +165,7 @@ foreach chain $chains {
     set group [lrange $chain $first [expr { $first + 31 }]]
     set leaf [llength $leaves]
     set leaf_net [odb::dbNet_create $block scan_en_chain${index}_$leaf]
-    set leaf_buffer [odb::dbInst_create $block $buffer_master scan_en_chain${index}_$leaf]
+    set leaf_buffer [odb::dbInst_create $block $buffer_master scan_en_buffer${index}_$leaf]
     [pin_of $leaf_buffer A] connect $chain_net
     [pin_of $leaf_buffer Y] connect $leaf_net
     set x 0
