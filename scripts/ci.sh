@@ -43,6 +43,10 @@ step early signoff_step build/ci/early -j 8 --early build/flow/vta_placed.def --
 step floorplan make floorplan-check
 step floorplan_fault make floorplan-check-test
 step flow_faults make flow-checks-test
+step scan_shift make scan-check OWN_STAGE=placed
+step scan_fault make scan-check-test OWN_STAGE=placed
+step reset_x make reset-check
+step reset_fault make reset-check-test
 
 echo
 [ $failed -eq 0 ] || echo "failed: ${failures[*]}"
