@@ -14,6 +14,7 @@ are those of ``make bench``, and all 12 of them pass on the RTL. The Murphi
 models and the cycle model are described in *Table models*. A row is
 planned while one of its runs has not been made, and no result is claimed for
 it. A row is open when one of its runs has been made and does not pass yet.
+The placement run is recorded in *Runs*.
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +92,8 @@ it. A row is open when one of its runs has been made and does not pass yet.
      - The domain's reset forces every clock gate on. The minimum reset
        length is stated in cycles.
      - core_reset run (reset in a prior phase with the buffer full),
-       four-state runs
-     - open
+       four-state runs of the bench and the reset check
+     - pass
    * - L3
      - Limit 3. P1 (age 3) then P2 (age 0) on one empty cell drops P1, while
        P2 then P1 merges both. An incoming age of 7 wraps to 0.
@@ -119,8 +120,8 @@ it. A row is open when one of its runs has been made and does not pass yet.
      - Key banks in two facing pairs around one channel with the compare.
        The tap script checks every row, the short rows of the key channel
        included.
-     - floorplan run (layout picture, placement check, key channel overflow)
-     - planned
+     - placement run place-3 (layout picture, floorplan check, taps in every row, no overflow in the key channel)
+     - pass
    * - B2
      - A 20 um channel cannot hold two merge units with their drain
        captures. About 1,300 flops, the maximum units, selects and hold
@@ -128,8 +129,8 @@ it. A row is open when one of its runs has been made and does not pass yet.
      - serious
      - Drain captures at the channel's south mouth and input registers at
        its north mouth. Hold buffers budgeted in the channel.
-     - floorplan run, placement density map and channel utilization
-     - planned
+     - placement run place-3: channels A and B at 47% and the key channel at 63% of their rows after repair
+     - pass
    * - B3
      - With all four spare stages used, the standard tile takes about 2,009
        cycles at depth 6 and 2,425 at depth 4.
@@ -160,8 +161,8 @@ it. A row is open when one of its runs has been made and does not pass yet.
      - serious
      - Both resets pass two plain flops on assertion and release. Only that
        output resets logic and gates the ports.
-     - core_reset and pclk_reset runs, four-state runs
-     - open
+     - core_reset and pclk_reset runs, four-state runs of the bench and the reset check
+     - pass
    * - R4
      - The drain starts when the last prior beat is accepted while a key or
        feature queue still holds work, so it scans rows whose last words
