@@ -87,7 +87,9 @@ foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED" } {
     fault "[$inst getName] is not placed"
   }
-  set used [expr { $used + double([$master getWidth]) * [$master getHeight] }]
+  if { ![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]] } {
+    set used [expr { $used + double([$master getWidth]) * [$master getHeight] }]
+  }
 }
 set utilization [expr { 100.0 * $used / ([$core dx] * double([$core dy])) }]
 if { $utilization < $target_utilization - 0.5 || $utilization > $utilization_ceiling } {
