@@ -63,3 +63,27 @@ export SCAN_CHAINS = 16
 export SCAN_CORE_CLOCK = clk_core
 export SCAN_APB_CLOCK = pclk
 export SCAN_RESET_PORTS = rst_core_n presetn
+
+
+# clock tree
+# LVT buffers give about 55 ps less insertion delay than RVT ones, so less of
+# the derate gap between launch and capture clocks and fewer hold cells
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_setup.tcl
+CTS_BUFFERS = $(foreach size,4 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -max_slew 32 \
+  -distance_between_buffers 60 -buf_list {$(CTS_BUFFERS)}
+export CTS_TRANSITION_SHARE = 0.85
+export MACRO_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
+export SCAN_ENABLE_LEAF_LOADS = 24
+export SCAN_ENABLE_LEAF_SPAN = 30
+export SCAN_ENABLE_BRANCH_LOADS = 16
+
+# repair after the tree, at both corners, against the constraints read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export CONSTRAINTS_SDC = $(FLOW_SDC)
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 12
+export TREE_SLEW_MARGIN = 10
+export TREE_CAP_MARGIN = 10
+

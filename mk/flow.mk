@@ -3,6 +3,8 @@ FLOW_NETLIST ?= $(BUILD)/synth/vta.v
 FLOW_SDC ?= constraints/vta.sdc
 FLOW_CONFIG := $(CURDIR)/flow/config.mk
 FLOW_RESULTS = $(FLOW_DIR)/results/asap7/vta/base
+FLOW_LOGS = $(FLOW_DIR)/logs/asap7/vta/base
+FLOW_REPORTS = $(FLOW_DIR)/reports/asap7/vta/base
 FLOW_THREADS := 8
 
 # stock flow from the synthesized netlist
@@ -12,7 +14,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
   FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
   -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
-.PHONY: place picture place-report floorplan-check floorplan-check-test flow-checks-test
+.PHONY: place picture place-report floorplan-check floorplan-check-test flow-checks-test cts
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(@D)
@@ -23,8 +25,10 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	cp $< $@
 
 # any change starts again from the netlist, since make is told to take it as it is
+PLACE_SCRIPTS = $(addprefix flow/,check_macros.tcl check_sdc.tcl check_supply.tcl check_timing.tcl floorplan.tcl \
+  macros.tcl pdn.tcl pins.tcl place_repair.tcl regions.tcl scan_stitch.tcl scan_swap.tcl tapcell.tcl util.tcl)
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(BUILD)/grade/grade.tcl \
-  $(wildcard flow/*.tcl) flow/config.mk
+  $(PLACE_SCRIPTS) flow/config.mk
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
 	$(FLOW_MAKE) place
 
@@ -72,3 +76,14 @@ flow-checks-test: $(FLOW_RESULTS)/3_place.odb
 	while read -r expected; do \
 	  grep -Eq "$$expected" $(FLOW_DIR)/flow_checks_fault.log || { echo "not reported: $$expected"; exit 1; }; \
 	done < tests/cases/flow_checks_fault.expected
+
+# later stages, each from the database that the stage before saved
+CTS_SCRIPTS = $(addprefix flow/,cts_setup.tcl cts_repair.tcl clock_util.tcl scan_enable.tcl report_stage.tcl)
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_SCRIPTS) $(FLOW_SDC)
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(FLOW_MAKE) do-cts
+	grep -E '^clock tree: ' $(FLOW_LOGS)/4_1_cts.log
+

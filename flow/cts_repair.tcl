@@ -1,0 +1,128 @@
+source $::env(FLOW_SCRIPTS)/util.tcl
+source $::env(FLOW_SCRIPTS)/clock_util.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# ungated leaf buffers of a clock, the buffers that drive register clock pins
+proc ungated_leaves { port } {
+  set leaves {}
+  foreach net [clock_nets $port 1] {
+    set driver [driver_iterm $net]
+    if { $driver eq "NULL" || ![is_buffer [$driver getInst]] } {
+      continue
+    }
+    foreach sink [clock_sinks $net] {
+      if { [is_flop [$sink getInst]] } {
+        lappend leaves [$driver getInst]
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+# macro clock pins on the register tree
+# Each bank gets two buffers of its own, driven from the net above the nearest
+# ungated leaf buffer's driver, so that it sits at the depth of the registers
+# around it without loading the nets that feed the leaves. The first stands
+# beside that driver and the second at the bank, whose clock pin takes 25 fF.
+set last_master [$db findMaster $::env(MACRO_CLOCK_BUFFER)]
+set index 0
+foreach entry $::macro_clock_pins {
+  lassign $entry pin net_name
+  set port [source_port [$block findNet $net_name]]
+  if { $port eq "" } {
+    error "clock tree: no clock port behind $net_name"
+  }
+  lassign [iterm_center $pin] x y
+  set nearest NULL
+  set distance 0
+  foreach leaf [ungated_leaves $port] {
+    set parent [driver_iterm [[pin_of $leaf A] getNet]]
+    if { $parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]] ||
+         ![string match BUF* [[$leaf getMaster] getName]] } {
+      continue
+    }
+    lassign [iterm_center [output_iterm $leaf]] leaf_x leaf_y
+    set leaf_distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+    if { $nearest eq "NULL" || $leaf_distance < $distance } {
+      set nearest $leaf
+      set distance $leaf_distance
+    }
+  }
+  if { $nearest eq "NULL" } {
+    error "clock tree: $port has no ungated leaf buffer below a buffer"
+  }
+  set parent [[driver_iterm [[pin_of $nearest A] getNet]] getInst]
+  set first_master [$parent getMaster]
+  set first [odb::dbInst_create $block $first_master macro_clock_buffer_${index}_0]
+  set last [odb::dbInst_create $block $last_master macro_clock_buffer_${index}_1]
+  set first_net [odb::dbNet_create $block macro_clock_${index}_0]
+  set last_net [odb::dbNet_create $block macro_clock_${index}_1]
+  $first_net setSigType CLOCK
+  $last_net setSigType CLOCK
+  [pin_of $first A] connect [[pin_of $parent A] getNet]
+  [pin_of $first Y] connect $first_net
+  [pin_of $last A] connect $first_net
+  [pin_of $last Y] connect $last_net
+  $pin connect $last_net
+  set parent_box [$parent getBBox]
+  $first setLocation [$parent_box xMin] [$parent_box yMin]
+  $first setPlacementStatus PLACED
+  $last setLocation [expr { $x - [$last_master getWidth] / 2 }] [expr { $y - [$last_master getHeight] / 2 }]
+  $last setPlacementStatus PLACED
+  puts [format "clock tree: %s/clk under %s, beside %s, %.1f um away" [[$pin getInst] getName] \
+    [$parent getName] [$nearest getName] [microns $distance]]
+  incr index
+}
+detailed_placement
+
+# every clock has a tree, however few registers it has
+regexp {_ASAP7_75t_\w+$} $::env(TAP_CELL_NAME) flavor
+foreach clock [get_clocks *] {
+  foreach source [get_property $clock sources] {
+    set port [get_full_name $source]
+    set net [[$block findBTerm $port] getNet]
+    set sinks [llength [clock_sinks $net]]
+    if { $sinks > 0 } {
+      puts "clock tree: $port drives $sinks clock pins with no buffer, one added"
+      insert_buffer -buffer_cell BUFx12f$flavor -net [$net getName] \
+        -buffer_name ${port}_root -net_name ${port}_root
+    }
+  }
+}
+global_connect
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_SDC)
+
+# scan shift paths are repaired too: the flow leaves scan_en free, and sign-off
+# holds it at 0 in func and at 1 in shift
+unset_case_analysis [get_ports scan_en]
+
+# transition limits before timing repair
+estimate_parasitics -placement
+repair_design_helper
+
+# setup at the slow corner and hold at the fast one, on the built tree
+puts "clock tree: before repair"
+report_check_types -max_delay -min_delay -max_slew -max_capacitance
+repair_timing_helper
+
+# setup repair takes out repeaters on a few long nets, which then miss the
+# transition limit; the repeaters put back cost those paths setup again
+repair_design_helper
+repair_timing_helper -setup -skip_buffer_removal
+detailed_placement
+check_placement
+global_connect
+source $::env(FLOW_SCRIPTS)/check_supply.tcl
+
+estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/report_stage.tcl
+report_stage "clock tree"
+report_clock_skew
+report_clock_skew -hold
+report_clock_latency

@@ -1,0 +1,40 @@
+source $::env(FLOW_SCRIPTS)/util.tcl
+source $::env(FLOW_SCRIPTS)/clock_util.tcl
+source [grade_file]
+
+# repairs from here on keep a margin under the transition and load limits for
+# the wires to come; placement keeps its own settings
+set ::env(SLEW_MARGIN) $::env(TREE_SLEW_MARGIN)
+set ::env(CAP_MARGIN) $::env(TREE_CAP_MARGIN)
+
+source $::env(FLOW_SCRIPTS)/scan_enable.tcl
+
+# clock wire estimates
+# The platform prices clock wire at about 51 ohm/um, and the leaves run on the
+# lower layers near M5 (19 ohm/um); the trunks are priced by their own layers.
+set_wire_rc -clock -layer M5
+
+# the tree is built to a tighter clock transition than the grade's, so that
+# global and detailed routes stay within it; the constraints read after the
+# tree set the grade's limit again
+set_max_transition -clock_path [expr { $grade(clock_transition_ps) * $::env(CTS_TRANSITION_SHARE) }] [all_clocks]
+
+# clock nets above the leaf buffers only on the grade's clock layers
+set_routing_layers -clock [clock_layer_range $grade(clock_layers)]
+
+# macro clock pins off the net
+# The tree builder would put the eight banks on a tree of their own, clocked
+# well before the registers. The pins join the register tree after it is built.
+set ::macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![is_macro $inst] } {
+    continue
+  }
+  set pin [pin_of $inst clk]
+  if { $pin eq "NULL" || [$pin getNet] eq "NULL" } {
+    error "clock tree: macro [$inst getName] has no connected clk pin"
+  }
+  lappend ::macro_clock_pins [list $pin [[$pin getNet] getName]]
+  $pin disconnect
+}
+puts "clock tree: [llength $::macro_clock_pins] macro clock pins held off the tree"
