@@ -1,2 +1,5 @@
 # the placer and router run the stock flow in place of openroad
 export OPENROAD_EXE := /usr/local/bin/laypnr
+
+# the router's per-net layer range for the clock nets above the leaf buffers
+export CLOCK_TRUNK_LAYERS_TCL := $(abspath tools/pnr_clock_layers.tcl)
