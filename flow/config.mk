@@ -87,3 +87,16 @@ export HOLD_SLACK_MARGIN = 12
 export TREE_SLEW_MARGIN = 10
 export TREE_CAP_MARGIN = 10
 
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
+export ROUTING_LAYER_ADJUSTMENTS = M2-M3 0.25 M4-M5 0.20 M6-M7 0.10
+
+# detailed route and fill
+# fillers alone, since decap cells placed after routing can break spacing to wires
+export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# final
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_setup.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
+export CLOCK_PIN_ACCESS_REACH = 1.0

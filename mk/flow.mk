@@ -14,7 +14,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
   FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
   -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
-.PHONY: place picture place-report floorplan-check floorplan-check-test flow-checks-test cts
+.PHONY: place picture place-report floorplan-check floorplan-check-test flow-checks-test \
+  cts grt route final final-picture
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(@D)
@@ -79,6 +80,8 @@ flow-checks-test: $(FLOW_RESULTS)/3_place.odb
 
 # later stages, each from the database that the stage before saved
 CTS_SCRIPTS = $(addprefix flow/,cts_setup.tcl cts_repair.tcl clock_util.tcl scan_enable.tcl report_stage.tcl)
+ROUTE_SCRIPTS = $(addprefix flow/,global_route_setup.tcl global_route_repair.tcl) $$(CLOCK_TRUNK_LAYERS_TCL)
+FINAL_SCRIPTS = $(addprefix flow/,final_setup.tcl final_report.tcl report_clock_layers.tcl)
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
@@ -87,3 +90,43 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_SCRIPTS) $(FLOW_SDC
 	$(FLOW_MAKE) do-cts
 	grep -E '^clock tree: ' $(FLOW_LOGS)/4_1_cts.log
 
+# global route is judged before detailed routing starts: make grt, then route
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+.SECONDEXPANSION:
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(FLOW_MAKE) do-5_1_grt
+	grep -E 'GRT-9010|GRT-9011|^global route: ' $(FLOW_LOGS)/5_1_grt.log
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -E 'DRT-0199|DRT-9910' $(FLOW_LOGS)/5_2_route.log | tail -n 2
+
+# final database, DEF and merged GDS, under the names that sign-off reads
+final: $(FLOW_DIR)/vta_final.def $(FLOW_DIR)/vta_final.gds
+
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb $(FINAL_SCRIPTS)
+	rm -f $(FLOW_RESULTS)/6_*
+	$(FLOW_MAKE) do-finish
+	grep -E '^final: |^clock layers: ' $(FLOW_LOGS)/6_report.log
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_MAKE) do-gds
+
+$(FLOW_DIR)/vta_final.def: $(FLOW_RESULTS)/6_final.def
+	cp $< $@
+	cp $(FLOW_REPORTS)/clock_layers.rpt $(FLOW_DIR)/vta_clock_layers.rpt
+
+$(FLOW_DIR)/vta_final.gds: $(FLOW_RESULTS)/6_final.gds
+	cp $< $@
+
+# picture of the final layout
+final-picture: $(FLOW_DIR)/vta_final.png
+
+$(FLOW_DIR)/vta_final.png: $(FLOW_DIR)/vta_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) \
+	  openroad -no_splash -exit flow/picture.tcl < /dev/null
