@@ -82,7 +82,9 @@ proc split_by_place { objects count span } {
 # one buffer for a group, at its center, driving the group
 proc buffer_group { group master name } {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $master $name]
+  # the instance and its output net have different names, since a netlist
+  # reader takes a cell and a net of one name as the same object
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   [pin_of $buffer Y] connect $net
   set x 0
