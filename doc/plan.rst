@@ -717,7 +717,11 @@ north strip to the merge channels, and leave from the feature banks through
 the south strip to the east edge. The macros form one band 84 um tall in the
 middle of the core, with logic strips north and south. The macro script
 places the columns from the east edge, and banks that meet back to back
-abut with no gap.
+abut with no gap. In the key block the north bank of each column stands
+0.096 um (two M4 tracks) above the south bank. Its lowest pin lies 0.048 um
+above its lower edge, and M4 needs 0.072 um from a shape that wide, so with
+the banks abutting that pin and its access wire would break the spacing to
+the south bank's obstruction.
 
 .. list-table::
    :header-rows: 1

@@ -63,6 +63,9 @@ if { $west_column < $::env(WEST_COLUMN_MIN_WIDTH) } {
 }
 
 # facing pairs: even banks mirrored with pins east, odd banks with pins west
+# The upper banks stand a gap above the lower ones, since their lowest pin,
+# 0.048 um above the edge, is closer than the M4 spacing to a wide shape
+# (0.072 um) to the obstruction of the bank below.
 set key_place {
   0 {west 0 MY}
   1 {east 0 R0}
@@ -72,7 +75,7 @@ set key_place {
 foreach {number place} $key_place {
   lassign $place column level orient
   set x [expr { $column eq "west" ? $key_west_x : $key_east_x }]
-  set y [expr { $band_y + $level * $key_height }]
+  set y [expr { $band_y + $level * ($key_height + $::env(KEY_STACK_GAP)) }]
   place_macro -macro_name [[dict get $key_banks $number] getName] -location [list $x $y] -orientation $orient
 }
 foreach number {0 1 2 3} {

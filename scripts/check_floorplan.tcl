@@ -127,8 +127,12 @@ if { [llength $macros] != 8 || [dict size $bank_box] != 8 } {
       lappend arrangement "$west and $east do not face each other across a key channel of $key_channel um"
     }
   }
-  if { [[box key2] yMin] != [[box key0] yMax] || [[box key3] yMin] != [[box key1] yMax] } {
-    lappend arrangement "the key pairs are not stacked"
+  set stack_gap [expr { round([setting KEY_STACK_GAP] * $::dbu) }]
+  foreach {lower upper} {key0 key2 key1 key3} {
+    set gap [expr { [[box $upper] yMin] - [[box $lower] yMax] }]
+    if { $gap != $stack_gap } {
+      lappend arrangement [format "%s stands %.3f um above %s, not the stack gap of %s um" $upper [um $gap] $lower [setting KEY_STACK_GAP]]
+    }
   }
   foreach {west east} {feature0 feature1 feature2 feature3} {
     set gap [um [expr { [[box $east] xMin] - [[box $west] xMax] }]]
@@ -142,7 +146,8 @@ if { [llength $macros] != 8 || [dict size $bank_box] != 8 } {
   set band_bottom [[box feature0] yMin]
   set band_top [[box feature0] yMax]
   foreach name [dict keys $bank_box] {
-    if { [[box $name] yMin] < $band_bottom || [[box $name] yMax] > $band_top } {
+    set top [expr { [string match key* $name] ? $band_top + $stack_gap : $band_top }]
+    if { [[box $name] yMin] < $band_bottom || [[box $name] yMax] > $top } {
       lappend arrangement "$name leaves the macro band"
     }
   }

@@ -38,3 +38,10 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# key bank 2 lowered onto key bank 0
+set lower [[$block findInst {g_bank[0].u_key_bank.u_macro}] getBBox]
+set bank [$block findInst {g_bank[2].u_key_bank.u_macro}]
+$bank setPlacementStatus PLACED
+$bank setLocation [[$bank getBBox] xMin] [$lower yMax]
+$bank setPlacementStatus FIRM
