@@ -97,6 +97,11 @@ export ROUTING_LAYER_ADJUSTMENTS = M2-M3 0.25 M4-M5 0.20 M6-M7 0.10
 # fillers alone, since decap cells placed after routing can break spacing to wires
 export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
+# eco on the routed database: clock drivers up the tree's buffer sizes
+# until their sinks stand this far under the clock transition limit
+export ECO_CLOCK_SLEW_MARGIN = 5
+export ECO_CLOCK_BUFFERS = $(CTS_BUFFERS)
+
 # final
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_setup.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl

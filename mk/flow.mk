@@ -15,7 +15,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
   -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
 .PHONY: place picture place-report floorplan-check floorplan-check-test flow-checks-test \
-  cts grt route final final-picture
+  cts grt route eco final final-picture
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(@D)
@@ -101,10 +101,21 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
 
 route: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
-	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell
 	grep -E 'DRT-0199|DRT-9910' $(FLOW_LOGS)/5_2_route.log | tail -n 2
+
+# the last violations mended on the routed and filled database
+eco: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl
+	rm -f $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl > $(FLOW_LOGS)/5_4_eco.log 2>&1 \
+	  || { tail -n 30 $(FLOW_LOGS)/5_4_eco.log; exit 1; }
+	grep -E '^eco: |DRT-0199' $(FLOW_LOGS)/5_4_eco.log | tail -n 20
+	test -s $@
+	$(FLOW_MAKE) do-5_route.sdc
 
 # final database, DEF and merged GDS, under the names that sign-off reads
 final: $(FLOW_DIR)/vta_final.def $(FLOW_DIR)/vta_final.gds
