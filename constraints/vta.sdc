@@ -53,7 +53,13 @@ if {$vta_mode eq "func"} {
 }
 
 # port electrical
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# a timing view is written without the driving cell, which it would count
+# into every arc, so that the level above adds its own driver once
+if {[info exists ::vta_timing_view] && $::vta_timing_view} {
+  set_drive 0 [all_inputs]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 
