@@ -220,32 +220,48 @@ straps along their whole length.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout.
+``make handoff`` builds every view from a clean checkout into
+``build/handoff``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 24 24 52
 
    * - View
+     - File
      - Contents
    * - GDS
+     - vta.gds
      - Layout of the block with the macros merged
    * - LEF
+     - vta.lef
      - Abstract with the outline, pins, power pins on M9 and obstructions
    * - Liberty
-     - Timing model of the block at the signed-off corners
+     - vta_slow.lib, vta_fast.lib
+     - Timing model of the block at the slow and fast corners in func mode
    * - Netlist
+     - vta.v
      - Verilog netlist after routing, with the scan chains
    * - SPEF
+     - vta.spef
      - Extracted parasitics of the routed block
    * - SDC
-     - Constraints for func and shift mode
-   * - Grade scripts
-     - The scripts that write the aging derate, the transition limits and the
-       clock layer rule from the installed kit
+     - vta.sdc
+     - Constraints for func and shift mode (VTA_MODE), slow and fast corner
+       (VTA_ROLE)
+   * - Grade
+     - grade.tcl
+     - The aging derate, the transition limits and the clock layer rule,
+       written from the installed kit, read by vta.sdc through VTA_GRADE
    * - Layer report
+     - vta_clock_layers.rpt
      - Clock wiring by layer, showing nothing below M6 above the leaf buffers
        except pin access
+
+Each timing model is written with only its own corner loaded and with the
+inputs driven ideally, so the level above adds its own driver once. The
+models leave out the exceptions that name -through or -to points, so they
+can be tighter than the block's own timing.
 
 The views carry the status of the build they come from. Until sign-off
 passes, the repository's README lists what is pending.

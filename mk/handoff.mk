@@ -17,6 +17,7 @@ $(HANDOFF_DIR)/vta.v $(HANDOFF_DIR)/vta.spef: $(FLOW_DIR)/vta_final.def
 	mkdir -p $(@D)
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/vta.v
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/vta.spef
+	cp $(FLOW_DIR)/vta_clock_layers.rpt $(HANDOFF_DIR)/vta_clock_layers.rpt
 
 # the constraints with the grade that they read, found through VTA_GRADE
 $(HANDOFF_DIR)/vta.sdc: $(FLOW_SDC) $(BUILD)/grade/grade.tcl
