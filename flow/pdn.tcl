@@ -17,8 +17,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # stacked vias from M5 to M8, and M8 to M9
 # Cut pitches of 0.078 um (V5 to V7) and 0.114 um (V8) keep the cut spacing of the DRC deck,
-# which the generated via arrays break otherwise.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# which the generated via arrays break otherwise. A stack from M5 to M8 has one column
+# of four cuts: its M6 and M7 pads, as tall as the M8 strap otherwise, then stay under
+# the 0.64 um width limit of M6, and a single column leaves V7 its M7 enclosure.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4 -max_columns 1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macros: M5 straps over their M4 supply pins
@@ -26,4 +28,4 @@ define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeram7_256x32 fakeram7_256x256} -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4 -max_columns 1
