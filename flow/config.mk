@@ -101,6 +101,7 @@ export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_7
 # until their sinks stand this far under the clock transition limit
 export ECO_CLOCK_SLEW_MARGIN = 5
 export ECO_CLOCK_BUFFERS = $(CTS_BUFFERS)
+export ECO_PORT_BUFFER = BUFx16f_ASAP7_75t_L
 
 # final
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_setup.tcl

@@ -45,6 +45,30 @@ proc worst_sink_slew { net } {
 set target [expr { $grade(clock_transition_ps) - $::env(ECO_CLOCK_SLEW_MARGIN) }]
 set sizes $::env(ECO_CLOCK_BUFFERS)
 set resized {}
+set buffered_ports {}
+
+# a clock port whose net is too slow gets a buffer in the row under its pin,
+# which takes over the net's loads, so that the driver outside the block sees
+# only that buffer's input
+proc buffer_port { net master_name } {
+  set block [ord::get_db_block]
+  set bterm [lindex [$net getBTerms] 0]
+  set name [$bterm getName]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${name}_port_buffer]
+  set out [odb::dbNet_create $block ${name}_port]
+  $out setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [pin_of $buffer A] connect $net
+  [pin_of $buffer Y] connect $out
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr { ([$pin xMin] + [$pin xMax]) / 2 }] [expr { [$core yMax] - [dbu 1.0] }]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
 for { set pass 0 } { $pass < 3 } { incr pass } {
   set changed 0
   foreach port {clk_core pclk} {
@@ -54,6 +78,18 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
         continue
       }
       set driver [driver_iterm $net]
+      if { $driver eq "NULL" && [llength [$net getBTerms]] > 0 } {
+        # its wire keeps the extracted load of the old net until routed again
+        if { [lsearch -exact $::buffered_ports [$net getName]] >= 0 } {
+          continue
+        }
+        lappend ::buffered_ports [$net getName]
+        set buffer [buffer_port $net $::env(ECO_PORT_BUFFER)]
+        puts [format "eco: %s reaches %.1f ps, %s added under its pin" [$net getName] $slew [$buffer getName]]
+        lappend resized $buffer
+        set changed 1
+        continue
+      }
       set inst [expr { $driver eq "NULL" ? "NULL" : [$driver getInst] }]
       set index [expr { $inst eq "NULL" ? -1 : [lsearch -exact $sizes [[$inst getMaster] getName]] }]
       if { $index < 0 } {
@@ -77,7 +113,7 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
     break
   }
 }
-puts "eco: [llength $resized] clock buffers resized against a target of $target ps"
+puts "eco: [llength $resized] clock buffers added or resized against a target of $target ps"
 
 if { [llength $resized] > 0 } {
   # legalize the resized cells alone, with the fillers out of the way
