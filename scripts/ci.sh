@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# every landing: function checks, the flow through global placement, equivalence,
+# every landing: function checks with coverage, the flow through global placement, equivalence,
 # the early constraint run and the floorplan check; a step that can't run fails
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -35,7 +35,7 @@ signoff_step() {
   tail -n 1 "$log.out" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' && [ $rc -eq 0 ]
 }
 
-step function signoff_step build/ci/function -j 8 --only lock,design,bench,mutants --out build/signoff/ci_function
+step function signoff_step build/ci/function -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step synthesis make synth
 step placement make place
 step equivalence make eqcheck
