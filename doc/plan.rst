@@ -847,7 +847,9 @@ Power grid
        whole core and over the macros, where they meet the macros' M4 power
        pins
    * - M6, M7
-     - No straps. Only the via stacks from M5 to M8 pass.
+     - No straps. Only the via stacks from M5 to M8 pass, each one column
+       of four cuts, so that their M6 pads stay under the 0.64 um width
+       limit of M6
    * - M8, M9
      - Mesh of straps 1.6 um wide, a pair every 10.8 um each way. The M9
        straps are the block's power pins.
@@ -860,7 +862,10 @@ per rail.
 Clock distribution
 ------------------
 
-The clock enters at the middle of the north edge. Above the leaf buffers it
+The clock enters at the middle of the north edge. The ECO on the routed
+layout puts a buffer in the row under the clk_core pin to drive the root of
+its tree, because the net from the pin to the root is otherwise over the
+clock transition limit. Above the leaf buffers it
 is routed on M7 (vertical) and M6 (horizontal) only, which puts the trunk
 down the middle of the die, short from the north entry. The macros' clock
 pins, at the top edge of every macro (mid-height of the band for key banks
@@ -964,6 +969,16 @@ channels.
 SLVT cells are kept to 25% of all cells and used only on paths that need
 them.
 
+
+RTL freeze
+==========
+
+The RTL and its file list are frozen at commit 93b2fe8, the last change to
+``rtl/`` and ``design.json``. The routed layouts since then rebuild from
+that RTL. The bench's coverage, 99.8% of lines and 99.7% of branches in
+sign-off run signoff-2, is checked in continuous integration. A later change
+of function is made as an ECO on the frozen design, with its own sign-off
+configuration.
 
 Risks
 =====
