@@ -56,5 +56,43 @@ something.
      - 48 tracks on 46 edges (estimate)
      - not routed
      - 19,564
+   * - route-1
+     - 4929c38
+     - GDS, sign-off cut off (signoff-1)
+     - +33 (sign-off)
+     - 0
+     - +13.6 (sign-off)
+     - not kept
+     - 2 (M4 spacing)
+     - not kept
+   * - route-2
+     - 26ba7bf
+     - GDS
+     - +25.0 (flow)
+     - 0
+     - +11.3 (flow)
+     - 11 edges over the adjusted capacity, none over the tracks
+     - 2 (M4 spacing)
+     - 20,394
+   * - route-3
+     - e2c8bd1
+     - GDS, sign-off signoff-2
+     - +31.9 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - 7 edges over the adjusted capacity, none over the tracks
+     - 0 router, 281 deck markers in 2 rules
+     - 20,373
+   * - route-4
+     - 7eb2b85
+     - GDS after ECO, sign-off signoff-3
+     - +43.0 (sign-off)
+     - 0
+     - +13.5 (sign-off)
+     - 4 edges over the adjusted capacity, none over the tracks
+     - 0 router, 0 deck markers judged
+     - 20,380
 
-Records: `Placement and the output stage <placement.rst>`_.
+
+Records: `Placement and the output stage <placement.rst>`_, `Routing and the
+first sign-off runs <routing.rst>`_.
