@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 60000
 
 [timing]
 max_slew_ns = 0.075
@@ -80,3 +80,9 @@ macro_mw.fakeram7_256x32 = 1.5
 [[goal]]
 figure = "bench_tile_cycles"
 max = 2000
+
+# outline at the 52% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 34300
+max = 35100
