@@ -2,10 +2,10 @@ EQ_DIR := $(BUILD)/eq
 EQ_THREADS ?= 4
 EQ_NETLIST ?= $(EQ_DIR)/vta_placed.v
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
 # proves the placed netlist, scan stitched, against the RTL with the synthesis stages as hints
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	tclsh tools/eqcheck.tcl $(EQ_DIR) $(EQ_NETLIST) $(SYNTH_DIR)/stages $(DESIGN_TOP) $(EQ_THREADS) $(RTL_FILES)
 
 $(EQ_DIR)/vta_placed.v: $(FLOW_RESULTS)/3_place.odb
