@@ -38,7 +38,7 @@ signoff_step() {
 step function signoff_step build/ci/function -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step synthesis make synth
 step placement make place
-step equivalence make eqcheck
+step equivalence make equivalence
 step early signoff_step build/ci/early -j 8 --early build/flow/vta_placed.def --out build/signoff/ci_early
 step floorplan make floorplan-check
 step floorplan_fault make floorplan-check-test
