@@ -15,7 +15,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
   -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
 .PHONY: place picture place-report floorplan-check floorplan-check-test flow-checks-test \
-  cts grt route eco final final-picture
+  cts grt route eco final final-picture cell-report
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(@D)
@@ -141,3 +141,18 @@ final-picture: $(FLOW_DIR)/vta_final.png
 $(FLOW_DIR)/vta_final.png: $(FLOW_DIR)/vta_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) \
 	  openroad -no_splash -exit flow/picture.tcl < /dev/null
+
+# cells of the routed layout by the stage and kind of repair that added them
+CENSUS_STAGES = 2_1_floorplan 2_3_floorplan_tapcell 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt \
+  5_3_fillcell 5_route
+cell-report: $(FLOW_DIR)/cell_report.txt
+
+$(FLOW_DIR)/cell_report.txt: $(FLOW_RESULTS)/5_route.odb flow/cell_list.tcl flow/cell_census.tcl
+	mkdir -p $(FLOW_DIR)/cells
+	for stage in $(CENSUS_STAGES); do \
+	  CELL_LIST_ODB=$(abspath $(FLOW_RESULTS))/$$stage.odb CELL_LIST_FILE=$(abspath $(FLOW_DIR))/cells/$$stage.cells \
+	    $(OPENROAD_EXE) -no_splash -exit flow/cell_list.tcl > $(FLOW_DIR)/cells/$$stage.log 2>&1 \
+	    || { tail -n 5 $(FLOW_DIR)/cells/$$stage.log; exit 1; }; \
+	done
+	tclsh flow/cell_census.tcl $(FLOW_DIR)/cells $@
+	cat $@
