@@ -86,3 +86,124 @@ proc iterm_center { iterm } {
   set box [$iterm getBBox]
   list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
 }
+
+# a buffer in the row under a clock port's pin, which takes over the net's
+# loads, so that the driver outside the block sees only its input
+proc buffer_port { net master_name } {
+  set block [ord::get_db_block]
+  set bterm [lindex [$net getBTerms] 0]
+  set name [$bterm getName]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${name}_port_buffer]
+  set out [odb::dbNet_create $block ${name}_port]
+  $out setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [pin_of $buffer A] connect $net
+  [pin_of $buffer Y] connect $out
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr { ([$pin xMin] + [$pin xMax]) / 2 }] [expr { [$core yMax] - [dbu 1.0] }]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# worst transition at the sinks of a net, and over every clock net
+proc worst_sink_slew { net } {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if { [llength $pin] == 0 } {
+      continue
+    }
+    set slew [get_property [lindex $pin 0] slew_max]
+    if { $slew > $worst } {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc worst_clock_slew { } {
+  set worst 0.0
+  foreach port {clk_core pclk} {
+    foreach net [clock_nets $port] {
+      set worst [expr { max($worst, [worst_sink_slew $net]) }]
+    }
+  }
+  return $worst
+}
+
+# clock drivers stepped up the tree's buffer sizes until the sinks of each net
+# meet the target; a pass repeats for the nets above, whose loads grew. A
+# clock port whose own net is too slow gets port_buffer under its pin, if one
+# is given.
+proc size_clock_tree { stage target sizes port_buffer } {
+  set resized {}
+  set largest {}
+  set buffered_ports {}
+  for { set pass 0 } { $pass < 3 } { incr pass } {
+    set changed 0
+    foreach port {clk_core pclk} {
+      foreach net [clock_nets $port] {
+        set slew [worst_sink_slew $net]
+        if { $slew <= $target } {
+          continue
+        }
+        set driver [driver_iterm $net]
+        if { $driver eq "NULL" && [llength [$net getBTerms]] > 0 } {
+          # its wire keeps the extracted load of the old net until routed again
+          if { [lsearch -exact $buffered_ports [$net getName]] >= 0 } {
+            continue
+          }
+          if { [[ord::get_db_block] findInst [$net getName]_port_buffer] ne "NULL" } {
+            puts [format "%s: %s reaches %.1f ps with its root buffer already under the pin" $stage [$net getName] $slew]
+            continue
+          }
+          if { $port_buffer eq "" } {
+            puts [format "%s: %s reaches %.1f ps at its pin" $stage [$net getName] $slew]
+            continue
+          }
+          lappend buffered_ports [$net getName]
+          set buffer [buffer_port $net $port_buffer]
+          puts [format "%s: %s reaches %.1f ps, %s added under its pin" $stage [$net getName] $slew [$buffer getName]]
+          lappend resized $buffer
+          set changed 1
+          continue
+        }
+        set inst [expr { $driver eq "NULL" ? "NULL" : [$driver getInst] }]
+        set index [expr { $inst eq "NULL" ? -1 : [lsearch -exact $sizes [[$inst getMaster] getName]] }]
+        if { $index < 0 } {
+          puts [format "%s: %s reaches %.1f ps, its driver is not a tree buffer" $stage [$net getName] $slew]
+          continue
+        }
+        if { $index == [llength $sizes] - 1 } {
+          if { [lsearch -exact $resized $inst] < 0 && [lsearch -exact $largest $inst] < 0 } {
+            puts [format "%s: %s reaches %.1f ps behind %s, the largest size" $stage [$net getName] $slew [$inst getName]]
+            lappend largest $inst
+          }
+          continue
+        }
+        set before [[$inst getMaster] getName]
+        while { $slew > $target && $index < [llength $sizes] - 1 } {
+          incr index
+          replace_cell [get_cells [$inst getName]] [lindex $sizes $index]
+          set slew [worst_sink_slew $net]
+        }
+        puts [format "%s: %s %s to %s, its sinks at %.1f ps" $stage [$inst getName] $before [lindex $sizes $index] $slew]
+        if { [lsearch -exact $resized $inst] < 0 } {
+          lappend resized $inst
+        }
+        set changed 1
+      }
+    }
+    if { !$changed } {
+      break
+    }
+  }
+  return $resized
+}

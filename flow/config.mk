@@ -45,6 +45,9 @@ export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export TAP_DISTANCE = 25
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export MACRO_GRID_HALO_Y = 1.0
+# a cell rail must have a via up within two pitches of the M5 straps
+export RAIL_VIA_REACH = 10.8
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_supply.tcl
 
 # pins
@@ -74,6 +77,8 @@ CTS_BUFFERS = $(foreach size,4 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -max_slew 32 \
   -distance_between_buffers 60 -buf_list {$(CTS_BUFFERS)}
 export CTS_TRANSITION_SHARE = 0.85
+export CLOCK_ROOT_PORTS = clk_core
+export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
 export SCAN_ENABLE_LEAF_LOADS = 24
 export SCAN_ENABLE_LEAF_SPAN = 30
@@ -97,10 +102,11 @@ export ROUTING_LAYER_ADJUSTMENTS = M2-M3 0.25 M4-M5 0.20 M6-M7 0.10
 # fillers alone, since decap cells placed after routing can break spacing to wires
 export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
-# eco on the routed database: clock drivers up the tree's buffer sizes
-# until their sinks stand this far under the clock transition limit
-export ECO_CLOCK_SLEW_MARGIN = 5
-export ECO_CLOCK_BUFFERS = $(CTS_BUFFERS)
+# clock drivers, at the tree stage and again in the eco on the routed database,
+# go up the tree's buffer sizes until their sinks stand this far under the
+# clock transition limit
+export CLOCK_SLEW_MARGIN = 5
+export CLOCK_DRIVER_SIZES = $(CTS_BUFFERS)
 export ECO_PORT_BUFFER = BUFx16f_ASAP7_75t_L
 
 # final

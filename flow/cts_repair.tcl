@@ -106,6 +106,15 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design_helper
 
+# clock drivers sized for their wires
+# Branches that cross the macro band run long on M6 and M7. Their drivers go up
+# the tree's buffer sizes until the sinks meet the clock limit less a margin,
+# so that the routed tree needs no change for it.
+source [grade_file]
+set clock_target [expr { $grade(clock_transition_ps) - $::env(CLOCK_SLEW_MARGIN) }]
+set sized [size_clock_tree "clock tree" $clock_target $::env(CLOCK_DRIVER_SIZES) ""]
+puts "clock tree: [llength $sized] clock drivers sized against a target of $clock_target ps"
+
 # setup at the slow corner and hold at the fast one, on the built tree
 puts "clock tree: before repair"
 report_check_types -max_delay -min_delay -max_slew -max_capacitance
@@ -119,6 +128,14 @@ detailed_placement
 check_placement
 global_connect
 source $::env(FLOW_SCRIPTS)/check_supply.tcl
+
+# each root buffer still alone on its pin's net
+foreach port $::env(CLOCK_ROOT_PORTS) {
+  set loads [[[$block findBTerm $port] getNet] getITerms]
+  if { [llength $loads] != 1 || [[[lindex $loads 0] getInst] getName] ne "${port}_port_buffer" } {
+    error "clock tree: $port drives more than its root buffer"
+  }
+}
 
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/report_stage.tcl

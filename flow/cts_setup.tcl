@@ -22,6 +22,26 @@ set_max_transition -clock_path [expr { $grade(clock_transition_ps) * $::env(CTS_
 # clock nets above the leaf buffers only on the grade's clock layers
 set_routing_layers -clock [clock_layer_range $grade(clock_layers)]
 
+set block [ord::get_db_block]
+
+# root buffers under the clock pins
+# The pins sit on the north edge, far from the middle of their registers. A
+# buffer in the row under each pin drives the trunk, so that the wire from the
+# pin to the tree's first level does not ride on the driver outside the block.
+foreach port $::env(CLOCK_ROOT_PORTS) {
+  set buffer [buffer_port [[$block findBTerm $port] getNet] $::env(CLOCK_ROOT_BUFFER)]
+  puts "clock tree: [$buffer getName] ([[$buffer getMaster] getName]) under the $port pin"
+}
+detailed_placement
+check_placement
+
+# repairs leave the root buffers where they stand
+foreach port $::env(CLOCK_ROOT_PORTS) {
+  set buffer [$block findInst ${port}_port_buffer]
+  $buffer setPlacementStatus FIRM
+  set_dont_touch [get_cells [$buffer getName]]
+}
+
 # macro clock pins off the net
 # The tree builder would put the eight banks on a tree of their own, clocked
 # well before the registers. The pins join the register tree after it is built.

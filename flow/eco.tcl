@@ -18,101 +18,14 @@ proc extract_routed { name } {
   }
 }
 extract_routed 5_4_eco_routed
+puts [format "eco: before, clock sinks at %.1f ps at most" [worst_clock_slew]]
 
-proc worst_sink_slew { net } {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      continue
-    }
-    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if { [llength $pin] == 0 } {
-      continue
-    }
-    set slew [get_property [lindex $pin 0] slew_max]
-    if { $slew > $worst } {
-      set worst $slew
-    }
-  }
-  return $worst
-}
-
-# clock buffers whose sinks see more than the target transition
-# The tree is built against estimated wires, and a few branches that cross
-# the macro band come out slower once routed on M6 and M7 alone. Each driver
-# goes up the tree's own buffer sizes until its sinks meet the target, and
-# the pass repeats for the nets above, whose loads grew.
-set target [expr { $grade(clock_transition_ps) - $::env(ECO_CLOCK_SLEW_MARGIN) }]
-set sizes $::env(ECO_CLOCK_BUFFERS)
-set resized {}
-set buffered_ports {}
-
-# a clock port whose net is too slow gets a buffer in the row under its pin,
-# which takes over the net's loads, so that the driver outside the block sees
-# only that buffer's input
-proc buffer_port { net master_name } {
-  set block [ord::get_db_block]
-  set bterm [lindex [$net getBTerms] 0]
-  set name [$bterm getName]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${name}_port_buffer]
-  set out [odb::dbNet_create $block ${name}_port]
-  $out setSigType CLOCK
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $out
-  }
-  [pin_of $buffer A] connect $net
-  [pin_of $buffer Y] connect $out
-  set pin [$bterm getBBox]
-  set core [$block getCoreArea]
-  $buffer setLocation [expr { ([$pin xMin] + [$pin xMax]) / 2 }] [expr { [$core yMax] - [dbu 1.0] }]
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-for { set pass 0 } { $pass < 3 } { incr pass } {
-  set changed 0
-  foreach port {clk_core pclk} {
-    foreach net [clock_nets $port] {
-      set slew [worst_sink_slew $net]
-      if { $slew <= $target } {
-        continue
-      }
-      set driver [driver_iterm $net]
-      if { $driver eq "NULL" && [llength [$net getBTerms]] > 0 } {
-        # its wire keeps the extracted load of the old net until routed again
-        if { [lsearch -exact $::buffered_ports [$net getName]] >= 0 } {
-          continue
-        }
-        lappend ::buffered_ports [$net getName]
-        set buffer [buffer_port $net $::env(ECO_PORT_BUFFER)]
-        puts [format "eco: %s reaches %.1f ps, %s added under its pin" [$net getName] $slew [$buffer getName]]
-        lappend resized $buffer
-        set changed 1
-        continue
-      }
-      set inst [expr { $driver eq "NULL" ? "NULL" : [$driver getInst] }]
-      set index [expr { $inst eq "NULL" ? -1 : [lsearch -exact $sizes [[$inst getMaster] getName]] }]
-      if { $index < 0 } {
-        puts [format "eco: %s reaches %.1f ps, its driver is not a tree buffer" [$net getName] $slew]
-        continue
-      }
-      set before [[$inst getMaster] getName]
-      while { $slew > $target && $index < [llength $sizes] - 1 } {
-        incr index
-        replace_cell [get_cells [$inst getName]] [lindex $sizes $index]
-        set slew [worst_sink_slew $net]
-      }
-      puts [format "eco: %s %s to %s, its sinks at %.1f ps" [$inst getName] $before [lindex $sizes $index] $slew]
-      if { [lsearch -exact $resized $inst] < 0 } {
-        lappend resized $inst
-      }
-      set changed 1
-    }
-  }
-  if { !$changed } {
-    break
-  }
-}
+# clock nets whose sinks see more than the target transition
+# The tree stage sizes the drivers on estimated wires; what routing alone
+# changed is mended here the same way.
+set target [expr { $grade(clock_transition_ps) - $::env(CLOCK_SLEW_MARGIN) }]
+set sizes $::env(CLOCK_DRIVER_SIZES)
+set resized [size_clock_tree eco $target $sizes $::env(ECO_PORT_BUFFER)]
 puts "eco: [llength $resized] clock buffers added or resized against a target of $target ps"
 
 if { [llength $resized] > 0 } {

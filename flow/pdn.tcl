@@ -24,8 +24,13 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4 
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macros: M5 straps over their M4 supply pins
+# The core straps stop at the macro grid's halo. Above and below a macro that
+# halo is kept under the rows' own, so that the straps always reach the first
+# rail beyond the cut rows; at the rows' halo they could end just short of it.
+set macro_grid_halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_GRID_HALO_Y) \
+  $::env(MACRO_ROWS_HALO_X) $::env(MACRO_GRID_HALO_Y)]
 define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -cells {fakeram7_256x32 fakeram7_256x256} -halo {2.0 2.0 2.0 2.0}
+  -cells {fakeram7_256x32 fakeram7_256x256} -halo $macro_grid_halo
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4 -max_columns 1

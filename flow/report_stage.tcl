@@ -1,4 +1,5 @@
 source $::env(FLOW_SCRIPTS)/util.tcl
+source $::env(FLOW_SCRIPTS)/clock_util.tcl
 
 # slack by corner, limit violations and clock arrivals of the loaded design
 proc report_stage { title } {
@@ -20,6 +21,7 @@ proc report_stage { title } {
   set count [regexp -all {\(VIOLATED\)} [read $channel]]
   close $channel
   puts "$title: $count slew, capacitance and fanout violations, listed in $limits"
+  puts [format "%s: clock sinks at %.1f ps at most" $title [worst_clock_slew]]
   if { $count > 0 } {
     exec head -n 30 $limits >@ stdout
   }

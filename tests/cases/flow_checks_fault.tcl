@@ -3,6 +3,37 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 set block [ord::get_db_block]
 
+# the vias up taken off one VDD rail over 30 um, as a grid that stops its
+# straps short of a row leaves it
+set rail_layer [[ord::get_db_tech] findLayer M2]
+set rail_y ""
+set removed 0
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if { ![$box isVia] } {
+      continue
+    }
+    set via [$box getTechVia]
+    if { $via eq "NULL" } {
+      set via [$box getBlockVia]
+    }
+    if { [$via getBottomLayer] ne $rail_layer || [$box xMin] < 60000 || [$box xMax] > 90000 } {
+      continue
+    }
+    set y [$box yMin]
+    if { $rail_y eq "" && $y > 60000 } {
+      set rail_y $y
+    }
+    if { $y == $rail_y } {
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+}
+puts "test case: $removed vias up taken off the VDD rail at y $rail_y"
+catch { source $::env(FLOW_SCRIPTS)/check_supply.tcl } message
+puts "result: $message"
+
 # a constraint that names a port the design lacks
 set ::env(RESULTS_DIR) $::env(CASE_DIR)
 file mkdir $::env(CASE_DIR)
