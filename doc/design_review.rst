@@ -191,10 +191,16 @@ The placement run is recorded in *Runs*.
      - pass
 
 The four-state runs are the testbench's runs in the four-state simulator,
-started from unknown values. They do not pass yet. In every one made so far
-the testbench's own checks pass, but concurrent assertions of bank issue are
-evaluated at the first clk_core edge, before the synchronized core reset has
-a known value, and fail.
+started from unknown values. All 12 pass (``make sim`` at commit ae6c00c),
+and the workload run gives the same tile time as in the two-state runs,
+1,634 cycles. The concurrent assertions are disabled while the synchronized
+reset is not exactly 1, so none is judged before that reset has a known
+value. The reset check (``make reset-check`` at the same commit) starts the
+RTL from unknown values, holds both resets low for 80 ns, and samples the
+control outputs, and the data buses while they are valid, at every falling
+clock edge from 40 ns, the minimum reset length, through init, register
+accesses and one tile. It took 566 samples up to 747.5 ns, and none was
+unknown.
 
 The workload, overflow, range and pclk_reset runs, the last with an access in
 the first cycle after the pclk reset, cover the specification beyond these

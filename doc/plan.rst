@@ -631,40 +631,155 @@ With the planned outline (die 234.9 by 156.6 um) the pitches are these.
 Size
 ====
 
+The planned size is about 30,000 cells after synthesis. It replaces the
+first planned size of 50,000 cells and was corrected to the count of the
+first synthesis. The table below keeps the first estimate as the plan's
+estimate. The sign-off limits hold 60,000 cells, twice the planned size.
+
+IFB_DEPTH was to be set within 4 to 7 to come nearest the first planned size
+while the throughput limit for that depth holds, and it is set to 7, its
+maximum. No function was added or cut to move the count.
+
+The table puts the plan's estimate beside the count of ``make synth-units``
+at commit ae6c00c, which synthesizes each module alone and counts the cells
+under each instance. The eight macros are left out of the counts (the run
+reports 30,384 cells with them).
+
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 49 17 17 17
 
    * - Unit
-     - Cells (estimate)
-   * - Input stage and in-flight buffer (6 entries, about 1,500 cells each)
+     - The plan's estimate
+     - Synthesized
+     - Difference
+   * - Input stage and in-flight buffer (``vta_in`` 382, ``vta_ifb`` 3,492)
      - 11,000
-   * - Pose transform
+     - 3,874
+     - -7,126
+   * - Pose transform (``vta_pose``)
      - 6,000
-   * - Hash, bank issue, claims and key write queues
+     - 4,565
+     - -1,435
+   * - Hash, bank issue, claims and key write queues (``vta_issue``)
      - 4,000
-   * - Key compare
+     - 2,788
+     - -1,212
+   * - Key compare (``vta_compare``)
      - 1,500
-   * - Four merge units with forwarding, channel registers and drain captures
+     - 797
+     - -703
+   * - Feature operation queue (``vta_fop``)
+     - none
+     - 829
+     - +829
+   * - Four merge units with forwarding and channel registers
+       (``vta_merge`` of banks 0 to 3 with 2,091, 2,073, 2,078 and 2,106).
+       The estimate also holds the drain captures.
      - 16,000
-   * - Drain selection and output
+     - 8,348
+     - -7,652
+   * - Drain captures, selection and output (``vta_drain``)
      - 4,500
-   * - APB, bridge, registers and counters
+     - 6,127
+     - +1,627
+   * - APB, bridge, registers and counters (``vta_apb`` 284, ``vta_regs``
+       2,579)
      - 4,000
-   * - Tile control
+     - 2,863
+     - -1,137
+   * - Tile control (``vta_ctrl``)
      - 1,000
+     - 134
+     - -866
+   * - Top level and core reset synchronizer
+     - none
+     - 51
+     - +51
    * - Total after synthesis
      - 48,000
+     - 30,376
+     - -17,624
    * - Hold buffers added by repair (about 2 per macro input, 1 per port
        input)
      - 3,050
+     - added after synthesis
+     -
 
-The table is the plan's estimate, with about 7,500 flops. The first
-synthesis counts about 29,600 cells, and that count is the figure in use.
-IFB_DEPTH was to be set within 4 to 7 to come nearest 50,000 cells while the
-throughput limit for that depth holds. It is set to 7, its maximum, and the
-design is still well below the planned size. No function was added or cut to
-bring the count nearer the plan.
+The plan's estimate has about 7,500 flops and 40,500 other cells. The design
+has 8,704 flops and 21,672 other cells, so the difference lies in the
+logic. The cell types that synthesis reports for each module show where.
+
+Input stage and in-flight buffer
+   Each of the 7 entries holds 294 flops (features, key, hash, age and
+   expired mark) and takes about 500 cells, where the estimate allowed 1,500
+   for each of 6. An entry loads through two clock gates, one for its
+   features and one for its probe fields, and its flops need no load select.
+   The three read ports are 7-to-1 selects of AND-OR cells, about 900 cells
+   for 294 bits. The input stage registers only the key, age and entry number
+   (34 flops), because the features are written from the selected stream
+   straight into their entry at the acceptance edge.
+
+Pose transform
+   No product is formed whole. Each of the nine products is split into two
+   products of the 16-bit coefficient and a 4-bit half of the coordinate, and
+   the 18 half products (360 flops) are added into two sums per axis, which
+   are joined once per axis. The transform has no 16 by 8 bit multiplier and
+   no adder that joins the halves of one product. Its arithmetic is 1,024
+   full adders and 50 majority cells. About 1,600 of its cells are inverters,
+   because the kit's full adder gives its sum and carry inverted and its flop
+   has only an inverted output.
+
+Hash, bank issue and key write queues
+   Of the 644 flops, 608 are the key write queues (4 banks of 4 entries, each
+   with a valid bit, a row and a 29-bit key word), and each loads through a
+   select. The probe queue holds only entry numbers (7 of 3 bits), because the
+   probe fields are written into the in-flight entry. The claims are made in
+   the key compare.
+
+Key compare
+   The compare has 39 flops and holds no key word, because it never stalls
+   (see `Feature operations`_). Most of its 206 XOR and XNOR cells form the
+   four 24-bit key compares and the 16 row compares against the queued words.
+
+Feature operation queue
+   The estimate has no row for it. It holds 7 places of 15 bits (105 flops)
+   with the order per bank and the grant.
+
+Merge units
+   Each unit has 534 flops (channel register 256, forwarding register 256,
+   rows, entry and selects 22) and about 1,550 other cells. The read data
+   passes the forwarding select, the 32 signed maximum units and the write
+   select straight into the bank's write data, and no register holds it. The
+   maximum units are compares of AND-OR cells, with no adder in the unit. The
+   channel and forwarding registers load through clock gates, not through
+   selects. The drain captures (4 x 256 flops), which the estimate counts
+   here, are in the drain unit.
+
+Drain
+   The drain has 2,376 flops. Beside the four drain captures (1,024 flops) it
+   holds the selection register, the output register and the skid buffer,
+   each of 288 bits with its flags, and three row buffers of four key words
+   (375 flops). The merge units and the drain together have 14,475 cells
+   against the estimate's 20,500.
+
+APB, bridge, registers and counters
+   The unit has 745 flops, of which the next and the active pose sets take
+   438 and the four counters 128. Each counter increments through AND-OR
+   cells, about 120 cells beside its 32 flops and clock gate, with no adder.
+
+Tile control
+   Tile control holds a 3-bit state, the 8-bit init row and the 11-bit count
+   of valid, unexpired slots (22 flops). It tracks retirement by waiting until
+   the in-flight buffer and every key write queue are empty, and holds
+   nothing per voxel.
+
+Synthesized as one netlist, with logic optimized across module borders, the
+design has 29,597 cells (``make synth`` at commit ae6c00c, and sign-off run
+signoff-3), 779 fewer than the sum of the units. The routed layout of route-4
+has 59,413 cells, with taps, fill and decaps left out. The layout flow adds
+29,816 cells to the synthesized netlist, of which the estimate counted only
+the 3,050 hold buffers.
 
 The plan's cell area was estimated from the ASAP7 footprints, with a flop
 (DFFHQNx1) at 0.292 um2, a mean combinational cell at 0.090 um2 (an
@@ -680,9 +795,19 @@ The hold buffers are counted for 1,232 macro inputs (266 on each feature bank,
 
 The floorplan script does not use this estimate. It adds up the cell area of
 the synthesized netlist, with every flop at the area of its scan flop, and
-sizes the core from that (see `Outline`_). The sizes in `Floorplan`_ that
-follow from A_cells are the plan's, and the floorplan run gives the figures
-in use.
+sizes the core from that (see `Outline`_). The netlist above has 4,569.3 um2
+of cells, and each of its 8,704 flops grows by 0.0729 um2 (five sites) as a
+scan flop::
+
+   A_cells = 4,569.3 + 8,704 x 0.0729 = 5,203.8 um2
+   A_core  = (12,576.5 + 5,203.8) / 0.52 = 34,193 um2
+   (1.5 H - 2.16) (H - 2.16) = A_core   gives   H = 152.8 um
+
+Rounded to the placement grid, the core is 227.070 um (4,205 sites) by
+150.660 um (558 rows), 34,210 um2 at 52.0%, and the die is 229.230 by
+152.820 um. These are the outline of route-4, signed off in run signoff-3,
+and the sizes in use. The sizes in `Floorplan`_ that follow from the plan's
+A_cells are the plan's.
 
 
 Floorplan
