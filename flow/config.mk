@@ -98,8 +98,18 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
 export ROUTING_LAYER_ADJUSTMENTS = M2-M3 0.25 M4-M5 0.20 M6-M7 0.10
 
+# decap cells before detailed routing, in the whitespace that the drop map
+# points to; capacitance per cell from make decap-cap (TT, 0.7 V)
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap.tcl
+export DECAP_WORKLOAD_MW = 54.4
+export DECAP_MACRO_MW = 26.0
+export DECAP_SUPPLY_V = 0.7
+export DECAP_CLOCK_MHZ = 800
+export DECAP_CELLS = DECAPx10_ASAP7_75t_R 5.36 DECAPx6_ASAP7_75t_R 3.25 DECAPx4_ASAP7_75t_R 2.19 \
+  DECAPx2_ASAP7_75t_R 1.13 DECAPx1_ASAP7_75t_R 0.56
+
 # detailed route and fill
-# fillers alone, since decap cells placed after routing can break spacing to wires
+# fillers alone after routing, since decap cells placed then can break spacing to wires
 export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # clock drivers, at the tree stage and again in the eco on the routed database,

@@ -101,7 +101,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
 
 route: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/decap.tcl
 	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell
 	grep -E 'DRT-0199|DRT-9910' $(FLOW_LOGS)/5_2_route.log | tail -n 2
