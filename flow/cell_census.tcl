@@ -17,6 +17,9 @@ proc class_of { stage name master } {
   if { [string match fakeram* $master] } {
     return "SRAM macros"
   }
+  if { [string match DECAP* $master] } {
+    return "decap cells"
+  }
   if { $stage eq "5_route" } {
     return "ECO"
   }

@@ -2,7 +2,7 @@ read_db $::env(CELL_LIST_ODB)
 set out [open $::env(CELL_LIST_FILE) w]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if { [$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]] } {
+  if { [string match FILLER* [$master getName]] } {
     continue
   }
   set area [expr { double([$master getWidth]) * [$master getHeight] / 1e6 }]

@@ -109,8 +109,9 @@ export DECAP_CELLS = DECAPx10_ASAP7_75t_R 5.36 DECAPx6_ASAP7_75t_R 3.25 DECAPx4_
   DECAPx2_ASAP7_75t_R 1.13 DECAPx1_ASAP7_75t_R 0.56
 
 # detailed route and fill
-# fillers alone after routing, since decap cells placed then can break spacing to wires
-export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+# Fill after routing is fillers alone, since decap cells placed then can break
+# spacing to wires. The platform appends its decap cells to FILL_CELLS, so the
+# list is given on make's command line (FLOW_FILL_CELLS in mk/flow.mk).
 
 # clock drivers, at the tree stage and again in the eco on the routed database,
 # go up the tree's buffer sizes until their sinks stand this far under the

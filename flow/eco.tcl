@@ -73,5 +73,16 @@ if { [llength $resized] > 0 } {
   extract_routed 5_4_eco_final
 }
 
+# decap cells come only from the stage before detailed routing
+set late_decaps 0
+foreach inst [$block getInsts] {
+  if { [string match DECAP* [[$inst getMaster] getName]] && [string match FILLER* [$inst getName]] } {
+    incr late_decaps
+  }
+}
+if { $late_decaps > 0 } {
+  error "eco: $late_decaps decap cells were placed as fill after routing"
+}
+
 report_stage "eco"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -6,12 +6,13 @@ FLOW_RESULTS = $(FLOW_DIR)/results/asap7/vta/base
 FLOW_LOGS = $(FLOW_DIR)/logs/asap7/vta/base
 FLOW_REPORTS = $(FLOW_DIR)/reports/asap7/vta/base
 FLOW_THREADS := 8
+FLOW_FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # stock flow from the synthesized netlist
 # make is told that the netlist and constraints are up to date, so it starts at the floorplan
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=$(FLOW_THREADS) \
-  FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
+  FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) FILL_CELLS='$(FLOW_FILL_CELLS)' \
   -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
 .PHONY: place picture place-report floorplan-check floorplan-check-test flow-checks-test \
