@@ -467,15 +467,18 @@ Clocks, resets and modes
    * - Clock
      - Period
      - Uncertainty setup, hold
-     - Flops (estimate)
+     - Flops
    * - clk_core
      - 1.25 ns func, 10 ns shift
      - 35 ps, 8 ps
-     - about 7,350
+     - 8,626
    * - pclk
      - 10 ns
      - 300 ps, 8 ps
-     - about 150
+     - 78
+
+The flops are counted by the clock that reaches them in the placed design
+of ``make place`` at commit 304d3d2.
 
 The two clocks are asynchronous. Three groups of signals cross between them:
 the bridge request with its held address, data, direction and sequence
@@ -519,11 +522,13 @@ Scan
 ----
 
 Every flop except those of the reset synchronizers is on one of 16 chains.
-Chains 0 to 14 are on clk_core, about 490 flops each (estimate), and chain 15
-is on pclk, so no chain changes clock. No chain ends on the first stage of a
-synchronizer. The chains are stitched by location after the first global
-placement. In shift mode both clocks run at 10 ns, and a load of the longest
-chain takes about 4.9 us (estimate).
+Chains 0 to 14 are on clk_core with 574 to 576 flops each, and chain 15 is
+on pclk with 74 flops, so no chain changes clock. No chain ends on the first
+stage of a synchronizer. The chains are stitched by location after the first
+global placement. In shift mode both clocks run at 10 ns (100 MHz), and a
+load of the longest chain, 576 flops, takes 5.76 us. The chain lengths are
+those of the scan stitch in ``make place`` at commit 304d3d2, which leaves
+the six flops of the three reset synchronizers off the chains.
 
 Modes
 -----
@@ -547,6 +552,10 @@ only tightens it. The constraints read it, so sign-off sees it.
      - Setting
    * - Late cell derate at the slow corner
      - 1.05 (on-chip variation) x 1.06 (end-of-life aging) = 1.113
+   * - Macro cell delay derate, for the macros' typical view
+     - Late 1.10 (on-chip variation) x 1.06 (aging) = 1.166 at the slow
+       corner and 1.10 at the fast and typical corners, early 0.90 at
+       every corner
    * - Maximum transition
      - 75 ps on data nets, 45 ps on clock nets
    * - Clock routing
@@ -604,7 +613,8 @@ on the east edge, so the output register sits at the east edge. clk_core is
 placed at the middle of the north edge on M7. The pin placer places the
 other north pins on M5 or M7. The south edge has no pins.
 
-With the planned outline (die 234.9 by 156.6 um) the pitches are these.
+In the die of 229.230 by 152.820 um the pitches are these. The pin counts
+are those of the placed DEF of ``make place`` at commit 304d3d2.
 
 .. list-table::
    :header-rows: 1
@@ -616,16 +626,19 @@ With the planned outline (die 234.9 by 156.6 um) the pitches are these.
      - Pitch
    * - West
      - 584
-     - 152.6 um
-     - 0.26 um mean, 0.52 um per layer (10.9 M4 or 8.2 M6 tracks)
+     - 148.82 um
+     - 0.255 um mean, 0.510 um per layer (10.6 M4 or 8.0 M6 tracks)
    * - East
      - 292
-     - 152.6 um
-     - 0.52 um mean, 1.05 um per layer
+     - 148.82 um
+     - 0.510 um mean, 1.019 um per layer
    * - North
      - 119
-     - up to 234.9 um
-     - 1.97 um mean, placed by the pin placer
+     - up to 229.23 um
+     - 1.93 um mean, placed by the pin placer
+
+The stream pins sit on their layer's tracks, so neighbouring west pins lie
+0.204 to 0.308 um apart in that DEF.
 
 
 Size
@@ -819,15 +832,26 @@ Outline
 The die is a 3:2 rectangle with west and east as the short edges, and the
 core lies inside it with a margin of 1.08 um at every edge for pin access.
 The floorplan script sizes the core for 52% starting utilization of macros
-and cells. It solves for the die height H at which the core area
-(1.5 H - 2.16) (H - 2.16) equals the area needed, and rounds the core up to
-whole rows and sites. With the plan's A_cells::
+and cells. It adds up the cell area of the synthesized netlist, with every
+flop at the area of its scan flop, solves for the die height H at which the
+core area (1.5 H - 2.16) (H - 2.16) equals the area needed, and rounds the
+core up to whole rows and sites. The plan made the same derivation from its
+estimated A_cells::
 
    A_core = (12,576 + A_cells) / 0.52 = 35,835 um2
    (1.5 H - 2.16) (H - 2.16) = A_core   gives   H = 156.4 um
 
-Rounded to the placement grid, the planned core is 232.7 um (4,310 sites) by
-154.4 um (572 rows), 35,944 um2 at 51.8%, and the die is 234.9 by 156.6 um.
+This gave a planned core of 232.7 um (4,310 sites) by 154.4 um (572 rows),
+35,944 um2 at 51.8%, in a die of 234.9 by 156.6 um.
+
+The synthesized netlist has 5,203.8 um2 of cells with scan flops (see
+`Size`_), which gives H = 152.8 um. The core is 227.070 um (4,205 sites) by
+150.660 um (558 rows), 34,210 um2 at 52.0%, and the die is 229.230 by
+152.820 um, 35,030.9 um2. These are the figures printed by the floorplan
+step of ``make place`` at commit 304d3d2, and the outline of route-4. The
+locked limits hold the die area as a goal between 34,300 and 35,100 um2,
+around this 52% start of the frozen netlist.
+
 The macro row sets a lower bound on the width. The macros and channels take
 199.72 um (below) and the east column 9 um, and the west column must keep at
 least 12 um, or the macro script stops with an error. The core must
@@ -856,7 +880,7 @@ the south bank's obstruction.
      - Width
      - Contents
    * - West column
-     - The remainder, at least 12 um (24.0 um at the planned width)
+     - The remainder, at least 12 um (18.25 um in the layout)
      - Input registers and in-flight buffer beside the west pins, spilling
        into the strips. Its east 2 um are the halo of the key banks' backs.
    * - Key block
@@ -875,21 +899,26 @@ the south bank's obstruction.
      - Halo of feature bank 3's back (2 um), output register and skid
        buffer beside the east pins
 
-The macro row is 199.72 um of macros and channels. At the planned core width
-of 232.7 um that leaves 33.0 um for the two columns. The in-flight buffer
-(about 1,450 um2 at 6 entries in the plan's estimate, more at 7) may extend
-from the west column into the west ends of both strips, which keeps the west
-column to the input registers and entry muxes.
+The macro row is 199.72 um of macros and channels, and 199.79 um in the
+layout, because each bank west of a channel starts on a site. In the core
+width of 227.070 um that leaves 27.28 um for the two columns, 18.25 um west
+and 9.03 um east (macro step of ``make place`` at commit 304d3d2). The
+in-flight buffer may extend from the west column into the west ends of both
+strips, which keeps the west column to the input registers and entry muxes.
+Its 7 entries take about 918 um2 with their scan flops (``vta_ifb`` in
+``make synth-units`` at the same commit, 2,065 flops at the area of their
+scan flops).
 
 The strips take the height left by the band and its halos,
-(154.4 - 84 - 2 x 2) / 2 = 33.2 um each at the planned height. The macro
-script centres the band and puts its lower edge on a 2.16 um grid, where
-rows (0.27 um) and M4 tracks (0.048 um) coincide. The north strip holds the
-transform, hash, bank issue, tile control and the APB block under the north
-pins, carries the feature bus east, and holds each merge channel's input
-register at the channel's north mouth. The south strip holds each bank's
-drain capture at its channel's south mouth and the drain selection toward
-the east.
+(150.66 - 84 - 2 x 2) / 2 = 31.33 um each on average. The macro script
+centres the band and puts its lower edge on a 2.16 um grid, where rows
+(0.27 um) and M4 tracks (0.048 um) coincide. The band runs from 34.56 to
+118.56 um, which leaves 31.48 um to the south strip and 31.18 um to the
+north one. The north strip holds the transform, hash, bank issue, tile
+control and the APB block under the north pins, carries the feature bus
+east, and holds each merge channel's input register at the channel's north
+mouth. The south strip holds each bank's drain capture at its channel's
+south mouth and the drain selection toward the east.
 
 Macros
 ------
@@ -937,13 +966,15 @@ enables and clock at the top. Each merge loop therefore runs up its channel,
 and about 512 of its nets cross the channel's mid-height.
 
 Every macro has a halo of 2 um, in which no rows are cut. The key channel is
-10 um between macros, or 6 um of rows (504 um2 at the planned height) for the
-compare and the queue heads. A feature channel is 20 um between macros, or
-16 um of rows (1,344 um2). Two merge units with their maximum units, selects
-and forwarding registers take about 450 um2, and their hold buffers about
-80 um2, which fills about 40% of the channel before the clock tree and repair
-(estimate). The drain captures and the channel input registers are placed at
-the mouths, outside the channel, to keep that room.
+10 um between macros, or 6 um of rows (504 um2) for the compare and the
+queue heads. A feature channel is 20 um between macros, or 16 um of rows
+(1,344 um2). Two merge units with their maximum units, selects and
+forwarding registers take about 654 um2 with their scan flops, which fills
+about 49% of the channel before hold buffers, the clock tree and repair
+(``vta_merge`` in ``make synth-units`` at commit 304d3d2, about 327 um2 a
+unit with its 534 flops at the area of their scan flops). The drain captures
+and the channel input registers are placed at the mouths, outside the
+channel, to keep that room.
 
 Taps and rows
 -------------
@@ -979,18 +1010,33 @@ Power grid
      - Mesh of straps 1.6 um wide, a pair every 10.8 um each way. The M9
        straps are the block's power pins.
 
-The pitches are for the static IR analysis to confirm. The analysis uses
-5 mW for each 256x256 macro and 1.5 mW for each 256x32 macro (26 mW
-together), and the cells' power from the workload run's activity, against 3%
-per rail.
+The macros have a grid of their own, with the same M5 straps over their M4
+supply pins, and the core's straps stop at that grid's halo. Beside a bank
+the halo is the rows' 2.0 um. Above and below a bank it is 1.0 um
+(MACRO_GRID_HALO_Y), under the rows' 2.0 um, so that the core's M5 straps
+reach the first cell rail beyond the cut rows. With the halo at 2.0 um the
+straps ended 0.025 um short of the VDD rail above key banks 2 and 3, which
+then had no via up for 21.6 and 16.2 um. Such a rail is still joined to the
+grid through the cells' M1, so a connectivity check passes it.
+
+The supply check of the flow runs after the grid is built and again after
+the clock tree's repair. It stops the flow on a supply pin that is not on
+its supply net, on a VDD or VSS grid that is not connected, and on any
+stretch of M2 rail longer than 10.8 um (RAIL_VIA_REACH, two pitches of the
+M5 straps) without a via up. ``make place`` at commit 304d3d2 passes it on
+all 1,863 rails. Run with MACRO_GRID_HALO_Y at 2.0 um, the same build stops
+on the two rails above key banks 2 and 3.
+
+Static IR analysis confirms the pitches. Sign-off run signoff-3 gives a drop
+of 1.11% on VDD and 1.15% on VSS, against the limit of 3% per rail. It ran on
+route-4, which had the macro grid's halo at 2.0 um. The analysis uses 5 mW
+for each 256x256 macro and 1.5 mW for each 256x32 macro (26 mW together),
+and the cells' power from the workload run's activity.
 
 Clock distribution
 ------------------
 
-The clock enters at the middle of the north edge. The ECO on the routed
-layout puts a buffer in the row under the clk_core pin to drive the root of
-its tree, because the net from the pin to the root is otherwise over the
-clock transition limit. Above the leaf buffers it
+The clock enters at the middle of the north edge. Above the leaf buffers it
 is routed on M7 (vertical) and M6 (horizontal) only, which puts the trunk
 down the middle of the die, short from the north entry. The macros' clock
 pins, at the top edge of every macro (mid-height of the band for key banks
@@ -998,6 +1044,37 @@ pins, at the top edge of every macro (mid-height of the band for key banks
 west and east columns get short branches, because input hold at the fast
 corner grows with their insertion delay. pclk has its own small tree over
 the APB block.
+
+Before the tree is built, a BUFx16f root buffer (CLOCK_ROOT_BUFFER) is
+placed in the row under the clk_core pin (CLOCK_ROOT_PORTS) and takes every
+load of the pin's net. It is then fixed in place and kept from repair, and
+the flow stops after the tree's repair if the pin drives anything else. The
+wire from the pin to the tree's first level is driven by this buffer and not
+by the driver outside the block, which sees only the buffer's input. Without
+it, the net from the pin to the tree's root buffer reached 46.0 ps after
+routing in route-4, over the clock transition limit of 45 ps.
+
+After the tree is built and the transition limits are repaired, every clock
+net of clk_core and pclk, through buffers and clock gates, is timed on
+estimated wires. A net whose worst sink transition is above the clock limit
+less 5 ps (CLOCK_SLEW_MARGIN), which is 40 ps, has its driver stepped up the
+tree's buffer sizes (BUFx4, BUFx6f, BUFx8, BUFx10, BUFx12f, BUFx16f and
+BUFx24) until its sinks meet 40 ps or the largest size is reached. A net
+whose driver is not one of these buffers, such as a clock gate, is reported
+and left as it is. The sizing makes up to three passes, because a larger
+driver loads the net above it. The margin is kept for the difference
+between estimated and routed wires. The branch that crosses the macro band
+goes to BUFx24. In ``make cts`` at commit 304d3d2 it was the only driver
+sized, a BUFx12f north of pair B that feeds leaf buffers north of the band,
+in its channel and south of it. At BUFx24 its sinks reach 42.0 ps, and the
+worst clock sink after the tree's repair is at 43.3 ps.
+
+The ECO on the routed database reads the extracted wires at both corners
+and repeats the same sizing against the same 40 ps, so it is left with what
+routing alone changed. A clock pin whose own net is still over the target
+and that has no root buffer gets a BUFx16f (ECO_PORT_BUFFER) under it. The
+cells that the ECO changes are placed again with every other cell locked,
+and their nets are routed again.
 
 
 Timing budgets
@@ -1032,9 +1109,13 @@ at the slow corner.
      - 906
      - estimate
 
-The macro library has one typical corner. This budget adds 10% to its figures
-in place of the 5% derate that sign-off applies, and the aging factor on top, so
-these are estimates until sign-off reads the macro at the slow corner. The
+The macro library has one typical corner, and the kit has no slow view of
+the macros. The grade derates the macros in place of one (see `Grade`_), and
+at the slow corner their late derate of 1.10 x 1.06 = 1.166 is the factor
+of the read above. The constraints apply it to the macros' cell delays and
+not to their timing checks, so sign-off takes the macros' setup as the
+library gives it, and the 10% on the setup here is margin of the budget.
+The grade script stops if the kit gains a corner view of either macro. The
 906 ps cover about 14 gate levels at about 45 ps (derated) and up to 80 um of
 wire, about 40 um from a read pin to the write pin of the same channel plus
 the way through the logic.
@@ -1101,7 +1182,7 @@ RTL freeze
 The RTL and its file list are frozen at commit 93b2fe8, the last change to
 ``rtl/`` and ``design.json``. The routed layouts since then rebuild from
 that RTL. The bench's coverage, 99.8% of lines and 99.7% of branches in
-sign-off run signoff-2, is checked in continuous integration. A later change
+sign-off run signoff-3, is checked in continuous integration. A later change
 of function is made as an ECO on the frozen design, with its own sign-off
 configuration.
 
@@ -1134,8 +1215,8 @@ Risks
    * - The clock-layer rule takes M6 and M7 tracks from the buses.
      - No power straps on M6 and M7, buses kept on M2 to M5 in the strips
        where possible, a short trunk from the north entry.
-   * - The macro row leaves about 33 um for the two edge columns at the
-       planned width, and less for a smaller netlist.
+   * - The macro row leaves 27.28 um for the two edge columns, and less
+       for a smaller netlist.
      - The in-flight buffer may extend into the strips. The macro script
        stops if the west column falls below 12 um.
    * - Input hold at the west registers with a minimum input delay of 0.
