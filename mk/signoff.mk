@@ -114,9 +114,11 @@ signoff: $(BUILD)/synth/vta.v $(FLOW_DIR)/vta_final.def $(FLOW_DIR)/vta_final.gd
 	  scan-check-test reset-check-test clock-layers-test final-check-test
 
 # passes only on SIGNOFF PASS; OPEN means misses that are listed as pending
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff-run:
 	mkdir -p $(OWN_DIR)
-	signoff run signoff/vta.toml -j $(OWN_THREADS) > $(OWN_DIR)/signoff.log 2>&1; \
+	signoff run signoff/vta.toml -j $(OWN_THREADS) $(SIGNOFF_ARGS) > $(OWN_DIR)/signoff.log 2>&1; \
 	  status=$$?; grep -E '^([A-Z/]+  [a-z]|figures:)' $(OWN_DIR)/signoff.log; \
 	  verdict=$$(grep '^SIGNOFF ' $(OWN_DIR)/signoff.log | tail -n 1); echo "$${verdict:-no verdict in $(OWN_DIR)/signoff.log}"; \
 	  [ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS"* ]]
