@@ -1,35 +1,134 @@
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_LOGS := $(BUILD)/handoff_logs
+HANDOFF_RELEASE ?= 1.0
 
-.PHONY: handoff
+# the sign-off run of this layout, whose parasitics go out with the views
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/vta
+HANDOFF_VERDICTS ?= PASS
+signoff_corner = $(if $(filter slow,$(1)),SS,FF)
 
-# views for chip integration, from the final database
-# Each timing view is written in a session of its own with only its corner
-# loaded, since with both loaded the fast view takes slow delays.
-handoff: $(HANDOFF_DIR)/vta.gds $(HANDOFF_DIR)/vta.v $(HANDOFF_DIR)/vta.spef $(HANDOFF_DIR)/vta.sdc \
-  $(HANDOFF_DIR)/vta_slow.lib $(HANDOFF_DIR)/vta_fast.lib $(HANDOFF_DIR)/vta.lef
-	ls -l $(HANDOFF_DIR)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,vta.gds vta.lef vta_slow.lib vta_fast.lib vta.v vta_slow.spef \
+  vta_fast.spef vta_func.sdc vta_shift.sdc grade.tcl write_grade.tcl vta_clock_layers.rpt vta_scan_chains.txt)
 
+.PHONY: handoff handoff-check handoff-check-test clock-figures
+
+# views for chip integration, from the final database and its sign-off run
+handoff: $(HANDOFF_DIR)/vta_manifest.txt
+	cat $<
+
+$(HANDOFF_DIR)/vta_manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_LOGS)/signoff.txt flow/handoff_manifest.tcl
+	tclsh flow/handoff_manifest.tcl $(HANDOFF_DIR) $(HANDOFF_SIGNOFF) $(HANDOFF_RELEASE) > $@.part
+	mv $@.part $@
+
+# The run must have read this layout and these constraints. The record is
+# checked on every call and replaced only when it changes, so that naming
+# another run folder brings its parasitics in.
+$(HANDOFF_LOGS)/signoff.txt: handoff-signoff $(HANDOFF_SIGNOFF)/report.json $(FLOW_DIR)/vta_final.def \
+  $(FLOW_DIR)/vta_final.gds $(FLOW_SDC) flow/handoff_signoff.tcl
+	mkdir -p $(@D)
+	tclsh flow/handoff_signoff.tcl $(HANDOFF_SIGNOFF) "$(HANDOFF_VERDICTS)" $(FLOW_DIR)/vta_final.def \
+	  $(FLOW_DIR)/vta_final.gds $(FLOW_SDC) > $@.part; status=$$?; cat $@.part; [ $$status -eq 0 ]
+	cmp -s $@.part $@ && rm $@.part || mv $@.part $@
+
+.PHONY: handoff-signoff
+
+# no view is written for a run that may not be handed off
+$(HANDOFF_VIEWS): | $(HANDOFF_LOGS)/signoff.txt
+
+$(HANDOFF_SIGNOFF)/report.json:
+	@echo "no sign-off run in $(HANDOFF_SIGNOFF): run make signoff-run, or name a run folder with HANDOFF_SIGNOFF"
+	@exit 1
+
+# layout and netlist
 $(HANDOFF_DIR)/vta.gds: $(FLOW_DIR)/vta_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/vta.v $(HANDOFF_DIR)/vta.spef: $(FLOW_DIR)/vta_final.def
+$(HANDOFF_DIR)/vta.v: $(FLOW_DIR)/vta_final.def
 	mkdir -p $(@D)
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/vta.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/vta.spef
-	cp $(FLOW_DIR)/vta_clock_layers.rpt $(HANDOFF_DIR)/vta_clock_layers.rpt
+	cp $(FLOW_RESULTS)/6_final.v $@
 
-# the constraints with the grade that they read, found through VTA_GRADE
-$(HANDOFF_DIR)/vta.sdc: $(FLOW_SDC) $(BUILD)/grade/grade.tcl
+$(HANDOFF_DIR)/vta_clock_layers.rpt: $(FLOW_DIR)/vta_final.def
 	mkdir -p $(@D)
-	cp $(FLOW_SDC) $@
-	cp $(BUILD)/grade/grade.tcl $(HANDOFF_DIR)/grade.tcl
+	cp $(FLOW_DIR)/vta_clock_layers.rpt $@
 
-$(HANDOFF_DIR)/vta_%.lib: $(FLOW_DIR)/vta_final.def flow/handoff.tcl
+# parasitics as sign-off extracted them, one file per corner
+$(HANDOFF_DIR)/vta_%.spef: $(HANDOFF_LOGS)/signoff.txt
 	mkdir -p $(@D)
-	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl CORNERS=$* HANDOFF_CORNER=$* \
-	  HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) > $(HANDOFF_DIR)/vta_$*.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/vta_$*.log; exit 1; }
+	cp $(HANDOFF_SIGNOFF)/parasitics/$(call signoff_corner,$*).spef $@
+
+# constraints of each mode, reading the grade beside them unless VTA_GRADE names one
+$(HANDOFF_DIR)/vta_%.sdc: $(FLOW_SDC)
+	mkdir -p $(@D)
+	{ echo "# $* mode of $(FLOW_SDC), written by make handoff"; \
+	  echo "set VTA_MODE $*"; \
+	  echo 'if {![info exists ::env(VTA_GRADE)]} { set ::env(VTA_GRADE) [file join [file dirname [file normalize [info script]]] grade.tcl] }'; \
+	  cat $<; } > $@
+
+$(HANDOFF_DIR)/grade.tcl: $(BUILD)/grade/grade.tcl
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/write_grade.tcl: flow/grade.tcl
+	mkdir -p $(@D)
+	cp $< $@
+
+# each timing view in a session of its own with only its corner loaded, since
+# with both loaded the fast view takes the slow clock-to-output
+$(HANDOFF_DIR)/vta_%.lib: $(HANDOFF_DIR)/vta_%.spef $(FLOW_DIR)/vta_final.def $(FLOW_SDC) $(BUILD)/grade/grade.tcl \
+  flow/handoff.tcl
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$* CORNERS=$* \
+	  HANDOFF_CORNER=$* HANDOFF_SPEF=$(abspath $<) HANDOFF_LIB=$(abspath $@) \
+	  > $(HANDOFF_LOGS)/vta_$*.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/vta_$*.log; exit 1; }
+	grep -E 'unannotated' $(HANDOFF_LOGS)/vta_$*.log
 	test -s $@
 
-$(HANDOFF_DIR)/vta.lef: $(HANDOFF_DIR)/vta_slow.lib
+$(HANDOFF_DIR)/vta.lef: $(FLOW_DIR)/vta_final.def flow/handoff_lef.tcl
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/handoff_lef.tcl RUN_LOG_NAME_STEM=handoff_lef \
+	  HANDOFF_LEF=$(abspath $@) > $(HANDOFF_LOGS)/vta_lef.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/vta_lef.log; exit 1; }
 	test -s $@
+
+$(HANDOFF_DIR)/vta_scan_chains.txt: $(FLOW_DIR)/vta_final.def $(FLOW_SDC) $(BUILD)/grade/grade.tcl flow/handoff_scan.tcl
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/handoff_scan.tcl RUN_LOG_NAME_STEM=handoff_scan CORNERS=slow \
+	  HANDOFF_SCAN=$(abspath $@).part > $(HANDOFF_LOGS)/vta_scan.log 2>&1; status=$$?; grep -E '^scan table: ' $(HANDOFF_LOGS)/vta_scan.log; \
+	  [ $$status -eq 0 ] || { tail -n 20 $(HANDOFF_LOGS)/vta_scan.log; exit 1; }
+	mv $@.part $@
+
+# every view read back once in a fresh session, as the level above reads it
+READ_BACK_JOBS ?= 4
+read_back = $(PYTHON_EXE) scripts/read_back.py --jobs $(READ_BACK_JOBS) $(1) $(2)
+
+handoff-check: $(HANDOFF_DIR)/vta_manifest.txt scripts/read_back.py scripts/read_back.tcl scripts/read_back_gds.py
+	$(call read_back,$(HANDOFF_DIR),$(HANDOFF_LOGS)/read_back)
+
+# a copy with a truncated SPEF and a pin taken out of the LEF must fail, each fault named
+handoff-check-test: $(HANDOFF_DIR)/vta_manifest.txt scripts/read_back.py scripts/read_back.tcl scripts/read_back_gds.py \
+  tests/cases/handoff_fault.py tests/cases/handoff_fault.expected
+	rm -rf $(HANDOFF_LOGS)/fault
+	mkdir -p $(HANDOFF_LOGS)/fault/views
+	cp $(HANDOFF_DIR)/* $(HANDOFF_LOGS)/fault/views/
+	python3 tests/cases/handoff_fault.py $(HANDOFF_LOGS)/fault/views
+	! $(call read_back,$(HANDOFF_LOGS)/fault/views,$(HANDOFF_LOGS)/fault/logs) > $(HANDOFF_LOGS)/fault/read_back.log 2>&1
+	cat $(HANDOFF_LOGS)/fault/read_back.log
+	while read -r expected; do \
+	  grep -Eq "$$expected" $(HANDOFF_LOGS)/fault/read_back.log || { echo "not reported: $$expected"; exit 1; }; \
+	done < tests/cases/handoff_fault.expected
+	@echo "handoff-check-test: the truncated SPEF and the missing pin are caught"
+
+# clock insertion delay and port-group skew, one corner per session
+CLOCK_FIGURES_DIR := $(BUILD)/clock_figures
+clock_figures = CLOCK_DEF=$(abspath $(FLOW_DIR)/vta_final.def) CLOCK_SPEF=$(abspath $(HANDOFF_DIR)/vta_$(1).spef) \
+  CLOCK_CORNER=$(1) CLOCK_SDC=$(abspath $(FLOW_SDC)) CLOCK_TABLE=$(abspath $(CLOCK_FIGURES_DIR))/$(1).txt \
+  $(OPENROAD_EXE) -no_splash -exit scripts/clock_figures.tcl \
+  > $(CLOCK_FIGURES_DIR)/$(1).log 2>&1 || { tail -n 20 $(CLOCK_FIGURES_DIR)/$(1).log; exit 1; }
+
+clock-figures: $(FLOW_DIR)/vta_final.def $(HANDOFF_DIR)/vta_slow.spef $(HANDOFF_DIR)/vta_fast.spef \
+  $(BUILD)/grade/grade.tcl scripts/clock_figures.tcl
+	mkdir -p $(CLOCK_FIGURES_DIR)
+	$(call clock_figures,slow)
+	$(call clock_figures,fast)
+	cat $(CLOCK_FIGURES_DIR)/slow.txt
+	tail -n +2 $(CLOCK_FIGURES_DIR)/fast.txt
