@@ -10,7 +10,7 @@ signoff_corner = $(if $(filter slow,$(1)),SS,FF)
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,vta.gds vta.lef vta_slow.lib vta_fast.lib vta.v vta_slow.spef \
   vta_fast.spef vta_func.sdc vta_shift.sdc grade.tcl write_grade.tcl vta_clock_layers.rpt vta_scan_chains.txt)
 
-.PHONY: handoff handoff-check handoff-check-test clock-figures
+.PHONY: handoff handoff-check handoff-check-test clock-figures worst-paths
 
 # views for chip integration, from the final database and its sign-off run
 handoff: $(HANDOFF_DIR)/vta_manifest.txt
@@ -132,3 +132,25 @@ clock-figures: $(FLOW_DIR)/vta_final.def $(HANDOFF_DIR)/vta_slow.spef $(HANDOFF_
 	$(call clock_figures,fast)
 	cat $(CLOCK_FIGURES_DIR)/slow.txt
 	tail -n +2 $(CLOCK_FIGURES_DIR)/fast.txt
+
+# worst paths of the handed-off views: setup and hold in func at the slow
+# corner, hold in func at the fast one and setup in shift, with their depth
+# and the span of their nets in the layout
+PATHS_DIR := $(BUILD)/paths
+PATHS_RUNS = func:slow func:fast shift:slow
+PATHS_REPORTS = $(addprefix $(PATHS_DIR)/,func_slow.max func_slow.min func_fast.min shift_slow.max)
+
+worst-paths: $(HANDOFF_DIR)/vta_manifest.txt scripts/read_back.tcl scripts/path_wires.tcl
+	mkdir -p $(PATHS_DIR)
+	for run in $(PATHS_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  READ_BACK_VIEW=netlist READ_BACK_DIR=$(abspath $(HANDOFF_DIR)) READ_BACK_MODE=$$mode READ_BACK_CORNER=$$corner \
+	    READ_BACK_PORTS=$(abspath $(PATHS_DIR))/ports.txt READ_BACK_PATHS=$(abspath $(PATHS_DIR))/$${mode}_$$corner \
+	    sta -exit scripts/read_back.tcl > $(PATHS_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(PATHS_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	done
+	PATHS_DEF=$(abspath $(FLOW_DIR)/vta_final.def) PATHS_REPORTS="$(abspath $(PATHS_REPORTS))" \
+	  PATHS_TABLE=$(abspath $(PATHS_DIR))/worst_paths.txt $(OPENROAD_EXE) -no_splash -exit scripts/path_wires.tcl \
+	  > $(PATHS_DIR)/path_wires.log 2>&1 || { tail -n 20 $(PATHS_DIR)/path_wires.log; exit 1; }
+	grep -q . $(PATHS_DIR)/worst_paths.txt
+	cat $(PATHS_DIR)/worst_paths.txt

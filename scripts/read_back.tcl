@@ -198,6 +198,16 @@ proc read_netlist_view { mode corner } {
   }
   puts [format "timing $mode $corner: worst setup slack %.1f ps, worst hold slack %.1f ps" \
     [worst_slack -max] [worst_slack -min]]
+  if { [info exists ::env(READ_BACK_PATHS)] } {
+    write_worst_paths $::env(READ_BACK_PATHS) $mode $corner
+  }
+}
+
+# the worst setup and hold paths by endpoint, with their nets, for the run
+# record; scripts/path_wires.tcl measures the nets in the layout
+proc write_worst_paths { file mode corner } {
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {net} -digits 1 > $file.max
+  report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {net} -digits 1 > $file.min
 }
 
 if { [catch {
