@@ -92,7 +92,41 @@ something.
      - 4 edges over the adjusted capacity, none over the tracks
      - 0 router, 0 deck markers judged
      - 20,380
+   * - route-5
+     - 8e65315
+     - GDS after ECO, sign-off signoff-4
+     - +24.7 (sign-off)
+     - 0
+     - +13.9 (sign-off)
+     - 1 edge over the adjusted capacity, none over the tracks
+     - 0 router, 0 deck markers judged
+     - 20,455
+   * - route-6
+     - 0548ebd
+     - GDS after ECO, flow's timing only
+     - -0.7 (flow)
+     - -0.7 (flow)
+     - +12.2 (flow)
+     - 1 edge over the adjusted capacity, none over the tracks
+     - 0 router
+     - 20,455
+   * - release
+     - d1573d9
+     - clean build to GDS, sign-off signoff-5 (PASS)
+     - +24.7 (sign-off)
+     - 0
+     - +13.9 (sign-off)
+     - 1 edge over the adjusted capacity, none over the tracks
+     - 0 router, 0 deck markers judged in five draws of 74 windows
+     - 20,455
 
+
+The flow's own timing of the routed layout reads setup more harshly at the
+output ports than sign-off does (route-6: -0.7 ps in the flow, +24.7 ps in
+sign-off on the same layout), because the flow measures the port budgets
+from a different reference register.
 
 Records: `Placement and the output stage <placement.rst>`_, `Routing and the
-first sign-off runs <routing.rst>`_.
+first sign-off runs <routing.rst>`_, `Cells added by the layout
+<cells.rst>`_, `Closure against the limits of RTL freeze <closure.rst>`_,
+`Release 1.0 <release.rst>`_.
