@@ -10,51 +10,222 @@ configured over APB3 at its north edge. The instances share nothing. The
 behaviour at the ports and registers is specified in *VTA ports and
 registers*, and the floorplan and clocking in *VTA specification*.
 
+The figures below are those of release 1.0, built from a clean checkout of
+commit d1573d9, and its sign-off run signoff-5, which passed all 27 of its
+checks (SIGNOFF PASS), unless another run is named. *Release 1.0* in the
+runs folder records the run.
+
+
+Outline and pins
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Value
+   * - Die
+     - 229.230 x 152.820 um (35,031 um2), west and east the short edges
+   * - Core
+     - 227.070 x 150.660 um, 1.08 um inside every edge, 558 rows
+   * - Signal layers
+     - M1 to M7
+   * - Supply layers
+     - M8 and M9, with the power pins on M9
+   * - Orientation
+     - R0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 8 12 30
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Order
+   * - West
+     - s_cur and s_prior, interleaved bit by bit
+     - 584
+     - M4, M6
+     - tdata in bit order from south to north, handshake pins in the middle
+   * - East
+     - m_out
+     - 292
+     - M4, M6
+     - as on the west edge
+   * - North
+     - APB (81), clk_core, pclk, rst_core_n, presetn (4), scan_en,
+       test_mode, scan_in, scan_out (34)
+     - 119
+     - M5, M7
+     - clk_core on M7 at the middle of the edge, the others placed by the
+       pin placer
+   * - South
+     - none
+     -
+     -
+     -
+
+The stream pins are spread evenly along their edges, 2 um clear of each
+corner, and alternate between M4 and M6. Each instance is placed in R0 with
+its west edge facing the stream sources, its east edge facing the consumer
+and its north edge toward the APB and the clocks. The port budgets leave
+little wire outside the block, so the sources and the consumer should sit
+against those edges. Only R0 has been checked. A turn by 90 degrees is not
+possible, because the stream pins are on the horizontal layers, and a
+mirrored instance would need its pins and M9 straps checked against the
+chip's tracks and power grid.
+
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 22 42
+   :widths: 14 18 14 20 34
 
    * - Clock
      - Func mode
      - Shift mode
-     - Notes
+     - Uncertainty setup, hold
+     - Tree
    * - clk_core
      - 1.25 ns (800 MHz)
      - 10 ns
-     - Same clock as the stream neighbours at both edges. Uncertainty 35 ps
-       setup and 8 ps hold is assumed at the block's pin.
+     - 35 ps, 8 ps
+     - LVT buffers, from the pin at the middle of the north edge
    * - pclk
      - 10 ns (100 MHz)
      - 10 ns
-     - Asynchronous to clk_core. Uncertainty 300 ps setup and 8 ps hold.
+     - 300 ps, 8 ps
+     - LVT buffers, a small tree over the APB block
 
-Both clocks must run while either reset is asserted, because the resets take
-effect through synchronizers. The block handles its own crossings between
-clk_core and pclk, so the chip constraints treat the two clocks as
-asynchronous and need no exception into the block.
+clk_core is the same clock as the stream neighbours at both edges. pclk is
+asynchronous to clk_core. The block handles its own crossings between them,
+so the chip constraints treat the two clocks as asynchronous and need no
+exception into the block. Above the leaf buffers, the clock nets are routed
+on M6 and M7 only, apart from pin access. The worst clock transition is
+24.9 ps at TT, against the limit of 45 ps. A BUFx16f in the row under the
+clk_core pin drives the tree, so the driver outside the block sees only that
+buffer's input.
+
+The insertion delays and the skew of each port group below come from
+``make clock-figures`` on the release layout, with the sign-off parasitics,
+one corner a session. Least and most are the earliest and latest arrival
+at the sinks, and skew is the spread of the latest arrival within the group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 34 10 11 11 12
+
+   * - Corner
+     - Clock
+     - Sinks
+     - Count
+     - Least (ps)
+     - Most (ps)
+     - Skew (ps)
+   * - SS
+     - clk_core
+     - registers
+     - 8,626
+     - 300.0
+     - 406.8
+     - 41.9
+   * - SS
+     - clk_core
+     - macro clock pins
+     - 8
+     - 297.2
+     - 382.3
+     - 22.8
+   * - SS
+     - clk_core
+     - registers of s_cur and s_prior
+     - 1,832
+     - 303.8
+     - 391.8
+     - 21.8
+   * - SS
+     - clk_core
+     - registers of m_out
+     - 292
+     - 300.0
+     - 406.8
+     - 41.9
+   * - SS
+     - pclk
+     - registers, those of the APB ports within 1.1 ps
+     - 78
+     - 72.2
+     - 88.5
+     - 1.1
+   * - FF
+     - clk_core
+     - registers
+     - 8,626
+     - 172.9
+     - 240.9
+     - 42.4
+   * - FF
+     - clk_core
+     - macro clock pins
+     - 8
+     - 179.1
+     - 218.1
+     - 13.4
+   * - FF
+     - clk_core
+     - registers of s_cur and s_prior
+     - 1,832
+     - 178.8
+     - 218.7
+     - 12.5
+   * - FF
+     - clk_core
+     - registers of m_out
+     - 292
+     - 179.2
+     - 240.9
+     - 35.3
+   * - FF
+     - pclk
+     - registers
+     - 78
+     - 40.6
+     - 48.0
+     - 1.2
+
+The port budgets count from the mean arrival at the block's port registers,
+which sign-off measured at 344.2 ps for clk_core at SS (198.4 ps at FF), with
+no port register more than 27.8 ps from it. The level above balances its
+stream neighbours to that mean.
 
 
 Resets
 ======
 
-rst_core_n resets the clk_core domain and presetn the pclk domain. Both may
-be asserted and released at any time, independently and asynchronously to the
-clocks. Each takes effect two to three cycles of its own clock after the pin
-changes.
+rst_core_n resets the clk_core domain and presetn the pclk domain. Both are
+asynchronous at the pins and may be asserted and released at any time,
+independently. Each passes two plain flops of its own domain on assertion as
+well as on release, so it takes effect two to three cycles of its own clock
+after the pin changes. Both clocks must run while either reset is asserted,
+because the resets act through these synchronizers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 16 68
 
    * - Reset
+     - Domain
      - Minimum low time with both clocks running
    * - rst_core_n
+     - clk_core
      - 32 clk_core cycles and 4 pclk cycles, 40 ns in func mode
    * - presetn
+     - pclk
      - 4 pclk cycles
 
 At power-on, assert both resets, start both clocks, keep the resets low for
@@ -63,6 +234,9 @@ table, which takes about 260 clk_core cycles, and raises s_cur_tready within
 300 cycles. APB accesses can start once presetn has been released. Until
 the pclk side has left reset they are held with wait states, and until it has
 seen the core leave reset they end with pslverr and no effect.
+
+In shift mode (test_mode at 1) each reset acts straight from its pin, and
+both are held high while the chains shift.
 
 Core reset during operation
 ---------------------------
@@ -137,131 +311,272 @@ STATUS are sticky and cleared by writing 1. DRAIN_ERR set means a fault of
 the block, and the output of that tile is not to be trusted.
 
 
-Floorplan and pins
-==================
+Timing at the ports
+===================
+
+Each budget is the time outside the block, counted from the mean clock
+arrival at the block's registers. The minimum input and output delays are 0.
+Every input is driven by a BUFx4 and every port is loaded with 5 fF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 34 50
+   :widths: 32 14 14 14 26
 
-   * - Edge
-     - Ports
-     - Neighbour budget (func mode)
-   * - West
-     - s_cur and s_prior interleaved bit by bit, 584 pins on M4 and M6
-     - 500 ps outside the block, both directions
-   * - East
-     - m_out, 292 pins on M4 and M6
-     - 625 ps outside the block, both directions
-   * - North
-     - APB, clocks, resets, scan, 119 pins on M5 and M7 (clk_core on M7 at
-       the middle of the edge)
-     - APB and scan 4.0 ns each way, resets asynchronous
-   * - South
-     - none
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Modes
+   * - s_cur and s_prior (west)
+     - clk_core
+     - 500 ps
+     - 500 ps
+     - func and shift
+   * - m_out (east)
+     - clk_core
+     - 625 ps
+     - 625 ps
+     - func and shift
+   * - APB
+     - pclk
+     - 4.0 ns
+     - 4.0 ns
+     - func and shift
+   * - scan_in and scan_out 0 to 14
+     - clk_core
+     - 4.0 ns
+     - 4.0 ns
+     - shift, and 500 ps in func
+   * - scan_in and scan_out 15
+     - pclk
+     - 4.0 ns
+     - 4.0 ns
+     - shift, and 500 ps in func
+   * - scan_en
+     - clk_core
+     - 4.0 ns
      -
+     - shift, constant in func
+   * - rst_core_n, presetn
+     - clk_core, pclk
+     - 0
+     -
+     - both, under the exceptions below
 
-The stream pins are spread evenly along their edges, with tdata in bit order
-from south to north and the handshake pins in the middle. The die is a 3:2
-rectangle sized by the floorplan script from the synthesized netlist. The
-plan's estimate was 234.9 by 156.6 um, and the first synthesis gives fewer
-cells than planned, so the block will be smaller (*VTA specification*,
-sections *Size* and *Floorplan*). The input sources should sit against the
-west edge and the output consumer against the east edge, because the budgets
-leave little wire outside the block. Each port is modelled with a BUFx4
-driver and a 5 fF load.
-Signal routing inside the block uses M1 to M7, and M8 and M9 carry its power
-grid.
+The constraints hold these exceptions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Exception
+     - Reason
+   * - scan_en and test_mode set to 0 in func and to 1 in shift
+     - Each mode is timed with its test controls static. In func the scan
+       flops take functional data, the clock gates follow their enables and
+       the resets pass their synchronizers. In shift the chains are
+       selected, every clock gate is open and the resets come straight from
+       their pins.
+   * - A maximum delay of one clk_core period from rst_core_n and presetn,
+       clock latency ignored, and no hold check from them
+     - The resets are asynchronous and in func reach only the two-flop
+       synchronizers.
+   * - A maximum delay of one clk_core period from pclk to clk_core and from
+       clk_core to pclk, clock latency ignored, and no hold check between
+       them
+     - The clocks are asynchronous. Request and acknowledge of the APB
+       bridge pass two-flop synchronizers, and the words beside them are
+       held while those are high. One core period is less than the two
+       receiving cycles of a synchronizer in either direction.
+
+In signoff-5 the slow corner (SS, func) met setup by +24.7 ps and hold by
++26.4 ps, the fast corner (FF) met hold by +13.9 ps, pclk met setup by
++5.23 ns and hold by +15.1 ps, and shift mode met setup by +5.23 ns.
+
+The SRAM macros have only a typical timing view. The constraints derate
+their delays by 10% either way in place of corner views, with the aging
+factor on top at the slow corner (1.166 late). The slack of every path
+through a macro, and every arc of the block's timing models that passes a
+macro, is therefore an estimate.
+
 
 Scan
-----
+====
 
-The block has 16 scan chains between scan_in[k] and scan_out[k]. Chains 0 to
-14 are on clk_core and chain 15 on pclk. Shift mode has scan_en and
-test_mode at 1 and both clocks at 10 ns. In shift mode each reset acts
-straight from its pin. scan_en and test_mode must be 0 and static in
-functional operation.
+The block has 16 scan chains between scan_in[k] and scan_out[k]. Every flop
+is on a chain except the six of the reset synchronizers, and no chain
+changes clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Flops in each chain
+   * - 0 to 14
+     - clk_core
+     - 574 to 576, 8,624 together
+   * - 15
+     - pclk
+     - 74
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 16 16 32
+
+   * - Mode
+     - scan_en
+     - test_mode
+     - clk_core
+     - pclk
+     - Resets
+   * - func
+     - 0
+     - 0
+     - 1.25 ns
+     - 10 ns
+     - through their synchronizers
+   * - shift
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+     - held high, straight from the pins
+
+scan_en and test_mode must be 0 and static in functional operation. In shift
+mode both clocks run at 100 MHz, every clock gate is held open by scan_en,
+and a load of the longest chain takes 576 cycles (5.76 us). The chains are
+stitched by place after the first global placement. Each chain covers a slab
+of the die from west to east, running south on the slab's west half and back
+north on its east half, so both of its ends lie near the north pins. The
+first stage of a synchronizer is always followed by its second stage in the
+chain. Each flop passes its scan data on inverted, and whether a chain
+inverts depends on the count of its flops and inverters. The scan chain table
+of the hand-off gives the polarity of each chain.
+
+Only func and shift are constrained. A capture cycle, with test_mode at 1 and
+scan_en at 0, has no constraints of its own and has not been timed.
 
 
 Power
 =====
 
 The block has one supply pair, VDD and VSS. Its power pins are the M9 straps
-of its M8 and M9 mesh. The power grid is designed with these assumptions:
+of its grid, 1.6 um wide and running north to south, with a VDD and VSS pair
+every 10.8 um (21 straps of each net). The M8 straps below them run east to
+west at the same pitch. The chip grid must connect to every M9 strap along
+its whole length, because the block's IR analysis holds each strap at the
+ideal supply.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 46 18 36
 
    * - Load
      - Power
      - Basis
    * - Feature banks, 4 x fakeram7_256x256
      - 4 x 5 mW
-     - assumption
+     - specification, for the static IR analysis
    * - Key banks, 4 x fakeram7_256x32
      - 4 x 1.5 mW
-     - assumption
-   * - Standard cells
-     - from the workload run's activity
-     - power analysis not yet run
+     - specification, for the static IR analysis
+   * - Whole block at TT, with the activity of the workload run
+     - 54.5 mW
+     - signoff-5
+
+The macro figures are the specification's, not figures of the macros' own
+views, so the power of the block and its IR drop are estimates.
 
 IR drop
 -------
 
-Static IR drop inside the block is held to 3% per rail, measured from the
-block's power pins on M9 with those pins at the ideal supply.
-The drop of the chip's grid from its bumps to those pins adds to it, so the
-chip's budget for that path is its total allowance less the block's 3%. The
-block's analysis holds only if the chip grid connects to the block's M9
-straps along their whole length.
+The block is held to a static IR drop of 3% per rail, measured from its M9
+pins with the pins at the ideal supply. signoff-5 measured 1.10% on VDD and
+1.14% on VSS. Drops add through the levels of the hierarchy, so the 3% is the
+block's share of the chip's allowance, and the chip's grid from its bumps to
+the block's pins must stay within the chip's total allowance less 3%.
 
 
 Hand-off views
 ==============
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff``.
+``make handoff`` builds the views from the final database of a layout and
+from its sign-off run, into the ``handoff`` folder of the build. It stops
+unless that run passed and read the same layout and constraints.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 24 52
+   :widths: 16 30 54
 
    * - View
      - File
      - Contents
    * - GDS
      - vta.gds
-     - Layout of the block with the macros merged
+     - Layout of the block. The SRAM macros are empty cells of their own
+       names, since the kit has no layout for them, and the chip's GDS merge
+       must bring theirs. Layers 31/0 and 32/0 hold the placement blockages
+       and the output stage region, which the kit's layer map does not name.
    * - LEF
      - vta.lef
      - Abstract with the outline, pins, power pins on M9 and obstructions
    * - Liberty
      - vta_slow.lib, vta_fast.lib
-     - Timing model of the block at the slow and fast corners in func mode
+     - Timing model of the block in func mode at the slow and fast corners
    * - Netlist
      - vta.v
      - Verilog netlist after routing, with the scan chains
    * - SPEF
-     - vta.spef
-     - Extracted parasitics of the routed block
+     - vta_slow.spef, vta_fast.spef
+     - Parasitics of the routed block, as sign-off extracted them for each
+       corner
    * - SDC
-     - vta.sdc
-     - Constraints for func and shift mode (VTA_MODE), slow and fast corner
-       (VTA_ROLE)
+     - vta_func.sdc, vta_shift.sdc
+     - Constraints of each mode, for the slow, fast or typical corner
+       (VTA_ROLE). Each reads the grade beside it unless VTA_GRADE names
+       another.
    * - Grade
-     - grade.tcl
-     - The aging derate, the transition limits and the clock layer rule,
-       written from the installed kit, read by vta.sdc through VTA_GRADE
+     - grade.tcl, write_grade.tcl
+     - The derates, the transition limits and the clock layer rule, and the
+       script that writes them from the installed kit
    * - Layer report
      - vta_clock_layers.rpt
      - Clock wiring by layer, showing nothing below M6 above the leaf buffers
        except pin access
+   * - Scan chains
+     - vta_scan_chains.txt
+     - Clock, length and polarity of each chain, with its ports and its
+       first and last flop
+   * - Manifest
+     - vta_manifest.txt
+     - Release, commit, sign-off run with its verdict and slack, and the
+       mode, corner and checksum of each view
 
-Each timing model is written with only its own corner loaded and with the
-inputs driven ideally, so the level above adds its own driver once. The
-models leave out the exceptions that name -through or -to points, so they
+The SDC files read the sign-off command's port budget helper
+(``/opt/signoff/sdc.tcl`` on the build machine), and expect ``clock_tree_built``
+to be set to 1 for a routed block and ``VTA_ROLE`` to name the corner (fast for
+hold). Read with the kit's stock Liberty in shift mode, ``check_setup`` reports
+6,216 unconstrained endpoints behind the clock gates, because the kit's clock
+gate model drops the gated clock when its test pin is held at 1. Sign-off reads
+the gates without that condition, and shift mode is timed there.
+
+``make handoff-check`` reads every view once in a fresh session, as the level
+above reads it, and ``make clock-figures`` measures the figures of *Clocks*.
+
+Each timing model is written in a session with only its own corner loaded and
+with the inputs driven ideally, so the level above adds its own driver once.
+The models leave out the exceptions that name -through or -to points, so they
 can be tighter than the block's own timing.
 
-The views carry the status of the build they come from. Until sign-off
-passes, the repository's README lists what is pending.
+Open
+----
+
+* Macro timing, the power and the IR drop are estimates, for the reasons
+  above.
+* The DRC deck judges a sample of 74 of the die's 368 windows in each run. It
+  ran five draws on the release layout (signoff-5 and seeds 2 to 5) and
+  found no marker beyond those of a stock block. The draws can overlap, and
+  windows outside them were not checked.
+* Capture in test mode has not been timed, and only R0 has been checked.

@@ -8,38 +8,50 @@ age incremented, and drains the table to its output stream. It is one flat
 ASAP7 block, top module `vta`, with eight SRAM macros, clocked at 800 MHz
 (clk_core) with APB3 configuration on an asynchronous 100 MHz pclk.
 
-![routed layout](runs/vta_layout.png)
+![placed design by unit](runs/vta_units.png)
 
-**Status: signed off.** The sign-off command gave SIGNOFF PASS on the routed layout, and every own check passes. The figures below come from the layout built at
-commit 7eb2b85 (run route-4) and its sign-off run signoff-3, unless a
-row names another run. The RTL is frozen at commit 93b2fe8.
+The picture shows the placed design: the eight banks outlined, the cells
+coloured by unit, and the pins (`make unit-picture`). The routed layout is in
+[runs/vta_layout.png](runs/vta_layout.png).
 
-| Target | Limit | Measured | Run |
+**Status: signed off, release 1.0.** A clean checkout of commit d1573d9 gave
+SIGNOFF PASS in sign-off run signoff-5, and every own check passed. The
+figures below come from that run unless a row names another.
+
+| Target | Limit | Measured | Shown by |
 |---|---|---|---|
-| Standard tile (384 current, 384 prior voxels) | at most 2,000 cycles | 1,634 | signoff-3, bench run workload |
-| clk_core setup, SS 0.63 V 100 C, OCV, aging derate | 800 MHz, slack at least 0 | +43.0 ps | signoff-3 |
-| Hold, FF and every corner | slack at least 0 | +13.5 ps | signoff-3 |
-| Shift mode, 100 MHz | slack at least 0 | setup +5,255 ps, hold +13.5 ps | signoff-3 |
-| Transition | 75 ps data, 45 ps clock | 0 pins over; worst data 62.1 ps, clock 27.8 ps at TT | signoff-3 |
-| Clock layers above the leaf buffers | M6 and M7 only, except pin access | 0 um below M6 away from pins | `make clock-layers` on route-4 |
-| Static IR drop | at most 3% per rail | 1.11% VDD, 1.15% VSS | signoff-3 |
-| SLVT share | at most 25% of cells | 5.8% of 59,413 | `make final-check` on route-4 |
-| Outline | 3:2, west and east the short edges | 229.230 x 152.820 um, 1.500:1 | `make final-check` on route-4 |
-| Starting utilization | 52% | 52.0% at the floorplan, 59.6% routed with fill left out | route-4 floorplan log, `make final-check` |
-| Pin sides | west inputs, east output, north APB, clocks and scan | as required, none south | `make final-check` on route-4 |
-| Scan | 16 chains, 0 to 14 on clk_core, 15 on pclk | 16 chains shift their pattern (74 to 576 flops) | `make scan-check` on route-4 |
-| Reset | no control output unknown after reset | none | `make reset-check` |
-| Signal and supply layers | signals M1 to M7, M8 and M9 for power | as required | signoff-3, routing |
-| DRC | no class of error beyond a stock block's | 0 markers beyond a stock block's, in 74 sampled windows of 368 | signoff-3 |
-| Cells | planned 50,000 | 29,597 synthesized, 59,413 routed | signoff-3, size |
-| Mutants | 85% of all, 70% in control logic | 28 of 30 (93%), 19 of 20 (95%) | signoff-3 |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.7% branches | signoff-3 |
-| Power, workload at TT | reported | 54.4 mW | signoff-3 |
+| Standard tile (384 current, 384 prior voxels) | at most 2,000 cycles | 1,634 | signoff-5, bench run workload |
+| clk_core setup, SS 0.63 V 100 C, OCV, aging derate | 800 MHz, slack at least 0 | +24.7 ps | signoff-5 |
+| clk_core hold | slack at least 0 at SS and FF | +26.4 ps at SS, +13.9 ps at FF | signoff-5 |
+| pclk, 100 MHz | slack at least 0 | setup +5,235 ps, hold +39.7 ps at SS and +15.1 ps at FF | signoff-5 |
+| Shift mode, 100 MHz | slack at least 0 | setup +5,235 ps, hold +13.9 ps | signoff-5 |
+| Prior voxel accepted at the west edge to its merge write | at most 12 cycles | 8 | RTL assertion `a_prior_latency`, in every bench run of signoff-5 |
+| Drained slot's bank read to the east edge | at most 4 cycles | 3 | RTL assertion `a_drain_latency`, in every bench run of signoff-5 |
+| Merge compare, select, bypass and macro write | one cycle | one cycle | `rtl/vta_merge.sv` forms the write data from the read data without a register; sign-off times that path in one cycle |
+| Transition | 75 ps data, 45 ps clock | 0 pins over; worst data 64.3 ps at SS, clock 24.9 ps at TT | signoff-5 |
+| Clock layers above the leaf buffers | M6 and M7 only, except pin access | 0 faults | `make clock-layers`, release |
+| Static IR drop | at most 3% per rail | 1.10% VDD, 1.14% VSS | signoff-5 |
+| SLVT share | at most 25% of cells | 6.6% of 60,504 | `make final-check`, release |
+| Outline | 3:2, west and east the short edges | 229.230 x 152.820 um, 1.500:1 | `make final-check`, release |
+| Die area (goal) | 34,300 to 35,100 um2 | 35,031 um2 | signoff-5 |
+| Starting utilization | 52% | 52.0% at the floorplan, 59.8% placed at the end (fill and decap cells left out) | floorplan log, `make final-check` |
+| Pin sides | west inputs, east output, north APB, clocks and scan | as required, none south | `make final-check`, release |
+| Scan | 16 chains, 0 to 14 on clk_core, 15 on pclk | 16 chains shift their pattern (74 to 576 flops) | `make scan-check`, release |
+| Reset | no control output unknown after reset | none | `make reset-check`, release |
+| Signal and supply layers | signals M1 to M7, M8 and M9 for power | as required | signoff-5 |
+| DRC | no class of error beyond a stock block's | none, in five draws of 74 of 368 windows | signoff-5 and `--only drc --seed 2` to `5` |
+| Cells | planned about 30,000 (limits 60,000) | 29,597 synthesized | signoff-5, size |
+| Mutants | 85% of all, 70% in control logic | 28 of 30 (93%), 19 of 20 (95%) | signoff-5 |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.7% branches | signoff-5 |
+| Power, workload at TT | reported | 54.5 mW (estimate, see below) | signoff-5 |
 
-The design is flat, so its timing is signed off in one piece and no
-flat-timing script across a hierarchy is needed. The synthesized design has
-29,597 cells against the 50,000 planned, with the in-flight buffer at its
-largest allowed depth (IFB_DEPTH 7); nothing was added to reach a size.
+The planned size is about 30,000 cells, corrected from the first synthesis,
+and the sign-off limits hold 60,000. The synthesized design has 29,597 cells
+with IFB_DEPTH at its maximum of 7, and nothing was added or cut to move the
+count. The layout adds buffers, trees, taps and decap cells, which
+[runs/cells.rst](runs/cells.rst) accounts for by class. The design is flat,
+so its timing is signed off in one piece and no flat-timing script across a
+hierarchy is needed.
 
 ## Building and testing
 
@@ -60,15 +72,40 @@ reject. In a clean clone it took 11 minutes on 15 cores.
 | `make synth`, `make synth-units` | synthesis, and the cell count by unit |
 | `make place` | floorplan to detailed placement, a database after each stage |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route, detailed route and fill, the ECO on the routed database, the final DEF and GDS |
-| `make handoff` | the views for chip integration: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC and the clock layer report |
+| `make handoff` | the views for chip integration from the layout that its sign-off run read, with a manifest |
+| `make handoff-check`, `make clock-figures`, `make worst-paths` | each view read back in a fresh session; clock insertion delay and port-group skew; the worst paths of each check |
+| `make cell-report`, `make unit-picture`, `make decap-cap` | the routed cells by the stage that added them; the placed design by unit; the decap cells' capacitance |
+| `make equivalence` | the proof of the placed netlist against the RTL |
 | `make signoff` | every stage from the checkout to GDS, the sign-off command and the project's own checks |
 | `make own-checks`, `make own-checks-test` | the own checks on the final layout, and each on its faulty input |
 
 The project needs the `signoff` command (sign-off), the OpenROAD flow
-scripts, the ASAP7 kit, Verilator, Yosys, KLayout and rumur (for
+scripts, the ASAP7 kit, OpenSTA, Verilator, Yosys, KLayout, ngspice (for
+`make decap-cap`) and rumur (for
 `make model`). The tools used for synthesis, placement and routing,
 four-state simulation and equivalence, with their versions and the step
 each runs, are listed in [tools/](tools/README.rst).
+
+## Release 1.0
+
+Release 1.0 is commit d1573d9, built from a clean checkout with
+`make signoff SIGNOFF_ARGS=--record` and `make handoff` (sign-off run
+signoff-5: SIGNOFF PASS, 27 checks passed). `make handoff` writes, from the
+layout that its sign-off run read, the GDS, the LEF abstract, a Liberty view
+of func at the slow and at the fast corner, the routed netlist with its scan
+chains, the SPEF of each corner, the SDC of func and shift, the grade script
+with its grade file, the clock layer report, the scan chain table and a
+manifest with each file's SHA-256. `make handoff-check` read each view back
+in a fresh session with no fault, and `make clock-figures` gives the clock
+insertion delay and port-group skew in
+[doc/integration.rst](doc/integration.rst). The record is
+[runs/release.rst](runs/release.rst).
+
+Closed in this release: the die area goal, the power grid warning beside key
+banks 2 and 3 (with a supply check that stops on a rail without a via up),
+the clk_core root buffer and clock driver sizing in the tree stage (the ECO
+changes nothing), decap cells before detailed routing with fillers alone
+after it, and the hand-off views with their read-back.
 
 ## Sign-off
 
@@ -80,20 +117,27 @@ layer, the SLVT share, and the outline, utilization and pin sides.
 ## Open and known weaknesses
 
 - Nothing is pending in `signoff/pending`.
-- The DRC deck judges a sample of the die's windows (74 of 368 in signoff-3);
-  the other windows were not checked.
-- Macro timing, power and IR drop rest on typical-only fakeram views and on
-  the specification's macro power, so those figures are estimates.
-- Two mutants survive the bench: a clock inversion inside the clock gate
-  wrapper and one select bit of the feature operation queue, both at
-  positions that the bench does not reach. A third control mutant is set
-  aside by the sign-off command's own rule.
-- The synthesized design has 29,597 cells against the 50,000 planned, with
-  IFB_DEPTH at its maximum of 7.
-- The power grid leaves one M2 rail beside key bank 2 without a via up for
-  two strap pitches (a warning of the grid stage); the grid and IR checks
-  pass.
-
+- The DRC deck judges a sample of the die's windows, 74 of 368 in each run.
+  Five draws ran on the release layout; they can overlap, and the windows
+  outside them were not checked.
+- Macro timing, power and IR drop rest on typical-only SRAM views and on the
+  specification's macro power, so those figures are estimates. The GDS holds
+  the macros as empty cells, since the kit has no layout for them.
+- Three mutants survive the bench: a clock inversion in one clock gate of the
+  in-flight buffer, one bit of the last place of the feature operation
+  queue, and a merge read of bank 1 held on a forwarding hit. Each is argued
+  in [runs/closure.rst](runs/closure.rst) to change no output, and checked
+  by simulation; no formal proof closed.
+- The timing-driven placement's repair is the largest class of added cells
+  (13,780 in the routed layout). Three changes at its cause were tried and
+  none was kept ([runs/cells.rst](runs/cells.rst)).
+- The flow's own timing of the routed layout reads the output ports about
+  25 ps more harshly than sign-off does.
+- A capture cycle in test mode is not constrained, and only orientation R0
+  has been checked.
+- Shift mode shows 6,216 unconstrained endpoints when read with the kit's
+  stock Liberty, whose clock gate model drops the gated clock under the test
+  pin. Sign-off times shift mode without that condition.
 
 ## Documents
 
