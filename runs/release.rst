@@ -3,8 +3,9 @@ Release 1.0
 
 Release 1.0 was built from a clean clone of commit d1573d9 with an empty
 build folder: ``make signoff SIGNOFF_ARGS=--record``, then ``make handoff``,
-``make handoff-check``, ``make handoff-check-test``, ``make clock-figures``
-and ``make worst-paths`` in the same checkout. ``make signoff`` took
+``make handoff-check``, ``make handoff-check-test`` and ``make
+clock-figures`` in the same checkout. ``make worst-paths`` was added after
+the release commit (3db09a4) and ran on the release's views. ``make signoff`` took
 26.6 minutes on 15 cores, 24.3 of them in the sign-off command (run
 signoff-5). The layout is the same as that of route-6, since the flow
 repeats exactly at its thread count.
