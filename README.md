@@ -61,7 +61,8 @@ synthesis, the flow through detailed placement with its checks, the
 equivalence proof of the placed netlist, the early sign-off run on the
 placed layout, the floorplan and scan targets, the scan shift simulation and
 the four-state reset check, each own check with a faulty input that it must
-reject. In a clean clone it took 11 minutes on 15 cores.
+reject. In a clean clone with an empty HOME it took 4.2 minutes on 15 cores
+(at commit 92f5914).
 
 | Target | Does |
 |---|---|
