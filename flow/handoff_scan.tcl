@@ -10,45 +10,7 @@ read_sdc $::env(CONSTRAINTS_SDC)
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 
-# repair may put clock buffers and inverters on the chain too
-proc inverts { inst } {
-  regexp {^(INV|CKINV)} [[$inst getMaster] getName]
-}
-
-proc passes { inst } {
-  regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]
-}
-
-# scan inputs and output ports that a net reaches through buffers and
-# inverters, each with the number of inverters on the way
-proc next_stages { net } {
-  set found {}
-  set queue [list $net 0]
-  while { [llength $queue] > 0 } {
-    set queue [lassign $queue net inverters]
-    foreach bterm [$net getBTerms] {
-      if { [$bterm getIoType] eq "OUTPUT" } {
-        lappend found [list port [$bterm getName] $inverters]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      if { [passes $inst] } {
-        foreach out [$inst getITerms] {
-          if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
-            lappend queue [$out getNet] [expr { $inverters + [inverts $inst] }]
-          }
-        }
-      } elseif { [[$iterm getMTerm] getName] eq "SI" } {
-        lappend found [list flop $inst $inverters]
-      }
-    }
-  }
-  return $found
-}
+source [file join $::env(FLOW_SCRIPTS) .. scripts scan_trace.tcl]
 
 proc clock_of { inst } {
   set names {}

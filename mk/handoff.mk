@@ -90,7 +90,8 @@ $(HANDOFF_DIR)/vta.lef: $(FLOW_DIR)/vta_final.def flow/handoff_lef.tcl
 	  HANDOFF_LEF=$(abspath $@) > $(HANDOFF_LOGS)/vta_lef.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/vta_lef.log; exit 1; }
 	test -s $@
 
-$(HANDOFF_DIR)/vta_scan_chains.txt: $(FLOW_DIR)/vta_final.def $(FLOW_SDC) $(BUILD)/grade/grade.tcl flow/handoff_scan.tcl
+$(HANDOFF_DIR)/vta_scan_chains.txt: $(FLOW_DIR)/vta_final.def $(FLOW_SDC) $(BUILD)/grade/grade.tcl flow/handoff_scan.tcl \
+  scripts/scan_trace.tcl
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/handoff_scan.tcl RUN_LOG_NAME_STEM=handoff_scan CORNERS=slow \
 	  HANDOFF_SCAN=$(abspath $@).part > $(HANDOFF_LOGS)/vta_scan.log 2>&1; status=$$?; grep -E '^scan table: ' $(HANDOFF_LOGS)/vta_scan.log; \

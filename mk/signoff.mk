@@ -52,7 +52,7 @@ $(OWN_DIR)/cells.v: scripts/cell_models.tcl
 	  || { tail -n 20 $(OWN_DIR)/cells.log; exit 1; }
 	tail -n 1 $(OWN_DIR)/cells.log
 
-scan-check: $(OWN_DEF) $(OWN_DIR)/cells.v scripts/scan_chains.tcl scripts/scan_shift_tb.sv
+scan-check: $(OWN_DEF) $(OWN_DIR)/cells.v scripts/scan_chains.tcl scripts/scan_trace.tcl scripts/scan_shift_tb.sv
 	@$(call scan_check,$(OWN_DIR)/scan,)
 
 # a netlist with chain 7 cut must fail, with a good trace
