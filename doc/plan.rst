@@ -788,11 +788,13 @@ Tile control
    nothing per voxel.
 
 Synthesized as one netlist, with logic optimized across module borders, the
-design has 29,597 cells (``make synth`` at commit ae6c00c, and sign-off run
-signoff-3), 779 fewer than the sum of the units. The routed layout of route-4
-has 59,413 cells, with taps, fill and decaps left out. The layout flow adds
-29,816 cells to the synthesized netlist, of which the estimate counted only
-the 3,050 hold buffers.
+design has 29,597 cells (``make synth`` at commit ae6c00c, and sign-off runs
+signoff-3 and signoff-5), 779 fewer than the sum of the units. The routed
+layout of the release has 60,504 standard cells, with taps, fill and decaps
+left out, so the layout flow adds about 30,900 cells to the synthesized
+netlist, of which the estimate counted only the 3,050 hold buffers. The
+classes of added cells are accounted for in the run record *Cells added by
+the layout*.
 
 The plan's cell area was estimated from the ASAP7 footprints, with a flop
 (DFFHQNx1) at 0.292 um2, a mean combinational cell at 0.090 um2 (an
@@ -1027,11 +1029,29 @@ M5 straps) without a via up. ``make place`` at commit 304d3d2 passes it on
 all 1,863 rails. Run with MACRO_GRID_HALO_Y at 2.0 um, the same build stops
 on the two rails above key banks 2 and 3.
 
-Static IR analysis confirms the pitches. Sign-off run signoff-3 gives a drop
-of 1.11% on VDD and 1.15% on VSS, against the limit of 3% per rail. It ran on
-route-4, which had the macro grid's halo at 2.0 um. The analysis uses 5 mW
-for each 256x256 macro and 1.5 mW for each 256x32 macro (26 mW together),
-and the cells' power from the workload run's activity.
+Static IR analysis confirms the pitches. The release run signoff-5 gives a
+drop of 1.10% on VDD and 1.14% on VSS, against the limit of 3% per rail
+(signoff-3, on route-4 with the halo at 2.0 um, gave 1.11% and 1.15%). The
+analysis uses 5 mW for each 256x256 macro and 1.5 mW for each 256x32 macro
+(26 mW together), and the cells' power from the workload run's activity.
+
+Decoupling
+----------
+
+Decap cells are placed before detailed routing, in the whitespace where the
+drop map of the slow corner is highest. That map runs the clock nets at full
+activity, so the leaf clusters of clk_core and the dense logic of the strips
+draw the most. The amount equals the capacitance that the logic switches in
+one cycle of the workload, with the banks' share of the power taken off,
+since each bank holds its own::
+
+   C = (54.4 mW - 26.0 mW) / ((0.7 V)^2 x 800 MHz) = 72.4 pF
+
+The kit's decap cells measure 0.56 fF (DECAPx1) to 5.36 fF (DECAPx10) in RVT
+at TT and 0.7 V (``make decap-cap``, from the kit's extracted netlists in the
+circuit simulator). The release layout holds 24,735 of them, 4,626.6 um2.
+After routing, fill is fillers alone, since decap cells placed then can break
+spacing to the wires.
 
 Clock distribution
 ------------------
