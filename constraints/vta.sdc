@@ -6,7 +6,7 @@ foreach name {SIGNOFF_MODE VTA_MODE} {
   if {[info exists ::env($name)]} { set vta_mode $::env($name) }
   if {[info exists ::$name]} { set vta_mode [set ::$name] }
 }
-if {$vta_mode ni {func shift}} { error "vta.sdc: unknown mode $vta_mode" }
+if {$vta_mode ni {func shift capture}} { error "vta.sdc: unknown mode $vta_mode" }
 
 set vta_role slow
 foreach name {SIGNOFF_ROLE VTA_ROLE} {
@@ -26,7 +26,7 @@ source $vta_grade
 set vta_tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
 # clocks
-set core_period [expr {$vta_mode eq "shift" ? 10000 : 1250}]
+set core_period [expr {$vta_mode eq "func" ? 1250 : 10000}]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
@@ -45,10 +45,22 @@ if {$vta_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   # func mode: reset synchronizers in the reset path
   set_case_analysis 0 [get_ports test_mode]
-} else {
-  # shift mode: scan muxes select the chain and every clock gate is open
-  set_case_analysis 1 [get_ports scan_en]
+} elseif {$vta_mode eq "shift"} {
+  # shift mode: scan muxes select the chain. The value is set on the scan
+  # flops' enable pins and not on the port, because at the port it would also
+  # hold the clock gates' test pins at 1, and the kit's clock gate model then
+  # passes no clock edge, which leaves every gated flop untimed. The gates
+  # see scan_en as a timed input instead.
+  set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
+  if {[llength $scan_flops]} {
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  }
   # shift mode: resets come straight from their pins
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  # capture mode: scan muxes select functional data and clock gates follow their enables
+  set_case_analysis 0 [get_ports scan_en]
+  # capture mode: resets come straight from their pins
   set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -118,8 +130,8 @@ for {set chain 0} {$chain < 15} {incr chain} {
 set apb_scan_in [get_ports {scan_in[15]}]
 set apb_scan_out [get_ports {scan_out[15]}]
 
-# in func the scan ports carry nothing and keep 40% of the period outside, as in shift
-set scan_budget [expr {$vta_mode eq "shift" ? 4000 : 500}]
+# scan ports keep 40% of the core period outside in every mode, though in func they carry nothing
+set scan_budget [expr {$vta_mode eq "func" ? 500 : 4000}]
 set_input_delay {*}$core -max $scan_budget $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max $scan_budget $core_scan_out
@@ -129,7 +141,7 @@ set_input_delay {*}$apb -min 0 $apb_scan_in
 set_output_delay {*}$apb -max $scan_budget $apb_scan_out
 set_output_delay {*}$apb -min 0 $apb_scan_out
 
-# scan_en, held by case analysis, falls under the scan budget in shift
+# scan_en reaches the clock gates' test pins in shift, under the scan budget
 if {$vta_mode eq "shift"} {
   set_input_delay {*}$core -max 4000 [get_ports scan_en]
   set_input_delay {*}$core -min 0 [get_ports scan_en]
@@ -141,10 +153,12 @@ set rst_apb [get_ports presetn]
 set_input_delay {*}$core 0 $rst_core
 set_input_delay {*}$apb 0 $rst_apb
 
-# both resets are asynchronous, and in func they reach only two-flop
-# synchronizers, so each is bounded to one core period
+# Both resets are asynchronous. In func they reach only two-flop
+# synchronizers, and in shift and capture, where test_mode takes them straight
+# to the logic, the tester changes them only while both clocks are stopped.
+# Each is bounded to one core period.
 set_max_delay $core_period -ignore_clock_latency -from [list $rst_core $rst_apb]
-# an asynchronous reset has no hold relation to either clock
+# no hold relation to either clock in any mode, for the same reasons
 set_false_path -hold -from [list $rst_core $rst_apb]
 
 # apb bridge

@@ -14,7 +14,7 @@ uncertainty_ns = [0.008, 0.035]
 
 [[timing.clock]]
 name = "clk_core"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
 

@@ -11,28 +11,33 @@ name = "shift"
 sdc = ["constraints/vta.sdc"]
 vars = { VTA_MODE = "shift" }
 
-# shift keeps the functional port budgets, as the neighbours stay where they are
+[[mode]]
+name = "capture"
+sdc = ["constraints/vta.sdc"]
+vars = { VTA_MODE = "capture" }
+
+# shift and capture keep the functional port budgets, as the neighbours stay where they are
 [[timing.port]]
 name = "s_cur_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "s_prior_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "m_out_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.625]
 output_ns = [0.0, 0.625]
 
 [[timing.port]]
 name = "apb_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
@@ -46,6 +51,17 @@ input_ns = [0.0, 0.5]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.5]
+
+# in capture the scan ports keep the tester's share of the period, as in shift
+[[timing.port]]
+name = "scan_in*"
+modes = ["capture"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["capture"]
+output_ns = [0.0, 4.0]
 
 [files]
 synth = "build/synth/vta.v"
@@ -90,9 +106,9 @@ reason = "no writable field lies above bit 23, so the top write data byte is nev
 # resets
 [[crossing]]
 scheme = "other"
-modes = ["shift"]
+modes = ["shift", "capture"]
 from = ["rst_core_n", "presetn"]
-reason = "test_mode bypasses both reset synchronizers in shift, and the tester holds the resets still while it shifts"
+reason = "test_mode bypasses both reset synchronizers in shift and capture, and the tester changes the resets only while both clocks are stopped"
 
 [[crossing]]
 scheme = "reset"
