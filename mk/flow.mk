@@ -126,8 +126,19 @@ $(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb $(FINAL_SCRIPTS)
 	$(FLOW_MAKE) do-finish
 	grep -E '^final: |^clock layers: ' $(FLOW_LOGS)/6_report.log
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
-	$(FLOW_MAKE) do-gds
+# The kit's stream settings draw placement blockages and regions on layers that
+# its layer map lacks, so the GDS is written with a copy that leaves them out.
+FLOW_STREAM_TECH = $(FLOW_DIR)/stream.lyt
+
+$(FLOW_STREAM_TECH): $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	mkdir -p $(@D)
+	sed -e 's|<produce-placement-blockages>true<|<produce-placement-blockages>false<|' \
+	  -e 's|<produce-regions>true<|<produce-regions>false<|' $< > $@.part
+	grep -q '<produce-placement-blockages>false<' $@.part && grep -q '<produce-regions>false<' $@.part
+	mv $@.part $@
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def $(FLOW_STREAM_TECH)
+	$(FLOW_MAKE) do-gds KLAYOUT_TECH_FILE=$(abspath $(FLOW_STREAM_TECH))
 
 $(FLOW_DIR)/vta_final.def: $(FLOW_RESULTS)/6_final.def
 	cp $< $@
