@@ -2,13 +2,11 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-# func constraints of this corner, with the tree built
+# hand-off func constraints of this corner
 set corner $::env(HANDOFF_CORNER)
-set ::clock_tree_built 1
 set ::vta_timing_view 1
-set ::VTA_MODE func
 set ::VTA_ROLE $corner
-read_sdc $::env(CONSTRAINTS_SDC)
+read_sdc $::env(HANDOFF_SDC)
 
 # parasitics that sign-off extracted for this corner
 set_propagated_clock [all_clocks]

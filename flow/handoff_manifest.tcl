@@ -15,6 +15,7 @@ set views {
   vta_fast.spef        spef          -      fast
   vta_func.sdc         sdc           func   -
   vta_shift.sdc        sdc           shift  -
+  vta_capture.sdc      sdc           capture -
   grade.tcl            grade         -      -
   write_grade.tcl      grade_script  -      -
   vta_clock_layers.rpt clock_layers  -      -

@@ -8,7 +8,8 @@ HANDOFF_VERDICTS ?= PASS
 signoff_corner = $(if $(filter slow,$(1)),SS,FF)
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,vta.gds vta.lef vta_slow.lib vta_fast.lib vta.v vta_slow.spef \
-  vta_fast.spef vta_func.sdc vta_shift.sdc grade.tcl write_grade.tcl vta_clock_layers.rpt vta_scan_chains.txt)
+  vta_fast.spef vta_func.sdc vta_shift.sdc vta_capture.sdc grade.tcl write_grade.tcl vta_clock_layers.rpt \
+  vta_scan_chains.txt)
 
 .PHONY: handoff handoff-check handoff-check-test clock-figures worst-paths
 
@@ -57,13 +58,30 @@ $(HANDOFF_DIR)/vta_%.spef: $(HANDOFF_LOGS)/signoff.txt
 	mkdir -p $(@D)
 	cp $(HANDOFF_SIGNOFF)/parasitics/$(call signoff_corner,$*).spef $@
 
-# constraints of each mode, reading the grade beside them unless VTA_GRADE names one
-$(HANDOFF_DIR)/vta_%.sdc: $(FLOW_SDC)
+# Constraints of each mode, which read with the kit and these views alone.
+# The port budgets count from the register clock pin nearest the mean clock
+# arrival, found on the routed layout with sign-off's parasitics in one
+# session for each mode and corner, and the grade is read from beside them
+# unless VTA_GRADE names one.
+handoff_word = $(word $(1),$(subst _, ,$(2)))
+
+$(HANDOFF_LOGS)/reference_%.tcl: $(HANDOFF_LOGS)/signoff.txt $(FLOW_DIR)/vta_final.def $(FLOW_SDC) \
+  $(BUILD)/grade/grade.tcl flow/handoff_reference.tcl
 	mkdir -p $(@D)
-	{ echo "# $* mode of $(FLOW_SDC), written by make handoff"; \
-	  echo "set VTA_MODE $*"; \
-	  echo 'if {![info exists ::env(VTA_GRADE)]} { set ::env(VTA_GRADE) [file join [file dirname [file normalize [info script]]] grade.tcl] }'; \
-	  cat $<; } > $@
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/handoff_reference.tcl RUN_LOG_NAME_STEM=handoff_reference_$* \
+	  CORNERS=$(call handoff_word,2,$*) HANDOFF_MODE=$(call handoff_word,1,$*) HANDOFF_CORNER=$(call handoff_word,2,$*) \
+	  HANDOFF_SPEF=$(abspath $(HANDOFF_SIGNOFF))/parasitics/$(call signoff_corner,$(call handoff_word,2,$*)).spef \
+	  HANDOFF_REFERENCE=$(abspath $@).part > $(HANDOFF_LOGS)/reference_$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_LOGS)/reference_$*.log; exit 1; }
+	grep -E '^handoff reference: ' $(HANDOFF_LOGS)/reference_$*.log
+	mv $@.part $@
+
+.PRECIOUS: $(HANDOFF_LOGS)/reference_%.tcl
+
+$(HANDOFF_DIR)/vta_%.sdc: $(FLOW_SDC) flow/handoff_sdc.tcl $(HANDOFF_LOGS)/reference_%_slow.tcl $(HANDOFF_LOGS)/reference_%_fast.tcl
+	mkdir -p $(@D)
+	tclsh flow/handoff_sdc.tcl $* $(FLOW_SDC) $(filter $(HANDOFF_LOGS)/reference_%,$^) > $@.part
+	mv $@.part $@
 
 $(HANDOFF_DIR)/grade.tcl: $(BUILD)/grade/grade.tcl
 	mkdir -p $(@D)
@@ -75,11 +93,11 @@ $(HANDOFF_DIR)/write_grade.tcl: flow/grade.tcl
 
 # each timing view in a session of its own with only its corner loaded, since
 # with both loaded the fast view takes the slow clock-to-output
-$(HANDOFF_DIR)/vta_%.lib: $(HANDOFF_DIR)/vta_%.spef $(FLOW_DIR)/vta_final.def $(FLOW_SDC) $(BUILD)/grade/grade.tcl \
-  flow/handoff.tcl
+$(HANDOFF_DIR)/vta_%.lib: $(HANDOFF_DIR)/vta_%.spef $(FLOW_DIR)/vta_final.def $(HANDOFF_DIR)/vta_func.sdc \
+  $(HANDOFF_DIR)/grade.tcl flow/handoff.tcl
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$* CORNERS=$* \
-	  HANDOFF_CORNER=$* HANDOFF_SPEF=$(abspath $<) HANDOFF_LIB=$(abspath $@) \
+	  HANDOFF_CORNER=$* HANDOFF_SPEF=$(abspath $<) HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/vta_func.sdc) HANDOFF_LIB=$(abspath $@) \
 	  > $(HANDOFF_LOGS)/vta_$*.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/vta_$*.log; exit 1; }
 	grep -E 'unannotated' $(HANDOFF_LOGS)/vta_$*.log
 	test -s $@
@@ -105,19 +123,25 @@ read_back = $(PYTHON_EXE) scripts/read_back.py --jobs $(READ_BACK_JOBS) $(1) $(2
 handoff-check: $(HANDOFF_DIR)/vta_manifest.txt scripts/read_back.py scripts/read_back.tcl scripts/read_back_gds.py
 	$(call read_back,$(HANDOFF_DIR),$(HANDOFF_LOGS)/read_back)
 
-# a copy with a truncated SPEF and a pin taken out of the LEF must fail, each fault named
+# damaged copies must fail, each fault named: a truncated SPEF and a pin
+# taken out of the LEF; constraints that need the sign-off helper, leave
+# endpoints untimed or time capture hold paths that the flow does not repair,
+# with a GDS layer outside the kit's map; and a constraint that warns
+HANDOFF_FAULTS = views:all constraints:all warning:netlist_func_slow
+handoff_fault = rm -rf $(HANDOFF_LOGS)/fault_$(1) && mkdir -p $(HANDOFF_LOGS)/fault_$(1)/views && \
+  cp $(HANDOFF_DIR)/* $(HANDOFF_LOGS)/fault_$(1)/views/ && \
+  $(PYTHON_EXE) tests/cases/handoff_fault.py $(HANDOFF_LOGS)/fault_$(1)/views $(1) && \
+  { ! $(call read_back,$(if $(filter all,$(2)),,--sessions $(2)) $(HANDOFF_LOGS)/fault_$(1)/views,$(HANDOFF_LOGS)/fault_$(1)/logs) \
+    > $(HANDOFF_LOGS)/fault_$(1)/read_back.log 2>&1 || { echo "the $(1) copy was read without a fault"; false; }; } && \
+  cat $(HANDOFF_LOGS)/fault_$(1)/read_back.log && \
+  while read -r expected; do \
+    grep -Eq "$$expected" $(HANDOFF_LOGS)/fault_$(1)/read_back.log || { echo "not reported: $$expected"; exit 1; }; \
+  done < tests/cases/handoff_fault_$(1).expected
+
 handoff-check-test: $(HANDOFF_DIR)/vta_manifest.txt scripts/read_back.py scripts/read_back.tcl scripts/read_back_gds.py \
-  tests/cases/handoff_fault.py tests/cases/handoff_fault.expected
-	rm -rf $(HANDOFF_LOGS)/fault
-	mkdir -p $(HANDOFF_LOGS)/fault/views
-	cp $(HANDOFF_DIR)/* $(HANDOFF_LOGS)/fault/views/
-	python3 tests/cases/handoff_fault.py $(HANDOFF_LOGS)/fault/views
-	! $(call read_back,$(HANDOFF_LOGS)/fault/views,$(HANDOFF_LOGS)/fault/logs) > $(HANDOFF_LOGS)/fault/read_back.log 2>&1
-	cat $(HANDOFF_LOGS)/fault/read_back.log
-	while read -r expected; do \
-	  grep -Eq "$$expected" $(HANDOFF_LOGS)/fault/read_back.log || { echo "not reported: $$expected"; exit 1; }; \
-	done < tests/cases/handoff_fault.expected
-	@echo "handoff-check-test: the truncated SPEF and the missing pin are caught"
+  tests/cases/handoff_fault.py $(foreach fault,$(HANDOFF_FAULTS),tests/cases/handoff_fault_$(word 1,$(subst :, ,$(fault))).expected)
+	$(foreach fault,$(HANDOFF_FAULTS),$(call handoff_fault,$(word 1,$(subst :, ,$(fault))),$(word 2,$(subst :, ,$(fault)))) && ) true
+	@echo "handoff-check-test: every damaged copy fails with each of its faults named"
 
 # clock insertion delay and port-group skew, one corner per session
 CLOCK_FIGURES_DIR := $(BUILD)/clock_figures
