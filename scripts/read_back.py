@@ -1,6 +1,6 @@
 """Read every hand-off view once, each in a fresh session, as the level above reads it.
 
-usage: $PYTHON_EXE scripts/read_back.py [--jobs N] HANDOFF_FOLDER LOG_FOLDER
+usage: $PYTHON_EXE scripts/read_back.py [--jobs N] [--sessions NAME,...] HANDOFF_FOLDER LOG_FOLDER
 """
 
 import argparse
@@ -18,7 +18,8 @@ STA = os.environ.get("READ_BACK_STA", "sta")
 OPENROAD = os.environ.get("READ_BACK_OPENROAD", "openroad")
 PYTHON = os.environ.get("PYTHON_EXE", sys.executable)
 TIMEOUT_S = 1200
-SUMMARY = re.compile(r"^(FAIL |lef|liberty|netlist|spef|sdc|timing|gds)\S*[ :]")
+SUMMARY = re.compile(r"^(FAIL |lef|liberty|netlist|spef|sdc|timing|capture|gds)\S*[ :]")
+MODES = ("func", "shift", "capture")
 
 
 def sessions(views, logs):
@@ -27,7 +28,7 @@ def sessions(views, logs):
     for corner in ("slow", "fast"):
         found[f"liberty_{corner}"] = ([STA, "-no_splash", "-exit", tcl],
                                       {"READ_BACK_VIEW": "liberty", "READ_BACK_CORNER": corner})
-        for mode in ("func", "shift"):
+        for mode in MODES:
             found[f"netlist_{mode}_{corner}"] = (
                 [STA, "-no_splash", "-exit", tcl],
                 {"READ_BACK_VIEW": "netlist", "READ_BACK_MODE": mode, "READ_BACK_CORNER": corner})
@@ -134,6 +135,7 @@ def clock_to_output(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--sessions", help="only these sessions, with commas between them")
     parser.add_argument("views", type=Path)
     parser.add_argument("logs", type=Path)
     arguments = parser.parse_args()
@@ -148,6 +150,12 @@ def main():
         print(line)
 
     found = sessions(views, logs)
+    if arguments.sessions:
+        names = arguments.sessions.split(",")
+        unknown = [name for name in names if name not in found]
+        if unknown:
+            sys.exit(f"read_back: unknown sessions {' '.join(unknown)}")
+        found = {name: found[name] for name in names}
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         futures = [pool.submit(run, name, command, settings, logs) for name, (command, settings) in found.items()]
@@ -173,7 +181,7 @@ def main():
                   ("fast Liberty", read_ports(logs / "liberty_fast.ports"))]
         if gds is not None:
             others.append(("GDS labels", {name: None for name in gds if name not in supplies}))
-        for mode in ("func", "shift"):
+        for mode in MODES:
             for corner in ("slow", "fast"):
                 others.append((f"{mode} {corner} netlist", read_ports(logs / f"netlist_{mode}_{corner}.ports")))
         checked = []

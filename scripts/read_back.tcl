@@ -176,31 +176,94 @@ proc read_netlist_view { mode corner } {
     fail "$partial drivers are partly annotated in vta_$corner.spef"
   }
 
-  # the mode's constraints with the tree built, as the level above reads them
-  set ::clock_tree_built 1
+  # the mode's constraints as the level above reads them, with the kit and
+  # the views alone: a file sourced from elsewhere, an error or a warning fails
   set ::VTA_ROLE $corner
-  read_sdc $::dir/vta_$mode.sdc
+  rename ::source ::read_back_source
+  proc ::source { args } {
+    set file [file normalize [lindex $args end]]
+    if { [file dirname $file] ne [file normalize $::dir] } {
+      error "the constraints source $file, which is not a hand-off view"
+    }
+    uplevel 1 [list ::read_back_source {*}$args]
+  }
+  sta::redirect_string_begin
+  set status [catch { read_sdc $::dir/vta_$mode.sdc } error]
+  set messages [sta::redirect_string_end]
+  rename ::source {}
+  rename ::read_back_source ::source
+  if { $status } {
+    fail "vta_$mode.sdc: $error"
+  }
+  set problems [lsearch -all -inline -regexp [split $messages \n] {^(Warning|Error)}]
+  if { [llength $problems] > 0 } {
+    fail "vta_$mode.sdc gives [llength $problems] warnings or errors, first: [lindex $problems 0]"
+  }
   set clocks [lmap clock [all_clocks] { format "%s %g" [get_name $clock] [get_property $clock period] }]
   puts "sdc $mode $corner: clocks [join $clocks {, }],\
     [llength [all_inputs]] inputs, [llength [all_outputs]] outputs"
-  # Findings are reported, not failed, because the kit's own clock gate arcs
-  # carry a when condition that drops the gated clocks once shift holds SE at 1.
-  # Sign-off reads its own copy of those libraries without the condition.
+
+  # every endpoint timed, with the kit's own cell models
   with_output_to_variable setup { check_setup -verbose }
   set findings [lsearch -all -inline -regexp [split $setup \n] {^\S}]
+  set unconstrained 0
   foreach finding $findings {
     puts "sdc $mode $corner: check_setup: $finding"
+    regexp {There are (\d+) unconstrained endpoints} $finding -> unconstrained
   }
-  if { [llength $findings] == 0 } {
-    puts "sdc $mode $corner: check_setup clean"
-  } else {
+  puts "sdc $mode $corner: $unconstrained unconstrained endpoints"
+  if { [llength $findings] > 0 } {
     puts $setup
+    fail "check_setup in $mode at the $corner corner: [lindex $findings 0]"
+  }
+  puts "sdc $mode $corner: check_setup clean"
+
+  if { $mode eq "capture" } {
+    check_capture_hold $corner
   }
   puts [format "timing $mode $corner: worst setup slack %.1f ps, worst hold slack %.1f ps" \
     [worst_slack -max] [worst_slack -min]]
   if { [info exists ::env(READ_BACK_PATHS)] } {
     write_worst_paths $::env(READ_BACK_PATHS) $mode $corner
   }
+}
+
+# Flow hold repair reads func with scan_en left free, which covers func and
+# shift. Capture differs from func only in test_mode, so it adds hold paths
+# only through the logic that test_mode reaches past its buffers. None may
+# pass there.
+proc check_capture_hold { corner } {
+  set loads {}
+  set nets [get_nets test_mode]
+  while { [llength $nets] > 0 } {
+    set next {}
+    foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if { [regexp {^(BUF|INV|HB)} [get_property $cell ref_name]] } {
+        lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        lappend loads $cell
+      }
+    }
+    set nets $next
+  }
+  if { [llength $loads] == 0 } {
+    fail "test_mode reaches no logic"
+  }
+  set names [lsort -unique [lmap cell $loads { get_full_name $cell }]]
+  set through {}
+  foreach name $names {
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set paths [find_timing_paths -path_delay min -through $outputs -group_path_count 1]
+    if { [llength $paths] > 0 } {
+      lappend through $name
+    }
+  }
+  puts "capture $corner: test_mode reaches [llength $names] cells past its buffers: [join $names {, }]"
+  if { [llength $through] > 0 } {
+    fail "capture at the $corner corner has hold paths through [join $through {, }], which func and shift do not time"
+  }
+  puts "capture $corner: no hold path passes them"
 }
 
 # the worst setup and hold paths by endpoint, with their nets, for the run

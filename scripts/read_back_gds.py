@@ -75,7 +75,7 @@ def main():
                     labels.add(shape.text_string)
     print(f"gds: {len(used)} kit layers: {', '.join(used)}")
     if outside:
-        print(f"gds: note: layers outside the kit's map: {', '.join(outside)}")
+        fail(f"layers outside the kit's map: {', '.join(outside)}")
 
     with open(ports_file, "w") as ports:
         ports.write("\n".join(sorted(labels)) + "\n")
