@@ -469,7 +469,7 @@ Clocks, resets and modes
      - Uncertainty setup, hold
      - Flops
    * - clk_core
-     - 1.25 ns func, 10 ns shift
+     - 1.25 ns func, 10 ns shift and capture
      - 35 ps, 8 ps
      - 8,626
    * - pclk
@@ -533,9 +533,66 @@ the six flops of the three reset synchronizers off the chains.
 Modes
 -----
 
-Func (scan_en = 0, test_mode = 0) runs clk_core at 1.25 ns and pclk at 10 ns.
-Shift (scan_en = 1, test_mode = 1) runs both at 10 ns. Each mode has its own
-constraints, and both are signed off.
+Three modes are constrained and signed off, each with its test controls
+static.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 14 14 36
+
+   * - Mode
+     - scan_en
+     - test_mode
+     - clk_core
+     - pclk
+     - Flops take
+   * - func
+     - 0
+     - 0
+     - 1.25 ns
+     - 10 ns
+     - functional data, resets through their synchronizers
+   * - shift
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+     - scan data, every clock gate open
+   * - capture
+     - 0
+     - 1
+     - 10 ns
+     - 10 ns
+     - functional data, resets straight from their pins
+
+In capture both clocks come from the tester. The clock gates follow their
+functional enables, and the port budgets are those of func, with 4.0 ns on
+the scan ports as in shift.
+
+The case values of each mode are the exceptions that set it up. In func and
+capture scan_en and test_mode are set at their ports. In shift, scan_en's 1
+is set on the enable pins of the scan flops and not on the port, because at
+the port it would also reach the test pins of the clock gates, and the kit's
+clock gate model passes no clock edge with its test pin held at 1. The gated
+flops would then go untimed in any session that reads the kit's Liberty. The
+gates see scan_en as a timed input instead, under the 4.0 ns scan budget.
+
+The resets keep one exception in every mode: a maximum delay of one core
+period and no hold check. In func they reach only the two-flop
+synchronizers. In shift and capture, where test_mode takes them straight to
+the logic, the tester changes them only while both clocks are stopped, so
+they have no hold relation to either clock. The exceptions between the two
+clocks are those of func, since the bridge's synchronizers serve in every
+mode.
+
+The flow repairs hold against func with scan_en left free, which covers
+func and shift. Capture differs from func only in test_mode, which reaches
+nothing but the three reset selects (``u_bypass`` of each
+``vta_reset_sync``). In capture these pass only the reset pins, which have no
+hold check, so capture adds no hold path that the flow leaves unrepaired.
+The hand-off read-back shows it at both corners on the routed netlist: it
+lists the logic that test_mode reaches past its buffers and fails if any
+hold path passes through it.
 
 
 Grade
@@ -598,7 +655,7 @@ Ports and pin budgets
      - 34
      - north
      - M5, M7
-     - 4.0 ns each way in shift mode
+     - 4.0 ns each way in shift and capture
 
 The budgets apply to both directions of a stream, because its neighbour sits
 at the same distance both ways. Every port is driven by a BUFx4 and loaded by
@@ -1169,8 +1226,8 @@ Ports
      - 590 ps including clock insertion delay
    * - APB pin to register, register to pin
      - 10 - 4.0 - 0.3 = 5.7 ns
-   * - Scan pins in shift mode
-     - 10 - 4.0 - 0.3 = 5.7 ns
+   * - Scan pins in shift and capture
+     - 10 - 4.0 - 0.035 = 5.965 ns on clk_core, 5.7 ns for chain 15 on pclk
 
 The minimum input and output delays are 0, so hold at the west input
 registers needs data delay at least equal to their clock insertion delay at
