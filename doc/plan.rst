@@ -213,13 +213,43 @@ stage never stalls. No key word is therefore used after the cycle that
 follows its read, and the compare stage has no register to hold its key
 words.
 
+The queue never holds more than five operations. With n operations queued
+in cycle c, three rules of the pipeline bound n:
+
+1. An operation started in cycle c writes in cycle c+1, and its entry can
+   take a new voxel at the edge of that write. A voxel is claimed at the
+   third edge after its acceptance at the earliest (a current voxel), so
+   the entry's next operation is queued from cycle c+5 on. The entries whose
+   operations started in cycles c-4 to c-1 hold none of the n, and with s
+   such starts n is at most 7 - s.
+2. The oldest queued operation is held back only if it is a merge and its
+   bank writes another row, and a bank writes only in the cycle after one of
+   its operations started. A cycle with a queued operation and no start
+   therefore follows a cycle with a start.
+3. Claims come at most one per cycle, so n rises by at most one from one
+   cycle to the next.
+
+If n were 6 in cycle c, rule 1 would allow at most one start in cycles c-4
+to c-1, and by rule 3 at least two operations were queued in each of them.
+Three of those four cycles would then have no start, and two of them would
+be adjacent, which rule 2 excludes. Five is reached when merges to one bank
+at rows other than the one being written start only every other cycle while
+claims arrive every cycle. The collisions run of the testbench reaches it.
+
+Places 5 and 6 of the queue, the sixth and seventh, are therefore never
+filled, and their registers and selects serve no function. The RTL keeps
+IFB_DEPTH places. A later release can give the queue five places at
+IFB_DEPTH = 7, which removes 30 flops. ``make bench`` asserts the bound of
+five in every cycle of every run.
+
 Merge
 -----
 
-A merge takes 2 cycles of its bank. The slot is read in the first. In the
-second, the read data passes the forwarding select, the 32 signed maximum
-units with the incoming features and the insert or merge select straight into
-the bank's write data, and is written. An insert does not read, and it writes
+A merge takes 2 cycles of its bank. The slot is read in the first, unless
+the merge takes the forwarding register (see below). In the second, the read
+data passes the forwarding select, the 32 signed maximum units with the
+incoming features and the insert or merge select straight into the bank's
+write data, and is written. An insert does not read, and it writes
 in the cycle after it starts.
 
 A merge may start in a cycle in which its bank writes only if it goes to the
@@ -233,6 +263,32 @@ every cycle, and no merge depends on the macro's behaviour right after a
 write. The register needs no valid bit, because a merge in a tile always
 follows the insert of its slot in the same tile, which writes through the
 same unit. The entry is freed at the edge of its write.
+
+A merge that takes the forwarding register does not read its bank. In every
+cycle the port of a feature bank does the first of the following that
+applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bank port
+     - Condition
+   * - Write, at the operation's row
+     - An operation of the bank started in the previous cycle.
+   * - Read, at the merge's row
+     - A merge of the bank starts, and its row differs from the row of the
+       forwarding register.
+   * - Read, at the drain's row
+     - The drain reads a slot of the bank.
+   * - Idle, ce_in low
+     - None of the above.
+
+A drain read never falls in a cycle of a feature operation, because the
+drain starts with the feature operation queue empty and the next tile's
+voxels are accepted only after its last read. ``make bench`` holds every
+bank's port to this table in every cycle of every run, from its own record
+of the unit's writes.
 
 Ordering rules
 --------------
@@ -517,6 +573,9 @@ on the in-flight entries (features and probe fields separately), the three
 transform stages, the channel and forwarding registers of the merge units,
 the drain captures and selection, and the counters, so that flops holding
 wide data load only when they take new data.
+
+A gated flop loads only at a rising edge of clk_core. ``make bench`` checks
+this for the feature and probe fields of every in-flight entry.
 
 Scan
 ----
@@ -814,7 +873,8 @@ Key compare
 
 Feature operation queue
    The estimate has no row for it. It holds 7 places of 15 bits (105 flops)
-   with the order per bank and the grant.
+   with the order per bank and the grant. The last two places are never
+   filled (see `Feature operations`_).
 
 Merge units
    Each unit has 534 flops (channel register 256, forwarding register 256,

@@ -95,28 +95,63 @@ Mutants
 -------
 
 The draw leaves three survivors: 15 and 22 over all modules, and 106 in
-control logic. Each changes no output under any input. The arguments below
-were checked by simulation with monitors kept outside the project. Formal
-proofs were tried and did not finish (the sign-off command's own proof of 106
-stopped at its limit too), so they are arguments, not proofs, and no test
-was added.
+control logic. None of them changes an output, so no test at the ports can
+catch them, and formal proofs did not finish (the sign-off command's own
+proof of 106 stopped at its limit too). Each now meets a check of the rule
+that it breaks, stated in the specification (*VTA specification*, sections
+*Clock gating*, *Merge* and *Feature operations*). The checks are bound into
+the in-flight buffer, the merge units and the feature operation queue from
+``tb/vta_unit_checks.sv``, and are active in all twelve runs.
 
-* 15 inverts the clock of the probe-field gate of in-flight entry 0. The
-  fields then load at the falling edge before the rising edge at which they
-  would load, with the same word, because the gate's enable and data come
-  only from registers of rising edges. In that half cycle the entry is being
-  hashed, so neither bank issue nor the compare reads it. Over the twelve
-  runs entry 0's fields never loaded while a reader used them.
-* 22 inverts bit 2 of the entry number written into place 6 of the feature
-  operation queue, which is read only when seven operations are queued. An
-  operation's entry is out of the queue for four cycles after it issues, and
-  a bank writes only in the cycle after an issue, so at most five are
-  queued. The deepest queue over the twelve runs was five.
-* 106 holds bank 1's merge read even when the merge hits the forwarding
-  register. The read's data is then not used, since the forwarding select is
-  set, and a drain read never falls in a merge cycle, because the drain
-  starts only with the feature queue empty. All twelve runs gave byte-equal
-  outputs with and without the mutant.
+* 15 inverts the clock of the probe-field gate of in-flight entry 0, so the
+  fields load at the falling edge. Every feature and probe field of every
+  entry must change only at a rising edge of clk_core. With the mutant made
+  in a copy of the RTL, all twelve runs fail at the first falling edge of
+  reset, where every gate is forced on.
+* 106 reads bank 1 for a merge that takes the forwarding register. Each
+  bank's port is held in every cycle to the rule of *Merge*, from the
+  checker's own record of the unit's writes. With the mutant in a copy of
+  the RTL, nine runs fail. The workload, range and empty runs have no merge
+  that takes the forwarding register of bank 1.
+* 22 changes place 6 of the feature operation queue, which is never filled.
+  The queue holds at most five operations, as derived in *Feature
+  operations*, and the bound is asserted. The collisions run reaches five,
+  and a copy of the check with a bound of four fails there. No input reaches
+  place 6, so 22 stays a survivor.
+
+The first failing line of each case::
+
+    u_ifb.g_entry[0].stored_age changed at 1.250 ns, not at a rising edge of clk_core
+    g_bank[1].u_merge.u_bank_check.a_read: feature bank read 1, expected 0: merge 1 to row 5,
+      bank writing 0, last write to row 5, drain 0
+    u_fop.u_bound_check.a_bound: u_fop holds 5 operations, above its bound of 4
+
+The twelve runs pass with the checks, in 2.0 s together against 0.95 s
+without them, and also pass in the simulator from X.
+
+The checks reach inside the design. The sign-off's bench must stay at the
+ports, and its design check fails the bench with them in it
+(``bench/inside: 3 places where the bench reaches inside the design``), so
+they are built by ``make bench`` only. The sign-off simulates its mutants on
+a flattened netlist that keeps only the port names, where no checker can
+bind. The mutant check, run again on this bench with the frozen RTL, leaves
+the same three survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutants caught
+     - signoff-5
+     - Mutant check on this bench
+   * - Over all modules
+     - 28 of 30
+     - 28 of 30
+   * - In control logic
+     - 19 of 20
+     - 19 of 20
+   * - Survivors
+     - 15, 22, 106
+     - 15, 22, 106
 
 Sign-off runs
 -------------

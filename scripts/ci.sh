@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# every landing: function checks with coverage, the flow through global placement, equivalence,
-# the early constraint run and the floorplan check; a step that can't run fails
+# every landing: function checks with coverage, the testbench with its unit checks, the flow through
+# global placement, equivalence, the early constraint run and the floorplan check; a step that can't run fails
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -36,6 +36,7 @@ signoff_step() {
 }
 
 step function signoff_step build/ci/function -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+step unit_checks make bench
 step synthesis make synth
 step placement make place
 step equivalence make equivalence
