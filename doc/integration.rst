@@ -235,8 +235,8 @@ table, which takes about 260 clk_core cycles, and raises s_cur_tready within
 the pclk side has left reset they are held with wait states, and until it has
 seen the core leave reset they end with pslverr and no effect.
 
-In shift mode (test_mode at 1) each reset acts straight from its pin, and
-both are held high while the chains shift.
+In shift and capture modes (test_mode at 1) each reset acts straight from
+its pin, and the tester changes it only while both clocks are stopped.
 
 Core reset during operation
 ---------------------------
@@ -331,37 +331,37 @@ Every input is driven by a BUFx4 and every port is loaded with 5 fF.
      - clk_core
      - 500 ps
      - 500 ps
-     - func and shift
+     - func, shift and capture
    * - m_out (east)
      - clk_core
      - 625 ps
      - 625 ps
-     - func and shift
+     - func, shift and capture
    * - APB
      - pclk
      - 4.0 ns
      - 4.0 ns
-     - func and shift
+     - func, shift and capture
    * - scan_in and scan_out 0 to 14
      - clk_core
      - 4.0 ns
      - 4.0 ns
-     - shift, and 500 ps in func
+     - shift and capture, and 500 ps in func
    * - scan_in and scan_out 15
      - pclk
      - 4.0 ns
      - 4.0 ns
-     - shift, and 500 ps in func
+     - shift and capture, and 500 ps in func
    * - scan_en
      - clk_core
      - 4.0 ns
      -
-     - shift, constant in func
+     - shift, constant in func and capture
    * - rst_core_n, presetn
      - clk_core, pclk
      - 0
      -
-     - both, under the exceptions below
+     - every mode, under the exceptions below
 
 The constraints hold these exceptions.
 
@@ -371,16 +371,23 @@ The constraints hold these exceptions.
 
    * - Exception
      - Reason
-   * - scan_en and test_mode set to 0 in func and to 1 in shift
+   * - scan_en and test_mode set to 0 in func, test_mode set to 1 and the
+       scan flops' enable pins set to 1 in shift, scan_en set to 0 and
+       test_mode to 1 in capture
      - Each mode is timed with its test controls static. In func the scan
        flops take functional data, the clock gates follow their enables and
        the resets pass their synchronizers. In shift the chains are
-       selected, every clock gate is open and the resets come straight from
-       their pins.
+       selected and the resets come straight from their pins. scan_en's
+       value is set at the scan flops rather than at the port, so that the
+       clock gates see scan_en as a timed input and pass the clock in the
+       kit's Liberty. In capture the flops take functional data, the clock
+       gates follow their enables and the resets come straight from their
+       pins.
    * - A maximum delay of one clk_core period from rst_core_n and presetn,
        clock latency ignored, and no hold check from them
-     - The resets are asynchronous and in func reach only the two-flop
-       synchronizers.
+     - The resets are asynchronous. In func they reach only the two-flop
+       synchronizers, and in shift and capture the tester changes them only
+       while both clocks are stopped.
    * - A maximum delay of one clk_core period from pclk to clk_core and from
        clk_core to pclk, clock latency ignored, and no hold check between
        them
@@ -443,6 +450,12 @@ changes clock.
      - 10 ns
      - 10 ns
      - held high, straight from the pins
+   * - capture
+     - 0
+     - 1
+     - 10 ns
+     - 10 ns
+     - straight from the pins
 
 scan_en and test_mode must be 0 and static in functional operation. In shift
 mode both clocks run at 100 MHz, every clock gate is held open by scan_en,
@@ -455,8 +468,9 @@ chain. Each flop passes its scan data on inverted, and whether a chain
 inverts depends on the count of its flops and inverters. The scan chain table
 of the hand-off gives the polarity of each chain.
 
-Only func and shift are constrained. A capture cycle, with test_mode at 1 and
-scan_en at 0, has no constraints of its own and has not been timed.
+In capture mode both clocks come from the tester at 100 MHz, every flop takes
+its functional data and the clock gates follow their functional enables.
+Capture has constraints of its own and is signed off at both corners.
 
 
 Power
@@ -517,8 +531,7 @@ unless that run passed and read the same layout and constraints.
      - vta.gds
      - Layout of the block. The SRAM macros are empty cells of their own
        names, since the kit has no layout for them, and the chip's GDS merge
-       must bring theirs. Layers 31/0 and 32/0 hold the placement blockages
-       and the output stage region, which the kit's layer map does not name.
+       must bring theirs. Every layer is one of the kit's layer map.
    * - LEF
      - vta.lef
      - Abstract with the outline, pins, power pins on M9 and obstructions
@@ -533,10 +546,10 @@ unless that run passed and read the same layout and constraints.
      - Parasitics of the routed block, as sign-off extracted them for each
        corner
    * - SDC
-     - vta_func.sdc, vta_shift.sdc
-     - Constraints of each mode, for the slow, fast or typical corner
-       (VTA_ROLE). Each reads the grade beside it unless VTA_GRADE names
-       another.
+     - vta_func.sdc, vta_shift.sdc, vta_capture.sdc
+     - Constraints of each mode for the routed block, at the slow or fast
+       corner (VTA_ROLE). Each reads the grade beside it unless VTA_GRADE
+       names another.
    * - Grade
      - grade.tcl, write_grade.tcl
      - The derates, the transition limits and the clock layer rule, and the
@@ -554,16 +567,23 @@ unless that run passed and read the same layout and constraints.
      - Release, commit, sign-off run with its verdict and slack, and the
        mode, corner and checksum of each view
 
-The SDC files read the sign-off command's port budget helper
-(``/opt/signoff/sdc.tcl`` on the build machine), and expect ``clock_tree_built``
-to be set to 1 for a routed block and ``VTA_ROLE`` to name the corner (fast for
-hold). Read with the kit's stock Liberty in shift mode, ``check_setup`` reports
-6,216 unconstrained endpoints behind the clock gates, because the kit's clock
-gate model drops the gated clock when its test pin is held at 1. Sign-off reads
-the gates without that condition, and shift mode is timed there.
+The SDC files read with the kit's Liberty and these views alone. The port
+budgets count from the clock arrival at one register clock pin per clock and
+corner (``-reference_pin``), the register nearest the mean arrival of its
+clock in the routed layout, which ``make handoff`` finds with sign-off's
+parasitics in one session for each mode and corner. The pins are listed at
+the head of each file. ``VTA_ROLE`` names the corner, slow (the default) or
+fast (for hold), and the clocks are propagated. Read with the kit's stock
+Liberty, every endpoint of every mode is constrained (``check_setup`` is
+clean), because shift sets scan_en's value on the scan flops' enable pins and
+not at the port.
 
 ``make handoff-check`` reads every view once in a fresh session, as the level
-above reads it, and ``make clock-figures`` measures the figures of *Clocks*.
+above reads it. It reads each mode's constraints at both corners in a session
+that can source no file but the views, and fails on any error or warning, on
+any ``check_setup`` finding and on a hold path in capture through the logic
+that test_mode reaches. ``make clock-figures`` measures the figures of
+*Clocks*.
 
 Each timing model is written in a session with only its own corner loaded and
 with the inputs driven ideally, so the level above adds its own driver once.
@@ -579,4 +599,4 @@ Open
   ran five draws on the release layout (signoff-5 and seeds 2 to 5) and
   found no marker beyond those of a stock block. The draws can overlap, and
   windows outside them were not checked.
-* Capture in test mode has not been timed, and only R0 has been checked.
+* Only R0 has been checked.
