@@ -109,7 +109,7 @@ final-check-test: $(OWN_DEF) scripts/check_cells.tcl tests/cases/cells_fault.tcl
 
 # the whole sign-off: every stage rebuilt to GDS, the sign-off command, then the own checks and their faults
 signoff: $(BUILD)/synth/vta.v $(FLOW_DIR)/vta_final.def $(FLOW_DIR)/vta_final.gds
-	MAKE="$(MAKE)" scripts/run_checks.sh $(OWN_DIR)/logs OWN_STAGE=final signoff-run \
+	MAKE="$(MAKE)" scripts/run_checks.sh $(OWN_DIR)/logs OWN_STAGE=final signoff-run bench \
 	  scan-check reset-check clock-layers final-check \
 	  scan-check-test reset-check-test clock-layers-test final-check-test
 
@@ -124,7 +124,7 @@ signoff-run:
 	  [ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS"* ]]
 
 own-checks:
-	MAKE="$(MAKE)" scripts/run_checks.sh $(OWN_DIR)/logs scan-check reset-check clock-layers final-check
+	MAKE="$(MAKE)" scripts/run_checks.sh $(OWN_DIR)/logs bench scan-check reset-check clock-layers final-check
 
 own-checks-test:
 	MAKE="$(MAKE)" scripts/run_checks.sh $(OWN_DIR)/logs scan-check-test reset-check-test clock-layers-test final-check-test
