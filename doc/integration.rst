@@ -396,9 +396,10 @@ The constraints hold these exceptions.
        held while those are high. One core period is less than the two
        receiving cycles of a synchronizer in either direction.
 
-In signoff-5 the slow corner (SS, func) met setup by +24.7 ps and hold by
-+26.4 ps, the fast corner (FF) met hold by +13.9 ps, pclk met setup by
-+5.23 ns and hold by +15.1 ps, and shift mode met setup by +5.23 ns.
+In signoff-6 the slow corner (SS, func) met setup by +24.7 ps and hold by
++26.4 ps, the fast corner (FF) met hold by +13.9 ps, and pclk met setup by
++5.23 ns and hold by +15.1 ps. Shift mode met setup by +4.55 ns and capture
+mode by +5.23 ns, and both met hold by +13.9 ps at FF.
 
 The SRAM macros have only a typical timing view. The constraints derate
 their delays by 10% either way in place of corner views, with the aging

@@ -169,7 +169,7 @@ worst-paths: $(HANDOFF_DIR)/vta_manifest.txt scripts/read_back.tcl scripts/path_
 	mkdir -p $(PATHS_DIR)
 	for run in $(PATHS_RUNS); do \
 	  mode=$${run%:*}; corner=$${run#*:}; \
-	  READ_BACK_VIEW=netlist READ_BACK_DIR=$(abspath $(HANDOFF_DIR)) READ_BACK_MODE=$$mode READ_BACK_CORNER=$$corner \
+	  env -u VTA_GRADE READ_BACK_VIEW=netlist READ_BACK_DIR=$(abspath $(HANDOFF_DIR)) READ_BACK_MODE=$$mode READ_BACK_CORNER=$$corner \
 	    READ_BACK_PORTS=$(abspath $(PATHS_DIR))/ports.txt READ_BACK_PATHS=$(abspath $(PATHS_DIR))/$${mode}_$$corner \
 	    sta -exit scripts/read_back.tcl > $(PATHS_DIR)/$${mode}_$$corner.log 2>&1 \
 	    || { tail -n 20 $(PATHS_DIR)/$${mode}_$$corner.log; exit 1; }; \

@@ -119,6 +119,15 @@ something.
      - 1 edge over the adjusted capacity, none over the tracks
      - 0 router, 0 deck markers judged in five draws of 74 windows
      - 20,455
+   * - release-1.0.1
+     - 2eb4969
+     - clean build to GDS, sign-off signoff-6 (PASS), three modes
+     - +24.7 (sign-off)
+     - 0
+     - +13.9 (sign-off)
+     - 1 edge over the adjusted capacity, none over the tracks
+     - 0 router, 0 deck markers in 74 windows
+     - 20,455
 
 
 The flow's own timing of the routed layout reads setup more harshly at the
@@ -129,4 +138,4 @@ from a different reference register.
 Records: `Placement and the output stage <placement.rst>`_, `Routing and the
 first sign-off runs <routing.rst>`_, `Cells added by the layout
 <cells.rst>`_, `Closure against the limits of RTL freeze <closure.rst>`_,
-`Release 1.0 <release.rst>`_.
+`Release 1.0 <release.rst>`_, `Release 1.0.1 <release_1_0_1.rst>`_.
