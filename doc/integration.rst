@@ -10,10 +10,11 @@ configured over APB3 at its north edge. The instances share nothing. The
 behaviour at the ports and registers is specified in *VTA ports and
 registers*, and the floorplan and clocking in *VTA specification*.
 
-The figures below are those of release 1.0, built from a clean checkout of
-commit d1573d9, and its sign-off run signoff-5, which passed all 27 of its
-checks (SIGNOFF PASS), unless another run is named. *Release 1.0* in the
-runs folder records the run.
+The figures below are those of release 1.0.1, built from a clean checkout of
+commit 2eb4969, and its sign-off run signoff-6, which passed all 28 of its
+checks (SIGNOFF PASS), unless another run is named. *Release 1.0.1* in the
+runs folder records the run. Its layout is that of release 1.0 (signoff-5),
+and the clock figures were measured on it again.
 
 
 Outline and pins
@@ -499,7 +500,7 @@ ideal supply.
      - specification, for the static IR analysis
    * - Whole block at TT, with the activity of the workload run
      - 54.5 mW
-     - signoff-5
+     - signoff-6
 
 The macro figures are the specification's, not figures of the macros' own
 views, so the power of the block and its IR drop are estimates.
@@ -508,7 +509,7 @@ IR drop
 -------
 
 The block is held to a static IR drop of 3% per rail, measured from its M9
-pins with the pins at the ideal supply. signoff-5 measured 1.10% on VDD and
+pins with the pins at the ideal supply. signoff-6 measured 1.10% on VDD and
 1.14% on VSS. Drops add through the levels of the hierarchy, so the 3% is the
 block's share of the chip's allowance, and the chip's grid from its bumps to
 the block's pins must stay within the chip's total allowance less 3%.
@@ -597,7 +598,8 @@ Open
 * Macro timing, the power and the IR drop are estimates, for the reasons
   above.
 * The DRC deck judges a sample of 74 of the die's 368 windows in each run. It
-  ran five draws on the release layout (signoff-5 and seeds 2 to 5) and
-  found no marker beyond those of a stock block. The draws can overlap, and
+  ran five draws on the release 1.0 layout (signoff-5 and seeds 2 to 5), which
+  release 1.0.1 keeps, and one in signoff-6, and found no marker beyond
+  those of a stock block. The draws can overlap, and
   windows outside them were not checked.
 * Only R0 has been checked.
