@@ -64,8 +64,8 @@ testbench with its unit checks, synthesis, the flow through detailed placement w
 equivalence proof of the placed netlist, the early sign-off run on the
 placed layout, the floorplan and scan targets, the scan shift simulation and
 the four-state reset check, each own check with a faulty input that it must
-reject. In a clean clone with an empty HOME it took 4.2 minutes on 15 cores
-(at commit 92f5914).
+reject. In a clean clone with an empty HOME its 13 steps passed in 4.9 minutes on 15 cores
+(at commit 0328dd6).
 
 | Target | Does |
 |---|---|
