@@ -60,12 +60,12 @@ hierarchy is needed.
 
 The test command is `make ci` (also `.ci/run`). It runs the sign-off
 command's function checks (lock, design, bench, coverage, mutants), the
-testbench with its unit checks, synthesis, the flow through detailed placement with its checks, the
-equivalence proof of the placed netlist, the early sign-off run on the
-placed layout, the floorplan and scan targets, the scan shift simulation and
-the four-state reset check, each own check with a faulty input that it must
-reject. In a clean clone with an empty HOME its 13 steps passed in 4.9 minutes on 15 cores
-(at commit 0328dd6).
+testbench with its unit checks, synthesis, the flow through detailed
+placement with its checks, the equivalence proof of the placed netlist, the
+early sign-off run on the placed layout, the floorplan and scan targets, the
+scan shift simulation and the four-state reset check, each own check with a
+faulty input that it must reject. In a clean clone with an empty HOME its 13
+steps passed in 4.9 minutes on 15 cores (at commit 0328dd6).
 
 | Target | Does |
 |---|---|
