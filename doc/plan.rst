@@ -632,7 +632,7 @@ The case values of each mode are the exceptions that set it up. In func and
 capture scan_en and test_mode are set at their ports. In shift, scan_en's 1
 is set on the enable pins of the scan flops and not on the port, because at
 the port it would also reach the test pins of the clock gates, and the kit's
-clock gate model passes no clock edge with its test pin held at 1. The gated
+clock gate model passes no rising clock edge with its test pin held at 1. The gated
 flops would then go untimed in any session that reads the kit's Liberty. The
 gates see scan_en as a timed input instead, under the 4.0 ns scan budget.
 
@@ -641,8 +641,9 @@ period and no hold check. In func they reach only the two-flop
 synchronizers. In shift and capture, where test_mode takes them straight to
 the logic, the tester changes them only while both clocks are stopped, so
 they have no hold relation to either clock. The exceptions between the two
-clocks are those of func, since the bridge's synchronizers serve in every
-mode.
+clocks are those of func, bounded by the mode's core period, since the
+bridge's synchronizers serve in every mode and one period of 10 ns is still
+less than the two receiving cycles of a synchronizer.
 
 The flow repairs hold against func with scan_en left free, which covers
 func and shift. Capture differs from func only in test_mode, which reaches
