@@ -20,10 +20,11 @@ in shift and capture, and the configuration gives capture the functional
 port budgets, with 4.0 ns on the scan ports.
 
 Shift set scan_en to 1 at its port in release 1.0. The value also reached
-the test pins of the clock gates, and the kit's clock gate model has no
-rising clock arc under a test pin held at 1, so the kit's Liberty left the
-6,216 gated flops untimed. The fall arcs of ``ICGx1_ASAP7_75t_R`` at pin
-GCLK in the kit's slow libraries carry these conditions::
+the test pins of the clock gates. With the kit's Liberty, OpenSTA then
+propagates no clock through ``ICGx1_ASAP7_75t_R`` to GCLK, and the 6,216
+gated flops went untimed. The cell's state table and its GCLK arcs depend
+on SE, and the fall arcs in the kit's slow libraries carry these
+conditions::
 
     timing_type : combinational_fall;
     when : "(ENA) + (!ENA * SE)";
