@@ -19,8 +19,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
+# the outline frozen at RTL freeze: 4,205 sites by 558 rows, 52.0% then
 export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.6667
+export CORE_UTILIZATION_RANGE = 1.0
+export CORE_SITES = 4205
+export CORE_ROWS = 558
 export CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl

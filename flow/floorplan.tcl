@@ -30,26 +30,24 @@ foreach lib [$db getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
-# core for the utilization target, in a die of the given aspect
-# solves (H/ratio - 2m)(H - 2m) = area for the die height H
-set utilization [expr { $::env(CORE_UTILIZATION) / 100.0 }]
-set core_need [expr { ($cell_area + $macro_area) / $utilization }]
+# core of the frozen outline
+# The outline was sized at RTL freeze for 52% of that netlist and is held
+# since, so the utilization at the start follows the netlist. It must stay
+# within a point of the target, or the outline is due to be sized again.
+set rows $::env(CORE_ROWS)
+set sites $::env(CORE_SITES)
 set margin $::env(CORE_MARGIN)
-set ratio $::env(CORE_ASPECT_RATIO)
-set a [expr { 1.0 / $ratio }]
-set b [expr { -2.0 * $margin * (1.0 + 1.0 / $ratio) }]
-set c [expr { 4.0 * $margin * $margin - $core_need }]
-set die_height [expr { (-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a) }]
-
-# whole rows and sites
-set rows [expr { int(ceil(($die_height - 2 * $margin) / $row_height)) }]
 set core_height [expr { $rows * $row_height }]
-set die_height [expr { $core_height + 2 * $margin }]
-set sites [expr { int(ceil(($die_height / $ratio - 2 * $margin) / $site_width)) }]
 set core_width [expr { $sites * $site_width }]
+set die_height [expr { $core_height + 2 * $margin }]
 set die_width [expr { $core_width + 2 * $margin }]
+set start_utilization [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]
+if { abs($start_utilization - $::env(CORE_UTILIZATION)) > $::env(CORE_UTILIZATION_RANGE) } {
+  error [format "floorplan: %.1f%% utilization in the frozen outline, more than %s points from %s%%" \
+    $start_utilization $::env(CORE_UTILIZATION_RANGE) $::env(CORE_UTILIZATION)]
+}
 
-# the stock utilization path would size the core without the scan cells
+# the stock flow takes the outline from these in place of a utilization
 unset ::env(CORE_UTILIZATION)
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
@@ -58,4 +56,4 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
 puts [format "floorplan: cells %.1f um2 with scan, macros %.1f um2" $cell_area $macro_area]
 puts [format "floorplan: core %.3f x %.3f um (%d rows, %d sites), die %.3f x %.3f um, utilization %.1f%%" \
   $core_width $core_height $rows $sites $die_width $die_height \
-  [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]]
+  $start_utilization]
