@@ -1,5 +1,5 @@
 # cells of the routed layout by class: the stage that added each cell, and its name
-lassign $argv list_dir report
+lassign $argv list_dir report class_list
 set stages {2_1_floorplan 2_3_floorplan_tapcell 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_3_fillcell 5_route}
 
 proc read_list { file } {
@@ -95,12 +95,12 @@ set birth [dict create]
 foreach stage $stages {
   dict for {name entry} [read_list [file join $list_dir $stage.cells]] {
     if { ![dict exists $birth $name] } {
-      dict set birth $name [class_of $stage $name [lindex $entry 0]]
+      dict set birth $name [list [class_of $stage $name [lindex $entry 0]] $stage [lindex $entry 0]]
     }
   }
 }
 dict for {name entry} $previous {
-  set class [dict get $birth $name]
+  lassign [dict get $birth $name] class
   dict incr final_count $class
   dict set final_area $class [expr { ([dict exists $final_area $class] ? [dict get $final_area $class] : 0.0) + [lindex $entry 1] }]
   incr total
@@ -120,3 +120,14 @@ foreach line $removals {
   puts $channel "removed: $line"
 }
 close $channel
+
+# every cell that a stage held, with its first stage and class and whether the
+# routed layout keeps it, for the cause tables
+if { $class_list ne "" } {
+  set channel [open $class_list w]
+  dict for {name entry} $birth {
+    lassign $entry class stage master
+    puts $channel [list $name $master $stage $class [dict exists $previous $name]]
+  }
+  close $channel
+}

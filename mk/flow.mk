@@ -16,7 +16,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
   -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
 .PHONY: place picture place-report floorplan-check floorplan-check-test flow-checks-test \
-  cts grt route eco final final-picture cell-report
+  cts grt route eco final final-picture cell-report cell-causes
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(@D)
@@ -154,17 +154,43 @@ $(FLOW_DIR)/vta_final.png: $(FLOW_DIR)/vta_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) \
 	  openroad -no_splash -exit flow/picture.tcl < /dev/null
 
-# cells of the routed layout by the stage and kind of repair that added them
+# cells of the routed layout by the stage and kind of repair that added them,
+# from the results folder CELL_RESULTS (the flow's own unless given) into CELL_DIR
+CELL_RESULTS ?= $(FLOW_RESULTS)
+CELL_DIR ?= $(FLOW_DIR)
 CENSUS_STAGES = 2_1_floorplan 2_3_floorplan_tapcell 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt \
   5_3_fillcell 5_route
-cell-report: $(FLOW_DIR)/cell_report.txt
+cell-report: $(CELL_DIR)/cell_report.txt
 
-$(FLOW_DIR)/cell_report.txt: $(FLOW_RESULTS)/5_route.odb flow/cell_list.tcl flow/cell_census.tcl
-	mkdir -p $(FLOW_DIR)/cells
+$(CELL_DIR)/cell_report.txt: $(CELL_RESULTS)/5_route.odb flow/cell_list.tcl flow/cell_census.tcl
+	mkdir -p $(CELL_DIR)/cells
 	for stage in $(CENSUS_STAGES); do \
-	  CELL_LIST_ODB=$(abspath $(FLOW_RESULTS))/$$stage.odb CELL_LIST_FILE=$(abspath $(FLOW_DIR))/cells/$$stage.cells \
-	    $(OPENROAD_EXE) -no_splash -exit flow/cell_list.tcl > $(FLOW_DIR)/cells/$$stage.log 2>&1 \
-	    || { tail -n 5 $(FLOW_DIR)/cells/$$stage.log; exit 1; }; \
+	  CELL_LIST_ODB=$(abspath $(CELL_RESULTS))/$$stage.odb CELL_LIST_FILE=$(abspath $(CELL_DIR))/cells/$$stage.cells \
+	    $(OPENROAD_EXE) -no_splash -exit flow/cell_list.tcl > $(CELL_DIR)/cells/$$stage.log 2>&1 \
+	    || { tail -n 5 $(CELL_DIR)/cells/$$stage.log; exit 1; }; \
 	done
-	tclsh flow/cell_census.tcl $(FLOW_DIR)/cells $@
+	tclsh flow/cell_census.tcl $(CELL_DIR)/cells $@ $(CELL_DIR)/cells/classes.txt
 	cat $@
+
+# causes of the largest classes: what the hold cells serve and the clock skew
+# of those paths, the paths that setup repair mended, and the nets that the
+# buffers of timing-driven global placement sit on
+CELL_SPEF ?= $(CELL_RESULTS)/6_final.spef
+CELL_GRADE ?= $(BUILD)/grade/grade.tcl
+CELL_THREADS ?= 4
+CAUSE_TABLES = $(addprefix $(CELL_DIR)/cause_,hold.txt setup.txt placement.txt)
+cell-causes: $(CAUSE_TABLES)
+	cat $^
+
+$(CELL_DIR)/cause_hold.txt: $(CELL_GRADE) $(CELL_RESULTS)/6_final.def
+$(CELL_DIR)/cause_setup.txt: $(CELL_RESULTS)/6_final.def
+
+$(CAUSE_TABLES): $(CELL_DIR)/cause_%.txt: $(CELL_DIR)/cell_report.txt flow/cause_%.tcl flow/cause_util.tcl flow/util.tcl
+	rm -f $@
+	$(FLOW_MAKE) run NUM_CORES=$(CELL_THREADS) RUN_SCRIPT=$(CURDIR)/flow/cause_$*.tcl RUN_LOG_NAME_STEM=cause_$* \
+	  CELL_RESULTS=$(abspath $(CELL_RESULTS)) CELL_CLASSES=$(abspath $(CELL_DIR))/cells/classes.txt \
+	  CELL_SPEF=$(abspath $(CELL_SPEF)) CELL_GRADE=$(abspath $(CELL_GRADE)) \
+	  CAUSE_TABLE=$(abspath $@) CAUSE_DETAIL=$(abspath $(CELL_DIR))/cells/cause_$*.cells \
+	  > $(CELL_DIR)/cells/cause_$*.log 2>&1 || { tail -n 20 $(CELL_DIR)/cells/cause_$*.log; exit 1; }
+	grep '^cause tables: ' $(CELL_DIR)/cells/cause_$*.log
+	test -s $@

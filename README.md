@@ -79,6 +79,7 @@ steps passed in 4.9 minutes on 15 cores (at commit 0328dd6).
 | `make handoff` | the views for chip integration from the layout that its sign-off run read, with a manifest |
 | `make handoff-check`, `make clock-figures`, `make worst-paths` | each view read back in a fresh session; clock insertion delay and port-group skew; the worst paths of each check |
 | `make cell-report`, `make unit-picture`, `make decap-cap` | the routed cells by the stage that added them; the placed design by unit; the decap cells' capacitance |
+| `make cell-causes` | the hold, setup and placement repair cells by what each serves, on the flow's results or on those that `CELL_RESULTS` names |
 | `make equivalence` | the proof of the placed netlist against the RTL |
 | `make signoff` | every stage from the checkout to GDS, the sign-off command and the project's own checks |
 | `make own-checks`, `make own-checks-test` | the own checks on the final layout, and each on its faulty input |
