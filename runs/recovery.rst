@@ -1,3 +1,11 @@
+Area and power recovery
+=======================
+
+Release 1.1 takes back area and power at the same clock, outline and grade.
+Before any change to the design or the flow, the cells that the layout adds
+were explained by their cause on the layout of release 1.0.1. The findings
+below set the work that followed.
+
 Causes of the added cells
 -------------------------
 
