@@ -97,13 +97,13 @@ final-check: $(OWN_DEF) scripts/check_cells.tcl scripts/check_floorplan.tcl
 	  $(OWN_QUIET) $(OWN_DIR)/final_floorplan.log; $(OWN_QUIET) $(OWN_DIR)/final_cells.log; \
 	  [ $$floorplan -eq 0 ] && [ $$cells -eq 0 ]
 
-# a third of the RVT cells turned SLVT must fail
+# a third of the RVT cells turned SLVT, and 48,001 buffers added, must fail
 final-check-test: $(OWN_DEF) scripts/check_cells.tcl tests/cases/cells_fault.tcl
 	mkdir -p $(OWN_DIR)
 	! $(call final_cells,CHECK_EDIT=$(CURDIR)/tests/cases/cells_fault.tcl) > $(OWN_DIR)/cells_fault.log 2>&1
 	$(OWN_QUIET) $(OWN_DIR)/cells_fault.log
 	$(call own_expect,tests/cases/cells_fault.expected,$(OWN_DIR)/cells_fault.log)
-	@echo "final-check-test: the SLVT share is caught"
+	@echo "final-check-test: the SLVT share and the cell count are caught"
 
 .PHONY: signoff signoff-run own-checks own-checks-test
 

@@ -10,6 +10,7 @@ read_def $::env(CHECK_DEF)
 
 set block [ord::get_db_block]
 set slvt_limit 25.0
+set cell_limit 48000
 
 # a test case edits the design before it is checked
 if { [info exists ::env(CHECK_EDIT)] } {
@@ -56,6 +57,13 @@ foreach flavor {LVT RVT SLVT} {
     [expr { 100.0 * [dict get $count $flavor] / $cells }] [expr { 100.0 * [dict get $area $flavor] / $total_area }]]
 }
 puts "$cells standard cells, $physical taps, fillers and decaps left out"
+
+if { $cells > $cell_limit } {
+  puts "FAIL $cells standard cells, above $cell_limit"
+  incr faults
+} else {
+  puts "pass $cells standard cells, at most $cell_limit"
+}
 
 set share [expr { 100.0 * [dict get $count SLVT] / $cells }]
 if { $share > $slvt_limit } {

@@ -9,3 +9,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# and 48,001 unplaced SLVT buffers, over the cell limit alone
+set buffer [$db findMaster BUFx2_ASAP7_75t_SL]
+for { set index 0 } { $index <= 48000 } { incr index } {
+  odb::dbInst_create $block $buffer fault_buffer_$index
+}
