@@ -15,6 +15,18 @@ proc report_stage { title } {
     }
   }
 
+  # east stream at the slow corner
+  foreach {group args} [list "m_out outputs" [list -to [get_ports -filter "direction == output" m_out_*]] \
+                             "m_out_tready" [list -from [get_ports m_out_tready]]] {
+    set paths [find_timing_paths {*}$args -path_delay max -scenes slow -sort_by_slack]
+    if { [llength $paths] == 0 } {
+      error "$title: no timed path for $group"
+    }
+    set path [lindex $paths 0]
+    puts [format "%s: slow setup %-13s %7.1f ps, %s to %s" $title $group [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+
   set limits [file join $::env(REPORTS_DIR) limit_violations.rpt]
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits
   set channel [open $limits]

@@ -55,6 +55,23 @@ proc driver_iterm { net } {
   return NULL
 }
 
+# half perimeter of the box round a net's pins
+proc net_span { net } {
+  set xs {}
+  set ys {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if { [llength $xs] < 2 } {
+    return 0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  expr { [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] }
+}
+
 # passes buffers, inverters and clock gates on the way to the port that drives a net
 proc source_port { net } {
   for { set depth 0 } { $net ne "NULL" && $depth < 64 } { incr depth } {
@@ -101,4 +118,44 @@ proc fanout_flops { net } {
     }
   }
   return $flops
+}
+
+# registers behind a net, through repeaters and at most one other gate, each
+# with the nets and the count of cells on its way to the net
+# One gate is the AND of m_out_tvalid with the reset. Past a second one the
+# search reaches the core reset synchronizer, which drives the whole block.
+proc register_sources { net } {
+  set found {}
+  set queue [list [list $net 0 {} 0]]
+  set seen [dict create]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue entry]
+    lassign $entry net gates nets cells
+    if { [dict exists $seen [$net getId]] } {
+      continue
+    }
+    dict set seen [$net getId] 1
+    lappend nets $net
+    set driver [driver_iterm $net]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set inst [$driver getInst]
+    if { [is_flop $inst] } {
+      lappend found [list $inst $nets $cells]
+      continue
+    }
+    if { ![is_buffer $inst] } {
+      if { $gates > 0 } {
+        continue
+      }
+      incr gates
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        lappend queue [list [$iterm getNet] $gates $nets [expr { $cells + 1 }]]
+      }
+    }
+  }
+  return $found
 }

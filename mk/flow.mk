@@ -16,7 +16,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
   -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
 .PHONY: place picture place-report floorplan-check floorplan-check-test flow-checks-test \
-  cts grt route eco final final-picture cell-report
+  cts grt route eco final final-picture cell-report output-stage
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(@D)
@@ -46,6 +46,20 @@ picture: $(FLOW_DIR)/vta_placed.png
 $(FLOW_DIR)/vta_placed.png: $(FLOW_DIR)/vta_placed.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) \
 	  openroad -no_splash -exit flow/picture.tcl < /dev/null
+
+# distance and net span from each east output to its register, at placement,
+# after the clock tree and after global routing, with the slack of the stream
+# paths on placement parasitics
+OUTPUT_STAGES = 3_place 4_cts 5_1_grt
+output-stage: $(foreach stage,$(OUTPUT_STAGES),$(FLOW_DIR)/output_stage_$(stage).txt)
+	cat $^
+
+$(FLOW_DIR)/output_stage_%.txt: $(FLOW_RESULTS)/%.odb flow/report_output_stage.tcl flow/util.tcl
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/report_output_stage.tcl RUN_LOG_NAME_STEM=output_stage_$* \
+	  OUTPUT_STAGE=$* OUTPUT_STAGE_REPORT=$(abspath $@).part > /dev/null 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/output_stage_$*.log; exit 1; }
+	! grep -q '^FAIL' $(FLOW_LOGS)/output_stage_$*.log
+	mv $@.part $@
 
 # floorplan and scan targets held against the placed design and the settings
 FLOORPLAN_CHECK = CHECK_DEF=$(abspath $(FLOW_DIR)/vta_placed.def) CHECK_CONFIG=$(CURDIR)/flow/config.mk \

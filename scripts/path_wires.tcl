@@ -7,34 +7,13 @@ foreach flavor {R L SL} {
 read_lef $kit/lef/fakeram7_256x32.lef
 read_lef $kit/lef/fakeram7_256x256.lef
 read_def $::env(PATHS_DEF)
+source [file join [file dirname [info script]] .. flow util.tcl]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 proc fail { text } {
   puts "FAIL path wires: $text"
   exit 1
-}
-
-# half perimeter of the box round a net's pins
-proc net_span { net } {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  if { [llength $xs] < 2 } {
-    return 0
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  expr { [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] }
 }
 
 # one row per path of a report: slack, data path cells, wire, start, end
