@@ -1029,6 +1029,17 @@ Its 7 entries take about 918 um2 with their scan flops (``vta_ifb`` in
 ``make synth-units`` at the same commit, 2,065 flops at the area of their
 scan flops).
 
+Each register behind an east output is set at the east end of the row at
+its pin's height, with its skid register beside it, and both are held there
+through global placement. The feature data reaches the east column only
+round the north and south ends of feature bank 3, where the selection
+register stands. A register left to the placer follows it there, and the
+pins in the middle of the edge are then reached along the column inside the
+output budget. Held at its pin, that length moves into the path from the
+selection register, which has the whole cycle. The column has no placement
+region, because a region keeps out the cells that the flow adds later (port
+buffers, clock and scan enable buffers), and these then stand at its ends.
+
 The strips take the height left by the band and its halos,
 (150.66 - 84 - 2 x 2) / 2 = 31.33 um each on average. The macro script
 centres the band and puts its lower edge on a 2.16 um grid, where rows

@@ -58,10 +58,11 @@ export PLACE_PINS_ARGS = -exclude bottom:*
 
 # placement
 export PLACE_DENSITY = 0.60
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/regions.tcl
-export OUTPUT_STAGE_CELLS = ^u_drain\.(o|k)_
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/output_hold.tcl
+export OUTPUT_SKID_PREFIXES = u_drain.o_ u_drain.k_
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/check_timing.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/output_release.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export SCAN_CHAINS = 16
 export SCAN_CORE_CLOCK = clk_core

@@ -28,8 +28,8 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 
 # any change starts again from the netlist, since make is told to take it as it is
 PLACE_SCRIPTS = $(addprefix flow/,check_macros.tcl check_sdc.tcl check_supply.tcl check_timing.tcl floorplan.tcl \
-  macros.tcl pdn.tcl pins.tcl place_repair.tcl regions.tcl scan_stitch.tcl scan_swap.tcl stream_pins.tcl tapcell.tcl \
-  util.tcl)
+  macros.tcl output_hold.tcl output_release.tcl pdn.tcl pins.tcl place_repair.tcl scan_stitch.tcl scan_swap.tcl \
+  stream_pins.tcl tapcell.tcl util.tcl)
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(BUILD)/grade/grade.tcl \
   $(PLACE_SCRIPTS) flow/config.mk
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
