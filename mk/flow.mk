@@ -16,7 +16,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
   -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
 .PHONY: place picture place-report floorplan-check floorplan-check-test flow-checks-test \
-  cts grt route eco final final-picture cell-report cell-causes
+  cts grt route eco final final-picture cell-report cell-causes output-stage
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(@D)
@@ -28,7 +28,8 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 
 # any change starts again from the netlist, since make is told to take it as it is
 PLACE_SCRIPTS = $(addprefix flow/,check_macros.tcl check_sdc.tcl check_supply.tcl check_timing.tcl floorplan.tcl \
-  macros.tcl pdn.tcl pins.tcl place_repair.tcl regions.tcl scan_stitch.tcl scan_swap.tcl tapcell.tcl util.tcl)
+  macros.tcl output_hold.tcl output_release.tcl pdn.tcl pins.tcl place_repair.tcl scan_stitch.tcl scan_swap.tcl \
+  stream_pins.tcl tapcell.tcl util.tcl)
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(BUILD)/grade/grade.tcl \
   $(PLACE_SCRIPTS) flow/config.mk
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
@@ -46,6 +47,20 @@ picture: $(FLOW_DIR)/vta_placed.png
 $(FLOW_DIR)/vta_placed.png: $(FLOW_DIR)/vta_placed.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) \
 	  openroad -no_splash -exit flow/picture.tcl < /dev/null
+
+# distance and net span from each east output to its register, at placement,
+# after the clock tree and after global routing, with the slack of the stream
+# paths on placement parasitics
+OUTPUT_STAGES = 3_place 4_cts 5_1_grt
+output-stage: $(foreach stage,$(OUTPUT_STAGES),$(FLOW_DIR)/output_stage_$(stage).txt)
+	cat $^
+
+$(FLOW_DIR)/output_stage_%.txt: $(FLOW_RESULTS)/%.odb flow/report_output_stage.tcl flow/util.tcl
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/report_output_stage.tcl RUN_LOG_NAME_STEM=output_stage_$* \
+	  OUTPUT_STAGE=$* OUTPUT_STAGE_REPORT=$(abspath $@).part > /dev/null 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/output_stage_$*.log; exit 1; }
+	! grep -q '^FAIL' $(FLOW_LOGS)/output_stage_$*.log
+	mv $@.part $@
 
 # floorplan and scan targets held against the placed design and the settings
 FLOORPLAN_CHECK = CHECK_DEF=$(abspath $(FLOW_DIR)/vta_placed.def) CHECK_CONFIG=$(CURDIR)/flow/config.mk \
