@@ -21,7 +21,7 @@ module vta_pose (
   output logic [2:0]   range_entry
 );
 
-  localparam logic signed [24:0] ROUND = 25'sd8192;
+  localparam logic [26:0] ROUND = 27'd8192;
 
   logic                    product_valid;
   logic                    sum_valid;
@@ -34,11 +34,15 @@ module vta_pose (
   logic [8:0][19:0]        high_product;
   logic [2:0]              product_entry;
   logic [2:0]              product_age;
-  logic [2:0][24:0]        low_sum;
-  logic [2:0][21:0]        high_sum;
+  logic [2:0][26:0]        save_sum;
+  logic [2:0][26:0]        save_carry;
+  logic [2:0]              fraction_carry;
+  logic [2:0][12:0]        sum_high;
+  logic [2:0][12:0]        carry_high;
+  logic [2:0]              sum_fraction_carry;
   logic [2:0]              sum_entry;
   logic [2:0]              sum_age;
-  logic [2:0][26:0]        total;
+  logic [2:0][12:0]        total_high;
   logic [23:0]             result_key;
   logic                    result_in_range;
   logic [2:0]              result_age;
@@ -46,6 +50,13 @@ module vta_pose (
   logic [2:0]              result_entry;
 
   logic [2:0]              in_range;
+
+  // 3:2 compressor on whole words, sum then carry, the carries moved up one bit
+  function automatic logic [53:0] compress(input logic [26:0] a, input logic [26:0] b, input logic [26:0] c);
+    logic [26:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    return {a ^ b ^ c, majority[25:0], 1'b0};
+  endfunction
 
   // stage valids
   always_ff @(posedge clk) begin
@@ -94,26 +105,56 @@ module vta_pose (
     product_age <= voxel_age;
   end
 
-  // partial sums, translation and rounding with the low nibbles
+  // per axis, eight operands: the low and high half products, translation
+  // and rounding. Each axis total is below 2^26 in magnitude, so a sum
+  // modulo 2^27 is exact.
+  for (genvar i = 0; i < 3; i++) begin : g_axis
+    logic [7:0][26:0] operand;
+    logic [26:0]      sum_a, carry_a, sum_b, carry_b, sum_c, carry_c;
+    logic [26:0]      sum_d, carry_d, sum_e, carry_e;
+    logic [14:0]      fraction;
+
+    for (genvar j = 0; j < 3; j++) begin : g_product
+      assign operand[j] = 27'($signed(low_product[3*i+j]));
+      assign operand[3+j] = 27'($signed(high_product[3*i+j])) << 4;
+    end
+    assign operand[6] = 27'($signed(pose_trans[24*i +: 24]));
+    assign operand[7] = ROUND;
+
+    // carry-save tree, 8 to 6 to 4 to 3 to 2 words
+    assign {sum_a, carry_a} = compress(operand[0], operand[1], operand[2]);
+    assign {sum_b, carry_b} = compress(operand[3], operand[4], operand[5]);
+    assign {sum_c, carry_c} = compress(sum_a, carry_a, operand[6]);
+    assign {sum_d, carry_d} = compress(sum_b, carry_b, operand[7]);
+    assign {sum_e, carry_e} = compress(sum_c, carry_c, sum_d);
+    assign {save_sum[i], save_carry[i]} = compress(sum_e, carry_e, carry_d);
+
+    // only the carry of the fraction bits is needed
+    assign fraction = {1'b0, save_sum[i][13:0]} + {1'b0, save_carry[i][13:0]};
+    assign fraction_carry[i] = fraction[14];
+  end
+
+  // upper bits of both words and the fraction's carry
   always_ff @(posedge sum_clk) begin
     for (int i = 0; i < 3; i++) begin
-      low_sum[i] <= 25'($signed(low_product[3*i])) + 25'($signed(low_product[3*i+1])) + 25'($signed(low_product[3*i+2])) + 25'($signed(pose_trans[24*i +: 24])) + ROUND;
-      high_sum[i] <= 22'($signed(high_product[3*i])) + 22'($signed(high_product[3*i+1])) + 22'($signed(high_product[3*i+2]));
+      sum_high[i] <= save_sum[i][26:14];
+      carry_high[i] <= save_carry[i][26:14];
+      sum_fraction_carry[i] <= fraction_carry[i];
     end
     sum_entry <= product_entry;
     sum_age <= product_age;
   end
 
-  // full sum and range check, the fraction bits are dropped
+  // bits 26 to 14 of the total and the range check
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      total[i] = 27'($signed(low_sum[i])) + {high_sum[i][21], high_sum[i], 4'd0};
-      in_range[i] = total[i][26:22] == 5'd0;
+      total_high[i] = sum_high[i] + carry_high[i] + 13'(sum_fraction_carry[i]);
+      in_range[i] = total_high[i][12:8] == 5'd0;
     end
   end
 
   always_ff @(posedge result_clk) begin
-    result_key <= {total[2][21:14], total[1][21:14], total[0][21:14]};
+    result_key <= {total_high[2][7:0], total_high[1][7:0], total_high[0][7:0]};
     result_in_range <= &in_range;
     result_age <= (sum_age == 3'd7) ? 3'd7 : sum_age + 3'd1;
     result_expired <= sum_age >= age_limit;
