@@ -481,21 +481,23 @@ module vta #(
     );
 
     vta_sram_key u_key_bank (
-      .clk   (clk_core),
-      .ce    (key_ce[b]),
-      .we    (key_we[b]),
-      .addr  (key_addr[b]),
-      .wdata (key_wdata[b]),
-      .rdata (key_rdata[b])
+      .clk     (clk_core),
+      .scan_en (scan_en),
+      .ce      (key_ce[b]),
+      .we      (key_we[b]),
+      .addr    (key_addr[b]),
+      .wdata   (key_wdata[b]),
+      .rdata   (key_rdata[b])
     );
 
     vta_sram_feat u_feat_bank (
-      .clk   (clk_core),
-      .ce    (feat_ce[b]),
-      .we    (feat_we[b]),
-      .addr  (feat_addr[b]),
-      .wdata (feat_wdata[b]),
-      .rdata (feat_rdata[b])
+      .clk     (clk_core),
+      .scan_en (scan_en),
+      .ce      (feat_ce[b]),
+      .we      (feat_we[b]),
+      .addr    (feat_addr[b]),
+      .wdata   (feat_wdata[b]),
+      .rdata   (feat_rdata[b])
     );
   end
 
