@@ -38,7 +38,8 @@ $(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_RTL)
 	  $(BENCH_MODELS) $(filter %_pkg.sv,$(BENCH_SOURCES)) $(BENCH_RTL) $(filter-out %_pkg.sv,$(BENCH_SOURCES)) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -n 40 $(BENCH_DIR)/build.log; exit 1; }
 
-# a run passes when it exits 0, prints no error and its last own line is BENCH PASS
+# a run passes when it exits 0, prints no error and its last own line is BENCH PASS;
+# the unit checks print their figures after it, at the end of the run
 bench-run: $(BENCH_BINARY)
 	mkdir -p $(BENCH_DIR)/logs
 	@passed=0; failed=0; start=$$(date +%s.%N); \
@@ -48,7 +49,7 @@ bench-run: $(BENCH_BINARY)
 	  t0=$$(date +%s.%N); \
 	  $(BENCH_BINARY) $$args $(BENCH_RUN_FLAGS) > $$log 2>&1; rc=$$?; \
 	  t1=$$(date +%s.%N); \
-	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  last=$$(grep -v -e '^- ' -e '^FIGURE ' $$log | tail -n 1); \
 	  if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '^%Error' -e 'Assertion failed' $$log; then \
 	    passed=$$((passed + 1)); verdict=pass; \
 	  else \

@@ -109,17 +109,134 @@ endmodule
 
 // occupancy of the feature operation queue
 module vta_fop_check #(
-  parameter int DEPTH = 7,
+  parameter int DEPTH = 5,
   parameter int BOUND = 5
 ) (
   input logic             clk,
   input logic             rst_n,
-  input logic [DEPTH-1:0] valid
+  input logic [DEPTH-1:0] valid,
+  input logic             push,
+  input logic             issue_valid
 );
+
+  int full_start_push = 0;
 
   a_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $countones(valid) <= BOUND)
     else $error("u_fop holds %0d operations, above its bound of %0d", $countones($sampled(valid)), BOUND);
+
+  // a full queue that starts one operation and takes a push in one cycle
+  always @(posedge clk)
+    if (rst_n === 1'b1 && &valid && issue_valid && push)
+      full_start_push++;
+
+  // The collisions run fills the queue with merges to one bank, so it must
+  // reach that cycle.
+  final begin
+    $display("FIGURE fop_full_start_push %0d", full_start_push);
+    if ($test$plusargs("test=collisions") && full_start_push == 0)
+      $error("u_fop was never full in a cycle with a start and a push");
+  end
+
+endmodule
+
+// clock of one bank: the gated clock rises at exactly the edges at which the
+// bank is selected, while scan_en is 0
+module vta_bank_clock_check (
+  input logic clk,
+  input logic scan_en,
+  input logic ce,
+  input logic macro_clk
+);
+
+  int   rises = 0;
+  logic selected = 1'bx;
+  logic judged = 1'b0;
+
+  always @(posedge macro_clk)
+    rises++;
+
+  always @(posedge clk)
+    selected = ce;
+
+  always @(negedge clk) begin
+    if (judged && scan_en === 1'b0 && !$isunknown(selected) && rises != int'(selected))
+      $error("bank clock rose %0d times at an edge with select %0d", rises, selected);
+    judged = 1'b1;
+    rises = 0;
+  end
+
+endmodule
+
+// A bank's read data may be used only in the cycle after a read. Every other
+// cycle sees a random word in place of it, unknown in a four-state simulator,
+// so that a consumer of held data fails.
+module vta_poison_word #(
+  parameter int WIDTH = 32
+) (
+  input  logic             clk,
+  input  logic             ce,
+  input  logic             we,
+  output logic             poisoned,
+  output logic [WIDTH-1:0] word
+);
+
+  initial poisoned = 1'b0;
+
+  always @(posedge clk) begin
+    poisoned <= !(ce === 1'b1 && we === 1'b0);
+`ifdef VERILATOR
+    for (int i = 0; i < WIDTH; i += 32)
+      word[i +: 32] <= $urandom;
+`else
+    word <= 'x;
+`endif
+  end
+
+endmodule
+
+// The word is released before the read of the edge lands, since it stays as
+// forced until the macro writes it again, and forced after the flops of the
+// edge have sampled.
+module vta_key_poison (
+  input logic clk,
+  input logic ce,
+  input logic we
+);
+
+  logic        poisoned;
+  logic [31:0] word;
+
+  vta_poison_word #(.WIDTH(32)) u_word (.clk, .ce, .we, .poisoned, .word);
+
+  always @(posedge clk)
+    if (ce === 1'b1 && we === 1'b0)
+      release vta_sram_key.rdata;
+
+  always @(poisoned)
+    if (poisoned)
+      force vta_sram_key.rdata = word;
+
+endmodule
+
+module vta_feat_poison (
+  input logic clk,
+  input logic ce,
+  input logic we
+);
+
+  logic         poisoned;
+  logic [255:0] word;
+
+  vta_poison_word #(.WIDTH(256)) u_word (.clk, .ce, .we, .poisoned, .word);
+
+  always @(posedge clk)
+    if (ce === 1'b1 && we === 1'b0)
+      release vta_sram_feat.rdata;
+
+  always @(poisoned)
+    if (poisoned)
+      force vta_sram_feat.rdata = word;
 
 endmodule
 
@@ -147,8 +264,36 @@ bind vta_merge vta_bank_check u_bank_check (
   .bank_addr (bank_addr)
 );
 
-bind vta_fop vta_fop_check #(.DEPTH(IFB_DEPTH)) u_bound_check (
-  .clk   (clk),
-  .rst_n (rst_n),
-  .valid (valid)
+bind vta_fop vta_fop_check #(.DEPTH(PLACES)) u_bound_check (
+  .clk         (clk),
+  .rst_n       (rst_n),
+  .valid       (valid),
+  .push        (push),
+  .issue_valid (issue_valid)
+);
+
+bind vta_sram_key vta_bank_clock_check u_clock_check (
+  .clk       (clk),
+  .scan_en   (scan_en),
+  .ce        (ce),
+  .macro_clk (macro_clk)
+);
+
+bind vta_sram_feat vta_bank_clock_check u_clock_check (
+  .clk       (clk),
+  .scan_en   (scan_en),
+  .ce        (ce),
+  .macro_clk (macro_clk)
+);
+
+bind vta_sram_key vta_key_poison u_poison (
+  .clk (clk),
+  .ce  (ce),
+  .we  (we)
+);
+
+bind vta_sram_feat vta_feat_poison u_poison (
+  .clk (clk),
+  .ce  (ce),
+  .we  (we)
 );
