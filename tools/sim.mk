@@ -17,7 +17,7 @@ sim: $(SIM_FILES)
 	  log=$(SIM_DIR)/$$run$(if $(SIM_START),.$(SIM_START)).log; \
 	  poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/cache \
 	    --timescale 1ns/1ps --top $(BENCH_TOP) $(SIM_START_OPTIONS) $(SIM_FILES) $$args > $$log 2>&1; rc=$$?; \
-	  last=$$(grep -v -e '^- ' -e '^$$' $$log | tail -n 1); \
+	  last=$$(grep -v -e '^- ' -e '^$$' -e '^FIGURE ' $$log | tail -n 1); \
 	  if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '^ERROR' $$log; then \
 	    passed=$$((passed + 1)); verdict=pass; \
 	  else \
