@@ -207,3 +207,80 @@ proc size_clock_tree { stage target sizes port_buffer } {
   }
   return $resized
 }
+
+# each macro with the clock gate of its own that drives its clk pin; anything
+# else in front of a macro's clock stops the flow
+proc bank_clock_gates { stage } {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![is_macro $inst] } {
+      continue
+    }
+    set pin [pin_of $inst clk]
+    if { $pin eq "NULL" || [$pin getNet] eq "NULL" } {
+      error "$stage: macro [$inst getName] has no connected clk pin"
+    }
+    set net [$pin getNet]
+    set driver [driver_iterm $net]
+    if { $driver eq "NULL" } {
+      error "$stage: the clk pin of macro [$inst getName] has no driver on [$net getName]"
+    }
+    set gate [$driver getInst]
+    if { ![is_clock_gate $gate] || [[$driver getMTerm] getName] ne "GCLK" } {
+      error "$stage: the clk pin of macro [$inst getName] is driven by [$gate getName]\
+        ([[$gate getMaster] getName]), not by a clock gate"
+    }
+    if { [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0 } {
+      error "$stage: clock gate [$gate getName] drives more than the clk pin of macro [$inst getName]"
+    }
+    lappend gates [list $inst $gate]
+  }
+  return $gates
+}
+
+# bank clock gates stepped up their sizes until the macro's clock pin meets
+# the target
+proc size_bank_clock_gates { stage target sizes } {
+  set resized {}
+  foreach entry [bank_clock_gates $stage] {
+    lassign $entry macro gate
+    set net [[pin_of $macro clk] getNet]
+    set slew [worst_sink_slew $net]
+    set before [[$gate getMaster] getName]
+    set index [lsearch -exact $sizes $before]
+    if { $index < 0 } {
+      error "$stage: clock gate [$gate getName] is a $before, which is not among $sizes"
+    }
+    if { $slew <= $target || $index == [llength $sizes] - 1 } {
+      continue
+    }
+    unset_dont_touch [get_cells [$gate getName]]
+    while { $slew > $target && $index < [llength $sizes] - 1 } {
+      incr index
+      replace_cell [get_cells [$gate getName]] [lindex $sizes $index]
+      set slew [worst_sink_slew $net]
+    }
+    set_dont_touch [get_cells [$gate getName]]
+    puts [format "%s: %s %s to %s, %s/clk at %.1f ps" $stage [$gate getName] $before [lindex $sizes $index] \
+      [$macro getName] $slew]
+    lappend resized $gate
+  }
+  return $resized
+}
+
+# the transition at every macro clock pin, and a stop if one is over the target
+proc check_bank_clocks { stage target } {
+  set over 0
+  foreach entry [bank_clock_gates $stage] {
+    lassign $entry macro gate
+    set slew [worst_sink_slew [[pin_of $macro clk] getNet]]
+    puts [format "%s: %s/clk at %.1f ps behind %s (%s)" $stage [$macro getName] $slew [$gate getName] \
+      [[$gate getMaster] getName]]
+    if { $slew > $target } {
+      incr over
+    }
+  }
+  if { $over > 0 } {
+    error "$stage: $over macro clock pins over the target of $target ps"
+  }
+}

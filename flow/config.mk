@@ -82,7 +82,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -max_s
 export CTS_TRANSITION_SHARE = 0.85
 export CLOCK_ROOT_PORTS = clk_core
 export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
-export MACRO_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
+# the stage reports give each macro clock pin's arrival against the registers this near it, in um
+export MACRO_CLOCK_REACH = 30
 export SCAN_ENABLE_LEAF_LOADS = 24
 export SCAN_ENABLE_LEAF_SPAN = 30
 export SCAN_ENABLE_BRANCH_LOADS = 16
@@ -121,6 +122,11 @@ export DECAP_CELLS = DECAPx10_ASAP7_75t_R 5.36 DECAPx6_ASAP7_75t_R 3.25 DECAPx4_
 # clock transition limit
 export CLOCK_SLEW_MARGIN = 5
 export CLOCK_DRIVER_SIZES = $(CTS_BUFFERS)
+# the bank clock gates, which drive only their macro's 25 fF clock pin, go up
+# these sizes instead; the largest RVT gate gives about 48 ps into that pin at
+# the slow corner, so the LVT and SLVT ones follow
+export BANK_CLOCK_GATE_SIZES = $(foreach size,1 2 3 4 5 6p67DC 8DC,ICGx$(size)_ASAP7_75t_R) \
+  ICGx8DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_SL
 export ECO_PORT_BUFFER = BUFx16f_ASAP7_75t_L
 
 # final

@@ -1,7 +1,6 @@
 source $::env(FLOW_SCRIPTS)/util.tcl
 source $::env(FLOW_SCRIPTS)/clock_util.tcl
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 
 # ungated leaf buffers of a clock, the buffers that drive register clock pins
@@ -22,19 +21,20 @@ proc ungated_leaves { port } {
   return $leaves
 }
 
-# macro clock pins on the register tree
-# Each bank gets two buffers of its own, driven from the net above the nearest
-# ungated leaf buffer's driver, so that it sits at the depth of the registers
-# around it without loading the nets that feed the leaves. The first stands
-# beside that driver and the second at the bank, whose clock pin takes 25 fF.
-set last_master [$db findMaster $::env(MACRO_CLOCK_BUFFER)]
+# bank clock gates on the register tree
+# Each gate's clock comes from a buffer of its own, driven from the net above
+# the nearest ungated leaf buffer's driver, so that it sits at the depth of
+# the registers around it without loading the nets that feed the leaves. The
+# buffer stands beside that driver and the gate at the bank, whose clock pin
+# takes 25 fF.
 set index 0
-foreach entry $::macro_clock_pins {
-  lassign $entry pin net_name
+foreach entry $::held_clock_gates {
+  lassign $entry macro gate net_name
   set port [source_port [$block findNet $net_name]]
   if { $port eq "" } {
     error "clock tree: no clock port behind $net_name"
   }
+  set pin [pin_of $macro clk]
   lassign [iterm_center $pin] x y
   set nearest NULL
   set distance 0
@@ -55,25 +55,20 @@ foreach entry $::macro_clock_pins {
     error "clock tree: $port has no ungated leaf buffer below a buffer"
   }
   set parent [[driver_iterm [[pin_of $nearest A] getNet]] getInst]
-  set first_master [$parent getMaster]
-  set first [odb::dbInst_create $block $first_master macro_clock_buffer_${index}_0]
-  set last [odb::dbInst_create $block $last_master macro_clock_buffer_${index}_1]
+  set first [odb::dbInst_create $block [$parent getMaster] macro_clock_buffer_${index}_0]
   set first_net [odb::dbNet_create $block macro_clock_${index}_0]
-  set last_net [odb::dbNet_create $block macro_clock_${index}_1]
   $first_net setSigType CLOCK
-  $last_net setSigType CLOCK
   [pin_of $first A] connect [[pin_of $parent A] getNet]
   [pin_of $first Y] connect $first_net
-  [pin_of $last A] connect $first_net
-  [pin_of $last Y] connect $last_net
-  $pin connect $last_net
+  [pin_of $gate CLK] connect $first_net
   set parent_box [$parent getBBox]
   $first setLocation [$parent_box xMin] [$parent_box yMin]
   $first setPlacementStatus PLACED
-  $last setLocation [expr { $x - [$last_master getWidth] / 2 }] [expr { $y - [$last_master getHeight] / 2 }]
-  $last setPlacementStatus PLACED
-  puts [format "clock tree: %s/clk under %s, beside %s, %.1f um away" [[$pin getInst] getName] \
-    [$parent getName] [$nearest getName] [microns $distance]]
+  set gate_master [$gate getMaster]
+  $gate setLocation [expr { $x - [$gate_master getWidth] / 2 }] [expr { $y - [$gate_master getHeight] / 2 }]
+  $gate setPlacementStatus PLACED
+  puts [format "clock tree: %s/clk gated by %s under %s, beside %s, %.1f um away" [$macro getName] \
+    [$gate getName] [$parent getName] [$nearest getName] [microns $distance]]
   incr index
 }
 detailed_placement
@@ -115,6 +110,28 @@ set clock_target [expr { $grade(clock_transition_ps) - $::env(CLOCK_SLEW_MARGIN)
 set sized [size_clock_tree "clock tree" $clock_target $::env(CLOCK_DRIVER_SIZES) ""]
 puts "clock tree: [llength $sized] clock drivers sized against a target of $clock_target ps"
 
+# The flow's buffer sizing leaves clock gates alone, so each bank gate steps
+# up its own sizes for the 25 fF of its pin. A larger gate is wider and moves
+# when legalized, which can take its pin over the target again, so the sizing
+# is repeated on the legal placement. The gates are then fixed where they
+# stand, as the root buffers are.
+set gates_sized {}
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  set resized [size_bank_clock_gates "clock tree" $clock_target $::env(BANK_CLOCK_GATE_SIZES)]
+  if { [llength $resized] == 0 } {
+    break
+  }
+  lappend gates_sized {*}$resized
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "clock tree: [llength [lsort -unique $gates_sized]] bank clock gates sized against a target of $clock_target ps"
+foreach entry $::held_clock_gates {
+  set gate [lindex $entry 1]
+  $gate setPlacementStatus FIRM
+  set_dont_touch [get_cells [$gate getName]]
+}
+
 # setup at the slow corner and hold at the fast one, on the built tree
 puts "clock tree: before repair"
 report_check_types -max_delay -min_delay -max_slew -max_capacitance
@@ -138,6 +155,7 @@ foreach port $::env(CLOCK_ROOT_PORTS) {
 }
 
 estimate_parasitics -placement
+check_bank_clocks "clock tree" $clock_target
 source $::env(FLOW_SCRIPTS)/report_stage.tcl
 report_stage "clock tree"
 report_clock_skew

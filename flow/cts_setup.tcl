@@ -42,19 +42,18 @@ foreach port $::env(CLOCK_ROOT_PORTS) {
   set_dont_touch [get_cells [$buffer getName]]
 }
 
-# macro clock pins off the net
+# bank clock gates off the net
 # The tree builder would put the eight banks on a tree of their own, clocked
-# well before the registers. The pins join the register tree after it is built.
-set ::macro_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if { ![is_macro $inst] } {
-    continue
+# well before the registers. Each bank's clock pin is driven by a gate of its
+# own, whose clock input joins the register tree after it is built.
+set ::held_clock_gates {}
+foreach entry [bank_clock_gates "clock tree"] {
+  lassign $entry macro gate
+  set clock [pin_of $gate CLK]
+  if { [$clock getNet] eq "NULL" || [source_port [$clock getNet]] eq "" } {
+    error "clock tree: clock gate [$gate getName] of macro [$macro getName] has no clock from a clock port"
   }
-  set pin [pin_of $inst clk]
-  if { $pin eq "NULL" || [$pin getNet] eq "NULL" } {
-    error "clock tree: macro [$inst getName] has no connected clk pin"
-  }
-  lappend ::macro_clock_pins [list $pin [[$pin getNet] getName]]
-  $pin disconnect
+  lappend ::held_clock_gates [list $macro $gate [[$clock getNet] getName]]
+  $clock disconnect
 }
-puts "clock tree: [llength $::macro_clock_pins] macro clock pins held off the tree"
+puts "clock tree: [llength $::held_clock_gates] bank clock gates held off the tree"

@@ -28,6 +28,14 @@ set sizes $::env(CLOCK_DRIVER_SIZES)
 set resized [size_clock_tree eco $target $sizes $::env(ECO_PORT_BUFFER)]
 puts "eco: [llength $resized] clock buffers added or resized against a target of $target ps"
 
+# a bank gate that is resized leaves its fixed place to be legalized again
+set gates_sized [size_bank_clock_gates eco $target $::env(BANK_CLOCK_GATE_SIZES)]
+puts "eco: [llength $gates_sized] bank clock gates resized against a target of $target ps"
+foreach gate $gates_sized {
+  $gate setPlacementStatus PLACED
+}
+set resized [concat $resized $gates_sized]
+
 if { [llength $resized] > 0 } {
   # legalize the resized cells alone, with the fillers out of the way
   remove_fillers
@@ -41,6 +49,9 @@ if { [llength $resized] > 0 } {
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach gate $gates_sized {
+    $gate setPlacementStatus FIRM
   }
   check_placement
 
@@ -72,6 +83,8 @@ if { [llength $resized] > 0 } {
   check_placement
   extract_routed 5_4_eco_final
 }
+
+check_bank_clocks eco $target
 
 # decap cells come only from the stage before detailed routing
 set late_decaps 0

@@ -8,5 +8,6 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 report_stage "final"
+report_bank_timing "final"
 
 report_clock_layers $::env(REPORTS_DIR)/clock_layers.rpt $grade(clock_layers) $::env(CLOCK_PIN_ACCESS_REACH)

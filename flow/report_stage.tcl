@@ -26,12 +26,15 @@ proc report_stage { title } {
     exec head -n 30 $limits >@ stdout
   }
 
-  # clock pins of macros against the mean of the registers, at each corner
+  # clock pins of macros against the mean of the registers, and of the
+  # registers within MACRO_CLOCK_REACH of the pin, at each corner
   set block [ord::get_db_block]
+  set reach [dbu $::env(MACRO_CLOCK_REACH)]
   foreach corner {slow fast} {
     set sum 0.0
     set count 0
     set macros {}
+    set registers {}
     foreach inst [$block getInsts] {
       if { [is_flop $inst] } {
         set pin [get_pins -quiet "[$inst getName]/CLK"]
@@ -48,20 +51,88 @@ proc report_stage { title } {
         continue
       }
       if { [is_macro $inst] } {
-        lappend macros [$inst getName] $arrival
+        lappend macros $inst $arrival
       } elseif { [source_port [[pin_of $inst CLK] getNet]] eq "clk_core" } {
         set sum [expr { $sum + $arrival }]
         incr count
+        lappend registers [concat [iterm_center [pin_of $inst CLK]] $arrival]
       }
     }
     set mean [expr { $count ? $sum / $count : 0.0 }]
     set offsets {}
-    foreach {name arrival} $macros {
+    set near_offsets {}
+    set slews {}
+    foreach {inst arrival} $macros {
       lappend offsets [format %+.1f [expr { $arrival - $mean }]]
+      lassign [iterm_center [pin_of $inst clk]] x y
+      set near_sum 0.0
+      set near_count 0
+      foreach register $registers {
+        lassign $register register_x register_y register_arrival
+        if { abs($register_x - $x) + abs($register_y - $y) <= $reach } {
+          set near_sum [expr { $near_sum + $register_arrival }]
+          incr near_count
+        }
+      }
+      if { $near_count > 0 } {
+        lappend near_offsets [format "%+.1f (%d)" [expr { $arrival - $near_sum / $near_count }] $near_count]
+      } else {
+        lappend near_offsets "none near"
+      }
+      lappend slews [format %.1f [pin_slew [get_pins "[$inst getName]/clk"] $corner]]
     }
     puts [format "%s: %-4s clk_core register mean %.1f ps over %d registers, macros %s" \
       $title $corner $mean $count [join $offsets " "]]
+    puts [format "%s: %-4s macro clock pins against the registers within %s um: %s" \
+      $title $corner $::env(MACRO_CLOCK_REACH) [join $near_offsets ", "]]
+    puts [format "%s: %-4s macro clock pin transitions %s ps" $title $corner [join $slews " "]]
   }
+}
+
+# worst rising or falling transition at a pin in one corner
+proc pin_slew { pin corner } {
+  with_output_to_variable text { report_slews -scenes $corner -digits 3 $pin }
+  set values [regexp -all -inline {[0-9.]+:([0-9.]+)} $text]
+  if { [llength $values] == 0 } {
+    error "no transition reported at [get_full_name $pin]: $text"
+  }
+  set worst 0.0
+  foreach {-> value} $values {
+    set worst [expr { max($worst, $value) }]
+  }
+  return $worst
+}
+
+# worst slack of the paths to some pins, or from some to others
+proc worst_path_slack { side corner args } {
+  set paths [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack {*}$args]
+  if { [llength $paths] == 0 } {
+    return "none"
+  }
+  format %.1f [get_property [lindex $paths 0] slack]
+}
+
+# setup at the bank gates' enables, of the key scan's path from the key
+# banks' read data to them, and hold at the macro inputs
+proc report_bank_timing { title } {
+  set enables {}
+  set holds {}
+  set key_clocks {}
+  set key_enables {}
+  foreach entry [bank_clock_gates $title] {
+    lassign $entry macro gate
+    set enable [get_pins "[$gate getName]/ENA"]
+    lappend enables [worst_path_slack max slow -to $enable]
+    lappend holds [worst_path_slack min fast -to [get_pins "[$macro getName]/*"]]
+    if { [[$macro getMaster] getName] eq "fakeram7_256x32" } {
+      lappend key_clocks [get_pins "[$macro getName]/clk"]
+      lappend key_enables $enable
+    }
+  }
+  puts "$title: slow setup slack at the bank gate enables [join $enables " "] ps"
+  puts "$title: slow setup slack from the key banks to their gate enables\
+    [worst_path_slack max slow -from $key_clocks -to $key_enables] ps"
+  puts "$title: fast hold slack at the macro inputs [join $holds " "] ps"
 }
 
 # rising clock arrival at a pin in one corner, midway between early and late

@@ -74,3 +74,18 @@ foreach inst [$block getInsts] {
 }
 catch { source $::env(FLOW_SCRIPTS)/check_supply.tcl } message
 puts "result: $message"
+
+# a buffer between key bank 2 and its clock gate
+source $::env(FLOW_SCRIPTS)/util.tcl
+source $::env(FLOW_SCRIPTS)/clock_util.tcl
+set macro [$block findInst {g_bank[2].u_key_bank.u_macro}]
+set clock [pin_of $macro clk]
+set gate_net [$clock getNet]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] case_clock_buffer]
+set buffer_net [odb::dbNet_create $block case_clock_net]
+$clock disconnect
+[pin_of $buffer A] connect $gate_net
+[pin_of $buffer Y] connect $buffer_net
+$clock connect $buffer_net
+catch { bank_clock_gates "clock tree" } message
+puts "result: $message"
