@@ -168,6 +168,25 @@ module vta_bank_clock_check (
 
 endmodule
 
+// feature banks while the core is held in reset: no merge or drain read runs
+// then, so none is selected once the reset has acted at an edge. The key
+// banks take the init sweep's writes in reset.
+module vta_reset_bank_check (
+  input logic       clk,
+  input logic       rst_n,
+  input logic [3:0] feat_ce
+);
+
+  logic held = 1'b0;
+
+  always @(posedge clk) begin
+    if (held && rst_n === 1'b0 && feat_ce !== 4'd0)
+      $error("feature banks %b selected in reset", feat_ce);
+    held = rst_n === 1'b0;
+  end
+
+endmodule
+
 // A bank's read data may be used only in the cycle after a read. Every other
 // cycle sees a random word in place of it, unknown in a four-state simulator,
 // so that a consumer of held data fails.
@@ -296,4 +315,10 @@ bind vta_sram_feat vta_feat_poison u_poison (
   .clk (clk),
   .ce  (ce),
   .we  (we)
+);
+
+bind vta vta_reset_bank_check u_reset_bank_check (
+  .clk     (clk_core),
+  .rst_n   (rst_n),
+  .feat_ce (feat_ce)
 );
