@@ -22,7 +22,8 @@ Units and pipeline
 
 Each unit is one module or a few, one module per file. The SRAMs, clock gates
 and synchronizers sit behind the wrappers ``vta_sram_key``,
-``vta_sram_feat``, ``vta_icg``, ``vta_sync`` and ``vta_reset_sync``.
+``vta_sram_feat``, ``vta_icg``, ``vta_sync`` and ``vta_reset_sync``. Each
+bank wrapper also holds the clock gate of its macro (see `Clock gating`_).
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +39,9 @@ and synchronizers sit behind the wrappers ``vta_sram_key``,
      - 1
    * - Pose transform (``vta_pose``)
      - Nine products of a signed 16-bit coefficient and an 8-bit
-       coordinate, each formed from the coordinate's two 4-bit halves, three
-       sums with translation and rounding, range check. Prior voxels only.
+       coordinate, each formed from the coordinate's two 4-bit halves, a
+       carry-save reduction per axis with translation and rounding, the add
+       of the upper bits, range check. Prior voxels only.
      - 3
    * - Hash and bank issue (``vta_issue``)
      - 10-bit hash, the probe queue, one row address per bank for a window
@@ -52,8 +54,8 @@ and synchronizers sit behind the wrappers ``vta_sram_key``,
        window, makes the claim.
      - 1 per window
    * - Feature operation queue (``vta_fop``)
-     - One queue of IFB_DEPTH operations in claim order, ordered per bank.
-       Starts one operation per cycle on the feature bus.
+     - One queue of min(IFB_DEPTH, 5) operations in claim order, ordered
+       per bank. Starts one operation per cycle on the feature bus.
      - 1
    * - Merge (``vta_merge``, one per feature bank)
      - Reads the slot, takes the channel maximum and writes back in the next
@@ -105,6 +107,43 @@ edge, and bank issue and the compare read them from there. Every voxel in the
 probe queue holds an entry, so the queue can never overflow and the
 transform needs no hold logic.
 
+Each stage of the transform has a clock gate of its own, opened by the
+stage's valid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 60 32
+
+   * - Edge
+     - Work
+     - Registered
+   * - 1
+     - The 18 half products, each of a 16-bit coefficient (rotation) and a
+       4-bit half of a coordinate.
+     - 18 half products of 20 bits, entry, age
+   * - 2
+     - Per axis, eight operands sign-extended to 27 bits (three low half
+       products, three high half products shifted left by 4, the
+       translation and the rounding constant 2^13) are reduced by six 3:2
+       compressors to a sum word S and a carry word C, modulo 2^27. The
+       carry out of S[13:0] + C[13:0] is formed beside them.
+     - Per axis S[26:14], C[26:14] and that carry (81 bits in all), entry,
+       age
+   * - 3
+     - Per axis, bits 26 to 14 of the total are S[26:14] + C[26:14] plus
+       the carry. The voxel is in range if bits 26 to 22 are zero on every
+       axis, and its moved key is bits 21 to 14.
+     - Moved key, in-range mark, age, expired mark, entry
+
+The rotation is read at edge 1 and the translation at edge 2, from the
+active pose. Each half product is at most 2^15 x 15 in magnitude, so each
+axis total lies below 3 x 2^15 x 255 + 2^23 + 2^13 < 2^26 and a 27-bit word
+in two's complement holds it. The total is therefore S + C modulo 2^27, and
+its bits 26 to 14 are S[26:14] + C[26:14] plus the carry out of
+S[13:0] + C[13:0], modulo 2^13. The second stage has no carry-propagate
+adder but the 14-bit carry, and the third only the 13-bit add, so neither
+holds the deep adders that two sums and their join would need.
+
 A drained slot is read from its feature bank (edge f), captured beside its
 bank (f+1), selected and carried east (f+2) and registered at the east edge
 (f+3), which meets the limit of 4 cycles. The RTL asserts this latency for a
@@ -137,10 +176,35 @@ in one cycle. The probe bound of 8 slots is two windows.
      - fakeram7_256x256
      - 32 INT8 channels of the slot, channel c in bits 8c+7 to 8c
 
-All eight macros are single-port and do one read or one write per cycle. The
-kit's model gives an unknown word on rd_out after a cycle with ce_in low and
-the old word in a write cycle, so read data is used only in the cycle after
-its read, and anything that must survive longer is registered.
+All eight macros are single-port and do one read or one write per cycle.
+Each macro's clock passes a gate that its select (ce_in) opens, so a bank
+sees a clock edge only in a cycle in which it is selected. Its read data
+then holds the last word read, or after a write the old word of the written
+row, until the next selected edge. Read data is used only in the cycle after
+its read, and anything that must survive longer is registered. These are
+its consumers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Consumer
+     - Read data used
+   * - Key compare
+     - The key words of a window, in the cycle after bank issue reads them
+   * - Drain key scan
+     - The key words of a row, in the cycle after its read, to form the
+       clear selects or the read of the next row
+   * - Merge
+     - The slot's features, in the write cycle that follows the merge's read
+   * - Drain capture
+     - The slot's features, in the cycle after the drain's feature read
+
+``make bench`` replaces each bank's read data by a random word in every
+cycle that does not follow a read of that bank (an unknown word in the
+four-state simulator), so a consumer of held data fails. A drain that uses
+its key words one cycle late, with no bank access between, fails every run
+with it, and passes 9 of the 12 runs without it.
 
 Key write queues and claims
 ---------------------------
@@ -200,28 +264,29 @@ Feature operations
 The feature banks are read for merges and drains and written for merges and
 inserts. A claim pushes one feature operation, holding the bank, the row,
 the kind (insert or merge) and the in-flight entry, into one collapsing queue
-of IFB_DEPTH places in claim order. An operation waits only for the older
+of min(IFB_DEPTH, 5) places in claim order. An operation waits only for the older
 operations of its own bank, so the queue acts as one queue per bank, and of
 the bank heads that can start, the oldest starts. One operation starts per
 cycle, because one feature bus carries the features from the in-flight
 buffer to the channel registers of the four merge units. Claims come at most
 one per cycle, so one start per cycle keeps up with them.
 
-Every queued operation holds an in-flight entry, so the queue can never be
-full. Bank issue needs no count of feature-queue places, and the compare
-stage never stalls. No key word is therefore used after the cycle that
-follows its read, and the compare stage has no register to hold its key
-words.
+Every queued operation holds an in-flight entry, and the pipeline bounds the
+queue further, to five operations (below). The queue has min(IFB_DEPTH, 5)
+places, five at IFB_DEPTH = 7, so a push always finds a place. Bank issue
+needs no count of feature-queue places, and the compare stage never stalls.
+No key word is therefore used after the cycle that follows its read, and the
+compare stage has no register to hold its key words.
 
-The queue never holds more than five operations. With n operations queued
-in cycle c, three rules of the pipeline bound n:
+With D = IFB_DEPTH and n operations queued in cycle c, three rules of the
+pipeline bound n:
 
 1. An operation started in cycle c writes in cycle c+1, and its entry can
    take a new voxel at the edge of that write. A voxel is claimed at the
    third edge after its acceptance at the earliest (a current voxel), so
    the entry's next operation is queued from cycle c+5 on. The entries whose
    operations started in cycles c-4 to c-1 hold none of the n, and with s
-   such starts n is at most 7 - s.
+   such starts n is at most D - s.
 2. The oldest queued operation is held back only if it is a merge and its
    bank writes another row, and a bank writes only in the cycle after one of
    its operations started. A cycle with a queued operation and no start
@@ -229,18 +294,26 @@ in cycle c, three rules of the pipeline bound n:
 3. Claims come at most one per cycle, so n rises by at most one from one
    cycle to the next.
 
-If n were 6 in cycle c, rule 1 would allow at most one start in cycles c-4
-to c-1, and by rule 3 at least two operations were queued in each of them.
-Three of those four cycles would then have no start, and two of them would
-be adjacent, which rule 2 excludes. Five is reached when merges to one bank
-at rows other than the one being written start only every other cycle while
-claims arrive every cycle. The collisions run of the testbench reaches it.
+For D of 6 or 7, if n were 6 in cycle c, rule 1 would allow at most D - 6
+starts in cycles c-4 to c-1, so at most one, and by rule 3 at least two
+operations were queued in each of them. Three of those four cycles would
+then have no start, and two of them would be adjacent, which rule 2
+excludes. For D of 5 or less, n is at most D, because every queued
+operation holds an entry. Five is reached when merges to one bank at rows
+other than the one being written start only every other cycle while claims
+arrive every cycle.
 
-Places 5 and 6 of the queue, the sixth and seventh, are therefore never
-filled, and their registers and selects serve no function. The RTL keeps
-IFB_DEPTH places. A later release can give the queue five places at
-IFB_DEPTH = 7, which removes 30 flops. ``make bench`` asserts the bound of
-five in every cycle of every run.
+The queue is then full, and in every other cycle it takes a push while one
+of its operations starts. The push finds its place after the started
+operation has left and the queue has collapsed, so the queue holds
+n - started + pushed operations after the edge, never more than five. The
+RTL asserts that every push finds a place (``a_room``). ``make bench``
+asserts the bound of five in every cycle of every run, and counts the cycles
+in which the full queue starts an operation and takes a push. The collisions
+run reaches 714 such cycles (``make bench`` at commit 5eb4dde) and fails if
+it reaches none. The other runs reach none. The bench builds the design at
+IFB_DEPTH = 7 only, so the other depths rest on the derivation. At depth 7
+five places need 30 flops fewer than seven.
 
 Merge
 -----
@@ -450,7 +523,9 @@ for a prior voxel (see `Units and pipeline`_).
 
 The table compares these estimates with the cycle model (*Table models*,
 section *Cycle model*, key write queues of 4) and, at the depth in use, with
-the workload run of the testbench.
+the workload run of the testbench. Both are from ``make cycle-model`` and
+``make bench`` at commit 5eb4dde. They equal the figures of release 1.0.1,
+because neither the residences nor the issue rules changed since.
 
 .. list-table::
    :header-rows: 1
@@ -527,14 +602,14 @@ Clocks, resets and modes
    * - clk_core
      - 1.25 ns func, 10 ns shift and capture
      - 35 ps, 8 ps
-     - 8,626
+     - 8,548
    * - pclk
      - 10 ns
      - 300 ps, 8 ps
      - 78
 
 The flops are counted by the clock that reaches them in the placed design
-of ``make place`` at commit 304d3d2.
+of ``make place`` at commit 5eb4dde.
 
 The two clocks are asynchronous. Three groups of signals cross between them:
 the bridge request with its held address, data, direction and sequence
@@ -558,9 +633,10 @@ asynchronous reset. Datapath flops (entry features and probe fields,
 transform, probe and feature queue contents, key write queue rows and words,
 channel and forwarding registers, drain captures, the core's read-data
 register) have no reset. Only their valid bits are reset. While a domain is
-in reset, its synchronized reset forces every clock gate of that domain on,
-so that gated flops see the edges that reset them. The minimum reset lengths
-in *VTA ports and registers* follow from this. The synchronizer takes 2 to 3
+in reset, its synchronized reset forces every register clock gate of that
+domain on, so that gated flops see the edges that reset them. The bank
+clock gates are not forced on (see `Clock gating`_). The minimum reset
+lengths in *VTA ports and registers* follow from this. The synchronizer takes 2 to 3
 of the 32 clk_core cycles and the rest are margin for the gated flops. The 4
 pclk cycles let the pclk side see every core reset. With test_mode = 1 each
 reset comes straight from its pin.
@@ -577,16 +653,33 @@ wide data load only when they take new data.
 A gated flop loads only at a rising edge of clk_core. ``make bench`` checks
 this for the feature and probe fields of every in-flight entry.
 
+Each bank wrapper has a gate in front of its macro's clock pin, enabled by
+the bank's select (ce) of the same cycle. A macro's clock pin draws its
+energy at every edge, selected or not, about 2.16 mW per bank at 800 MHz
+and TT, or 17.26 mW of the workload's 54.46 mW (sign-off run signoff-6,
+power by instance). In the window of that run the key banks are selected in
+about 70% of cycles and the feature banks in about 18%. With tiles back to
+back the key banks' share is higher, at least 80% of the standard tile. At
+70% a key bank's clock pin still draws about 1.5 mW. At these shares the
+gates save about 9.7 mW (estimate). No power run has been made with them.
+
+Reset does not force the bank gates on. Their enable is the select alone,
+because a bank holds no state that a reset clears (the init sweep clears the
+key banks by selected writes), and no register depends on a bank edge in
+reset. ``make bench`` checks that each bank's gated clock rises at exactly
+the edges at which the bank is selected, while scan_en is 0. A gate with its
+enable tied to 1 or inverted fails every run.
+
 Scan
 ----
 
 Every flop except those of the reset synchronizers is on one of 16 chains.
-Chains 0 to 14 are on clk_core with 574 to 576 flops each, and chain 15 is
+Chains 0 to 14 are on clk_core with 569 to 571 flops each, and chain 15 is
 on pclk with 74 flops, so no chain changes clock. No chain ends on the first
 stage of a synchronizer. The chains are stitched by location after the first
 global placement. In shift mode both clocks run at 10 ns (100 MHz), and a
-load of the longest chain, 576 flops, takes 5.76 us. The chain lengths are
-those of the scan stitch in ``make place`` at commit 304d3d2, which leaves
+load of the longest chain, 571 flops, takes 5.71 us. The chain lengths are
+those of the scan stitch in ``make place`` at commit 5eb4dde, which leaves
 the six flops of the three reset synchronizers off the chains.
 
 Modes
@@ -771,9 +864,12 @@ while the throughput limit for that depth holds, and it is set to 7, its
 maximum. No function was added or cut to move the count.
 
 The table puts the plan's estimate beside the count of ``make synth-units``
-at commit ae6c00c, which synthesizes each module alone and counts the cells
+at commit 5eb4dde, which synthesizes each module alone and counts the cells
 under each instance. The eight macros are left out of the counts (the run
-reports 30,384 cells with them).
+reports 29,572 cells with them). Synthesis times each module against an
+estimate of the whole design, so a unit's count moves by a few hundred cells
+when another unit changes. With only the queue changed, for example, the
+transform's count went from 4,565 to 3,946 while its RTL stayed the same.
 
 .. list-table::
    :header-rows: 1
@@ -783,53 +879,53 @@ reports 30,384 cells with them).
      - The plan's estimate
      - Synthesized
      - Difference
-   * - Input stage and in-flight buffer (``vta_in`` 382, ``vta_ifb`` 3,492)
+   * - Input stage and in-flight buffer (``vta_in`` 380, ``vta_ifb`` 3,470)
      - 11,000
-     - 3,874
-     - -7,126
+     - 3,850
+     - -7,150
    * - Pose transform (``vta_pose``)
      - 6,000
-     - 4,565
-     - -1,435
+     - 4,056
+     - -1,944
    * - Hash, bank issue, claims and key write queues (``vta_issue``)
      - 4,000
-     - 2,788
-     - -1,212
+     - 2,743
+     - -1,257
    * - Key compare (``vta_compare``)
      - 1,500
-     - 797
-     - -703
+     - 801
+     - -699
    * - Feature operation queue (``vta_fop``)
      - none
-     - 829
-     - +829
+     - 571
+     - +571
    * - Four merge units with forwarding and channel registers
-       (``vta_merge`` of banks 0 to 3 with 2,091, 2,073, 2,078 and 2,106).
+       (``vta_merge`` of banks 0 to 3 with 2,131, 2,100, 2,072 and 2,071).
        The estimate also holds the drain captures.
      - 16,000
-     - 8,348
-     - -7,652
+     - 8,374
+     - -7,626
    * - Drain captures, selection and output (``vta_drain``)
      - 4,500
-     - 6,127
-     - +1,627
-   * - APB, bridge, registers and counters (``vta_apb`` 284, ``vta_regs``
-       2,579)
+     - 6,109
+     - +1,609
+   * - APB, bridge, registers and counters (``vta_apb`` 285, ``vta_regs``
+       2,571)
      - 4,000
-     - 2,863
-     - -1,137
+     - 2,856
+     - -1,144
    * - Tile control (``vta_ctrl``)
      - 1,000
      - 134
      - -866
-   * - Top level and core reset synchronizer
+   * - Top level, core reset synchronizer and the eight bank clock gates
      - none
-     - 51
-     - +51
+     - 70
+     - +70
    * - Total after synthesis
      - 48,000
-     - 30,376
-     - -17,624
+     - 29,564
+     - -18,436
    * - Hold buffers added by repair (about 2 per macro input, 1 per port
        input)
      - 3,050
@@ -837,7 +933,7 @@ reports 30,384 cells with them).
      -
 
 The plan's estimate has about 7,500 flops and 40,500 other cells. The design
-has 8,704 flops and 21,672 other cells, so the difference lies in the
+has 8,626 flops and 20,938 other cells, so the difference lies in the
 logic. The cell types that synthesis reports for each module show where.
 
 Input stage and in-flight buffer
@@ -853,12 +949,13 @@ Input stage and in-flight buffer
 Pose transform
    No product is formed whole. Each of the nine products is split into two
    products of the 16-bit coefficient and a 4-bit half of the coordinate, and
-   the 18 half products (360 flops) are added into two sums per axis, which
-   are joined once per axis. The transform has no 16 by 8 bit multiplier and
-   no adder that joins the halves of one product. Its arithmetic is 1,024
-   full adders and 50 majority cells. About 1,600 of its cells are inverters,
-   because the kit's full adder gives its sum and carry inverted and its flop
-   has only an inverted output.
+   the 18 half products (360 flops) are reduced per axis to a sum and a
+   carry word, of which bits 26 to 14 and the fraction's carry are kept (81
+   flops). The transform has no 16 by 8 bit multiplier and no adder that
+   joins the halves of one product. Its arithmetic is 1,074 full adders and
+   15 majority cells, and it has 488 flops. About 1,080 of its cells are
+   inverters, because the kit's full adder gives its sum and carry inverted
+   and its flop has only an inverted output.
 
 Hash, bank issue and key write queues
    Of the 644 flops, 608 are the key write queues (4 banks of 4 entries, each
@@ -873,9 +970,10 @@ Key compare
    four 24-bit key compares and the 16 row compares against the queued words.
 
 Feature operation queue
-   The estimate has no row for it. It holds 7 places of 15 bits (105 flops)
-   with the order per bank and the grant. The last two places are never
-   filled (see `Feature operations`_).
+   The estimate has no row for it. It holds 5 places of 15 bits (75 flops)
+   with the order per bank and the grant, the bound derived in `Feature
+   operations`_. With a place for each of the 7 entries it took 829 cells
+   (``make synth-units`` at commit 636e00c).
 
 Merge units
    Each unit has 534 flops (channel register 256, forwarding register 256,
@@ -905,14 +1003,18 @@ Tile control
    the in-flight buffer and every key write queue are empty, and holds
    nothing per voxel.
 
+Bank wrappers
+   Each of the eight holds its macro and the macro's clock gate, an ICGx1 in
+   synthesis, which the layout flow sizes up (see `Clock distribution`_).
+
 Synthesized as one netlist, with logic optimized across module borders, the
-design has 29,597 cells (``make synth`` at commit ae6c00c, and sign-off runs
-signoff-3 and signoff-5), 779 fewer than the sum of the units. The routed
-layout of the release has 60,504 standard cells, with taps, fill and decaps
-left out, so the layout flow adds about 30,900 cells to the synthesized
-netlist, of which the estimate counted only the 3,050 hold buffers. The
-classes of added cells are accounted for in the run record *Cells added by
-the layout*.
+design has 29,661 cells without the macros (``make synth`` at commit
+5eb4dde), 97 more than the sum of the units. Release 1.0.1 had 29,597. The
+routed layout of ``make final`` at the same commit has 58,613 standard
+cells, with taps, fill and decaps left out, so the layout flow adds about
+28,950 cells to the synthesized netlist, of which the estimate counted only
+the 3,050 hold buffers. The release 1.0 layout had 60,504. The classes of
+added cells are accounted for in the run record *Cells added by the layout*.
 
 The plan's cell area was estimated from the ASAP7 footprints, with a flop
 (DFFHQNx1) at 0.292 um2, a mean combinational cell at 0.090 um2 (an
@@ -926,11 +1028,10 @@ The hold buffers are counted for 1,232 macro inputs (266 on each feature bank,
 42 on each key bank) and 583 port inputs. The macros take
 4 x 33.25 x 84 + 4 x 8.36 x 42 = 12,576 um2.
 
-The floorplan script does not use this estimate. It adds up the cell area of
-the synthesized netlist, with every flop at the area of its scan flop, and
-sizes the core from that (see `Outline`_). The netlist above has 4,569.3 um2
-of cells, and each of its 8,704 flops grows by 0.0729 um2 (five sites) as a
-scan flop::
+The outline was not sized from this estimate but from the netlist frozen at
+RTL freeze, with every flop at the area of its scan flop, and it is held
+since (see `Outline`_). That netlist had 4,569.3 um2 of cells, and each of
+its 8,704 flops grows by 0.0729 um2 (five sites) as a scan flop::
 
    A_cells = 4,569.3 + 8,704 x 0.0729 = 5,203.8 um2
    A_core  = (12,576.5 + 5,203.8) / 0.52 = 34,193 um2
@@ -939,8 +1040,10 @@ scan flop::
 Rounded to the placement grid, the core is 227.070 um (4,205 sites) by
 150.660 um (558 rows), 34,210 um2 at 52.0%, and the die is 229.230 by
 152.820 um. These are the outline of route-4, signed off in run signoff-3,
-and the sizes in use. The sizes in `Floorplan`_ that follow from the plan's
-A_cells are the plan's.
+and the outline in use. The netlist of release 1.1 has 4,555.3 um2 of cells
+and 8,626 flops, 5,184.1 um2 with scan flops, and starts at 51.9% in that
+outline (floorplan step of ``make place`` at commit 5eb4dde). The sizes in
+`Floorplan`_ that follow from the plan's A_cells are the plan's.
 
 
 Floorplan
@@ -951,11 +1054,11 @@ Outline
 
 The die is a 3:2 rectangle with west and east as the short edges, and the
 core lies inside it with a margin of 1.08 um at every edge for pin access.
-The floorplan script sizes the core for 52% starting utilization of macros
-and cells. It adds up the cell area of the synthesized netlist, with every
-flop at the area of its scan flop, solves for the die height H at which the
-core area (1.5 H - 2.16) (H - 2.16) equals the area needed, and rounds the
-core up to whole rows and sites. The plan made the same derivation from its
+The core was sized at RTL freeze for 52% starting utilization of macros and
+cells. The cell area of the synthesized netlist, with every flop at the area
+of its scan flop, gave the die height H at which the core area
+(1.5 H - 2.16) (H - 2.16) equals the area needed, and the core was rounded
+up to whole rows and sites. The plan made the same derivation from its
 estimated A_cells::
 
    A_core = (12,576 + A_cells) / 0.52 = 35,835 um2
@@ -964,13 +1067,19 @@ estimated A_cells::
 This gave a planned core of 232.7 um (4,310 sites) by 154.4 um (572 rows),
 35,944 um2 at 51.8%, in a die of 234.9 by 156.6 um.
 
-The synthesized netlist has 5,203.8 um2 of cells with scan flops (see
-`Size`_), which gives H = 152.8 um. The core is 227.070 um (4,205 sites) by
-150.660 um (558 rows), 34,210 um2 at 52.0%, and the die is 229.230 by
+The netlist frozen at RTL freeze had 5,203.8 um2 of cells with scan flops
+(see `Size`_), which gave H = 152.8 um. The core is 227.070 um (4,205 sites)
+by 150.660 um (558 rows), 34,210 um2 at 52.0%, and the die is 229.230 by
 152.820 um, 35,030.9 um2. These are the figures printed by the floorplan
-step of ``make place`` at commit 304d3d2, and the outline of route-4. The
-locked limits hold the die area as a goal between 34,300 and 35,100 um2,
-around this 52% start of the frozen netlist.
+step of ``make place`` at commit 304d3d2, and the outline of route-4.
+
+That outline is held. The floorplan script takes it from CORE_SITES and
+CORE_ROWS in the flow settings, and stops if the netlist's starting
+utilization lies more than CORE_UTILIZATION_RANGE, one point, from 52%, in
+which case the outline must be sized again. The netlist of release 1.1
+starts at 51.9% (``make place`` at commit 5eb4dde). The locked limits hold
+the die area as a goal between 34,300 and 35,100 um2, around the 52% start
+of the frozen netlist.
 
 The macro row sets a lower bound on the width. The macros and channels take
 199.72 um (below) and the east column 9 um, and the west column must keep at
@@ -1151,7 +1260,9 @@ Static IR analysis confirms the pitches. The release run signoff-5 gives a
 drop of 1.10% on VDD and 1.14% on VSS, against the limit of 3% per rail
 (signoff-3, on route-4 with the halo at 2.0 um, gave 1.11% and 1.15%). The
 analysis uses 5 mW for each 256x256 macro and 1.5 mW for each 256x32 macro
-(26 mW together), and the cells' power from the workload run's activity.
+(26 mW together), the sign-off's fixed figures per macro from the locked
+limits, which the bank clock gates do not change, and the cells' power from
+the workload run's activity.
 
 Decoupling
 ----------
@@ -1164,6 +1275,10 @@ one cycle of the workload, with the banks' share of the power taken off,
 since each bank holds its own::
 
    C = (54.4 mW - 26.0 mW) / ((0.7 V)^2 x 800 MHz) = 72.4 pF
+
+The workload power is that of release 1.0.1, without the bank clock gates.
+The flow settings DECAP_WORKLOAD_MW and DECAP_MACRO_MW keep it until a power
+run with the gates exists.
 
 The kit's decap cells measure 0.56 fF (DECAPx1) to 5.36 fF (DECAPx10) in RVT
 at TT and 0.7 V (``make decap-cap``, from the kit's extracted netlists in the
@@ -1178,7 +1293,8 @@ The clock enters at the middle of the north edge. Above the leaf buffers it
 is routed on M7 (vertical) and M6 (horizontal) only, which puts the trunk
 down the middle of the die, short from the north entry. The macros' clock
 pins, at the top edge of every macro (mid-height of the band for key banks
-0 and 1), are balanced with the register tree. The port registers of the
+0 and 1), are driven by the bank clock gates, which are balanced with the
+register tree. The port registers of the
 west and east columns get short branches, because input hold at the fast
 corner grows with their insertion delay. pclk has its own small tree over
 the APB block.
@@ -1191,6 +1307,57 @@ wire from the pin to the tree's first level is driven by this buffer and not
 by the driver outside the block, which sees only the buffer's input. Without
 it, the net from the pin to the tree's root buffer reached 46.0 ps after
 routing in route-4, over the clock transition limit of 45 ps.
+
+The tree builder would put the eight banks on a tree of their own, clocked
+well before the registers, so each bank gate's clock input is held off the
+net while the tree is built. The flow stops there if a macro's clock pin is
+driven by anything but a clock gate that drives that pin alone. After the
+tree is built, each gate's clock input is driven by a buffer of its own, of
+the master of the driver of the ungated leaf buffer nearest the bank's
+clock pin, placed beside that driver and fed from the same net. The gate is
+placed at the bank's clock pin and fixed there, as the root buffer is. With
+P the arrival at the input of that driver, the macro's clock pin sees
+P + d_buffer + d_gate, and the registers around it P + d_driver + d_leaf.
+The target is that the two agree within the tree's skew bound of 25 ps.
+Release 1.0 had a second buffer where the gate now stands.
+
+The RTL's gate is an ICGx1, which gives about 290 ps into the 25 fF of a
+macro clock pin. The flow's buffer sizing (below) leaves clock gates alone,
+so each bank gate steps up its own sizes (BANK_CLOCK_GATE_SIZES: ICGx1 to
+ICGx5, ICGx6p67DC and ICGx8DC in RVT, then ICGx8DC in LVT and in SLVT) until
+its pin meets the same 40 ps. The largest RVT gate gives 40 to 42 ps on the
+estimated wires. A larger gate is wider and moves when it is legalized, so
+the sizing is repeated on the legal placement. The flow stops if any macro
+clock pin is over 40 ps after the tree's repair or after the ECO, which
+repeats the gate sizing on the extracted wires. The stage reports give each
+macro clock pin's transition and its arrival against the mean of the
+clk_core registers within 30 um of it (MACRO_CLOCK_REACH).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Routed layout, eight macro clock pins
+     - Buffer at the bank (commit 636e00c)
+     - Gate at the bank (commit 5eb4dde)
+   * - Driver at the pin
+     - BUFx16f
+     - ICGx8DC in LVT, all eight
+   * - Transition, slow corner
+     - 21.9 to 24.4 ps
+     - 32.7 to 34.0 ps
+   * - Transition, fast corner
+     - 12.9 to 15.6 ps
+     - 16.1 to 17.6 ps
+   * - Arrival against the registers within 30 um, slow corner
+     - -15.7 to +3.2 ps
+     - -5.8 to +5.5 ps
+   * - Arrival against the registers within 30 um, fast corner
+     - -5.9 to +3.1 ps
+     - -2.0 to +7.0 ps
+
+Both columns come from ``make final`` with FLOW_THREADS=4, the left one read
+from its layout by the stage report of commit 5eb4dde.
 
 After the tree is built and the transition limits are repaired, every clock
 net of clk_core and pclk, through buffers and clock gates, is timed on
@@ -1205,11 +1372,16 @@ between estimated and routed wires. The branch that crosses the macro band
 goes to BUFx24. In ``make cts`` at commit 304d3d2 it was the only driver
 sized, a BUFx12f north of pair B that feeds leaf buffers north of the band,
 in its channel and south of it. At BUFx24 its sinks reach 42.0 ps, and the
-worst clock sink after the tree's repair is at 43.3 ps.
+worst clock sink after the tree's repair is at 43.3 ps. In ``make final`` at
+commit 5eb4dde three leaf drivers were sized, and the leaves of the east
+column's output register still stood at up to 66.4 ps after the tree's
+repair and 47.9 ps after global routing, over the limit of 45 ps on
+estimated wires. Routed, the worst clock sink is at 39.5 ps and the ECO
+changes nothing.
 
 The ECO on the routed database reads the extracted wires at both corners
-and repeats the same sizing against the same 40 ps, so it is left with what
-routing alone changed. A clock pin whose own net is still over the target
+and repeats the same sizing, of the buffers and of the bank gates, against
+the same 40 ps, so it is left with what routing alone changed. A clock pin whose own net is still over the target
 and that has no root buffer gets a BUFx16f (ECO_PORT_BUFFER) under it. The
 cells that the ECO changes are placed again with every other cell locked,
 and their nets are routed again.
@@ -1268,6 +1440,45 @@ about 850 ps with setup and uncertainty (estimate). The row compares against
 the queued words and the order masks of the window run beside the read, from
 registered addresses and offset.
 
+Bank selects and read data
+--------------------------
+
+A bank's select ends at the macro's ce_in and at the enable of the bank's
+clock gate. The enable is timed at the gate's clock pin, one gate delay
+before the macro's clock pin, so it is needed d_gate earlier than ce_in. The
+macro's read data launches at its clock pin, P + d_buffer + d_gate, where it
+launched at P + d_buffer + d_last with the second buffer of release 1.0, so
+every read path starts d_gate - d_last later and hold at every macro input
+grows by the same. The one path that starts and ends at the banks is the
+drain's key scan, in which the key words of a row form the clear selects or
+the next row's read, and so the enables of the key banks' gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Routed layout
+     - Buffer at the bank (commit 636e00c)
+     - Gate at the bank (commit 5eb4dde)
+   * - Setup slack of the eight selects, slow corner
+     - 183.2 to 363.3 ps at ce_in
+     - 140.2 to 378.4 ps at the gate enables, 205.0 to 383.3 ps at ce_in
+   * - Key banks' read data to their selects, slow corner
+     - 234.0 ps to ce_in
+     - 245.4 ps to the gate enables, 307.3 ps to ce_in
+   * - Hold slack at the macro inputs, fast corner
+     - 16.6 to 31.8 ps
+     - 13.5 to 28.7 ps
+   * - Hold cells added by repair
+     - 5,559
+     - 4,733
+
+Both columns come from ``make final`` with FLOW_THREADS=4 and its cell
+census (``make cell-report``). The final report of the flow gives the right
+column's gate figures, and the same queries read the left column's from its
+layout. The hold cells are those of the whole layout, whose repair also
+differs elsewhere.
+
 Ports
 -----
 
@@ -1317,12 +1528,23 @@ them.
 RTL freeze
 ==========
 
-The RTL and its file list are frozen at commit 93b2fe8, the last change to
-``rtl/`` and ``design.json``. The routed layouts since then rebuild from
-that RTL. The bench's coverage, 99.8% of lines and 99.7% of branches in
-sign-off run signoff-3, is checked in continuous integration. A later change
-of function is made as an ECO on the frozen design, with its own sign-off
-configuration.
+The RTL and its file list were frozen at commit 93b2fe8, the last change to
+``rtl/`` and ``design.json`` of release 1.0. The routed layouts of that
+release rebuild from that RTL. The bench's coverage, 99.8% of lines and
+99.7% of branches in sign-off run signoff-3, is checked in continuous
+integration. A later change of function is made as an ECO on the frozen
+design, with its own sign-off configuration.
+
+For release 1.1 the freeze is lifted for three changes, each reviewed
+against this specification before the RTL changed (*VTA design review*,
+section *Release 1.1 changes*): the feature operation queue sized to its
+bound, the transform re-timed inside its three stages and the bank clock
+gates. None changes what is seen at the ports. Coverage, mutants and
+sign-off are redone on the changed RTL. At commit 5eb4dde the sign-off
+command's coverage and mutant checks pass, with 99.8% of lines and 99.7% of
+branches covered, and 29 of 30 mutants caught over all modules and 18 of 20
+in control logic, against 28 of 30 and 19 of 20 in release 1.0.1. The whole
+sign-off has not been run on the changed RTL.
 
 Risks
 =====
@@ -1359,3 +1581,7 @@ Risks
        stops if the west column falls below 12 um.
    * - Input hold at the west registers with a minimum input delay of 0.
      - Short clock branches to the port registers, hold buffers budgeted.
+   * - The kit's clock gates drive weakly, and the largest RVT gate gives
+       40 to 42 ps into a macro clock pin against a target of 40 ps.
+     - The flow steps each bank gate up to LVT and SLVT sizes, and stops if
+       a macro clock pin is over 40 ps after the tree or after the ECO.
