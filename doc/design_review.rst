@@ -205,3 +205,244 @@ unknown.
 The workload, overflow, range and pclk_reset runs, the last with an access in
 the first cycle after the pclk reset, cover the specification beyond these
 rows.
+
+
+Release 1.1 changes
+===================
+
+Release 1.1 changes the RTL in three places, each reviewed against the *VTA
+specification* before the RTL changed: the feature operation queue takes
+min(IFB_DEPTH, 5) places, the transform is re-timed inside its three stages,
+and each bank's clock passes a clock gate enabled by its select. Rows Q1 to
+Q8 come from the review of the first two, rows G1 to G7 from that of the
+gates. The runs named are those of commit 5eb4dde unless a row names
+another, and ``make bench`` and the four-state runs pass all 12 runs there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 31 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - Q1
+     - A fourth transform stage takes the one spare register that the
+       residence path allows, which is kept for the feature bus, and adds
+       about 55 cycles to the standard tile, while timing does not need it.
+     - serious
+     - The transform keeps three stages and the prior latency of 8. The
+       second stage reduces each axis to a sum and a carry word with 3:2
+       compressors and keeps their bits 26 to 14 with the fraction's carry,
+       and the third adds those 13 bits and checks the range.
+     - every bench run (``a_prior_latency`` 8, ``a_transform_latency`` 3,
+       the moved keys against the testbench's model), range and
+       pose_per_tile runs, workload run (tile_cycles 1,634)
+     - pass
+   * - Q2
+     - With a fourth stage, *VTA ports and registers* would state a prior
+       latency of 9.
+     - minor
+     - None needed, since the latency stays 8. That document has no
+       statement on the transform's stages.
+     - ``a_prior_latency`` in every bench run
+     - pass
+   * - Q3
+     - With a fourth stage, the throughput at depths 4 to 6 would need
+       restating.
+     - minor
+     - None needed, since the residence stays 8.
+     - ``make cycle-model``, unchanged
+     - pass
+   * - Q4
+     - With five places, merges at alternating rows of one bank keep the
+       queue full, and in every other cycle it must take a push while one
+       of its operations starts. A place sought before the collapse would
+       not exist.
+     - minor
+     - The push takes its place after the collapse, as the RTL did, so the
+       queue holds n - started + pushed operations, at most five. Stated in
+       *Feature operations*, with ``a_room`` kept.
+     - collisions run, which counts 714 cycles of a full queue with a start
+       and a push and fails if it counts none
+     - pass
+   * - Q5
+     - The bound of five was derived for IFB_DEPTH = 7 alone.
+     - minor
+     - Rule 1 is written for a depth D. At D of 5 or less every queued
+       operation holds an entry, at 6 and 7 the rules give five.
+     - the bound check in every bench run, at IFB_DEPTH = 7 only. Other
+       depths are not run.
+     - pass at depth 7
+   * - Q6
+     - A half product of -32768 and 15 reaches 2^15 x 15, which the note
+       called an upper bound that is never reached.
+     - minor
+     - The specification says at most 2^15 x 15.
+     - the specification's text
+     - pass
+   * - Q7
+     - The outline is held by the flow, and the changed netlist's area and
+       starting utilization were not given.
+     - minor
+     - *Outline* and *Size* state the held outline (4,205 sites by 558
+       rows, a stop beyond one point from 52%) and the new cell area.
+     - ``make place``: 5,184.1 um2 of cells with scan flops, 51.9%
+     - pass
+   * - Q8
+     - The RTL is frozen, and the freeze did not provide for these changes.
+     - minor
+     - *RTL freeze* lifts the freeze for release 1.1 for these changes, and
+       coverage, mutants and sign-off are redone.
+     - coverage and mutant runs of the sign-off command. The whole
+       sign-off has not been run.
+     - open
+   * - G1
+     - The macro's model gave an unknown word after an unselected edge.
+       With the gate the read data holds, so a consumer that wrongly reads
+       held data, such as a drain key scan that reads a row a cycle late,
+       would go unseen. The review's list of consumers missed the key scan.
+     - minor
+     - The rule that read data is used only in the cycle after its read is
+       stated with its four consumers. ``make bench`` replaces each bank's
+       read data by a random word in every cycle that does not follow a
+       read, and the four-state runs by an unknown word.
+     - every bench and four-state run. A scratch drain that uses its key
+       words a cycle late fails all 12 runs with it and 3 without it.
+     - pass
+   * - G2
+     - The select's endpoint moves to the gate's enable, one gate delay
+       earlier, read data launches that much later, and hold at the macro
+       inputs grows.
+     - minor
+     - The endpoints are stated in *Timing budgets*, and the final report
+       of the flow gives the setup slack at the gate enables, of the key
+       scan path into them and hold at the macro inputs.
+     - ``make final``: 140.2 to 378.4 ps at the enables, 245.4 ps on the
+       key scan path, 13.5 to 28.7 ps of hold, 4,733 hold cells against
+       5,559 at commit 636e00c
+     - pass
+   * - G3
+     - The gate drives its pin outside the flow's clock driver sizing, which
+       leaves clock gates alone, and the ECO repeats that sizing.
+     - minor
+     - The flow steps each gate up the kit's gate sizes by script at the
+       tree and in the ECO, and stops if a macro clock pin is over 40 ps
+       after either.
+     - ``make final``: eight ICGx8DC in LVT, 32.7 to 34.0 ps at the slow
+       corner and 16.1 to 17.6 ps at the fast one
+     - pass
+   * - G4
+     - The feature banks' clock pins lie under the mouths' soft blockages
+       and those of key banks 0 and 1 at mid-band, so a gate placed by the
+       placer could stand far from its pin.
+     - minor
+     - Each gate is placed and fixed at its pin and joined where the second
+       buffer's input was, so the pin arrives at P + d_buffer + d_gate. The
+       target is stated in *Clock distribution*.
+     - ``make final``: -5.8 to +5.5 ps against the registers within 30 um
+       at the slow corner
+     - pass
+   * - G5
+     - As Q8.
+     - minor
+     - As Q8.
+     - As Q8.
+     - open
+   * - G6
+     - The power figures behind the gates, and the decap sizing that
+       follows the workload power, were not stated.
+     - minor
+     - The specification gives 2.16 mW per bank and the selected shares of
+       signoff-6. The decap settings keep the release's power until a power
+       run with the gates exists.
+     - none yet. No power run has been made with the gates.
+     - open
+   * - G7
+     - Every other gate is forced on by reset, and the bank gates' exception
+       was not stated.
+     - minor
+     - *Clock gating* and *Resets* state that reset does not force the bank
+       gates on and that their enable is the select alone.
+     - every bench run, which checks that each bank's clock rises at
+       exactly its selected edges, core_reset run included
+     - pass
+
+The arithmetic of Q1 was also compared with that of release 1.0.1. A
+Verilator run of both transforms on 20 million random voxels and poses,
+of which 6.4 million were in range, found no difference, and a proof of one
+axis (Yosys ``sat``, 301 s) showed bits 26 to 14 equal to those of the single
+27-bit sum for every half product within 491,520 in magnitude and every
+translation. Both were run once for this review and are not kept in the
+build.
+
+For G1 and for the bank clock check, scratch copies of the RTL showed that
+the checks fail. A key bank wrapper with its gate's enable tied to 1, and a
+feature bank wrapper with it inverted, each fail all 12 runs of ``make
+bench`` on the bank clock check.
+
+The re-timing moved the transform's worst paths in synthesis as follows. The
+figures come from synthesis of the RTL at commits 636e00c and 5eb4dde with a
+copy of the synthesis script whose timing report is limited to each stage's
+registers, which is not kept. The report of ``make synth`` itself shows the
+same change: the second stage's ``low_sum[48]`` was the sixth of its 20
+worst endpoints at -53.5 ps, and after the change no endpoint of the second
+or third stage is among them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Paths into
+     - Commit 636e00c
+     - Commit 5eb4dde
+   * - Second stage
+     - -53.5 ps, 29 cells (``u_regs.trans_active`` to ``u_pose.low_sum``)
+     - +307.8 ps, 17 cells (``u_pose.low_product`` to
+       ``u_pose.sum_fraction_carry``)
+   * - Third stage
+     - -13.2 ps, 26 cells (``u_pose.high_sum`` to ``u_pose.result_in_range``)
+     - +49.9 ps, 29 cells (``u_pose.carry_high`` to
+       ``u_pose.result_in_range``)
+   * - First stage, unchanged RTL
+     - -49.3 ps, 32 cells
+     - -73.5 ps, 25 cells
+
+In the routed layouts of ``make final`` the worst slack at the slow corner
+into the second stage went from +21.5 to +250.8 ps and into the third from
++23.2 to +130.5 ps, while the first stage's went from +46.3 to +28.0 ps and
+is now the worst path of the design at that corner.
+
+The sign-off command's mutant check on the changed RTL (``--only
+mutants,coverage``) catches 29 of 30 mutants over all modules and 18 of 20 in
+control logic, against 28 of 30 and 19 of 20 in release 1.0.1. Its bench
+runs without the unit checks of ``make bench``. Three mutants survive it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Mutant
+     - Change
+     - Unit check
+   * - 15
+     - The clock into the probe-field gate of in-flight entry 0 inverted, so
+       those flops load at falling edges.
+     - Caught by the gated-register check of ``make bench`` in every run.
+   * - 93
+     - The drain's hold read taken with r_valid stuck at 1, which selects
+       feature bank 0 while the core is held in reset.
+     - Caught in all 12 runs by the check that no feature bank is selected
+       while the core is held in reset, added for it.
+   * - 106
+     - A feature bank's address follows a merge that takes the forwarding
+       register, in cycles in which the bank is not selected.
+     - None. The address of an unselected bank is no rule of the design, so
+       no sound check can tell it. ``make bench`` passes with it.
+
+Mutant 22 of release 1.0.1 sat in the queue's sixth and seventh places and
+is gone with them. The draw's mutant 22 now lies in the fifth place, and the
+collisions run catches it. For the unit checks the mutants were applied to
+scratch copies of the RTL.
