@@ -24,6 +24,11 @@ export CORE_ASPECT_RATIO = 0.6667
 export CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+# SDFHx1 reaches the 75 ps limit at 4.1 fF at the slow corner and SDFHx4 at
+# 16.5 fF, and SDFHx4 is no slower from clock to output. The outline counts
+# each flop at its own drive, so the stronger flops leave it as it is.
+export SCAN_STRONG_LOADS = 2
+export SCAN_STRONG_FLOP = SDFHx4
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -20,6 +20,7 @@ foreach inst $reset_flops {
 
 # replace each flop by its scan twin, under the same name and on the same nets
 set swapped 0
+set strong 0
 set inverted 0
 foreach inst [$block getInsts] {
   set twin [scan_twin [[$inst getMaster] getName]]
@@ -33,6 +34,20 @@ foreach inst [$block getInsts] {
       dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
     }
   }
+
+  # A flop whose output has several loads takes the strongest scan flop. The
+  # weakest one reaches the transition limit at a few loads, and placement,
+  # which may not size scan flops, builds a buffer tree behind it instead.
+  if { [dict exists $nets QN] && ![dict exists $nets Q] } {
+    set net [dict get $nets QN]
+    set loads [expr { [llength [$net getITerms]] - 1 + [llength [$net getBTerms]] }]
+    if { $loads >= $::env(SCAN_STRONG_LOADS) } {
+      regexp {_(ASAP7_75t_\w+)$} $twin -> flavor
+      set twin $::env(SCAN_STRONG_FLOP)_$flavor
+      incr strong
+    }
+  }
+
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block [$db findMaster $twin] $name]
   foreach pin {CLK D QN} {
@@ -53,4 +68,5 @@ foreach inst [$block getInsts] {
     incr inverted
   }
 }
-puts "scan: $swapped flops replaced by scan flops, $inverted of them with an inverter on Q"
+puts "scan: $swapped flops replaced by scan flops, $strong of them by $::env(SCAN_STRONG_FLOP)\
+  for $::env(SCAN_STRONG_LOADS) loads or more, $inverted with an inverter on Q"
