@@ -45,7 +45,9 @@ if {$grouping eq "across"} {
 read_rtl -top $top -ignore_assertions $rtl_files
 
 # constraints in func, reading the grade and the port budget helper. Each read
-# opens one more folder to the confined constraints reader.
+# opens one more folder to the confined constraints reader. gatesyn builds the
+# same netlist for any transition limit up to 101 ps, so the grade's 75 ps does
+# not steer its sizing and 3,213 nets stay over it for layout to repair.
 set ::VTA_MODE func
 set ::env(VTA_GRADE) [file normalize $grade_dir/grade.tcl]
 read_sdc -read_dir /opt/signoff /opt/signoff/sdc.tcl
