@@ -589,6 +589,13 @@ load of the longest chain, 576 flops, takes 5.76 us. The chain lengths are
 those of the scan stitch in ``make place`` at commit 304d3d2, which leaves
 the six flops of the three reset synchronizers off the chains.
 
+A flop whose output has two loads or more becomes SDFHx4, the strongest scan
+flop, and every other flop keeps the drive that synthesis gave it. SDFHx1
+reaches the 75 ps transition limit at 4.1 fF at the slow corner, and the
+repair in global placement, which may not size scan flops, built buffer trees
+behind it. The change and its figures are in the run record *Drive strength
+of the scan flops*.
+
 Modes
 -----
 
@@ -941,6 +948,12 @@ Rounded to the placement grid, the core is 227.070 um (4,205 sites) by
 152.820 um. These are the outline of route-4, signed off in run signoff-3,
 and the sizes in use. The sizes in `Floorplan`_ that follow from the plan's
 A_cells are the plan's.
+
+Each flop is counted here at the scan flop of its own drive. The scan swap
+then gives the 5,093 flops with two loads or more the strongest scan flop
+(see `Scan`_; ``make place`` at commit 8767a1b), which adds 444.8 um2 after
+the outline is set, so placement starts at 53.3% and the outline stays as it
+is.
 
 
 Floorplan

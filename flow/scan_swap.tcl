@@ -36,8 +36,8 @@ foreach inst [$block getInsts] {
   }
 
   # A flop whose output has several loads takes the strongest scan flop. The
-  # weakest one reaches the transition limit at a few loads, and placement,
-  # which may not size scan flops, builds a buffer tree behind it instead.
+  # weakest one reaches the transition limit at a few loads, and the repair in
+  # global placement, which may not size scan flops, buffers it instead.
   if { [dict exists $nets QN] && ![dict exists $nets Q] } {
     set net [dict get $nets QN]
     set loads [expr { [llength [$net getITerms]] - 1 + [llength [$net getBTerms]] }]
