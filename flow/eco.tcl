@@ -7,6 +7,17 @@ source [grade_file]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+proc decap_count { block } {
+  set count 0
+  foreach inst [$block getInsts] {
+    if { [string match DECAP* [[$inst getMaster] getName]] } {
+      incr count
+    }
+  }
+  return $count
+}
+set routed_decaps [decap_count $block]
+
 # parasitics of the routed wires, for each corner
 define_process_corner -ext_model_index 0 X
 proc extract_routed { name } {
@@ -30,7 +41,13 @@ puts "eco: [llength $resized] clock buffers added or resized against a target of
 
 if { [llength $resized] > 0 } {
   # legalize the resized cells alone, with the fillers out of the way
-  remove_fillers
+  # The fillers are taken out by name, since the decap cells are spacers as
+  # well and remove_fillers would take them too.
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] in $::env(FILL_CELLS) } {
+      odb::dbInst_destroy $inst
+    }
+  }
   set locked {}
   foreach inst [$block getInsts] {
     if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0 } {
@@ -82,6 +99,9 @@ foreach inst [$block getInsts] {
 }
 if { $late_decaps > 0 } {
   error "eco: $late_decaps decap cells were placed as fill after routing"
+}
+if { [decap_count $block] != $routed_decaps } {
+  error "eco: [decap_count $block] decap cells left of the $routed_decaps that were routed"
 }
 
 report_stage "eco"
