@@ -682,6 +682,13 @@ load of the longest chain, 571 flops, takes 5.71 us. The chain lengths are
 those of the scan stitch in ``make place`` at commit 5eb4dde, which leaves
 the six flops of the three reset synchronizers off the chains.
 
+A flop whose output has two loads or more becomes SDFHx4, the strongest scan
+flop, and every other flop keeps the drive that synthesis gave it. SDFHx1
+reaches the 75 ps transition limit at 4.1 fF at the slow corner, and the
+repair in global placement, which may not size scan flops, built buffer trees
+behind it. The change and its figures are in the run record *Drive strength
+of the scan flops*.
+
 Modes
 -----
 
@@ -1044,6 +1051,12 @@ and the outline in use. The netlist of release 1.1 has 4,555.3 um2 of cells
 and 8,626 flops, 5,184.1 um2 with scan flops, and starts at 51.9% in that
 outline (floorplan step of ``make place`` at commit 5eb4dde). The sizes in
 `Floorplan`_ that follow from the plan's A_cells are the plan's.
+
+Each flop is counted here at the scan flop of its own drive. The scan swap
+then gives the 5,093 flops with two loads or more the strongest scan flop
+(see `Scan`_; ``make place`` at commit 8767a1b), which adds 444.8 um2 after
+the outline is set, so placement starts at 53.3% and the outline stays as it
+is.
 
 
 Floorplan
