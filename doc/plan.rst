@@ -1298,11 +1298,13 @@ draw the most. The amount equals the capacitance that the logic switches in
 one cycle of the workload, with the banks' share of the power taken off,
 since each bank holds its own::
 
-   C = (54.4 mW - 26.0 mW) / ((0.7 V)^2 x 800 MHz) = 72.4 pF
+   C = (44.6 mW - 34.9 mW) / ((0.7 V)^2 x 800 MHz) = 24.7 pF
 
-The workload power is that of release 1.0.1, without the bank clock gates.
-The flow settings DECAP_WORKLOAD_MW and DECAP_MACRO_MW keep it until a power
-run with the gates exists.
+The powers are those of the sign-off power check on the layout of commit
+a194154, with the bank clock gates. The banks' share is their whole power,
+the fixed figure per bank and the Liberty power of their clock pins. Release
+1.0.1 took off only the fixed 26.0 mW and counted the 17.3 mW of bank clock
+pins as logic, which gave 72.4 pF.
 
 The kit's decap cells measure 0.56 fF (DECAPx1) to 5.36 fF (DECAPx10) in RVT
 at TT and 0.7 V (``make decap-cap``, from the kit's extracted netlists in the

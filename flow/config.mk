@@ -110,9 +110,11 @@ export ROUTING_LAYER_ADJUSTMENTS = M2-M3 0.25 M4-M5 0.20 M6-M7 0.10
 
 # decap cells before detailed routing, in the whitespace that the drop map
 # points to; capacitance per cell from make decap-cap (TT, 0.7 V)
+# Workload and bank power from the power check of commit a194154's layout.
+# The banks' whole share is taken off, Liberty's clock pin power included.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap.tcl
-export DECAP_WORKLOAD_MW = 54.4
-export DECAP_MACRO_MW = 26.0
+export DECAP_WORKLOAD_MW = 44.6
+export DECAP_MACRO_MW = 34.9
 export DECAP_SUPPLY_V = 0.7
 export DECAP_CLOCK_MHZ = 800
 export DECAP_CELLS = DECAPx10_ASAP7_75t_R 5.36 DECAPx6_ASAP7_75t_R 3.25 DECAPx4_ASAP7_75t_R 2.19 \
