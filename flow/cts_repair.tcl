@@ -94,6 +94,8 @@ foreach clock [get_clocks *] {
 }
 global_connect
 
+source $::env(FLOW_SCRIPTS)/scan_order.tcl
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)

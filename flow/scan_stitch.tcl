@@ -3,74 +3,14 @@ source $::env(FLOW_SCRIPTS)/util.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-proc center { inst } {
-  set box [$inst getBBox]
-  list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
-}
-
-# the cell or port that drives a net, past buffers and inverters
-proc net_source { net } {
-  while { $net ne "NULL" } {
-    set driver [driver_iterm $net]
-    if { $driver eq "NULL" } {
-      return ""
-    }
-    set inst [$driver getInst]
-    if { ![is_buffer $inst] } {
-      return $inst
-    }
-    set net [[pin_of $inst A] getNet]
-  }
-  return ""
-}
+source $::env(FLOW_SCRIPTS)/scan_util.tcl
 
 # scan flops by clock domain
-set domain_of [dict create]
-set flops [dict create $::env(SCAN_CORE_CLOCK) {} $::env(SCAN_APB_CLOCK) {}]
-foreach inst [$block getInsts] {
-  if { ![string match SDFH* [[$inst getMaster] getName]] } {
-    continue
-  }
-  set clock [source_port [[pin_of $inst CLK] getNet]]
-  if { ![dict exists $flops $clock] } {
-    error "scan: [$inst getName] is clocked from '$clock'"
-  }
-  dict lappend flops $clock $inst
-  dict set domain_of $inst $clock
-}
+set domain_of [scan_domains]
+set flops [scan_flops_by_clock $domain_of]
 
-# synchronizers: a first stage from another domain is followed by its second stage
-# in the chain, so no chain ends on a first stage and a first stage feeds nothing else
-set ::second_stage [dict create]
-foreach inst [dict keys $domain_of] {
-  set source [net_source [[pin_of $inst D] getNet]]
-  if { $source eq "" || ![dict exists $domain_of $source] ||
-       [dict get $domain_of $source] eq [dict get $domain_of $inst] } {
-    continue
-  }
-  set loads [fanout_flops [[pin_of $inst QN] getNet]]
-  if { [llength $loads] == 1 && [dict exists $domain_of [lindex $loads 0]] } {
-    dict set ::second_stage $inst [lindex $loads 0]
-  }
-}
-set ::followers [dict values $::second_stage]
-puts "scan: [dict size $::second_stage] synchronizer first stages kept ahead of their second stage"
-
-# units of one flop, or a first and a second stage, at the first flop's place
-proc units { flops } {
-  set units {}
-  foreach inst $flops {
-    if { $inst in $::followers } {
-      continue
-    }
-    set unit [list $inst]
-    while { [dict exists $::second_stage [lindex $unit end]] } {
-      lappend unit [dict get $::second_stage [lindex $unit end]]
-    }
-    lappend units [concat [center $inst] [list $unit]]
-  }
-  return $units
-}
+set second_stage [synchronizer_stages $domain_of]
+puts "scan: [dict size $second_stage] synchronizer first stages kept ahead of their second stage"
 
 # chains by place: slabs of equal size from west to east, each run north to south
 # on its west half and back north on its east half, so both ends lie near the north pins
@@ -94,24 +34,8 @@ proc chains_by_place { units count } {
 }
 
 set core_chains [expr { $::env(SCAN_CHAINS) - 1 }]
-set chains [chains_by_place [units [dict get $flops $::env(SCAN_CORE_CLOCK)]] $core_chains]
-lappend chains {*}[chains_by_place [units [dict get $flops $::env(SCAN_APB_CLOCK)]] 1]
-
-proc output_net { inst } {
-  set qn [pin_of $inst QN]
-  if { [$qn getNet] eq "NULL" } {
-    $qn connect [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan]
-  }
-  return [$qn getNet]
-}
-
-proc port_net { name } {
-  set bterm [[ord::get_db_block] findBTerm $name]
-  if { $bterm eq "NULL" } {
-    error "scan: no port $name"
-  }
-  return $bterm
-}
+set chains [chains_by_place [scan_units [dict get $flops $::env(SCAN_CORE_CLOCK)] $second_stage] $core_chains]
+lappend chains {*}[chains_by_place [scan_units [dict get $flops $::env(SCAN_APB_CLOCK)] $second_stage] 1]
 
 # stitch: scan_in to the first flop, each flop's QN to the next SI, the last QN to scan_out
 set index 0

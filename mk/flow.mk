@@ -28,7 +28,8 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 
 # any change starts again from the netlist, since make is told to take it as it is
 PLACE_SCRIPTS = $(addprefix flow/,check_macros.tcl check_sdc.tcl check_supply.tcl check_timing.tcl floorplan.tcl \
-  macros.tcl pdn.tcl pins.tcl place_repair.tcl regions.tcl scan_stitch.tcl scan_swap.tcl tapcell.tcl util.tcl)
+  macros.tcl pdn.tcl pins.tcl place_repair.tcl regions.tcl scan_stitch.tcl scan_swap.tcl scan_util.tcl tapcell.tcl \
+  util.tcl)
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(BUILD)/grade/grade.tcl \
   $(PLACE_SCRIPTS) flow/config.mk
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
@@ -80,7 +81,8 @@ flow-checks-test: $(FLOW_RESULTS)/3_place.odb
 	done < tests/cases/flow_checks_fault.expected
 
 # later stages, each from the database that the stage before saved
-CTS_SCRIPTS = $(addprefix flow/,cts_setup.tcl cts_repair.tcl clock_util.tcl scan_enable.tcl report_stage.tcl)
+CTS_SCRIPTS = $(addprefix flow/,cts_setup.tcl cts_repair.tcl clock_util.tcl scan_enable.tcl scan_order.tcl scan_util.tcl \
+  report_stage.tcl)
 ROUTE_SCRIPTS = $(addprefix flow/,global_route_setup.tcl global_route_repair.tcl) $$(CLOCK_TRUNK_LAYERS_TCL)
 FINAL_SCRIPTS = $(addprefix flow/,final_setup.tcl final_report.tcl report_clock_layers.tcl)
 
