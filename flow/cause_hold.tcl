@@ -118,6 +118,16 @@ proc hold_path { endpoint } {
       set last $arrival
     }
   }
+  # the report gives no clock path for an output delay on a reference pin, so
+  # the capture arrival is read off that pin's line in the text report
+  if { [llength $capture] == 0 && [regexp {"type": "output_delay"} $text] } {
+    with_output_to_variable report {
+      report_checks -to $endpoint -path_delay min -scenes fast -format full_clock_expanded -digits 4
+    }
+    if { [regexp {([-0-9.]+) [\^v] (\S+) \(\S+\)\s*\n\s*[-0-9.]+\s+[-0-9.]+\s+clock uncertainty} $report -> time pin] } {
+      set capture [list $pin $time]
+    }
+  }
   if { [llength $launch] == 0 || [llength $capture] == 0 } {
     error "cause tables: no clock path in the hold report of [get_full_name $endpoint]"
   }
@@ -139,6 +149,9 @@ proc start_kind { start endpoint_inst endpoint_pin } {
   }
   if { ![is_flop $inst] } {
     return "other ([cell_kind [[$inst getMaster] getName]])"
+  }
+  if { $endpoint_inst eq "NULL" } {
+    return "register to an output port"
   }
   set same_unit [expr { [unit_of $name] eq [unit_of [$endpoint_inst getName]] }]
   set where [expr { $same_unit ? "the same unit" : "another unit" }]
@@ -216,12 +229,16 @@ proc endpoint_paths { endpoints } {
     if { [llength $info] == 0 } {
       error "cause tables: no hold path reported to $name"
     }
-    set inst [db_inst [instance_of_pin $name]]
-    set pin [pin_of $inst [lindex [split $name /] end]]
+    set inst NULL
+    set pin NULL
+    if { [instance_of_pin $name] ne "" } {
+      set inst [db_inst [instance_of_pin $name]]
+      set pin [pin_of $inst [lindex [split $name /] end]]
+    }
     dict set info kind [start_kind [dict get $info start] $inst $pin]
     dict set info distance ""
     set start [dict get $info start]
-    if { [instance_of_pin $start] ne "" } {
+    if { [instance_of_pin $start] ne "" && $pin ne "NULL" } {
       lassign [iterm_center [pin_of [db_inst [instance_of_pin $start]] [lindex [split $start /] end]]] start_x start_y
       lassign [iterm_center $pin] end_x end_y
       dict set info distance [microns [expr { abs($end_x - $start_x) + abs($end_y - $start_y) }]]
@@ -264,7 +281,7 @@ proc count_cells { paths } {
     dict incr counts(need) [bin_of [expr { [dict get $info slack] - [dict get $info hold_delay] }] $need_edges $need_labels]
     dict incr counts(class_kind) "$hold_classes($name), from $kind"
     set distance [dict get $info distance]
-    dict incr counts(distance) [expr { $distance eq "" ? "from a port" : [bin_of $distance {10 30 100 ""} $distance_labels] }]
+    dict incr counts(distance) [expr { $distance eq "" ? "from or to a port" : [bin_of $distance {10 30 100 ""} $distance_labels] }]
     if { ![string match "scan chain*" $kind] } {
       set start [dict get $info start]
       dict incr counts(group) [expr { [instance_of_pin $start] eq "" ? "port [register_group $start]" : [register_group [instance_of_pin $start]] }]
@@ -340,7 +357,7 @@ write_counts $channel "hold cells by startpoint of the worst hold path" $flow_co
 write_counts $channel "hold cells by the slack of that path less the delay of its hold cells" $flow_counts(need) $need_labels
 write_counts $channel "hold cells by endpoint pin and startpoint" $flow_counts(class_kind) {} 12
 write_counts $channel "hold cells by the distance from launch to capture pin" $flow_counts(distance) \
-  [concat $distance_labels {{from a port}}]
+  [concat $distance_labels {{from or to a port}}]
 dict unset flow_counts(group) "no hold path through the cell"
 write_counts $channel "hold cells not on a scan chain, by startpoint register group" $flow_counts(group) {} 12
 puts $channel "\nthe same endpoints timed with the fast corner's derates of $::env(CELL_GRADE)"
