@@ -103,6 +103,8 @@ source $::env(CONSTRAINTS_SDC)
 # scan shift paths are repaired too: the flow leaves scan_en free, and sign-off
 # holds it at 0 in func and at 1 in shift
 unset_case_analysis [get_ports scan_en]
+source $::env(FLOW_SCRIPTS)/corner_modes.tcl
+time_corners_apart
 
 # transition limits before timing repair
 estimate_parasitics -placement

@@ -5,6 +5,8 @@ source $::env(FLOW_SCRIPTS)/clock_util.tcl
 source $::env(FLOW_SCRIPTS)/report_stage.tcl
 source [grade_file]
 set_propagated_clock [all_clocks]
+source $::env(FLOW_SCRIPTS)/corner_modes.tcl
+time_corners_apart
 set block [ord::get_db_block]
 
 # parasitics of the routed wires, for each corner

@@ -1,6 +1,8 @@
 source $::env(FLOW_SCRIPTS)/report_stage.tcl
 source $::env(FLOW_SCRIPTS)/report_clock_layers.tcl
 source [grade_file]
+source $::env(FLOW_SCRIPTS)/corner_modes.tcl
+time_corners_apart
 
 # the extracted parasitics for each corner, since one read serves only the
 # first and leaves fast-corner hold a few ps off

@@ -22,3 +22,7 @@ foreach {layers adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 if { [info exists ::env(CLOCK_TRUNK_LAYERS_TCL)] } {
   source $::env(CLOCK_TRUNK_LAYERS_TCL)
 }
+
+# each corner under its own role's derates, before the repairs on global routes
+source $::env(FLOW_SCRIPTS)/corner_modes.tcl
+time_corners_apart

@@ -81,10 +81,10 @@ flow-checks-test: $(FLOW_RESULTS)/3_place.odb
 	done < tests/cases/flow_checks_fault.expected
 
 # later stages, each from the database that the stage before saved
-CTS_SCRIPTS = $(addprefix flow/,cts_setup.tcl cts_repair.tcl clock_util.tcl scan_enable.tcl scan_order.tcl scan_util.tcl \
-  report_stage.tcl)
-ROUTE_SCRIPTS = $(addprefix flow/,global_route_setup.tcl global_route_repair.tcl) $$(CLOCK_TRUNK_LAYERS_TCL)
-FINAL_SCRIPTS = $(addprefix flow/,final_setup.tcl final_report.tcl report_clock_layers.tcl)
+CTS_SCRIPTS = $(addprefix flow/,cts_setup.tcl cts_repair.tcl clock_util.tcl corner_modes.tcl scan_enable.tcl scan_order.tcl \
+  scan_util.tcl report_stage.tcl)
+ROUTE_SCRIPTS = $(addprefix flow/,global_route_setup.tcl global_route_repair.tcl corner_modes.tcl) $$(CLOCK_TRUNK_LAYERS_TCL)
+FINAL_SCRIPTS = $(addprefix flow/,final_setup.tcl final_report.tcl report_clock_layers.tcl corner_modes.tcl)
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
@@ -112,7 +112,7 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/decap.tcl
 # the last violations mended on the routed and filled database
 eco: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/corner_modes.tcl
 	rm -f $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl > $(FLOW_LOGS)/5_4_eco.log 2>&1 \
 	  || { tail -n 30 $(FLOW_LOGS)/5_4_eco.log; exit 1; }
