@@ -16,7 +16,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
   -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
 .PHONY: place picture place-report floorplan-check floorplan-check-test flow-checks-test \
-  cts grt route eco final final-picture cell-report cell-causes
+  cts grt route eco final final-picture cell-report cell-causes hold-margin
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(@D)
@@ -196,3 +196,29 @@ $(CAUSE_TABLES): $(CELL_DIR)/cause_%.txt: $(CELL_DIR)/cell_report.txt flow/cause
 	  > $(CELL_DIR)/cells/cause_$*.log 2>&1 || { tail -n 20 $(CELL_DIR)/cells/cause_$*.log; exit 1; }
 	grep '^cause tables: ' $(CELL_DIR)/cells/cause_$*.log
 	test -s $@
+
+# hold slack of every endpoint as the last hold repair saw it, on global
+# route estimates, and on the flow's extraction of the routed layout, against
+# a sign-off run of the same layout; the report derives the repair margin
+HOLD_RESULTS ?= $(FLOW_RESULTS)
+HOLD_SIGNOFF ?= $(BUILD)/signoff/vta
+HOLD_DIR ?= $(FLOW_DIR)/hold
+HOLD_SLACKS = $(addprefix $(HOLD_DIR)/,5_1_grt.slack 6_final.slack)
+hold-margin: $(HOLD_DIR)/hold_margin.txt
+	cat $<
+
+$(HOLD_DIR)/5_1_grt.slack: HOLD_SPEF =
+$(HOLD_DIR)/6_final.slack: HOLD_SPEF = $(abspath $(HOLD_RESULTS))/6_final.spef
+
+$(HOLD_SLACKS): $(HOLD_DIR)/%.slack: $(HOLD_RESULTS)/6_final.odb flow/hold_slack.tcl flow/corner_modes.tcl
+	mkdir -p $(@D)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/hold_slack.tcl RUN_LOG_NAME_STEM=hold_slack_$* \
+	  HOLD_RESULTS=$(abspath $(HOLD_RESULTS)) HOLD_STAGE=$* HOLD_SPEF=$(HOLD_SPEF) HOLD_SLACK_FILE=$(abspath $@).part \
+	  > $(HOLD_DIR)/$*.log 2>&1 || { tail -n 20 $(HOLD_DIR)/$*.log; exit 1; }
+	grep '^hold slack: ' $(HOLD_DIR)/$*.log
+	mv $@.part $@
+
+$(HOLD_DIR)/hold_margin.txt: $(HOLD_SLACKS) flow/hold_margin.tcl
+	tclsh flow/hold_margin.tcl $(HOLD_SIGNOFF)/timing $@.part "global route" $(HOLD_DIR)/5_1_grt.slack \
+	  extracted $(HOLD_DIR)/6_final.slack
+	mv $@.part $@
