@@ -92,7 +92,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export CONSTRAINTS_SDC = $(FLOW_SDC)
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 12
+# the largest shortfall of sign-off's hold slack under the flow's on global
+# routes, at the fast corner, over the endpoints within 30 ps (make hold-margin)
+export HOLD_SLACK_MARGIN = 7
+export HOLD_REPAIR_ARGS ?=
 export TREE_SLEW_MARGIN = 10
 export TREE_CAP_MARGIN = 10
 

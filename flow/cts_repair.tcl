@@ -105,6 +105,7 @@ source $::env(CONSTRAINTS_SDC)
 unset_case_analysis [get_ports scan_en]
 source $::env(FLOW_SCRIPTS)/corner_modes.tcl
 time_corners_apart
+source $::env(FLOW_SCRIPTS)/hold_repair.tcl
 
 # transition limits before timing repair
 estimate_parasitics -placement

@@ -26,3 +26,4 @@ if { [info exists ::env(CLOCK_TRUNK_LAYERS_TCL)] } {
 # each corner under its own role's derates, before the repairs on global routes
 source $::env(FLOW_SCRIPTS)/corner_modes.tcl
 time_corners_apart
+source $::env(FLOW_SCRIPTS)/hold_repair.tcl

@@ -81,9 +81,10 @@ flow-checks-test: $(FLOW_RESULTS)/3_place.odb
 	done < tests/cases/flow_checks_fault.expected
 
 # later stages, each from the database that the stage before saved
-CTS_SCRIPTS = $(addprefix flow/,cts_setup.tcl cts_repair.tcl clock_util.tcl corner_modes.tcl scan_enable.tcl scan_order.tcl \
-  scan_util.tcl report_stage.tcl)
-ROUTE_SCRIPTS = $(addprefix flow/,global_route_setup.tcl global_route_repair.tcl corner_modes.tcl) $$(CLOCK_TRUNK_LAYERS_TCL)
+CTS_SCRIPTS = $(addprefix flow/,cts_setup.tcl cts_repair.tcl clock_util.tcl corner_modes.tcl hold_repair.tcl scan_enable.tcl \
+  scan_order.tcl scan_util.tcl report_stage.tcl)
+ROUTE_SCRIPTS = $(addprefix flow/,global_route_setup.tcl global_route_repair.tcl corner_modes.tcl hold_repair.tcl) \
+  $$(CLOCK_TRUNK_LAYERS_TCL)
 FINAL_SCRIPTS = $(addprefix flow/,final_setup.tcl final_report.tcl report_clock_layers.tcl corner_modes.tcl)
 
 cts: $(FLOW_RESULTS)/4_cts.odb
