@@ -1,5 +1,9 @@
 # the placer and router run the stock flow in place of openroad
 export OPENROAD_EXE := /usr/local/bin/laypnr
 
+# hold repair keeps nothing in hand at ends that already meet the margin,
+# which covers the difference to sign-off by itself
+export HOLD_REPAIR_ARGS := -hold_missed_only
+
 # the router's per-net layer range for the clock nets above the leaf buffers
 export CLOCK_TRUNK_LAYERS_TCL := $(abspath tools/pnr_clock_layers.tcl)
