@@ -93,8 +93,9 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export CONSTRAINTS_SDC = $(FLOW_SDC)
 export SETUP_SLACK_MARGIN = 0
 # the largest shortfall of sign-off's hold slack under the flow's on global
-# routes, at the fast corner, over the endpoints within 30 ps (make hold-margin)
-export HOLD_SLACK_MARGIN = 7
+# routes, over the endpoints within 30 ps at either corner, on the layouts of
+# the hold repair runs (make hold-margin): 11.7 ps at a feature bank pin
+export HOLD_SLACK_MARGIN = 12
 export HOLD_REPAIR_ARGS ?=
 export TREE_SLEW_MARGIN = 10
 export TREE_CAP_MARGIN = 10

@@ -96,13 +96,16 @@ foreach {view file} $views {
       lassign $row difference endpoint value signoff_value
       puts $channel [format "    %8.2f  %s (flow %.2f, sign-off %.2f)" $difference $endpoint $value $signoff_value]
     }
-    if { $corner eq "fast" && $view eq [lindex $views 0] && [llength $near] > 0 } {
-      set derived [expr { max(0, int(ceil(-[lindex [lsort -real $near] 0]))) }]
+    if { $view eq [lindex $views 0] && [llength $near] > 0 } {
+      set shortfall [expr { int(ceil(-[lindex [lsort -real $near] 0])) }]
+      if { $derived eq "" || $shortfall > $derived } {
+        set derived [expr { max(0, $shortfall) }]
+      }
     }
   }
 }
 if { $derived ne "" } {
   puts $channel "\nmargin: $derived ps, the largest shortfall of sign-off under the [lindex $views 0] view among the near endpoints\
-    at the fast corner, rounded up"
+    at either corner, rounded up"
 }
 close $channel
