@@ -97,6 +97,7 @@ export SETUP_SLACK_MARGIN = 0
 # the hold repair runs (make hold-margin): 11.7 ps at a feature bank pin
 export HOLD_SLACK_MARGIN = 12
 export HOLD_REPAIR_ARGS ?=
+export HOLD_DELAY_CELLS = $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
 export TREE_SLEW_MARGIN = 10
 export TREE_CAP_MARGIN = 10
 
