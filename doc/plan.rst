@@ -581,13 +581,22 @@ Scan
 ----
 
 Every flop except those of the reset synchronizers is on one of 16 chains.
-Chains 0 to 14 are on clk_core with 574 to 576 flops each, and chain 15 is
+Chains 0 to 14 are on clk_core with 574 or 575 flops each, and chain 15 is
 on pclk with 74 flops, so no chain changes clock. No chain ends on the first
-stage of a synchronizer. The chains are stitched by location after the first
-global placement. In shift mode both clocks run at 10 ns (100 MHz), and a
-load of the longest chain, 576 flops, takes 5.76 us. The chain lengths are
-those of the scan stitch in ``make place`` at commit 304d3d2, which leaves
-the six flops of the three reset synchronizers off the chains.
+stage of a synchronizer, which is kept right ahead of its second stage.
+
+The chains are stitched by location after the first global placement, and
+cut again once the clock tree is built, before any timing repair. The scan
+flops of each clock are then grouped by the leaf net on their clock pin, the
+groups are dealt into chains of equal length from west to east (a group is
+split only where a chain is full), and each chain runs south on its west
+half and back north on its east half, group by group, so that both ends lie
+near the scan pins on the north edge. Neighbours on a chain mostly share a
+leaf net, so their hold check sees the skew of one net and not that of two
+branches that split high in the tree. In shift mode both clocks run at 10 ns
+(100 MHz), and a load of the longest chain, 575 flops, takes 5.75 us. The
+chain lengths are those of ``make cts`` at commit a506f8d, which leaves the
+six flops of the three reset synchronizers off the chains.
 
 Modes
 -----
@@ -1312,6 +1321,82 @@ channels.
 
 SLVT cells are kept to 25% of all cells and used only on paths that need
 them.
+
+Hold repair
+-----------
+
+Hold is repaired after the clock tree on placement estimates and again on
+global routes, against func with scan_en left free. Each corner is timed in
+a mode of its own with its role's derates, as sign-off times it one corner
+at a time: the late cell derate is 1.113 at the slow corner and 1.05 at the
+fast one (see `Grade`_). The repair aims at HOLD_SLACK_MARGIN and keeps
+nothing beyond it at ends that already meet it. The delay cells HB1xp67 to
+HB4xp67 (RVT), which the platform bars with every cell of a fractional size,
+are allowed in the hold repair and nowhere else.
+
+The margin covers the shortfall of sign-off's hold slack under the flow's
+view on global routes, the last view that the repair acts on.
+``make hold-margin`` times every endpoint of a layout on its global routes,
+each corner with its own role's derates, and compares it with a sign-off run
+of the same layout, taking the least slack of func, shift and capture. Only
+endpoints within 30 ps in the flow's view count, since the others never
+reach the margin. The margin is the largest shortfall over these endpoints
+at either corner and over every layout measured, rounded up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Layout (sign-off run)
+     - Fast endpoints within 30 ps
+     - Largest shortfall, fast (ps)
+     - Slow endpoints within 30 ps
+     - Largest shortfall, slow (ps)
+   * - Release 1.0.1 (signoff-6)
+     - 3,477
+     - 6.2
+     - 1
+     - 3.3
+   * - hold-5, margin 7 ps
+     - 7,151
+     - 7.1
+     - 64
+     - 7.5
+   * - hold-6, margin 8 ps
+     - 7,135
+     - 11.7
+     - 56
+     - 4.4
+   * - hold-7, margin 12 ps
+     - 7,122
+     - 5.9
+     - 18
+     - 6.9
+   * - hold-8, margin 12 ps with delay cells
+     - 7,090
+     - 10.8
+     - 17
+     - 5.9
+
+The runs are those of the run record *Hold repair cells*, whose sign-off
+runs are the slack group alone. The largest shortfall, 11.7 ps, sets the
+margin at 12 ps. The largest shortfalls sit at the feature bank pins of
+g_bank[3], where the clock path to the macro runs on its own two buffers
+from high in the tree. Sign-off's extraction gives that path about 6 ps more
+delay than the flow's, so the macro is clocked later and its hold check is
+harder. Over all endpoints the shortfall reaches about 25 ps at the fast
+corner and 47 ps at the slow one, but only on endpoints far from the margin.
+
+In hold-8 the repair added 437 hold cells, against 5,559 in release 1.0.1.
+Its sign-off run left 8.0 ps of hold slack at FF and 15.4 ps at SS in func,
+shift and capture alike, and 35.2 ps of setup slack at SS in func.
+
+Timed with the slow role's derates at both corners, as before, the flow's
+extraction of the release layout read the fast corner's hold 5.4 ps below
+sign-off at the median endpoint and up to 33.7 ps below. With each corner's
+own derates the median is 0.5 ps above sign-off and no endpoint is more
+than 7.3 ps above it, and the worst endpoint reads 13.8 ps against
+sign-off's 13.9 ps.
 
 
 RTL freeze
