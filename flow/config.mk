@@ -99,7 +99,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export CONSTRAINTS_SDC = $(FLOW_SDC)
 export SETUP_SLACK_MARGIN = 0
+# the largest shortfall of sign-off's hold slack under the flow's on global
+# routes, over the endpoints within 30 ps at either corner, on the layouts of
+# the hold repair runs (make hold-margin): 11.7 ps at a feature bank pin
 export HOLD_SLACK_MARGIN = 12
+export HOLD_REPAIR_ARGS ?=
+export HOLD_DELAY_CELLS = $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
 export TREE_SLEW_MARGIN = 10
 export TREE_CAP_MARGIN = 10
 

@@ -89,6 +89,8 @@ foreach clock [get_clocks *] {
 }
 global_connect
 
+source $::env(FLOW_SCRIPTS)/scan_order.tcl
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
@@ -96,6 +98,9 @@ source $::env(CONSTRAINTS_SDC)
 # scan shift paths are repaired too: the flow leaves scan_en free, and sign-off
 # holds it at 0 in func and at 1 in shift
 unset_case_analysis [get_ports scan_en]
+source $::env(FLOW_SCRIPTS)/corner_modes.tcl
+time_corners_apart
+source $::env(FLOW_SCRIPTS)/hold_repair.tcl
 
 # transition limits before timing repair
 estimate_parasitics -placement

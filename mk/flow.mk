@@ -16,7 +16,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
   -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
 .PHONY: place picture place-report floorplan-check floorplan-check-test flow-checks-test \
-  cts grt route eco final final-picture cell-report cell-causes output-stage
+  cts grt route eco final final-picture cell-report cell-causes output-stage hold-margin
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(@D)
@@ -29,7 +29,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 # any change starts again from the netlist, since make is told to take it as it is
 PLACE_SCRIPTS = $(addprefix flow/,check_macros.tcl check_sdc.tcl check_supply.tcl check_timing.tcl floorplan.tcl \
   macros.tcl output_hold.tcl output_release.tcl pdn.tcl pins.tcl place_repair.tcl scan_stitch.tcl scan_swap.tcl \
-  stream_pins.tcl tapcell.tcl util.tcl)
+  scan_util.tcl stream_pins.tcl tapcell.tcl util.tcl)
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(BUILD)/grade/grade.tcl \
   $(PLACE_SCRIPTS) flow/config.mk
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
@@ -95,9 +95,11 @@ flow-checks-test: $(FLOW_RESULTS)/3_place.odb
 	done < tests/cases/flow_checks_fault.expected
 
 # later stages, each from the database that the stage before saved
-CTS_SCRIPTS = $(addprefix flow/,cts_setup.tcl cts_repair.tcl clock_util.tcl scan_enable.tcl report_stage.tcl)
-ROUTE_SCRIPTS = $(addprefix flow/,global_route_setup.tcl global_route_repair.tcl) $$(CLOCK_TRUNK_LAYERS_TCL)
-FINAL_SCRIPTS = $(addprefix flow/,final_setup.tcl final_report.tcl report_clock_layers.tcl)
+CTS_SCRIPTS = $(addprefix flow/,cts_setup.tcl cts_repair.tcl clock_util.tcl corner_modes.tcl hold_repair.tcl scan_enable.tcl \
+  scan_order.tcl scan_util.tcl report_stage.tcl)
+ROUTE_SCRIPTS = $(addprefix flow/,global_route_setup.tcl global_route_repair.tcl corner_modes.tcl hold_repair.tcl) \
+  $$(CLOCK_TRUNK_LAYERS_TCL)
+FINAL_SCRIPTS = $(addprefix flow/,final_setup.tcl final_report.tcl report_clock_layers.tcl corner_modes.tcl)
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
@@ -125,7 +127,7 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/decap.tcl
 # the last violations mended on the routed and filled database
 eco: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/corner_modes.tcl
 	rm -f $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl > $(FLOW_LOGS)/5_4_eco.log 2>&1 \
 	  || { tail -n 30 $(FLOW_LOGS)/5_4_eco.log; exit 1; }
@@ -209,3 +211,29 @@ $(CAUSE_TABLES): $(CELL_DIR)/cause_%.txt: $(CELL_DIR)/cell_report.txt flow/cause
 	  > $(CELL_DIR)/cells/cause_$*.log 2>&1 || { tail -n 20 $(CELL_DIR)/cells/cause_$*.log; exit 1; }
 	grep '^cause tables: ' $(CELL_DIR)/cells/cause_$*.log
 	test -s $@
+
+# hold slack of every endpoint as the last hold repair saw it, on global
+# route estimates, and on the flow's extraction of the routed layout, against
+# a sign-off run of the same layout; the report derives the repair margin
+HOLD_RESULTS ?= $(FLOW_RESULTS)
+HOLD_SIGNOFF ?= $(BUILD)/signoff/vta
+HOLD_DIR ?= $(FLOW_DIR)/hold
+HOLD_SLACKS = $(addprefix $(HOLD_DIR)/,5_1_grt.slack 6_final.slack)
+hold-margin: $(HOLD_DIR)/hold_margin.txt
+	cat $<
+
+$(HOLD_DIR)/5_1_grt.slack: HOLD_SPEF =
+$(HOLD_DIR)/6_final.slack: HOLD_SPEF = $(abspath $(HOLD_RESULTS))/6_final.spef
+
+$(HOLD_SLACKS): $(HOLD_DIR)/%.slack: $(HOLD_RESULTS)/6_final.odb flow/hold_slack.tcl flow/corner_modes.tcl
+	mkdir -p $(@D)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/hold_slack.tcl RUN_LOG_NAME_STEM=hold_slack_$* \
+	  HOLD_RESULTS=$(abspath $(HOLD_RESULTS)) HOLD_STAGE=$* HOLD_SPEF=$(HOLD_SPEF) HOLD_SLACK_FILE=$(abspath $@).part \
+	  > $(HOLD_DIR)/$*.log 2>&1 || { tail -n 20 $(HOLD_DIR)/$*.log; exit 1; }
+	grep '^hold slack: ' $(HOLD_DIR)/$*.log
+	mv $@.part $@
+
+$(HOLD_DIR)/hold_margin.txt: $(HOLD_SLACKS) flow/hold_margin.tcl
+	tclsh flow/hold_margin.tcl $(HOLD_SIGNOFF)/timing $@.part "global route" $(HOLD_DIR)/5_1_grt.slack \
+	  extracted $(HOLD_DIR)/6_final.slack
+	mv $@.part $@
