@@ -139,4 +139,5 @@ Records: `Placement and the output stage <placement.rst>`_, `Routing and the
 first sign-off runs <routing.rst>`_, `Cells added by the layout
 <cells.rst>`_, `Closure against the limits of RTL freeze <closure.rst>`_,
 `Release 1.0 <release.rst>`_, `Release 1.0.1 <release_1_0_1.rst>`_, `Area and power recovery
-<recovery.rst>`_.
+<recovery.rst>`_, `Output stage beside the east pins <output_stage.rst>`_, `Drive
+strength of the scan flops <drive_strength.rst>`_, `Hold repair cells <hold.rst>`_.
