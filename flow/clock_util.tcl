@@ -238,14 +238,26 @@ proc bank_clock_gates { stage } {
   return $gates
 }
 
-# bank clock gates stepped up their sizes until the macro's clock pin meets
-# the target
+# transition of a bank clock, the worse of the gate's output and the macro pin
+# The timer gives the driver pin a slower rise than the pin it drives, and
+# the limit report holds the driver pin to the clock limit too.
+proc bank_clock_slew { macro gate } {
+  set net [[pin_of $macro clk] getNet]
+  set output [get_pins -quiet "[$gate getName]/GCLK"]
+  set slew [worst_sink_slew $net]
+  if { [llength $output] > 0 } {
+    set slew [expr { max($slew, [get_property [lindex $output 0] slew_max]) }]
+  }
+  return $slew
+}
+
+# bank clock gates stepped up their sizes until the gate's output and the
+# macro's clock pin meet the target
 proc size_bank_clock_gates { stage target sizes } {
   set resized {}
   foreach entry [bank_clock_gates $stage] {
     lassign $entry macro gate
-    set net [[pin_of $macro clk] getNet]
-    set slew [worst_sink_slew $net]
+    set slew [bank_clock_slew $macro $gate]
     set before [[$gate getMaster] getName]
     set index [lsearch -exact $sizes $before]
     if { $index < 0 } {
@@ -258,7 +270,7 @@ proc size_bank_clock_gates { stage target sizes } {
     while { $slew > $target && $index < [llength $sizes] - 1 } {
       incr index
       replace_cell [get_cells [$gate getName]] [lindex $sizes $index]
-      set slew [worst_sink_slew $net]
+      set slew [bank_clock_slew $macro $gate]
     }
     set_dont_touch [get_cells [$gate getName]]
     puts [format "%s: %s %s to %s, %s/clk at %.1f ps" $stage [$gate getName] $before [lindex $sizes $index] \
@@ -273,7 +285,7 @@ proc check_bank_clocks { stage target } {
   set over 0
   foreach entry [bank_clock_gates $stage] {
     lassign $entry macro gate
-    set slew [worst_sink_slew [[pin_of $macro clk] getNet]]
+    set slew [bank_clock_slew $macro $gate]
     puts [format "%s: %s/clk at %.1f ps behind %s (%s)" $stage [$macro getName] $slew [$gate getName] \
       [[$gate getMaster] getName]]
     if { $slew > $target } {

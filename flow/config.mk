@@ -66,6 +66,11 @@ export PLACE_PINS_ARGS = -exclude bottom:*
 
 # placement
 export PLACE_DENSITY = 0.60
+# Global placement keeps none of the buffers of its timing-driven repair.
+# Kept, they were 13,780 of release 1.0.1's routed cells, and once the output
+# registers stand at their pins and the multi-load flops are SDFHx4 the repair
+# after detailed placement builds fewer and the setup slack is larger.
+export GPL_KEEP_OVERFLOW = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/output_hold.tcl
 export OUTPUT_SKID_PREFIXES = u_drain.o_ u_drain.k_
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
