@@ -1,6 +1,6 @@
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_LOGS := $(BUILD)/handoff_logs
-HANDOFF_RELEASE ?= 1.0.1
+HANDOFF_RELEASE ?= 1.1
 
 # the sign-off run of this layout, whose parasitics go out with the views
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/vta
