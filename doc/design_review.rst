@@ -331,8 +331,9 @@ another, and ``make bench`` and the four-state runs pass all 12 runs there.
      - The flow steps each gate up the kit's gate sizes by script at the
        tree and in the ECO, and stops if a macro clock pin is over 40 ps
        after either.
-     - ``make final``: eight ICGx8DC in LVT, 32.7 to 34.0 ps at the slow
-       corner and 16.1 to 17.6 ps at the fast one
+     - release 1.1 build: eight ICGx8DC in SLVT, 28.2 to 30.4 ps at the
+       slow corner and 14.9 to 17.0 ps at the fast one at the macro pins,
+       39 ps at most at the gates' outputs, which the sizing also judges
      - pass
    * - G4
      - The feature banks' clock pins lie under the mouths' soft blockages
@@ -342,8 +343,9 @@ another, and ``make bench`` and the four-state runs pass all 12 runs there.
      - Each gate is placed and fixed at its pin and joined where the second
        buffer's input was, so the pin arrives at P + d_buffer + d_gate. The
        target is stated in *Clock distribution*.
-     - ``make final``: -5.8 to +5.5 ps against the registers within 30 um
-       at the slow corner
+     - release 1.1 build: -12.2 to -0.8 ps against the registers within
+       30 um at the slow corner and -7.9 to +11.3 ps at the fast one,
+       inside the tree's skew bound of 25 ps
      - pass
    * - G5
      - As Q8.

@@ -10,11 +10,10 @@ configured over APB3 at its north edge. The instances share nothing. The
 behaviour at the ports and registers is specified in *VTA ports and
 registers*, and the floorplan and clocking in *VTA specification*.
 
-The figures below are those of release 1.0.1, built from a clean checkout of
-commit 2eb4969, and its sign-off run signoff-6, which passed all 28 of its
-checks (SIGNOFF PASS), unless another run is named. *Release 1.0.1* in the
-runs folder records the run. Its layout is that of release 1.0 (signoff-5),
-and the clock figures were measured on it again.
+The figures below are those of release 1.1, built from a clean checkout of
+commit 0c14e7c, and its sign-off run signoff-7, which passed all 28 of its
+checks (SIGNOFF PASS), unless another run is named. *Release 1.1* in the
+runs folder records the run.
 
 
 Outline and pins
@@ -108,7 +107,7 @@ asynchronous to clk_core. The block handles its own crossings between them,
 so the chip constraints treat the two clocks as asynchronous and need no
 exception into the block. Above the leaf buffers, the clock nets are routed
 on M6 and M7 only, apart from pin access. The worst clock transition is
-24.9 ps at TT, against the limit of 45 ps. A BUFx16f in the row under the
+25.4 ps at TT, against the limit of 45 ps. A BUFx16f in the row under the
 clk_core pin drives the tree, so the driver outside the block sees only that
 buffer's input.
 
@@ -131,77 +130,77 @@ at the sinks, and skew is the spread of the latest arrival within the group.
    * - SS
      - clk_core
      - registers
-     - 8,626
-     - 300.0
-     - 406.8
-     - 41.9
+     - 8,548
+     - 274.6
+     - 360.8
+     - 28.7
    * - SS
      - clk_core
      - macro clock pins
      - 8
-     - 297.2
-     - 382.3
-     - 22.8
+     - 273.2
+     - 348.2
+     - 16.4
    * - SS
      - clk_core
      - registers of s_cur and s_prior
      - 1,832
-     - 303.8
-     - 391.8
-     - 21.8
+     - 276.0
+     - 356.0
+     - 16.5
    * - SS
      - clk_core
      - registers of m_out
      - 292
-     - 300.0
-     - 406.8
-     - 41.9
+     - 275.5
+     - 348.8
+     - 12.4
    * - SS
      - pclk
-     - registers, those of the APB ports within 1.1 ps
+     - registers, those of the APB ports within 0.8 ps
      - 78
-     - 72.2
-     - 88.5
-     - 1.1
+     - 87.2
+     - 107.2
+     - 0.8
    * - FF
      - clk_core
      - registers
-     - 8,626
-     - 172.9
-     - 240.9
-     - 42.4
+     - 8,548
+     - 159.1
+     - 207.6
+     - 24.6
    * - FF
      - clk_core
      - macro clock pins
      - 8
-     - 179.1
-     - 218.1
-     - 13.4
+     - 162.1
+     - 202.9
+     - 17.2
    * - FF
      - clk_core
      - registers of s_cur and s_prior
      - 1,832
-     - 178.8
-     - 218.7
+     - 162.6
+     - 201.1
+     - 13.3
+   * - FF
+     - clk_core
+     - registers of m_out
+     - 292
+     - 164.2
+     - 200.7
      - 12.5
    * - FF
-     - clk_core
-     - registers of m_out
-     - 292
-     - 179.2
-     - 240.9
-     - 35.3
-   * - FF
      - pclk
      - registers
      - 78
-     - 40.6
-     - 48.0
-     - 1.2
+     - 50.4
+     - 59.6
+     - 1.1
 
 The port budgets count from the mean arrival at the block's port registers,
-which sign-off measured at 344.2 ps for clk_core at SS (198.4 ps at FF), with
-no port register more than 27.8 ps from it. The level above balances its
+which sign-off measured at 315.5 ps for clk_core at SS (181.2 ps at FF), with
+no port register more than 12.1 ps from it. The level above balances its
 stream neighbours to that mean.
 
 
@@ -397,10 +396,9 @@ The constraints hold these exceptions.
        held while those are high. One core period is less than the two
        receiving cycles of a synchronizer in either direction.
 
-In signoff-6 the slow corner (SS, func) met setup by +24.7 ps and hold by
-+26.4 ps, the fast corner (FF) met hold by +13.9 ps, and pclk met setup by
-+5.23 ns and hold by +15.1 ps. Shift mode met setup by +4.55 ns and capture
-mode by +5.23 ns, and both met hold by +13.9 ps at FF.
+In signoff-7 the slow corner (SS, func) met setup by +65.9 ps and hold by
++14.4 ps, and the fast corner (FF) met hold by +8.4 ps. Shift mode met setup
+by +5.00 ns and capture mode by +5.24 ns, and both met hold by +8.4 ps at FF.
 
 The SRAM macros have only a typical timing view. The constraints derate
 their delays by 10% either way in place of corner views, with the aging
@@ -499,8 +497,8 @@ ideal supply.
      - 4 x 1.5 mW
      - specification, for the static IR analysis
    * - Whole block at TT, with the activity of the workload run
-     - 54.5 mW
-     - signoff-6
+     - 44.4 mW
+     - signoff-7
 
 The macro figures are the specification's, not figures of the macros' own
 views, so the power of the block and its IR drop are estimates.
@@ -509,8 +507,8 @@ IR drop
 -------
 
 The block is held to a static IR drop of 3% per rail, measured from its M9
-pins with the pins at the ideal supply. signoff-6 measured 1.10% on VDD and
-1.14% on VSS. Drops add through the levels of the hierarchy, so the 3% is the
+pins with the pins at the ideal supply. signoff-7 measured 0.91% on VDD and
+0.94% on VSS. Drops add through the levels of the hierarchy, so the 3% is the
 block's share of the chip's allowance, and the chip's grid from its bumps to
 the block's pins must stay within the chip's total allowance less 3%.
 
@@ -597,9 +595,7 @@ Open
 
 * Macro timing, the power and the IR drop are estimates, for the reasons
   above.
-* The DRC deck judges a sample of 74 of the die's 368 windows in each run. It
-  ran five draws on the release 1.0 layout (signoff-5 and seeds 2 to 5), which
-  release 1.0.1 keeps, and one in signoff-6, and found no marker beyond
-  those of a stock block. The draws can overlap, and
-  windows outside them were not checked.
+* The DRC deck judges a sample of 74 of the die's 368 windows in each run. On
+  the release 1.1 layout it ran one draw, in signoff-7, and found no marker
+  beyond those of a stock block. The windows outside it were not checked.
 * Only R0 has been checked.

@@ -674,7 +674,7 @@ Scan
 ----
 
 Every flop except those of the reset synchronizers is on one of 16 chains.
-Chains 0 to 14 are on clk_core with 574 or 575 flops each, and chain 15 is
+Chains 0 to 14 are on clk_core with 569 or 570 flops each, and chain 15 is
 on pclk with 74 flops, so no chain changes clock. No chain ends on the first
 stage of a synchronizer, which is kept right ahead of its second stage.
 
@@ -687,9 +687,9 @@ half and back north on its east half, group by group, so that both ends lie
 near the scan pins on the north edge. Neighbours on a chain mostly share a
 leaf net, so their hold check sees the skew of one net and not that of two
 branches that split high in the tree. In shift mode both clocks run at 10 ns
-(100 MHz), and a load of the longest chain, 575 flops, takes 5.75 us. The
-chain lengths are those of ``make cts`` at commit a506f8d, which leaves the
-six flops of the three reset synchronizers off the chains.
+(100 MHz), and a load of the longest chain, 570 flops, takes 5.70 us. The
+chain lengths are those of ``make scan-check`` on the release 1.1 layout,
+which leaves the six flops of the three reset synchronizers off the chains.
 
 A flop whose output has two loads or more becomes SDFHx4, the strongest scan
 flop, and every other flop keeps the drive that synthesis gave it. SDFHx1
@@ -1360,13 +1360,17 @@ The RTL's gate is an ICGx1, which gives about 290 ps into the 25 fF of a
 macro clock pin. The flow's buffer sizing (below) leaves clock gates alone,
 so each bank gate steps up its own sizes (BANK_CLOCK_GATE_SIZES: ICGx1 to
 ICGx5, ICGx6p67DC and ICGx8DC in RVT, then ICGx8DC in LVT and in SLVT) until
-its pin meets the same 40 ps. The largest RVT gate gives 40 to 42 ps on the
-estimated wires. A larger gate is wider and moves when it is legalized, so
-the sizing is repeated on the legal placement. The flow stops if any macro
-clock pin is over 40 ps after the tree's repair or after the ECO, which
-repeats the gate sizing on the extracted wires. The stage reports give each
-macro clock pin's transition and its arrival against the mean of the
-clk_core registers within 30 um of it (MACRO_CLOCK_REACH).
+its output pin and the macro's clock pin meet the same 40 ps. The timer
+gives the gate's output pin a slower rise than the pin it drives, and the
+flow's limit report holds that pin to the clock limit as well, so both are
+judged. The largest RVT gate gives 40 to 42 ps at the macro pin on the
+estimated wires, and the LVT ICGx8DC 43 to 45 ps at its own output on the
+routed wires. A larger gate is wider and moves when it is legalized, so the
+sizing is repeated on the legal placement. The flow stops if any bank clock
+is over 40 ps after the tree's repair or after the ECO, which repeats the
+gate sizing on the extracted wires. The stage reports give each macro clock
+pin's transition and its arrival against the mean of the clk_core registers
+within 30 um of it (MACRO_CLOCK_REACH).
 
 .. list-table::
    :header-rows: 1
@@ -1374,25 +1378,26 @@ clk_core registers within 30 um of it (MACRO_CLOCK_REACH).
 
    * - Routed layout, eight macro clock pins
      - Buffer at the bank (commit 636e00c)
-     - Gate at the bank (commit 5eb4dde)
+     - Gate at the bank (release 1.1)
    * - Driver at the pin
      - BUFx16f
-     - ICGx8DC in LVT, all eight
+     - ICGx8DC in SLVT, all eight
    * - Transition, slow corner
      - 21.9 to 24.4 ps
-     - 32.7 to 34.0 ps
+     - 28.2 to 30.4 ps
    * - Transition, fast corner
      - 12.9 to 15.6 ps
-     - 16.1 to 17.6 ps
+     - 14.9 to 17.0 ps
    * - Arrival against the registers within 30 um, slow corner
      - -15.7 to +3.2 ps
-     - -5.8 to +5.5 ps
+     - -12.2 to -0.8 ps
    * - Arrival against the registers within 30 um, fast corner
      - -5.9 to +3.1 ps
-     - -2.0 to +7.0 ps
+     - -7.9 to +11.3 ps
 
-Both columns come from ``make final`` with FLOW_THREADS=4, the left one read
-from its layout by the stage report of commit 5eb4dde.
+The left column comes from ``make final`` with FLOW_THREADS=4 at commit
+636e00c, the right one from the final report of the release 1.1 build
+(FLOW_THREADS=8).
 
 After the tree is built and the transition limits are repaired, every clock
 net of clk_core and pclk, through buffers and clock gates, is timed on

@@ -128,6 +128,15 @@ something.
      - 1 edge over the adjusted capacity, none over the tracks
      - 0 router, 0 deck markers in 74 windows
      - 20,455
+   * - release-1.1
+     - 0c14e7c
+     - clean build to GDS, sign-off signoff-7 (PASS), three modes
+     - +65.9 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 1 edge over the adjusted capacity, none over the tracks
+     - 0 router, 0 deck markers in 74 windows
+     - 19,640
 
 
 The flow's own timing of the routed layout reads setup more harshly at the

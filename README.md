@@ -14,45 +14,48 @@ The picture shows the placed design: the eight banks outlined, the cells
 coloured by unit, and the pins (`make unit-picture`). The routed layout is in
 [runs/vta_layout.png](runs/vta_layout.png).
 
-**Status: signed off, release 1.0.1.** A clean checkout of commit 2eb4969
-gave SIGNOFF PASS in sign-off run signoff-6 (func, shift and capture), and
-every own check passed. The figures below come from that run unless a row
-names another. The layout is that of release 1.0 (signoff-5).
+**Status: signed off, release 1.1.** A clean checkout of commit 0c14e7c gave
+SIGNOFF PASS in sign-off run signoff-7 (func, shift and capture), and every
+own check passed. The figures below come from that run unless a row names
+another.
 
 | Target | Limit | Measured | Shown by |
 |---|---|---|---|
-| Standard tile (384 current, 384 prior voxels) | at most 2,000 cycles | 1,634 | signoff-6, bench run workload |
-| clk_core setup, SS 0.63 V 100 C, OCV, aging derate | 800 MHz, slack at least 0 | +24.7 ps | signoff-6 |
-| clk_core hold | slack at least 0 at SS and FF | +26.4 ps at SS, +13.9 ps at FF | signoff-6 |
-| pclk, 100 MHz | slack at least 0 | setup +5,235 ps, hold +39.7 ps at SS and +15.1 ps at FF | signoff-6 |
-| Shift mode, 100 MHz | slack at least 0 | setup +4,549 ps, hold +26.4 ps at SS and +13.9 ps at FF | signoff-6 |
-| Capture mode, 100 MHz | slack at least 0 | setup +5,235 ps (pclk; clk_core +5,562 ps), hold +26.4 ps at SS and +13.9 ps at FF | signoff-6 |
-| Endpoints left untimed by the hand-off constraints with the kit's Liberty | none in any mode | 0 in func, shift and capture at both corners | `make handoff-check`, release 1.0.1 |
-| Prior voxel accepted at the west edge to its merge write | at most 12 cycles | 8 | RTL assertion `a_prior_latency`, in every bench run of signoff-6 |
-| Drained slot's bank read to the east edge | at most 4 cycles | 3 | RTL assertion `a_drain_latency`, in every bench run of signoff-6 |
+| Standard tile (384 current, 384 prior voxels) | at most 2,000 cycles | 1,634 | signoff-7, bench run workload |
+| clk_core setup, SS 0.63 V 100 C, OCV, aging derate | 800 MHz, slack at least 0 (release 1.1: at least +24.7 ps) | +65.9 ps | signoff-7 |
+| clk_core hold | slack at least 0 at SS and FF | +14.4 ps at SS, +8.4 ps at FF | signoff-7 |
+| pclk, 100 MHz | slack at least 0 | met in every mode; the design's worst hold above is on clk_core | signoff-7 |
+| Shift mode, 100 MHz | slack at least 0 | setup +4,996 ps, hold +14.4 ps at SS and +8.4 ps at FF | signoff-7 |
+| Capture mode, 100 MHz | slack at least 0 | setup +5,236 ps, hold +14.4 ps at SS and +8.4 ps at FF | signoff-7 |
+| Endpoints left untimed by the hand-off constraints with the kit's Liberty | none in any mode | 0 in func, shift and capture at both corners | `make handoff-check`, release 1.1 |
+| Prior voxel accepted at the west edge to its merge write | at most 12 cycles | 8 | RTL assertion `a_prior_latency`, in every bench run of signoff-7 |
+| Drained slot's bank read to the east edge | at most 4 cycles | 3 | RTL assertion `a_drain_latency`, in every bench run of signoff-7 |
 | Merge compare, select, bypass and macro write | one cycle | one cycle | `rtl/vta_merge.sv` forms the write data from the read data without a register; sign-off times that path in one cycle |
-| Transition | 75 ps data, 45 ps clock | 0 pins over; worst data 64.3 ps at SS, clock 24.9 ps at TT | signoff-6 |
-| Clock layers above the leaf buffers | M6 and M7 only, except pin access | 0 faults | `make clock-layers`, release |
-| Static IR drop | at most 3% per rail | 1.10% VDD, 1.14% VSS | signoff-6 |
-| SLVT share | at most 25% of cells | 6.6% of 60,504 | `make final-check`, release |
-| Outline | 3:2, west and east the short edges | 229.230 x 152.820 um, 1.500:1 | `make final-check`, release |
-| Die area (goal) | 34,300 to 35,100 um2 | 35,031 um2 | signoff-6 |
-| Starting utilization | 52% | 52.0% at the floorplan, 59.8% placed at the end (fill and decap cells left out) | floorplan log, `make final-check` |
-| Pin sides | west inputs, east output, north APB, clocks and scan | as required, none south | `make final-check`, release |
-| Scan | 16 chains, 0 to 14 on clk_core, 15 on pclk | 16 chains shift their pattern (74 to 576 flops) | `make scan-check`, release |
-| Reset | no control output unknown after reset | none | `make reset-check`, release |
-| Signal and supply layers | signals M1 to M7, M8 and M9 for power | as required | signoff-6 |
-| DRC | no class of error beyond a stock block's | none, in 74 of 368 windows, and in five draws on the same layout in release 1.0 | signoff-6; signoff-5 and `--only drc --seed 2` to `5` |
-| Cells | planned about 30,000 (limits 60,000) | 29,597 synthesized | signoff-6, size |
-| Mutants | 85% of all, 70% in control logic | 28 of 30 (93%), 19 of 20 (95%) | signoff-6 |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.7% branches | signoff-6 |
-| Power, workload at TT | reported | 54.5 mW (estimate, see below) | signoff-6 |
+| Transition | 75 ps data, 45 ps clock | 0 pins over; clock 25.4 ps at TT | signoff-7 |
+| Clock layers above the leaf buffers | M6 and M7 only, except pin access | 0 faults | `make clock-layers`, release 1.1 |
+| Static IR drop | at most 3% per rail | 0.91% VDD, 0.94% VSS | signoff-7 |
+| SLVT share | at most 25% of cells | 5.2% of 43,939 | `make final-check`, release 1.1 |
+| Standard cells without tap, fill and decap cells | at most 48,000 (release 1.1) | 43,939 (release 1.0.1: 60,504) | `make final-check`, release 1.1 |
+| Power, workload at TT | at most 52.0 mW (release 1.1) | 44.39 mW (estimate, see below; release 1.0.1: 54.46) | signoff-7 |
+| Outline | 3:2, west and east the short edges | 229.230 x 152.820 um, 1.500:1 | `make final-check`, release 1.1 |
+| Die area (goal) | 34,300 to 35,100 um2 | 35,031 um2 | signoff-7 |
+| Starting utilization | 52% | 51.9% in the held outline, 57.4% placed at the end (fill and decap cells left out) | floorplan log, `make final-check` |
+| Pin sides | west inputs, east output, north APB, clocks and scan | as required, none south | `make final-check`, release 1.1 |
+| Scan | 16 chains, 0 to 14 on clk_core, 15 on pclk | 16 chains shift their pattern (74 to 570 flops) | `make scan-check`, release 1.1 |
+| Reset | no control output unknown after reset | none | `make reset-check`, release 1.1 |
+| Signal and supply layers | signals M1 to M7, M8 and M9 for power | as required | signoff-7 |
+| DRC | no class of error beyond a stock block's | none, in 74 of 368 windows | signoff-7 |
+| Cells | planned about 30,000 (limits 60,000) | 29,661 synthesized | signoff-7, size |
+| Mutants | 85% of all, 70% in control logic | 29 of 30 (97%), 18 of 20 (90%) | signoff-7 |
+| Coverage | 90% of lines and branches | 99.84% lines, 99.66% branches | signoff-7 |
 
 The planned size is about 30,000 cells, corrected from the first synthesis,
-and the sign-off limits hold 60,000. The synthesized design has 29,597 cells
+and the sign-off limits hold 60,000. The synthesized design has 29,661 cells
 with IFB_DEPTH at its maximum of 7, and nothing was added or cut to move the
 count. The layout adds buffers, trees, taps and decap cells, which
-[runs/cells.rst](runs/cells.rst) accounts for by class. The design is flat,
+`make cell-report` accounts for by class and `make cell-causes` by cause
+([runs/release_1_1.rst](runs/release_1_1.rst),
+[runs/recovery.rst](runs/recovery.rst)). The design is flat,
 so its timing is signed off in one piece and no flat-timing script across a
 hierarchy is needed.
 
@@ -90,6 +93,49 @@ scripts, the ASAP7 kit, OpenSTA, Verilator, Yosys, KLayout, ngspice (for
 `make model`). The tools used for synthesis, placement and routing,
 four-state simulation and equivalence, with their versions and the step
 each runs, are listed in [tools/](tools/README.rst).
+
+## Release 1.1
+
+Release 1.1 is commit 0c14e7c, built from a clean checkout with the locked
+limits beside it: `make signoff SIGNOFF_ARGS=--record` (sign-off run
+signoff-7: SIGNOFF PASS, 28 checks passed, lock among them, with the locked
+testbench), then `make handoff` and `make handoff-check`. It takes back area
+and power at the same clock, outline, grade and pin sides. The record is
+[runs/release_1_1.rst](runs/release_1_1.rst), and the causes that each change
+answers were recorded first in [runs/recovery.rst](runs/recovery.rst).
+
+| | Release 1.0.1 | Release 1.1 |
+|---|---|---|
+| Standard cells without tap, fill and decap cells | 60,504 | 43,939 |
+| Hold repair cells | 5,559 | 702 |
+| Buffers kept from timing-driven global placement | 13,780 | 0 |
+| Power, workload at TT (clock, registers, combinational, banks) | 54.46 mW (2.35, 3.79, 3.67, 44.65) | 44.39 mW (2.19, 4.63, 2.73, 34.85) |
+| Setup slack, func, SS | +24.7 ps | +65.9 ps |
+| Hold slack, SS and FF | +26.4 ps, +13.9 ps | +14.4 ps, +8.4 ps |
+
+Changed, and why:
+
+- Each bank's clock passes a clock gate opened by its select, because a
+  macro's clock pin draws its energy at every edge. The banks draw 9.8 mW
+  less. The bench replaces a bank's read data by a random word after an
+  unselected cycle, so a consumer of held data fails.
+- The feature operation queue has the five places that its derived bound
+  needs (30 flops fewer, and mutant 22's site is gone). The pose transform
+  reduces each axis with carry-save compressors and adds only the 13 upper
+  bits in its last stage, so its paths, the worst after the output port in
+  release 1.0.1, reach placement with over 100 ps to spare. The latency stays
+  8. Both changes and the gates were reviewed against the specification
+  first ([doc/design_review.rst](doc/design_review.rst)).
+- Every m_out register stands at its pin (longest register to pin span
+  304.6 um before, 24.6 um after), since the east column region had pushed
+  the port, clock and scan enable buffers to its ends.
+- Flops with two loads or more are SDFHx4, since the placement repair may
+  not size scan flops and built buffer trees behind SDFHx1, and global
+  placement keeps none of its own buffers.
+- Scan chains follow the clock tree's leaf nets, each corner is timed with
+  its own derates in the flow, and the hold margin is derived from sign-off.
+- The outline is held by the flow, the decap cells follow the new power, and
+  the ECO keeps the decap cells when it resizes a clock driver.
 
 ## Release 1.0.1
 
@@ -150,37 +196,29 @@ after it, and the hand-off views with their read-back.
 Only the `signoff` command's SIGNOFF PASS signs the design off. The
 project's own checks cover what the command does not measure: the scan
 shift through every chain, the four-state reset run, the clock wiring by
-layer, the SLVT share, and the outline, utilization and pin sides.
+layer, the SLVT share and the standard cell count, and the outline,
+utilization and pin sides.
 
 ## Open and known weaknesses
 
 - Nothing is pending in `signoff/pending`.
 - The DRC deck judges a sample of the die's windows, 74 of 368 in each run.
-  Five draws ran on the release 1.0 layout, which release 1.0.1 keeps, and
-  signoff-6 judged one more; they can overlap, and the windows outside them
-  were not checked.
+  Release 1.1 has a new layout, and signoff-7 judged one draw of it; the
+  windows outside it were not checked.
 - Macro timing, power and IR drop rest on typical-only SRAM views and on the
   specification's macro power, so those figures are estimates. The GDS holds
   the macros as empty cells, since the kit has no layout for them.
-- Three mutants survive the sign-off's bench: a clock inversion in one clock
-  gate of the in-flight buffer, one bit of the last place of the feature
-  operation queue, and a merge read of bank 1 on a forwarding hit. None
-  changes an output, and no formal proof closed. The unit checks of
-  `make bench` catch the first and the third; the second sits in a queue
-  place that the specification's bound of five never fills, and a later
-  release can drop places 5 and 6 ([runs/closure.rst](runs/closure.rst)).
-  The unit checks reach inside the design, so the sign-off's bench cannot
-  hold them. The bound of five is derived for IFB_DEPTH = 7, and mutant 15
-  is first caught at a falling edge during reset, where every gate is
-  forced on.
+- Three mutants survive the sign-off's bench in signoff-7: a clock
+  inversion in one clock gate of the in-flight buffer (15), the drain's read
+  valid held at 1 (93), and a merge unit's address held through a
+  forwarding hit (106). The unit checks of `make bench` catch 15 and 93; 106
+  breaks no rule of the design, and no check was written for it. No formal
+  proof closed. The unit checks reach inside the design, so the sign-off's
+  bench cannot hold them. The feature operation queue's bound is simulated
+  at IFB_DEPTH = 7 only.
 - Capture hold is not repaired against capture's own constraints. It is
   covered because capture adds no hold path, which the read back shows on
   the routed netlist at both corners.
-- The timing-driven placement's repair is the largest class of added cells
-  (13,780 in the routed layout). Three changes at its cause were tried and
-  none was kept ([runs/cells.rst](runs/cells.rst)).
-- The flow's own timing of the routed layout reads the output ports about
-  25 ps more harshly than sign-off does.
 - Only orientation R0 has been checked.
 
 ## Documents
