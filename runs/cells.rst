@@ -175,3 +175,8 @@ and the decap cells of route-6 are placed before detailed routing (see
 
 Not done: the runs above compare totals only. No run removed the buffers of
 global placement one by one to see which of them a later stage still needs.
+
+Release 1.1 removed the class at its causes: the output registers stand at
+their pins, flops with two loads or more are SDFHx4, and global placement
+then keeps none of its buffers (43,939 routed standard cells, run record
+*Release 1.1*).
