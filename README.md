@@ -68,7 +68,7 @@ placement with its checks, the equivalence proof of the placed netlist, the
 early sign-off run on the placed layout, the floorplan and scan targets, the
 scan shift simulation and the four-state reset check, each own check with a
 faulty input that it must reject. In a clean clone with an empty HOME its 13
-steps passed in 4.9 minutes on 15 cores (at commit 0328dd6).
+steps passed in 5.4 minutes on 15 cores (at commit 0bea13f).
 
 | Target | Does |
 |---|---|
