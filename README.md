@@ -83,6 +83,7 @@ steps passed in 5.4 minutes on 15 cores (at commit 0bea13f).
 | `make handoff-check`, `make clock-figures`, `make worst-paths` | each view read back in a fresh session; clock insertion delay and port-group skew; the worst paths of each check |
 | `make cell-report`, `make unit-picture`, `make decap-cap` | the routed cells by the stage that added them; the placed design by unit; the decap cells' capacitance |
 | `make cell-causes` | the hold, setup and placement repair cells by what each serves, on the flow's results or on those that `CELL_RESULTS` names |
+| `make output-stage`, `make hold-margin` | each east output's distance and net span to its register at three stages; the flow's hold slack per endpoint against a sign-off run of the same layout, with the repair margin it gives |
 | `make equivalence` | the proof of the placed netlist against the RTL |
 | `make signoff` | every stage from the checkout to GDS, the sign-off command and the project's own checks |
 | `make own-checks`, `make own-checks-test` | the own checks on the final layout, and each on its faulty input |
