@@ -443,10 +443,10 @@ ignored. Unused bits read as 0 and are ignored on writes.
        (reset 0)
    * - 0x004
      - STATUS
-     - ro, [18:16] W1C
+     - ro, [18:16] W1C, [19] W1C from release 1.2
      - [1:0] PHASE (0 init, 1 current, 2 prior, 3 drain), [2] COMMIT_PENDING,
        [3] POSE_WAIT, [15:8] TILE_COUNT, [16] DRAIN_ERR, [17] OVERFLOW_SEEN,
-       [18] RANGE_SEEN (reset all 0)
+       [18] RANGE_SEEN, [19] EXPIRED_SEEN from release 1.2 (reset all 0)
    * - 0x008
      - COMMIT
      - wo, reads 0
@@ -500,10 +500,38 @@ STATUS
 
 PHASE and TILE_COUNT follow the tile. COMMIT_PENDING is 1 from the commit
 write until the commit is consumed. POSE_WAIT is 1 while a prior phase waits
-for a commit. DRAIN_ERR, OVERFLOW_SEEN and RANGE_SEEN are sticky. They are
-set by a drain error, by any overflow drop and by any range drop, and are
-cleared by writing 1 to the bit. Writes to the other STATUS bits are ignored
-and do not give pslverr.
+for a commit. DRAIN_ERR, OVERFLOW_SEEN, RANGE_SEEN and EXPIRED_SEEN are
+sticky. They are set by a drain error, by any overflow drop, by any range
+drop and by any slot that the drain drops as expired, and are cleared by
+writing 1 to the bit. Writes of 0 to these bits, and writes to the other
+STATUS bits, are ignored and do not give pslverr.
+
+EXPIRED_SEEN is set by every slot that the drain drops as expired, which is
+the event that CNT_EXPIRED counts. It is set also when a write clears
+CNT_EXPIRED in the cycle of the drop, so that the drop is not counted. A W1C
+of EXPIRED_SEEN leaves CNT_EXPIRED as it is, and a write to CNT_EXPIRED
+leaves EXPIRED_SEEN as it is. Each sticky bit is held in a register of its
+own, so a set or clear of one never changes another.
+
+A sticky bit reads 1 from the cycle after its event until a W1C in a cycle
+without its event, or a core reset, clears it. A W1C in the cycle of an
+event leaves the bit 1, whatever its value before. A read takes the value of
+its register in the cycle in which it samples STATUS, so a read in the cycle
+of an event returns the bit as it was before the event.
+
+Expired slots can be dropped after the beat with tlast has been sent, because
+the drain walks each row's slots after the row is read. Every drop of a tile
+sets EXPIRED_SEEN before CNT_TILES counts that tile, so a read of STATUS that
+shows the new TILE_COUNT shows EXPIRED_SEEN for the whole tile.
+
+EXPIRED_SEEN shows that a slot was dropped as expired since the bit was last
+cleared. A drop between a read of STATUS and a later W1C is lost from the bit
+but counted in CNT_EXPIRED. To tie the bit to one tile, software sets
+ONE_POSE to 1, reads STATUS once the new TILE_COUNT shows, clears the bit,
+and only then writes the next tile's COMMIT.
+
+EXPIRED_SEEN exists from release 1.2. In release 1.1, bit 19 reads 0 and a
+write to it is ignored, like bits [31:20] in every release.
 
 Pose double buffer
 ------------------
@@ -595,8 +623,11 @@ mode (test_mode = 1) each reset drives its domain straight from the pin.
 
 The core reset alone returns the whole clk_core domain to its reset values.
 The registers return to their defaults (identity pose, age limit 3, counters
-0, ONE_POSE 0, no commit pending), the init sweep runs, and any tile in
-progress is lost. From the third clk_core cycle after rst_core_n falls until
+0, the sticky STATUS bits 0, ONE_POSE 0, no commit pending), the init sweep
+runs, and any tile in progress is lost. A sticky bit set in the cycles before
+the reset takes effect is cleared with the rest. No sticky bit is set again
+before the first tile after init, since OVERFLOW_SEEN and RANGE_SEEN need an
+accepted voxel and DRAIN_ERR and EXPIRED_SEEN a drain. From the third clk_core cycle after rst_core_n falls until
 init has ended, s_cur_tready and s_prior_tready are 0 and m_out_tvalid is 0.
 A beat taken or sent in the two cycles before that belongs to the lost tile.
 
@@ -605,7 +636,8 @@ interrupted tile and restart at its first beat (the first s_cur beat of that
 tile), and the consumer on m_out must discard the beats of a partial output
 tile. After init the VTA expects a new tile on s_cur and nothing else.
 
-The pclk reset alone leaves the core running with its registers and counters.
+The pclk reset alone leaves the core running with its registers and counters,
+the sticky STATUS bits included, since they sit in the clk_core domain.
 An APB access in progress is abandoned. While the pclk domain is in reset,
 apb_pready and apb_pslverr are 0.
 
@@ -774,7 +806,16 @@ register or port, with the outcome or the statement that the order is free.
    * - Read of a counter and an event in one cycle
      - The read returns the value before the event. The event is counted.
    * - W1C of a STATUS bit and an event that sets it in one cycle
-     - The set wins. The bit stays 1.
+     - The set wins. The bit stays 1. This holds for DRAIN_ERR,
+       OVERFLOW_SEEN, RANGE_SEEN and EXPIRED_SEEN alike.
+   * - Read of STATUS and an event that sets a sticky bit in one cycle
+     - The read returns the bit as it was before the event. The bit reads 1
+       from the next cycle until it is cleared.
+   * - W1C of EXPIRED_SEEN and a write to CNT_EXPIRED
+     - Independent. Each write changes only its own register.
+   * - Write to CNT_EXPIRED and an expired drop in one cycle
+     - The counter reads 0 and the drop is not counted. EXPIRED_SEEN is
+       set.
    * - Write to AGE_LIMIT, ROT_k, TRANS_i or COMMIT while COMMIT_PENDING is 1
      - pslverr, no effect. This includes a write in the cycle in which the
        commit is consumed.
