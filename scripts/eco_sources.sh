@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# patched copies of the RTL and testbench, and a design file that names them;
+# a copy is replaced only when its content changes
+# usage: eco_sources.sh OUT_DIR PATCH...
+set -euo pipefail
+out=$1
+shift
+
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+mkdir -p "$work/src"
+cp -r rtl tb "$work/src/"
+for patch in "$@"; do
+  patch --quiet --forward --no-backup-if-mismatch -p1 -d "$work/src" < "$patch"
+done
+if find "$work/src" -name '*.rej' -o -name '*.orig' | grep -q .; then
+  echo "eco sources: a patch left rejects" >&2
+  exit 1
+fi
+
+# design file: the same design, with the sources taken from the copies
+python3 - "$out" "$work/design.json" <<'PYTHON'
+import json, sys
+out, target = sys.argv[1], sys.argv[2]
+design = json.load(open("design.json"))
+design["files"] = [f"{out}/src/{name}" for name in design["files"]]
+design["bench"]["files"] = [f"{out}/src/{name}" for name in design["bench"]["files"]]
+json.dump(design, open(target, "w"), indent=2)
+open(target, "a").write("\n")
+PYTHON
+
+mkdir -p "$out"
+changed=0
+while read -r name; do
+  mkdir -p "$out/$(dirname "$name")"
+  if ! cmp -s "$work/$name" "$out/$name"; then
+    cp "$work/$name" "$out/$name"
+    changed=$((changed + 1))
+  fi
+done < <(cd "$work" && find . -type f | sed 's|^\./||' | sort)
+while read -r name; do
+  [ -e "$work/$name" ] || { rm -f "$out/$name"; changed=$((changed + 1)); }
+done < <(cd "$out" && find src design.json -type f 2>/dev/null | sort)
+echo "eco sources: $changed files written in $out"
