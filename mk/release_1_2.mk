@@ -62,3 +62,72 @@ $(ECO_FLOW_DIR)/vta_final.def: $(ECO_RESULTS)/6_final.def
 
 $(ECO_FLOW_DIR)/vta_final.gds: $(ECO_RESULTS)/6_final.gds
 	cp $< $@
+
+# the rebuilt start against release 1.1: netlist and GDS against the hand-off
+# manifest, the DEF and the GDS without its dates against the hashes that
+# release_start_check.py recorded from the release's own build
+ECO_RELEASE_MANIFEST := eco/release_1_1_manifest.txt
+ECO_RELEASE_LAYOUT := eco/release_1_1_layout.sha256
+eco_start_check = python3 scripts/release_start_check.py check $(ECO_RELEASE_MANIFEST) $(ECO_RELEASE_LAYOUT) \
+  $(FLOW_DIR)/vta_final.def $(1) $(FLOW_RESULTS)/6_final.v
+
+.PHONY: eco-start-check eco-start-check-test eco-own-checks eco-signoff-run eco-signoff
+
+eco-start-check: $(FLOW_DIR)/vta_final.def $(FLOW_DIR)/vta_final.gds scripts/release_start_check.py
+	$(call eco_start_check,$(FLOW_DIR)/vta_final.gds)
+
+# a copy of the GDS with one byte changed half way through must fail
+eco-start-check-test: $(FLOW_DIR)/vta_final.def $(FLOW_DIR)/vta_final.gds scripts/release_start_check.py
+	mkdir -p $(ECO_DIR)/own
+	python3 -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); data[len(data) // 2] ^= 1; \
+	  open(sys.argv[2], "wb").write(data)' $(FLOW_DIR)/vta_final.gds $(ECO_DIR)/own/start_fault.gds
+	! $(call eco_start_check,$(ECO_DIR)/own/start_fault.gds) > $(ECO_DIR)/own/start_fault.log 2>&1
+	cat $(ECO_DIR)/own/start_fault.log
+	grep -q '^gds .*FAIL\|^FAIL' $(ECO_DIR)/own/start_fault.log
+	@echo "eco-start-check-test: the changed GDS is caught"
+
+# the own checks on the ECO's layout and patched copies; the fault cases of
+# the checks are the release's, and the RTL check runs on the patched copies
+ECO_OWN_DIR := $(ECO_DIR)/own
+eco-reset-check: eco-sources
+	$(MAKE) --no-print-directory reset-check OWN_DIR=$(ECO_OWN_DIR) OWN_RTL="$(ECO_RTL)"
+
+ECO_SIGNOFF_ARGS ?=
+eco-signoff-run: eco-sources $(ECO_DIR)/synth/vta.v $(ECO_FLOW_DIR)/vta_final.def $(ECO_FLOW_DIR)/vta_final.gds
+	mkdir -p $(ECO_OWN_DIR)
+	signoff run signoff/vta_eco.toml -j $(OWN_THREADS) $(ECO_SIGNOFF_ARGS) > $(ECO_OWN_DIR)/signoff.log 2>&1; \
+	  status=$$?; grep -E '^([A-Z/]+  [a-z]|figures:)' $(ECO_OWN_DIR)/signoff.log; \
+	  verdict=$$(grep '^SIGNOFF ' $(ECO_OWN_DIR)/signoff.log | tail -n 1); echo "$${verdict:-no verdict in $(ECO_OWN_DIR)/signoff.log}"; \
+	  [ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS"* ]]
+
+ECO_OWN_SETTINGS = OWN_DIR=$(ECO_OWN_DIR) OWN_DEF=$(ECO_FLOW_DIR)/vta_final.def
+eco-own-checks:
+	MAKE="$(MAKE)" scripts/run_checks.sh $(ECO_OWN_DIR)/logs $(ECO_OWN_SETTINGS) eco-bench eco-reset-check scan-check \
+	  clock-layers final-check eco-start-check scan-check-test clock-layers-test final-check-test eco-start-check-test
+
+# the ECO signed off: its sign-off run, then the own checks
+eco-signoff: eco-synth $(ECO_FLOW_DIR)/vta_final.def $(ECO_FLOW_DIR)/vta_final.gds
+	MAKE="$(MAKE)" scripts/run_checks.sh $(ECO_OWN_DIR)/logs $(ECO_OWN_SETTINGS) eco-signoff-run eco-bench eco-reset-check \
+	  scan-check clock-layers final-check eco-start-check scan-check-test clock-layers-test final-check-test \
+	  eco-start-check-test
+
+# release 1.2 hand-off from the ECO's layout and its sign-off run; the layout
+# is made here first, so that the hand-off's make takes it as it is
+ECO_HANDOFF = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff \
+  HANDOFF_LOGS=$(ECO_DIR)/handoff_logs HANDOFF_SIGNOFF=$(BUILD)/signoff/vta-eco HANDOFF_RELEASE=1.2 \
+  -o $(ECO_FLOW_DIR)/vta_final.def -o $(ECO_FLOW_DIR)/vta_final.gds -o $(ECO_RESULTS)/6_final.def
+
+.PHONY: eco-handoff eco-handoff-check eco-handoff-check-test eco-lef-check
+
+eco-handoff: eco-layout
+	$(ECO_HANDOFF) handoff
+
+eco-handoff-check: eco-layout
+	$(ECO_HANDOFF) handoff-check
+
+eco-handoff-check-test: eco-layout
+	$(ECO_HANDOFF) handoff-check-test
+
+# the abstract that integration placed must not change
+eco-lef-check: eco-handoff
+	python3 scripts/release_start_check.py view $(ECO_RELEASE_MANIFEST) vta.lef $(ECO_DIR)/handoff/vta.lef
