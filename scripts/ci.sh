@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # every landing: function checks with coverage, the testbench with its unit checks, the flow through
-# global placement, equivalence, the early constraint run and the floorplan check; a step that can't run fails
+# global placement, equivalence, the early constraint run, the floorplan check, and the design and bench
+# checks of the release 1.2 ECO on its patched copies; a step that can't run fails
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -27,20 +28,21 @@ step() {
 
 # a sign-off run passes unless its verdict is FAIL or ERROR
 signoff_step() {
-  local log=$1
-  shift
-  signoff run signoff/vta.toml "$@" > "$log.out" 2>&1
+  local config=$1
+  local log=$2
+  shift 2
+  signoff run "$config" "$@" > "$log.out" 2>&1
   local rc=$?
   cat "$log.out"
   tail -n 1 "$log.out" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' && [ $rc -eq 0 ]
 }
 
-step function signoff_step build/ci/function -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+step function signoff_step signoff/vta.toml build/ci/function -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step unit_checks make bench
 step synthesis make synth
 step placement make place
 step equivalence make equivalence
-step early signoff_step build/ci/early -j 8 --early build/flow/vta_placed.def --out build/signoff/ci_early
+step early signoff_step signoff/vta.toml build/ci/early -j 8 --early build/flow/vta_placed.def --out build/signoff/ci_early
 step floorplan make floorplan-check
 step floorplan_fault make floorplan-check-test
 step flow_faults make flow-checks-test
@@ -48,6 +50,14 @@ step scan_shift make scan-check OWN_STAGE=placed
 step scan_fault make scan-check-test OWN_STAGE=placed
 step reset_x make reset-check
 step reset_fault make reset-check-test
+
+# the release 1.2 ECO: its design and bench checks on the patched copies, and the bench's unit checks
+eco_function() {
+  make eco-sources && signoff_step signoff/vta_eco.toml build/ci/eco_function -j 8 --only lock,design,bench \
+    --out build/signoff/ci_eco_function
+}
+step eco_function eco_function
+step eco_unit_checks make eco-bench
 
 echo
 [ $failed -eq 0 ] || echo "failed: ${failures[*]}"

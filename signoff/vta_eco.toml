@@ -13,8 +13,6 @@ gds = "build/eco/flow/vta_final.gds"
 [frozen]
 start = "build/flow/vta_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "the new cells stand where fillers stood, and the gaps beside them are filled again"
 
 [[goal]]
 figure = "cells_moved"
