@@ -122,7 +122,7 @@
      endtask
  
      static function automatic void range_tile(input pose_t p, output voxel_t cur[$], output voxel_t prior[$]);
-@@ -2015,6 +2068,11 @@
+@@ -2015,6 +2068,13 @@
        send_tile(cur, none, 0, model_pose);
        send_tile(none, cur, 0, model_pose);
        check_counters();
@@ -131,10 +131,12 @@
 +      all_expired_tile();
 +      expired_meet_sweep();
 +      expired_read_sweep();
++      expired_lone_clear_sweep();
++      expired_tile_count_checks();
      endtask
  
      static task automatic test_backpressure();
-@@ -2034,6 +2092,7 @@
+@@ -2034,6 +2094,7 @@
        wait_idle();
        poller_stop();
        check_counters();
@@ -142,7 +144,7 @@
      endtask
  
      static task automatic register_sweep();
-@@ -2093,6 +2152,8 @@
+@@ -2093,6 +2154,8 @@
        // writes without effect
        reg_write(REG_COMMIT, 32'hFFFF_FFFE);
        reg_write(REG_STATUS, 32'hFFF8_FFFF);
@@ -151,7 +153,17 @@
        reg_write(REG_CNT_TILES, 32'hFFFF_FFFF);
        check_counters();
  
-@@ -2543,6 +2604,8 @@
+@@ -2212,6 +2275,9 @@
+       gen_box_tile(80, 80, 16, poses[1], 50, 15, 5, cur, prior);
+       send_tile(cur, prior, 0, poses[1]);
+       check_counters();
++
++      // EXPIRED_SEEN tied to one tile by the software sequence
++      expired_one_pose_sequence();
+     endtask
+ 
+     // a core reset in the middle of an APB access
+@@ -2543,6 +2609,8 @@
          short_reset_trial(0, d, 4);
        end
  
@@ -160,7 +172,7 @@
        // still working
        gen_box_tile(100, 100, 14, identity_pose(), 50, 20, 5, cur, prior);
        send_tile(cur, prior, 1, next_pose);
-@@ -2684,6 +2747,533 @@
+@@ -2684,6 +2752,956 @@
          send_tile(cur, prior, 0, identity_pose());
          check_counters();
        end
@@ -300,7 +312,7 @@
 +          apb_access(write, addr, data, r, 1);
 +        end
 +      join
-+      wait_idle();
++      wait_drained();
 +      rdata = r.rdata;
 +      if (!r.done || r.slverr !== 1'b0) begin
 +        fail($sformatf("access to 0x%03h in an expiring tile: done %b pslverr %b", addr, r.done, r.slverr));
@@ -310,11 +322,19 @@
 +                 r.setup_pcycle - pstart, r.end_pcycle - pstart};
 +    endtask
 +
-+    // CNT_EXPIRED cleared in the trial, its count read at rest
-+    static task automatic expired_clear_trial(input voxel_t prior[$], input int p, input int k, output int count,
-+                                              output longint timing [8]);
++    // CNT_EXPIRED cleared in the trial, its count read at rest, then EXPIRED_SEEN, which the
++    // clear leaves as it is: every drop of the tile sets it, counted or not, so it reads 1 after
++    // every trial, also where the clear met a drop and won over its count. With w1c_first the bit
++    // is cleared at rest before the tile, so that only the tile's own drops can set it.
++    static task automatic expired_clear_trial(input voxel_t prior[$], input int p, input int k, input bit w1c_first,
++                                              output int count, output bit seen, output longint timing [8]);
 +      logic [31:0] data;
 +      int t;
++      if (w1c_first) begin
++        reg_write(REG_STATUS, 32'h0008_0000);
++        exp_expired_seen = 0;
++        expect_expired_seen(0, "EXPIRED_SEEN 0 before a tile whose only expired drop meets a clear of CNT_EXPIRED");
++      end
 +      t = tiles_sent;
 +      expired_trial(prior, p, k, 1, REG_CNT_EXPIRED, apb32(), data, timing);
 +      reg_read(REG_CNT_EXPIRED, data);
@@ -324,6 +344,15 @@
 +        count = 0;
 +      end
 +      exp_expired = count;
++      reg_read(REG_STATUS, data);
++      seen = data[19] === 1'b1;
++      if (!seen || data[31:20] !== 12'd0) begin
++        fail($sformatf("STATUS %h after a clear of CNT_EXPIRED in tile %0d, which drops %0d expired slots (count read %0d): EXPIRED_SEEN expected 1",
++                       data, t, tile_count[t].expired, count));
++      end else begin
++        note("EXPIRED_SEEN 1 after a clear of CNT_EXPIRED in an expiring tile");
++      end
++      exp_expired_seen = 1;
 +    endtask
 +
 +    // EXPIRED_SEEN cleared in the trial, read at rest
@@ -370,6 +399,8 @@
 +      longint other [8];
 +      int count [9];
 +      bit seen [9];
++      bit cleared_seen [9];
++      bit unused;
 +      int p;
 +      int value;
 +      int tries;
@@ -380,16 +411,16 @@
 +      expired_trial(prior, 0, 0, 0, REG_CTRL, 32'd0, data, timing);
 +      p = int'(timing[4] / 8) - int'(timing[7] - timing[6]);
 +      tries = 0;
-+      expired_clear_trial(prior, p, 0, value, timing);
++      expired_clear_trial(prior, p, 0, 0, value, unused, timing);
 +      while (value == 0 && tries < 20) begin
 +        p--;
 +        tries++;
-+        expired_clear_trial(prior, p, 0, value, timing);
++        expired_clear_trial(prior, p, 0, 0, value, unused, timing);
 +      end
 +      while (value > 0 && tries < 20) begin
 +        p++;
 +        tries++;
-+        expired_clear_trial(prior, p, 0, value, timing);
++        expired_clear_trial(prior, p, 0, 0, value, unused, timing);
 +      end
 +      if (value > 0) begin
 +        fail("no clear of CNT_EXPIRED fell after the last expired drop");
@@ -400,7 +431,7 @@
 +      // one clk_core cycle per step, from a clear before the last drop to one after it
 +      meet = -1;
 +      for (int d = 0; d <= 8; d++) begin
-+        expired_clear_trial(prior, p + d / 8, d % 8, count[d], timing);
++        expired_clear_trial(prior, p + d / 8, d % 8, 0, count[d], cleared_seen[d], timing);
 +        expired_w1c_trial(prior, p + d / 8, d % 8, seen[d], other);
 +        if (!same_timing(timing, other)) begin
 +          fail($sformatf("meet sweep step %0d: the two runs differ at the ports", d));
@@ -429,6 +460,9 @@
 +          note("EXPIRED_SEEN 1 after a W1C in the cycle of an expired drop");
 +        end else begin
 +          note("EXPIRED_SEEN 0 after a W1C after the last expired drop");
++        end
++        if (d == meet && cleared_seen[d]) begin
++          note("EXPIRED_SEEN 1 after a clear of CNT_EXPIRED in the cycle of the last expired drop");
 +        end
 +      end
 +      $display("EXPIRED_SEEN meet sweep: clear at pclk %0d, counts %p, EXPIRED_SEEN %p, meet at step %0d", p, count,
@@ -691,10 +725,411 @@
 +      wait_init();
 +      expect_expired_seen(0, "EXPIRED_SEEN cleared by both resets");
 +      check_counters();
++    endtask
++
++    // the drain of the last tile sent has ended once STATUS shows that tile in TILE_COUNT, which
++    // can be well after its m_out beat with tlast
++    static task automatic wait_drained();
++      logic [31:0] status;
++      int polls;
++      wait_idle();
++      polls = 0;
++      do begin
++        reg_read(REG_STATUS, status);
++        polls++;
++      end while ((status[1:0] !== 2'd1 || status[15:8] !== 8'(exp_tiles)) && polls < 20);
++      if (status[1:0] !== 2'd1 || status[15:8] !== 8'(exp_tiles)) begin
++        fail($sformatf("STATUS %h: the drain of tile %0d did not end", status, tiles_sent - 1));
++      end
++    endtask
++
++    // A clear of CNT_EXPIRED in the cycle of an expired drop, with that drop the only one of its
++    // tile and EXPIRED_SEEN cleared at rest before each run, so that the bit can come from that
++    // drop alone. The clear is swept over the drop one clk_core cycle per step: the first step
++    // whose clear leaves the count at 0 puts the write in the cycle of the drop, where the clear
++    // wins over the count and the drop still sets EXPIRED_SEEN.
++    static task automatic expired_lone_clear_sweep();
++      voxel_t prior[$];
++      logic [31:0] data;
++      longint timing [8];
++      int count [9];
++      bit seen [9];
++      bit unused;
++      int p;
++      int value;
++      int tries;
++      int meet;
++      prior = {};
++      prior.push_back(slot_voxel(1021, 6));
++      expired_trial(prior, 0, 0, 0, REG_CTRL, 32'd0, data, timing);
++      if (tile_count[tiles_sent - 1].expired != 1) begin
++        fail($sformatf("lone expired tile drops %0d expired slots in the model, not 1", tile_count[tiles_sent - 1].expired));
++        return;
++      end
++      p = int'(timing[4] / 8) - int'(timing[7] - timing[6]);
++      tries = 0;
++      expired_clear_trial(prior, p, 0, 1, value, unused, timing);
++      while (value == 0 && tries < 20) begin
++        p--;
++        tries++;
++        expired_clear_trial(prior, p, 0, 1, value, unused, timing);
++      end
++      while (value > 0 && tries < 20) begin
++        p++;
++        tries++;
++        expired_clear_trial(prior, p, 0, 1, value, unused, timing);
++      end
++      if (value > 0) begin
++        fail("no clear of CNT_EXPIRED fell after the lone expired drop");
++        return;
++      end
++      p--;
++      meet = -1;
++      for (int d = 0; d <= 8; d++) begin
++        expired_clear_trial(prior, p + d / 8, d % 8, 1, count[d], seen[d], timing);
++        if (d > 0 && count[d] > count[d - 1]) begin
++          fail($sformatf("lone clear sweep step %0d: a later clear left the count at %0d, an earlier one at %0d", d,
++                         count[d], count[d - 1]));
++        end
++        if (count[d] == 0 && (d == 0 || count[d - 1] > 0)) begin
++          meet = d;
++        end
++      end
++      check_counters();
++      if (count[0] != 1 || count[8] != 0 || meet < 0) begin
++        fail($sformatf("lone clear sweep did not cross the expired drop: counts %p", count));
++      end else if (seen[meet]) begin
++        note("EXPIRED_SEEN 1 from a lone expired drop whose count a clear of CNT_EXPIRED in its cycle won");
++      end
++      $display("EXPIRED_SEEN lone clear sweep: clear at pclk %0d, counts %p, EXPIRED_SEEN %p, meet at step %0d", p,
++               count, seen, meet);
++    endtask
++
++    // live slots with ages under the reset age limit and expired slots; the live ones come first
++    // in slot order, so the beat with tlast rides an early slot and the expired ones in the last
++    // rows are dropped after it
++    static function automatic void late_expired_voxels(input int set, output voxel_t prior[$], output int live,
++                                                       output int expired);
++      int live_slots[$];
++      int expired_slots[$];
++      case (set)
++        0: begin
++          live_slots = '{0};
++          expired_slots = '{1023};
++        end
++        1: begin
++          live_slots = '{0, 1, 5};
++          expired_slots = '{1008, 1013, 1018, 1020, 1021, 1022, 1023};
++        end
++        default: begin
++          live_slots = '{4};
++          expired_slots = '{3, 1016, 1019, 1023};
++        end
++      endcase
++      prior = {};
++      foreach (live_slots[i]) begin
++        prior.push_back(slot_voxel(live_slots[i], i % 3));
++      end
++      foreach (expired_slots[i]) begin
++        prior.push_back(slot_voxel(expired_slots[i], 3 + i % 5));
++      end
++      shuffle_voxels(prior);
++      live = live_slots.size();
++      expired = expired_slots.size();
++    endfunction
++
++    // One tile of late expired drops from EXPIRED_SEEN and CNT_EXPIRED both 0, started k clk_core
++    // cycles after a falling pclk edge. From the m_out beat with tlast, plus j pclk cycles, STATUS
++    // is read back to back until it shows the tile in TILE_COUNT, and CNT_EXPIRED right after: no
++    // read may show the new TILE_COUNT with EXPIRED_SEEN 0, and the count must hold every drop.
++    static task automatic late_expired_poll(input int set, input int j, input int k, output int read_pclks);
++      voxel_t none[$];
++      voxel_t prior[$];
++      apb_result_t r;
++      int live;
++      int expired;
++      int t;
++      int polls;
++      int old_reads;
++      bit shown;
++      wait_drained();
++      reg_write(REG_STATUS, 32'h0008_0000);
++      reg_write(REG_CNT_EXPIRED, 32'd0);
++      exp_expired_seen = 0;
++      exp_expired = 0;
++      late_expired_voxels(set, prior, live, expired);
++      repeat (4) begin
++        @(negedge pclk);
++      end
++      none = {};
++      t = tiles_sent;
++      cur_allow_last = t;
++      repeat (8 - k) begin
++        @(posedge clk_core);
++      end
++      send_tile(none, prior, 0, model_pose);
++      if (tile_count[t].beats != live || tile_count[t].expired != expired) begin
++        fail($sformatf("late expiry tile %0d: %0d beats and %0d expired slots in the model, not %0d and %0d", t,
++                       tile_count[t].beats, tile_count[t].expired, live, expired));
++      end
++      while (out_last_cyc[t] < 0) begin
++        @(negedge pclk);
++      end
++      repeat (j) begin
++        @(negedge pclk);
++      end
++      polls = 0;
++      old_reads = 0;
++      shown = 0;
++      read_pclks = 0;
++      while (!shown && polls < 40) begin
++        apb_access(0, REG_STATUS, 32'd0, r, 1);
++        polls++;
++        read_pclks = int'(r.end_pcycle - r.setup_pcycle) + 1;
++        if (!r.done || r.slverr !== 1'b0) begin
++          fail($sformatf("STATUS read after the m_out tlast of tile %0d: done %b pslverr %b", t, r.done, r.slverr));
++          break;
++        end
++        if (r.rdata[15:8] === 8'(exp_tiles)) begin
++          shown = 1;
++          if (r.rdata[19] !== 1'b1) begin
++            fail($sformatf("STATUS %h shows tile %0d in TILE_COUNT with EXPIRED_SEEN 0, after %0d reads from its tlast beat",
++                           r.rdata, t, polls));
++          end else begin
++            note("STATUS with the new TILE_COUNT and EXPIRED_SEEN after late expired drops");
++          end
++        end else if (r.rdata[15:8] === 8'(exp_tiles - 1)) begin
++          old_reads++;
++          if (r.rdata[19] === 1'b0) begin
++            note("STATUS reads between the m_out tlast and the late expired drops");
++          end
++        end else begin
++          fail($sformatf("STATUS %h after the m_out tlast of tile %0d: TILE_COUNT expected %0d or %0d", r.rdata, t,
++                         8'(exp_tiles - 1), 8'(exp_tiles)));
++          break;
++        end
++      end
++      if (!shown) begin
++        fail($sformatf("tile %0d never showed in TILE_COUNT after %0d reads", t, polls));
++      end
++      if (old_reads == 0) begin
++        fail($sformatf("tile %0d: no STATUS read fell between its m_out tlast and its TILE_COUNT", t));
++      end else begin
++        note("STATUS reads with the old TILE_COUNT after the m_out tlast", old_reads);
++      end
++      apb_access(0, REG_CNT_EXPIRED, 32'd0, r, 1);
++      if (!r.done || r.slverr !== 1'b0 || r.rdata !== 32'(expired)) begin
++        fail($sformatf("CNT_EXPIRED %h read right after STATUS showed tile %0d, which drops %0d expired slots", r.rdata,
++                       t, expired));
++      end else begin
++        note("CNT_EXPIRED complete right after the new TILE_COUNT");
++      end
++      wait_idle();
++    endtask
++
++    // The read of STATUS swept one clk_core cycle per step over the first cycle that shows the
++    // tile in TILE_COUNT, each step run twice, once reading STATUS and once CNT_EXPIRED at the
++    // same point with the same port timing: where STATUS shows the new TILE_COUNT, EXPIRED_SEEN
++    // must be 1 and CNT_EXPIRED must hold every drop of the tile.
++    static task automatic expired_count_sweep(input int set);
++      voxel_t prior[$];
++      logic [31:0] data;
++      logic [31:0] status;
++      longint timing [8];
++      longint other [8];
++      bit shown [9];
++      int live;
++      int expired;
++      int p;
++      int tries;
++      int edge_step;
++      late_expired_voxels(set, prior, live, expired);
++      expired_trial(prior, 0, 0, 0, REG_CTRL, 32'd0, data, timing);
++
++      // no tile can count before a 256-row drain after its s_prior tlast
++      p = int'((timing[3] + 256) / 8) - int'(timing[7] - timing[6]);
++      tries = 0;
++      expired_read_trial(prior, p, 0, REG_STATUS, status, timing);
++      while (status[15:8] === 8'(exp_tiles) && tries < 20) begin
++        p--;
++        tries++;
++        expired_read_trial(prior, p, 0, REG_STATUS, status, timing);
++      end
++      while (status[15:8] !== 8'(exp_tiles) && tries < 20) begin
++        p++;
++        tries++;
++        expired_read_trial(prior, p, 0, REG_STATUS, status, timing);
++      end
++      if (status[15:8] !== 8'(exp_tiles)) begin
++        fail("no read of STATUS fell after the tile was counted");
++        return;
++      end
++      p--;
++      edge_step = -1;
++      for (int d = 0; d <= 8; d++) begin
++        expired_read_trial(prior, p + d / 8, d % 8, REG_STATUS, status, timing);
++        shown[d] = status[15:8] === 8'(exp_tiles);
++        if (!shown[d] && status[15:8] !== 8'(exp_tiles - 1)) begin
++          fail($sformatf("count sweep step %0d: STATUS %h, TILE_COUNT expected %0d or %0d", d, status,
++                         8'(exp_tiles - 1), 8'(exp_tiles)));
++        end
++        expired_read_trial(prior, p + d / 8, d % 8, REG_CNT_EXPIRED, data, other);
++        if (!same_timing(timing, other)) begin
++          fail($sformatf("count sweep step %0d: the two runs differ at the ports", d));
++        end else begin
++          note("EXPIRED_SEEN count sweep steps with equal port timing");
++        end
++        if (shown[d]) begin
++          if (status[19] !== 1'b1) begin
++            fail($sformatf("count sweep step %0d: STATUS %h shows the new TILE_COUNT with EXPIRED_SEEN 0", d, status));
++          end else begin
++            note("EXPIRED_SEEN 1 where STATUS shows the new TILE_COUNT");
++          end
++          if (data !== 32'(expired)) begin
++            fail($sformatf("count sweep step %0d: CNT_EXPIRED %0d where STATUS shows the new TILE_COUNT, %0d drops", d,
++                           data, expired));
++          end else begin
++            note("CNT_EXPIRED complete where STATUS shows the new TILE_COUNT");
++          end
++        end
++        if (d > 0 && !shown[d - 1] && shown[d]) begin
++          edge_step = d;
++        end
++      end
++      check_counters();
++      if (shown[0] || !shown[8] || edge_step < 0) begin
++        fail($sformatf("count sweep did not cross the count of the tile: %p", shown));
++      end else begin
++        note("STATUS read in the first cycle that shows the new TILE_COUNT");
++      end
++      $display("EXPIRED_SEEN count sweep, set %0d: read at pclk %0d, new TILE_COUNT %p, first at step %0d", set, p,
++               shown, edge_step);
++    endtask
++
++    // Every drop of a tile sets EXPIRED_SEEN before CNT_TILES counts the tile. Over the 56 trials
++    // of set 0 the tile moves by k clk_core cycles and the reads by j pclk cycles, so that the
++    // reads back to back from the m_out tlast fall on every clk_core cycle of a read period of
++    // up to 7 pclk cycles; sets 1 and 2 run 8 trials each.
++    static task automatic expired_tile_count_checks();
++      int read_pclks;
++      int longest_read;
++      int trial;
++      longest_read = 0;
++      trial = 0;
++      while (trial < 72) begin
++        if (trial < 56) begin
++          late_expired_poll(0, trial / 8, trial % 8, read_pclks);
++        end else begin
++          late_expired_poll(1 + (trial - 56) / 8, trial % 3, trial % 8, read_pclks);
++        end
++        longest_read = (read_pclks > longest_read) ? read_pclks : longest_read;
++        trial++;
++      end
++      if (longest_read > 7) begin
++        fail($sformatf("STATUS reads back to back take %0d pclk cycles, more than the 7 steps of j", longest_read));
++      end else begin
++        note("STATUS read periods covered by the trials of late expired drops");
++      end
++      $display("EXPIRED_SEEN late drops: STATUS reads back to back every %0d pclk cycles at most", longest_read);
++      check_counters();
++      expired_count_sweep(0);
++      expired_count_sweep(1);
++    endtask
++
++    // The software sequence that ties EXPIRED_SEEN to one tile: with ONE_POSE = 1 each prior
++    // phase waits for its commit, so no slot of the next tile can be dropped before its COMMIT.
++    // For each tile software reads STATUS until it shows the tile in TILE_COUNT, reads
++    // CNT_EXPIRED, clears EXPIRED_SEEN, and only then writes the next tile's set and COMMIT,
++    // while the sources already send the next tile's current part.
++    static task automatic expired_one_pose_sequence();
++      voxel_t cur[$];
++      voxel_t prior[$];
++      pose_t poses [7];
++      int kind [7];
++      int modes [7];
++      logic [31:0] status;
++      logic [31:0] count;
++      logic [31:0] last_count;
++      int base;
++      int t0;
++      int polls;
++      int delta;
++      wait_idle();
++      wait_sched_idle();
++      sched_enabled = 0;
++      reg_write(REG_CTRL, 32'd1);
++      one_pose_mode = 1;
++      reg_write(REG_STATUS, 32'h0008_0000);
++      exp_expired_seen = 0;
++      check_counters();
++      last_count = 32'(exp_expired);
++
++      // 0 no expired slot, 1 expired slots of the box and one in the last rows, 2 one expired
++      // slot alone, in the last rows, dropped after the beat with tlast
++      kind = '{1, 0, 2, 1, 0, 2, 0};
++      modes = '{100, 100, 60, 100, 101, 100, 100};
++      base = exp_tiles;
++      t0 = tiles_sent;
++      for (int k = 0; k < 7; k++) begin
++        int limit;
++        limit = (kind[k] == 1) ? 2 + k % 2 : 7;
++        poses[k] = make_pose(ONE, 0, 0, 0, ONE, 0, 0, 0, ONE, 0, 0, 0, limit);
++        default_out_mode = modes[k];
++        gen_box_tile(60, 60, 12, poses[k], 50, 15, (kind[k] == 1) ? 5 : 6, cur, prior);
++        if (kind[k] != 0) begin
++          prior.push_back(slot_voxel(1023 - k, 7));
++        end
++        send_tile(cur, prior, 1, poses[k]);
++        if ((tile_count[t0 + k].expired > 0) != (kind[k] != 0)) begin
++          fail($sformatf("tile %0d drops %0d expired slots in the model", t0 + k, tile_count[t0 + k].expired));
++        end
++      end
++      default_out_mode = 100;
++      cur_allow_last = t0 + 6;
++      for (int k = 0; k < 7; k++) begin
++        if (k > 0 && cur_first_cyc[t0 + k] >= 0) begin
++          note("ONE_POSE sequence tiles taken on s_cur before their COMMIT");
++        end
++        write_next_set(poses[k]);
++        commit_started[t0 + k] = 1;
++        reg_write(REG_COMMIT, 32'd1);
++        polls = 0;
++        do begin
++          reg_read(REG_STATUS, status);
++          polls++;
++          if (status[15:8] !== 8'(base + k) && status[15:8] !== 8'(base + k + 1)) begin
++            fail($sformatf("tile %0d of the sequence: STATUS %h, TILE_COUNT expected %0d or %0d", t0 + k, status,
++                           8'(base + k), 8'(base + k + 1)));
++            break;
++          end
++        end while (status[15:8] !== 8'(base + k + 1) && polls < 1000);
++        reg_read(REG_CNT_EXPIRED, count);
++        reg_write(REG_STATUS, 32'h0008_0000);
++        delta = int'(count - last_count);
++        last_count = count;
++        if (status[15:8] !== 8'(base + k + 1)) begin
++          fail($sformatf("tile %0d of the sequence never showed in TILE_COUNT", t0 + k));
++        end else if (delta != tile_count[t0 + k].expired) begin
++          fail($sformatf("tile %0d of the sequence: CNT_EXPIRED rose by %0d, the model drops %0d", t0 + k, delta,
++                         tile_count[t0 + k].expired));
++        end else if (status[19] !== (delta > 0)) begin
++          fail($sformatf("tile %0d of the sequence: EXPIRED_SEEN %b read once TILE_COUNT showed it, CNT_EXPIRED rose by %0d",
++                         t0 + k, status[19], delta));
++        end else begin
++          note(delta > 0 ? "EXPIRED_SEEN 1 for its tile in the ONE_POSE sequence, CNT_EXPIRED risen"
++                         : "EXPIRED_SEEN 0 for its tile in the ONE_POSE sequence, CNT_EXPIRED unchanged");
++        end
++      end
++      wait_idle();
++      exp_expired_seen = 0;
++      reg_write(REG_CTRL, 32'd0);
++      one_pose_mode = 0;
++      sched_enabled = 1;
++      check_counters();
      endtask
  
    endclass
-@@ -2732,6 +3322,8 @@
+@@ -2732,6 +3750,8 @@
      prior_fixed_gap = 0;
      poll_run = 0;
      poll_busy = 0;
