@@ -448,3 +448,108 @@ Mutant 22 of release 1.0.1 sat in the queue's sixth and seventh places and
 is gone with them. The draw's mutant 22 now lies in the fifth place, and the
 collisions run catches it. For the unit checks the mutants were applied to
 scratch copies of the RTL.
+
+
+Release 1.2 change
+==================
+
+Release 1.2 adds STATUS[19] EXPIRED_SEEN by an ECO on the release 1.1
+layout. The change to *VTA ports and registers* was reviewed against the
+requirements and the specification alone before the RTL patch was written,
+by working through a set and a clear in one cycle, each reset alone in
+mid-tile, a read in the first cycle after each reset, and the drain of a tile
+in which every slot expires. The text in the specification is the fixed one.
+The runs named are those of ``make eco-bench`` on the patched copies, and
+the same runs without the unit checks form the bench of the ECO's sign-off
+configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 31 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - E1
+     - A tile's only expired slot is dropped in the cycle in which a write
+       to CNT_EXPIRED takes effect. The clear wins, so the drop is not
+       counted. "Set by exactly the events that CNT_EXPIRED counts" gives 0
+       and "set by every slot dropped as expired" gives 1.
+     - serious
+     - The bit is set by every drop, also one that a clear of CNT_EXPIRED
+       in the same cycle leaves uncounted. A row of *Requests that meet*
+       says so.
+     - empty run (the bit read after every counter clear trial, and a
+       clear swept over a tile's only expired drop with the bit cleared
+       before each trial)
+     - pass
+   * - E2
+     - The drain walks a row's slots after the row is read, so expired slots
+       can be dropped after the beat with tlast. Software that reads STATUS
+       on tlast can miss them, and the text did not say when a tile's drops
+       are all seen.
+     - serious
+     - Every drop of a tile sets the bit before CNT_TILES counts the tile,
+       so a read that shows the new TILE_COUNT shows the whole tile. The
+       drain ends only when its row buffers are empty.
+     - empty run (STATUS polled back to back from tlast with expired
+       slots in the last rows, over every core cycle of the read period,
+       and a read swept over the first cycle that shows the new
+       TILE_COUNT)
+     - pass
+   * - E3
+     - A drop of the next tile that falls between a read of STATUS and the
+       W1C that follows it is lost from the bit, so "read it in place of the
+       counter after each tile" is not true for tiles back to back.
+     - serious
+     - The claim is removed. The specification states what the bit shows
+       and the sequence that ties it to one tile: ONE_POSE set, STATUS read
+       once the new TILE_COUNT shows, the W1C, then the next COMMIT.
+     - pose_per_tile run (that sequence over seven tiles, four with
+       expired slots, some dropped after tlast)
+     - pass
+   * - E4
+     - "The bit is 1 from the next cycle on" reads as if a W1C in a later
+       cycle could not clear it.
+     - minor
+     - Reworded: 1 from the cycle after the event until a W1C in a cycle
+       without the event, or a core reset.
+     - empty run (the meet sweep's W1C after the last drop reads 0)
+     - pass
+   * - E5
+     - The reason given for the bit staying 0 after a core reset covered
+       only DRAIN_ERR and EXPIRED_SEEN.
+     - minor
+     - Reworded for all four sticky bits.
+     - core_reset run (STATUS during init, and a core reset in a drain
+       that drops expired slots)
+     - pass
+   * - E6
+     - Release 1.1 software that treats STATUS[31:16] other than 0 as an
+       error, or clears the error bits with 0x000F_0000 or 0xFFFF_FFFF, now
+       meets bit 19 after a normal expiry.
+     - minor
+     - *VTA integration notes* tell software to mask bit 19 in such tests
+       and to write 0x0007_0000 to clear the error bits alone.
+     - ages run (writes of 0xFFFF_FFFF, 0xFFF7_FFFF and 0x0007_0000)
+     - pass
+   * - E7
+     - The specification did not say how release 1.2 is built from the
+       frozen design, and the access column read as if bit 19 were W1C in
+       release 1.1 too.
+     - minor
+     - The access column gives [19] from release 1.2, and the *VTA
+       specification* has a section *Release 1.2 ECO*. A testbench of
+       release 1.1 is the frozen one, and that of release 1.2 its patched
+       copy.
+     - ``make bench`` on release 1.1, ``make eco-bench`` on the patched
+       copies
+     - pass
+
+Each of four faulty versions of the RTL patch fails the sign-off bench of
+the ECO's configuration, as its [[fault]] entries require: the bit never set,
+never cleared, cleared by a W1C in the cycle of a drop, and left as it was by
+the core reset.

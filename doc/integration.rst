@@ -310,6 +310,17 @@ wrap. A write clears a counter. OVERFLOW_SEEN, RANGE_SEEN and DRAIN_ERR in
 STATUS are sticky and cleared by writing 1. DRAIN_ERR set means a fault of
 the block, and the output of that tile is not to be trusted.
 
+From release 1.2, EXPIRED_SEEN (STATUS[19]) is sticky in the same way and is
+set by every slot dropped as expired, so one read of STATUS per tile tells
+whether CNT_EXPIRED needs reading. A read that shows the tile's new
+TILE_COUNT shows all of that tile's drops. To tie the bit to one tile, run
+with ONE_POSE at 1 and, for each tile, read STATUS once TILE_COUNT has
+advanced, write 0x0008_0000 to clear the bit, and only then write the next
+tile's COMMIT. An expired drop is normal operation. Software written for
+release 1.1 that treats any of STATUS[31:16] as an error must mask bit 19,
+and software that clears the error bits should write 0x0007_0000, since a
+write of 0x000F_0000 or 0xFFFF_FFFF also clears EXPIRED_SEEN.
+
 
 Timing at the ports
 ===================
@@ -423,7 +434,8 @@ changes clock.
      - Flops in each chain
    * - 0 to 14
      - clk_core
-     - 574 to 576, 8,624 together
+     - 569 to 571, 8,547 together (chain 9 has 571 from release 1.2, and
+       the 15 chains 8,546 in release 1.1)
    * - 15
      - pclk
      - 74
@@ -459,7 +471,8 @@ changes clock.
 
 scan_en and test_mode must be 0 and static in functional operation. In shift
 mode both clocks run at 100 MHz, every clock gate is held open by scan_en,
-and a load of the longest chain takes 576 cycles (5.76 us). The chains are
+and a load of the longest chain takes 571 cycles (5.71 us), 570 in release
+1.1. The chains are
 stitched by place after the first global placement. Each chain covers a slab
 of the die from west to east, running south on the slab's west half and back
 north on its east half, so both of its ends lie near the north pins. The

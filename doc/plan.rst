@@ -674,8 +674,8 @@ Scan
 ----
 
 Every flop except those of the reset synchronizers is on one of 16 chains.
-Chains 0 to 14 are on clk_core with 569 or 570 flops each, and chain 15 is
-on pclk with 74 flops, so no chain changes clock. No chain ends on the first
+Chains 0 to 14 are on clk_core with 569 or 570 flops each (chain 9 has 571
+from release 1.2), and chain 15 is on pclk with 74 flops, so no chain changes clock. No chain ends on the first
 stage of a synchronizer, which is kept right ahead of its second stage.
 
 The chains are stitched by location after the first global placement, and
@@ -687,7 +687,7 @@ half and back north on its east half, group by group, so that both ends lie
 near the scan pins on the north edge. Neighbours on a chain mostly share a
 leaf net, so their hold check sees the skew of one net and not that of two
 branches that split high in the tree. In shift mode both clocks run at 10 ns
-(100 MHz), and a load of the longest chain, 570 flops, takes 5.70 us. The
+(100 MHz), and a load of the longest chain, 570 flops, takes 5.70 us (571 flops and 5.71 us from release 1.2). The
 chain lengths are those of ``make scan-check`` on the release 1.1 layout,
 which leaves the six flops of the three reset synchronizers off the chains.
 
@@ -1661,6 +1661,81 @@ command's coverage and mutant checks pass, with 99.8% of lines and 99.7% of
 branches covered, and 29 of 30 mutants caught over all modules and 18 of 20
 in control logic, against 28 of 30 and 19 of 20 in release 1.0.1. The whole
 sign-off has not been run on the changed RTL.
+
+Release 1.2 ECO
+===============
+
+Release 1.1 (commit 0c14e7c, sign-off run signoff-7) is frozen, and its
+abstract is placed in the chip, so its outline, pins and placement stay.
+Release 1.2 adds STATUS[19] EXPIRED_SEEN (*VTA ports and registers*, section
+*STATUS*) as a functional ECO on that layout. ``rtl/``, ``tb/`` and the flow
+scripts stay as they are, so ``make final`` rebuilds the release 1.1
+database, and ``make eco-start-check`` holds it to the release: the netlist
+and the GDS against the release's hand-off manifest, and the DEF and the GDS
+with the dates of its library and structure records left out against hashes
+recorded from the release's own build.
+
+The RTL change is one register in ``vta_regs`` beside RANGE_SEEN, set by the
+event that CNT_EXPIRED counts and cleared by a W1C of bit 19, with the same
+precedence and reset as bits 16 to 18. ``eco/expired_seen_rtl.patch`` and
+``eco/expired_seen_tb.patch`` are applied by ``make eco-sources`` to copies
+under ``build/eco/src``, with a design file that names them. ``make
+eco-synth`` synthesizes the copies, and that netlist is the one that the
+ECO's sign-off configuration (``signoff/vta_eco.toml``) proves the layout
+against.
+
+The ECO stage (``eco/expired_seen.tcl``) maps the new logic by hand onto the
+routed database. RANGE_SEEN is built as OA331(event, q, q; event, not clear,
+not wdata[18]; run), and the new register copies that form with its own event
+and write data bit and the same W1C select and reset nets. The event is
+rb_valid[0] and some rb_old[0] bit, taken from the two terms of CNT_EXPIRED's
+clock gate enable. Bit 19 of the read value enters at the inverter in front
+of rdata[19]'s hold select, which now reads (q_n or hit_n) and not(read
+value).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 22 46
+
+   * - Cell
+     - Master
+     - Function and place
+   * - u_regs.expired_seen$_DFF_P_
+     - SDFHx4_ASAP7_75t_R
+     - The register, beside RANGE_SEEN
+   * - u_regs.eco_expired_next_gate
+     - OA331x1_ASAP7_75t_R
+     - Next state, beside the register
+   * - u_regs.eco_expired_q_inverter
+     - INVx1_ASAP7_75t_R
+     - q from QN, beside the register
+   * - u_regs.eco_expired_event_gate
+     - NOR2x1_ASAP7_75t_R
+     - The event, beside CNT_EXPIRED's enable logic in the drain
+   * - u_regs.eco_expired_event_buffer
+     - BUFx6f_ASAP7_75t_R
+     - Drives the event about 80 um east to the register
+   * - u_regs.eco_expired_read_gate
+     - OA21x2_ASAP7_75t_R
+     - Read value of bit 19, beside rdata[19]'s inverter
+
+Each cell takes the run of filler cells nearest its target that is wide
+enough for it, in that row's orientation, and no other cell moves. The gaps
+left beside the new cells are filled again. The register takes RANGE_SEEN's
+clock leaf net and scan enable net, and is stitched into the chain right
+after RANGE_SEEN, so chain 9 grows from 570 to 571 flops and its scan output
+changes polarity. No clock tree cell is added, moved or resized. The 16 nets
+whose pins changed are routed again incrementally. A repair round follows
+only if a new endpoint is under the hold margin or a new net breaks a limit,
+and it may only size a new cell or put a delay cell before a new endpoint.
+On this layout no round was needed, and the round was seen to work once with
+the hold margin raised to 30 ps, where it put two delay cells before the scan
+inputs. The stage stops if a start cell moved, changed size or was removed
+other than a filler, if the clock tree or the decap count changed, or if a
+new endpoint misses. The flow's final stage and stream then write the
+database, DEF, netlist, parasitics and GDS. The figures are in the run record
+*Release 1.2*.
+
 
 Risks
 =====
