@@ -26,11 +26,16 @@ set verdict [dict get $report verdict]
 puts "sign-off run: [file normalize $run]"
 puts "verdict: SIGNOFF $verdict"
 
-# the layout is named first and must be among what the run read, and every file read must match
+# the layout is named first and must be among what the run read, and every file read must match;
+# a run that read several files of one name, such as an ECO's start and final layout, is held to
+# the one at the same path
 set inputs [dict get $report inputs]
 foreach path $files {
   set name [file tail $path]
-  set read [dict filter $inputs script {key value} { expr { [file tail $key] eq $name } }]
+  set read [dict filter $inputs script {key value} { expr { [file normalize $key] eq [file normalize $path] } }]
+  if { [dict size $read] == 0 } {
+    set read [dict filter $inputs script {key value} { expr { [file tail $key] eq $name } }]
+  }
   if { [dict size $read] == 0 } {
     if { $path eq [lindex $files 0] } {
       fail "the run did not read $name"

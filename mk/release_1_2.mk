@@ -113,8 +113,9 @@ eco-signoff: eco-synth $(ECO_FLOW_DIR)/vta_final.def $(ECO_FLOW_DIR)/vta_final.g
 
 # release 1.2 hand-off from the ECO's layout and its sign-off run; the layout
 # is made here first, so that the hand-off's make takes it as it is
+ECO_HANDOFF_SIGNOFF ?= $(BUILD)/signoff/vta-eco
 ECO_HANDOFF = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff \
-  HANDOFF_LOGS=$(ECO_DIR)/handoff_logs HANDOFF_SIGNOFF=$(BUILD)/signoff/vta-eco HANDOFF_RELEASE=1.2 \
+  HANDOFF_LOGS=$(ECO_DIR)/handoff_logs HANDOFF_SIGNOFF=$(ECO_HANDOFF_SIGNOFF) HANDOFF_RELEASE=1.2 \
   -o $(ECO_FLOW_DIR)/vta_final.def -o $(ECO_FLOW_DIR)/vta_final.gds -o $(ECO_RESULTS)/6_final.def
 
 .PHONY: eco-handoff eco-handoff-check eco-handoff-check-test eco-lef-check
