@@ -132,3 +132,11 @@ eco-handoff-check-test: eco-layout
 # the abstract that integration placed must not change
 eco-lef-check: eco-handoff
 	python3 scripts/release_start_check.py view $(ECO_RELEASE_MANIFEST) vta.lef $(ECO_DIR)/handoff/vta.lef
+
+# the new cells in red and the cells that they join in cyan, over the strip
+# from the drain to the STATUS registers
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/eco_cells.png
+
+$(ECO_DIR)/eco_cells.png: $(ECO_FLOW_DIR)/vta_final.def eco/picture.py
+	$(PICTURE_PYTHON) eco/picture.py $< $@ $(PICTURE_LEFS)
