@@ -137,6 +137,15 @@ something.
      - 1 edge over the adjusted capacity, none over the tracks
      - 0 router, 0 deck markers in 74 windows
      - 19,640
+   * - release-1.2
+     - a93533c
+     - ECO on the rebuilt release 1.1 GDS, sign-off signoff-8 (PASS) of the start and signoff-9 (PASS) of the ECO, three modes
+     - +65.9 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - incremental route of 16 nets, which reports no overflow count
+     - 0 router, 0 deck markers in 74 windows
+     - 19,641
 
 
 The flow's own timing of the routed layout reads setup more harshly at the
@@ -149,4 +158,5 @@ first sign-off runs <routing.rst>`_, `Cells added by the layout
 <cells.rst>`_, `Closure against the limits of RTL freeze <closure.rst>`_,
 `Release 1.0 <release.rst>`_, `Release 1.0.1 <release_1_0_1.rst>`_, `Area and power recovery
 <recovery.rst>`_, `Output stage beside the east pins <output_stage.rst>`_, `Drive
-strength of the scan flops <drive_strength.rst>`_, `Hold repair cells <hold.rst>`_.
+strength of the scan flops <drive_strength.rst>`_, `Hold repair cells <hold.rst>`_,
+`Release 1.1 <release_1_1.rst>`_, `Release 1.2 <release_1_2.rst>`_.

@@ -20,3 +20,24 @@ vta,setup_slack_ns,0.06593
 vta,synth_cells,29661
 vta,timed_endpoints,56583
 vta,wire_length_um,415629
+vta-eco,bench_current_row0_to_out_cycles,10
+vta-eco,bench_current_row255_to_out_cycles,265
+vta-eco,bench_empty_tile_cycles,263
+vta-eco,bench_init_cycles,259
+vta-eco,bench_prior_to_out_cycles,16
+vta-eco,bench_tile_cycles,1634
+vta-eco,bench_tile_cycles_first,1625
+vta-eco,bench_tile_cycles_max,1634
+vta-eco,cell_area_um2,6925
+vta-eco,core_area_um2,34210.4
+vta-eco,die_area_um2,35030.9
+vta-eco,excepted_endpoints,3266
+vta-eco,exceptions,12
+vta-eco,hold_slack_ns,0.008218
+vta-eco,max_delays_ns,11.25
+vta-eco,period_ns,1.25
+vta-eco,power_mw,44.3926
+vta-eco,setup_slack_ns,0.065928
+vta-eco,synth_cells,30058
+vta-eco,timed_endpoints,56589
+vta-eco,wire_length_um,415774
