@@ -10,10 +10,12 @@ configured over APB3 at its north edge. The instances share nothing. The
 behaviour at the ports and registers is specified in *VTA ports and
 registers*, and the floorplan and clocking in *VTA specification*.
 
-The figures below are those of release 1.1, built from a clean checkout of
-commit 0c14e7c, and its sign-off run signoff-7, which passed all 28 of its
-checks (SIGNOFF PASS), unless another run is named. *Release 1.1* in the
-runs folder records the run.
+Release 1.2 (commit a93533c) is an ECO on the layout of release 1.1 (commit
+0c14e7c). It added six cells and changed no other cell, the clock tree
+included. Figures that name signoff-9 come from the sign-off run of release
+1.2's layout, which passed all 30 of its checks (SIGNOFF PASS). Other figures
+were measured on release 1.1, in signoff-7 or on its hand-off views.
+*Release 1.2* and *Release 1.1* in the runs folder record the runs.
 
 
 Outline and pins
@@ -407,9 +409,10 @@ The constraints hold these exceptions.
        held while those are high. One core period is less than the two
        receiving cycles of a synchronizer in either direction.
 
-In signoff-7 the slow corner (SS, func) met setup by +65.9 ps and hold by
-+14.4 ps, and the fast corner (FF) met hold by +8.4 ps. Shift mode met setup
-by +5.00 ns and capture mode by +5.24 ns, and both met hold by +8.4 ps at FF.
+In signoff-9 the slow corner (SS, func) met setup by +65.9 ps and hold by
++14.4 ps, and the fast corner (FF) met hold by +8.2 ps (+8.4 ps in
+signoff-7). Shift mode met setup by +5.00 ns and capture mode by +5.24 ns,
+and both met hold by +8.2 ps at FF.
 
 The SRAM macros have only a typical timing view. The constraints derate
 their delays by 10% either way in place of corner views, with the aging
@@ -511,7 +514,7 @@ ideal supply.
      - specification, for the static IR analysis
    * - Whole block at TT, with the activity of the workload run
      - 44.4 mW
-     - signoff-7
+     - signoff-9
 
 The macro figures are the specification's, not figures of the macros' own
 views, so the power of the block and its IR drop are estimates.
@@ -520,8 +523,9 @@ IR drop
 -------
 
 The block is held to a static IR drop of 3% per rail, measured from its M9
-pins with the pins at the ideal supply. signoff-7 measured 0.91% on VDD and
-0.94% on VSS. Drops add through the levels of the hierarchy, so the 3% is the
+pins with the pins at the ideal supply. signoff-9 measured 0.91% on VDD and
+0.94% on VSS on the release 1.2 layout, as signoff-7 did on release 1.1.
+Drops add through the levels of the hierarchy, so the 3% is the
 block's share of the chip's allowance, and the chip's grid from its bumps to
 the block's pins must stay within the chip's total allowance less 3%.
 
@@ -603,12 +607,53 @@ with the inputs driven ideally, so the level above adds its own driver once.
 The models leave out the exceptions that name -through or -to points, so they
 can be tighter than the block's own timing.
 
+Views of release 1.2
+--------------------
+
+Release 1.2 adds EXPIRED_SEEN by an ECO on the release 1.1 layout, so the
+abstract already placed in the chip stays valid. Its views compare with
+release 1.1's hand-off manifest as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Release 1.2 against release 1.1
+   * - LEF
+     - Equal byte for byte (``make eco-lef-check``). Outline, pins and
+       obstructions do not change, and no floorplan update is needed.
+   * - Grade
+     - Equal.
+   * - GDS
+     - Changed. Six cells are added and 17 nets are routed again inside the
+       block. Outline, pin shapes and layers are those of release 1.1.
+   * - Netlist
+     - Changed. It holds the six new cells, and chain 9 has 571 flops.
+   * - Liberty
+     - Changed. Both views are written again from the new netlist and
+       parasitics, with the same ports and pins.
+   * - SPEF
+     - Changed, for the new cells and the rerouted nets.
+   * - SDC
+     - Changed only in the reference pins at the head of each file. The new
+       register moved the mean clock arrival, so other registers are now
+       nearest to it.
+   * - Layer report
+     - Changed in the leaf wiring below M6. Above the leaf buffers there is
+       still no clock wire below M6 except pin access.
+   * - Scan chains
+     - Chain 9 has 571 flops and its scan_out is inverted against scan_in.
+
+Integration must therefore take the new netlist, Liberty, SPEF, SDC and GDS,
+and can keep the LEF.
+
 Open
 ----
 
 * Macro timing, the power and the IR drop are estimates, for the reasons
   above.
 * The DRC deck judges a sample of 74 of the die's 368 windows in each run. On
-  the release 1.1 layout it ran one draw, in signoff-7, and found no marker
+  the release 1.2 layout it ran one draw, in signoff-9, and found no marker
   beyond those of a stock block. The windows outside it were not checked.
 * Only R0 has been checked.
