@@ -210,9 +210,14 @@ the reference of each clock (the hand-off constraints below).
 
 The equivalence proofs close with no undecided point: sign-off's equiv and
 rtl items against the resynthesized patched copies and the patched copies
-themselves (``points.txt`` empty in both), and ``make eco-equivalence``::
+themselves (``points.txt`` empty in both), and ``make eco-equivalence``
+proves the ECO's routed netlist equal to the patched copies with no
+undecided point. Sign-off's two proofs::
 
-    [eqcheck] Verdict: EQUIVALENT (exit 0)
+    equiv registers pass 8635 of 8635 registers' next states proved equal to the synthesised netlist
+    equiv outputs pass 327 of 327 outputs proved equal to the synthesised netlist
+    rtl registers pass 8635 of 8635 registers' next states proved equal to the RTL
+    rtl outputs pass 327 of 327 outputs proved equal to the RTL
 
 Runs that decided
 -----------------
@@ -271,8 +276,8 @@ reference pins, since the new register moved the mean clock arrival::
 Each Liberty view is written in a session with only its own corner loaded,
 so the fast view carries the fast clock-to-output. ``make
 eco-handoff-check-test`` named every fault of its damaged copies, and ``make
-eco-equivalence`` proved the ECO's routed netlist equal to the patched copies
-(EQUIVALENT, as quoted above). The steps took 32, 74, 109, 1 and 15 seconds.
+eco-equivalence`` proved the ECO's routed netlist equal to the patched copies,
+as above. The steps took 32, 74, 109, 1 and 15 seconds.
 
 What failed or went unchecked
 -----------------------------
