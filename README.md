@@ -76,7 +76,7 @@ faulty input that it must reject, and, on the release 1.2 patched copies,
 the sign-off command's lock, design and bench checks of the ECO's
 configuration and the testbench with its unit checks. In a clean clone with
 an empty HOME its 15 steps passed in 6.1 minutes on 15 cores (at commit
-c4b31dd, and the later commit changes only this file).
+c4b31dd, and the later commits change only documents).
 
 | Target | Does |
 |---|---|
