@@ -654,6 +654,7 @@ Open
 * Macro timing, the power and the IR drop are estimates, for the reasons
   above.
 * The DRC deck judges a sample of 74 of the die's 368 windows in each run. On
-  the release 1.2 layout it ran one draw, in signoff-9, and found no marker
-  beyond those of a stock block. The windows outside it were not checked.
+  the release 1.2 layout it ran five draws, signoff-9's and four more with
+  other seeds, and found no marker beyond those of a stock block. The draws
+  can overlap, and the windows outside them were not checked.
 * Only R0 has been checked.

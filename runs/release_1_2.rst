@@ -282,10 +282,12 @@ as above. The steps took 32, 74, 109, 1 and 15 seconds.
 What failed or went unchecked
 -----------------------------
 
-* The DRC deck judged 74 of the die's 368 windows in one draw, as in every
-  release, and the windows outside it were not checked. The new cells lie
-  in windows that this draw may or may not have included, which was not
-  determined.
+* The DRC deck judges 74 of the die's 368 windows in a draw. signoff-9 ran
+  one draw, and ``signoff run signoff/vta_eco.toml --only drc --seed N``
+  ran four more on the same layout after the release (N = 2 to 5, each with
+  its own ``--out``). All five passed with no marker beyond those of a stock
+  block. The draws can overlap, the windows outside them were not checked,
+  and whether they held the six new cells was not determined.
 * Macro figures are estimates, from typical-only views.
 * The sizing branch of the ECO's repair has not run. The hold branch ran
   once, in a scratch build, as described above.

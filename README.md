@@ -261,9 +261,10 @@ utilization and pin sides.
 
 - Nothing is pending in `signoff/pending`, for either configuration.
 - The DRC deck judges a sample of the die's windows, 74 of 368 in each run.
-  signoff-9 judged one draw of the ECO's layout; the windows outside it were
-  not checked, and whether the draw held the six new cells was not
-  determined.
+  The ECO's layout passed five draws, signoff-9's and four more with
+  `--seed` 2 to 5 (runs/release_1_2.rst). The draws can overlap, the windows
+  outside them were not checked, and whether they held the six new cells was
+  not determined.
 - Macro timing, power and IR drop rest on typical-only SRAM views and on the
   specification's macro power, so those figures are estimates. The GDS holds
   the macros as empty cells, since the kit has no layout for them.
