@@ -144,7 +144,7 @@ something.
      - 0
      - +8.2 (sign-off)
      - incremental route of 16 nets, which reports no overflow count
-     - 0 router, 0 deck markers in 74 windows
+     - 0 router, 0 deck markers judged in five draws of 74 windows
      - 19,641
 
 
