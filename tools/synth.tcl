@@ -49,6 +49,9 @@ read_rtl -top $top -ignore_assertions $rtl_files
 # same netlist for any transition limit up to 101 ps, so the grade's 75 ps does
 # not steer its sizing and 3,213 nets stay over it for layout to repair.
 set ::VTA_MODE func
+if {[info exists ::env(VTA_CORE_PERIOD)]} {
+  set ::VTA_CORE_PERIOD $::env(VTA_CORE_PERIOD)
+}
 set ::env(VTA_GRADE) [file normalize $grade_dir/grade.tcl]
 read_sdc -read_dir /opt/signoff /opt/signoff/sdc.tcl
 read_sdc -read_dir [file normalize $grade_dir] constraints/vta.sdc
