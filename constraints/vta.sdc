@@ -26,7 +26,15 @@ source $vta_grade
 set vta_tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
 # clocks
-set core_period [expr {$vta_mode eq "func" ? 1250 : 10000}]
+# the func period of clk_core is the grade's: 1250 for 800 MHz unless
+# VTA_CORE_PERIOD names another, such as 1066 for 937.5 MHz
+set func_period 1250
+if {[info exists ::env(VTA_CORE_PERIOD)]} { set func_period $::env(VTA_CORE_PERIOD) }
+if {[info exists ::VTA_CORE_PERIOD]} { set func_period $::VTA_CORE_PERIOD }
+if {![string is integer -strict $func_period] || $func_period <= 0} {
+  error "vta.sdc: VTA_CORE_PERIOD must be a period in ps, not $func_period"
+}
+set core_period [expr {$vta_mode eq "func" ? $func_period : 10000}]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]

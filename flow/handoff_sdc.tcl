@@ -36,6 +36,9 @@ set apb \[list -clock pclk -reference_pin \[get_pins \$vta_port_reference(\$vta_
 
 puts "# $mode mode of the constraints for the routed layout, written by make handoff"
 puts "set VTA_MODE $mode"
+if {[info exists ::env(VTA_CORE_PERIOD)]} {
+  puts "set VTA_CORE_PERIOD $::env(VTA_CORE_PERIOD)"
+}
 puts {if {![info exists ::env(VTA_GRADE)]} { set ::env(VTA_GRADE) [file join [file dirname [file normalize [info script]]] grade.tcl] }}
 puts ""
 puts "# port budgets count from these register clock pins, nearest the mean clock arrival at each corner"

@@ -10,7 +10,11 @@ read_def $::env(CHECK_DEF)
 
 set block [ord::get_db_block]
 set slvt_limit 25.0
+# the grade's own limit on standard cells, 48,000 unless CHECK_CELL_LIMIT gives another
 set cell_limit 48000
+if { [info exists ::env(CHECK_CELL_LIMIT)] } {
+  set cell_limit $::env(CHECK_CELL_LIMIT)
+}
 
 # a test case edits the design before it is checked
 if { [info exists ::env(CHECK_EDIT)] } {

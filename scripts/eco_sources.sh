@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # patched copies of the RTL and testbench, and a design file that names them;
 # a copy is replaced only when its content changes
-# usage: eco_sources.sh OUT_DIR PATCH...
+# usage: [SOURCES_CORE_PERIOD_NS=1.066] eco_sources.sh OUT_DIR PATCH...
+# a grade's period goes into the design file's clk_core and every bench run
 set -euo pipefail
 out=$1
 shift
@@ -20,11 +21,18 @@ fi
 
 # design file: the same design, with the sources taken from the copies
 python3 - "$out" "$work/design.json" <<'PYTHON'
-import json, sys
+import json, os, sys
 out, target = sys.argv[1], sys.argv[2]
 design = json.load(open("design.json"))
 design["files"] = [f"{out}/src/{name}" for name in design["files"]]
 design["bench"]["files"] = [f"{out}/src/{name}" for name in design["bench"]["files"]]
+period = os.environ.get("SOURCES_CORE_PERIOD_NS")
+if period:
+    for clock in design["clocks"]:
+        if clock["port"] == "clk_core":
+            clock["period_ns"] = float(period)
+            clock["target_ns"] = float(period)
+    design["bench"]["plusargs"] = [f"{run} +period_ns={period}" for run in design["bench"]["plusargs"]]
 json.dump(design, open(target, "w"), indent=2)
 open(target, "a").write("\n")
 PYTHON

@@ -1,7 +1,9 @@
+# the func period of clk_core is the grade's, given by each configuration as
+# core_period in ps
 [[mode]]
 name = "func"
 sdc = ["constraints/vta.sdc"]
-vars = { VTA_MODE = "func" }
+vars = { VTA_MODE = "func", VTA_CORE_PERIOD = "$core_period" }
 
 [[mode]]
 name = "shift"

@@ -4,6 +4,10 @@ design = "build/eco/design.json"
 
 # release 1.2: STATUS[19] added by ECO to the routed release 1.1 layout; make
 # eco-sources writes the patched copies and their design file
+# clk_core at 800 MHz in func
+[vars]
+core_period = "1250"
+
 [files]
 synth = "build/eco/synth/vta.v"
 def = "build/eco/flow/vta_final.def"
