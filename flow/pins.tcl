@@ -36,3 +36,35 @@ foreach {prefixes x} [list {s_cur s_prior} 0 {m_out} $die_width] {
 # core clock at the middle of the north edge, on the clock layers
 place_pin -pin_name clk_core -layer M7 -location [list [expr { $die_width / 2 }] $die_height] -force_to_die_boundary
 puts "pins: [llength $west] west, [llength $east] east, [llength $north] north"
+
+# A frozen footprint restores every signal pin from its table, in place of
+# the placer's choice of the north pins, so that another netlist keeps the
+# same pins and pin order. The pins are fixed, and the placer takes none.
+if { [info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne "" } {
+  set tech [ord::get_db_tech]
+  set channel [open $::env(PIN_TABLE) r]
+  set restored 0
+  foreach line [split [read $channel] \n] {
+    if { $line eq "" || [string index $line 0] eq "#" } {
+      continue
+    }
+    lassign $line name layer_name x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    set layer [$tech findLayer $layer_name]
+    if { $bterm eq "NULL" || $layer eq "NULL" } {
+      error "pins: $name on $layer_name of $::env(PIN_TABLE) is not in the design"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus FIRM
+    incr restored
+  }
+  close $channel
+  if { $restored != $ports } {
+    error "pins: $restored pins in $::env(PIN_TABLE), but the design has $ports"
+  }
+  puts "pins: $restored restored from $::env(PIN_TABLE)"
+}

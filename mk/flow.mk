@@ -31,7 +31,7 @@ PLACE_SCRIPTS = $(addprefix flow/,check_macros.tcl check_sdc.tcl check_supply.tc
   macros.tcl output_hold.tcl output_release.tcl pdn.tcl pins.tcl place_repair.tcl scan_stitch.tcl scan_swap.tcl \
   scan_util.tcl stream_pins.tcl tapcell.tcl util.tcl)
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(BUILD)/grade/grade.tcl \
-  $(PLACE_SCRIPTS) flow/config.mk
+  $(PLACE_SCRIPTS) flow/config.mk $(PIN_TABLE)
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
 	$(FLOW_MAKE) place
 
