@@ -110,6 +110,9 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 12
 export HOLD_REPAIR_ARGS ?=
 export HOLD_DELAY_CELLS = $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
+# a delay cell of its own for a macro input that hold repair leaves short
+# (flow/hold_repair.tcl); none unless a grade sets it
+export HOLD_ISOLATE_CELL ?=
 export TREE_SLEW_MARGIN = 10
 export TREE_CAP_MARGIN = 10
 
