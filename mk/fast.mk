@@ -5,7 +5,7 @@ FAST_DIR := $(BUILD)/fast
 FAST_PERIOD_PS := 1066
 FAST_PERIOD_NS := 1.066
 FAST_CLOCK_MHZ := 937.5
-FAST_PATCHES = $(ECO_PATCHES)
+FAST_PATCHES = $(ECO_PATCHES) fast/expired_sweep_phase_tb.patch fast/reset_refuse_window_rtl.patch
 FAST_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | \
   sed 's|[^ ]*|$(FAST_DIR)/src/&|g')
 FAST_BENCH_SOURCES = $(addprefix $(FAST_DIR)/src/,$(BENCH_SOURCES))
@@ -14,9 +14,12 @@ FAST_BENCH_MODELS = $(addprefix $(FAST_DIR)/src/,$(filter tb/%,$(BENCH_MODELS)))
 FAST_FLOW_DIR := $(FAST_DIR)/flow
 FAST_OWN_DIR := $(FAST_DIR)/own
 
-# the shared targets run for the grade with these settings; the decap cells
-# follow the grade's clock, and the cell count its own limit
-FAST_SETTINGS = VTA_CORE_PERIOD=$(FAST_PERIOD_PS) DECAP_CLOCK_MHZ=$(FAST_CLOCK_MHZ) CHECK_CELL_LIMIT=52000 \
+# the shared targets run for the grade with these settings; the pins are
+# release 1.2's, the decap cells follow the grade's clock, and the cell count
+# has its own limit
+FAST_PIN_TABLE := fast/release_1_2_pins.txt
+FAST_SETTINGS = VTA_CORE_PERIOD=$(FAST_PERIOD_PS) CHECK_CELL_LIMIT=52000 \
+  PIN_TABLE=$(abspath $(FAST_PIN_TABLE)) HOLD_ISOLATE_CELL=HB1xp67_ASAP7_75t_R \
   SYNTH_DIR=$(FAST_DIR)/synth RTL_FILES="$(FAST_RTL)" FLOW_DIR=$(FAST_FLOW_DIR) FLOW_NETLIST=$(FAST_DIR)/synth/vta.v \
   EQ_DIR=$(FAST_DIR)/eq OWN_DIR=$(FAST_OWN_DIR) OWN_RTL="$(FAST_RTL)"
 FAST_MAKE = $(MAKE) --no-print-directory $(FAST_SETTINGS)
@@ -90,3 +93,35 @@ fast-handoff-check-test: fast-synth
 # the abstract must equal release 1.2's, which equals release 1.1's
 fast-lef-check: fast-handoff
 	python3 scripts/release_start_check.py view $(ECO_RELEASE_MANIFEST) vta.lef $(FAST_DIR)/handoff/vta.lef
+
+# release 1.2's layout timed against the grade's constraints by sign-off
+# alone; the slack check is expected to fail, and only a run that did not
+# reach its timing report fails here
+FAST_START_SIGNOFF := $(BUILD)/signoff/fast_start
+.PHONY: fast-start-timing fast-start-classes fast-classes
+fast-start-timing: eco-layout fast-sources
+	signoff run signoff/vta_fast.toml -D layout=$(ECO_FLOW_DIR) --only timing --out $(FAST_START_SIGNOFF) \
+	  -j $(OWN_THREADS) > $(FAST_DIR)/start_timing.log 2>&1; \
+	  grep -E '^([A-Z]+  [a-z]|SIGNOFF)|fail ' $(FAST_DIR)/start_timing.log
+	test -s $(FAST_START_SIGNOFF)/report.json && test -s $(FAST_START_SIGNOFF)/parasitics/SS.spef
+
+# setup endpoints of func at the slow corner, grouped by the units at their
+# ends, on sign-off's parasitics: those failing on release 1.2's layout, and
+# those within CLASS_SLACK_PS on the grade's
+CLASS_SLACK_PS ?= 100
+path_classes = mkdir -p $(1) && CLASS_DEF=$(abspath $(2)) CLASS_SPEF=$(abspath $(3))/parasitics/SS.spef \
+  CLASS_SDC=$(CURDIR)/constraints/vta.sdc CLASS_TABLE=$(abspath $(1))/classes.txt CLASS_PATHS=$(abspath $(1))/worst.rpt \
+  CLASS_SLACK_PS=$(4) VTA_CORE_PERIOD=$(FAST_PERIOD_PS) openroad -no_splash -exit scripts/path_classes.tcl \
+  > $(1)/classes.log 2>&1 || { tail -n 20 $(1)/classes.log; exit 1; }; \
+  grep '^path classes: ' $(1)/classes.log && cat $(1)/classes.txt
+
+fast-start-classes: $(FAST_START_SIGNOFF)/report.json scripts/path_classes.tcl $(BUILD)/grade/grade.tcl
+	$(call path_classes,$(FAST_DIR)/classes/start,$(ECO_FLOW_DIR)/vta_final.def,$(FAST_START_SIGNOFF),0)
+
+fast-classes: $(FAST_HANDOFF_SIGNOFF)/report.json scripts/path_classes.tcl $(BUILD)/grade/grade.tcl
+	$(call path_classes,$(FAST_DIR)/classes/final,$(FAST_FLOW_DIR)/vta_final.def,$(FAST_HANDOFF_SIGNOFF),$(CLASS_SLACK_PS))
+
+# release 1.2's signal pins, from its rebuilt layout, for the grade's pin placement
+.PHONY: fast-pin-table
+fast-pin-table: eco-layout scripts/pin_table.py
+	python3 scripts/pin_table.py $(ECO_FLOW_DIR)/vta_final.def $(FAST_PIN_TABLE)
