@@ -553,3 +553,117 @@ Each of four faulty versions of the RTL patch fails the sign-off bench of
 the ECO's configuration, as its [[fault]] entries require: the bit never set,
 never cleared, cleared by a W1C in the cycle of a drop, and left as it was by
 the core reset.
+
+Release 1.3 grade
+=================
+
+Release 1.3 is a second grade of release 1.2 at 937.5 MHz (clk_core at
+1.066 ns in func) in release 1.2's footprint. Its plan, the section *Release
+1.3 grade at 937.5 MHz* of the *VTA specification*, was reviewed against the
+requirements, the grade's limits and the specification alone, by recomputing
+its budgets at 1,066 ps and working through the footprint, the power and
+decap figures, the resets, the scan chains and the claim that the 800 MHz
+builds keep their results. The fixes are in the plan and the flow. The runs
+named are those of release 1.3's build (``make signoff``, the grade's
+sign-off configuration vta-fast) and of ``make fast-start-timing``, which
+times release 1.2's layout against the grade's constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 31 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - F1
+     - The 118 north pins other than clk_core are placed by the pin placer
+       near their cells after global placement. A new netlist moves them,
+       so the pins, the pin order and the LEF abstract differ from release
+       1.2's.
+     - serious
+     - The grade's floorplan restores every signal pin from a table written
+       from release 1.2's DEF (PIN_TABLE, ``fast/release_1_2_pins.txt``,
+       ``make fast-pin-table``) and fixes it before placement. The 800 MHz
+       builds leave PIN_TABLE empty.
+     - vta-fast frozen check (ports, pins, pin order, outline against
+       release 1.2's DEF), ``make fast-lef-check``. The first grade layout,
+       made without the table, failed the frozen check with 106 moved pins.
+     - pass
+   * - F2
+     - The plan gave the tightest bank gate enable at about -44 ps, from a
+       release 1.1 build with another thread count, yet no bank gate appears
+       among the failing classes, and the classes do not add up to sign-off's
+       836 failing ends.
+     - serious
+     - The row now gives release 1.2's own figures at 1,066 ps: +23.4 ps at
+       the tightest gate enable (key bank 0) and +54.7 ps at its ce_in. The
+       six failing gate enables of other gates form a class taken from
+       sign-off's endpoint list. The per-unit counts of the grouping differ
+       from sign-off's by a few ends, because 112 ends lie within 5 ps of 0.
+     - ``make fast-start-timing`` (sign-off's slack of every gate enable
+       and ce_in), ``make fast-start-classes``
+     - pass
+   * - F3
+     - The key compare needs 254 ps of read and about 850 ps of logic, over
+       the 1,066 ps period, and no RTL fallback exists, since a register in
+       the compare changes ordering rules that the table models checked.
+     - serious
+     - The plan states that the compare has no RTL fallback within the
+       grade. Synthesis at the grade's period and placement must close it,
+       or the grade falls under the rule of three attempts.
+     - vta-fast slack check; ``make fast-classes`` (the compare classes on
+       the grade's layout)
+     - pass
+   * - F4
+     - DECAP_CLOCK_MHZ at 937.5 with the 800 MHz logic power cuts the decap
+       target from 24.7 to 21.1 pF, while the charge switched per cycle does
+       not change with the clock.
+     - minor
+     - The grade keeps DECAP_CLOCK_MHZ at 800 with the 800 MHz power, so the
+       target stays 24.7 pF. The first grade layout, made with 937.5, placed
+       21.1 pF.
+     - decap line of the grade's detailed route log; vta-fast ir check
+     - pass
+   * - F5
+     - The floorplan stops when the netlist's starting utilization is more
+       than one point from 52%, and its remedy, a new outline, is barred for
+       the grade. Synthesis at a shorter period can grow the area past the
+       7.2% of headroom.
+     - minor
+     - The stop stays. The grade's netlist is held to it like the 800 MHz
+       one, and a miss would count as one of the three attempts.
+     - floorplan log of the grade's layout (starting utilization)
+     - pass
+   * - F6
+     - At 1.066 ns, 32 clk_core cycles last 34.1 ns, less than the 4 pclk
+       cycles that the pclk side needs to see a core reset.
+     - minor
+     - The specification gives the grade's minimum core reset as 38
+       clk_core cycles, the 4 pclk cycles being the larger.
+     - core_reset run at 1.066 ns (core resets of 6 pclk cycles). No run
+       holds the reset at exactly the minimum.
+     - partly
+   * - F7
+     - The grade's scan chains are stitched again by location, so their
+       lengths, order and output polarities differ from release 1.2's.
+     - minor
+     - The grade keeps the 16 chains, their ports, clocks and modes, and
+       hands off its own chain table.
+     - ``make fast-scan-check`` (every chain shifted with the grade's
+       lengths and polarities), the grade's scan chain table
+     - pass
+   * - F8
+     - Only the netlist, DEF and GDS of the 800 MHz build are held to the
+       release, while the new period variable also reaches the hand-off
+       SDC. The cell limit is given as 60,000, 48,000 and 52,000.
+     - minor
+     - The hand-off SDC names the period only when VTA_CORE_PERIOD is set,
+       and release 1.3's build compares every rebuilt release 1.2 view with
+       release 1.2's manifest. The 60,000 is the locked ceiling on
+       synthesized cells, and 48,000 and 52,000 are each release's target on
+       the routed standard cells, as the specification now says.
+     - ``make eco-handoff-compare`` in release 1.3's build
+     - pass

@@ -1737,6 +1737,267 @@ database, DEF, netlist, parasitics and GDS. The figures are in the run record
 *Release 1.2*.
 
 
+Release 1.3 grade at 937.5 MHz
+==============================
+
+SoCs whose LPDDR5X-7500 command clock runs clk_core at 937.5 MHz take a
+second grade of the block. Its limits equal those of the 800 MHz grade
+except for the func period of clk_core, 1.066 ns (937.5 MHz rounded down to
+the picosecond). It has release 1.2's function, ports, outline, pins, LEF
+abstract, modes, scan chains, grade rules, uncertainties, port budgets and
+IR limit, so an SoC can place either grade in the same footprint. Its
+sign-off configuration is ``signoff/vta_fast.toml`` (vta-fast), and release
+1.2's ports, pins, pin order and outline are frozen in it.
+
+The grade is built from release 1.2's sources, ``rtl/`` and ``tb/`` with the
+patches of ``eco/`` applied to copies under ``build/fast/src``, and then the
+grade's two patches in ``fast/`` (see `Grade patches`_). The shared
+synthesis, flow, constraints, checks and hand-off run on them with the
+settings below, and the 800 MHz builds keep every default, so their results
+do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Setting
+     - 937.5 MHz grade
+     - Read by
+   * - VTA_CORE_PERIOD
+     - 1066 ps (default 1250)
+     - The constraints, in synthesis, every flow stage, sign-off (through
+       the configuration's core_period) and the hand-off SDC
+   * - Build folder
+     - ``build/fast`` (default ``build``)
+     - ``make fast-*``
+   * - PIN_TABLE
+     - ``fast/release_1_2_pins.txt`` (default none)
+     - The pin script, which restores every signal pin from it and fixes
+       it before placement
+   * - CHECK_CELL_LIMIT
+     - 52,000 (default 48,000)
+     - The own cell count check on the final layout
+   * - Bench clock
+     - 1.066 ns (default 1.25 ns)
+     - The copies' design file and every bench run, so the workload's
+       activity and power are those of the grade
+
+The decap target stays at 800 MHz with the 800 MHz logic power (see
+`Decoupling`_). It is the charge switched in one cycle, which does not
+change with the clock, since the logic power grows in the same ratio.
+
+The pin table is written from release 1.2's rebuilt DEF by ``make
+fast-pin-table`` and committed. The 877 stream pins and clk_core are where
+the pin script puts them in both grades, and the 118 other north pins, which
+the pin placer puts near their cells, are taken from the table. The grade
+has its own scan chains, stitched by location like release 1.1's, with the
+same 16 chains, ports, clocks and modes, and hands off its own chain table.
+
+Two cell counts apply to each grade. The locked limit of 60,000 holds the
+synthesized netlist. Each release also sets a target on the routed standard
+cells without tap, fill and decap cells, 48,000 for releases 1.1 and 1.2 and
+52,000 for the grade.
+
+Budgets at 1,066 ps
+-------------------
+
+Every budget of `Timing budgets`_ loses the 184 ps between the two periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Path
+     - Budget (ps)
+     - Derivation
+   * - Merge cycle: forwarding select, 8-bit maximum, write select and wire
+     - 722
+     - 1,066 - 35 - 254 - 55
+   * - Key compare: queued-word select, equality, pick and claim
+     - about 745
+     - 1,066 - 35 - 254 - setup of the claim registers (about 30)
+   * - Bank selects to ce_in and gate enables
+     - 1,066 - 35 - setup
+     - Release 1.2's layout keeps +23.4 ps at the tightest gate enable
+       (key bank 0) and +54.7 ps at its ce_in at 1,066 ps
+   * - West input pin to its register, west tready to pin
+     - 531
+     - 1,066 - 500 - 35, setup included
+   * - m_out_tready to the enables and selects of the output flops
+     - 406
+     - 1,066 - 625 - 35, through a buffer tree of 3 levels
+   * - East output register to pin
+     - 406
+     - Including clock insertion delay above the mean
+   * - Feature bus, grant to channel register
+     - 1,031
+     - One cycle less uncertainty, with about 300 ps of wire over 200 um
+   * - APB and scan ports
+     - unchanged
+     - pclk and the shift and capture periods do not change
+
+The early and late derates of the grade open a gap between the launch and
+capture clocks of about 65 ps on the 300 ps tree, less the common part that
+sign-off credits back, so every path has about 45 ps less than the table
+gives. This is the same at both periods.
+
+Hold at the macro inputs keeps its need of about 50 ps of delay after the
+flop at the fast corner. Faster cells on the setup paths shorten the
+minimum delays too, so more of the macro inputs and channel registers need
+delay cells, and the hold margin of `Hold repair`_ stays 12 ps.
+
+Path classes at 1,066 ps
+------------------------
+
+Release 1.2's routed layout was timed by sign-off against the grade's
+constraints (``make fast-start-timing``), and its failing setup endpoints in
+func at the slow corner were grouped by the units at their two ends
+(``make fast-start-classes``). The run record *Release 1.2 at 1.066 ns*
+quotes the paths. The depth counts the cells on the worst path, and the
+span is the half perimeter of the box around them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 11 9 9 9 34
+
+   * - Class (start to end)
+     - Worst (ps)
+     - Ends
+     - Cells
+     - Span (um)
+     - Means that can close it
+   * - Transform products (u_in to u_pose)
+     - -118.1
+     - 73
+     - 42
+     - 40
+     - Synthesis at the grade's period, LVT and SLVT cells. The RTL patch of
+       the first stage is held back unless these fail.
+   * - Transform sums (u_pose to u_pose)
+     - -91.0
+     - 1
+     - 33
+     - 31
+     - As the products
+   * - m_out_tready to the output stage
+     - -83.1
+     - 360
+     - 12
+     - 47
+     - Synthesis at the period, which puts the ready last in the selects,
+       and the buffer tree of placement repair
+   * - Compare to feature operation queue
+     - -76.4
+     - 67
+     - 30
+     - 134
+     - Synthesis and placement of the queue beside the compare, with
+       repair buffering on the long nets
+   * - Compare to registers, tile control, bank issue and buffer
+     - -63.0 to -10.8
+     - 95
+     - 27 to 32
+     - 53 to 177
+     - As the compare to queue
+   * - Feature bus (queue to merge channel registers)
+     - -53.7
+     - 219
+     - 28
+     - 145
+     - Placement and repair buffering over the strip, LVT drivers
+   * - West inputs (s_cur to buffer and input stage)
+     - -57.2, -19.6
+     - 4
+     - 12 to 14
+     - 153 to 163
+     - Synthesis and placement; 531 ps from the pin
+   * - Core reset to m_out_tvalid
+     - -38.2
+     - 1
+     - 14
+     - 197
+     - Placement and repair; the reset's gate on tvalid sits at the east edge
+   * - Clock gate enables (overflow counter, feature gates of five
+       in-flight buffer entries)
+     - -63.0
+     - 6
+     -
+     -
+     - Synthesis and placement of the enable logic beside its gate; the
+       gate enables are timed one gate delay before the registers' clock
+   * - Merge write into the feature bank
+     - -22.1
+     - 2
+     - 21
+     - 26
+     - Synthesis and Vt assignment inside the 722 ps of the merge cycle
+   * - Drain (capture and scan)
+     - -25.0, -0.3
+     - 2
+     - 25 to 33
+     - 100 to 170
+     - Synthesis and placement
+
+The key compare needs the macro read of 254 ps and about 850 ps of logic
+with setup and uncertainty (see `Timing budgets`_), more than the period, and
+the classes from the compare miss by up to 76.4 ps. The compare has no RTL
+fallback within the grade, since a register in it would change the ordering
+rules that the table models checked (see `Ordering rules`_). Synthesis at the
+grade's period and placement must close it, or the grade falls under the
+rule of three attempts.
+
+No class has the depth or span that only a new register could shorten. The
+deepest, the transform's products, has 42 cells within 40 um, and the
+widest, the core reset to m_out_tvalid, has 14 cells. The spare latency of
+`Units and pipeline`_ is therefore kept, and the first stage of the
+transform is the candidate for a pipelining patch only if synthesis and the
+flow at the grade's period leave it short.
+
+Sign-off counts 835 failing register and macro ends in that run, and one
+output. The grouping counts 824 ends with the output. Its query returns no
+clock gate enable, so the six that fail are taken from sign-off's own
+endpoint list and given as a class of their own in the table. It also finds
+five fewer output stage registers, which were not traced.
+
+
+Grade patches
+-------------
+
+The grade's copies take two patches after release 1.2's. Neither changes
+what is seen at the ports and registers while the resets keep their minimum
+lengths.
+
+``fast/reset_refuse_window_rtl.patch`` widens the core's refusal of a new
+request after its reset from one cycle to 14. The pclk side's reset
+synchronizer is built of plain flops, so a core reset shorter than the
+minimum can fall between two pclk edges unseen. An access that was waiting
+to launch then reaches the core a pclk period after the reset at most. At
+1.25 ns the testbench's fixed phase between the clocks brings it into the
+core's one refused cycle, but at 1.066 ns it arrives a cycle later and is
+served, where the short reset trial of the core_reset run expects pslverr.
+Fourteen cycles cover a pclk period and the request synchronizer at every
+clk_core period from 0.84 ns, and end before the first access after a reset
+that the pclk side saw, which comes two pclk cycles after rst_core_n rises,
+at every period up to 1.33 ns. Such an access is served as before, and one
+that starts within three pclk cycles after rst_core_n rises may end with
+pslverr (*VTA ports and registers*, section *APB bridge at resets*), so the
+refusal stays within the rules of that table.
+
+``fast/expired_sweep_phase_tb.patch`` mends release 1.2's testbench patch.
+The EXPIRED_SEEN meet sweep takes the cycle of a write from a clear of
+CNT_EXPIRED at the same step in another trial, which holds only where the two
+trials start at the same phase of clk_core against pclk. At 1.25 ns every
+pclk edge has that phase. At 1.066 ns the phase moves by 406 ps from one pclk
+cycle to the next, so each trial now starts at a pclk edge with the phase of
+the first trial.
+
+Reset lengths
+-------------
+
+The minimum length of the core reset is the larger of 32 clk_core cycles and
+4 pclk cycles. At 1.066 ns the 4 pclk cycles bind, and rst_core_n must be
+low for at least 38 clk_core cycles. presetn keeps its 4 pclk cycles.
+
 Risks
 =====
 
