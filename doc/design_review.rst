@@ -667,3 +667,51 @@ times release 1.2's layout against the grade's constraints.
        the routed standard cells, as the specification now says.
      - ``make eco-handoff-compare`` in release 1.3's build
      - pass
+
+The grade's RTL patch, the core's refusal window after its reset, was
+reviewed once more against the bridge's RTL, its synchronizers and the rules
+of *VTA ports and registers*, section *APB bridge at resets*, by working
+resets of the minimum length and shorter ones through both clock periods at
+the worst phases. With minimum-length resets the patched and unpatched
+bridge gave the same outcome in every case worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 31 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - F9
+     - An access that waits for the previous acknowledge launches up to
+       three pclk cycles after a short core reset, after the window, and is
+       served. A reset that the pclk side saw leaves the core in the same
+       state, and that access must be served, so no window can refuse it.
+     - minor
+     - The claim is narrowed in the specification and the patch's comment
+       to an access in its setup cycle. Only a pclk side that sees every
+       core reset would refuse the other.
+     - core_reset run (the short reset trial, whose accesses all end as
+       the locked testbench expects at 1.066 ns). No trial places the reset
+       before a waiting acknowledge.
+     - open
+   * - F10
+     - An access that the core answered before a short reset ends without
+       pslverr, while the reset has undone its write. The window cannot
+       reach it, and release 1.2 does the same.
+     - minor
+     - No fix in the grade, since a changed error reset would also change
+       accesses around minimum-length resets. The specification states the
+       limit.
+     - none
+     - open
+   * - F11
+     - The comment above the decode still said that only a request sent
+       before the reset is refused.
+     - minor
+     - Reworded in the patch.
+     - reading of the patch
+     - pass

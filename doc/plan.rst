@@ -1970,18 +1970,27 @@ lengths.
 ``fast/reset_refuse_window_rtl.patch`` widens the core's refusal of a new
 request after its reset from one cycle to 14. The pclk side's reset
 synchronizer is built of plain flops, so a core reset shorter than the
-minimum can fall between two pclk edges unseen. An access that was waiting
-to launch then reaches the core a pclk period after the reset at most. At
-1.25 ns the testbench's fixed phase between the clocks brings it into the
-core's one refused cycle, but at 1.066 ns it arrives a cycle later and is
-served, where the short reset trial of the core_reset run expects pslverr.
-Fourteen cycles cover a pclk period and the request synchronizer at every
-clk_core period from 0.84 ns, and end before the first access after a reset
-that the pclk side saw, which comes two pclk cycles after rst_core_n rises,
-at every period up to 1.33 ns. Such an access is served as before, and one
-that starts within three pclk cycles after rst_core_n rises may end with
+minimum can fall between two pclk edges unseen. An access in its setup cycle
+then launches at the next pclk edge and reaches the core a pclk period and
+the request synchronizer after the reset at most. At 1.25 ns the testbench's
+fixed phase between the clocks brings it into the core's one refused cycle,
+but at 1.066 ns it arrives a cycle later and is served, where the short reset
+trial of the core_reset run expects pslverr. Fourteen cycles cover that time
+at every clk_core period from 0.84 ns, and end before the first access after
+a reset that the pclk side saw, which comes two pclk cycles after rst_core_n
+rises, at every period up to 1.33 ns. Such an access is served as before, and
+one that starts within three pclk cycles after rst_core_n rises may end with
 pslverr (*VTA ports and registers*, section *APB bridge at resets*), so the
-refusal stays within the rules of that table.
+refusal stays within the rules of that table. With every reset at its
+minimum length or longer, nothing changes at the ports or registers.
+
+The window does not make every access cut by a short reset end with pslverr.
+An access that still waits for the acknowledge of the one before it
+launches up to three pclk cycles after the reset and is served, as after a
+reset that the pclk side saw, which it cannot be told from. An access that
+the core answered before a short reset can end without pslverr, while the
+reset has undone its write. Both also hold for release 1.2, and only a pclk
+side that sees every core reset would change them.
 
 ``fast/expired_sweep_phase_tb.patch`` mends release 1.2's testbench patch.
 The EXPIRED_SEEN meet sweep takes the cycle of a write from a clear of
