@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # every landing: function checks with coverage, the testbench with its unit checks, the flow through
-# global placement, equivalence, the early constraint run, the floorplan check, and the design and bench
-# checks of the release 1.2 ECO on its patched copies; a step that can't run fails
+# global placement, equivalence, the early constraint run, the floorplan check, the design and bench
+# checks of the release 1.2 ECO on its patched copies, and the same for the release 1.3 grade with its
+# own flow through global placement; a step that can't run fails
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -58,6 +59,21 @@ eco_function() {
 }
 step eco_function eco_function
 step eco_unit_checks make eco-bench
+
+# the release 1.3 grade at 937.5 MHz: its design and bench checks, the bench's unit checks, the flow
+# through global placement with the floorplan and scan checks, the early constraint run and equivalence
+fast_function() {
+  make fast-sources && signoff_step signoff/vta_fast.toml build/ci/fast_function -j 8 --only lock,design,bench \
+    --out build/signoff/ci_fast_function
+}
+step fast_function fast_function
+step fast_unit_checks make fast-bench
+step fast_placement make fast-place
+step fast_equivalence make fast-equivalence
+step fast_early signoff_step signoff/vta_fast.toml build/ci/fast_early -j 8 --early build/fast/flow/vta_placed.def \
+  --out build/signoff/ci_fast_early
+step fast_floorplan make fast-floorplan-check
+step fast_scan_shift make fast-scan-check OWN_STAGE=placed
 
 echo
 [ $failed -eq 0 ] || echo "failed: ${failures[*]}"
