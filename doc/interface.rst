@@ -37,7 +37,8 @@ to the clock named in the table and active-high unless its name ends in
      - in
      - 1
      -
-     - Core clock, 1.25 ns in func mode, 10 ns in shift mode
+     - Core clock, 1.25 ns in func mode (1.066 ns in the 937.5 MHz
+       grade), 10 ns in shift mode
    * - rst_core_n
      - in
      - 1
@@ -596,8 +597,10 @@ Clocks, resets and modes
 Clocks
 ------
 
-clk_core runs at 1.25 ns in func mode. pclk runs at 10 ns and has no phase
-relation to clk_core. In shift mode both clocks run at 10 ns.
+clk_core runs at 1.25 ns in func mode, or at 1.066 ns in the 937.5 MHz
+grade (release 1.3). pclk runs at 10 ns and has no phase relation to
+clk_core. In shift mode both clocks run at 10 ns. Every cycle count in this
+document holds in both grades.
 
 Resets
 ------
@@ -617,7 +620,8 @@ mode (test_mode = 1) each reset drives its domain straight from the pin.
      - Minimum length
    * - rst_core_n
      - Low for at least 32 clk_core cycles and at least 4 pclk cycles (40 ns
-       at the func periods)
+       at the func periods, which is 38 clk_core cycles in the 937.5 MHz
+       grade)
    * - presetn
      - Low for at least 4 pclk cycles
 
@@ -680,6 +684,15 @@ follows rst_core_n by two to three pclk cycles.
      - Both domains reset. Accesses after presetn rises follow the rows
        above for the core reset as seen in pclk.
 
+In the 937.5 MHz grade (release 1.3) the core refuses, with an error and no
+effect, every request that starts in the 14 clk_core cycles after its
+reset ends, and not only one already raised. This is the outcome of the row
+for an access that starts within 3 pclk cycles after rst_core_n rises, and
+it ends before the first access that the pclk side can launch after a core
+reset that it saw, so with every reset at its minimum length the two grades
+behave alike. It also refuses an access that was waiting in its setup cycle
+when a core reset shorter than the minimum fell between two pclk edges.
+
 Modes
 -----
 
@@ -695,7 +708,7 @@ Modes
    * - func
      - 0
      - 0
-     - 1.25 ns
+     - 1.25 ns (1.066 ns in the 937.5 MHz grade)
      - 10 ns
    * - shift
      - 1
