@@ -35,10 +35,13 @@ set core \[list -clock clk_core -reference_pin \[get_pins \$vta_port_reference(\
 set apb \[list -clock pclk -reference_pin \[get_pins \$vta_port_reference(\$vta_role,pclk)\]\]"]
 
 puts "# $mode mode of the constraints for the routed layout, written by make handoff"
-puts "set VTA_MODE $mode"
+# the period of the grade built, so that a reader's own VTA_CORE_PERIOD cannot change it
+set period 1250
 if {[info exists ::env(VTA_CORE_PERIOD)]} {
-  puts "set VTA_CORE_PERIOD $::env(VTA_CORE_PERIOD)"
+  set period $::env(VTA_CORE_PERIOD)
 }
+puts "set VTA_MODE $mode"
+puts "set VTA_CORE_PERIOD $period"
 puts {if {![info exists ::env(VTA_GRADE)]} { set ::env(VTA_GRADE) [file join [file dirname [file normalize [info script]]] grade.tcl] }}
 puts ""
 puts "# port budgets count from these register clock pins, nearest the mean clock arrival at each corner"
