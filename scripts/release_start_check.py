@@ -4,15 +4,20 @@
 usage: release_start_check.py record MANIFEST DEF GDS > LAYOUT_SHA256
        release_start_check.py check MANIFEST LAYOUT_SHA256 DEF GDS NETLIST
        release_start_check.py view MANIFEST NAME FILE
+       release_start_check.py sdc MANIFEST NAME FILE
 
 record reads the release's own DEF and GDS, after holding the GDS to the
 hand-off manifest's SHA-256, and writes the DEF's SHA-256 and that of the
 GDS records with the dates of BGNLIB and BGNSTR left out. check holds a
 rebuilt netlist to the manifest, the DEF to the recorded hash, and the GDS to
 the manifest or else, record by record, to the recorded hash without dates.
-view holds one file to the manifest's hash of the view NAME.
+view holds one file to the manifest's hash of the view NAME. sdc does the
+same for a hand-off SDC of the 800 MHz grade written since the grades
+share the constraints, with its period lines put back as release 1.2 wrote
+them: the line that sets VTA_CORE_PERIOD to 1250 and the block that reads it.
 """
 import hashlib
+import re
 import struct
 import sys
 
@@ -94,6 +99,19 @@ def check(manifest, layout_sha, def_path, gds_path, netlist_path):
     return 1 if failures else 0
 
 
+PERIOD_LINE = "set VTA_CORE_PERIOD 1250\n"
+PERIOD_BLOCK = re.compile(r"# the func period of clk_core is the grade's.*?\nset core_period \[expr \{\$vta_mode eq \"func\" \? \$func_period : 10000\}\]\n", re.S)
+RELEASE_1_2_PERIOD = 'set core_period [expr {$vta_mode eq "func" ? 1250 : 10000}]\n'
+
+
+def sdc_as_release_1_2(path):
+    text = open(path).read()
+    if text.count(PERIOD_LINE) != 1 or len(PERIOD_BLOCK.findall(text)) != 1:
+        sys.exit(f"FAIL {path} does not hold the 800 MHz period lines exactly once")
+    text = text.replace(PERIOD_LINE, "")
+    return PERIOD_BLOCK.sub(lambda match: RELEASE_1_2_PERIOD, text)
+
+
 def main():
     if len(sys.argv) == 5 and sys.argv[1] == "record":
         record(*sys.argv[2:])
@@ -106,6 +124,15 @@ def main():
             sys.exit(f"FAIL {manifest} has no {name}")
         same = sha256(path) == hashes[name]
         print(f"{name} {'equal' if same else 'FAIL differs'}: {sha256(path)} against {hashes[name]}")
+        sys.exit(0 if same else 1)
+    elif len(sys.argv) == 5 and sys.argv[1] == "sdc":
+        manifest, name, path = sys.argv[2:]
+        hashes = manifest_hashes(manifest)
+        if name not in hashes:
+            sys.exit(f"FAIL {manifest} has no {name}")
+        digest = hashlib.sha256(sdc_as_release_1_2(path).encode()).hexdigest()
+        same = digest == hashes[name]
+        print(f"{name} {'equal but for the period lines' if same else 'FAIL differs'}: {digest} against {hashes[name]}")
         sys.exit(0 if same else 1)
     else:
         sys.exit(__doc__)
