@@ -146,6 +146,51 @@ something.
      - incremental route of 16 nets, which reports no overflow count
      - 0 router, 0 deck markers judged in five draws of 74 windows
      - 19,641
+   * - fast-start
+     - 68bbe8c
+     - release 1.2's layout timed at 1.066 ns by sign-off (timing group only)
+     - -118.1 (sign-off)
+     - -30,400
+     - +8.2 (sign-off)
+     - not routed again
+     - not run
+     - 19,641
+   * - fast-1
+     - 68bbe8c
+     - first grade layout at 1.066 ns, to GDS, whole sign-off run (FAIL: pins moved, two bench runs)
+     - +29.9 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 1 edge over the adjusted capacity, all with free tracks
+     - 0 router, 0 deck markers in 74 windows
+     - not kept
+   * - fast-2
+     - 047bd91 without the hold isolation of 7fc964e
+     - pins restored, decap at 800 MHz, the refusal window patch, to GDS
+     - +33.0 (flow)
+     - 0
+     - -13.8 (flow, feature bank 1 we_in at FF)
+     - not kept
+     - 0 router
+     - not kept
+   * - fast-3
+     - de95054
+     - the hold isolation cell, to GDS, whole sign-off run (30 of 31 checks, record not yet written)
+     - +42.6 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0.2% of the die above 100%, none over the tracks
+     - 0 router, 0 deck markers in 74 windows
+     - 19,661
+   * - release-1.3
+     - 63a7dbc
+     - clean build of all three configurations to GDS, sign-off signoff-10 (vta), signoff-11 (vta-eco) and signoff-12 (vta-fast), each PASS, three modes
+     - +42.6 (sign-off, vta-fast)
+     - 0
+     - +7.8 (sign-off, vta-fast)
+     - 0.2% of the die above 100%, none over the tracks
+     - 0 router, 0 deck markers judged in five draws of 74 windows on the grade
+     - 19,661
 
 
 The flow's own timing of the routed layout reads setup more harshly at the
@@ -159,4 +204,5 @@ first sign-off runs <routing.rst>`_, `Cells added by the layout
 `Release 1.0 <release.rst>`_, `Release 1.0.1 <release_1_0_1.rst>`_, `Area and power recovery
 <recovery.rst>`_, `Output stage beside the east pins <output_stage.rst>`_, `Drive
 strength of the scan flops <drive_strength.rst>`_, `Hold repair cells <hold.rst>`_,
-`Release 1.1 <release_1_1.rst>`_, `Release 1.2 <release_1_2.rst>`_.
+`Release 1.1 <release_1_1.rst>`_, `Release 1.2 <release_1_2.rst>`_, `Release 1.2 at 1.066 ns
+<fast_start.rst>`_, `Release 1.3 <release_1_3.rst>`_.

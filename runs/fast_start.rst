@@ -2,10 +2,11 @@ Release 1.2 at 1.066 ns
 =======================
 
 Before the 937.5 MHz grade was laid out, release 1.2's routed layout was
-timed against the grade's constraints by sign-off alone: ``make
-fast-start-timing``, which runs ``signoff run signoff/vta_fast.toml -D
-layout=build/eco/flow --only timing``, from commit 68bbe8c's configuration
-on the release 1.2 layout rebuilt by commit a93533c's clean build. The
+timed against the grade's constraints by sign-off alone: ``signoff run
+signoff/vta_fast.toml --only timing`` with commit 68bbe8c's configuration
+and its files pointed at the release 1.2 layout of commit a93533c's clean
+build, as ``make fast-start-timing`` now runs it with ``-D
+layout=build/eco/flow``. The
 failing setup endpoints of func at the slow corner were then grouped by the
 units at their two ends with ``make fast-start-classes``
 (``scripts/path_classes.tcl``, on sign-off's parasitics of that run).

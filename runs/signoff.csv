@@ -41,3 +41,24 @@ vta-eco,setup_slack_ns,0.065928
 vta-eco,synth_cells,30058
 vta-eco,timed_endpoints,56589
 vta-eco,wire_length_um,415774
+vta-fast,bench_current_row0_to_out_cycles,10
+vta-fast,bench_current_row255_to_out_cycles,265
+vta-fast,bench_empty_tile_cycles,263
+vta-fast,bench_init_cycles,259
+vta-fast,bench_prior_to_out_cycles,16
+vta-fast,bench_tile_cycles,1634
+vta-fast,bench_tile_cycles_first,1625
+vta-fast,bench_tile_cycles_max,1634
+vta-fast,cell_area_um2,6944.61
+vta-fast,core_area_um2,34210.4
+vta-fast,die_area_um2,35030.9
+vta-fast,excepted_endpoints,3278
+vta-fast,exceptions,12
+vta-fast,hold_slack_ns,0.007793
+vta-fast,max_delays_ns,11.066
+vta-fast,period_ns,1.066
+vta-fast,power_mw,46.843
+vta-fast,setup_slack_ns,0.042647
+vta-fast,synth_cells,29328
+vta-fast,timed_endpoints,56607
+vta-fast,wire_length_um,402489
