@@ -660,12 +660,16 @@ times release 1.2's layout against the grade's constraints.
        release, while the new period variable also reaches the hand-off
        SDC. The cell limit is given as 60,000, 48,000 and 52,000.
      - minor
-     - The hand-off SDC names the period only when VTA_CORE_PERIOD is set,
-       and release 1.3's build compares every rebuilt release 1.2 view with
-       release 1.2's manifest. The 60,000 is the locked ceiling on
+     - Every hand-off SDC names its grade's period, and release 1.3's build
+       compares every rebuilt release 1.2 view but the dated GDS and SPEF
+       with release 1.2's manifest: the LEF, both Liberty views, the
+       netlist, the grade files, the layer report and the scan table byte
+       for byte, and the three SDC files with their period lines put back as
+       release 1.2 wrote them. The 60,000 is the locked ceiling on
        synthesized cells, and 48,000 and 52,000 are each release's target on
        the routed standard cells, as the specification now says.
-     - ``make eco-handoff-compare`` in release 1.3's build
+     - ``make eco-handoff-compare`` on release 1.3's build; the grade's own
+       SDC, with 1,066 ps, is refused by the SDC comparison
      - pass
 
 The grade's RTL patch, the core's refusal window after its reset, was

@@ -17,6 +17,12 @@ included. Figures that name signoff-9 come from the sign-off run of release
 were measured on release 1.1, in signoff-7 or on its hand-off views.
 *Release 1.2* and *Release 1.1* in the runs folder record the runs.
 
+Release 1.3 (commit 63a7dbc) is the 937.5 MHz grade of release 1.2, for SoCs
+that run clk_core at 1.066 ns, in the same footprint. Unless a section says
+otherwise, these notes hold for both grades, and section *Release 1.3, the
+937.5 MHz grade* gives what differs. *Release 1.3* in the runs folder records
+its runs.
+
 
 Outline and pins
 ================
@@ -648,6 +654,57 @@ release 1.1's hand-off manifest as follows.
 Integration must therefore take the new netlist, Liberty, SPEF, SDC and GDS,
 and can keep the LEF.
 
+Release 1.3, the 937.5 MHz grade
+--------------------------------
+
+Release 1.3 is a second grade of release 1.2 for SoCs that run clk_core at
+937.5 MHz (1.066 ns), laid out anew in release 1.2's footprint. ``make
+fast-handoff`` writes its views from its own layout and sign-off run, into
+``build/fast/handoff``, with a manifest. Either grade can be placed in the
+same place of the floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - 937.5 MHz grade against release 1.2
+   * - LEF
+     - Equal byte for byte (``make fast-lef-check``): outline, pins, pin
+       order and obstructions. The pins are restored from release 1.2's
+       layout, and sign-off's frozen check holds them.
+   * - Ports, registers, software
+     - The same. Every cycle count of *VTA ports and registers* holds. The
+       minimum core reset is 4 pclk cycles, which is 38 clk_core cycles at
+       1.066 ns. After a core reset the core refuses, with pslverr and no
+       effect, every request that starts in its first 14 cycles, which with
+       resets of the minimum length is never an access that release 1.2
+       serves.
+   * - Clock
+     - clk_core at 1.066 ns in func, 10 ns in shift and capture; pclk, the
+       uncertainties, the port budgets and the grade rules unchanged. The
+       mean clock arrival at the port registers is 308.4 ps at SS and 175.4 ps at FF (signoff-12), with no port
+       register more than 9.3 ps from it.
+   * - Liberty
+     - New, at 1.066 ns, one corner a session. The timing arcs differ from
+       release 1.2's, and the ports and pins are the same.
+   * - SDC
+     - Each mode's file sets VTA_CORE_PERIOD to 1066 at its head, with its
+       own reference pins. The 800 MHz files give 1,250 ps.
+   * - Power
+     - 46.84 mW on the TT workload at 937.5 MHz, against 44.39 mW at 800
+       MHz. The decap target is the 800 MHz one, since the charge switched
+       per cycle does not change. IR drop 0.98% on VDD and 1.01% on VSS.
+   * - Netlist, SPEF, GDS, layer report
+     - New, from the grade's own synthesis and layout.
+   * - Scan chains
+     - The same 16 chains on the same ports and clocks, stitched again by
+       location: chains 0 to 14 of 570 flops and chain 15 of 74, with their
+       own polarities in the chain table.
+
+The grade's own figures are those of its sign-off run, signoff-12, and the run
+record *Release 1.3* gives them with the hand-off.
+
 Open
 ----
 
@@ -655,6 +712,6 @@ Open
   above.
 * The DRC deck judges a sample of 74 of the die's 368 windows in each run. On
   the release 1.2 layout it ran five draws, signoff-9's and four more with
-  other seeds, and found no marker beyond those of a stock block. The draws
-  can overlap, and the windows outside them were not checked.
+  other seeds, and on the grade's layout five draws likewise. The draws can overlap,
+  and the windows outside them were not checked.
 * Only R0 has been checked.

@@ -1774,6 +1774,10 @@ do not change.
      - ``fast/release_1_2_pins.txt`` (default none)
      - The pin script, which restores every signal pin from it and fixes
        it before placement
+   * - HOLD_ISOLATE_CELL
+     - HB1xp67_ASAP7_75t_R (default none)
+     - Hold repair, which gives a macro input that it leaves under the
+       margin a delay cell of its own, apart from the other loads of its net
    * - CHECK_CELL_LIMIT
      - 52,000 (default 48,000)
      - The own cell count check on the final layout
@@ -1952,6 +1956,10 @@ widest, the core reset to m_out_tvalid, has 14 cells. The spare latency of
 `Units and pipeline`_ is therefore kept, and the first stage of the
 transform is the candidate for a pipelining patch only if synthesis and the
 flow at the grade's period leave it short.
+
+The first attempt closed every class: the grade's layout keeps +42.6 ps of
+setup at the slow corner, at a merge unit's write into its feature bank, and
+no RTL patch was needed for timing (run record *Release 1.3*).
 
 Sign-off counts 835 failing register and macro ends in that run, and one
 output. The grouping counts 824 ends with the output. Its query returns no
