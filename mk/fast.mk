@@ -125,3 +125,15 @@ fast-classes: $(FAST_HANDOFF_SIGNOFF)/report.json scripts/path_classes.tcl $(BUI
 .PHONY: fast-pin-table
 fast-pin-table: eco-layout scripts/pin_table.py
 	python3 scripts/pin_table.py $(ECO_FLOW_DIR)/vta_final.def $(FAST_PIN_TABLE)
+
+# the rebuilt release 1.3 views against the release's manifest
+# (fast/release_1_3_manifest.txt, written by make fast-handoff at commit
+# 63a7dbc); the GDS and the SPEF carry the date of their writing and are left out
+FAST_HANDOFF_MANIFEST := fast/release_1_3_manifest.txt
+FAST_COMPARED_VIEWS = vta.lef vta_slow.lib vta_fast.lib vta.v grade.tcl write_grade.tcl vta_clock_layers.rpt \
+  vta_scan_chains.txt vta_func.sdc vta_shift.sdc vta_capture.sdc
+.PHONY: fast-handoff-compare
+fast-handoff-compare: fast-handoff scripts/release_start_check.py
+	status=0; for view in $(FAST_COMPARED_VIEWS); do \
+	  python3 scripts/release_start_check.py view $(FAST_HANDOFF_MANIFEST) $$view $(FAST_DIR)/handoff/$$view || status=1; \
+	done; exit $$status
