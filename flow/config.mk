@@ -74,7 +74,9 @@ export GPL_KEEP_OVERFLOW = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/output_hold.tcl
 export OUTPUT_SKID_PREFIXES = u_drain.o_ u_drain.k_
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/check_timing.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
+# spare cells placed after global placement from a plan file (spare/plan.txt), or none
+export SPARE_PLAN ?= none
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/output_release.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export SCAN_CHAINS = 16

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_SCRIPTS)/util.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 # shift constraints, for the clock of each chain
@@ -27,7 +28,7 @@ proc netlist_name { inst } {
 
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if { [string match SDFH* [[$inst getMaster] getName]] } {
+  if { [string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst] } {
     incr scan_flops
   }
 }

@@ -19,11 +19,11 @@ proc net_source { net } {
   return ""
 }
 
-# scan flops with the clock port behind each
+# scan flops with the clock port behind each; spare flops stay out of the chains
 proc scan_domains { } {
   set domain_of [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [string match SDFH* [[$inst getMaster] getName]] } {
+    if { [string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst] } {
       dict set domain_of $inst [source_port [[pin_of $inst CLK] getNet]]
     }
   }

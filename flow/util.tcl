@@ -15,6 +15,16 @@ proc is_buffer { inst } {
   regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
 }
 
+# a spare cell, whose inputs wait on a tie net that may not be touched
+proc is_spare { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc is_macro { inst } {
   expr { [[$inst getMaster] getType] eq "BLOCK" }
 }

@@ -28,10 +28,11 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 
 # any change starts again from the netlist, since make is told to take it as it is
 PLACE_SCRIPTS = $(addprefix flow/,check_macros.tcl check_sdc.tcl check_supply.tcl check_timing.tcl floorplan.tcl \
+  global_place_done.tcl spares.tcl \
   macros.tcl output_hold.tcl output_release.tcl pdn.tcl pins.tcl place_repair.tcl scan_stitch.tcl scan_swap.tcl \
   scan_util.tcl stream_pins.tcl tapcell.tcl util.tcl)
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(BUILD)/grade/grade.tcl \
-  $(PLACE_SCRIPTS) flow/config.mk $(PIN_TABLE)
+  $(PLACE_SCRIPTS) flow/config.mk $(PIN_TABLE) $(filter-out none,$(SPARE_PLAN))
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
 	$(FLOW_MAKE) place
 
