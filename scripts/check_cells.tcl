@@ -26,9 +26,16 @@ set count [dict create LVT 0 RVT 0 SLVT 0]
 set area [dict create LVT 0.0 RVT 0.0 SLVT 0.0]
 set physical 0
 set unknown {}
+# spare cells, named by CHECK_SPARE_PREFIX, are counted apart from the limit
+set spare_prefix [expr { [info exists ::env(CHECK_SPARE_PREFIX)] ? $::env(CHECK_SPARE_PREFIX) : "" }]
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master getType] eq "BLOCK" } {
+    continue
+  }
+  if { $spare_prefix ne "" && [string match $spare_prefix* [$inst getName]] } {
+    incr spares
     continue
   }
   if { [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP CORE_ANTENNACELL} || [$master isFiller] } {
@@ -61,6 +68,9 @@ foreach flavor {LVT RVT SLVT} {
     [expr { 100.0 * [dict get $count $flavor] / $cells }] [expr { 100.0 * [dict get $area $flavor] / $total_area }]]
 }
 puts "$cells standard cells, $physical taps, fillers and decaps left out"
+if { $spare_prefix ne "" } {
+  puts [format "%d spare cells left out, %.2f%% of the standard cells" $spares [expr { 100.0 * $spares / $cells }]]
+}
 
 if { $cells > $cell_limit } {
   puts "FAIL $cells standard cells, above $cell_limit"

@@ -28,11 +28,21 @@ proc pin_of { inst name } {
 
 source [file join [file dirname [info script]] scan_trace.tcl]
 
+# spare flops, named by SCAN_SPARE_PREFIX, stand outside the chains until a change uses them
+set spare_prefix [expr { [info exists ::env(SCAN_SPARE_PREFIX)] ? $::env(SCAN_SPARE_PREFIX) : "" }]
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if { [string match SDFH* [[$inst getMaster] getName]] } {
-    incr scan_flops
+    if { $spare_prefix ne "" && [string match $spare_prefix* [$inst getName]] } {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
+}
+if { $spare_flops > 0 } {
+  puts "$spare_flops spare flops outside the chains"
 }
 
 # each flop's QN inverts its SI, so the polarity is the parity of flops and inverters
