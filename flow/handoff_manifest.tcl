@@ -1,8 +1,8 @@
 #!/usr/bin/env tclsh
-# usage: tclsh flow/handoff_manifest.tcl HANDOFF_FOLDER RUN_FOLDER RELEASE > manifest
+# usage: tclsh flow/handoff_manifest.tcl HANDOFF_FOLDER RUN_FOLDER RELEASE [SPARE_TABLE] > manifest
 package require json
 
-lassign $argv dir run release
+lassign $argv dir run release spare_table
 
 # file, view, mode and corner, with a dash where the view serves every mode or corner
 set views {
@@ -20,6 +20,9 @@ set views {
   write_grade.tcl      grade_script  -      -
   vta_clock_layers.rpt clock_layers  -      -
   vta_scan_chains.txt  scan_chains   shift  -
+}
+if { $spare_table ne "" } {
+  lappend views $spare_table spare_cells - -
 }
 
 set commit [exec git rev-parse HEAD]

@@ -9,7 +9,12 @@ signoff_corner = $(if $(filter slow,$(1)),SS,FF)
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,vta.gds vta.lef vta_slow.lib vta_fast.lib vta.v vta_slow.spef \
   vta_fast.spef vta_func.sdc vta_shift.sdc vta_capture.sdc grade.tcl write_grade.tcl vta_clock_layers.rpt \
-  vta_scan_chains.txt)
+  vta_scan_chains.txt) $(HANDOFF_SPARE_TABLE)
+
+# a layout with spare cells hands off their table, the input of a later
+# metal-only change, when HANDOFF_SPARE_PLAN names the plan
+HANDOFF_SPARE_PLAN ?=
+HANDOFF_SPARE_TABLE = $(if $(HANDOFF_SPARE_PLAN),$(HANDOFF_DIR)/vta_spare_cells.txt)
 
 .PHONY: handoff handoff-check handoff-check-test clock-figures worst-paths
 
@@ -18,7 +23,7 @@ handoff: $(HANDOFF_DIR)/vta_manifest.txt
 	cat $<
 
 $(HANDOFF_DIR)/vta_manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_LOGS)/signoff.txt flow/handoff_manifest.tcl
-	tclsh flow/handoff_manifest.tcl $(HANDOFF_DIR) $(HANDOFF_SIGNOFF) $(HANDOFF_RELEASE) > $@.part
+	tclsh flow/handoff_manifest.tcl $(HANDOFF_DIR) $(HANDOFF_SIGNOFF) $(HANDOFF_RELEASE) $(notdir $(HANDOFF_SPARE_TABLE)) > $@.part
 	mv $@.part $@
 
 # The run must have read this layout and these constraints. The record is
@@ -52,6 +57,16 @@ $(HANDOFF_DIR)/vta.v: $(FLOW_DIR)/vta_final.def
 $(HANDOFF_DIR)/vta_clock_layers.rpt: $(FLOW_DIR)/vta_final.def
 	mkdir -p $(@D)
 	cp $(FLOW_DIR)/vta_clock_layers.rpt $@
+
+# spare cells as they stand in the final layout, written by the spare census,
+# which must pass
+$(HANDOFF_DIR)/vta_spare_cells.txt: $(FLOW_DIR)/vta_final.def $(HANDOFF_SPARE_PLAN) scripts/spare_census.tcl
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	SPARE_DEF=$(abspath $<) SPARE_PLAN=$(abspath $(HANDOFF_SPARE_PLAN)) SPARE_RECORD=$(abspath $(FLOW_RESULTS))/spare_cells.txt \
+	  SPARE_TABLE=$(abspath $@).part $(OPENROAD_EXE) -no_splash -exit scripts/spare_census.tcl > $(HANDOFF_LOGS)/spare_cells.log 2>&1 \
+	  || { grep -E '^(FAIL|pass)' $(HANDOFF_LOGS)/spare_cells.log; exit 1; }
+	grep -E '^pass' $(HANDOFF_LOGS)/spare_cells.log
+	mv $@.part $@
 
 # parasitics as sign-off extracted them, one file per corner
 $(HANDOFF_DIR)/vta_%.spef: $(HANDOFF_LOGS)/signoff.txt
@@ -126,8 +141,9 @@ handoff-check: $(HANDOFF_DIR)/vta_manifest.txt scripts/read_back.py scripts/read
 # damaged copies must fail, each fault named: a truncated SPEF and a pin
 # taken out of the LEF; constraints that need the sign-off helper, leave
 # endpoints untimed or time capture hold paths that the flow does not repair,
-# with a GDS layer outside the kit's map; and a constraint that warns
-HANDOFF_FAULTS = views:all constraints:all warning:netlist_func_slow
+# with a GDS layer outside the kit's map; a constraint that warns; and, where
+# the release has spare cells, a table that lists one cell wrongly and lacks another
+HANDOFF_FAULTS = views:all constraints:all warning:netlist_func_slow $(if $(HANDOFF_SPARE_PLAN),spares:gds)
 handoff_fault = rm -rf $(HANDOFF_LOGS)/fault_$(1) && mkdir -p $(HANDOFF_LOGS)/fault_$(1)/views && \
   cp $(HANDOFF_DIR)/* $(HANDOFF_LOGS)/fault_$(1)/views/ && \
   $(PYTHON_EXE) tests/cases/handoff_fault.py $(HANDOFF_LOGS)/fault_$(1)/views $(1) && \

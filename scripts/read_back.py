@@ -220,6 +220,24 @@ def main():
                 problems.append("FAIL liberty: the fast model is no faster than the slow one")
                 print(problems[-1])
 
+    # the spare cell table against the netlist, where the release has one
+    table = views / "vta_spare_cells.txt"
+    if table.exists():
+        cells = {}
+        for line in (views / "vta.v").read_text().splitlines():
+            match = re.match(r"\s*(\w+)\s+(spare_\w+)\s*\(", line)
+            if match:
+                cells[match.group(2)] = match.group(1)
+        rows = [line.split() for line in table.read_text().splitlines() if line.strip() and not line.startswith("#")]
+        wrong = [row[0] for row in rows if cells.get(row[0]) != row[1]]
+        unlisted = sorted(set(cells) - {row[0] for row in rows})
+        if wrong or unlisted or not rows:
+            problems.append(f"FAIL spare cells: {len(rows)} in the table, {len(wrong)} not in the netlist as listed "
+                            f"({' '.join(wrong[:3])}), {len(unlisted)} in the netlist only ({' '.join(unlisted[:3])})")
+            print(problems[-1])
+        else:
+            print(f"spare cells: the table's {len(rows)} cells stand in the netlist with their types")
+
     read = sum(results.values())
     print(f"handoff-check: {read} of {len(results)} sessions read their views, {len(problems)} faults (logs in {logs})")
     sys.exit(1 if problems else 0)

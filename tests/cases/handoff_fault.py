@@ -10,7 +10,10 @@ gets a shape on layer 31/0, which the kit's map lacks.
 
 warning: the func constraints name a port that the netlist lacks.
 
-usage: $PYTHON_EXE tests/cases/handoff_fault.py FOLDER views|constraints|warning
+spares: one spare cell of the table is given another type, and another is
+taken out of it.
+
+usage: $PYTHON_EXE tests/cases/handoff_fault.py FOLDER views|constraints|warning|spares
 """
 
 import re
@@ -48,6 +51,17 @@ if case == "views":
     lef.write_text(cut)
     print("handoff_fault: vta_slow.spef ends after half of its nets, vta_fast.spef is cut in a line, "
           "and pin scan_out[3] is out of vta.lef")
+
+elif case == "spares":
+    table = folder / "vta_spare_cells.txt"
+    rows = table.read_text().splitlines()
+    cells = [index for index, row in enumerate(rows) if row.startswith("spare_") and "NAND2x2" in row]
+    if len(cells) < 2:
+        sys.exit("handoff_fault: vta_spare_cells.txt has fewer than two NAND2x2 spares")
+    rows[cells[0]] = rows[cells[0]].replace("NAND2x2", "NAND2x1")
+    del rows[cells[1]]
+    table.write_text("\n".join(rows) + "\n")
+    print("handoff_fault: a NAND2x2 spare is listed as NAND2x1 and another is out of vta_spare_cells.txt")
 
 elif case == "constraints":
     import klayout.db as kdb
