@@ -332,10 +332,19 @@ proc next_stage { net } {
   return $found
 }
 
+# spare flops, named by SCAN_SPARE_PREFIX, stand outside the chains until a change uses them
+set spare_prefix [expr { [info exists ::env(SCAN_SPARE_PREFIX)] ? $::env(SCAN_SPARE_PREFIX) : "" }]
 set scan_flops [dict create]
 set plain_flops {}
+set spare_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
+  if { $spare_prefix ne "" && [string match $spare_prefix* [$inst getName]] } {
+    if { [regexp {^(DFF|SDF)} $master] } {
+      incr spare_flops
+    }
+    continue
+  }
   if { [string match SDFH* $master] } {
     dict set scan_flops $inst [root_port [[pin_of $inst CLK] getNet]]
   } elseif { [regexp {^(DFF|SDF|DHL|DLL)} $master] } {
@@ -449,6 +458,9 @@ if { $direct > 64 } {
 }
 if { $chain_faults == 0 && $enable_faults == 0 } {
   pass "[llength $chain_clocks] chains hold all [dict size $scan_flops] scan flops, one clock each, scan_en buffered to every SE"
+}
+if { $spare_flops > 0 } {
+  puts "$spare_flops spare flops left outside the chains"
 }
 
 puts "[expr { $passes }] passed, [llength $faults] failed"
