@@ -107,16 +107,17 @@ final-check-test: $(OWN_DEF) scripts/check_cells.tcl tests/cases/cells_fault.tcl
 
 .PHONY: signoff signoff-run own-checks own-checks-test
 
-# the whole sign-off of release 1.1, of the release 1.2 ECO on its layout and
-# of the release 1.3 grade: every stage rebuilt to GDS, each sign-off run,
-# then the own checks and their faults
+# the whole sign-off of release 1.1, of the release 1.2 ECO on its layout, of
+# the release 1.3 grade and of the release 1.4 base: every stage rebuilt to
+# GDS, each sign-off run, then the own checks and their faults
 signoff: $(BUILD)/synth/vta.v $(FLOW_DIR)/vta_final.def $(FLOW_DIR)/vta_final.gds
 	MAKE="$(MAKE)" scripts/run_checks.sh $(OWN_DIR)/logs OWN_STAGE=final signoff-run bench \
 	  scan-check reset-check clock-layers final-check \
 	  scan-check-test reset-check-test clock-layers-test final-check-test; release=$$?; \
 	  $(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; eco=$$?; \
 	  $(MAKE) --no-print-directory fast-signoff FAST_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; fast=$$?; \
-	  [ $$release -eq 0 ] && [ $$eco -eq 0 ] && [ $$fast -eq 0 ]
+	  $(MAKE) --no-print-directory spare-signoff SPARE_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; spare=$$?; \
+	  [ $$release -eq 0 ] && [ $$eco -eq 0 ] && [ $$fast -eq 0 ] && [ $$spare -eq 0 ]
 
 # passes only on SIGNOFF PASS; OPEN means misses that are listed as pending
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # every landing: function checks with coverage, the testbench with its unit checks, the flow through
 # global placement, equivalence, the early constraint run, the floorplan check, the design and bench
-# checks of the release 1.2 ECO on its patched copies, and the same for the release 1.3 grade with its
-# own flow through global placement; a step that can't run fails
+# checks of the release 1.2 ECO on its patched copies, the same for the release 1.3 grade and the release
+# 1.4 base, each with its own flow through global placement; a step that can't run fails
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -74,6 +74,25 @@ step fast_early signoff_step signoff/vta_fast.toml build/ci/fast_early -j 8 --ea
   --out build/signoff/ci_fast_early
 step fast_floorplan make fast-floorplan-check
 step fast_scan_shift make fast-scan-check OWN_STAGE=placed
+
+# the release 1.4 base with spare cells: its design and bench checks, the bench's unit checks at both
+# periods, the flow through global placement with equivalence, the early constraint run, the floorplan
+# and scan checks, and the spare census with its fault case
+spare_function() {
+  make spare-sources && signoff_step signoff/vta_spare.toml build/ci/spare_function -j 8 --only lock,design,bench \
+    --out build/signoff/ci_spare_function
+}
+step spare_function spare_function
+step spare_unit_checks make spare-bench
+step spare_window make spare-window-fault
+step spare_placement make spare-place
+step spare_equivalence make spare-equivalence
+step spare_early signoff_step signoff/vta_spare.toml build/ci/spare_early -j 8 --early build/spare/flow/vta_placed.def \
+  --out build/signoff/ci_spare_early
+step spare_floorplan make spare-floorplan-check
+step spare_scan_shift make spare-scan-check OWN_STAGE=placed
+step spare_census make spare-census SPARE_PLACED_STAGE=placed
+step spare_census_fault make spare-census-test SPARE_PLACED_STAGE=placed
 
 echo
 [ $failed -eq 0 ] || echo "failed: ${failures[*]}"
