@@ -2015,6 +2015,267 @@ The minimum length of the core reset is the larger of 32 clk_core cycles and
 4 pclk cycles. At 1.066 ns the 4 pclk cycles bind, and rst_core_n must be
 low for at least 38 clk_core cycles. presetn keeps its 4 pclk cycles.
 
+Release 1.4 base with spare cells
+=================================
+
+Release 1.4 is a new base of the 800 MHz grade, signed off as ``vta-spare``
+(``signoff/vta_spare.toml``) under the 800 MHz limits in release 1.2's
+footprint: its ports, pins, pin order, outline and LEF abstract. It runs
+release 1.2's function with the refusal window of `Grade patches`_, so that
+both grades run the same RTL, and it carries spare cells, so that the fixes
+that later releases bring to this base can be metal-only changes with the
+base layers kept. Releases 1.1, 1.2 and 1.3 stay as released and keep
+building.
+
+Sources and settings
+--------------------
+
+``make spare-sources`` writes the copies under ``build/spare/src``. The
+patches are release 1.2's two, release 1.3's two (the refusal window and the
+testbench's sweep phase, which the bench needs to run at 1.066 ns as well),
+and ``spare/reset_trials_tb.patch``, which only adds trials to the core_reset
+run. The shared synthesis, flow, checks and hand-off run on the copies with
+the 937.5 MHz grade's pin table and hold isolation cell, the cell limit of
+48,000 with the spare cells counted apart, and two settings of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Setting
+     - 800 MHz base
+     - Read by
+   * - VTA_CORE_PERIOD
+     - 1140 ps in synthesis and layout, 1250 ps in sign-off and the
+       hand-off SDC
+     - Synthesis, every flow stage; sign-off reads ``core_period`` 1250
+   * - SPARE_PLAN
+     - ``spare/plan.txt`` (default none)
+     - The spare script after global placement, the spare census, the
+       hand-off's spare cell table
+
+The layout is closed 110 ps inside the period. That margin is kept for the
+gate and the wire that a metal-only change adds to a path (see `Distance
+bound`_), so the base signs off at 1.25 ns with at least that much setup
+slack on every path.
+
+Classes of change
+-----------------
+
+Two late changes have reached this block since release 1.1. Synthesized
+with their module alone (``make synth-units`` on the copies before and after
+each patch), they took the cells below. The other rows are the classes that
+a register and control block of this kind is likely to see, each mapped onto
+the spare cell types of one group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Class
+     - As synthesized
+     - Spare cells
+   * - Sticky bit, release 1.2's EXPIRED_SEEN
+     - 1 flop, 2 AO21, 1 INV, and the read select widened from OA211 to
+       OA332
+     - 1 flop, AOI21, OAI21, INV, and an AO22 into the read select
+   * - Reset refusal window, release 1.3's
+     - 3 flops net (4 counter bits, one flop removed), 10 gates (3 AND3,
+       3 INV, NAND2, OA211, AO221, OAI21)
+     - 3 flops (the removed flop stays as the fourth bit), XOR2, XNOR2,
+       2 NAND2, 2 NOR2, 2 INV, AOI21, OAI21: 10 gates
+   * - Register field (a new 2-bit field)
+     - 2 flops, about 5 gates
+     - 2 flops, 2 AO22 (write select), NAND2 and NOR2 (decode), and the
+       read select through the second group's AO22
+   * - Sticky or W1C bit
+     - 1 flop, 3 to 4 gates
+     - as release 1.2's
+   * - Counter behaviour (saturate, clear on an event)
+     - 2 to 4 gates
+     - NAND2, NOR2, XOR2 or XNOR2 on the enable or the changed bit
+   * - Handshake or reset window fix
+     - 1 to 3 flops, 3 to 10 gates
+     - as release 1.3's
+   * - Inverted or gated condition
+     - 1 to 2 gates
+     - INV, NAND2 or NOR2
+
+The largest change seen, the refusal window, fits in one group, and so does
+each likely class. A change that needs more takes the next group, which
+stands within twice the distance bound.
+
+Cells of a group
+----------------
+
+Each group has the same 17 cells. Inputs that a wire of the distance bound
+loads must still switch within the grade's 75 ps at the slow corner, so the
+gates take the ×2 drive where the kit has it, and the kit's largest AOI21 and
+OAI21. The kit has no two-input multiplexer, and AO22x2 with an inverter
+serves as one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Load at 75 ps output transition at SS (``scripts/spare_figures.tcl``)
+   * - SDFHx2_ASAP7_75t_R
+     - 3
+     - 7.2 fF
+   * - INVx2_ASAP7_75t_R
+     - 2
+     - 9.9 fF
+   * - NAND2x2_ASAP7_75t_R
+     - 2
+     - 8.7 fF
+   * - NOR2x2_ASAP7_75t_R
+     - 2
+     - 9.3 fF
+   * - AOI21x1_ASAP7_75t_R
+     - 1
+     - 4.4 fF, so it drives up to 20 um or a gate of its group
+   * - OAI21x1_ASAP7_75t_R
+     - 1
+     - 4.3 fF, as AOI21x1
+   * - AO22x2_ASAP7_75t_R
+     - 2
+     - 9.5 fF
+   * - XOR2x2_ASAP7_75t_R
+     - 1
+     - 9.5 fF
+   * - XNOR2x2_ASAP7_75t_R
+     - 1
+     - 9.5 fF
+   * - BUFx4_ASAP7_75t_R
+     - 1
+     - 18.6 fF, for a longer wire
+   * - TIELOx1_ASAP7_75t_R
+     - 1
+     - ties every input of the group
+
+All are RVT, so they add little leakage, and a later change cannot swap a
+threshold flavour without touching the base layers.
+
+Distance bound
+--------------
+
+A change that puts one spare gate into a path at distance d from the
+register that it serves adds about d of wire on the way to the spare and d
+on the way back. The existing driver takes the first wire and the spare
+drives the second with the register's pin (about 0.9 fF). With the kit's
+average signal wire of 0.173 fF/um, a typical control driver (NAND2x1,
+6.4 ps/fF at SS), each spare's delay at 2 fF and its slope from the kit's SS
+Liberty, and the late derate of 1.05 × 1.06 with aging, the added delay is
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Spare gate
+     - Added delay at SS with aging (ps, d in um)
+   * - XNOR2x2 (the slowest)
+     - 68.2 + 1.76 d
+   * - AO22x2
+     - 54.5 + 1.76 d
+   * - NAND2x2
+     - 28.4 + 1.86 d
+
+The wire's own resistance adds about 1 ps at these lengths and is left
+out. With the 110 ps kept by the layout, the slowest gate reaches 23.6 um,
+so the bound is 23 um, measured from a register's centre to the centre of a
+full group without a detour. At 23 um the wire and pin load a ×2 gate with
+4.9 fF, half of what it can drive within 75 ps. Every register of the
+control units is held to the bound: the register bank and APB bridge
+(``u_regs``, ``u_apb``), tile control (``u_ctrl``), bank issue
+(``u_issue``), the input stage (``u_in``) and the drain (``u_drain``).
+
+Groups and placement
+--------------------
+
+``flow/spares.tcl`` runs after global placement when SPARE_PLAN names a
+plan, and reads the mix, the group count, the bound and the units from it.
+It finds the control registers by name and covers them greedily: each group
+goes to the point of a 2 um grid in free rows that reaches the most
+registers still uncovered within 21 um, 2 um inside the bound to leave room
+for the moves of legalization and repair. A register that global placement
+left over a macro is counted at the nearest free site. The cover took 41
+groups in the first layouts, and the other groups of the plan go to the
+free points of the core farthest from every group so far, which spreads
+them over the data path. The script stops if the cover needs more groups
+than the plan has. Each cell of a group takes the free sites nearest its
+group's point, the tie cell first, clear of fixed cells and hard blockages,
+in the orientation of its row, and is fixed there (FIRM).
+
+The plan has 52 groups, 884 cells in all, which is 2.0% of the 44,000
+standard cells that the first layouts counted without them, inside the 1%
+to 3% asked for. The spare area is 147 um\ :sup:`2`, so the starting
+utilization goes from the netlist's 52.1% to 52.5%.
+
+Connections
+-----------
+
+Each group has one TIELOx1, whose net ``spare_g<N>_low`` ties every input of
+the group's gates and the D, SI and SE inputs of its flops, 44 pins within
+a few microns. Gate outputs have no net. A change that uses a gate cuts its
+input from the tie net and connects it, all in metal.
+
+The flops' clock pins join the clk_core port net before the tree is built,
+so the tree builder takes them as sinks of the ungated tree and balances
+them with the registers. They have no reset, like every flop of the design
+but the synchronizers, and after the first clock edge they hold 0. A change
+that uses one adds its synchronous reset with a spare gate. The flops stand
+outside the 16 chains with SE and SI tied low. A change can thread a used
+flop into the chain beside it with three net changes (the previous flop's
+QN to its SI, its QN to the next SI, and the chain's scan enable net to its
+SE). Left outside, a used flop is neither loaded nor observed by a shift,
+and the stuck-at faults of its own input cone are lost to scan until then.
+
+Protection
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - What keeps the spares
+   * - Repair, resizing, buffer removal
+     - The gates, tie cells and tie nets are dont_touch. The flops are off
+       every timing path (D constant, output open), so no repair sizes
+       them.
+   * - Clock tree
+     - The flops are left free, since the tree builder stops on a flop that
+       may not be touched, and are tree sinks.
+   * - Detailed placement, tree legalization, fill, the ECO stage
+     - Every spare is FIRM. The ECO stage legalizes only the clock drivers
+       and bank gates that it resizes.
+   * - Scan stitching and ordering
+     - Stitching runs before the spares exist, and ordering changes only
+       the chain nets.
+   * - Equivalence
+     - Spare gates drive nothing, and the spare flops drive nothing, so no
+       compared output or register depends on them.
+   * - Power
+     - The sign-off power figure includes them; the release record gives
+       their share from the run's instance table.
+   * - Cell counts
+     - The own cell check counts them apart from the 48,000 target, and
+       the sign-off goal on all standard cells allows 48,000 and the 884.
+   * - Hand-off
+     - The netlist, DEF and GDS hold them; the Liberty views and the LEF
+       abstract do not change; the spare cell table (instance, type, group,
+       place, tie net) is a view of its own.
+
+The spare census (``make spare-census``) holds the final layout to the plan
+and to the insertion record that the spare script writes: the count by type
+and by group, every input on its group's tie net and every output open, no
+cell resized, moved or removed since insertion, the tie nets reaching
+nothing else, and every control register within 23 um of a full group.
+``make spare-census-test`` damages a copy in each of those ways and must see
+each fault named.
+
 Risks
 =====
 

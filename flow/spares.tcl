@@ -346,7 +346,9 @@ puts $record "# instance master group x_um y_um orient tie_net"
 set group 0
 set created 0
 foreach entry $centers {
-  set tie_net [odb::dbNet_create $block "spare_g${group}_tie"]
+  # the net is named apart from its tie cell, since a netlist reader refuses
+  # a cell named like a net
+  set tie_net [odb::dbNet_create $block "spare_g${group}_low"]
   set count [dict create]
   foreach cell [lindex $entry 1] {
     lassign $cell master x y
@@ -394,7 +396,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  if { [string match spare_g*_tie [$net getName]] } {
+  if { [string match spare_g*_low [$net getName]] } {
     set_dont_touch [get_nets [$net getName]]
   }
 }
