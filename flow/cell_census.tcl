@@ -28,6 +28,7 @@ proc class_of { stage name master } {
     clkbuf_* - macro_clock_buffer_* - *_port_buffer { return "clock trees" }
     scan_en_* { return "scan enable tree" }
     hold* { return "hold repair" }
+    spare_* { return "spare cells" }
   }
   switch -- $stage {
     2_1_floorplan { return "synthesis and scan swap" }
