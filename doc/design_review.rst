@@ -719,3 +719,163 @@ bridge gave the same outcome in every case worked.
      - Reworded in the patch.
      - reading of the patch
      - pass
+
+Release 1.4 base
+----------------
+
+Release 1.4's plan, the section *Release 1.4 base with spare cells* of the
+*VTA specification*, and the refusal window of release 1.3 at 1.25 ns were
+reviewed against the requirements of the release, the plan and the bridge's
+RTL alone. The spare plan was worked through by recomputing its bound, its
+counts and areas with the kit's figures and small timing runs of a driver,
+a wire, a spare and a register pin. The window was worked through by
+simulating the bridge and the register block with resets of the minimum
+length and shorter ones at several phases of clk_core against pclk. The
+plan reviewed had a bound of 23 um from a 110 ps margin, 52 groups of 17
+cells with ×2 NAND2 and NOR2, and a BUFx4. The fixes are in the plan, the
+flow and the census, and the runs named are those of release 1.4's build.
+The bridge cases were run again on the RTL in the testbench at 1.25 and
+1.066 ns, with clk_core's phase against pclk shifted by a scratch setting
+(11,760 and 8,400 trials), and the table gives what those runs showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 31 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - F12
+     - A change through an XNOR2x2 at the bound of 23 um adds 108.7 ps by
+       the plan's own formula, which leaves +1.3 ps of the base's 110 ps
+       margin, not the base's target of +24.7 ps.
+     - serious
+     - A later metal-only release is held to the sign-off limit of 0 and
+       its own targets, and the base's +24.7 ps is the base's target. The
+       plan now says so and takes the bound from the path timed in full
+       (F13), which leaves the slowest spare at 94.9 ps within the 110 ps.
+     - ``make spare-figures``; vta-spare's setup slack
+     - pass
+   * - F13
+     - The derivation took a 40 ps input transition at the spare, a slope
+       from loads of 5 to 10 fF, about 1 ps of wire delay and no input pin
+       for NAND2x2. A timing run of NAND2x1, 23 um, XNOR2x2, 23 um and a
+       0.9 fF pin gives about 126 ps added, not 108.7.
+     - serious
+     - ``scripts/spare_figures.tcl`` times the whole path: the driver's
+       transition propagated, the spare's input pin, the aged cell delays
+       and the Elmore delay of each wire. The bound follows from its table:
+       19 um of wire. XNOR2x2, which would add 114.0 ps there, is left out
+       of the group, and XOR2x2, the slowest left, adds 94.9 ps.
+     - ``make spare-figures``
+     - pass
+   * - F14
+     - A NAND2x1 driving 23 um and an XNOR2x2 input reaches 81.7 ps, over
+       the grade's 75 ps, and a metal-only change cannot resize it.
+     - serious
+     - The bound also holds the driver's and the spare's transitions
+       within 75 ps. The spare inputs are kept at 1.17 fF or less (NAND2x1,
+       NOR2x1 and INVx1 in place of the ×2 cells), and at 19 um the highest
+       transition is 74.9 ps. A weaker driver is stated as a limit.
+     - ``make spare-figures`` (transition columns)
+     - pass
+   * - F15
+     - The register field class needs a second group's AO22, while the
+       plan said every class fits one group, and a second group at twice
+       the bound breaks the delay budget.
+     - serious
+     - The classes table says which classes take two groups, and the plan
+       states that the gates moved to a second group sit on paths with
+       slack to spare. The denser cover (groups about 15 um apart round the
+       control registers) brings the second group nearer.
+     - spare census (reach of every control register)
+     - partly: no check holds a second group within the bound
+   * - F16
+     - The bound was measured to the group's point while its cells could
+       stand 12 um away, with a 2 um margin, and the metric was not stated.
+     - minor
+     - Distances are along x plus y. Every cell stands within 2 um of its
+       group's centre, which the spare script keeps and the census checks,
+       and the reach to the centre is 17 um, so the wires stay within
+       19 um.
+     - spare census (spread and reach), ``make spare-census-test`` (a cell
+       carried 5 um away)
+     - pass
+   * - F17
+     - The tie net was said to have 44 pins; the group reviewed had 38.
+     - minor
+     - Counted again for the group of 13: 28 pins, about 25 fF.
+     - spare census (ties)
+     - pass
+   * - F18
+     - A used spare flop outside the chains loses the faults of the logic
+       that it drives too, not only of its input cone.
+     - minor
+     - Both sides are stated.
+     - reading of the plan
+     - pass
+   * - F19
+     - The script that the plan cites printed neither most of the group's
+       cells nor the driver.
+     - minor
+     - The script prints the group's cells and the path table.
+     - ``make spare-figures``
+     - pass
+   * - F20
+     - The Liberty views cannot stay unchanged on a new layout with 176
+       more clock sinks.
+     - minor
+     - The plan says they are written again with the same ports and pins.
+     - ``make spare-handoff``, ``make spare-lef-check``
+     - pass
+   * - F23
+     - *VTA ports and registers* gave the 14-cycle refusal window for the
+       937.5 MHz grade alone, while release 1.4 at 800 MHz refuses accesses
+       cut by a short reset that release 1.2 served.
+     - minor
+     - The section now covers the 800 MHz grade from release 1.4.
+     - ``make spare-window-fault`` (the one-cycle window fails the bench at
+       1.25 and 1.066 ns), vta-spare's fault case
+     - pass
+   * - F21
+     - A write that the core served, followed by a core reset of the
+       minimum length that falls 10.5 to 20 ns after the access launched,
+       ends without pslverr at +40 ns, while the reset has undone the write
+       (AGE_LIMIT reads 3). The bridge's last access cycle does not look at
+       the core reset. Release 1.2 does the same.
+     - serious
+     - The bridge stays as released, so that every release runs one RTL.
+       *VTA ports and registers* states the outcome: an access answered
+       before the reset took effect ends without pslverr, and the reset
+       undoes its write. The runs of the review saw it at every phase at
+       both periods.
+     - core_reset run (the reset trials across an access at ten delays,
+       which accept this outcome); the review's runs
+     - pass
+   * - F22
+     - A read cut by a core reset shorter than the minimum, low from 22.25
+       to 23.75 ns after launch at a phase where clk_core rises 5 ps before
+       pclk, has its error answer written 5 ps before the pclk edge that
+       captures it, while the acknowledge stays high. The RTL runs end with
+       pslverr, but a capture in the silicon can mix old and new data.
+     - minor
+     - None in this release, for the same reason as F21. Resets shorter
+       than the minimum are outside the rules but for the safeguard, and
+       the specification says so. The hazard is listed as open.
+     - the review's runs (pslverr with read data 0 in every trial); no
+       timing simulation
+     - open
+   * - F24
+     - The plan said that an access waiting for the previous acknowledge is
+       served after a short reset. At 1.25 ns it is refused where the reset
+       rose from 13.75 to 20 ns after the access before ended.
+     - serious
+     - The plan states both outcomes. Both stand in the row of *VTA ports
+       and registers* for an access that starts within 3 pclk cycles after
+       rst_core_n rises.
+     - core_reset run (the setup-cycle trials right behind another access);
+       the review's runs
+     - pass

@@ -664,7 +664,10 @@ follows rst_core_n by two to three pclk cycles.
    * - Core reset while an access waits for the core
      - Ends with pslverr once the reset is seen in pclk. Whatever the write
        did, the reset returns every register to its default. A late answer
-       from the core is never used for a later access.
+       from the core is never used for a later access. An access that the
+       core answered before the reset took effect ends without pslverr in
+       the first pclk cycle that sees the reset, and the reset undoes its
+       write.
    * - Access that starts within 3 pclk cycles after rst_core_n rises
      - Either ends with pslverr and no effect (the core is still in reset as
        seen in pclk) or is served normally. Later accesses are served
@@ -684,9 +687,11 @@ follows rst_core_n by two to three pclk cycles.
      - Both domains reset. Accesses after presetn rises follow the rows
        above for the core reset as seen in pclk.
 
-In the 937.5 MHz grade (release 1.3) the core refuses, with an error and no
-effect, every request that starts in the 14 clk_core cycles after its
-reset ends, and not only one already raised. This is the outcome of the row
+In the 937.5 MHz grade (release 1.3) and in the 800 MHz grade from release
+1.4, the core refuses, with an error and no effect, every request that
+starts in the 14 clk_core cycles after its reset ends, and not only one
+already raised. Releases 1.1 and 1.2 refuse only a request already raised in
+the first cycle. This is the outcome of the row
 for an access that starts within 3 pclk cycles after rst_core_n rises, and
 it ends before the first access that the pclk side can launch after a core
 reset that it saw, so with every reset at its minimum length the two grades

@@ -1994,8 +1994,11 @@ minimum length or longer, nothing changes at the ports or registers.
 
 The window does not make every access cut by a short reset end with pslverr.
 An access that still waits for the acknowledge of the one before it
-launches up to three pclk cycles after the reset and is served, as after a
-reset that the pclk side saw, which it cannot be told from. An access that
+launches up to three pclk cycles after the reset. It is refused with
+pslverr and no effect if it reaches the core within the window and served
+otherwise, as after a reset that the pclk side saw, which it cannot be told
+from (at 1.25 ns, refused where the reset rose from 13.75 ns after the end
+of the access before). An access that
 the core answered before a short reset can end without pslverr, while the
 reset has undone its write. Both also hold for release 1.2, and only a pclk
 side that sees every core reset would change them.
@@ -2034,9 +2037,12 @@ Sources and settings
 patches are release 1.2's two, release 1.3's two (the refusal window and the
 testbench's sweep phase, which the bench needs to run at 1.066 ns as well),
 and ``spare/reset_trials_tb.patch``, which only adds trials to the core_reset
-run. The shared synthesis, flow, checks and hand-off run on the copies with
-the 937.5 MHz grade's pin table and hold isolation cell, the cell limit of
-48,000 with the spare cells counted apart, and two settings of its own.
+run: accesses cut in their setup cycle by core resets of 3 and 4 cycles,
+which catch a one-cycle window at 1.25 ns, and a core reset held at exactly
+its minimum length in mid-tile at either period. The shared synthesis, flow,
+checks and hand-off run on the copies with the 937.5 MHz grade's pin table
+and hold isolation cell, the cell limit of 48,000 with the spare cells
+counted apart, and two settings of their own.
 
 .. list-table::
    :header-rows: 1
@@ -2055,9 +2061,12 @@ the 937.5 MHz grade's pin table and hold isolation cell, the cell limit of
        hand-off's spare cell table
 
 The layout is closed 110 ps inside the period. That margin is kept for the
-gate and the wire that a metal-only change adds to a path (see `Distance
-bound`_), so the base signs off at 1.25 ns with at least that much setup
-slack on every path.
+gate and the wires that a metal-only change adds to a path (see `Distance
+bound`_), so that such a change still meets the sign-off limit of 0 at
+1.25 ns on a path that had no more slack than the base's worst. A layout
+closed at 1,130 ps, with 120 ps kept, counted 47,703 standard cells without
+spares and 48,422 with them, over the target of 48,000, while at 1,140 ps
+it counted 45,426 with them.
 
 Classes of change
 -----------------
@@ -2066,7 +2075,7 @@ Two late changes have reached this block since release 1.1. Synthesized
 with their module alone (``make synth-units`` on the copies before and after
 each patch), they took the cells below. The other rows are the classes that
 a register and control block of this kind is likely to see, each mapped onto
-the spare cell types of one group.
+the spare cell types.
 
 .. list-table::
    :header-rows: 1
@@ -2078,159 +2087,196 @@ the spare cell types of one group.
    * - Sticky bit, release 1.2's EXPIRED_SEEN
      - 1 flop, 2 AO21, 1 INV, and the read select widened from OA211 to
        OA332
-     - 1 flop, AOI21, OAI21, INV, and an AO22 into the read select
+     - 1 flop, AOI21, INV, NAND2, and the AO22 into the read select: one
+       group
    * - Reset refusal window, release 1.3's
      - 3 flops net (4 counter bits, one flop removed), 10 gates (3 AND3,
        3 INV, NAND2, OA211, AO221, OAI21)
-     - 3 flops (the removed flop stays as the fourth bit), XOR2, XNOR2,
-       2 NAND2, 2 NOR2, 2 INV, AOI21, OAI21: 10 gates
+     - 3 flops (the removed flop stays as the fourth bit), 2 XOR2,
+       2 NAND2, 2 NOR2, 2 INV, AOI21, OAI21: two groups
    * - Register field (a new 2-bit field)
      - 2 flops, about 5 gates
-     - 2 flops, 2 AO22 (write select), NAND2 and NOR2 (decode), and the
-       read select through the second group's AO22
+     - 2 flops, 2 AO22 (write and read select), NAND2 and NOR2 (decode):
+       the groups beside the field's register and its read select
    * - Sticky or W1C bit
      - 1 flop, 3 to 4 gates
-     - as release 1.2's
+     - as release 1.2's: one group
    * - Counter behaviour (saturate, clear on an event)
      - 2 to 4 gates
-     - NAND2, NOR2, XOR2 or XNOR2 on the enable or the changed bit
+     - NAND2, NOR2 or XOR2 on the enable or the changed bit: one group
    * - Handshake or reset window fix
      - 1 to 3 flops, 3 to 10 gates
-     - as release 1.3's
+     - one group, or two as release 1.3's
    * - Inverted or gated condition
      - 1 to 2 gates
-     - INV, NAND2 or NOR2
+     - INV, NAND2 or NOR2: one group
 
-The largest change seen, the refusal window, fits in one group, and so does
-each likely class. A change that needs more takes the next group, which
-stands within twice the distance bound.
+A change takes the group beside each register that it serves. Where it needs
+more cells in one place than a group holds, as release 1.3's window does, it
+takes a second group. The cover below puts groups about 15 um apart round
+the control registers, and the gates that such a change moves to the
+second group sit on paths with slack to spare, such as a small counter's
+loop or a decode that feeds a register of the APB clock.
 
 Cells of a group
 ----------------
 
-Each group has the same 17 cells. Inputs that a wire of the distance bound
-loads must still switch within the grade's 75 ps at the slow corner, so the
-gates take the ×2 drive where the kit has it, and the kit's largest AOI21 and
-OAI21. The kit has no two-input multiplexer, and AO22x2 with an inverter
-serves as one.
+Each group has the same 13 cells. Every input and output of a spare must
+switch within the grade's 75 ps at the slow corner across the distance
+bound, and a metal-only change cannot resize the cell that drives a spare.
+So the spare inputs are small (at most 1.17 fF), the outputs have the drive
+for 19 um of wire and a register pin, and the non-inverting cells take the
+×2 drive. The kit has no two-input multiplexer, and AO22x2 with an inverter
+serves as one, and an XOR2x2 with an inverter as an XNOR2, whose ×2 cell
+(64 ps at 2 fF) would be the slowest of the group.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 60
+   :widths: 30 10 20 40
 
    * - Cell
      - Count
-     - Load at 75 ps output transition at SS (``scripts/spare_figures.tcl``)
+     - Largest input
+     - Load at 75 ps output transition at SS
    * - SDFHx2_ASAP7_75t_R
-     - 3
+     - 2
+     - 1.02 fF
      - 7.2 fF
-   * - INVx2_ASAP7_75t_R
+   * - INVx1_ASAP7_75t_R
      - 2
-     - 9.9 fF
-   * - NAND2x2_ASAP7_75t_R
+     - 0.58 fF
+     - 4.9 fF
+   * - NAND2x1_ASAP7_75t_R
      - 2
-     - 8.7 fF
-   * - NOR2x2_ASAP7_75t_R
-     - 2
-     - 9.3 fF
+     - 0.93 fF
+     - 4.4 fF
+   * - NOR2x1_ASAP7_75t_R
+     - 1
+     - 0.96 fF
+     - 4.7 fF
    * - AOI21x1_ASAP7_75t_R
      - 1
-     - 4.4 fF, so it drives up to 20 um or a gate of its group
+     - 1.07 fF
+     - 4.4 fF
    * - OAI21x1_ASAP7_75t_R
      - 1
-     - 4.3 fF, as AOI21x1
+     - 1.17 fF
+     - 4.3 fF
    * - AO22x2_ASAP7_75t_R
-     - 2
+     - 1
+     - 0.54 fF
      - 9.5 fF
    * - XOR2x2_ASAP7_75t_R
-     - 1
+     - 2
+     - 0.90 fF
      - 9.5 fF
-   * - XNOR2x2_ASAP7_75t_R
-     - 1
-     - 9.5 fF
-   * - BUFx4_ASAP7_75t_R
-     - 1
-     - 18.6 fF, for a longer wire
    * - TIELOx1_ASAP7_75t_R
      - 1
+     - none
      - ties every input of the group
 
-All are RVT, so they add little leakage, and a later change cannot swap a
-threshold flavour without touching the base layers.
+The figures are those of ``make spare-figures`` (``scripts/spare_figures.tcl``,
+RVT, SS, 40 ps input transition). All spares are RVT, so they add little
+leakage, and a later change cannot swap a threshold flavour without touching
+the base layers.
 
 Distance bound
 --------------
 
 A change that puts one spare gate into a path at distance d from the
-register that it serves adds about d of wire on the way to the spare and d
-on the way back. The existing driver takes the first wire and the spare
-drives the second with the register's pin (about 0.9 fF). With the kit's
-average signal wire of 0.173 fF/um, a typical control driver (NAND2x1,
-6.4 ps/fF at SS), each spare's delay at 2 fF and its slope from the kit's SS
-Liberty, and the late derate of 1.05 × 1.06 with aging, the added delay is
+register that it serves adds d of wire on the way to the spare and d on the
+way back. The existing driver, taken as a NAND2x1, drives the first wire and
+the spare's input, and the spare drives the second wire and the register's
+pin (0.9 fF). ``make spare-figures`` times this path at the slow corner with
+the kit's average signal wire (0.173 fF/um and 32.3 ohm/um) against the
+driver beside the register: the cells' delays with the late derate of
+1.05 × 1.06 for aging, each transition propagated, and the Elmore delay of
+each wire added.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 20 20 20 20 20
 
    * - Spare gate
-     - Added delay at SS with aging (ps, d in um)
-   * - XNOR2x2 (the slowest)
-     - 68.2 + 1.76 d
+     - d = 15 um
+     - d = 17 um
+     - d = 19 um
+     - d = 21 um
+   * - XOR2x2 (the slowest)
+     - 85.1 ps
+     - 90.0 ps
+     - 94.9 ps
+     - 99.9 ps
    * - AO22x2
-     - 54.5 + 1.76 d
-   * - NAND2x2
-     - 28.4 + 1.86 d
+     - 75.9 ps
+     - 81.3 ps
+     - 86.8 ps
+     - 92.3 ps
+   * - Highest transition, driver or spare
+     - 64.9 ps
+     - 69.8 ps
+     - 74.9 ps
+     - 80.0 ps
 
-The wire's own resistance adds about 1 ps at these lengths and is left
-out. With the 110 ps kept by the layout, the slowest gate reaches 23.6 um,
-so the bound is 23 um, measured from a register's centre to the centre of a
-full group without a detour. At 23 um the wire and pin load a ×2 gate with
-4.9 fF, half of what it can drive within 75 ps. Every register of the
-control units is held to the bound: the register bank and APB bridge
-(``u_regs``, ``u_apb``), tile control (``u_ctrl``), bank issue
-(``u_issue``), the input stage (``u_in``) and the drain (``u_drain``).
+At 19 um every spare gate adds at most 94.9 ps, within the 110 ps that the
+layout keeps, and every driver and spare output stays within 75 ps. At
+21 um the transitions break the grade's limit, so the transitions set the
+bound and the delay leaves 15 ps for a second gate's share of a change or
+for wire that does not run straight. The wires of a change are
+therefore held to 19 um: each cell of a group stands within 2 um of its
+group's centre, and every register of the control units within 17 um of the
+centre of a full group, both measured along x plus y. The control units are
+the register bank and APB bridge (``u_regs``, ``u_apb``), tile control
+(``u_ctrl``), bank issue (``u_issue``), the input stage (``u_in``) and the
+drain (``u_drain``). A driver weaker than NAND2x1 (an xp33 or xp5 cell)
+reaches 75 ps with a shorter wire, and a change that meets one takes the
+spare nearest to it or a second gate as a buffer.
 
 Groups and placement
 --------------------
 
 ``flow/spares.tcl`` runs after global placement when SPARE_PLAN names a
-plan, and reads the mix, the group count, the bound and the units from it.
-It finds the control registers by name and covers them greedily: each group
-goes to the point of a 2 um grid in free rows that reaches the most
-registers still uncovered within 21 um, 2 um inside the bound to leave room
-for the moves of legalization and repair. A register that global placement
-left over a macro is counted at the nearest free site. The cover took 41
-groups in the first layouts, and the other groups of the plan go to the
-free points of the core farthest from every group so far, which spreads
+plan, and reads the mix, the group count, the bound, the spread and the
+units from it. It finds the control registers by name and covers them
+greedily: each group goes to the point of a 2 um grid in free rows that
+reaches the most registers still uncovered within 15 um, 2 um inside the
+bound to leave room for the moves of legalization and repair. A register
+that global placement left over a macro is counted at the nearest free site.
+Each cell of a group takes the free sites nearest its group's point, the
+tie cell first, clear of fixed cells and hard blockages, in the orientation
+of its row, and is fixed there (FIRM). A point where a cell would stand more
+than 2 um from the group's centre is given up. The cover took 76 groups on
+the release's placement, and the other groups of the plan go to
+the free points of the core farthest from every group so far, which spreads
 them over the data path. The script stops if the cover needs more groups
-than the plan has. Each cell of a group takes the free sites nearest its
-group's point, the tie cell first, clear of fixed cells and hard blockages,
-in the orientation of its row, and is fixed there (FIRM).
+than the plan has.
 
-The plan has 52 groups, 884 cells in all, which is 2.0% of the 44,000
-standard cells that the first layouts counted without them, inside the 1%
-to 3% asked for. The spare area is 147 um\ :sup:`2`, so the starting
-utilization goes from the netlist's 52.1% to 52.5%.
+The plan has 88 groups, 1,144 cells in all, which is 2.6% of the 43,488
+standard cells that the release's layout counts without them, inside the
+1% to 3% asked for. Their area is 163 um\ :sup:`2`, so the starting
+utilization goes from the netlist's 52.1% to 52.6%.
 
 Connections
 -----------
 
 Each group has one TIELOx1, whose net ``spare_g<N>_low`` ties every input of
-the group's gates and the D, SI and SE inputs of its flops, 44 pins within
-a few microns. Gate outputs have no net. A change that uses a gate cuts its
-input from the tie net and connects it, all in metal.
+the group's gates and the D, SI and SE inputs of its flops, 28 pins within
+a few microns (about 25 fF; the tie cell's pin has no load limit). Gate
+outputs have no net. A change that uses a gate cuts its input from the tie
+net and connects it, all in metal.
 
 The flops' clock pins join the clk_core port net before the tree is built,
 so the tree builder takes them as sinks of the ungated tree and balances
 them with the registers. They have no reset, like every flop of the design
 but the synchronizers, and after the first clock edge they hold 0. A change
 that uses one adds its synchronous reset with a spare gate. The flops stand
-outside the 16 chains with SE and SI tied low. A change can thread a used
-flop into the chain beside it with three net changes (the previous flop's
-QN to its SI, its QN to the next SI, and the chain's scan enable net to its
-SE). Left outside, a used flop is neither loaded nor observed by a shift,
-and the stuck-at faults of its own input cone are lost to scan until then.
+outside the 16 chains with SE and SI tied low, and the scan checks leave
+them out by name. A change can thread a used flop into the chain beside it
+with three net changes (the previous flop's QN to its SI, its QN to the next
+SI, and the chain's scan enable net to its SE). Left outside, a used flop
+can be neither loaded nor observed by a shift, so the stuck-at faults of its
+input cone and of the logic that it drives up to the next scanned flop are
+lost to scan until then.
 
 Protection
 ----------
@@ -2249,32 +2295,35 @@ Protection
      - The flops are left free, since the tree builder stops on a flop that
        may not be touched, and are tree sinks.
    * - Detailed placement, tree legalization, fill, the ECO stage
-     - Every spare is FIRM. The ECO stage legalizes only the clock drivers
-       and bank gates that it resizes.
+     - Every spare is FIRM, and the release of the held output registers
+       before repair leaves the spare flops held. The ECO stage legalizes
+       only the clock drivers and bank gates that it resizes.
    * - Scan stitching and ordering
-     - Stitching runs before the spares exist, and ordering changes only
-       the chain nets.
+     - A flop whose scan input sits on a net that may not be touched is
+       left out of the chains, so the ordering after the tree passes the
+       spares by.
    * - Equivalence
-     - Spare gates drive nothing, and the spare flops drive nothing, so no
-       compared output or register depends on them.
+     - Spare gates and flops drive nothing, so no compared output or
+       register depends on them.
    * - Power
-     - The sign-off power figure includes them; the release record gives
-       their share from the run's instance table.
+     - The sign-off power figure includes them, and ``make spare-power``
+       gives their share from the run's instance table.
    * - Cell counts
      - The own cell check counts them apart from the 48,000 target, and
-       the sign-off goal on all standard cells allows 48,000 and the 884.
+       the sign-off goal on all standard cells allows 48,000 and the 1,144.
    * - Hand-off
-     - The netlist, DEF and GDS hold them; the Liberty views and the LEF
-       abstract do not change; the spare cell table (instance, type, group,
-       place, tie net) is a view of its own.
+     - The netlist, DEF, GDS and SPEF hold them. The Liberty views are
+       written again from the new layout, with the same ports and pins, and
+       the LEF abstract does not change. The spare cell table (instance,
+       type, group, place, tie net) is a view of its own.
 
 The spare census (``make spare-census``) holds the final layout to the plan
 and to the insertion record that the spare script writes: the count by type
 and by group, every input on its group's tie net and every output open, no
 cell resized, moved or removed since insertion, the tie nets reaching
-nothing else, and every control register within 23 um of a full group.
-``make spare-census-test`` damages a copy in each of those ways and must see
-each fault named.
+nothing else, every cell within 2 um of its group's centre, and every control
+register within 17 um of a full group. ``make spare-census-test`` damages a
+copy in each of those ways and must see each fault named.
 
 Risks
 =====

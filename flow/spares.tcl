@@ -1,7 +1,7 @@
 source $::env(FLOW_SCRIPTS)/util.tcl
 
 # the flow sources this inside a procedure, so what the procedures below share is global
-global levels blocked level_ys row_height site_width search_reach gain core pitch steps group_masters tie_master
+global levels blocked level_ys row_height site_width search_reach gain core pitch steps group_masters tie_master spread
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -12,6 +12,7 @@ set groups 0
 set reach 0.0
 set cover_margin 0.0
 set search_reach 0.0
+set spread 0.0
 set units {}
 set channel [open $::env(SPARE_PLAN)]
 while { [gets $channel line] >= 0 } {
@@ -27,13 +28,14 @@ while { [gets $channel line] >= 0 } {
     reach { set reach [lindex $words 1] }
     cover_margin { set cover_margin [lindex $words 1] }
     search_reach { set search_reach [lindex $words 1] }
+    spread { set spread [lindex $words 1] }
     units { set units [lrange $words 1 end] }
     default { error "spares: unknown line in $::env(SPARE_PLAN): $line" }
   }
 }
 close $channel
-if { $groups <= 0 || $reach <= 0 || [llength $mix] == 0 || [llength $units] == 0 } {
-  error "spares: the plan $::env(SPARE_PLAN) lacks groups, reach, cells or units"
+if { $groups <= 0 || $reach <= 0 || $spread <= 0 || [llength $mix] == 0 || [llength $units] == 0 } {
+  error "spares: the plan $::env(SPARE_PLAN) lacks groups, reach, spread, cells or units"
 }
 set tie_master [$db findMaster $tie_master_name]
 if { $tie_master eq "NULL" } {
@@ -180,25 +182,37 @@ proc take_place { x y width { take 1 } { limit "" } } {
 }
 
 # a group's cells round a point: the tie cell first, then the flops and gates;
-# returns the centre of their box and each cell's master and place
+# returns the centre of their box and each cell's master and place, or
+# nothing, with the sites given back, where a cell's centre would stand
+# farther than the spread from the group's centre
 proc place_group { x y } {
-  global group_masters tie_master row_height
+  global group_masters tie_master row_height blocked spread
+  set saved $blocked
   set cells {}
   set xs {}
   set ys {}
   foreach master [concat [list $tie_master] $group_masters] {
     set place [take_place $x $y [$master getWidth]]
     if { $place eq "" } {
-      error "spares: no free sites for [$master getName] near [microns $x] [microns $y]"
+      set blocked $saved
+      return {}
     }
     lassign $place left level
     lappend cells [list $master $left $level]
     lappend xs $left [expr { $left + [$master getWidth] }]
     lappend ys $level [expr { $level + $row_height }]
   }
-  set center [list [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }] \
-    [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]]
-  return [list $center $cells]
+  set cx [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+  set cy [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
+  foreach cell $cells {
+    lassign $cell master left level
+    set d [expr { abs($left + [$master getWidth] / 2 - $cx) + abs($level + $row_height / 2 - $cy) }]
+    if { $d > [dbu $spread] } {
+      set blocked $saved
+      return {}
+    }
+  }
+  return [list [list $cx $cy] $cells]
 }
 
 # a point where a group can stand: in a free span of its row
@@ -286,6 +300,10 @@ while { [llength $uncovered] > 0 } {
     continue
   }
   set group [place_group $x $y]
+  if { $group eq "" } {
+    set gain($best_key) -1000000
+    continue
+  }
   set center [lindex $group 0]
   set left_over {}
   foreach i $uncovered {
@@ -317,6 +335,9 @@ for { set x [expr { [$core xMin] + $spread_pitch / 2 }] } { $x < [$core xMax] } 
   }
 }
 while { [llength $centers] < $groups } {
+  if { [llength $candidates] == 0 } {
+    error "spares: no free point left for group [llength $centers] of $groups"
+  }
   set best -1
   set best_distance -1
   set i 0
@@ -335,7 +356,10 @@ while { [llength $centers] < $groups } {
   }
   lassign [lindex $candidates $best] x y
   set candidates [lreplace $candidates $best $best]
-  lappend centers [place_group $x $y]
+  set group [place_group $x $y]
+  if { $group ne "" } {
+    lappend centers $group
+  }
 }
 puts "spares: [expr { $groups - $cover_groups }] more groups spread over the core"
 

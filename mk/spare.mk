@@ -149,3 +149,12 @@ spare-lef-check: spare-handoff
 .PHONY: spare-figures
 spare-figures: scripts/spare_figures.tcl
 	sta -exit scripts/spare_figures.tcl
+
+# power of the spare cells as a group, from the instance table of the base's
+# sign-off run (TT workload), against the whole
+.PHONY: spare-power
+spare-power:
+	awk -F'\t' 'NR > 1 { total += $$6; if ($$1 ~ /^spare_/) { spares += $$6; leakage += $$5; count++ } } \
+	  END { if (count == 0) { print "spare power: no spare cell in the table"; exit 1 } \
+	  printf "spare power: %d cells, %.4f mW of %.3f mW, leakage %.5f mW\n", count, spares * 1e3, total * 1e3, leakage * 1e3 }' \
+	  $(SPARE_HANDOFF_SIGNOFF)/power/instances.tsv

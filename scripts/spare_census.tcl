@@ -27,6 +27,7 @@ proc microns { value } {
 set mix [dict create]
 set groups 0
 set reach 0.0
+set spread 0.0
 set units {}
 set channel [open $::env(SPARE_PLAN)]
 while { [gets $channel line] >= 0 } {
@@ -36,12 +37,14 @@ while { [gets $channel line] >= 0 } {
     tie { set tie_master [lindex $words 1] }
     groups { set groups [lindex $words 1] }
     reach { set reach [lindex $words 1] }
+    spread { set spread [lindex $words 1] }
     units { set units [lrange $words 1 end] }
   }
 }
 close $channel
-if { $groups == 0 || $reach == 0 || [dict size $mix] == 0 || [llength $units] == 0 || ![info exists tie_master] } {
-  puts "FAIL the plan $::env(SPARE_PLAN) lacks groups, reach, cells, units or the tie cell"
+if { $groups == 0 || $reach == 0 || $spread == 0 || [dict size $mix] == 0 || [llength $units] == 0 ||
+     ![info exists tie_master] } {
+  puts "FAIL the plan $::env(SPARE_PLAN) lacks groups, reach, spread, cells, units or the tie cell"
   exit 1
 }
 dict set mix $tie_master 1
@@ -180,18 +183,20 @@ for { set group 0 } { $group < $groups } { incr group } {
 set full_groups [llength [lsearch -all [dict values $full] 1]]
 puts "[tcl::mathop::+ {*}[dict values $by_type]] spare cells in $groups groups, $full_groups of them full"
 
-# group centres, from the cells as they stand
+# group centres, from the cells as they stand; only a full group within its
+# spread serves the reach
 set centers [dict create]
 dict for { name entry } $record {
   set group [lindex $entry 1]
   set inst [$block findInst $name]
-  if { $inst eq "NULL" || ![dict get $full $group] } {
+  if { $inst eq "NULL" } {
     continue
   }
   set box [$inst getBBox]
   dict lappend centers $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 set points {}
+set widest 0.0
 dict for { group boxes } $centers {
   set xs {}
   set ys {}
@@ -199,9 +204,27 @@ dict for { group boxes } $centers {
     lappend xs $x0 $x1
     lappend ys $y0 $y1
   }
-  lappend points [list $group [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 }] \
-    [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 }]]
+  set gx [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 }]
+  set gy [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 }]
+
+  # every cell near its group's centre
+  set within 1
+  foreach { x0 y0 x1 y1 } $boxes {
+    set d [microns [expr { abs(($x0 + $x1) / 2.0 - $gx) + abs(($y0 + $y1) / 2.0 - $gy) }]]
+    set widest [expr { max($widest, $d) }]
+    if { $d > $spread + 0.0005 } {
+      set within 0
+    }
+  }
+  if { !$within } {
+    fault [format "group %d has a cell farther than %.1f um from its centre" $group $spread]
+    continue
+  }
+  if { [dict get $full $group] } {
+    lappend points [list $group $gx $gy]
+  }
 }
+puts [format "cells at most %.2f um from their group's centre, bound %.1f um" $widest $spread]
 
 # every control register within reach of a full group
 set registers 0

@@ -1,6 +1,6 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
-# the spare group's cells, and NAND2x1 as a typical driver of control logic
-set cells {SDFHx2 INVx2 NAND2x2 NOR2x2 AOI21x1 OAI21x1 AO22x2 XOR2x2 XNOR2x2 BUFx4 TIELOx1 NAND2x1}
+# the spare group's cells
+set cells {SDFHx2 INVx1 NAND2x1 NOR2x1 AOI21x1 OAI21x1 AO22x2 XOR2x2 TIELOx1}
 set loads {2 5 10 15}
 set input_transition 40
 set transition_limit 75
@@ -183,4 +183,86 @@ foreach cell $cells {
     if {$load == 5} { set aged [expr {$delay * $aging_derate}] }
   }
   puts "$line [format {%8.1f %9s} $aged [limit_load $cell]]"
+}
+
+# A change through one spare gate: a NAND2x1 driver takes d um of wire to
+# the spare's first input, and the spare takes d um back to a register pin,
+# against the driver beside the pin. Cell delays are aged; each leg adds the
+# Elmore delay of its wire.
+set gates {INVx1 NAND2x1 NOR2x1 AOI21x1 OAI21x1 AO22x2 XOR2x2}
+set distances {15 17 19 21}
+set wire_cap 0.173
+set wire_res 0.0323
+set register_pin 0.9
+
+set ports {a0 b0 y0}
+set body "  NAND2x1_ASAP7_75t_R driver0 (.A(a0), .B(b0), .Y(y0));\n"
+set paths {}
+set count 0
+foreach gate $gates {
+  set master ${gate}_ASAP7_75t_R
+  set inputs [cell_pins $master input]
+  set output [cell_pins $master output]
+  foreach distance $distances {
+    incr count
+    lappend ports a$count b$count y$count
+    append body "  NAND2x1_ASAP7_75t_R driver$count (.A(a$count), .B(b$count), .Y(n$count));\n"
+    set connections [list ".[lindex $inputs 0](n$count)" ".$output\(y$count\)"]
+    foreach pin [lrange $inputs 1 end] {
+      lappend ports s${count}_$pin
+      lappend connections ".$pin\(s${count}_$pin\)"
+    }
+    append body "  $master spare$count ([join $connections {, }]);\n"
+    lappend paths [list $gate $distance $count [lindex $inputs 0]]
+  }
+}
+set netlist [file tempfile netlist_file .v]
+puts $netlist "module spare_paths ([join $ports {, }]);"
+foreach port $ports {
+  puts $netlist "  [expr {[string match y* $port] ? "output" : "input"}] $port;"
+}
+puts $netlist "  wire [join [lmap path $paths { string cat n [lindex $path 2] }] {, }];"
+puts -nonewline $netlist $body
+puts $netlist "endmodule"
+close $netlist
+read_verilog $netlist_file
+link_design spare_paths
+file delete $netlist_file
+create_clock -name virtual -period 1000
+set_input_delay 0 -clock virtual [all_inputs]
+set_output_delay 0 -clock virtual [all_outputs]
+set_input_transition $input_transition [all_inputs]
+set_load [expr {$register_pin + $wire_cap}] [get_ports y0]
+
+proc arrival { port } {
+  expr {1000 - [get_property [find_timing_paths -to [get_ports $port] -path_delay max] slack]}
+}
+proc worst_pin_slew { pin } {
+  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+proc elmore { distance load } {
+  expr {$::wire_res * $distance * ($::wire_cap * $distance / 2 + $load)}
+}
+
+set direct [arrival y0]
+puts ""
+puts "added delay of a change through one spare gate at d um (aged, ps), the driver's and the spare's output transition (ps)"
+set header [format "%-9s" gate]
+foreach distance $distances {
+  append header [format " %19s" "d = $distance"]
+}
+puts $header
+foreach gate $gates {
+  set line [format "%-9s" $gate]
+  foreach path [lsearch -all -inline -index 0 $paths $gate] {
+    lassign $path gate distance count input
+    set_load [expr {$wire_cap * $distance}] [get_nets n$count]
+    set_load [expr {$wire_cap * $distance + $register_pin}] [get_ports y$count]
+    set input_pin [get_pins spare$count/$input]
+    set input_load [get_property [get_lib_pins */${gate}_ASAP7_75t_R/$input] capacitance]
+    set added [expr {$aging_derate * ([arrival y$count] - $direct) + [elmore $distance $input_load] + \
+      [elmore $distance $register_pin]}]
+    append line [format " %7.1f %5.1f %5.1f" $added [worst_pin_slew $input_pin] [worst_pin_slew [get_ports y$count]]]
+  }
+  puts $line
 }

@@ -29,10 +29,10 @@ min = 0.0247
 figure = "power_mw"
 max = 52.0
 
-# standard cells with the 884 spare cells, which the spare census counts apart
+# standard cells with the 1,144 spare cells, which the spare census counts apart
 [[goal]]
 figure = "placed_cells"
-max = 48884
+max = 49144
 
 # release 1.2's faults of its RTL patch, each caught by the base's bench
 [[fault]]

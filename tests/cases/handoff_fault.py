@@ -55,13 +55,13 @@ if case == "views":
 elif case == "spares":
     table = folder / "vta_spare_cells.txt"
     rows = table.read_text().splitlines()
-    cells = [index for index, row in enumerate(rows) if row.startswith("spare_") and "NAND2x2" in row]
+    cells = [index for index, row in enumerate(rows) if row.startswith("spare_") and "NAND2x1" in row]
     if len(cells) < 2:
-        sys.exit("handoff_fault: vta_spare_cells.txt has fewer than two NAND2x2 spares")
-    rows[cells[0]] = rows[cells[0]].replace("NAND2x2", "NAND2x1")
+        sys.exit("handoff_fault: vta_spare_cells.txt has fewer than two NAND2x1 spares")
+    rows[cells[0]] = rows[cells[0]].replace("NAND2x1", "NAND2x2")
     del rows[cells[1]]
     table.write_text("\n".join(rows) + "\n")
-    print("handoff_fault: a NAND2x2 spare is listed as NAND2x1 and another is out of vta_spare_cells.txt")
+    print("handoff_fault: a NAND2x1 spare is listed as NAND2x2 and another is out of vta_spare_cells.txt")
 
 elif case == "constraints":
     import klayout.db as kdb

@@ -3,12 +3,18 @@ set db [ord::get_db]
 
 # group 1: one gate resized, one moved by a site, one taken away
 set nand [$block findInst spare_g1_nand2_1]
-$nand swapMaster [$db findMaster NAND2x1_ASAP7_75t_R]
+$nand swapMaster [$db findMaster NAND2x2_ASAP7_75t_R]
 set inverter [$block findInst spare_g1_inv_1]
 lassign [$inverter getLocation] x y
 $inverter setPlacementStatus PLACED
 $inverter setLocation [expr { $x + 54 }] $y
 odb::dbInst_destroy [$block findInst spare_g1_xor2_1]
+
+# group 4: a gate carried 5 um away from its group
+set far [$block findInst spare_g4_xor2_1]
+lassign [$far getLocation] x y
+$far setPlacementStatus PLACED
+$far setLocation [expr { $x + 5000 }] $y
 
 # group 2: an input taken off its tie net, and an output given a load
 set aoi [$block findInst spare_g2_aoi21_1]
@@ -18,9 +24,9 @@ foreach iterm [$aoi getITerms] {
     $iterm connect [odb::dbNet_create $block spare_fault_net]
   }
 }
-set buffer [$block findInst spare_g2_buf_1]
+set output_gate [$block findInst spare_g2_nor2_1]
 set load [odb::dbNet_create $block spare_fault_load]
-foreach iterm [$buffer getITerms] {
+foreach iterm [$output_gate getITerms] {
   if { [[$iterm getMTerm] getName] eq "Y" } {
     $iterm connect $load
   }
