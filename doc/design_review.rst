@@ -807,7 +807,7 @@ The bridge cases were run again on the RTL in the testbench at 1.25 and
    * - F17
      - The tie net was said to have 44 pins; the group reviewed had 38.
      - minor
-     - Counted again for the group of 13: 28 pins, about 25 fF.
+     - Counted again for the group of 13: 26 pins, about 23 fF.
      - spare census (ties)
      - pass
    * - F18

@@ -23,6 +23,12 @@ otherwise, these notes hold for both grades, and section *Release 1.3, the
 937.5 MHz grade* gives what differs. *Release 1.3* in the runs folder records
 its runs.
 
+Release 1.4 is a new base of the 800 MHz grade in the same footprint, laid
+out anew with spare cells for metal-only changes and with release 1.3's
+refusal window after a core reset. Section *Release 1.4, the 800 MHz base
+with spare cells* gives what differs from release 1.2, and *Release 1.4* in
+the runs folder records its runs.
+
 
 Outline and pins
 ================
@@ -704,6 +710,55 @@ same place of the floorplan.
 
 The grade's own figures are those of its sign-off run, signoff-12, and the run
 record *Release 1.3* gives them with the hand-off.
+
+Release 1.4, the 800 MHz base with spare cells
+----------------------------------------------
+
+Release 1.4 replaces release 1.2 as the 800 MHz product's base. It runs the
+same RTL as the 937.5 MHz grade, and it carries 88 groups of spare cells, so
+that the fixes of later releases can be made in metal alone with the base
+layers kept. ``make spare-handoff`` writes its views from its own layout and
+sign-off run into ``build/spare/handoff``, with a manifest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Release 1.4 against release 1.2
+   * - LEF
+     - Equal byte for byte (``make spare-lef-check``): outline, pins, pin
+       order and obstructions.
+   * - Ports, registers, software
+     - The same at every reset of the minimum length. After a core reset
+       the core refuses, with pslverr and no effect, every request that
+       starts in its first 14 cycles, as the 937.5 MHz grade does. With
+       resets of the minimum length that is never an access that release
+       1.2 serves, so software needs no change. A core reset shorter than
+       the minimum that cuts an access in its setup cycle now ends that
+       access with pslverr, where release 1.2 could serve it.
+   * - Clock
+     - clk_core at 1.25 ns in func, 10 ns in shift and capture, as release
+       1.2. The layout was closed at 1,140 ps, so the worst setup slack at
+       1.25 ns is about 160 ps, which later metal-only changes may spend.
+   * - Liberty, SDC, SPEF, netlist, GDS, layer report
+     - New, from the base's own synthesis and layout, with the same ports
+       and pins. Each SDC sets VTA_CORE_PERIOD to 1250.
+   * - Spare cells
+     - 1,144 cells in 88 groups, listed with their type, group, place and
+       tie net in ``vta_spare_cells.txt``, a view of its own. They drive
+       nothing and are tied low, and a later metal-only release reads its
+       spares from this table.
+   * - Power
+     - The spares take about 0.17 mW of the TT workload's power, mostly the
+       clock pins of their 176 flops.
+   * - Scan chains
+     - The same 16 chains on the same ports and clocks, stitched again by
+       location, with their own lengths and polarities in the chain table.
+       The 176 spare flops are outside the chains.
+
+The figures of release 1.4 are those of its sign-off run, and the run record
+*Release 1.4* gives them with the hand-off.
 
 Open
 ----

@@ -2260,8 +2260,8 @@ Connections
 -----------
 
 Each group has one TIELOx1, whose net ``spare_g<N>_low`` ties every input of
-the group's gates and the D, SI and SE inputs of its flops, 28 pins within
-a few microns (about 25 fF; the tie cell's pin has no load limit). Gate
+the group's gates and the D and SI inputs of its flops, 26 pins within a
+few microns (about 23 fF; the tie cell's pin has no load limit). Gate
 outputs have no net. A change that uses a gate cuts its input from the tie
 net and connects it, all in metal.
 
@@ -2270,10 +2270,13 @@ so the tree builder takes them as sinks of the ungated tree and balances
 them with the registers. They have no reset, like every flop of the design
 but the synchronizers, and after the first clock edge they hold 0. A change
 that uses one adds its synchronous reset with a spare gate. The flops stand
-outside the 16 chains with SE and SI tied low, and the scan checks leave
-them out by name. A change can thread a used flop into the chain beside it
-with three net changes (the previous flop's QN to its SI, its QN to the next
-SI, and the chain's scan enable net to its SE). Left outside, a used flop
+outside the 16 chains with SI tied low. Their enables join scan_en, whose
+tree the flow builds again before the clock tree, because the shift
+constraints hold every scan flop's enable at 1: a tied enable contradicted
+them in the first read back of the hand-off views. In shift the flops load
+0, and the scan checks leave them out by name. A change can thread a used
+flop into the chain beside it with two net changes (the previous flop's QN
+to its SI, and its QN to the next SI). Left outside, a used flop
 can be neither loaded nor observed by a shift, so the stuck-at faults of its
 input cone and of the logic that it drives up to the next scanned flop are
 lost to scan until then.
@@ -2319,7 +2322,8 @@ Protection
 
 The spare census (``make spare-census``) holds the final layout to the plan
 and to the insertion record that the spare script writes: the count by type
-and by group, every input on its group's tie net and every output open, no
+and by group, every gate input and each flop's D and SI on its group's tie
+net, each flop's enable on the scan enable tree, every output open, no
 cell resized, moved or removed since insertion, the tie nets reaching
 nothing else, every cell within 2 um of its group's centre, and every control
 register within 17 um of a full group. ``make spare-census-test`` damages a

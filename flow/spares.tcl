@@ -363,8 +363,9 @@ while { [llength $centers] < $groups } {
 }
 puts "spares: [expr { $groups - $cover_groups }] more groups spread over the core"
 
-# cells: placed, fixed and tied, outputs left open
+# cells: placed, fixed and tied, outputs left open; flops on the clock and scan enable
 set clock_net [[$block findBTerm $::env(SCAN_CORE_CLOCK)] getNet]
+set scan_enable_net [[$block findBTerm scan_en] getNet]
 set record [open $::env(RESULTS_DIR)/spare_cells.txt w]
 puts $record "# instance master group x_um y_um orient tie_net"
 set group 0
@@ -399,6 +400,10 @@ foreach entry $centers {
         }
       } elseif { [$mterm getName] eq "CLK" } {
         $iterm connect $clock_net
+      } elseif { [$mterm getName] eq "SE" } {
+        # the enable follows scan_en like every scan flop's, since the shift
+        # constraints hold each scan flop's enable at 1
+        $iterm connect $scan_enable_net
       } else {
         $iterm connect $tie_net
       }

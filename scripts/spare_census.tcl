@@ -18,6 +18,31 @@ proc fault { text } {
   incr faults
 }
 
+# the port behind a net, through buffers
+proc source_port { net } {
+  while { $net ne "NULL" } {
+    if { [llength [$net getBTerms]] > 0 } {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+      return ""
+    }
+    set net NULL
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] } {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return ""
+}
+
 proc microns { value } {
   global units_per_um
   expr { double($value) / $units_per_um }
@@ -121,6 +146,11 @@ dict for { name entry } $record {
     } elseif { $pin eq "CLK" } {
       if { $net eq "NULL" } {
         fault "$name/CLK unclocked"
+        dict set full $group 0
+      }
+    } elseif { $pin eq "SE" } {
+      if { [source_port $net] ne "scan_en" } {
+        fault "$name/SE not on the scan enable tree"
         dict set full $group 0
       }
     } elseif { $net eq "NULL" || [$net getName] ne $tie_net } {

@@ -7,49 +7,55 @@ pose, merges it into its match by per-channel maximum or inserts it with its
 age incremented, and drains the table to its output stream. It is one flat
 ASAP7 block, top module `vta`, with eight SRAM macros, clocked by clk_core
 with APB3 configuration on an asynchronous 100 MHz pclk. It comes in two
-grades of one footprint: 800 MHz (releases 1.1 and 1.2) and 937.5 MHz
-(release 1.3), for SoCs whose LPDDR5X-7500 command clock runs clk_core.
+grades of one footprint: 800 MHz (releases 1.1, 1.2 and, as a new base with
+spare cells, 1.4) and 937.5 MHz (release 1.3), for SoCs whose LPDDR5X-7500
+command clock runs clk_core.
 
 ![placed design by unit](runs/vta_units.png)
 
 The picture shows the placed design of release 1.1: the eight banks
 outlined, the cells coloured by unit, and the pins (`make unit-picture`).
-The routed layouts are in [runs/vta_layout.png](runs/vta_layout.png)
-(release 1.1) and [runs/fast_layout.png](runs/fast_layout.png) (release
-1.3).
+The routed layouts are in [runs/spare_layout.png](runs/spare_layout.png)
+(release 1.4, spare cells marked) and [runs/fast_layout.png](runs/fast_layout.png)
+(release 1.3).
 
-**Status: signed off, release 1.3.** A clean checkout of commit 63a7dbc ran
-`make signoff` and gave SIGNOFF PASS in func, shift and capture in all three
-sign-off configurations: signoff-10 for release 1.1 rebuilt
-(`signoff/vta.toml`), signoff-11 for release 1.2, its ECO
-(`signoff/vta_eco.toml`), and signoff-12 for release 1.3, the 937.5 MHz grade
-(`signoff/vta_fast.toml`). Every own check passed on each layout. The 800 MHz
-figures come from signoff-11 and the grade's from signoff-12 unless a row
-names another source.
+**Status: signed off, release 1.4.** A clean checkout of commit 3f17110 ran
+`make signoff` and gave SIGNOFF PASS in func, shift and capture in all four
+sign-off configurations: signoff-13 for release 1.1 rebuilt
+(`signoff/vta.toml`), signoff-14 for release 1.2, its ECO
+(`signoff/vta_eco.toml`), signoff-15 for release 1.3, the 937.5 MHz grade
+(`signoff/vta_fast.toml`), and signoff-16 for release 1.4, the 800 MHz base
+with spare cells (`signoff/vta_spare.toml`). Every own check passed on each
+layout. The table gives each grade's current release: the 800 MHz figures
+come from signoff-16 and the 937.5 MHz figures from signoff-15 unless a row
+names another source. Earlier releases' figures are in their run records.
 
-| Target | Limit | 800 MHz, release 1.2 | 937.5 MHz, release 1.3 | Shown by |
+| Target | Limit | 800 MHz, release 1.4 | 937.5 MHz, release 1.3 | Shown by |
 |---|---|---|---|---|
-| clk_core setup, SS 0.63 V 100 C, OCV, aging derate | slack at least 0 at 1.25 ns and at 1.066 ns | +65.9 ps | +42.6 ps | sign-off |
-| clk_core hold | slack at least 0 at SS and FF | +14.4 ps at SS, +8.2 ps at FF | +13.6 ps at SS, +7.8 ps at FF | sign-off |
+| clk_core setup, SS 0.63 V 100 C, OCV, aging derate | slack at least 0 at 1.25 ns and at 1.066 ns; at least +24.7 ps for 1.4 | +161.6 ps | +42.6 ps | sign-off |
+| clk_core hold | slack at least 0 at SS and FF | +9.7 ps at SS, +8.1 ps at FF | +13.6 ps at SS, +7.8 ps at FF | sign-off |
 | pclk, 100 MHz | slack at least 0 | met in every mode | met in every mode | sign-off |
-| Shift and capture, 100 MHz | slack at least 0 | setup +4,995 and +5,236 ps | setup +5,078 and +5,262 ps | sign-off |
+| Shift and capture, 100 MHz | slack at least 0 | setup +5,122 and +5,122 ps | setup +5,078 and +5,262 ps | sign-off |
 | Standard tile (384 current, 384 prior voxels) | at most 2,000 cycles | 1,634 | 1,634 (at 1.066 ns) | sign-off, workload run |
 | Latencies: prior voxel to its merge write, drained slot to the east edge, merge | at most 12 cycles, 4 cycles, one cycle | 8, 3, one | 8, 3, one | RTL assertions `a_prior_latency` and `a_drain_latency` in every bench run, and `rtl/vta_merge.sv` |
-| Endpoints untimed by the hand-off constraints with the kit's Liberty | none in any mode | 0 at both corners | 0 at both corners | `make eco-handoff-check`, `make fast-handoff-check` |
-| Transition | 75 ps data, 45 ps clock | 0 pins over, clock 25.4 ps | 0 pins over, clock 24.6 ps | sign-off |
+| Endpoints untimed by the hand-off constraints with the kit's Liberty | none in any mode | 0 at both corners | 0 at both corners | `make spare-handoff-check`, `make fast-handoff-check` |
+| Transition | 75 ps data, 45 ps clock | 0 pins over, clock 24.2 ps | 0 pins over, clock 24.6 ps | sign-off |
 | Clock wiring below M6 above the leaf buffers | none except pin access | 0 faults | 0 faults | `make clock-layers` |
 | Static IR drop | at most 3% per rail | 0.91% VDD, 0.94% VSS | 0.98% VDD, 1.01% VSS | sign-off |
-| SLVT share | at most 25% of cells | 5.2% | 6.8% | `make final-check` |
-| Standard cells without tap, fill and decap cells | at most 48,000 (1.2), 52,000 (1.3) | 43,945 | 44,504 | `make final-check` |
-| Power, workload at TT | at most 52.0 mW (1.2), 56.0 mW (1.3) | 44.39 mW | 46.84 mW | sign-off (estimate: typical-only macro views) |
-| Outline, pins and LEF abstract | 3:2, west and east the short edges, and the 1.2 footprint for 1.3 | 229.230 x 152.820 um, LEF equal to release 1.1's | the same outline, pins and pin order, LEF equal to release 1.2's | `make eco-lef-check`, `make fast-lef-check`, sign-off frozen check |
+| SLVT share | at most 25% of cells | 6.6% | 6.8% | `make final-check` |
+| Standard cells without tap, fill, decap and spare cells | at most 48,000 (1.4), 52,000 (1.3) | 43,488 | 44,504 | `make final-check` |
+| Spare cells | as planned, 1% to 3% of the standard cells | 1,144 in 88 groups (2.6%), every control register within 17 um of a full group | none | `make spare-census` |
+| Power, workload at TT | at most 52.0 mW (1.4), 56.0 mW (1.3) | 44.98 mW, of which spares 0.17 mW | 46.84 mW | sign-off (estimate: typical-only macro views), `make spare-power` |
+| Outline, pins and LEF abstract | 3:2, west and east the short edges, and release 1.2's footprint | 229.230 x 152.820 um, pins and pin order frozen, LEF equal to release 1.2's | the same | `make spare-lef-check`, `make fast-lef-check`, sign-off frozen check |
 | Die area (goal) | 34,300 to 35,100 um2 | 35,031 um2 | 35,031 um2 | sign-off |
 | Scan | 16 chains, 0 to 14 on clk_core, 15 on pclk | 16 chains shift | 16 chains shift (74 to 570 flops) | `make scan-check` |
-| Reset | no control output unknown after reset | none | none | `make eco-reset-check`, `make fast-reset-check` |
+| Reset | no control output unknown after reset | none | none | `make spare-reset-check`, `make fast-reset-check` |
+| Refusal window cut to one cycle | fails the bench at 1.25 and 1.066 ns | fails at both | fails at 1.066 ns | `make spare-window-fault`, sign-off faults |
 | DRC | no class of error beyond a stock block's | none, in five draws of 74 of 368 windows | none, in five draws of 74 of 368 windows | sign-off, `--only drc --seed` |
-| Synthesized cells | about 30,000 planned, at most 60,000 (the locked limit) | 30,058 | 29,328 | sign-off, size |
+| Synthesized cells | about 30,000 planned, at most 60,000 (the locked limit) | 30,467 | 29,328 | sign-off, size |
 | Mutants | 85% of all, 70% in control logic | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off |
 | Coverage | 90% of lines and branches | 99.84%, 99.66% | 99.84%, 99.66% | sign-off |
+| Equivalence | no undecided point | proved | proved | sign-off, `make spare-equivalence` |
 
 The layout adds buffers, trees, taps and decap cells to the synthesized
 netlist, which `make cell-report` accounts for by class and `make
@@ -65,23 +71,19 @@ one piece.
 | 1.1 | 0c14e7c | area and power recovered at the same clock and outline | [runs/release_1_1.rst](runs/release_1_1.rst) |
 | 1.2 | a93533c | STATUS[19] EXPIRED_SEEN by a functional ECO on release 1.1's layout | [runs/release_1_2.rst](runs/release_1_2.rst) |
 | 1.3 | 63a7dbc | the 937.5 MHz grade of release 1.2, in its footprint | [runs/release_1_3.rst](runs/release_1_3.rst) |
+| 1.4 | 3f17110 | a new 800 MHz base with spare cells and release 1.3's refusal window | [runs/release_1_4.rst](runs/release_1_4.rst) |
 
-Release 1.3 is built from release 1.2's sources, the patched copies of
-`rtl/` and `tb/`, with two patches of its own in `fast/`, and laid out anew
-by the shared flow at clk_core's 1,066 ps period. Its pins are restored from
-release 1.2's layout, and its LEF abstract equals release 1.2's byte for
-byte. One patch widens the core's refusal of APB requests after a core reset
-from one cycle to 14, since at 1.066 ns an access cut by a reset shorter than
-the minimum was served where the locked testbench expects pslverr. With every
-reset at its minimum length the two grades behave alike. The other makes the
-EXPIRED_SEEN sweep of release 1.2's testbench patch start each trial at the
-same phase of the two clocks. The grade's plan and its review are in
+Release 1.4 is built from release 1.2's patched copies of `rtl/` and `tb/`
+with release 1.3's patches and one testbench patch of its own
+(`spare/reset_trials_tb.patch`), and laid out anew at 1,140 ps in release
+1.2's footprint, so that later metal-only changes have 110 ps to spend. The
+flow places 88 groups of 13 spare cells after global placement
+(`flow/spares.tcl`, set by `spare/plan.txt`), each control register within
+17 um of a group, and `make spare-census` holds the layout to the plan. The
+spare plan, its derivation and its review are in
 [doc/plan.rst](doc/plan.rst) and [doc/design_review.rst](doc/design_review.rst),
-and release 1.2's layout timed at 1.066 ns in
-[runs/fast_start.rst](runs/fast_start.rst). For integration, the clock,
-Liberty, SDC, SPEF, power, netlist, GDS and scan chain table differ between
-the grades, and the LEF, ports, registers and software do not
-([doc/integration.rst](doc/integration.rst)).
+and what changes for integration is in
+[doc/integration.rst](doc/integration.rst).
 
 ## Building and testing
 
@@ -91,11 +93,13 @@ testbench with its unit checks, synthesis, the flow through detailed
 placement, the equivalence proof of the placed netlist, the early sign-off
 run, the floorplan and scan checks, the scan shift simulation, the
 four-state reset check and each own check on a faulty input. For the
-release 1.2 ECO it runs the design and bench checks and unit checks, and for
-the release 1.3 grade its design and bench checks, unit checks, its own flow
-through detailed placement with equivalence, the early sign-off run, and the
-floorplan and scan checks. In a clean clone with an empty HOME its 22 steps
-passed in 8.0 minutes on 15 cores (at commit 5b81c8d, and the later commits change only documents).
+release 1.2 ECO it runs the design and bench checks and unit checks. For the
+release 1.3 grade and the release 1.4 base it runs their design and bench
+checks, unit checks, their own flow through detailed placement with
+equivalence, the early sign-off run, and the floorplan and scan checks, and
+for the base also the one-cycle window fault at both periods and the spare
+census with its fault case. In a clean clone with an empty HOME its CI_STEPS
+steps passed in CI_MINUTES minutes on 15 cores (at commit CI_COMMIT).
 
 | Target | Does |
 |---|---|
@@ -109,7 +113,8 @@ passed in 8.0 minutes on 15 cores (at commit 5b81c8d, and the later commits chan
 | `make signoff` | every configuration rebuilt from the checkout to GDS, the sign-off command and the own checks |
 | `make own-checks`, `make own-checks-test` | the own checks on the final layout, and each on its faulty input |
 | `make eco-*` | release 1.2: `eco-sources`, `eco-bench`, `eco-synth`, `eco-layout`, `eco-start-check`, `eco-signoff`, `eco-handoff`, `eco-handoff-check`, `eco-lef-check`, `eco-handoff-compare`, `eco-equivalence`, `eco-picture` |
-| `make fast-*` | release 1.3: `fast-sources`, `fast-bench`, `fast-synth`, the flow stages and checks above with a `fast-` prefix, `fast-signoff`, `fast-handoff`, `fast-handoff-check`, `fast-lef-check`, `fast-start-timing`, `fast-start-classes`, `fast-classes`, `fast-pin-table` |
+| `make fast-*` | release 1.3: `fast-sources`, `fast-bench`, `fast-synth`, the flow stages and checks above with a `fast-` prefix, `fast-signoff`, `fast-handoff`, `fast-handoff-check`, `fast-lef-check`, `fast-handoff-compare`, `fast-start-timing`, `fast-start-classes`, `fast-classes`, `fast-pin-table` |
+| `make spare-*` | release 1.4: `spare-sources`, `spare-bench`, `spare-bench-fast`, `spare-window-fault`, `spare-synth`, the flow stages and checks above with a `spare-` prefix, `spare-census`, `spare-census-test`, `spare-figures`, `spare-power`, `spare-signoff`, `spare-handoff`, `spare-handoff-check`, `spare-lef-check` |
 
 The project needs the `signoff` command (sign-off), the OpenROAD flow
 scripts, the ASAP7 kit, OpenSTA, Verilator, Yosys, KLayout, ngspice (for
@@ -131,9 +136,9 @@ utilization and pin sides.
 - Nothing is pending in `signoff/pending` or `tb/pending`, for any
   configuration.
 - The DRC deck judges a sample of 74 of the die's 368 windows in each run.
-  Release 1.2's layout and the grade's each passed five draws (sign-off's and
-  `--seed` 2 to 5). The draws can overlap, and the windows outside them were
-  not checked.
+  The layouts of releases 1.2, 1.3 and 1.4 each passed five draws (sign-off's
+  and `--seed` 2 to 5). The draws can overlap, and the windows outside them
+  were not checked.
 - Macro timing, power and IR drop rest on typical-only SRAM views and on the
   specification's macro power, so those figures are estimates. The GDS holds
   the macros as empty cells, since the kit has no layout for them.
@@ -141,12 +146,25 @@ utilization and pin sides.
   configuration. The unit checks catch 15 and 93, and 106 breaks no rule of the
   design, and no check was written for it. No formal proof closed. The
   feature operation queue's bound is simulated at IFB_DEPTH = 7 only.
-- The 800 MHz grade keeps release 1.2's one refused cycle after a core reset,
-  so an access cut by a core reset shorter than the minimum can be served
-  there at clock phases that the testbench does not reach. The grade's
-  window does not cover an access that waits for the previous acknowledge,
-  nor one answered before such a reset (*VTA design review*, F9 and F10).
-- No run holds the core reset at exactly its minimum length at 1.066 ns.
+- Releases 1.1 and 1.2 keep one refused cycle after a core reset, so an
+  access cut by a core reset shorter than the minimum can be served there.
+  The 14-cycle window of releases 1.3 and 1.4 does not cover an access that
+  waits for the previous acknowledge, nor one answered before such a reset
+  (*VTA design review*, F9 and F10). An access answered just before a reset
+  of the minimum length ends without pslverr while the reset undoes its
+  write, which the interface now states (F21), and a read cut by a reset
+  shorter than the minimum can have its answer change just before the pclk
+  edge that captures it (F22, open, not simulated with delays).
+- The testbench's core_reset run fails for some other random seeds in an
+  existing EXPIRED_SEEN check that reads STATUS while a drain still runs,
+  and one seed trips the `a_merge_after_write` assertion; the sign-off runs
+  use the seeds of `design.json`, which pass. The short reset trials catch
+  refusal windows up to 9 cycles at 1.25 ns and 11 at 1.066 ns, so they do
+  not show that 14 are needed, and a window too long is not caught.
+- Spare plan: the bound assumes a NAND2x1 or stronger driver and one spare
+  gate per path; a change that moves gates to a second group relies on the
+  slack of those paths, which no check holds (*VTA design review*, F15).
+  Spare flops stand outside the scan chains until a change threads them in.
 - The ECO stage's sizing branch has never run, and its delay cell branch ran
   once in a scratch build.
 - Capture hold is not repaired against capture's own constraints. It is
