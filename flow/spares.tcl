@@ -323,15 +323,27 @@ while { [llength $uncovered] > 0 } {
 set cover_groups [llength $centers]
 puts "spares: $cover_groups groups cover the [llength $registers] control registers within [microns $cover] um"
 
-# the other groups over the rest of the core, each at the free point
-# farthest from every group so far
-set candidates {}
+# the other groups over the logic of the rest of the core, each at the free
+# point of a 5 um square holding standard cells other than port buffers that
+# is farthest from every group so far
 set spread_pitch [dbu 5.0]
-for { set x [expr { [$core xMin] + $spread_pitch / 2 }] } { $x < [$core xMax] } { incr x $spread_pitch } {
-  for { set y [expr { [$core yMin] + $spread_pitch / 2 }] } { $y < [$core yMax] } { incr y $spread_pitch } {
-    if { [is_free $x $y] } {
-      lappend candidates [list $x $y]
-    }
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if { [is_macro $inst] || [$inst getPlacementStatus] ne "PLACED" || [regexp {^(input|output)[0-9]+$} [$inst getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set column [expr { (([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $spread_pitch }]
+  set row [expr { (([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $spread_pitch }]
+  dict set occupied $column,$row 1
+}
+set candidates {}
+foreach square [dict keys $occupied] {
+  lassign [split $square ,] column row
+  set x [expr { [$core xMin] + $column * $spread_pitch + $spread_pitch / 2 }]
+  set y [expr { [$core yMin] + $row * $spread_pitch + $spread_pitch / 2 }]
+  if { [is_free $x $y] } {
+    lappend candidates [list $x $y]
   }
 }
 while { [llength $centers] < $groups } {
@@ -361,7 +373,7 @@ while { [llength $centers] < $groups } {
     lappend centers $group
   }
 }
-puts "spares: [expr { $groups - $cover_groups }] more groups spread over the core"
+puts "spares: [expr { $groups - $cover_groups }] more groups spread over the logic of the core"
 
 # cells: placed, fixed and tied, outputs left open; flops on the clock and scan enable
 set clock_net [[$block findBTerm $::env(SCAN_CORE_CLOCK)] getNet]

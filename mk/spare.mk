@@ -158,3 +158,12 @@ spare-power:
 	  END { if (count == 0) { print "spare power: no spare cell in the table"; exit 1 } \
 	  printf "spare power: %d cells, %.4f mW of %.3f mW, leakage %.5f mW\n", count, spares * 1e3, total * 1e3, leakage * 1e3 }' \
 	  $(SPARE_HANDOFF_SIGNOFF)/power/instances.tsv
+
+# the final layout with the spare cells in red and the control registers in blue
+.PHONY: spare-cells-picture
+spare-cells-picture: $(SPARE_DIR)/spare_cells.png
+
+$(SPARE_DIR)/spare_cells.png: $(SPARE_FLOW_DIR)/vta_final.def spare/picture.py $(SPARE_PLAN_FILE)
+	$(PICTURE_PYTHON) spare/picture.py $< $@ \
+	  $$(awk '$$1 == "groups" { groups = $$2 } $$1 == "cell" { cells += $$3 } END { print groups * (cells + 1) }' $(SPARE_PLAN_FILE)) \
+	  $(PICTURE_LEFS)
