@@ -18,7 +18,8 @@ proc fault { text } {
   incr faults
 }
 
-# the port behind a net, through buffers
+# the port behind a net, through buffers, inverters and delay cells, which
+# repair puts on scan_en before the flow builds its tree again
 proc source_port { net } {
   while { $net ne "NULL" } {
     if { [llength [$net getBTerms]] > 0 } {
@@ -30,7 +31,7 @@ proc source_port { net } {
         set driver [$iterm getInst]
       }
     }
-    if { $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+    if { $driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]] } {
       return ""
     }
     set net NULL

@@ -38,6 +38,15 @@ foreach iterm [[$block findInst spare_g3_inv_1] getITerms] {
   }
 }
 
+# group 5: a flop's enable tied low with its inputs
+set flop [$block findInst spare_g5_sdfh_1]
+foreach iterm [$flop getITerms] {
+  if { [[$iterm getMTerm] getName] eq "SE" } {
+    $iterm disconnect
+    $iterm connect [$block findNet spare_g5_low]
+  }
+}
+
 # a control register carried to the point of the core farthest from every group
 set sums [dict create]
 foreach inst [$block getInsts] {
