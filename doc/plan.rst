@@ -2064,9 +2064,10 @@ The layout is closed 110 ps inside the period. That margin is kept for the
 gate and the wires that a metal-only change adds to a path (see `Distance
 bound`_), so that such a change still meets the sign-off limit of 0 at
 1.25 ns on a path that had no more slack than the base's worst. A layout
-closed at 1,130 ps, with 120 ps kept, counted 47,703 standard cells without
-spares and 48,422 with them, over the target of 48,000, while at 1,140 ps
-it counted 45,426 with them.
+closed at 1,130 ps, with 120 ps kept, counted 48,422 standard cells beside
+its spares, over the target of 48,000, and 47,703 with no spares at all, so
+the period and not the spares set the count. At 1,140 ps it counted 45,426
+beside the same spares.
 
 Classes of change
 -----------------
@@ -2251,7 +2252,7 @@ the free points of the core farthest from every group so far, which spreads
 them over the data path. The script stops if the cover needs more groups
 than the plan has.
 
-The plan has 88 groups, 1,144 cells in all, which is 2.6% of the 43,488
+The plan has 88 groups, 1,144 cells in all, which is 2.6% of the 43,924
 standard cells that the release's layout counts without them, inside the
 1% to 3% asked for. Their area is 163 um\ :sup:`2`, so the starting
 utilization goes from the netlist's 52.1% to 52.6%.

@@ -192,6 +192,60 @@ something.
      - 0 router, 0 deck markers judged in five draws of 74 windows on the grade
      - 19,661
 
+   * - spare-1
+     - 41ac51b
+     - first base layout at 1,140 ps, 52 spare groups of 17 cells within 23 um, to GDS, whole sign-off run (FAIL: record only, after the tie nets were renamed)
+     - +157.5 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - not kept
+     - 0 router, 0 deck markers in 74 windows
+     - 19,861
+   * - spare-2
+     - 3f17110 at 1,130 ps
+     - reviewed spare plan (88 groups of 13 cells within 17 um), layout at 1,130 ps, to GDS (FAIL: 48,422 standard cells)
+     - +26.8 (flow, at 1,130 ps)
+     - 0
+     - +9.9 (flow)
+     - not kept
+     - not run
+     - not kept
+   * - spare-x1130
+     - 3f17110 at 1,130 ps, no spares
+     - the same layout without spare cells, to GDS: 47,703 standard cells, so the period sets the count
+     - +27.6 (flow, at 1,130 ps)
+     - 0
+     - +10.3 (flow)
+     - not kept
+     - not run
+     - not kept
+   * - spare-x1140
+     - 3f17110 at 1,140 ps
+     - the reviewed plan at 1,140 ps, to GDS: 45,426 standard cells
+     - +43.6 (flow, at 1,140 ps)
+     - 0
+     - +9.9 (flow)
+     - not kept
+     - not run
+     - not kept
+   * - spare-3
+     - 3f17110
+     - the plan without XNOR2x2 at 1,140 ps, to GDS, whole sign-off run (record only failed); the hand-off read back failed in shift on the spare flops' tied enables
+     - +161.6 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - not kept
+     - 0 router, 0 deck markers in 74 windows
+     - 19,721
+   * - spare-4
+     - 275cd7f
+     - spare flops' enables on scan_en, to GDS, whole sign-off run (record only failed)
+     - +141.5 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - not kept
+     - 0 router, 0 deck markers in 74 windows
+     - 19,804
 
 The flow's own timing of the routed layout reads setup more harshly at the
 output ports than sign-off does (route-6: -0.7 ps in the flow, +24.7 ps in
