@@ -740,7 +740,8 @@ sign-off run into ``build/spare/handoff``, with a manifest.
    * - Clock
      - clk_core at 1.25 ns in func, 10 ns in shift and capture, as release
        1.2. The layout was closed at 1,140 ps, so the worst setup slack at
-       1.25 ns is about 160 ps, which later metal-only changes may spend.
+       1.25 ns is +187.9 ps (signoff-16), which later metal-only changes
+       may spend.
    * - Liberty, SDC, SPEF, netlist, GDS, layer report
      - New, from the base's own synthesis and layout, with the same ports
        and pins. Each SDC sets VTA_CORE_PERIOD to 1250.

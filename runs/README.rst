@@ -246,6 +246,15 @@ something.
      - not kept
      - 0 router, 0 deck markers in 74 windows
      - 19,804
+   * - release-1.4
+     - 31e6cf4
+     - clean build of all four configurations to GDS, sign-off signoff-13 (vta), signoff-14 (vta-eco), signoff-15 (vta-fast) and signoff-16 (vta-spare), each PASS, three modes
+     - +187.9 (sign-off, vta-spare)
+     - 0
+     - +8.0 (sign-off, vta-spare)
+     - 1 edge over the adjusted capacity, with free tracks; 0.3% of the die above 100%
+     - 0 router, 0 deck markers judged in five draws of 74 windows on the base
+     - 19,773
 
 The flow's own timing of the routed layout reads setup more harshly at the
 output ports than sign-off does (route-6: -0.7 ps in the flow, +24.7 ps in
@@ -259,4 +268,4 @@ first sign-off runs <routing.rst>`_, `Cells added by the layout
 <recovery.rst>`_, `Output stage beside the east pins <output_stage.rst>`_, `Drive
 strength of the scan flops <drive_strength.rst>`_, `Hold repair cells <hold.rst>`_,
 `Release 1.1 <release_1_1.rst>`_, `Release 1.2 <release_1_2.rst>`_, `Release 1.2 at 1.066 ns
-<fast_start.rst>`_, `Release 1.3 <release_1_3.rst>`_.
+<fast_start.rst>`_, `Release 1.3 <release_1_3.rst>`_, `Release 1.4 <release_1_4.rst>`_.

@@ -62,3 +62,24 @@ vta-fast,setup_slack_ns,0.042647
 vta-fast,synth_cells,29328
 vta-fast,timed_endpoints,56607
 vta-fast,wire_length_um,402489
+vta-spare,bench_current_row0_to_out_cycles,10
+vta-spare,bench_current_row255_to_out_cycles,265
+vta-spare,bench_empty_tile_cycles,263
+vta-spare,bench_init_cycles,259
+vta-spare,bench_prior_to_out_cycles,16
+vta-spare,bench_tile_cycles,1634
+vta-spare,bench_tile_cycles_first,1625
+vta-spare,bench_tile_cycles_max,1634
+vta-spare,cell_area_um2,7196.44
+vta-spare,core_area_um2,34210.4
+vta-spare,die_area_um2,35030.9
+vta-spare,excepted_endpoints,3278
+vta-spare,exceptions,12
+vta-spare,hold_slack_ns,0.008005
+vta-spare,max_delays_ns,11.25
+vta-spare,period_ns,1.25
+vta-spare,power_mw,45.1636
+vta-spare,setup_slack_ns,0.187865
+vta-spare,synth_cells,30467
+vta-spare,timed_endpoints,56607
+vta-spare,wire_length_um,431774

@@ -16,10 +16,10 @@ command clock runs clk_core.
 The picture shows the placed design of release 1.1: the eight banks
 outlined, the cells coloured by unit, and the pins (`make unit-picture`).
 The routed layouts are in [runs/spare_layout.png](runs/spare_layout.png)
-(release 1.4, spare cells marked) and [runs/fast_layout.png](runs/fast_layout.png)
+(release 1.4, with its spare cells in [runs/spare_cells.png](runs/spare_cells.png)) and [runs/fast_layout.png](runs/fast_layout.png)
 (release 1.3).
 
-**Status: signed off, release 1.4.** A clean checkout of commit 3f17110 ran
+**Status: signed off, release 1.4.** A clean checkout of commit 31e6cf4 ran
 `make signoff` and gave SIGNOFF PASS in func, shift and capture in all four
 sign-off configurations: signoff-13 for release 1.1 rebuilt
 (`signoff/vta.toml`), signoff-14 for release 1.2, its ECO
@@ -32,20 +32,20 @@ names another source. Earlier releases' figures are in their run records.
 
 | Target | Limit | 800 MHz, release 1.4 | 937.5 MHz, release 1.3 | Shown by |
 |---|---|---|---|---|
-| clk_core setup, SS 0.63 V 100 C, OCV, aging derate | slack at least 0 at 1.25 ns and at 1.066 ns; at least +24.7 ps for 1.4 | +161.6 ps | +42.6 ps | sign-off |
-| clk_core hold | slack at least 0 at SS and FF | +9.7 ps at SS, +8.1 ps at FF | +13.6 ps at SS, +7.8 ps at FF | sign-off |
+| clk_core setup, SS 0.63 V 100 C, OCV, aging derate | slack at least 0 at 1.25 ns and at 1.066 ns; at least +24.7 ps for 1.4 | +187.9 ps | +42.6 ps | sign-off |
+| clk_core hold | slack at least 0 at SS and FF | +9.4 ps at SS, +8.0 ps at FF | +13.6 ps at SS, +7.8 ps at FF | sign-off |
 | pclk, 100 MHz | slack at least 0 | met in every mode | met in every mode | sign-off |
-| Shift and capture, 100 MHz | slack at least 0 | setup +5,122 and +5,122 ps | setup +5,078 and +5,262 ps | sign-off |
+| Shift and capture, 100 MHz | slack at least 0 | setup +5,226 and +5,226 ps | setup +5,078 and +5,262 ps | sign-off |
 | Standard tile (384 current, 384 prior voxels) | at most 2,000 cycles | 1,634 | 1,634 (at 1.066 ns) | sign-off, workload run |
 | Latencies: prior voxel to its merge write, drained slot to the east edge, merge | at most 12 cycles, 4 cycles, one cycle | 8, 3, one | 8, 3, one | RTL assertions `a_prior_latency` and `a_drain_latency` in every bench run, and `rtl/vta_merge.sv` |
 | Endpoints untimed by the hand-off constraints with the kit's Liberty | none in any mode | 0 at both corners | 0 at both corners | `make spare-handoff-check`, `make fast-handoff-check` |
-| Transition | 75 ps data, 45 ps clock | 0 pins over, clock 24.2 ps | 0 pins over, clock 24.6 ps | sign-off |
+| Transition | 75 ps data, 45 ps clock | 0 pins over, clock 22.5 ps | 0 pins over, clock 24.6 ps | sign-off |
 | Clock wiring below M6 above the leaf buffers | none except pin access | 0 faults | 0 faults | `make clock-layers` |
 | Static IR drop | at most 3% per rail | 0.91% VDD, 0.94% VSS | 0.98% VDD, 1.01% VSS | sign-off |
-| SLVT share | at most 25% of cells | 6.6% | 6.8% | `make final-check` |
-| Standard cells without tap, fill, decap and spare cells | at most 48,000 (1.4), 52,000 (1.3) | 43,488 | 44,504 | `make final-check` |
-| Spare cells | as planned, 1% to 3% of the standard cells | 1,144 in 88 groups (2.6%), every control register within 17 um of a full group | none | `make spare-census` |
-| Power, workload at TT | at most 52.0 mW (1.4), 56.0 mW (1.3) | 44.98 mW, of which spares 0.17 mW | 46.84 mW | sign-off (estimate: typical-only macro views), `make spare-power` |
+| SLVT share | at most 25% of cells | 7.1% | 6.8% | `make final-check` |
+| Standard cells without tap, fill, decap and spare cells | at most 48,000 (1.4), 52,000 (1.3) | 43,924 | 44,504 | `make final-check` |
+| Spare cells | as planned, 1% to 3% of the standard cells | 1,144 in 88 groups (2.60%), every control register within 17 um of a full group (farthest 15.5 um) | none | `make spare-census` |
+| Power, workload at TT | at most 52.0 mW (1.4), 56.0 mW (1.3) | 45.16 mW, of which spares 0.17 mW | 46.84 mW | sign-off (estimate: typical-only macro views), `make spare-power` |
 | Outline, pins and LEF abstract | 3:2, west and east the short edges, and release 1.2's footprint | 229.230 x 152.820 um, pins and pin order frozen, LEF equal to release 1.2's | the same | `make spare-lef-check`, `make fast-lef-check`, sign-off frozen check |
 | Die area (goal) | 34,300 to 35,100 um2 | 35,031 um2 | 35,031 um2 | sign-off |
 | Scan | 16 chains, 0 to 14 on clk_core, 15 on pclk | 16 chains shift | 16 chains shift (74 to 570 flops) | `make scan-check` |
@@ -71,7 +71,7 @@ one piece.
 | 1.1 | 0c14e7c | area and power recovered at the same clock and outline | [runs/release_1_1.rst](runs/release_1_1.rst) |
 | 1.2 | a93533c | STATUS[19] EXPIRED_SEEN by a functional ECO on release 1.1's layout | [runs/release_1_2.rst](runs/release_1_2.rst) |
 | 1.3 | 63a7dbc | the 937.5 MHz grade of release 1.2, in its footprint | [runs/release_1_3.rst](runs/release_1_3.rst) |
-| 1.4 | 3f17110 | a new 800 MHz base with spare cells and release 1.3's refusal window | [runs/release_1_4.rst](runs/release_1_4.rst) |
+| 1.4 | 31e6cf4 | a new 800 MHz base with spare cells and release 1.3's refusal window | [runs/release_1_4.rst](runs/release_1_4.rst) |
 
 Release 1.4 is built from release 1.2's patched copies of `rtl/` and `tb/`
 with release 1.3's patches and one testbench patch of its own
@@ -98,8 +98,8 @@ release 1.3 grade and the release 1.4 base it runs their design and bench
 checks, unit checks, their own flow through detailed placement with
 equivalence, the early sign-off run, and the floorplan and scan checks, and
 for the base also the one-cycle window fault at both periods and the spare
-census with its fault case. In a clean clone with an empty HOME its CI_STEPS
-steps passed in CI_MINUTES minutes on 15 cores (at commit CI_COMMIT).
+census with its fault case. In a clean clone with an empty HOME its 32
+steps passed in 14.3 minutes on 15 cores beside a release build (at commit bc40953; the later commits change only documents and run records).
 
 | Target | Does |
 |---|---|
