@@ -14,6 +14,8 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,vta.gds vta.lef vta_slow.lib vta_fas
 # a layout with spare cells hands off their table, the input of a later
 # metal-only change, when HANDOFF_SPARE_PLAN names the plan
 HANDOFF_SPARE_PLAN ?=
+# and after a metal-only change, the record of the cells that it used
+HANDOFF_SPARE_USED ?=
 HANDOFF_SPARE_TABLE = $(if $(HANDOFF_SPARE_PLAN),$(HANDOFF_DIR)/vta_spare_cells.txt)
 
 .PHONY: handoff handoff-check handoff-check-test clock-figures worst-paths
@@ -62,7 +64,7 @@ $(HANDOFF_DIR)/vta_clock_layers.rpt: $(FLOW_DIR)/vta_final.def
 # which must pass
 $(HANDOFF_DIR)/vta_spare_cells.txt: $(FLOW_DIR)/vta_final.def $(HANDOFF_SPARE_PLAN) scripts/spare_census.tcl
 	mkdir -p $(@D) $(HANDOFF_LOGS)
-	SPARE_DEF=$(abspath $<) SPARE_PLAN=$(abspath $(HANDOFF_SPARE_PLAN)) SPARE_RECORD=$(abspath $(FLOW_RESULTS))/spare_cells.txt \
+	SPARE_DEF=$(abspath $<) SPARE_PLAN=$(abspath $(HANDOFF_SPARE_PLAN)) SPARE_RECORD=$(abspath $(FLOW_RESULTS))/spare_cells.txt SPARE_USED=$(HANDOFF_SPARE_USED) \
 	  SPARE_TABLE=$(abspath $@).part $(OPENROAD_EXE) -no_splash -exit scripts/spare_census.tcl > $(HANDOFF_LOGS)/spare_cells.log 2>&1 \
 	  || { grep -E '^(FAIL|pass)' $(HANDOFF_LOGS)/spare_cells.log; exit 1; }
 	grep -E '^pass' $(HANDOFF_LOGS)/spare_cells.log

@@ -2,7 +2,8 @@
 # every landing: function checks with coverage, the testbench with its unit checks, the flow through
 # global placement, equivalence, the early constraint run, the floorplan check, the design and bench
 # checks of the release 1.2 ECO on its patched copies, the same for the release 1.3 grade and the release
-# 1.4 base, each with its own flow through global placement; a step that can't run fails
+# 1.4 base, each with its own flow through global placement, and the release 1.4.1 change on its copies;
+# a step that can't run fails
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -93,6 +94,18 @@ step spare_floorplan make spare-floorplan-check
 step spare_scan_shift make spare-scan-check OWN_STAGE=placed
 step spare_census make spare-census SPARE_PLACED_STAGE=placed
 step spare_census_fault make spare-census-test SPARE_PLACED_STAGE=placed
+
+# release 1.4.1, the metal-only change on the base: its design and bench checks, the bench's unit
+# checks with the saturation trials and the regression's seeds, the fault of a counter that still
+# wraps, and the census of used spare cells with its fault case on the placed base
+metal_function() {
+  make metal-sources && signoff_step signoff/vta_metal.toml build/ci/metal_function -j 8 --only lock,design,bench \
+    --out build/signoff/ci_metal_function
+}
+step metal_function metal_function
+step metal_unit_checks make metal-bench
+step metal_fault make metal-fault-bench METAL_FAULTS=metal_fault_still_wraps
+step metal_census_fault make metal-census-placed-test
 
 echo
 [ $failed -eq 0 ] || echo "failed: ${failures[*]}"

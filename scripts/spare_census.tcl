@@ -1,5 +1,5 @@
 # usage: SPARE_DEF=final.def SPARE_PLAN=plan.txt SPARE_RECORD=spare_cells.txt [SPARE_EDIT=case.tcl]
-#   [SPARE_TABLE=table.txt] openroad -exit scripts/spare_census.tcl
+#   [SPARE_USED=used.txt] [SPARE_TABLE=table.txt] openroad -exit scripts/spare_census.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
@@ -91,6 +91,33 @@ if { [dict size $record] != $groups * $per_group } {
   fault "the insertion record holds [dict size $record] cells, the plan $groups groups of $per_group"
 }
 
+# spares that a metal-only change used, with the net of each pin
+set used [dict create]
+if { [info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne "" } {
+  set channel [open $::env(SPARE_USED)]
+  while { [gets $channel line] >= 0 } {
+    if { [string match #* $line] || [string trim $line] eq "" } {
+      continue
+    }
+    if { [llength $line] != 6 } {
+      puts "FAIL unparsed line of $::env(SPARE_USED): $line"
+      exit 1
+    }
+    lassign $line change group name master pin net
+    if { ![dict exists $record $name] || [lindex [dict get $record $name] 0] ne $master
+         || [lindex [dict get $record $name] 1] != $group } {
+      fault "$name ($master, group $group) of the change record is not such a spare"
+    }
+    dict set used $name change $change
+    dict set used $name pins $pin $net
+  }
+  close $channel
+  if { [dict size $used] == 0 } {
+    puts "FAIL the change record $::env(SPARE_USED) names no spare"
+    exit 1
+  }
+}
+
 # a test case damages the copy before it is counted
 if { [info exists ::env(SPARE_EDIT)] } {
   source $::env(SPARE_EDIT)
@@ -122,6 +149,26 @@ dict for { name entry } $record {
   if { abs([microns $ix] - $x) > 0.0005 || abs([microns $iy] - $y) > 0.0005 || [$inst getOrient] ne $orient } {
     fault [format "%s moved from %.3f %.3f %s to %.3f %.3f %s" $name $x $y $orient [microns $ix] [microns $iy] [$inst getOrient]]
     dict set full $group 0
+  }
+
+  # a used spare carries the connections of its change record alone
+  if { [dict exists $used $name] } {
+    dict set full $group 0
+    set pins [dict get $used $name pins]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if { [$mterm getSigType] in {POWER GROUND} } {
+        continue
+      }
+      set net [$iterm getNet]
+      set pin [$mterm getName]
+      set now [expr { $net eq "NULL" ? "no net" : [$net getName] }]
+      set want [expr { [dict exists $pins $pin] ? [dict get $pins $pin] : "no net" }]
+      if { $now ne $want } {
+        fault "$name/$pin used on $now, the change record says $want"
+      }
+    }
+    continue
   }
 
   # tie cell drives its group's net alone; every other input is on that net
@@ -213,6 +260,9 @@ for { set group 0 } { $group < $groups } { incr group } {
 }
 set full_groups [llength [lsearch -all [dict values $full] 1]]
 puts "[tcl::mathop::+ {*}[dict values $by_type]] spare cells in $groups groups, $full_groups of them full"
+if { [dict size $used] > 0 } {
+  puts "[dict size $used] spare cells used by a change: [join [lsort -dictionary [dict keys $used]] { }]"
+}
 
 # group centres, from the cells as they stand; only a full group within its
 # spread serves the reach
@@ -295,7 +345,7 @@ foreach inst [$block getInsts] {
   }
   if { $nearest > $reach } {
     incr beyond
-    if { $beyond <= 5 } {
+    if { $beyond <= 5 && [dict size $used] == 0 } {
       fault [format "%s is %.1f um from a full group, above %.1f um" [$inst getName] $nearest $reach]
     }
   }
@@ -303,8 +353,14 @@ foreach inst [$block getInsts] {
 if { $registers == 0 } {
   fault "no register of units $units"
 }
-if { $beyond > 5 } {
+if { $beyond > 5 && [dict size $used] == 0 } {
   fault "[expr { $beyond - 5 }] more control registers beyond $reach um of a full group"
+}
+
+# A group that a change drew on is no longer full, so the bound, which the
+# base meets, is reported and not judged after a change.
+if { [dict size $used] > 0 } {
+  puts [format "after the change: %d control registers beyond %.1f um of a full group, not judged" $beyond $reach]
 }
 puts [format "%d control registers, the farthest %.1f um from a full group (%s), bound %.1f um" \
   $registers $worst $worst_name $reach]
@@ -312,7 +368,8 @@ puts [format "%d control registers, the farthest %.1f um from a full group (%s),
 # spare cell table for a later metal-only change
 if { [info exists ::env(SPARE_TABLE)] } {
   set channel [open $::env(SPARE_TABLE) w]
-  puts $channel "# instance type group x_um y_um orient tie_net"
+  # after a change, a last column names the change that used a cell
+  puts $channel "# instance type group x_um y_um orient tie_net[expr { [dict size $used] > 0 ? " used_by" : "" }]"
   foreach name [lsort -dictionary [dict keys $record]] {
     set inst [$block findInst $name]
     if { $inst eq "NULL" } {
@@ -320,13 +377,17 @@ if { [info exists ::env(SPARE_TABLE)] } {
     }
     lassign [dict get $record $name] master group x y orient tie_net
     lassign [$inst getLocation] ix iy
-    puts $channel [format "%s %s %d %.3f %.3f %s %s" $name [[$inst getMaster] getName] $group [microns $ix] [microns $iy] \
+    set row [format "%s %s %d %.3f %.3f %s %s" $name [[$inst getMaster] getName] $group [microns $ix] [microns $iy] \
       [$inst getOrient] $tie_net]
+    if { [dict size $used] > 0 } {
+      append row " " [expr { [dict exists $used $name] ? [dict get $used $name change] : "-" }]
+    }
+    puts $channel $row
   }
   close $channel
 }
 
 if { $faults == 0 } {
-  puts "pass spare census: types, groups, ties, open outputs, places and reach as planned"
+  puts "pass spare census: types, groups, ties, open outputs, places[expr { [dict size $used] > 0 ? " and used cells as recorded" : " and reach as planned" }]"
 }
 exit [expr { $faults > 0 }]
