@@ -2,7 +2,7 @@
 # CNT_RANGE and CNT_EXPIRED saturate, made with the base's spare cells.
 METAL_DIR := $(BUILD)/metal
 METAL_RTL_PATCHES := metal/saturate_rtl.patch
-METAL_TB_PATCHES := metal/saturate_tb.patch
+METAL_TB_PATCHES := metal/saturate_tb.patch metal/regress_tb.patch
 METAL_PATCHES = $(SPARE_PATCHES) $(METAL_RTL_PATCHES) $(wildcard $(METAL_TB_PATCHES))
 METAL_RTL = $(subst $(SPARE_DIR)/src/,$(METAL_DIR)/src/,$(SPARE_RTL))
 METAL_BENCH_SOURCES = $(addprefix $(METAL_DIR)/src/,$(BENCH_SOURCES))

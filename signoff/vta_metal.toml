@@ -47,3 +47,29 @@ min = 0.0247
 [[goal]]
 figure = "power_mw"
 max = 52.0
+
+# faulty versions of the RTL patch, each caught by the saturation trials of
+# the own bench, which alone can preload a counter near all ones
+[[fault]]
+patch = "tests/cases/metal_fault_still_wraps.patch"
+build = "make metal-sources"
+command = "make metal-bench-saturate"
+says = "0 passed, 1 failed"
+
+[[fault]]
+patch = "tests/cases/metal_fault_tiles_saturate.patch"
+build = "make metal-sources"
+command = "make metal-bench-saturate"
+says = "0 passed, 1 failed"
+
+[[fault]]
+patch = "tests/cases/metal_fault_one_short.patch"
+build = "make metal-sources"
+command = "make metal-bench-saturate"
+says = "0 passed, 1 failed"
+
+[[fault]]
+patch = "tests/cases/metal_fault_no_clear.patch"
+build = "make metal-sources"
+command = "make metal-bench-saturate"
+says = "0 passed, 1 failed"
