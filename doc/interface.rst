@@ -469,19 +469,22 @@ ignored. Unused bits read as 0 and are ignored on writes.
    * - 0x080
      - CNT_TILES
      - rw, a write clears
-     - Tiles drained, 32 bits (reset 0)
+     - Tiles drained, 32 bits, wraps (reset 0)
    * - 0x084
      - CNT_OVERFLOW
      - rw, a write clears
-     - Voxels of either stream dropped after 8 full slots (reset 0)
+     - Voxels of either stream dropped after 8 full slots, saturates from
+       release 1.4.1 (reset 0)
    * - 0x088
      - CNT_RANGE
      - rw, a write clears
-     - Prior voxels dropped out of range (reset 0)
+     - Prior voxels dropped out of range, saturates from release 1.4.1
+       (reset 0)
    * - 0x08C
      - CNT_EXPIRED
      - rw, a write clears
-     - Slots dropped at the drain as expired (reset 0)
+     - Slots dropped at the drain as expired, saturates from release
+       1.4.1 (reset 0)
 
 An access to any other offset (0x034 to 0x03C, 0x04C to 0x07C, 0x090 and
 above) ends with pslverr, has no effect and reads 0.
@@ -489,8 +492,12 @@ above) ends with pslverr, has no effect and reads 0.
 Counters
 --------
 
-The four counters are 32 bits wide and wrap at 2^32. A write of any value
-clears a counter to 0. CNT_OVERFLOW and CNT_RANGE count one for each dropped
+The four counters are 32 bits wide. From release 1.4.1, CNT_OVERFLOW,
+CNT_RANGE and CNT_EXPIRED saturate: an event that finds one at 0xFFFFFFFF
+leaves it there, so that a flood of drops never reads as a small count.
+CNT_TILES wraps at 2^32, since TILE_COUNT follows its low byte. Releases 1.1
+to 1.4 wrap all four counters. A write of any value clears a counter to 0,
+a saturated one too. CNT_OVERFLOW and CNT_RANGE count one for each dropped
 voxel and CNT_EXPIRED one for each dropped slot. CNT_TILES counts one for
 each completed drain, after the beat with tlast of that tile has been
 accepted and before the next s_cur beat is accepted. TILE_COUNT in STATUS is
@@ -821,6 +828,10 @@ register or port, with the outcome or the statement that the order is free.
      - Dropped and counted, also when some of those slots are expired.
    * - Counter clear and a counted event in one cycle
      - The clear wins. The counter reads 0 and the event is not counted.
+       This holds also at 0xFFFFFFFF.
+   * - Event at 0xFFFFFFFF (from release 1.4.1)
+     - CNT_OVERFLOW, CNT_RANGE and CNT_EXPIRED stay at 0xFFFFFFFF.
+       CNT_TILES reads 0, and TILE_COUNT with it.
    * - Read of a counter and an event in one cycle
      - The read returns the value before the event. The event is counted.
    * - W1C of a STATUS bit and an event that sets it in one cycle

@@ -2330,6 +2330,179 @@ nothing else, every cell within 2 um of its group's centre, and every control
 register within 17 um of a full group. ``make spare-census-test`` damages a
 copy in each of those ways and must see each fault named.
 
+Release 1.4.1 metal-only change
+===============================
+
+Release 1.4.1 changes the release 1.4 base in metal, signed off as
+``vta-metal`` (``signoff/vta_metal.toml``) under the 800 MHz limits.
+CNT_OVERFLOW, CNT_RANGE and CNT_EXPIRED hold at 0xFFFFFFFF instead of
+wrapping, and CNT_TILES still wraps. The base's cells, their places and every
+layer up to V0, the clock tree, and every wire on V4 and above stay as they
+are, so a re-spin of release 1.4 needs new masks for M1 to M4 and V1 to V3
+only. Release 1.4 and the earlier releases keep building and keep their
+wrapping counters.
+
+Sources
+-------
+
+``make metal-sources`` writes the copies under ``build/metal/src`` from
+release 1.4's patches, ``metal/saturate_rtl.patch`` and
+``metal/saturate_tb.patch``. The RTL patch gives ``vta_event_counter`` a
+parameter SATURATE, set for the three error counters, and takes the count's
+increment out of its clock gate's enable when the count is all ones::
+
+    enable = !rst_n || clear || (increment && !(SATURATE && &count))
+
+A clear still wins over an event in the same cycle, as the interface states,
+and the register's next state is unchanged. Synthesis of the copies
+(``make metal-synth``, at the base's 1,140 ps) gives the netlist that the
+changed layout is proved equal to. The testbench patch only adds the
+``saturate`` run, which the own bench runs and the sign-off bench does not,
+because it preloads the counters through the design's hierarchy.
+
+Gates in the base
+-----------------
+
+In the release 1.4 netlist each counter's clock gate enable is an OR2 of the
+clear term (a write of the counter, or the core reset) and the event, and the
+register's next state reads the carry into bit 31 from a ripple chain over
+bits 0 to 30. The carry, or its complement, is already routed to bit 31's
+next-state gate, so the all-ones term needs no new chain::
+
+    full     = count[31] and carry
+    enable_n = OAI21(count_n[31], carry_n, old enable)
+    enable   = NAND2(enable_n, clear_n)
+
+With the clear term 0 this gives the event and not full, and with it 1 it
+gives 1, as the RTL does. count_n[31] is the register's QN, and clear_n an
+inverted copy of the clear term from its buffer tree. The change stage finds
+the carry by its function: it evaluates each net of the next-state logic
+from the cells' Liberty functions for all ones and for each single zero of
+bits 0 to 30, with bit 31 at 0 and at 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Counter
+     - Carry into bit 31 near the register
+     - Clear_n taken
+     - Spares
+   * - CNT_OVERFLOW
+     - net80841, true carry (BUFx3, on M2 to M5)
+     - the clear gate's output (OA21)
+     - OAI21, NAND2 and an INVx1 for carry_n, group 0
+   * - CNT_RANGE
+     - net84170, carry_n (INVx1, on M1 to M3)
+     - net81849
+     - OAI21 and NAND2, group 32
+   * - CNT_EXPIRED
+     - net84167, carry_n (INVx3, on M1 to M7)
+     - the clear gate's output (OA21)
+     - OAI21 and NAND2, group 40
+
+The stage takes the complement where it reaches bit 31 and otherwise the true
+carry with the group's spare inverter. Each counter takes the group whose
+centre is nearest the points that the change joins (the bit 31 register, the
+enable OR2, the clock gate and the carry's nearest pin), so seven spare cells
+are used in three groups.
+
+Wire lengths
+------------
+
+The stage fails if a joined point lies beyond the plan's 17 um from its
+group's centre, or a spare beyond 2 um. The figures are from the stage's log
+on the release 1.4 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Counter
+     - Bit 31 register
+     - Enable OR2
+     - Clock gate
+     - Carry pin
+     - Clear_n pin
+     - Cells from centre
+   * - CNT_OVERFLOW
+     - 3.9 um
+     - 8.4 um
+     - 8.4 um
+     - 15.9 um
+     - 3.1 um
+     - at most 1.6 um
+   * - CNT_RANGE
+     - 6.5 um
+     - 11.6 um
+     - 10.9 um
+     - 7.4 um
+     - 1.4 um
+     - at most 1.6 um
+   * - CNT_EXPIRED
+     - 13.7 um
+     - 11.6 um
+     - 11.6 um
+     - 12.4 um
+     - 6.2 um
+     - at most 1.6 um
+
+Layers
+------
+
+The change is routed on M1 to M4 with V1 to V3. M1 and V1 reach the cell
+pins, M2 and M4 carry the horizontal runs and M3 the vertical ones, as in the
+base's own routing. Nothing needs M5 or above, since every new connection is
+within 17 um. Two carry nets already run on M5 and above (net80841 and
+net84167). Routed again on the four layers, they would lose their upper
+wire, so each keeps its wire and gains a branch from its nearest segment on
+M2 to M4 to the new pin. The other 20 changed nets (the three old enable
+nets, the three new enable_n and enable nets, the new carry_n net, the
+tapped nets whose wire lies on M1 to M4 and the three tie nets) are routed
+again on M1 to M4. The new wire totals 0.6 um of M1, 11 um of M2, 90 um of M3
+and 41 um of M4, with 65 V1, 76 V2 and 58 V3 vias.
+
+The stage (``metal/saturate.tcl``) works on release 1.4's final DEF in a
+scratch session: it connects the spares and cuts them from their tie nets,
+makes every other net special with its wire held as special wire, which the
+router neither moves nor routes again, and routes the changed nets alone
+with the top routing layer at M4. ``scripts/def_splice.py`` then writes the
+changed nets' wire into the base DEF, and every other line of the base DEF is
+copied unchanged. The flow's final stage reads the spliced DEF, extracts and
+reports it, and streams the GDS. No stage of the base (placement, repair,
+resizing, buffering, fill) runs on cells.
+
+Disconnected cells
+------------------
+
+No cell loses all its connections. Each enable OR2 keeps driving its net,
+which now goes to the OAI21 in place of the clock gate. The tie nets of
+groups 0, 32 and 40 lose the inputs of the seven used cells and keep the
+others. The used spares are named with their nets in ``metal/used_spares.txt``,
+which the census holds the layout to (``make metal-census``), and the
+hand-off spare table names the change beside each used cell. Groups 0, 32 and
+40 are no longer full. Counted over the 85 full groups, 245 of the 3,825
+control registers lie beyond 17 um of one, the farthest 32.3 um, so a next
+change near the register block takes cells from the three partly used
+groups, which keep 10 or 11 of their 13 cells.
+
+Slack of the changed paths
+--------------------------
+
+The new path runs from the counter's low bits through the carry chain, the
+OAI21 and the NAND2 to the clock gate's enable. Before routing it was
+estimated from signoff-16: bit 31's next state met setup by 295, 329 and
+251 ps at 1.25 ns (overflow, range, expired). The enable is checked at the
+clock gate, about 115 ps ahead of the registers behind the gated tree, the
+two spare gates and their wire cost about 60 ps, and the next-state gate no
+longer lies on the path (about 25 ps), so about +145, +180 and +100 ps were
+expected. The routed change, timed by the flow at its 1,140 ps layout period
+(``make metal-paths``), gives +36.0, +54.9 and -16.0 ps at the enables,
+that is +146, +165 and +94 ps at 1.25 ns, against the target of +24.7 ps.
+The first layout took bit 31's next-state net in place of the carry: on
+CNT_EXPIRED that net is driven by a NOR2xp33, whose transition reached
+102 ps over the branch, and the enable missed the layout period by 122 ps.
+
 Risks
 =====
 
