@@ -879,3 +879,70 @@ The bridge cases were run again on the RTL in the testbench at 1.25 and
      - core_reset run (the setup-cycle trials right behind another access);
        the review's runs
      - pass
+
+Release 1.4.1 change
+====================
+
+Seed regression
+---------------
+
+Before the change, ``make regress`` ran every run of the bench on release
+1.4's copies for seeds 1 to 100 at 1.25 and 1.066 ns (11 distinct runs a
+seed, since ``test=random,seed=2`` equals ``test=random`` once its seed is
+replaced, so 2,200 runs). 141 failed, in three causes, none of them in the
+RTL. Each failing seed is a fixed run of release 1.4.1's own bench
+(``REGRESS_FIXED_RUNS``, 72 runs at 1.25 ns and 69 at 1.066 ns). The fixes
+are ``metal/regress_tb.patch`` on the copies, and the locked testbench stays
+as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 12 30 20
+
+   * - ID
+     - Failing case and seeds
+     - Class
+     - Fix
+     - Covered by
+   * - R1
+     - core_reset seeds 2, 6, 11 to 13, 15, 18, 20, 21, 23, 24, 28 to 31,
+       35 to 38, 41, 45 to 49, 51, 53 to 55, 57 to 59, 62, 64, 68, 70, 71,
+       74, 76, 80, 91, 92, 97, 98 at both periods, and pclk_reset seeds 5
+       (1.25 ns only), 6 to 8, 12, 22, 28, 43, 47, 53, 58, 62, 68, 89:
+       "EXPIRED_SEEN set before a core reset" reads STATUS 0x00000003.
+       The testbench read EXPIRED_SEEN when the tile's last output beat was
+       accepted, while the drain may still drop an expired slot beyond the
+       last slot sent, after tlast, as the specification allows (seed 2 at
+       1.25 ns: tlast accepted at cycle 36583, STATUS read at 36603 in the
+       drain phase).
+     - testbench
+     - The trials wait until the drain has ended (PHASE 1 and the expected
+       TILE_COUNT) before they read the bit, at the three places that read
+       it after an expiring tile.
+     - the fixed runs; ``make regress`` with the patch
+   * - R2
+     - random seeds 57 (1.25 ns) and 72, backpressure 61, core_reset 10,
+       19, 21, 32, 38, 59, 66, 75, 86, 89, pclk_reset 53, 86, 96, 97:
+       ``a_merge_after_write`` fails, "merge to row N started before any
+       write of its unit since reset". On backpressure seed 61 bank 1
+       starts a merge to row 24 in the cycle in which it writes the insert
+       of that row. The plan allows that merge, which takes its data from
+       the forwarding register, but the check's flag rose only at the edge
+       after the write.
+     - unit check
+     - The check accepts a merge whose row's write is due in the same
+       cycle. ``make regress-check-test`` plants the fault that the check
+       was written for (the init sweep leaves the key banks uncleared, so a
+       merge can find a stale key before any write of its unit) and sees
+       the fixed check fail in core_reset at both periods.
+     - the fixed runs; ``make regress-check-test``
+   * - R3
+     - pclk_reset seed 83 at 1.25 ns: "access in the first pclk cycle after
+       presetn: pslverr". The tile's COMMIT was still pending when the
+       ROT_1 write of that trial arrived, because this seed's current phase
+       is long, and the design refuses such a write with pslverr as the
+       specification states.
+     - testbench
+     - The trial holds presetn low until the tile's prior phase has started,
+       so that its write meets no pending commit.
+     - the fixed runs

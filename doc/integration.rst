@@ -27,7 +27,8 @@ Release 1.4 is a new base of the 800 MHz grade in the same footprint, laid
 out anew with spare cells for metal-only changes and with release 1.3's
 refusal window after a core reset. Section *Release 1.4, the 800 MHz base
 with spare cells* gives what differs from release 1.2, and *Release 1.4* in
-the runs folder records its runs.
+the runs folder records its runs. Release 1.4.1 changes release 1.4 in metal
+alone, and its section gives the masks that change.
 
 
 Outline and pins
@@ -320,7 +321,8 @@ Counters and status
 -------------------
 
 CNT_TILES, CNT_OVERFLOW, CNT_RANGE and CNT_EXPIRED are 32-bit counters that
-wrap. A write clears a counter. OVERFLOW_SEEN, RANGE_SEEN and DRAIN_ERR in
+wrap, except that from release 1.4.1 the three error counters hold at
+0xFFFFFFFF. A write clears a counter. OVERFLOW_SEEN, RANGE_SEEN and DRAIN_ERR in
 STATUS are sticky and cleared by writing 1. DRAIN_ERR set means a fault of
 the block, and the output of that tile is not to be trusted.
 
@@ -760,6 +762,42 @@ sign-off run into ``build/spare/handoff``, with a manifest.
 
 The figures of release 1.4 are those of its sign-off run, and the run record
 *Release 1.4* gives them with the hand-off.
+
+Release 1.4.1, a metal-only change of release 1.4
+-------------------------------------------------
+
+Release 1.4.1 makes CNT_OVERFLOW, CNT_RANGE and CNT_EXPIRED saturate at
+0xFFFFFFFF, with seven spare cells of release 1.4 and new wiring on M1 to M4
+alone. A chip that carries release 1.4 takes it as a metal re-spin. ``make
+metal-handoff`` writes its views from its own layout and sign-off run into
+``build/metal/handoff``, with a manifest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Release 1.4.1 against release 1.4
+   * - Masks
+     - M1, M2, M3, M4, V1, V2 and V3 change. The sign-off frozen check holds
+       every cell and its place, the clock tree, and the wiring and fill of
+       V0, V4 to V9 and M5 to M9 equal to release 1.4's, so the base layers
+       and the upper metal keep their masks.
+   * - LEF, ports, pins
+     - Unchanged. The LEF equals release 1.2's byte for byte
+       (``make metal-lef-check``).
+   * - Registers, software
+     - The three error counters hold at 0xFFFFFFFF. A write still clears
+       them. CNT_TILES and TILE_COUNT wrap as before. Software that reads a
+       counter as a difference of two reads must treat 0xFFFFFFFF as
+       "at least that many".
+   * - Liberty, SDC, SPEF, netlist, GDS, layer report, scan table
+     - New, from the changed layout. The netlist, SDC and scan chains keep
+       release 1.4's cells, ports and chains.
+   * - Spare cells
+     - ``vta_spare_cells.txt`` gains a last column, ``used_by``, that names
+       the counter whose change took a cell (seven cells of groups 0, 32 and
+       40), and "-" for the 1,137 cells still free.
 
 Open
 ----

@@ -255,6 +255,24 @@ something.
      - 1 edge over the adjusted capacity, with free tracks; 0.3% of the die above 100%
      - 0 router, 0 deck markers judged in five draws of 74 windows on the base
      - 19,773
+   * - metal-1
+     - 1ed8180 before its last edit
+     - metal-only change on release 1.4's DEF with bit 31's next state in place of the carry: the tapped net of CNT_OVERFLOW ran on M5 and was routed anew when joined, so taps with wire above M4 got branches; on CNT_EXPIRED the next state's NOR2xp33 drove the branch with 102 ps transitions
+     - -122.3 (flow at 1,140 ps, CNT_EXPIRED's clock gate enable)
+     - -126.3
+     - +10.2 (flow)
+     - not run
+     - 0 new router markers in the change's window
+     - 19,773
+   * - metal-2
+     - 1ed8180
+     - the carry into bit 31 in place of the next state, through a spare inverter where only the true carry is near; frozen and whole sign-off run on it
+     - -16.0 (flow at 1,140 ps), +94 at 1.25 ns
+     - -16.0
+     - +10.2 (flow)
+     - not run
+     - 0 new router markers in the change's window
+     - 19,773
 
 The flow's own timing of the routed layout reads setup more harshly at the
 output ports than sign-off does (route-6: -0.7 ps in the flow, +24.7 ps in
