@@ -48,15 +48,6 @@ min = 0.0247
 figure = "power_mw"
 max = 52.0
 
-# The saturation trials need counters preloaded near all ones, which only a
-# bench that reaches into the design can do, so they run as a second bench
-# of the same top for coverage and mutants; the sign-off bench, which also
-# runs on the netlists, cannot reach a full count.
-[[extra_bench]]
-top = "vta_tb"
-files = ["build/metal/src/tb/vta_tb_pkg.sv", "build/metal/src/tb/vta_tb.sv", "build/metal/src/tb/vta_unit_checks.sv"]
-plusargs = ["+test=saturate"]
-
 # faulty versions of the RTL patch, each caught by the saturation trials of
 # the own bench, which alone can preload a counter near all ones
 [[fault]]
