@@ -946,3 +946,58 @@ as it is.
      - The trial holds presetn low until the tile's prior phase has started,
        so that its write meets no pending commit.
      - the fixed runs
+
+Review of the change
+--------------------
+
+The plan's section *Release 1.4.1 metal-only change*, the change stage, its
+configuration and the three fixes of the seed regression were reviewed
+against the requirements and the plan by one reviewer who had no part in
+them. The reviewer evaluated the changed enables from the cells' Liberty
+functions for every combination of the clear cone's six inputs, the event
+at 0, 1 and X and 963 count values (160,128 cases a counter, no mismatch
+against the RTL), traced the carry of CNT_EXPIRED by hand through the
+release 1.4 netlist, compared the changed DEF with the base net by net, and
+ran the bench and its unit checks on copies. Two faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - G1
+     - The fixed ``a_merge_after_write`` (R2) accepted any merge in a cycle
+       in which its bank writes, whatever the row. After reset the unit's
+       first operation inserts row 5, and a merge to row 9, never written,
+       starts while row 5 is written: the check passes it.
+     - minor
+     - The check accepts a merge in the cycle of its unit's write only to
+       the row being written. It passes the 72 fixed runs at 1.25 ns, which
+       the original check fails 17 of, and still fails on the uncleared key
+       banks at both periods.
+     - the fixed runs; ``make regress-check-test``
+     - pass
+   * - G2
+     - The frozen check's layer list held V0, V4 to V9 and M5 to M9 but not
+       Pad, which the kit's technology LEF declares as a routing layer, so a
+       shape on Pad would have passed.
+     - minor
+     - Pad is held too.
+     - vta-metal's frozen check
+     - pass
+
+The other questions found no fault: the clear term forces the enable to 1
+whatever the count, and with no event the enable is 0 for an unknown count,
+as in the RTL; the enable still feeds the clock gate's latch alone, so no
+glitch reaches the gated clock; the spares' distances and the new wire per
+layer equal the plan's tables; every other net's entry of the DEF is
+unchanged and the new wire overlaps no other net's; each branch meets its old
+wire at one segment, so no loop is formed; the three testbench fixes hide no
+design fault (no expired drop outside the drain phase in 64 monitored runs,
+and seed 83's write was refused while its commit was pending, as the
+specification states).

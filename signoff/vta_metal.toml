@@ -21,7 +21,7 @@ gds = "$layout/vta_final.gds"
 [frozen]
 start = "build/spare/flow/vta_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "a metal-only change: the spare cells take the new logic, so the base layers, the clock tree and every wire above M4 stay as they are"
 
 [[goal]]
