@@ -249,3 +249,11 @@ metal-census-placed-test: spare-synth
 	! $(call metal_census_ci,$(METAL_OWN_DIR)/used_fault.txt,$(METAL_OWN_DIR)/census_placed_fault.log)
 	$(call own_expect,tests/cases/metal_used_fault.expected,$(METAL_OWN_DIR)/census_placed_fault.log)
 	@echo "metal-census-placed-test: the record passes on the placed base with its connections made, and every damage of it is caught"
+
+# the register block after the change: used spares in red, the others in
+# orange, and the changed nets' wire by layer
+.PHONY: metal-picture
+metal-picture: $(METAL_DIR)/metal_change.png
+
+$(METAL_DIR)/metal_change.png: $(METAL_FLOW_DIR)/vta_final.def metal/picture.py $(METAL_USED)
+	$(PICTURE_PYTHON) metal/picture.py $< $(METAL_USED) $(METAL_RESULTS)/metal_change.txt $@ $(PICTURE_LEFS)
