@@ -98,7 +98,7 @@ $(METAL_RESULTS)/6_final.def: $(METAL_RESULTS)/5_route.odb $(FINAL_SCRIPTS)
 	grep -E '^final: |^clock layers: ' $(METAL_LOGS)/6_report.log
 
 # streamed with the base's layer map
-$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.def $(METAL_BASE_FLOW)/vta_final.gds
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.def | $(METAL_BASE_FLOW)/vta_final.gds
 	$(METAL_FLOW_MAKE) do-gds KLAYOUT_TECH_FILE=$(abspath $(METAL_BASE_FLOW)/stream.lyt)
 
 $(METAL_FLOW_DIR)/vta_final.def: $(METAL_RESULTS)/6_final.def
@@ -187,8 +187,12 @@ metal-signoff-run: metal-sources
 	  verdict=$$(grep '^SIGNOFF ' $(METAL_OWN_DIR)/signoff.log | tail -n 1); echo "$${verdict:-no verdict in $(METAL_OWN_DIR)/signoff.log}"; \
 	  [ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS"* ]]
 
-# the own checks on the changed layout and the patched copies
-METAL_OWN_SETTINGS = $(METAL_SETTINGS) OWN_DEF=$(METAL_FLOW_DIR)/vta_final.def
+# The own checks on the changed layout and the patched copies take the
+# base's settings with the change's layout, copies and folder. FLOW_DIR stays
+# the base's: set to the change's folder, the flow's rules add their stages'
+# prerequisites to the change's final files and run the whole flow there.
+METAL_OWN_SETTINGS = $(SPARE_SETTINGS) OWN_DIR=$(METAL_OWN_DIR) OWN_DEF=$(METAL_FLOW_DIR)/vta_final.def \
+  OWN_RTL="$(METAL_RTL)"
 METAL_OWN_TARGETS = metal-bench metal-bench-fast metal-fault-bench metal-reset-check metal-start-check scan-check \
   clock-layers final-check metal-census metal-paths metal-start-check-test scan-check-test clock-layers-test \
   final-check-test metal-census-test
@@ -200,23 +204,26 @@ metal-own-checks: metal-synth metal-layout
 metal-signoff: metal-synth metal-layout
 	MAKE="$(MAKE)" scripts/run_checks.sh $(METAL_OWN_DIR)/logs $(METAL_OWN_SETTINGS) metal-signoff-run $(METAL_OWN_TARGETS)
 
-# release 1.4.1 hand-off from the change's layout and its sign-off run, with
-# the spare cell table that names the cells used
+# Release 1.4.1 hand-off from the change's layout and its sign-off run, with
+# the spare cell table that names the cells used. The hand-off reads the
+# change's folder as FLOW_DIR, so its final files are named old to keep the
+# flow's rules from making them again.
 METAL_HANDOFF_SIGNOFF ?= $(BUILD)/signoff/vta-metal
 METAL_HANDOFF = $(MAKE) --no-print-directory $(METAL_SETTINGS) VTA_CORE_PERIOD=1250 HANDOFF_DIR=$(METAL_DIR)/handoff \
   HANDOFF_LOGS=$(METAL_DIR)/handoff_logs HANDOFF_SIGNOFF=$(METAL_HANDOFF_SIGNOFF) HANDOFF_RELEASE=1.4.1 \
   HANDOFF_SPARE_PLAN=$(abspath $(SPARE_PLAN_FILE)) HANDOFF_SPARE_USED=$(abspath $(METAL_USED)) \
-  -o $(METAL_FLOW_DIR)/vta_final.def -o $(METAL_FLOW_DIR)/vta_final.gds -o $(METAL_RESULTS)/6_final.def
+  $(foreach file,$(METAL_FLOW_DIR)/vta_final.def $(METAL_FLOW_DIR)/vta_final.gds $(addprefix $(METAL_RESULTS)/,\
+  5_route.odb 6_1_fill.odb 6_final.def 6_final.gds 6_final.odb 6_final.v 6_final.spef),-o $(file))
 
 .PHONY: metal-handoff metal-handoff-check metal-handoff-check-test metal-lef-check spare-handoff-compare
 
-metal-handoff: metal-synth metal-layout
+metal-handoff: metal-synth
 	$(METAL_HANDOFF) handoff
 
-metal-handoff-check: metal-synth metal-layout
+metal-handoff-check: metal-synth
 	$(METAL_HANDOFF) handoff-check
 
-metal-handoff-check-test: metal-synth metal-layout
+metal-handoff-check-test: metal-synth
 	$(METAL_HANDOFF) handoff-check-test
 
 # the abstract must equal release 1.2's
