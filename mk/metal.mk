@@ -87,7 +87,8 @@ $(METAL_RESULTS)/5_4_metal.def: $(METAL_RESULTS)/5_4_metal_scratch.def scripts/d
 
 $(METAL_RESULTS)/5_route.odb: $(METAL_RESULTS)/5_4_metal.def metal/load_def.tcl
 	rm -f $(METAL_RESULTS)/5_route.* $(METAL_RESULTS)/6_*.odb $(METAL_RESULTS)/6_final.*
-	METAL_DEF=$(abspath $<) $(METAL_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/metal/load_def.tcl \
+	METAL_DEF=$(abspath $<) METAL_SPARE_TABLE=$(abspath $(METAL_RESULTS)/6_start_spares.txt) \
+	  $(METAL_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/metal/load_def.tcl \
 	  > $(METAL_LOGS)/5_4_metal_load.log 2>&1 || { tail -n 40 $(METAL_LOGS)/5_4_metal_load.log; exit 1; }
 	cp $(METAL_RESULTS)/6_start.sdc $(METAL_RESULTS)/5_route.sdc
 	test -s $@
