@@ -267,11 +267,20 @@ something.
    * - metal-2
      - 1ed8180
      - the carry into bit 31 in place of the next state, through a spare inverter where only the true carry is near; frozen and whole sign-off run on it
-     - -16.0 (flow at 1,140 ps), +94 at 1.25 ns
+     - -16.0 (flow at 1,140 ps), +100.7 (sign-off, dev build)
      - -16.0
      - +10.2 (flow)
      - not run
      - 0 new router markers in the change's window
+     - 19,773
+   * - release-1.4.1
+     - ece8688
+     - clean build of all five configurations to GDS, sign-off signoff-17 (vta), signoff-18 (vta-eco), signoff-19 (vta-fast), signoff-20 (vta-spare) and signoff-21 (vta-metal), each PASS, three modes; the change's own checks passed after a49b653
+     - +100.7 (sign-off, vta-metal)
+     - 0
+     - +8.0 (sign-off, vta-metal)
+     - not run (no global route)
+     - 0 deck markers judged in the change's draws
      - 19,773
 
 The flow's own timing of the routed layout reads setup more harshly at the
@@ -285,5 +294,5 @@ first sign-off runs <routing.rst>`_, `Cells added by the layout
 `Release 1.0 <release.rst>`_, `Release 1.0.1 <release_1_0_1.rst>`_, `Area and power recovery
 <recovery.rst>`_, `Output stage beside the east pins <output_stage.rst>`_, `Drive
 strength of the scan flops <drive_strength.rst>`_, `Hold repair cells <hold.rst>`_,
-`Release 1.1 <release_1_1.rst>`_, `Release 1.2 <release_1_2.rst>`_, `Release 1.2 at 1.066 ns
+`Release 1.1 <release_1_1.rst>`_, `Release 1.2 <release_1_2.rst>`_, `Release 1.4.1 <release_1_4_1.rst>`_, `Release 1.2 at 1.066 ns
 <fast_start.rst>`_, `Release 1.3 <release_1_3.rst>`_, `Release 1.4 <release_1_4.rst>`_.

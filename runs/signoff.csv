@@ -62,6 +62,27 @@ vta-fast,setup_slack_ns,0.042647
 vta-fast,synth_cells,29328
 vta-fast,timed_endpoints,56607
 vta-fast,wire_length_um,402489
+vta-metal,bench_current_row0_to_out_cycles,10
+vta-metal,bench_current_row255_to_out_cycles,265
+vta-metal,bench_empty_tile_cycles,263
+vta-metal,bench_init_cycles,259
+vta-metal,bench_prior_to_out_cycles,16
+vta-metal,bench_tile_cycles,1634
+vta-metal,bench_tile_cycles_first,1625
+vta-metal,bench_tile_cycles_max,1634
+vta-metal,cell_area_um2,7196.44
+vta-metal,core_area_um2,34210.4
+vta-metal,die_area_um2,35030.9
+vta-metal,excepted_endpoints,3278
+vta-metal,exceptions,12
+vta-metal,hold_slack_ns,0.008005
+vta-metal,max_delays_ns,11.25
+vta-metal,period_ns,1.25
+vta-metal,power_mw,45.1637
+vta-metal,setup_slack_ns,0.100676
+vta-metal,synth_cells,29950
+vta-metal,timed_endpoints,56607
+vta-metal,wire_length_um,431896
 vta-spare,bench_current_row0_to_out_cycles,10
 vta-spare,bench_current_row255_to_out_cycles,265
 vta-spare,bench_empty_tile_cycles,263

@@ -27,9 +27,13 @@ five sign-off configurations: signoff-17 for release 1.1 rebuilt
 (`signoff/vta_eco.toml`), signoff-19 for release 1.3, the 937.5 MHz grade
 (`signoff/vta_fast.toml`), signoff-20 for release 1.4, the 800 MHz base
 with spare cells (`signoff/vta_spare.toml`), and signoff-21 for release
-1.4.1, its metal-only change (`signoff/vta_metal.toml`). Every own check
-passed on each layout, and the rebuilt views of releases 1.2, 1.3 and 1.4
-equal their manifests. The table gives each grade's current release: the
+1.4.1, its metal-only change (`signoff/vta_metal.toml`), in 100.1 minutes.
+The rebuilt views of releases 1.2, 1.3 and 1.4 equal their manifests, and
+every own check passed on each layout, those of the change after commit
+a49b653 fixed a make setting that had stopped its scan check in that build
+(the layout did not change). Commits e551bc4 and 2a44264 then fixed the
+change's hand-off, which the same checkout wrote with its LEF equal to
+release 1.2's; no later commit changes a layout. The table gives each grade's current release: the
 800 MHz figures come from signoff-21 and the 937.5 MHz figures from
 signoff-19 unless a row names another source. Earlier releases' figures are
 in their run records.
@@ -79,7 +83,7 @@ one piece.
 | 1.2 | a93533c | STATUS[19] EXPIRED_SEEN by a functional ECO on release 1.1's layout | [runs/release_1_2.rst](runs/release_1_2.rst) |
 | 1.3 | 63a7dbc | the 937.5 MHz grade of release 1.2, in its footprint | [runs/release_1_3.rst](runs/release_1_3.rst) |
 | 1.4 | 31e6cf4 | a new 800 MHz base with spare cells and release 1.3's refusal window | [runs/release_1_4.rst](runs/release_1_4.rst) |
-| 1.4.1 | ece8688 | saturating error counters, a metal-only change of release 1.4 with its spare cells | [runs/release_1_4_1.rst](runs/release_1_4_1.rst) |
+| 1.4.1 | ece8688, with a49b653, e551bc4 and 2a44264 for its checks and hand-off | saturating error counters, a metal-only change of release 1.4 with its spare cells | [runs/release_1_4_1.rst](runs/release_1_4_1.rst) |
 
 Release 1.4 is built from release 1.2's patched copies of `rtl/` and `tb/`
 with release 1.3's patches and one testbench patch of its own
