@@ -2452,7 +2452,10 @@ Layers
 
 The change is routed on M1 to M4 with V1 to V3. M1 and V1 reach the cell
 pins, M2 and M4 carry the horizontal runs and M3 the vertical ones, as in the
-base's own routing. Nothing needs M5 or above, since every new connection is
+base's own routing. The sign-off frozen check holds the layers that its
+configuration lists unchanged, so ``vta-metal`` lists every other layer of
+the kit's technology (V0, V4 to V9, M5 to M9 and Pad), and the seven layers
+that the change needs are the ones left out. Nothing needs M5 or above, since every new connection is
 within 17 um. Two carry nets already run on M5 and above (net80841 and
 net84167). Routed again on the four layers, they would lose their upper
 wire, so each keeps its wire and gains a branch from its nearest segment on

@@ -204,7 +204,7 @@ took seven spares from the spare table::
 new carry_n net, nine tapped nets and the three tie nets. The new wire is
 0.6 um of M1, 11.1 um of M2, 90.4 um of M3 and 41.3 um of M4, with 65 V1, 76
 V2 and 58 V3 vias. The router's own rule check of the spliced DEF, over the
-change's window, found no marker that release 1.4's DEF lacks. The changed
+change's window, found no marker that release 1.4's DEF lacks (see DRC). The changed
 layout's DEF equals the one of the development build (SHA-256 e931da42...).
 
 .. image:: metal_change.png
@@ -345,6 +345,18 @@ and shift and capture likewise at both corners.
 ``make metal-equivalence`` proved the final netlist equal to the
 resynthesized copies' RTL (EQUIVALENT, exit 0).
 
+DRC
+---
+
+signoff-21's draw and four more (``signoff run signoff/vta_metal.toml
+--only drc --seed N`` for N = 2 to 5, each in its own folder) passed, each
+judging 74 of the die's 368 windows with no marker outside the 13 or 14
+rules that stock blocks break too. Whether a draw held the change's window
+was not determined. The router's rule check of the spliced DEF over the
+change's window (``drt::check_drc_cmd`` in a scratch session, not a
+committed check) found the same 42 markers as release 1.4's DEF, all in
+those rules.
+
 What failed or went unchecked
 -----------------------------
 
@@ -356,7 +368,7 @@ What failed or went unchecked
 - Saturation is simulated on the RTL alone. No netlist run preloads a
   counter, so the changed layout rests on equivalence for it.
 - The DRC deck judged 74 of 368 windows in each of five draws, which can
-  overlap. The change's window was checked by the router's rule check.
+  overlap, and whether they held the change's window was not determined.
 - After the change, 245 control registers lie beyond 17 um of a full group;
   the census reports this and does not judge it.
 - Only the core_reset run carries the fault case of the fixed merge check.

@@ -62,7 +62,7 @@ in their run records.
 | Scan | 16 chains, 0 to 14 on clk_core, 15 on pclk | 16 chains shift | 16 chains shift (74 to 570 flops) | `make scan-check` |
 | Reset | no control output unknown after reset | none | none | `make metal-reset-check`, `make fast-reset-check` |
 | Refusal window cut to one cycle | fails the bench at 1.25 and 1.066 ns | fails at both (release 1.4, the same RTL) | fails at 1.066 ns | `make spare-window-fault`, sign-off faults |
-| DRC | no class of error beyond a stock block's | none, in five draws of 74 of 368 windows | none, in five draws of 74 of 368 windows | sign-off, `--only drc --seed` |
+| DRC | no class of error beyond a stock block's | none, in five draws of 74 of 368 windows on the changed layout | none, in five draws of 74 of 368 windows | sign-off, `--only drc --seed` |
 | Synthesized cells | about 30,000 planned, at most 60,000 (the locked limit) | 29,950 (resynthesized patched RTL, the reference of equivalence) | 29,328 | sign-off, size |
 | Mutants | 85% of all, 70% in control logic; release 1.4's 29 of 30 and 18 of 20 for 1.4.1 | 29 of 30, 17 of 20 (missed, see below) | 29 of 30, 18 of 20 | sign-off |
 | Coverage | 90% of lines and branches | 99.84%, 99.66% | 99.84%, 99.66% | sign-off |
@@ -164,8 +164,8 @@ utilization and pin sides.
 - Nothing is pending in `signoff/pending` or `tb/pending`, for any
   configuration.
 - The DRC deck judges a sample of 74 of the die's 368 windows in each run.
-  The layouts of releases 1.2, 1.3 and 1.4 each passed five draws (sign-off's
-  and `--seed` 2 to 5). The draws can overlap, and the windows outside them
+  The layouts of releases 1.2, 1.3, 1.4 and 1.4.1 each passed five draws
+  (sign-off's and `--seed` 2 to 5). The draws can overlap, and the windows outside them
   were not checked.
 - Macro timing, power and IR drop rest on typical-only SRAM views and on the
   specification's macro power, so those figures are estimates. The GDS holds
