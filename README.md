@@ -124,8 +124,8 @@ census with its fault case. For release 1.4.1 it runs the design and bench
 checks, the unit checks with the saturation trials and the regression's
 seeds, the fault of a counter that still wraps, and the census of used
 spare cells with its fault case. In a clean clone with an empty HOME its 36
-steps passed in 19.0 minutes on 15 cores beside a release build (at commit
-fc03324).
+steps passed in 18.6 minutes on 15 cores (at commit ecb6216; the later
+commits change only documents and run records).
 
 | Target | Does |
 |---|---|
