@@ -238,3 +238,9 @@ $(HOLD_DIR)/hold_margin.txt: $(HOLD_SLACKS) flow/hold_margin.tcl
 	tclsh flow/hold_margin.tcl $(HOLD_SIGNOFF)/timing $@.part "global route" $(HOLD_DIR)/5_1_grt.slack \
 	  extracted $(HOLD_DIR)/6_final.slack
 	mv $@.part $@
+
+# one target of the flow's makefile, for a stage that no rule above names
+FLOW_TARGET ?=
+.PHONY: flow-target
+flow-target:
+	$(FLOW_MAKE) $(FLOW_TARGET)
