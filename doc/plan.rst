@@ -2545,3 +2545,281 @@ Risks
        40 to 42 ps into a macro clock pin against a target of 40 ps.
      - The flow steps each bank gate up to LVT and SLVT sizes, and stops if
        a macro clock pin is over 40 ps after the tree or after the ECO.
+
+Release 1.5 derivative vta-lite
+===============================
+
+Release 1.5 is a derivative of the 800 MHz grade for SoCs whose fusion
+pipelines accept the 2,400-cycle tile that the specification gives at four
+in-flight entries. It is signed off as ``vta-lite``
+(``signoff/vta_lite.toml``) under ``signoff/vta_lite.limits.toml``, which
+equals the 800 MHz limits except for a cell setting of 56,000, the tile limit
+of 2,400 cycles and a die area between 34,000 and 34,800 um\ :sup:`2`. Its
+function is release 1.4.1's with IFB_DEPTH = 4, and it is a new base,
+synthesized and laid out like release 1.4 with spare cells, in an outline of
+its own. The released configurations keep building as they are.
+
+Sources and settings
+--------------------
+
+``make lite-sources`` writes the copies under ``build/lite/src`` from release
+1.4.1's patches and two of its own. ``lite/ifb_depth_rtl.patch`` sets the
+default of IFB_DEPTH in ``vta.sv`` to 4, because the testbench instantiates
+``vta`` with its defaults and every earlier release is rebuilt from ``rtl/``
+and held to its manifest. ``lite/bench_tb.patch`` raises the testbench's tile
+limit to 2,400 cycles and changes the collisions run's check of the feature
+operation queue (below). The queue keeps min(IFB_DEPTH, 5) = 4 places,
+although three are the most it can hold at this depth. Sizing it to three
+would save 9 flops and one patch hunk in ``vta_fop``, and the fourth place is
+kept so that the RTL change stays one parameter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Setting
+     - vta-lite
+     - Reason
+   * - VTA_CORE_PERIOD
+     - 1140 ps in synthesis and layout, 1250 ps in sign-off and the
+       hand-off SDC
+     - Release 1.4's margin for metal-only changes (below)
+   * - CORE_ROWS, CORE_SITES
+     - 552 rows, 4,160 sites
+     - Outline of the derivative's netlist (below)
+   * - PIN_TABLE
+     - ``lite/pins.txt``
+     - Release 1.4's pin order in the smaller die (below)
+   * - SPARE_PLAN
+     - ``spare/plan.txt``, as release 1.4
+     - Groups and bound unchanged (below)
+   * - CHECK_CELL_LIMIT
+     - 56,000
+     - The derivative's cell setting
+   * - HOLD_ISOLATE_CELL
+     - HB1xp67, as release 1.4
+     -
+
+Every other setting is release 1.4's.
+
+Throughput at depth 4
+---------------------
+
+From the phase terms of `Throughput`_, the current phase stays bound by
+issue at 564 cycles, and the prior phase is bound by the buffer at
+384 x 8 / 4 + 40 + 60 = 868 cycles. With about 590 drain cycles and 40 for
+phase changes and fill, the standard tile takes about 2,062 cycles. The
+cycle model (``make cycle-model``) gives 2,103 cycles at depth 4 with key
+write queues of 4. Both leave about 300 cycles to the limit of 2,400. A cycle
+added to an entry's residence costs 384/4 = 96 cycles per tile, so three
+added cycles would still fit and four would not. The workload run's figure
+is given with the bench in `Verification of the derivative`_.
+
+Feature operation queue at depth 4
+----------------------------------
+
+At D = 4 the three rules of `Feature operations`_ bound the queue to three
+operations. If n were 4 in cycle c, rule 1 would allow no start in cycles
+c-4 to c-1, and by rule 3 at least three operations were queued in cycle c-1
+and two in cycle c-2. Both would be cycles with queued operations and no
+start, adjacent, which rule 2 excludes. With n = 3, rule 1 allows one start
+in c-4 to c-1, so three is reachable, and a full queue of four places never
+starts an operation while it takes a push. The collisions run's check, which
+counts the cycles with a full queue, a start and a push, therefore asks at
+depths of 5 or less for the highest occupancy that the queue can reach, and
+fails if the run never reaches it.
+
+Size by unit
+------------
+
+``make lite-synth-units`` synthesizes each unit apart at the layout period.
+Three entries of the in-flight buffer leave, with their features, key, code
+and age, and bank issue and the feature operation queue lose their per-entry
+logic. The other units are within the spread of repeated synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Cells, release 1.4.1
+     - Cells, vta-lite
+     - Area um\ :sup:`2`, release 1.4.1
+     - Area um\ :sup:`2`, vta-lite
+   * - In-flight buffer (``u_ifb``)
+     - 3,463
+     - 2,209
+     - 764.3
+     - 455.2
+   * - Bank issue (``u_issue``)
+     - 2,745
+     - 2,658
+     - 377.8
+     - 368.7
+   * - Feature operation queue (``u_fop``)
+     - 566
+     - 444
+     - 74.3
+     - 58.0
+   * - Four merge units
+     - 8,528
+     - 8,198
+     - 1,163.6
+     - 1,149.2
+   * - Other units
+     - 14,271
+     - 14,245
+     -
+     -
+   * - Total
+     - 29,573
+     - 27,754
+     -
+     -
+
+Areas are at each cell's own area, without the scan flops. The flat netlist
+of ``make lite-synth`` has 28,371 cells, 7,718 registers and 4,055 um\ :sup:`2`
+of standard cells, against 29,958 cells, 8,630 registers and
+4,383 um\ :sup:`2` for release 1.4.1's copies at the same period, so 912
+flops and 328 um\ :sup:`2` fewer.
+
+Outline
+-------
+
+The outline is sized by the method of `Outline`_, from the derivative's
+flat netlist with every flop at its scan flop's area. The floorplan step
+gives 4,810.6 um\ :sup:`2` of cells and 12,576.5 um\ :sup:`2` of macros. An
+exact 3:2 die on the site grid (0.054 by 0.27 um, with the 1.08 um margin)
+has 7.5 n + 20 sites by n rows, with n even, so::
+
+   A_core = (12,576.5 + 4,810.6) / 0.52 = 33,437 um2
+   (0.405 n + 1.08) x 0.27 n = A_core   gives   n = 551.6
+
+Rounded up to an even count this is 552 rows and 4,160 sites, a core of
+224.640 by 149.040 um (33,480 um\ :sup:`2`) at 51.9%, and a die of 226.800 by
+151.200 um, 34,292 um\ :sup:`2`, inside the locked band of 34,000 to
+34,800 um\ :sup:`2`. Release 1.4's die is 35,031 um\ :sup:`2`, so the
+derivative is 739 um\ :sup:`2` (2.1%) smaller.
+
+The spare cells are not counted. The 52% start is the utilization of the
+design's netlist, which the floorplan step measures before any spare cell
+exists, and the spares go after global placement into the whitespace that
+the start leaves, as in release 1.4. Counted (1,144 cells, 163 um\ :sup:`2`),
+they would give n = 554.2, so 556 rows and a die of 34,784 um\ :sup:`2`, at
+the top of the band. Uncounted, the start with the spares is 52.4%.
+
+Floorplan and pins
+------------------
+
+The macro row is release 1.4's, 199.79 um of macros and channels from the
+east edge with the east column of 9 um, so the narrower core shortens only
+the west column. It is 15.82 um wide (key bank 0 at x = 16.902 um in the
+macro step of ``make lite-place``), against 18.25 um in release 1.4 and the
+12 um below which the macro script stops. The column loses 2.43 um of width, about 362 um\ :sup:`2` of rows, while
+the in-flight buffer that it holds with the input stage loses 309 um\ :sup:`2`
+of cells, about 590 um\ :sup:`2` of rows at the 52% start, so the column
+and the west ends of the strips hold them as before. The band is centred
+again on the 2.16 um grid and stays from 34.56 to 118.56 um, which leaves
+31.48 um to the south strip, as before, and 29.56 um to the north one, 1.62
+um less, because the core is 1.62 um lower. The regions are otherwise
+those of `Regions`_.
+
+The pin sides and the pin order are release 1.4's. Release 1.4's pin table
+holds positions in the larger die, so the derivative has its own,
+``lite/pins.txt``, written by ``make lite-pin-table``
+(``scripts/scaled_pin_table.py``). The stream pins are spread again in their
+order over the shorter edges, 2 um clear of each corner, as the pin script
+does without a table. The north pins keep release 1.4's order, with x scaled
+by 226.800/229.230 = 0.9894 and snapped to a track of their layer. A pin
+whose track is taken, or which would pass the pin before it on the other
+layer, moves east to the next free track.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 14 27 27
+
+   * - Edge
+     - Layer
+     - Pins
+     - Pitch, release 1.4, mean (least)
+     - Pitch, vta-lite, mean (least)
+   * - West
+     - M4, M6
+     - 292 each
+     - 0.510 um (0.480, 0.448)
+     - 0.504 um (0.480, 0.448)
+   * - East
+     - M4, M6
+     - 146 each
+     - 1.019 um (1.008, 0.960)
+     - 1.008 um (1.008, 0.960)
+   * - North
+     - M5
+     - 75
+     - 3.08 um (0.096)
+     - 3.04 um (0.096)
+   * - North
+     - M7
+     - 44
+     - 5.28 um (0.128)
+     - 5.23 um (0.064)
+
+Two north pins on M7 now stand on adjacent tracks, 0.064 um apart, which is
+the layer's pitch. The floorplan check holds the pin sides, and the pin order
+on each edge of the derivative's hand-off LEF is compared with release 1.4's
+(``make lite-pin-order``).
+
+Power and clocks
+----------------
+
+The power grid is release 1.4's by pitch: M5 straps every 5.4 um and the M8
+and M9 mesh every 10.8 um, built by query over the smaller core. The static
+IR drop of release 1.4 was 0.91% on VDD and 0.94% on VSS at 45.16 mW, of
+which the macros' fixed figures are 26 mW. The derivative keeps those
+macros and the strap pitches and draws less cell power over a slightly
+smaller area, so the estimate is the same drop or less, about 0.9% per rail
+against the limit of 3%. Sign-off measures it.
+
+The scan chains are balanced again for the new flop count by the stitching
+after global placement. The netlist's 7,718 registers less the 6 flops of the
+reset synchronizers and the 74 flops of pclk leave 7,638 on clk_core, so
+chains 0 to 14 get 509 or 510 flops each, and chain 15 keeps its 74 on pclk.
+A load of the longest chain takes 5.10 us at 100 MHz, against 5.70 us in
+release 1.4. The spare flops stay off the chains.
+
+The clock tree is built as in release 1.4, from the north entry at the
+middle of the edge, with the skew bound of 25 ps and the transition target
+of 40 ps. The macro band and the trunk are as long as before, and the die is
+2.43 um narrower and 1.62 um lower, so the insertion delay is expected at
+release 1.4's or slightly less, and the skew budget of 25 ps and the hold
+margin of 12 ps stay as they are. The stage reports give the tree's figures.
+
+Spare plan
+----------
+
+The derivative keeps release 1.4's spare plan, ``spare/plan.txt``: 88
+groups of 13 cells, each control register within 17 um of a group's centre
+and each cell within 2 um of it. ``make spare-figures`` gives the same delays
+and transitions as for release 1.4, because the bound rests on the wire per
+micron and the cells, not on the outline: at 19 um the slowest spare (XOR2x2)
+adds 94.9 ps and every transition stays at or under 75 ps. The control
+registers are the same 3,813, and on the derivative's first placement the
+cover took 76 groups, as in release 1.4, with 12 spread over the data path.
+At about 42,000 standard cells the 1,144 spare cells are about 2.7%, inside
+1% to 3%.
+
+Layout period
+-------------
+
+Synthesis and layout close at 1,140 ps, 110 ps inside the 1,250 ps period,
+which is release 1.4's margin for the gate and wire that a metal-only change
+adds (`Distance bound`_). Sign-off times the layout at 1,250 ps and holds
+setup to at least 24.7 ps.
+
+Verification of the derivative
+------------------------------
+
+``make lite-bench`` runs the testbench with its unit checks on the copies at
+1.25 ns, with the saturate run of release 1.4.1. ``make lite-fault-bench``
+shows that the derivative's two faults each fail it. ``make regress
+REGRESS_CONFIG=lite`` runs every bench run over many seeds at 1.25 ns.
