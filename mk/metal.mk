@@ -265,3 +265,15 @@ metal-picture: $(METAL_DIR)/metal_change.png
 
 $(METAL_DIR)/metal_change.png: $(METAL_FLOW_DIR)/vta_final.def metal/picture.py $(METAL_USED)
 	$(PICTURE_PYTHON) metal/picture.py $< $(METAL_USED) $(METAL_RESULTS)/metal_change.txt $@ $(PICTURE_LEFS)
+
+# The rebuilt release 1.4.1 views. Its manifest was not kept at its release,
+# so the abstract is held to release 1.2's manifest, and the final DEF to the
+# SHA-256 prefix in its run record (e931da42); make metal-handoff writes the
+# manifest of the rebuilt views for later releases.
+METAL_RELEASE_DEF_PREFIX := e931da42
+.PHONY: metal-handoff-compare
+metal-handoff-compare: metal-handoff scripts/release_start_check.py
+	python3 scripts/release_start_check.py view $(ECO_RELEASE_MANIFEST) vta.lef $(METAL_DIR)/handoff/vta.lef
+	sha256sum $(METAL_FLOW_DIR)/vta_final.def | tee $(METAL_DIR)/final_def.sha256
+	grep -q '^$(METAL_RELEASE_DEF_PREFIX)' $(METAL_DIR)/final_def.sha256 \
+	  || { echo "release 1.4.1's DEF began $(METAL_RELEASE_DEF_PREFIX)"; exit 1; }

@@ -108,8 +108,9 @@ final-check-test: $(OWN_DEF) scripts/check_cells.tcl tests/cases/cells_fault.tcl
 .PHONY: signoff signoff-run own-checks own-checks-test
 
 # the whole sign-off of release 1.1, of the release 1.2 ECO on its layout, of
-# the release 1.3 grade and of the release 1.4 base: every stage rebuilt to
-# GDS, each sign-off run, then the own checks and their faults
+# the release 1.3 grade, of the release 1.4 base, of its release 1.4.1 change
+# and of the release 1.5 derivative: every stage rebuilt to GDS, each sign-off
+# run, then the own checks and their faults
 signoff: $(BUILD)/synth/vta.v $(FLOW_DIR)/vta_final.def $(FLOW_DIR)/vta_final.gds
 	MAKE="$(MAKE)" scripts/run_checks.sh $(OWN_DIR)/logs OWN_STAGE=final signoff-run bench \
 	  scan-check reset-check clock-layers final-check \
@@ -118,10 +119,18 @@ signoff: $(BUILD)/synth/vta.v $(FLOW_DIR)/vta_final.def $(FLOW_DIR)/vta_final.gd
 	  $(MAKE) --no-print-directory fast-signoff FAST_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; fast=$$?; \
 	  $(MAKE) --no-print-directory spare-signoff SPARE_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; spare=$$?; \
 	  $(MAKE) --no-print-directory metal-signoff METAL_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; metal=$$?; \
+	  $(MAKE) --no-print-directory lite-signoff LITE_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; lite=$$?; \
 	  MAKE="$(MAKE)" scripts/run_checks.sh $(BUILD)/compare/logs eco-handoff-compare fast-handoff-compare \
-	    spare-handoff-compare; compare=$$?; \
+	    spare-handoff-compare metal-handoff-compare lite-pin-order lite-pin-order-test; compare=$$?; \
+	  MAKE="$(MAKE)" scripts/run_checks.sh $(BUILD)/released/logs $(RELEASED_FLOW_CHECKS); released=$$?; \
 	  [ $$release -eq 0 ] && [ $$eco -eq 0 ] && [ $$fast -eq 0 ] && [ $$spare -eq 0 ] && [ $$metal -eq 0 ] && \
-	  [ $$compare -eq 0 ]
+	  [ $$lite -eq 0 ] && [ $$compare -eq 0 ] && [ $$released -eq 0 ]
+
+# CI's flow steps of releases 1.3, 1.4 and 1.4.1, whose sources are unchanged
+# since their release, run here to leave CI's time to the derivative
+RELEASED_FLOW_CHECKS = fast-place fast-equivalence fast-early fast-floorplan-check fast-scan-check-placed \
+  spare-place spare-equivalence spare-early spare-floorplan-check spare-scan-check-placed spare-census-placed \
+  spare-census-test-placed metal-census-placed-test
 
 # passes only on SIGNOFF PASS; OPEN means misses that are listed as pending
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
@@ -138,3 +147,28 @@ own-checks:
 
 own-checks-test:
 	MAKE="$(MAKE)" scripts/run_checks.sh $(OWN_DIR)/logs scan-check-test reset-check-test clock-layers-test final-check-test
+
+# an early sign-off run on a placed layout passes unless its verdict is FAIL
+# or ERROR: $(call early_run,CONFIG,DEF,NAME)
+early_run = mkdir -p $(BUILD)/released && signoff run $(1) -j $(OWN_THREADS) --early $(2) --out $(BUILD)/signoff/$(3) \
+  > $(BUILD)/released/$(3).log 2>&1; status=$$?; tail -n 20 $(BUILD)/released/$(3).log; \
+  [ $$status -eq 0 ] && tail -n 1 $(BUILD)/released/$(3).log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+
+.PHONY: fast-early fast-scan-check-placed spare-early spare-scan-check-placed spare-census-placed spare-census-test-placed
+fast-early: fast-place
+	$(call early_run,signoff/vta_fast.toml,$(FAST_FLOW_DIR)/vta_placed.def,fast_early)
+
+fast-scan-check-placed: fast-synth
+	$(FAST_MAKE) scan-check OWN_STAGE=placed
+
+spare-early: spare-place
+	$(call early_run,signoff/vta_spare.toml,$(SPARE_FLOW_DIR)/vta_placed.def,spare_early)
+
+spare-scan-check-placed: spare-synth
+	$(SPARE_MAKE) scan-check OWN_STAGE=placed
+
+spare-census-placed:
+	$(MAKE) --no-print-directory spare-census SPARE_PLACED_STAGE=placed
+
+spare-census-test-placed:
+	$(MAKE) --no-print-directory spare-census-test SPARE_PLACED_STAGE=placed

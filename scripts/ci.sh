@@ -1,9 +1,8 @@
 #!/usr/bin/env bash
 # every landing: function checks with coverage, the testbench with its unit checks, the flow through
 # global placement, equivalence, the early constraint run, the floorplan check, the design and bench
-# checks of the release 1.2 ECO on its patched copies, the same for the release 1.3 grade and the release
-# 1.4 base, each with its own flow through global placement, and the release 1.4.1 change on its copies;
-# a step that can't run fails
+# checks of releases 1.2 to 1.4.1 on their patched copies, and the release 1.5 derivative with its own
+# flow through global placement; a step that can't run fails
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -61,24 +60,17 @@ eco_function() {
 step eco_function eco_function
 step eco_unit_checks make eco-bench
 
-# the release 1.3 grade at 937.5 MHz: its design and bench checks, the bench's unit checks, the flow
-# through global placement with the floorplan and scan checks, the early constraint run and equivalence
+# the release 1.3 grade at 937.5 MHz: its design and bench checks and the bench's unit checks; its flow
+# steps run in make signoff, since its sources are unchanged since its release
 fast_function() {
   make fast-sources && signoff_step signoff/vta_fast.toml build/ci/fast_function -j 8 --only lock,design,bench \
     --out build/signoff/ci_fast_function
 }
 step fast_function fast_function
 step fast_unit_checks make fast-bench
-step fast_placement make fast-place
-step fast_equivalence make fast-equivalence
-step fast_early signoff_step signoff/vta_fast.toml build/ci/fast_early -j 8 --early build/fast/flow/vta_placed.def \
-  --out build/signoff/ci_fast_early
-step fast_floorplan make fast-floorplan-check
-step fast_scan_shift make fast-scan-check OWN_STAGE=placed
 
 # the release 1.4 base with spare cells: its design and bench checks, the bench's unit checks at both
-# periods, the flow through global placement with equivalence, the early constraint run, the floorplan
-# and scan checks, and the spare census with its fault case
+# periods and the refusal window's fault; its flow steps run in make signoff
 spare_function() {
   make spare-sources && signoff_step signoff/vta_spare.toml build/ci/spare_function -j 8 --only lock,design,bench \
     --out build/signoff/ci_spare_function
@@ -86,18 +78,10 @@ spare_function() {
 step spare_function spare_function
 step spare_unit_checks make spare-bench
 step spare_window make spare-window-fault
-step spare_placement make spare-place
-step spare_equivalence make spare-equivalence
-step spare_early signoff_step signoff/vta_spare.toml build/ci/spare_early -j 8 --early build/spare/flow/vta_placed.def \
-  --out build/signoff/ci_spare_early
-step spare_floorplan make spare-floorplan-check
-step spare_scan_shift make spare-scan-check OWN_STAGE=placed
-step spare_census make spare-census SPARE_PLACED_STAGE=placed
-step spare_census_fault make spare-census-test SPARE_PLACED_STAGE=placed
 
 # release 1.4.1, the metal-only change on the base: its design and bench checks, the bench's unit
-# checks with the saturation trials and the regression's seeds, the fault of a counter that still
-# wraps, and the census of used spare cells with its fault case on the placed base
+# checks with the saturation trials and the regression's seeds, and the fault of a counter that still
+# wraps; the census of used spare cells on the placed base runs in make signoff
 metal_function() {
   make metal-sources && signoff_step signoff/vta_metal.toml build/ci/metal_function -j 8 --only lock,design,bench \
     --out build/signoff/ci_metal_function
@@ -105,7 +89,25 @@ metal_function() {
 step metal_function metal_function
 step metal_unit_checks make metal-bench
 step metal_fault make metal-fault-bench METAL_FAULTS=metal_fault_still_wraps
-step metal_census_fault make metal-census-placed-test
+
+# the release 1.5 derivative vta-lite: its design and bench checks, the bench's unit checks with the
+# queue occupancy check's fault case, one fault of the derivative, the flow through global placement
+# with equivalence, the early constraint run, the floorplan and scan checks and the spare census
+lite_function() {
+  make lite-sources && signoff_step signoff/vta_lite.toml build/ci/lite_function -j 8 --only lock,design,bench \
+    --out build/signoff/ci_lite_function
+}
+step lite_function lite_function
+step lite_unit_checks make lite-bench
+step lite_occupancy make lite-fop-check-test
+step lite_fault make lite-fault-bench LITE_FAULTS=lite_fault_full_late
+step lite_placement make lite-place
+step lite_equivalence make lite-equivalence
+step lite_early signoff_step signoff/vta_lite.toml build/ci/lite_early -j 8 --early build/lite/flow/vta_placed.def \
+  --out build/signoff/ci_lite_early
+step lite_floorplan make lite-floorplan-check
+step lite_scan_shift make lite-scan-check OWN_STAGE=placed
+step lite_census make lite-census LITE_PLACED_STAGE=placed
 
 echo
 [ $failed -eq 0 ] || echo "failed: ${failures[*]}"
