@@ -1,5 +1,5 @@
 # Seed regression of a configuration's copies: every bench run for many seeds
-# at 1.25 and 1.066 ns. Not part of CI.
+# at 1.25 and 1.066 ns, or at the configuration's own periods. Not part of CI.
 REGRESS_CONFIG ?= spare
 REGRESS_SEEDS ?= 100
 REGRESS_FIRST_SEED ?= 1
@@ -7,16 +7,22 @@ REGRESS_THREADS ?= 8
 REGRESS_DIR ?= $(BUILD)/regress
 REGRESS_EXTRA_PATCHES ?=
 REGRESS_TIMEOUT ?= 600
-REGRESS_PERIODS = $(SPARE_PERIOD_NS) $(FAST_PERIOD_NS)
 
 # each configuration's patches, in the order of its own sources target
 REGRESS_PATCHES_spare = $(SPARE_PATCHES)
 REGRESS_PATCHES_metal = $(METAL_PATCHES)
+REGRESS_PATCHES_lite = $(LITE_PATCHES)
 REGRESS_PATCHES = $(REGRESS_PATCHES_$(REGRESS_CONFIG)) $(REGRESS_EXTRA_PATCHES)
 
+# periods and runs of a configuration, where they differ from the default
+REGRESS_PERIODS_lite = $(LITE_PERIOD_NS)
+REGRESS_PERIODS = $(or $(REGRESS_PERIODS_$(REGRESS_CONFIG)),$(SPARE_PERIOD_NS) $(FAST_PERIOD_NS))
+REGRESS_RUNS_lite = $(LITE_BENCH_RUNS)
+REGRESS_RUNS = $(or $(REGRESS_RUNS_$(REGRESS_CONFIG)),$(BENCH_RUNS))
+
 # The copies are made under REGRESS_DIR from the same patch list as
-# build/spare/src or build/metal/src, so that extra patches never reach the
-# shared copies.
+# build/spare/src, build/metal/src or build/lite/src, so that extra patches
+# never reach the shared copies.
 REGRESS_NAME ?= $(REGRESS_CONFIG)$(if $(strip $(REGRESS_EXTRA_PATCHES)),-extra)
 REGRESS_WORK = $(REGRESS_DIR)/$(REGRESS_NAME)
 
@@ -39,7 +45,7 @@ regress-build: regress-sources
 
 regress: regress-build
 	scripts/regress.sh $(REGRESS_WORK)/logs $(REGRESS_FIRST_SEED) $(REGRESS_SEEDS) $(REGRESS_THREADS) $(REGRESS_TIMEOUT) \
-	  $(foreach period,$(REGRESS_PERIODS),$(period)=$(REGRESS_WORK)/bench_$(period)/obj/$(BENCH_TOP)) -- $(BENCH_RUNS)
+	  $(foreach period,$(REGRESS_PERIODS),$(period)=$(REGRESS_WORK)/bench_$(period)/obj/$(BENCH_TOP)) -- $(REGRESS_RUNS)
 
 # Runs that failed on the release 1.4 copies (seeds 1 to 100), in bench-run's
 # format, for the new configuration's bench at 1.25 and at 1.066 ns.
