@@ -1001,3 +1001,131 @@ wire at one segment, so no loop is formed; the three testbench fixes hide no
 design fault (no expired drop outside the drain phase in 64 monitored runs,
 and seed 83's write was refused while its commit was pending, as the
 specification states).
+
+Release 1.5 derivative
+----------------------
+
+The plan's section *Release 1.5 derivative vta-lite* was reviewed against
+the requirements, the block's plan, the sources and the derivative's first
+synthesis and placement by one reviewer who had no part in it, before the
+first routed layout. The reviewer recomputed the outline on the site grid,
+the unit table, the pin table's order and pitches on every edge, the macro
+row and strips, the queue bound by a search over every sequence that the
+pipeline's three rules allow, the throughput with added cycles, the scan
+chains and the spare share. Five faults were found (L1 to L5). The table
+also lists the four findings of the derivative's first plan (V1 to V4),
+whose fixes the plan carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - V1
+     - The feature operation queue has four places at depth 4, and a push
+       into a full queue needs a fifth in-flight entry, so the collisions
+       run's count of cycles with a full queue, a start and a push stays 0
+       and the run fails (12 of 13 runs pass on the unchanged bench).
+     - serious
+     - Below seven entries the check asks for the highest occupancy that
+       the queue can reach, and fails if the collisions run never reaches
+       it. The queue keeps its four places.
+     - ``make lite-bench``, collisions run; ``make lite-fop-check-test``
+     - pass
+   * - V2
+     - Release 1.4's pin table holds positions in the 229.23 by 152.82 um
+       die, which put the east and north pins outside every die of the band.
+     - serious
+     - The derivative has its own table, ``lite/pins.txt``, with the stream
+       pins spread again in order and the north pins in release 1.4's order,
+       scaled and snapped to tracks.
+     - ``make lite-floorplan-check`` (pin sides); ``make lite-pin-order``
+       against release 1.4's LEF, with ``make lite-pin-order-test``
+     - pass
+   * - V3
+     - The first die area band rested on release 1.1's netlist and admitted
+       548 rows, where the netlist would start at 52.75%, and with spare
+       cells counted the outline needed 556 rows, outside it.
+     - minor
+     - The band is 34,000 to 34,800 um\ :sup:`2` (550 to 556 rows). The plan
+       derives 552 rows with the spare cells not counted, and says why.
+     - sign-off's die_area_um2 goal; the floorplan check's start of 51.9%
+     - pass
+   * - V4
+     - Setting the depth in ``rtl/vta.sv`` would change every earlier
+       release's netlist and views.
+     - minor
+     - The depth is set by ``lite/ifb_depth_rtl.patch`` on the copies.
+     - the view comparisons of releases 1.2 to 1.4.1 in ``make signoff``
+     - pass
+   * - L1
+     - The plan bounded the queue to three at depth 4. With three queued in
+       cycle c, each placement of the one start that rule 1 allows in c-4
+       to c-1 leaves two adjacent cycles with queued operations and no
+       start, or needs a second start, so the bound is D - 2 = 2. The bench
+       patch's first check, asking for three, failed the collisions run
+       with "it held at most 2".
+     - serious
+     - The plan gives the bound of two with its derivation, and the check
+       asks for D - 2 and asserts at most D - 2 in every cycle.
+     - collisions run, ``fop_occupancy_max 2``, 2,034 cycles at two;
+       ``make lite-fop-check-test`` (asking for three fails, a bound of one
+       fails)
+     - pass
+   * - L2
+     - The plan said that three cycles added to an entry's residence would
+       fit in 2,400. An added cycle also makes the current phase bound by
+       the buffer, so three give 2,554 cycles by the estimate and 2,595 by
+       the cycle model.
+     - serious
+     - The plan says that one cycle fits (2,170 and 2,211), two are
+       marginal and three do not fit, and keeps the rule of at most one
+       added register.
+     - the plan's derivation; no run with an added register was made
+     - pass
+   * - L3
+     - Sign-off held setup only to the limits' 24.7 ps, so a layout that
+       missed 1,140 ps by 85 ps would pass with +25 ps, and a later change
+       through an XOR2x2 spare at 19 um would then fail by about 70 ps.
+     - minor
+     - ``signoff/vta_lite.toml`` holds setup to at least 110 ps as a goal of
+       its own.
+     - vta-lite's sign-off goal
+     - pass
+   * - L4
+     - The plan gave 509 or 510 flops a chain, while the stitch gives chain
+       7 511 flops.
+     - minor
+     - The plan quotes the stitch's lengths and a load of 5.11 us.
+     - ``make lite-scan-check``
+     - pass
+   * - L5
+     - The plan named the workload figure, a seed regression and two fault
+       patches that did not exist yet, and counted the control registers as
+       release 1.4's, which has 12 more (the probe queue's entry numbers).
+     - minor
+     - The figure (1,928 cycles), the regression configuration and the
+       faults were added, and the count corrected to 3,813.
+     - ``make lite-bench``; ``make regress REGRESS_CONFIG=lite``;
+       ``make lite-fault-bench``
+     - pass
+
+The other figures were worked through and found sound: the outline (552
+rows, 34,292 um\ :sup:`2`, 51.9%, and 556 rows with the spare cells), the
+unit table, the west column of 15.82 um, the strips, the pin order and
+pitches on every edge, the power grid's straps in the smaller core, the
+clock budgets, the spare share and the layout period.
+
+Writing the derivative's faults showed that the fault asked for as one
+stall cycle for each prior voxel cannot break the budget. A stall of the
+whole pipeline for every prior voxel adds at most 384 cycles to the
+workload's 1,928, which is 2,312. With the issue stage held one cycle after
+each prior probe the workload run measures 1,985 cycles, and two cycles
+give 2,368, both within 2,400, so the bench rightly passes them. The fault
+patch therefore holds the issue stage three cycles after each prior probe,
+the least that breaks the budget (2,752 cycles).

@@ -2569,9 +2569,9 @@ default of IFB_DEPTH in ``vta.sv`` to 4, because the testbench instantiates
 and held to its manifest. ``lite/bench_tb.patch`` raises the testbench's tile
 limit to 2,400 cycles and changes the collisions run's check of the feature
 operation queue (below). The queue keeps min(IFB_DEPTH, 5) = 4 places,
-although three are the most it can hold at this depth. Sizing it to three
-would save 9 flops and one patch hunk in ``vta_fop``, and the fourth place is
-kept so that the RTL change stays one parameter.
+although two are the most it can hold at this depth. Sizing it to two would
+save two places of 15 flops each (valid, bank, row, entry and kind), and
+they are kept so that the RTL change stays one parameter.
 
 .. list-table::
    :header-rows: 1
@@ -2610,24 +2610,40 @@ issue at 564 cycles, and the prior phase is bound by the buffer at
 384 x 8 / 4 + 40 + 60 = 868 cycles. With about 590 drain cycles and 40 for
 phase changes and fill, the standard tile takes about 2,062 cycles. The
 cycle model (``make cycle-model``) gives 2,103 cycles at depth 4 with key
-write queues of 4. Both leave about 300 cycles to the limit of 2,400. A cycle
-added to an entry's residence costs 384/4 = 96 cycles per tile, so three
-added cycles would still fit and four would not. The workload run's figure
-is given with the bench in `Verification of the derivative`_.
+write queues of 4. Both leave about 300 cycles to the limit of 2,400, and the
+workload run measures 1,928 cycles (`Verification of the derivative`_). A
+cycle added to an entry's residence costs 96 cycles in the prior phase and,
+because the current phase becomes bound by the buffer at 384 x 6 / 4 = 576
+cycles, 12 more in the current one. One added cycle gives 2,170 cycles by
+the estimate and 2,211 by the cycle model, two give 2,362 and 2,403, and
+three are over the limit by every measure, so the rule of at most one added
+register on that path stands.
 
 Feature operation queue at depth 4
 ----------------------------------
 
-At D = 4 the three rules of `Feature operations`_ bound the queue to three
-operations. If n were 4 in cycle c, rule 1 would allow no start in cycles
-c-4 to c-1, and by rule 3 at least three operations were queued in cycle c-1
-and two in cycle c-2. Both would be cycles with queued operations and no
-start, adjacent, which rule 2 excludes. With n = 3, rule 1 allows one start
-in c-4 to c-1, so three is reachable, and a full queue of four places never
-starts an operation while it takes a push. The collisions run's check, which
-counts the cycles with a full queue, a start and a push, therefore asks at
-depths of 5 or less for the highest occupancy that the queue can reach, and
-fails if the run never reaches it.
+At D = 4 the three rules of `Feature operations`_ bound the queue to two
+operations. Let n = 3 in cycle c. Rule 1 allows at most one start in cycles
+c-4 to c-1, and by rule 3 at least two operations were queued in c-1 and one
+in c-2 and c-3.
+
+- With no start, c-1 and c-2 are adjacent cycles with queued operations and
+  no start, which rule 2 excludes.
+- With the start in c-1, c-2 holds at least two operations with no start,
+  so rule 2 needs a start in c-3, a second start.
+- With the start in c-2, c-3 holds an operation with no start, so rule 2
+  needs a start in c-4, again a second start.
+- With the start in c-3 or c-4, c-1 and c-2 are again adjacent cycles with
+  queued operations and no start.
+
+So n is at most D - 2 = 2 at depth 4, and likewise 3 at depth 5. Two is
+reached when merges to one bank start every other cycle while claims
+arrive every cycle. A full queue of four places is never reached, so the
+collisions run's check, which counts the cycles with a full queue, a start
+and a push, asks at depths of 5 or less for the highest occupancy that the
+queue can reach, D - 2, and fails if the run never reaches it. The bench's
+bound assertion holds the queue to D - 2 in every cycle of every run at
+these depths.
 
 Size by unit
 ------------
@@ -2783,9 +2799,10 @@ against the limit of 3%. Sign-off measures it.
 The scan chains are balanced again for the new flop count by the stitching
 after global placement. The netlist's 7,718 registers less the 6 flops of the
 reset synchronizers and the 74 flops of pclk leave 7,638 on clk_core, so
-chains 0 to 14 get 509 or 510 flops each, and chain 15 keeps its 74 on pclk.
-A load of the longest chain takes 5.10 us at 100 MHz, against 5.70 us in
-release 1.4. The spare flops stay off the chains.
+the stitch of the first placement gives chains 0 to 14 509 flops each,
+except chain 7 with 511 and chain 14 with 510, and chain 15 keeps its 74 on
+pclk. A load of the longest chain takes 5.11 us at 100 MHz, against 5.70 us
+in release 1.4. The spare flops stay off the chains.
 
 The clock tree is built as in release 1.4, from the north entry at the
 middle of the edge, with the skew bound of 25 ps and the transition target
@@ -2803,8 +2820,9 @@ and each cell within 2 um of it. ``make spare-figures`` gives the same delays
 and transitions as for release 1.4, because the bound rests on the wire per
 micron and the cells, not on the outline: at 19 um the slowest spare (XOR2x2)
 adds 94.9 ps and every transition stays at or under 75 ps. The control
-registers are the same 3,813, and on the derivative's first placement the
-cover took 76 groups, as in release 1.4, with 12 spread over the data path.
+registers are 3,813, 12 fewer than release 1.4's 3,825 (the probe queue's
+entry numbers), and on the derivative's first placement the cover took 76
+groups, as in release 1.4, with 12 spread over the data path.
 At about 42,000 standard cells the 1,144 spare cells are about 2.7%, inside
 1% to 3%.
 
@@ -2813,8 +2831,10 @@ Layout period
 
 Synthesis and layout close at 1,140 ps, 110 ps inside the 1,250 ps period,
 which is release 1.4's margin for the gate and wire that a metal-only change
-adds (`Distance bound`_). Sign-off times the layout at 1,250 ps and holds
-setup to at least 24.7 ps.
+adds (`Distance bound`_). Sign-off times the layout at 1,250 ps. The limits
+hold setup to at least 24.7 ps, and the derivative's configuration holds it
+to at least 110 ps as its own goal, so that a layout that missed 1,140 ps
+cannot pass with less than that margin.
 
 Verification of the derivative
 ------------------------------

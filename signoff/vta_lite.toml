@@ -15,10 +15,11 @@ synth = "build/lite/synth/vta.v"
 def = "$layout/vta_final.def"
 gds = "$layout/vta_final.gds"
 
-# release 1.4's margin for metal-only changes
+# release 1.4's 110 ps margin for metal-only changes, which the layout keeps
+# by closing at 1,140 ps
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.0247
+min = 0.110
 
 # at most release 1.4.1's power on the same workload
 [[goal]]
