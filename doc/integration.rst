@@ -799,6 +799,78 @@ metal-handoff`` writes its views from its own layout and sign-off run into
        the counter whose change took a cell (seven cells of groups 0, 32 and
        40), and "-" for the 1,137 cells still free.
 
+Release 1.5, the four-entry derivative vta-lite
+-----------------------------------------------
+
+Release 1.5 is a derivative of release 1.4.1 with an in-flight buffer of
+four entries, for SoCs whose fusion pipelines accept a standard tile of up to
+2,400 cycles. It is a new base with spare cells in a smaller outline of its
+own, so it does not drop into the footprint of releases 1.1 to 1.4.1. ``make
+lite-handoff`` writes its views from its own layout and sign-off run into
+``build/lite/handoff``, with a manifest and the spare cell table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Value
+   * - Die
+     - 226.800 x 151.200 um (34,292 um2), west and east the short edges,
+       exactly 3:2
+   * - Core
+     - 224.640 x 149.040 um, 1.08 um inside every edge, 552 rows
+   * - West pins
+     - 584 on M4 and M6 in turn, from s_cur_tdata[0] at y = 2.124 um to
+       s_prior_tdata[287] at y = 149.072 um, 0.252 um apart (0.504 um a layer)
+   * - East pins
+     - 292 on M4 and M6 in turn, from m_out_tdata[0] at y = 2.268 um to
+       m_out_tdata[287] at y = 148.944 um, 0.504 um apart (1.008 um a layer)
+   * - North pins
+     - 119 on M5 and M7 at y = 151.200 um, from apb_pwdata[31] at
+       x = 0.780 um to apb_paddr[0] at x = 225.996 um, with clk_core on M7 at
+       x = 113.424 um
+   * - Signal and supply layers, orientation
+     - As release 1.4.1: M1 to M7, M8 and M9 with the power pins on M9, R0
+
+``lite/pins.txt`` lists every signal pin's layer and shape. The pin sides and
+the order of the pins along every edge are release 1.4's, which ``make
+lite-pin-order`` checks against release 1.4's LEF. The positions differ:
+the stream pins are spread again over the shorter edges, and each north pin
+stands at release 1.4's x scaled by 0.9894, on a track of its layer, so a
+chip that routes to release 1.4's north pins needs the same order at
+slightly shorter pitches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Release 1.5 against release 1.4.1
+   * - LEF
+     - New: the outline above, the pins at their new positions in the same
+       order, and the obstructions of the new layout.
+   * - Ports, registers, software
+     - The same ports, register map, modes, resets and saturating counters.
+       Only the throughput differs: the standard tile takes 1,928 cycles in
+       the workload run, against 1,634, and the specification's limit at
+       four entries is 2,400 cycles. The fixed latencies are the same.
+   * - Clock
+     - clk_core at 1.25 ns in func, 10 ns in shift and capture. The layout
+       was closed at 1,140 ps, as release 1.4's, so later metal-only
+       changes have the same margin to spend.
+   * - Liberty, SDC, SPEF, netlist, GDS, layer report
+     - New, from the derivative's own synthesis and layout. Each SDC sets
+       VTA_CORE_PERIOD to 1250.
+   * - Scan chains
+     - The same 16 chains on the same ports and clocks, 509 to 511 flops on
+       clk_core and 74 on pclk, so a load takes 5.11 us at 100 MHz.
+   * - Spare cells
+     - 1,144 cells in 88 groups, all free, in ``vta_spare_cells.txt``.
+
+The figures of release 1.5 are those of its sign-off run, and the run record
+*Release 1.5* gives them with the hand-off.
+
 Open
 ----
 

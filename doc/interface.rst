@@ -191,7 +191,9 @@ to the clock named in the table and active-high unless its name ends in
      - Scan chain outputs, tied to 0 in the RTL
 
 The module has one parameter, IFB_DEPTH, the number of entries of the
-in-flight buffer (4 to 7, default 7). It changes only the throughput.
+in-flight buffer (4 to 7, default 7). It changes only the throughput. The
+derivative vta-lite of release 1.5 is built with IFB_DEPTH = 4 and otherwise
+behaves as release 1.4.1.
 
 scan_en and test_mode are held at 0 for every functional test. The scan
 chains are stitched in the layout, so scan_in and scan_out are connected only
@@ -790,12 +792,12 @@ first s_cur beat to the acceptance of the m_out beat with tlast.
    * - 5
      - 2,000 cycles
      - 1,895 cycles, cycle model
-   * - 4
+   * - 4 (vta-lite)
      - 2,400 cycles
-     - 2,103 cycles, cycle model
+     - 1,928 cycles, workload run (2,103 cycles, cycle model)
 
 The workload run of the testbench prints ``FIGURE tile_cycles N`` for the
-largest tile time of the run. The other depths are not run. Their figures
+largest tile time of the run. Depths 5 and 6 are not run. Their figures
 come from the cycle model (*VTA specification*, section *Throughput*), which
 counts 1,731 cycles at depth 7.
 
