@@ -21,7 +21,7 @@ def lef_pins(path):
     for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", text, re.M | re.S):
         if re.search(r"USE (POWER|GROUND) ;", body):
             continue
-        rects = re.findall(r"RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;", body)
+        rects = re.findall(r"RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;", body)
         if len(rects) != 1:
             sys.exit(f"pin order: {name} has {len(rects)} shapes in {path}")
         pins[name] = tuple(float(value) for value in rects[0])

@@ -11,7 +11,7 @@ text = open(view).read()
 height = float(re.search(r"^\s*SIZE [\d.]+ BY ([\d.]+) ;", text, re.M).group(1))
 north = []
 for match in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1$", text, re.M | re.S):
-    rect = re.search(r"RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;", match.group(2))
+    rect = re.search(r"RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;", match.group(2))
     if rect and abs(float(rect.group(4)) - height) < 0.001 and "USE SIGNAL" in match.group(2):
         north.append((float(rect.group(1)), match.group(1), rect.group(0)))
 if len(north) < 2:
