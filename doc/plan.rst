@@ -2840,6 +2840,18 @@ Verification of the derivative
 ------------------------------
 
 ``make lite-bench`` runs the testbench with its unit checks on the copies at
-1.25 ns, with the saturate run of release 1.4.1. ``make lite-fault-bench``
-shows that the derivative's two faults each fail it. ``make regress
-REGRESS_CONFIG=lite`` runs every bench run over many seeds at 1.25 ns.
+1.25 ns, with the saturate run of release 1.4.1. The bench patch raises the
+tile limit to 2,400 cycles, and below seven entries the queue check asks
+the collisions run to reach D - 2 operations and bounds the queue there in
+every run. The workload run measures 1,928 cycles, and the collisions run
+holds two operations in 2,034 cycles (``make lite-bench`` at commit
+df78c47). ``make lite-fop-check-test`` shows that the check fails when it
+asks for three and when its bound is one.
+
+The derivative's two faults are changes of its RTL patch, each of which
+must fail the bench (``make lite-fault-bench``): the buffer seen full one
+entry late, so that a beat is taken with all four entries busy, and the
+issue stage held three cycles after each prior probe, which breaks the
+budget at 2,752 cycles. One cycle per prior voxel cannot break it, since it
+adds at most 384 cycles to 1,928. ``make regress REGRESS_CONFIG=lite`` runs
+every bench run over many seeds at 1.25 ns.

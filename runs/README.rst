@@ -282,6 +282,24 @@ something.
      - not run (no global route)
      - 0 deck markers judged in the change's draws
      - 19,773
+   * - lite-1
+     - 0f15e93
+     - vta-lite's first layout, 552 rows by 4,160 sites at 1,140 ps, to GDS; whole sign-off run (record only failed, no row yet)
+     - +12.7 (flow at 1,140 ps), +122.9 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - gcell edges over by 1 or 2 tracks, all with free tracks
+     - 0 router, 0 deck markers in 74 windows
+     - 19,398
+   * - release-1.5
+     - a955ac5
+     - clean build of all six configurations to GDS, sign-off signoff-22 (vta) to signoff-27 (vta-lite), each PASS, three modes
+     - +122.9 (sign-off, vta-lite)
+     - 0
+     - +9.6 (sign-off, vta-lite)
+     - as lite-1
+     - 0 deck markers in five draws
+     - 19,398
 
 The flow's own timing of the routed layout reads setup more harshly at the
 output ports than sign-off does (route-6: -0.7 ps in the flow, +24.7 ps in
@@ -295,4 +313,4 @@ first sign-off runs <routing.rst>`_, `Cells added by the layout
 <recovery.rst>`_, `Output stage beside the east pins <output_stage.rst>`_, `Drive
 strength of the scan flops <drive_strength.rst>`_, `Hold repair cells <hold.rst>`_,
 `Release 1.1 <release_1_1.rst>`_, `Release 1.2 <release_1_2.rst>`_, `Release 1.4.1 <release_1_4_1.rst>`_, `Release 1.2 at 1.066 ns
-<fast_start.rst>`_, `Release 1.3 <release_1_3.rst>`_, `Release 1.4 <release_1_4.rst>`_.
+<fast_start.rst>`_, `Release 1.3 <release_1_3.rst>`_, `Release 1.4 <release_1_4.rst>`_, `Release 1.5 <release_1_5.rst>`_.
