@@ -270,12 +270,40 @@ Layout
 .. image:: lite_layout.png
    :alt: the routed derivative, 226.8 by 151.2 um, with the eight banks in the middle band
 
+The picture is drawn from the final DEF by ``make lite-final-picture``.
+
 Global route left gcell edges over their adjusted capacity by one or two
 tracks (GRT-9010, all with free tracks; the tightest area at 117% of what
 detailed routing can fill, 0.3% of the die above 100%), and detailed routing
 ended with 0 violations. DRC passed in signoff-27's draw and in four more draws with
 ``--only drc --seed`` 2 to 5, each of 74 of the die's 368 windows, with no
-class of marker beyond a stock block's. DRC_DRAWS
+class of marker beyond a stock block's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Draw
+     - Markers judged
+     - Markers of the stock block's classes
+   * - signoff-27's
+     - 0
+     - 27,159
+   * - ``--seed 2``
+     - 0
+     - 27,294
+   * - ``--seed 3``
+     - 0
+     - 28,116
+   * - ``--seed 4``
+     - 0
+     - 26,929
+   * - ``--seed 5``
+     - 0
+     - 28,205
+
+The four seeded draws ran on the development build's layout (lite-1), whose
+final DEF equals the release build's.
 
 Verification
 ------------
