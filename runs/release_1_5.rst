@@ -12,12 +12,76 @@ SIGNOFF_ARGS=--record OWN_THREADS=12``, which rebuilt and signed off release
 (signoff-26), then laid out the derivative and signed it off (signoff-27),
 each with its own checks, compared the rebuilt views of releases 1.2 to
 1.4.1, checked the derivative's pin order, and ran the flow steps of the
-earlier releases that CI no longer runs. RELEASE_BUILD_SUMMARY
+earlier releases that CI no longer runs. It took 135.8 minutes on 15 cores,
+the first hour beside a CI run and four DRC draws, and ended with exit 0:
+all six sign-off runs gave SIGNOFF PASS and every own check, comparison
+and moved flow step passed. The same checkout then ran the derivative's
+hand-off read back and its fault cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - Run
+     - Configuration
+     - Setup (ps)
+     - Hold SS, FF (ps)
+     - Power (mW)
+     - IR drop
+   * - signoff-22
+     - vta (1.1)
+     - +65.9
+     - +14.4, +8.4
+     - 44.39
+     - 0.94%
+   * - signoff-23
+     - vta-eco (1.2)
+     - +65.9
+     - +14.4, +8.2
+     - 44.39
+     - 0.94%
+   * - signoff-24
+     - vta-fast (1.3)
+     - +42.6
+     - +13.6, +7.8
+     - 46.84
+     - 1.01%
+   * - signoff-25
+     - vta-spare (1.4)
+     - +187.9
+     - +9.4, +8.0
+     - 45.16
+     - 0.94%
+   * - signoff-26
+     - vta-metal (1.4.1)
+     - +100.7
+     - +9.4, +8.0
+     - 45.16
+     - 0.94%
+   * - signoff-27
+     - vta-lite (1.5)
+     - +122.9
+     - +12.1, +9.6
+     - 43.98
+     - 0.88%
+
+The views of releases 1.2, 1.3 and 1.4 equal their manifests (``make
+eco-handoff-compare``, ``fast-handoff-compare``, ``spare-handoff-compare``).
+Release 1.4.1 kept no manifest at its release, and its build was lost with
+the machine it ran on, so ``make metal-handoff-compare`` holds its rebuilt
+LEF to release 1.2's manifest (c5dcff50..., equal) and its final DEF to the
+SHA-256 prefix that its record gives::
+
+    e931da427233658e1a8b7807c256c55d318c7f154603eab4588984e28d062cbb  build/metal/flow/vta_final.def
+
+The same prefix check fails on release 1.4's DEF. The manifest of the
+rebuilt release 1.4.1 views is kept as ``metal/release_1_4_1_manifest.txt``
+(written by ``make metal-handoff`` in this build) for later releases.
 
 A development build of the same flow inputs came first (lite-1 in the runs
 table). Its layout passed every check but the record, which needs a row of
-``--record``, and its figures are the release's (the final DEFs are equal,
-SHA-256 a8e2ea88...).
+``--record``, and its figures are the release's: the final DEFs of the two
+builds are equal (SHA-256 a8e2ea88...).
 
 Outline
 -------
@@ -343,7 +407,27 @@ equivalence of the placed netlist with the copies' RTL.
 Hand-off
 --------
 
-HANDOFF
+``make lite-handoff`` wrote the views with their manifest, kept as
+``lite/release_1_5_manifest.txt``, and the spare cell table. The LEF is new
+(961ac8a1...), with the outline of 226.800 by 151.200 um. ``make
+lite-pin-order`` compared it with release 1.4's LEF, rebuilt in the same
+``make signoff``::
+
+    pin order: 4 of 4 edges equal to build/spare/handoff/vta.lef
+
+and ``make lite-pin-order-test`` caught two swapped north pins. ``make
+lite-handoff-check`` read the views with the kit's Liberty in 10 of 10
+sessions with 0 faults::
+
+    sdc func slow: 0 unconstrained endpoints
+    timing func slow: worst setup slack 124.3 ps, worst hold slack 12.1 ps
+    sdc func fast: 0 unconstrained endpoints
+    timing func fast: worst setup slack 343.4 ps, worst hold slack 9.6 ps
+    spare cells: the table's 1144 cells stand in the netlist with their types
+    handoff-check: 10 of 10 sessions read their views, 0 faults
+
+and shift and capture likewise at both corners (0 unconstrained endpoints).
+``make lite-handoff-check-test`` named every fault of its damaged copies.
 
 What failed or went unchecked
 -----------------------------

@@ -62,6 +62,27 @@ vta-fast,setup_slack_ns,0.042647
 vta-fast,synth_cells,29328
 vta-fast,timed_endpoints,56607
 vta-fast,wire_length_um,402489
+vta-lite,bench_current_row0_to_out_cycles,10
+vta-lite,bench_current_row255_to_out_cycles,265
+vta-lite,bench_empty_tile_cycles,263
+vta-lite,bench_init_cycles,259
+vta-lite,bench_prior_to_out_cycles,16
+vta-lite,bench_tile_cycles,1928
+vta-lite,bench_tile_cycles_first,1922
+vta-lite,bench_tile_cycles_max,1928
+vta-lite,cell_area_um2,6686.81
+vta-lite,core_area_um2,33480.3
+vta-lite,die_area_um2,34292.2
+vta-lite,excepted_endpoints,3226
+vta-lite,exceptions,12
+vta-lite,hold_slack_ns,0.009578
+vta-lite,max_delays_ns,11.25
+vta-lite,period_ns,1.25
+vta-lite,power_mw,43.9812
+vta-lite,setup_slack_ns,0.122881
+vta-lite,synth_cells,28363
+vta-lite,timed_endpoints,51108
+vta-lite,wire_length_um,409027
 vta-metal,bench_current_row0_to_out_cycles,10
 vta-metal,bench_current_row255_to_out_cycles,265
 vta-metal,bench_empty_tile_cycles,263
