@@ -429,6 +429,13 @@ sessions with 0 faults::
 and shift and capture likewise at both corners (0 unconstrained endpoints).
 ``make lite-handoff-check-test`` named every fault of its damaged copies.
 
+CI
+--
+
+``.ci/run`` passed 33 of 33 steps in 15.0 minutes in a clean clone of
+fc8f979 with an empty HOME, alone on the machine. An earlier run of the same
+steps at 8709ea7, beside the release build, took 19.0 minutes.
+
 What failed or went unchecked
 -----------------------------
 

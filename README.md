@@ -81,7 +81,9 @@ those, one fault, the queue check's fault cases and its own flow through
 detailed placement with equivalence, the early run, the floorplan and scan
 checks and the spare census. The flow steps of releases 1.3 to 1.4.1 moved
 to `make signoff`, because their sources have not changed since their
-release and the derivative needed the time.
+release and the derivative needed the time. In a clean clone with an empty
+HOME its 33 steps passed in 15.0 minutes on 15 cores (at commit fc8f979;
+the later commits change only documents).
 
 | Target | Does |
 |---|---|
