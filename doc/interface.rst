@@ -193,7 +193,8 @@ to the clock named in the table and active-high unless its name ends in
 The module has one parameter, IFB_DEPTH, the number of entries of the
 in-flight buffer (4 to 7, default 7). It changes only the throughput. The
 derivative vta-lite of release 1.5 is built with IFB_DEPTH = 4 and otherwise
-behaves as release 1.4.1.
+behaves as release 1.4.1. The derivative vta-ecc of release 1.6 has the same
+ports and protects its key words with a code (`Key protection in vta-ecc`_).
 
 scan_en and test_mode are held at 0 for every functional test. The scan
 chains are stitched in the layout, so scan_in and scan_out are connected only
@@ -877,3 +878,259 @@ register or port, with the outcome or the statement that the order is free.
    * - s_cur beats of the next tile offered during the prior phase or the
        drain
      - Held until the drain has ended.
+
+
+Key protection in vta-ecc
+=========================
+
+The derivative vta-ecc of release 1.6 has release 1.4.1's ports, function
+and IFB_DEPTH = 7, and protects every key word with a code that corrects one
+bit error. The feature banks are not protected. This section gives what
+differs. Without errors, every output beat, register value and figure of
+this document is the same as in release 1.4.1, apart from the register map
+additions below and the tile time.
+
+Key word
+--------
+
+A key word has 28 data bits and 6 check bits. Bits [23:0] hold the key
+(x, y, z as on the streams), bits [27:24] the slot state and bits [33:28]
+the check bits c0 to c5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - State
+     - Slot
+   * - 0
+     - Empty
+   * - 1 to 9
+     - Holds a voxel of true age T = state - 1 (0 to 8)
+   * - 15
+     - Lost: written in place of a word that could not be corrected. It
+       holds no voxel, matches no key and is not empty.
+   * - 10 to 14
+     - Never written. Read as lost.
+
+A current voxel has the true age 0 and a prior voxel the incoming age plus
+one (1 to 8). An insert stores the voxel's true age. A match stores the
+smaller of the stored and the incoming true age. The drain sends the age
+field min(T, 7) and drops the slot as expired when T is greater than the
+age limit of the tile.
+
+This gives release 1.4.1's outcome at the ports. Release 1.4.1 stores the age
+field A = min(T, 7) and the expired mark E = T > limit, and a match stores
+min(A, min(I, 7)) and E and (I > limit) for an incoming true age I. Both are
+functions of min(T, I), because min(min(T, 7), min(I, 7)) = min(min(T, I), 7)
+and (T > limit) and (I > limit) is min(T, I) > limit. The limit of a tile does
+not change between its prior phase and its drain. A stored true age of 8
+cannot be replaced by the age field 7, because with limit 7 the age field
+7 can be expired (T = 8) or not (T = 7), which is why the expired mark of
+release 1.4.1 is not redundant there.
+
+Code
+----
+
+The code is a shortened Hamming code over 34 bits. Check bit i is the XOR of
+the data bits selected by mask i. The syndrome bit i is the XOR of the same
+data bits and check bit i.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Check bit
+     - Word bit
+     - Data mask (bits [27:0])
+   * - c0
+     - 28
+     - 0x5F12CB7
+   * - c1
+     - 29
+     - 0x6F2555B
+   * - c2
+     - 30
+     - 0xB749A6D
+   * - c3
+     - 31
+     - 0xBB8E38E
+   * - c4
+     - 32
+     - 0x3DF03F0
+   * - c5
+     - 33
+     - 0x3EFFC00
+
+The column of a word bit is the syndrome that an error in that bit gives.
+Data bits 0 to 19 take the 20 columns of weight 3 in increasing order
+(0x07, 0x0B, 0x0D, 0x0E, 0x13, ..., 0x38), bits 20 to 25 the 6 columns of
+weight 5 (0x1F, 0x2F, 0x37, 0x3B, 0x3D, 0x3E), bits 26 and 27 the columns
+0x03 and 0x0C, and the check bits the unit columns. The 34 columns are
+distinct and non-zero, so every single-bit error is corrected.
+
+Six check bits cannot detect every double error. A double error is missed
+when the sum of its two columns is itself a column, and the word is then
+corrected in a third bit. The 32 columns of odd weight with two of even weight
+miss the fewest pairs that any 34 columns can: 96 of the 561 pairs (the
+64 pairs of an odd and an even column, and 32 pairs of odd columns whose sum
+is one of the two even columns). The other 465 pairs give a syndrome that
+names no bit.
+
+A syndrome of 0 is a good word, a syndrome equal to a column names the bit
+to flip (a corrected word), and any other syndrome is an uncorrectable word.
+The all-zero word is a codeword, so an empty slot is written as 0.
+
+Errors in a probe
+-----------------
+
+The compare uses the word read from the bank, or the queued word of the
+slot, as in release 1.4.1. The syndrome of each word read from a bank is
+checked in the same cycle. A word that a queued word replaces is not checked,
+because the queued word will overwrite it. A window that bank issue cancels
+(behind a second window or a replay) is not checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Words of the window
+     - Outcome
+   * - All good
+     - As release 1.4.1.
+   * - One or more corrected words
+     - The window has no outcome: no claim, no feature operation, no second
+       window and no drop. Each corrected word is queued in its bank's key
+       write queue as a write-back, and each uncorrectable word of the same
+       window as a lost word. The probe issues the same window again, and a
+       younger probe already issued is cancelled and issued after it. The
+       repeated window sees the queued words.
+   * - Uncorrectable words, none corrected
+     - Each is queued as a lost word, and the window's outcome is taken with
+       those slots counted as full slots of another key. A voxel whose match
+       was in such a slot is inserted in another slot, or goes on to its
+       second window, or is dropped as an overflow.
+
+A write-back takes the queue place that bank issue keeps for a claim of the
+window, so the queue rules of release 1.4.1 are unchanged. Every bank has
+such a place, and a window has at most one slot in each bank.
+
+Errors in the drain
+-------------------
+
+The drain reads each row, checks the four words in the next cycle and decides
+the row in the cycle after that. It clears every word that is not all zero,
+so a word with an error, a lost word and every valid word are cleared, and
+each drain leaves the whole table empty. A corrected valid word is sent or
+dropped as expired by its corrected state and key. An uncorrectable word and
+a lost word are dropped without a beat.
+
+The drain does not know whether a dropped uncorrectable or lost word held a
+slot that the tile counted for tlast. If it did, the scan ends one beat short
+of the count, and the drain ends as for any short scan: it sends the empty
+beat with tlast and sets DRAIN_ERR. The last beat of a tile therefore always
+carries tlast, and no beat follows it.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 16 56
+
+   * - Offset
+     - Name
+     - Access
+     - Fields and reset values
+   * - 0x004
+     - STATUS
+     - [20] W1C
+     - [20] ECC_UNCORR_SEEN, sticky, set by every uncorrectable word (reset 0).
+       The other fields are release 1.4.1's.
+   * - 0x090
+     - CNT_CORRECTED
+     - rw, a write clears
+     - Key words corrected, saturates (reset 0)
+   * - 0x094
+     - CNT_UNCORRECTABLE
+     - rw, a write clears
+     - Key words found uncorrectable, saturates (reset 0)
+   * - 0x098
+     - ECC_INJECT
+     - rw
+     - [5:0] POS_A, [6] EN_A, [13:8] POS_B, [14] EN_B, [17:16] BANK
+       (reset 0)
+
+Offsets 0x09C and above end with pslverr, as do the unmapped offsets of
+release 1.4.1. Both counters count one for each key word, so one cycle can add
+up to four. An addition that would pass 0xFFFFFFFF leaves 0xFFFFFFFF.
+
+A word is counted when the probe or drain that checks it acts on it: a
+corrected word in the window that queues its write-back, an uncorrectable
+word in the window that queues its lost word, and either kind in the drain
+when its row is decided. Because the fixed word is queued at once and the
+drain clears every faulty word, each error is counted once, unless the same
+word is hit again.
+
+Error injection
+---------------
+
+ECC_INJECT flips up to two bits in the next key word written to one bank, so
+that software can test the code in the field. A write with EN_A or EN_B set
+arms it. The next write to bank BANK, whichever kind it is (a claim, a
+write-back, a lost word, a drain clear or the init sweep), stores the word
+with bit POS_A flipped if EN_A is set and bit POS_B flipped if EN_B is set.
+Positions 34 to 63 flip nothing. The enables read 0 from the cycle after
+that write. A write with both enables 0 disarms it. A key read does not use
+the injection.
+
+A field test writes ECC_INJECT with one enabled position before a tile, runs
+the tile and checks that CNT_CORRECTED has grown by one and that the output
+is unchanged. With two enabled positions whose columns sum to no column, the
+tile counts one uncorrectable word, sets ECC_UNCORR_SEEN, and loses the slot
+whose word was written, so the tile can end with DRAIN_ERR.
+
+Error cost
+----------
+
+A corrected word in a probe adds 2 issue cycles to the tile (the cancelled
+window and the cancelled younger probe) and at most one key write cycle, and
+adds 2 cycles to the latency of its voxel. An uncorrectable word in a probe
+adds at most one key write cycle. An error in the drain adds at most one
+clear cycle, for a row that has no other word to clear. The drain's decision
+stage adds 1 cycle to every tile. Without errors the latencies are those of
+release 1.4.1 (8 and 3 cycles, and one cycle for the merge).
+
+Requests that meet in vta-ecc
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Write to ECC_INJECT and a key write to its bank in one cycle
+     - The key write uses the register as it was before the write, so it is
+       flipped only by an injection that was already armed. The written
+       value applies to the next write to its bank.
+   * - Write to ECC_INJECT while an injection is armed
+     - The new value replaces it.
+   * - Core reset while an injection is armed
+     - Disarmed. The init sweep after the reset writes good words.
+   * - Write to ECC_INJECT during the init sweep
+     - The sweep's next write to that bank is flipped, which leaves an error
+       in an empty word. The first probe window or drain that reads it
+       corrects or counts it.
+   * - A corrected and an uncorrectable word in one window
+     - As for a corrected word. Both are counted and queued.
+   * - Two probes that read one faulty word before its write-back is written
+     - The second sees the queued word and does not count it again.
+   * - An error in a word that a queued word replaces
+     - Not checked and not counted. The queued word overwrites it.
+   * - Counter clear and a counted error in one cycle
+     - The clear wins, as for the other counters.
+   * - W1C of ECC_UNCORR_SEEN and an uncorrectable word in one cycle
+     - The set wins.
+   * - A double error whose columns sum to a column
+     - Not detected. The word is corrected in a third bit and used.

@@ -2855,3 +2855,262 @@ issue stage held three cycles after each prior probe, which breaks the
 budget at 2,752 cycles. One cycle per prior voxel cannot break it, since it
 adds at most 384 cycles to 1,928. ``make regress REGRESS_CONFIG=lite`` runs
 every bench run over many seeds at 1.25 ns.
+
+
+Release 1.6 derivative vta-ecc
+==============================
+
+Release 1.6 is a derivative of the 800 MHz grade for SoCs whose safety case
+asks for protected table memories. It is signed off as ``vta-ecc``
+(``signoff/vta_ecc.toml``) under ``signoff/vta_ecc.limits.toml``, which
+equals the 800 MHz limits except for a cell setting of 64,000, the IR-drop
+figure of 1.6 mW for each fakeram7_256x34 key bank and a die area between
+35,400 and 36,300 um\ :sup:`2`. Its function at the ports is release 1.4.1's
+with IFB_DEPTH = 7, plus a single-error-correcting code on every key word and
+the registers that go with it (*VTA ports and registers*, section *Key
+protection in vta-ecc*). It is a new base with spare cells in an outline of
+its own. The released configurations keep building as they are.
+
+Sources and settings
+--------------------
+
+``make ecc-sources`` writes the copies under ``build/ecc/src`` from release
+1.4.1's patches and ``ecc/key_code_rtl.patch``, which adds the encoder, the
+decoder and the saturating error counter as modules of their own
+(``vta_key_encode``, ``vta_key_decode``, ``vta_error_counter``) and changes
+the key wrapper, the transform's age output, bank issue, the compare, the
+drain, the registers and the top. ``ecc/bench_tb.patch`` adds the
+derivative's bench runs. ``rtl/`` and ``tb/`` stay as they are, so every
+earlier release rebuilds to its manifest.
+
+The key banks are fakeram7_256x34 of the kit, 8.93 by 42.0 um, 0.57 um wider
+than fakeram7_256x32, with the same pin sides and two more data bits. The
+feature banks stay unprotected, because the kit has no 256-row macro with
+spare bits beside 256 data bits, and a feature bit error changes one channel
+of one voxel while a key bit error moves a voxel into another slot or splits
+it in two.
+
+Key word and code
+-----------------
+
+Release 1.4.1's key word holds 29 data bits: the 24-bit key, the valid bit,
+the 3-bit age field and the expired mark. The mark cannot be derived from
+the age field, because the field saturates at 7 and with an age limit of 7 an
+incoming age of 6 stores 7 unexpired while an incoming age of 7 stores 7
+expired. A code that corrects every single error over 29 data bits needs 35
+bits, and the kit's next wider 256-row macro has 64. The derivative stores
+valid, age and mark as one 4-bit state instead, 0 for an empty slot and
+1 + T for a true age T of 0 to 8, so the word has 28 data bits. Six check
+bits cover 28 data bits, because 2\ :sup:`6` - 1 = 63 syndromes name 34 bits
+with 29 to spare.
+
+The interface document gives the argument that the state gives release
+1.4.1's outcome at the ports. The transform already computes the incoming
+age plus one. It sends the low three bits of that true age on its age line
+and its top bit on its expired line, so the in-flight buffer and bank issue
+carry four bits as before, and the compare takes the expired mark from the
+state and the tile's age limit.
+
+The code is a shortened Hamming code with the columns chosen for the fewest
+missed double errors. A double error is missed when the sum of its two
+columns is a column. For a set S of 34 of the 63 non-zero syndromes, counting
+lines (three syndromes that sum to zero) by how many of their points lie in
+S and in its complement T gives l(S) + l(T) = 158, where l counts the lines
+inside a set. Twenty-nine points hold at most 126 lines, the number in a
+31-point hyperplane less the 29 lines through two of its points, so S holds
+at least 32 lines, and each line holds three missed pairs. The 32 columns of
+odd weight with two of even weight reach this bound: 96 of the 561 pairs
+are miscorrected and 465 are detected. The unit columns of odd weight serve
+as the check bits. Data bits 0 to 19 take the 20 columns of weight 3,
+bits 20 to 25 the six of weight 5, and bits 26 and 27 the even columns 0x03
+and 0x0C. The check matrix is the mask table of the interface document.
+
+Because every odd syndrome names a bit, the decoder's correctable flag is the
+parity of the word over the odd columns, or a syndrome of 0x03 or 0x0C. The
+parity tree runs beside the syndrome trees, so the flag needs one OR after
+the 6-bit compares. ``make ecc-code-check`` checks the encoder and decoder of
+the copies over every single and double error and holds the count to 96.
+
+Compare and replay
+------------------
+
+The compare keeps release 1.4.1's timing: the raw words of the window and the
+queued words that replace them are compared in the cycle after the read, and
+the syndrome of each word is checked beside the key compare. No register is
+added after the read, because three rules of the base rest on the compare
+running in that cycle: a written word stays visible to the compare through
+its queued copy, the queue room counts one claim in flight, and a second
+window cancels one younger probe.
+
+A corrected word cancels the window's outcome. The compare queues the
+corrected word as a write-back in its bank, and bank issue repeats the window
+the next time the queues have room, through the register that already holds a
+second window, so the probe issued behind it is cancelled and replayed as
+behind a second window. The repeated window reads the same bad word from the
+bank, but the queued word replaces it and its syndrome is ignored. Without the
+write-back the repeat would read the bad word again and never end. A held
+corrected word would instead be stale when a write cycle wrote a queued claim
+to the same slot between the cancel and the repeat.
+
+The room rule needs no change. Bank issue sends a probe only while every bank
+has room for one claim beyond the claim in flight, and a window holds one slot
+of each bank, so every bank has a place for one word of the window: the claim,
+or in a cancelled window the write-back, or for an uncorrectable word the
+lost word. A window with an uncorrectable word and a claim writes them to
+different banks, because the claim takes a match or an empty slot.
+
+The timing estimate starts from release 1.4's routed layout at the layout
+period of 1,140 ps, with sign-off's slow-corner parasitics, OCV and aging.
+The key read paths end at bank issue's queue registers (226.8 ps of slack),
+the feature operation queue (196.2 ps), tile control's live count
+(199.9 ps) and the overflow counter (191.5 ps). On the worst of them the
+macro's output is at 628 ps and the key compare's take is at 913 ps,
+285 ps later, after nine gates of 9 to 47 ps. The syndrome of 16 or 17 bits
+is five XOR2 levels, about 36 ps each in those paths, then a 6-bit compare
+and an OR of three, about 260 ps in all, so the correctable flag arrives at
+about 890 ps and the window's cancel, after a 4-input OR, at about 940 ps.
+It meets the take in the claim gate that already follows it, so the paths
+lose about 25 to 50 ps, and the worst key read class is estimated at 140 to
+165 ps at 1,140 ps. The write-back word adds a 2-input select to the queue
+word's data input, which has more than 400 ps.
+
+Drain scan
+----------
+
+Release 1.4.1 decides a row's clears from the valid bits in the cycle after
+the read, on the path from the banks to their own clock gate enables (203.8 ps
+of slack at 1,140 ps in release 1.4's layout, key bank to key bank). A
+corrected valid bit would add about eight levels, about 300 ps, so the
+derivative adds a check stage. In the cycle after a read, the decoders of the
+four words give the corrected data, the correctable and uncorrectable flags,
+and each word is tested for being all zero. These are registered with the row.
+In the next cycle the row is decided from registers only: every word that is
+not all zero is cleared, every correctable valid word goes to the row buffers
+with its corrected state and key, and the expired test takes the state and the
+age limit.
+
+The bank to drain path then ends at the check registers, about 300 ps after
+the macro's output, which leaves about 450 ps. The decision path starts at a
+register and has three levels to the clock gate enables.
+
+The key port is used by a read or a clear in each cycle. A row is read when
+the check stage clears nothing and the row buffers keep a place for it and for
+the row already read, so a row in the check stage holds a place, and the
+row buffers stay three deep. A dense row still takes two port cycles (read
+and clear) and a row of empty words one. The stage adds one cycle before the
+first decision, and the earlier stop when the buffers fill can add a few more
+in the drain's dense stretches. The estimate is under 20 cycles per tile.
+
+Throughput and latencies
+------------------------
+
+The residences of current and prior voxels are unchanged, and so are the
+current and prior phase terms of `Throughput`_, because no stage is added in
+the probe path and no error occurs in the standard tile. At depth 7 the tile
+estimate of 1,733 cycles and the cycle model's 1,731 (1,634 in release 1.4.1's
+workload run) therefore grow only by the drain's check stage, under 20
+cycles, to at most about 1,753, against the limit of 2,000. The latencies stay
+8 cycles from acceptance to the merge write and 3 cycles from a drained
+slot's feature read to m_out, since the check stage lies before the feature
+read, and the merge cycle is unchanged.
+
+Each error costs cycles as the interface document states. A corrected word in
+a probe cancels one window and one younger probe, so it adds 2 issue cycles
+and at most one key write cycle to the tile and 2 cycles to its voxel. An
+uncorrectable word adds at most one key write cycle. An error in the drain adds
+at most one clear cycle. The derivative's bench measures a tile with injected
+errors beside the error-free one.
+
+Size by unit
+------------
+
+The code adds four decoders (four 16- and 17-input XOR trees for the syndrome,
+a 32-input parity tree, 34 6-bit compares and 28 XOR gates each, about 200
+cells), four encoders (six 15- or 16-input XOR trees each, about 80 cells),
+the write-back select in the compare, the check stage of the drain
+(4 x 31 + 9 flops), two 32-bit saturating counters, a sticky bit, the
+18-bit injection register and its mask decode, which is about 1,500 cells.
+``make ecc-synth-units`` gives the count by unit beside release 1.4.1's
+(`Verification of the vta-ecc derivative`_).
+
+Outline
+-------
+
+The outline is sized by the method of release 1.5 (`Outline`_ in *Release 1.5
+derivative vta-lite*): the floorplan step's cell area of the derivative's
+netlist with every flop at its scan flop's area, the macros, a 52% start, an
+exact 3:2 die of 7.5 n + 20 sites by an even n rows, and spare cells not
+counted, because they go after global placement into the whitespace that the
+start leaves. The macros grow by 4 x 0.57 x 42.0 = 96 um\ :sup:`2` to
+12,672.3 um\ :sup:`2`. Release 1.4.1's copies hold about 5,210 um\ :sup:`2` of
+cells with scan flops, and the code adds about 100 to 500 um\ :sup:`2`, which
+gives 562 to 568 rows and a die of 35,528 to 36,280 um\ :sup:`2`, inside the
+band of 35,400 to 36,300 um\ :sup:`2`. The derivative's netlist sets n.
+
+Floorplan and pins
+------------------
+
+The key block is release 1.4's with the wider banks: banks 0 and 2 (MY, pins
+east) and 1 and 3 (R0, pins west) in two stacked facing pairs around the key
+channel, 8.93 + 10 + 8.93 um, 1.14 um wider. The macro row is otherwise
+release 1.4's, placed from the east edge, so the key block's growth and the
+larger outline both go to the west column. The band stays in the middle of
+the core on the 2.16 um grid. The regions are those of `Regions`_.
+
+The derivative gets its own pin table, made as release 1.5's was
+(``make ecc-pin-table``): the stream pins spread again in their order on the
+west and east edges, and the north pins in release 1.4's order with x scaled
+to the new width and snapped to their tracks. The pin order of the hand-off
+LEF is compared with release 1.4's on every edge.
+
+Power and clocks
+----------------
+
+The power grid is release 1.4's by pitch. The IR-drop figure counts each
+key bank at 1.6 mW, 0.1 mW more, so the fixed macro figures grow from 26.0 to
+26.4 mW. Release 1.4 dropped 0.91% on VDD and 0.94% on VSS at 45.16 mW over a
+smaller die, so with about 1 mW more in all the estimate is about 1.0% per
+rail against the limit of 3%.
+
+The 16 scan chains are balanced again by the stitching after global
+placement. The code adds about 210 flops in clk_core (the check stage, two
+counters, the sticky bit and the injection register), so chains 0 to 14 grow
+from about 570 to about 585 flops each, and chain 15 keeps its 74 on pclk.
+
+The clock tree is built as in release 1.4, with the skew bound of 25 ps and
+the transition target of 40 ps. The check stage's registers sit beside the
+drain in the south strip, under an ICG of their own, and the die is about
+1% wider, so the insertion delay and the skew budget stay as before.
+
+Spare plan
+----------
+
+The derivative keeps release 1.4's spare plan (``spare/plan.txt``): 88
+groups of 13 cells, each control register within 17 um of a group's centre
+and each cell within 2 um of it. ``make spare-figures`` gives the bound from
+the wire per micron and the cells, not from the outline, so it holds. At
+about 45,000 standard cells the 1,144 spare cells are about 2.5%.
+
+Layout period
+-------------
+
+Synthesis and layout close at 1,140 ps, 110 ps inside the 1,250 ps period,
+which is release 1.4's margin for the gate and wire that a metal-only change
+adds. Sign-off times the layout at 1,250 ps, and the configuration holds setup
+to at least 110 ps as its own goal.
+
+Verification of the vta-ecc derivative
+--------------------------------------
+
+``make ecc-bench`` runs the testbench with its unit checks on the copies at
+1.25 ns. ``ecc/bench_tb.patch`` adds runs for single-bit errors in every bank
+during the workload, errors in a slot that a queued claim replaces and in a
+slot that a second probe of the same key reads, uncorrectable words in a
+window, each valid bit flipped before the drain, an error in an empty word,
+the injection register alone, against a key write to its bank and cut by a
+core reset, and the age cases of the state. The bench flips bits in the
+macro models for the first kinds and uses the register for the rest, and the
+sign-off bench, which cannot reach into the macro models, exercises the code
+through the register. The table models take the new word and an error event
+on a read word (``make model``). The derivative's faults are changes of its
+RTL patch, each of which must fail the bench.
