@@ -1129,3 +1129,160 @@ each prior probe the workload run measures 1,985 cycles, and two cycles
 give 2,368, both within 2,400, so the bench rightly passes them. The fault
 patch therefore holds the issue stage three cycles after each prior probe,
 the least that breaks the budget (2,752 cycles).
+
+Release 1.6 derivative
+----------------------
+
+The findings E1 to E6 on the derivative's first plan came before its
+section of the plan was written, which carries their fixes. The section
+*Release 1.6 derivative vta-ecc* of the plan and the section *Key protection
+in vta-ecc* of the interface were then reviewed against the requirements,
+the block's plan, release 1.4.1's RTL of bank issue, compare, drain, tile
+control and registers, and the kit's 256x34 macro views, by one reviewer who
+had no part in them, before the RTL patch was written. The reviewer compared
+the state rule with release 1.4.1's age field and expired mark over 5,336
+sequences of one to three voxels at every limit, enumerated the code's
+pairs, searched 34-column sets for fewer missed pairs, modelled the drain's
+scan with and without the check stage, and worked the queue room, the replay
+register, the registers and the budgets by hand. Eight faults were found (K1
+to K8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - E1
+     - The key word holds 29 data bits, because the expired mark cannot be
+       derived from an age field that saturates at 7, and no code that
+       corrects single errors over 29 bits fits 34.
+     - serious
+     - Valid, age and mark become one 4-bit state, 0 empty and 1 + T for a
+       true age T of 0 to 8. The word has 28 data bits and 6 check bits.
+     - table models; the bench's age runs; ``make ecc-code-check``
+     - open
+   * - E2
+     - A register after the key read lets a probe compare against a word
+       that a write cycle has already taken from the queue, so a key is
+       inserted twice, and it breaks the queue room count and the one
+       cancelled probe behind a second window.
+     - serious
+     - No stage after the key read. The raw word is compared and its
+       syndrome checked beside it.
+     - pipeline model; the collisions run
+     - open
+   * - E3
+     - A replay with a held corrected word is stale after a write cycle,
+       and without a write-back the replay rereads the bad word for ever.
+     - serious
+     - The syndrome under a queued word is ignored, and the corrected word
+       is queued as a write-back in the place kept for the claim.
+     - pipeline model with an error event; bench runs with an error under a
+       queued claim, under a second probe of one key, and an uncorrectable
+       word in a window
+     - open
+   * - E4
+     - The drain decides its clears from the valid bits in the cycle after
+       the read, with no time for a corrected bit.
+     - serious
+     - The drain decides a row in a check stage of its own.
+     - placed timing of the path; workload figure; bench runs with each
+       valid state flipped
+     - open
+   * - E5
+     - An error in an empty word is never repaired, so it is counted and
+       replayed at every read, and a second error makes it a double error.
+     - serious
+     - The drain clears every word that is not all zero.
+     - bench run with an error in an empty word, checked after the drain
+     - open
+   * - E6
+     - A 34-bit mask does not fit the bridge's 24 bits, and "the next key
+       word written" is not defined when four banks are written at once.
+     - minor
+     - The injection names up to two positions and a bank.
+     - the bench's injection runs
+     - open
+   * - K1
+     - The repeat went through the second-window register, which drives
+       the second window. A corrected word at slot 520 in the first window
+       of key K, held at 521, sends the repeat to slots 524 to 527, where K
+       is inserted again, so the drain sends two beats for one cell.
+     - serious
+     - The register holds the number of the window to repeat.
+     - bench run with a corrected word in a first window whose match is in
+       the same window
+     - open
+   * - K2
+     - The base's assertion that a second window never meets a pending
+       replay fires when a repeated first window asks for its second window
+       while a replay waits for queue room, which is legal.
+     - minor
+     - The assertion keeps only that the second or repeated window is
+       pending in the next cycle.
+     - every bench run with the assertion
+     - open
+   * - K3
+     - An uncorrectable word counted as a full slot must enter the match and
+       empty picks, which moves the take about 100 ps later and leaves 65
+       to 95 ps, not 140 to 165, on the worst key read path at 1,140 ps.
+     - minor
+     - An uncorrectable word also cancels the window, is queued as a lost
+       word and is seen by the repeat through the queued word, so every flag
+       ends in one cancel.
+     - placed timing of the key read paths
+     - open
+   * - K4
+     - The check stage costs 2 to 23 cycles on hash-placed tiles and 86 on a
+       tile of rows holding 4, 1 and 1 slots in turn, not the 1 cycle stated.
+     - minor
+     - The documents give the measured cost. A fourth row buffer would cost
+       125 flops, which the outline's area does not leave.
+     - workload figure
+     - open
+   * - K5
+     - ECC_INJECT with equal positions, or a position of 34 or more, had no
+       stated outcome, and the field test then predicted an uncorrectable
+       word for a word with one flip or none.
+     - minor
+     - A position named twice is flipped once, positions from 34 flip
+       nothing, and the field test names two different positions below 34.
+     - bench injection run with equal positions
+     - open
+   * - K6
+     - A flipped queued word that a claim updates in the cycle of its write
+       is written again without the flip, so the field test's count stays 0.
+     - minor
+     - The interface states the outcome, and that the test runs again.
+     - the interface's table of requests that meet
+     - open
+   * - K7
+     - A miscorrected double error can make an uncounted expired slot valid,
+       so tlast comes early and beats follow it.
+     - minor
+     - Once the count is reached the drain drops every further valid slot
+       and raises the drain error event.
+     - the drain's assertion run with a forced count (not run yet)
+     - open
+   * - K8
+     - Each decoder needs six syndrome trees, so the code is about 2,200
+       cells, not 1,500, and with release 1.4's repair ratio the layout
+       places 47,150 to 48,650 standard cells against 48,000.
+     - minor
+     - The plan gives the count and the risk, and the layout's repair is
+       watched against the limit.
+     - ``make ecc-synth-units``; the final cell count
+     - open
+
+The other parts were worked through and found sound: the state rule against
+release 1.4.1 in every case, the code's columns, its 96 miscorrected pairs
+and its correctable flag, the queue room for claims, write-backs and lost
+words, the absence of deadlock even with a stuck bit, the drain's clears,
+drops and tlast for lost words, the register decode and the 24-bit write
+path, saturation with four errors in a cycle, the outline of 562 to 568 rows,
+the IR estimate, the scan chains and the spare share.

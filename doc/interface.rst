@@ -998,22 +998,19 @@ because the queued word will overwrite it. A window that bank issue cancels
      - Outcome
    * - All good
      - As release 1.4.1.
-   * - One or more corrected words
+   * - One or more words with a non-zero syndrome
      - The window has no outcome: no claim, no feature operation, no second
        window and no drop. Each corrected word is queued in its bank's key
-       write queue as a write-back, and each uncorrectable word of the same
-       window as a lost word. The probe issues the same window again, and a
-       younger probe already issued is cancelled and issued after it. The
-       repeated window sees the queued words.
-   * - Uncorrectable words, none corrected
-     - Each is queued as a lost word, and the window's outcome is taken with
-       those slots counted as full slots of another key. A voxel whose match
-       was in such a slot is inserted in another slot, or goes on to its
-       second window, or is dropped as an overflow.
+       write queue as a write-back, and each uncorrectable word as a lost
+       word. The probe issues the same window again (first or second), and a
+       younger probe already issued is cancelled and issued after it.
 
-A write-back takes the queue place that bank issue keeps for a claim of the
-window, so the queue rules of release 1.4.1 are unchanged. Every bank has
-such a place, and a window has at most one slot in each bank.
+The repeated window sees the queued words in place of the faulty ones. A
+lost slot is then a full slot of another key, so a voxel whose match was in
+it is inserted in another slot, goes on to its second window, or is dropped
+as an overflow. A write-back takes the queue place that bank issue keeps for
+a claim of the window, so the queue rules of release 1.4.1 are unchanged.
+Every bank has such a place, and a window has at most one slot in each bank.
 
 Errors in the drain
 -------------------
@@ -1028,8 +1025,10 @@ a lost word are dropped without a beat.
 The drain does not know whether a dropped uncorrectable or lost word held a
 slot that the tile counted for tlast. If it did, the scan ends one beat short
 of the count, and the drain ends as for any short scan: it sends the empty
-beat with tlast and sets DRAIN_ERR. The last beat of a tile therefore always
-carries tlast, and no beat follows it.
+beat with tlast and sets DRAIN_ERR. A miscorrected double error can instead
+make a slot valid that the count left out. Once the count has been reached,
+every further valid slot is dropped without a beat and sets DRAIN_ERR. The
+last beat of a tile therefore always carries tlast, and no beat follows it.
 
 Registers
 ---------
@@ -1080,26 +1079,33 @@ that software can test the code in the field. A write with EN_A or EN_B set
 arms it. The next write to bank BANK, whichever kind it is (a claim, a
 write-back, a lost word, a drain clear or the init sweep), stores the word
 with bit POS_A flipped if EN_A is set and bit POS_B flipped if EN_B is set.
-Positions 34 to 63 flip nothing. The enables read 0 from the cycle after
-that write. A write with both enables 0 disarms it. A key read does not use
-the injection.
+Positions 34 to 63 flip nothing, and a position named by both fields is
+flipped once. The enables read 0 from the cycle after that write. A write
+with both enables 0 disarms it. A key read does not use the injection.
 
-A field test writes ECC_INJECT with one enabled position before a tile, runs
-the tile and checks that CNT_CORRECTED has grown by one and that the output
-is unchanged. With two enabled positions whose columns sum to no column, the
-tile counts one uncorrectable word, sets ECC_UNCORR_SEEN, and loses the slot
-whose word was written, so the tile can end with DRAIN_ERR.
+A field test writes ECC_INJECT with one enabled position below 34 before a
+tile, runs the tile and checks that CNT_CORRECTED has grown by one and that
+the output is unchanged. With two different enabled positions below 34 whose
+columns sum to no column, the tile counts one uncorrectable word, sets
+ECC_UNCORR_SEEN, and loses the slot whose word was written, so the tile can
+end with DRAIN_ERR. The flipped word can be overwritten before it is read,
+when it is a queued word that a claim updates in the cycle in which it is
+written. The count then stays as it was, so a test that finds no count runs
+again.
 
 Error cost
 ----------
 
-A corrected word in a probe adds 2 issue cycles to the tile (the cancelled
-window and the cancelled younger probe) and at most one key write cycle, and
-adds 2 cycles to the latency of its voxel. An uncorrectable word in a probe
-adds at most one key write cycle. An error in the drain adds at most one
-clear cycle, for a row that has no other word to clear. The drain's decision
-stage adds 1 cycle to every tile. Without errors the latencies are those of
-release 1.4.1 (8 and 3 cycles, and one cycle for the merge).
+A faulty word in a probe, corrected or not, adds 2 issue cycles to the tile
+(the cancelled window and the cancelled younger probe) and at most one key
+write cycle, and adds 2 cycles to the latency of its voxel. An error in the
+drain adds at most one clear cycle, for a row that has no other word to
+clear. The drain's check stage adds 1 cycle before the first decision, and
+because a row in the check stage holds a row buffer place, the scan runs one
+row less ahead. Without errors this adds about 1 to 25 cycles to tiles like
+the standard one and up to about 90 to a tile of alternating dense and
+sparse rows. Without errors the latencies are those of release 1.4.1 (8 and
+3 cycles, and one cycle for the merge).
 
 Requests that meet in vta-ecc
 -----------------------------
@@ -1123,7 +1129,12 @@ Requests that meet in vta-ecc
        in an empty word. The first probe window or drain that reads it
        corrects or counts it.
    * - A corrected and an uncorrectable word in one window
-     - As for a corrected word. Both are counted and queued.
+     - Both are counted and queued, and the window is repeated once.
+   * - ECC_INJECT with EN_A and EN_B set and POS_A = POS_B
+     - The bit is flipped once.
+   * - A flipped queued word updated by a claim in the cycle of its write
+     - The updated word is written again without the flip, so no error is
+       seen or counted.
    * - Two probes that read one faulty word before its write-back is written
      - The second sees the queued word and does not count it again.
    * - An error in a word that a queued word replaces

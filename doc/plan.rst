@@ -2942,15 +2942,25 @@ running in that cycle: a written word stays visible to the compare through
 its queued copy, the queue room counts one claim in flight, and a second
 window cancels one younger probe.
 
-A corrected word cancels the window's outcome. The compare queues the
-corrected word as a write-back in its bank, and bank issue repeats the window
-the next time the queues have room, through the register that already holds a
-second window, so the probe issued behind it is cancelled and replayed as
+A word with a non-zero syndrome cancels the window's outcome, whether it can
+be corrected or not. The compare queues the corrected word as a write-back in
+its bank, or a lost word (state 15) for a word that cannot be corrected, and
+bank issue repeats the window the next time the queues have room, through the
+register that already holds a second window. That register gains the number
+of the window to repeat, because a repeat of a first window must read the
+first window again. The probe issued behind it is cancelled and replayed as
 behind a second window. The repeated window reads the same bad word from the
 bank, but the queued word replaces it and its syndrome is ignored. Without the
 write-back the repeat would read the bad word again and never end. A held
 corrected word would instead be stale when a write cycle wrote a queued claim
 to the same slot between the cancel and the repeat.
+
+Because an uncorrectable word also cancels, the picks (match, first empty,
+second window) use the raw words as in release 1.4.1, and every flag ends in
+the one cancel. The base asserts that a second window never meets a pending
+replay. A repeat can now ask for its second window while a replay waits for
+queue room, which is legal, so the assertion keeps only that the second or
+repeated window is pending in the next cycle.
 
 The room rule needs no change. Bank issue sends a probe only while every bank
 has room for one claim beyond the claim in flight, and a window holds one slot
@@ -2966,13 +2976,14 @@ the feature operation queue (196.2 ps), tile control's live count
 (199.9 ps) and the overflow counter (191.5 ps). On the worst of them the
 macro's output is at 628 ps and the key compare's take is at 913 ps,
 285 ps later, after nine gates of 9 to 47 ps. The syndrome of 16 or 17 bits
-is five XOR2 levels, about 36 ps each in those paths, then a 6-bit compare
-and an OR of three, about 260 ps in all, so the correctable flag arrives at
-about 890 ps and the window's cancel, after a 4-input OR, at about 940 ps.
-It meets the take in the claim gate that already follows it, so the paths
-lose about 25 to 50 ps, and the worst key read class is estimated at 140 to
-165 ps at 1,140 ps. The write-back word adds a 2-input select to the queue
-word's data input, which has more than 400 ps.
+is five XOR2 levels, about 36 ps each in those paths, then the OR of its six
+bits, about 240 ps in all, so the error flag arrives at about 870 ps and the
+window's cancel, after the mask by the queued-word hits and a 4-input OR, at
+about 920 to 940 ps. It meets the take in the claim gate that already follows
+it, so the paths lose about 25 to 50 ps, and the worst key read class is
+estimated at 140 to 165 ps at 1,140 ps. The corrected word needs the 6-bit
+compares and an XOR more, about 330 ps, and adds a 2-input select to the
+queue word's data input, which has more than 400 ps.
 
 Drain scan
 ----------
@@ -2998,8 +3009,18 @@ the check stage clears nothing and the row buffers keep a place for it and for
 the row already read, so a row in the check stage holds a place, and the
 row buffers stay three deep. A dense row still takes two port cycles (read
 and clear) and a row of empty words one. The stage adds one cycle before the
-first decision, and the earlier stop when the buffers fill can add a few more
-in the drain's dense stretches. The estimate is under 20 cycles per tile.
+first decision, and because the scan runs one row less ahead, it stalls
+earlier where rows that need two scan cycles but little output follow dense
+ones. A drain model gives 2 to 23 added cycles on tiles of 576 slots placed
+by the hash and up to 86 on a tile of rows holding 4, 1 and 1 slots in turn.
+A fourth row buffer would remove this at 125 flops, which the outline's area
+does not leave, and the tile keeps more than 300 cycles to its limit without
+it.
+
+A miscorrected double error can make a slot valid that the live count left
+out, so the count would be reached early and beats would follow tlast. Once
+the count is reached, the drain drops every further valid slot and raises
+the drain error event, which keeps tlast on the last beat.
 
 Throughput and latencies
 ------------------------
@@ -3008,30 +3029,37 @@ The residences of current and prior voxels are unchanged, and so are the
 current and prior phase terms of `Throughput`_, because no stage is added in
 the probe path and no error occurs in the standard tile. At depth 7 the tile
 estimate of 1,733 cycles and the cycle model's 1,731 (1,634 in release 1.4.1's
-workload run) therefore grow only by the drain's check stage, under 20
-cycles, to at most about 1,753, against the limit of 2,000. The latencies stay
+workload run) therefore grow only by the drain's check stage, 2 to 23
+cycles on such tiles, to at most about 1,760, against the limit of 2,000. The latencies stay
 8 cycles from acceptance to the merge write and 3 cycles from a drained
 slot's feature read to m_out, since the check stage lies before the feature
 read, and the merge cycle is unchanged.
 
-Each error costs cycles as the interface document states. A corrected word in
+Each error costs cycles as the interface document states. A faulty word in
 a probe cancels one window and one younger probe, so it adds 2 issue cycles
 and at most one key write cycle to the tile and 2 cycles to its voxel. An
-uncorrectable word adds at most one key write cycle. An error in the drain adds
-at most one clear cycle. The derivative's bench measures a tile with injected
+error in the drain adds at most one clear cycle. The derivative's bench measures a tile with injected
 errors beside the error-free one.
 
 Size by unit
 ------------
 
-The code adds four decoders (four 16- and 17-input XOR trees for the syndrome,
-a 32-input parity tree, 34 6-bit compares and 28 XOR gates each, about 200
-cells), four encoders (six 15- or 16-input XOR trees each, about 80 cells),
-the write-back select in the compare, the check stage of the drain
-(4 x 31 + 9 flops), two 32-bit saturating counters, a sticky bit, the
-18-bit injection register and its mask decode, which is about 1,500 cells.
-``make ecc-synth-units`` gives the count by unit beside release 1.4.1's
-(`Verification of the vta-ecc derivative`_).
+The code adds four decoders (six syndrome trees of 16 and 17 inputs, about
+94 XOR2, a 31-gate parity tree, 34 6-bit compares and 28 XOR gates each,
+about 240 cells), four encoders (six 15- or 16-input XOR trees, about 88
+XOR2 each), the write-back select in the compare (112 AO22), the check stage
+of the drain (4 x 31 + 9 flops and its decision logic), two 32-bit saturating
+counters with an add of 0 to 4, a sticky bit, the 18-bit injection register
+and its mask decode. That is about 2,100 to 2,300 cells and about
+300 um\ :sup:`2`. ``make ecc-synth-units`` gives the count by unit beside
+release 1.4.1's (`Verification of the vta-ecc derivative`_).
+
+Release 1.4 placed 43,924 standard cells from 29,958 synthesized, 1.47 times
+as many, most of the difference in setup repair at 1,140 ps. With 2,200 more
+synthesized cells the same ratio gives about 47,150 placed cells, and
+release 1.4's other layout at 1,140 ps, which placed 45,426, gives about
+48,650. The limit of 48,000 standard cells without tap, fill, decap and spare
+cells is therefore at risk, and the layout's repair is watched against it.
 
 Outline
 -------
