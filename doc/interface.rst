@@ -1020,7 +1020,8 @@ the row in the cycle after that. It clears every word that is not all zero,
 so a word with an error, a lost word and every valid word are cleared, and
 each drain leaves the whole table empty. A corrected valid word is sent or
 dropped as expired by its corrected state and key. An uncorrectable word and
-a lost word are dropped without a beat.
+a lost word are dropped without a beat, and count neither in CNT_EXPIRED nor
+in EXPIRED_SEEN, whatever state they held.
 
 The drain does not know whether a dropped uncorrectable or lost word held a
 slot that the tile counted for tlast. If it did, the scan ends one beat short
@@ -1080,8 +1081,9 @@ arms it. The next write to bank BANK, whichever kind it is (a claim, a
 write-back, a lost word, a drain clear or the init sweep), stores the word
 with bit POS_A flipped if EN_A is set and bit POS_B flipped if EN_B is set.
 Positions 34 to 63 flip nothing, and a position named by both fields is
-flipped once. The enables read 0 from the cycle after that write. A write
-with both enables 0 disarms it. A key read does not use the injection.
+flipped once. The enables read 0 from the cycle after that write, also when
+no position is below 34, and POS_A, POS_B and BANK keep their values. A
+write with both enables 0 disarms it. A key read does not use the injection.
 
 A field test writes ECC_INJECT with one enabled position below 34 before a
 tile, runs the tile and checks that CNT_CORRECTED has grown by one and that
@@ -1144,4 +1146,6 @@ Requests that meet in vta-ecc
    * - W1C of ECC_UNCORR_SEEN and an uncorrectable word in one cycle
      - The set wins.
    * - A double error whose columns sum to a column
-     - Not detected. The word is corrected in a third bit and used.
+     - Not detected. The word is corrected in a third bit and used. A word
+       that becomes valid this way is sent with whatever its feature bank
+       holds for the slot, unless the count has been reached.
