@@ -1063,7 +1063,9 @@ Registers
 
 Offsets 0x09C and above end with pslverr, as do the unmapped offsets of
 release 1.4.1. Both counters count one for each key word, so one cycle can add
-up to four. An addition that would pass 0xFFFFFFFF leaves 0xFFFFFFFF.
+up to four. An addition that would pass 0xFFFFFFFF leaves 0xFFFFFFFF. The
+counters and ECC_UNCORR_SEEN take an error one cycle after the check that
+finds it, and the cases of `Requests that meet in vta-ecc`_ name that cycle.
 
 A word is counted when the probe or drain that checks it acts on it: a
 corrected word in the window that queues its write-back, an uncorrectable
