@@ -9,9 +9,12 @@ export SDC_FILE = $(FLOW_SDC)
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # libraries and corners
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+# the key banks' master: fakeram7_256x32, or the kit's wider fakeram7_256x34
+# for a derivative that keeps a check code in the key word (vta-ecc)
+export KEY_MACRO ?= fakeram7_256x32
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(KEY_MACRO).lef \
                          $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(KEY_MACRO).lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 export CORNER = WC
 export CORNERS = slow fast

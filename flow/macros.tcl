@@ -25,7 +25,8 @@ proc banks { master_name } {
   }
   return $banks
 }
-set key_banks [banks fakeram7_256x32]
+# the key banks are KEY_MACRO (flow/config.mk); a wider one widens the key block
+set key_banks [banks $::env(KEY_MACRO)]
 set feature_banks [banks fakeram7_256x256]
 
 set key_master [[dict get $key_banks 0] getMaster]

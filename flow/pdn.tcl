@@ -30,7 +30,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 set macro_grid_halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_GRID_HALO_Y) \
   $::env(MACRO_ROWS_HALO_X) $::env(MACRO_GRID_HALO_Y)]
 define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -cells {fakeram7_256x32 fakeram7_256x256} -halo $macro_grid_halo
+  -cells [list $::env(KEY_MACRO) fakeram7_256x256] -halo $macro_grid_halo
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4 -max_columns 1

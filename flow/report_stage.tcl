@@ -136,7 +136,7 @@ proc report_bank_timing { title } {
     set enable [get_pins "[$gate getName]/ENA"]
     lappend enables [worst_path_slack max slow -to $enable]
     lappend holds [worst_path_slack min fast -to [get_pins "[$macro getName]/*"]]
-    if { [[$macro getMaster] getName] eq "fakeram7_256x32" } {
+    if { [[$macro getMaster] getName] eq $::env(KEY_MACRO) } {
       lappend key_clocks [get_pins "[$macro getName]/clk"]
       lappend key_enables $enable
     }

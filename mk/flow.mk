@@ -2,6 +2,8 @@ FLOW_DIR ?= $(BUILD)/flow
 FLOW_NETLIST ?= $(BUILD)/synth/vta.v
 FLOW_SDC ?= constraints/vta.sdc
 FLOW_CONFIG := $(CURDIR)/flow/config.mk
+# the key banks' master (flow/config.mk), which the checks and views read too
+export KEY_MACRO ?= fakeram7_256x32
 FLOW_RESULTS = $(FLOW_DIR)/results/asap7/vta/base
 FLOW_LOGS = $(FLOW_DIR)/logs/asap7/vta/base
 FLOW_REPORTS = $(FLOW_DIR)/reports/asap7/vta/base

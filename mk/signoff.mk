@@ -37,7 +37,7 @@ reset-check-test: $(BENCH_MODELS) $(OWN_RTL) scripts/reset_sim_tb.sv tests/cases
 
 # scan shift: chains traced in the layout for their length and polarity, its netlist written and shifted
 # in the simulator; a test case may edit the layout after the trace: $(call scan_check,DIR,EDIT)
-SCAN_MODELS = $(OWN_DIR)/cells.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x32.v \
+SCAN_MODELS = $(OWN_DIR)/cells.v $(FLOW_HOME)/platforms/asap7/verilog/$(KEY_MACRO).v \
   $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x256.v
 scan_check = { rm -rf $(1); mkdir -p $(1); \
   SCAN_DEF=$(abspath $(OWN_DEF)) SCAN_NETLIST=$(abspath $(1))/vta_scan.v SCAN_TABLE=$(abspath $(1))/chains.svh $(2) \

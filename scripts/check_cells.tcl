@@ -4,7 +4,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram7_256x32.lef
+# the key banks' master, fakeram7_256x32 unless KEY_MACRO names another
+set key_macro [expr { [info exists ::env(KEY_MACRO)] ? $::env(KEY_MACRO) : "fakeram7_256x32" }]
+read_lef $platform/lef/$key_macro.lef
 read_lef $platform/lef/fakeram7_256x256.lef
 read_def $::env(CHECK_DEF)
 

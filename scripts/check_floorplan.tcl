@@ -4,7 +4,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram7_256x32.lef
+# the key banks' master, fakeram7_256x32 unless KEY_MACRO names another
+set key_macro [expr { [info exists ::env(KEY_MACRO)] ? $::env(KEY_MACRO) : "fakeram7_256x32" }]
+read_lef $platform/lef/$key_macro.lef
 read_lef $platform/lef/fakeram7_256x256.lef
 read_def $::env(CHECK_DEF)
 
@@ -104,7 +106,7 @@ set bank_box [dict create]
 foreach inst $macros {
   set master [[$inst getMaster] getName]
   set number [lindex [regexp -all -inline {\d+} [$inst getName]] end]
-  set kind [expr { $master eq "fakeram7_256x32" ? "key" : "feature" }]
+  set kind [expr { $master eq $key_macro ? "key" : "feature" }]
   set orient [expr { $number % 2 == 0 ? "MY" : "R0" }]
   if { [$inst getOrient] ne $orient } {
     fault "$kind bank $number ([$inst getName]) is [$inst getOrient], not $orient"

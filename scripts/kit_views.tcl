@@ -1,6 +1,7 @@
 # the kit's LEF and the Liberty of one corner (slow or fast), with the macros
 set platform $::env(FLOW_HOME)/platforms/asap7
-set macros {fakeram7_256x32 fakeram7_256x256}
+# the key banks' master, fakeram7_256x32 unless KEY_MACRO names another, and the feature banks'
+set macros [list [expr { [info exists ::env(KEY_MACRO)] ? $::env(KEY_MACRO) : "fakeram7_256x32" }] fakeram7_256x256]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {

@@ -3,7 +3,8 @@
 set view $::env(READ_BACK_VIEW)
 set dir $::env(READ_BACK_DIR)
 set kit $::env(FLOW_HOME)/platforms/asap7
-set macros {fakeram7_256x32 fakeram7_256x256}
+# the key banks' master, fakeram7_256x32 unless KEY_MACRO names another, and the feature banks'
+set macros [list [expr { [info exists ::env(KEY_MACRO)] ? $::env(KEY_MACRO) : "fakeram7_256x32" }] fakeram7_256x256]
 
 proc fail { text } {
   puts "FAIL $::view: $text"

@@ -26,7 +26,9 @@ foreach vt {R L SL} {
     lappend cell_libs $lib_dir/asap7sc7p5t_[subst $group]
   }
 }
-set macro_libs [list $lib_dir/fakeram7_256x32.lib $lib_dir/fakeram7_256x256.lib]
+# the key banks' master, fakeram7_256x32 unless KEY_MACRO names another
+set key_macro [expr { [info exists ::env(KEY_MACRO)] ? $::env(KEY_MACRO) : "fakeram7_256x32" }]
+set macro_libs [list $lib_dir/$key_macro.lib $lib_dir/fakeram7_256x256.lib]
 
 # reference without the scan outputs, which the rtl ties off; the RVT cells
 # cover the kit cells that the rtl instantiates

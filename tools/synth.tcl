@@ -14,14 +14,16 @@ foreach vt {R L SL} {
     read_liberty $lib_dir/asap7sc7p5t_[subst $group].lib.gz
   }
 }
-read_liberty $lib_dir/fakeram7_256x32.lib
+# the key banks' master, fakeram7_256x32 unless KEY_MACRO names another
+set key_macro [expr { [info exists ::env(KEY_MACRO)] ? $::env(KEY_MACRO) : "fakeram7_256x32" }]
+read_liberty $lib_dir/$key_macro.lib
 read_liberty $lib_dir/fakeram7_256x256.lib
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram7_256x32.lef
+read_lef $platform/lef/$key_macro.lef
 read_lef $platform/lef/fakeram7_256x256.lef
 flow_source $platform/setRC.tcl
 
