@@ -4,6 +4,8 @@ FLOW_SDC ?= constraints/vta.sdc
 FLOW_CONFIG := $(CURDIR)/flow/config.mk
 # the key banks' master (flow/config.mk), which the checks and views read too
 export KEY_MACRO ?= fakeram7_256x32
+# the grade that the constraints read (mk/grade.mk, read after this file)
+GRADE_DIR ?= $(BUILD)/grade
 FLOW_RESULTS = $(FLOW_DIR)/results/asap7/vta/base
 FLOW_LOGS = $(FLOW_DIR)/logs/asap7/vta/base
 FLOW_REPORTS = $(FLOW_DIR)/reports/asap7/vta/base
@@ -33,7 +35,7 @@ PLACE_SCRIPTS = $(addprefix flow/,check_macros.tcl check_sdc.tcl check_supply.tc
   global_place_done.tcl spares.tcl \
   macros.tcl output_hold.tcl output_release.tcl pdn.tcl pins.tcl place_repair.tcl scan_stitch.tcl scan_swap.tcl \
   scan_util.tcl stream_pins.tcl tapcell.tcl util.tcl)
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(BUILD)/grade/grade.tcl \
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(GRADE_DIR)/grade.tcl \
   $(PLACE_SCRIPTS) flow/config.mk $(PIN_TABLE) $(filter-out none,$(SPARE_PLAN))
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
 	$(FLOW_MAKE) place
@@ -196,7 +198,7 @@ $(CELL_DIR)/cell_report.txt: $(CELL_RESULTS)/5_route.odb flow/cell_list.tcl flow
 # of those paths, the paths that setup repair mended, and the nets that the
 # buffers of timing-driven global placement sit on
 CELL_SPEF ?= $(CELL_RESULTS)/6_final.spef
-CELL_GRADE ?= $(BUILD)/grade/grade.tcl
+CELL_GRADE ?= $(GRADE_DIR)/grade.tcl
 CELL_THREADS ?= 4
 CAUSE_TABLES = $(addprefix $(CELL_DIR)/cause_,hold.txt setup.txt placement.txt)
 cell-causes: $(CAUSE_TABLES)

@@ -83,7 +83,7 @@ $(HANDOFF_DIR)/vta_%.spef: $(HANDOFF_LOGS)/signoff.txt
 handoff_word = $(word $(1),$(subst _, ,$(2)))
 
 $(HANDOFF_LOGS)/reference_%.tcl: $(HANDOFF_LOGS)/signoff.txt $(FLOW_DIR)/vta_final.def $(FLOW_SDC) \
-  $(BUILD)/grade/grade.tcl flow/handoff_reference.tcl
+  $(GRADE_DIR)/grade.tcl flow/handoff_reference.tcl
 	mkdir -p $(@D)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/handoff_reference.tcl RUN_LOG_NAME_STEM=handoff_reference_$* \
 	  CORNERS=$(call handoff_word,2,$*) HANDOFF_MODE=$(call handoff_word,1,$*) HANDOFF_CORNER=$(call handoff_word,2,$*) \
@@ -100,11 +100,12 @@ $(HANDOFF_DIR)/vta_%.sdc: $(FLOW_SDC) flow/handoff_sdc.tcl $(HANDOFF_LOGS)/refer
 	tclsh flow/handoff_sdc.tcl $* $(FLOW_SDC) $(filter $(HANDOFF_LOGS)/reference_%,$^) > $@.part
 	mv $@.part $@
 
-$(HANDOFF_DIR)/grade.tcl: $(BUILD)/grade/grade.tcl
+$(HANDOFF_DIR)/grade.tcl: $(GRADE_DIR)/grade.tcl
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/write_grade.tcl: flow/grade.tcl
+# the script that wrote the grade, which names the key banks' master (mk/grade.mk)
+$(HANDOFF_DIR)/write_grade.tcl: $(GRADE_SCRIPT)
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -125,7 +126,7 @@ $(HANDOFF_DIR)/vta.lef: $(FLOW_DIR)/vta_final.def flow/handoff_lef.tcl
 	  HANDOFF_LEF=$(abspath $@) > $(HANDOFF_LOGS)/vta_lef.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/vta_lef.log; exit 1; }
 	test -s $@
 
-$(HANDOFF_DIR)/vta_scan_chains.txt: $(FLOW_DIR)/vta_final.def $(FLOW_SDC) $(BUILD)/grade/grade.tcl flow/handoff_scan.tcl \
+$(HANDOFF_DIR)/vta_scan_chains.txt: $(FLOW_DIR)/vta_final.def $(FLOW_SDC) $(GRADE_DIR)/grade.tcl flow/handoff_scan.tcl \
   scripts/scan_trace.tcl
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/handoff_scan.tcl RUN_LOG_NAME_STEM=handoff_scan CORNERS=slow \
@@ -169,7 +170,7 @@ clock_figures = CLOCK_DEF=$(abspath $(FLOW_DIR)/vta_final.def) CLOCK_SPEF=$(absp
   > $(CLOCK_FIGURES_DIR)/$(1).log 2>&1 || { tail -n 20 $(CLOCK_FIGURES_DIR)/$(1).log; exit 1; }
 
 clock-figures: $(FLOW_DIR)/vta_final.def $(HANDOFF_DIR)/vta_slow.spef $(HANDOFF_DIR)/vta_fast.spef \
-  $(BUILD)/grade/grade.tcl scripts/clock_figures.tcl
+  $(GRADE_DIR)/grade.tcl scripts/clock_figures.tcl
 	mkdir -p $(CLOCK_FIGURES_DIR)
 	$(call clock_figures,slow)
 	$(call clock_figures,fast)
