@@ -1,8 +1,11 @@
 #!/usr/bin/env bash
 # patched copies of the RTL and testbench, and a design file that names them;
 # a copy is replaced only when its content changes
-# usage: [SOURCES_CORE_PERIOD_NS=1.066] eco_sources.sh OUT_DIR PATCH...
-# a grade's period goes into the design file's clk_core and every bench run
+# usage: [SOURCES_CORE_PERIOD_NS=1.066] [SOURCES_ADD="rtl/a.sv .." SOURCES_ADD_BEFORE=rtl/b.sv]
+#   [SOURCES_MACROS="m1 m2"] eco_sources.sh OUT_DIR PATCH...
+# a grade's period goes into the design file's clk_core and every bench run;
+# files that the patches add go into the design file's list before the one
+# named, and a derivative with other macros names them in place of the design's
 set -euo pipefail
 out=$1
 shift
@@ -18,6 +21,9 @@ if find "$work/src" -name '*.rej' -o -name '*.orig' | grep -q .; then
   echo "eco sources: a patch left rejects" >&2
   exit 1
 fi
+for name in ${SOURCES_ADD:-}; do
+  [ -f "$work/src/$name" ] || { echo "eco sources: no patch added $name" >&2; exit 1; }
+done
 
 # design file: the same design, with the sources taken from the copies
 python3 - "$out" "$work/design.json" <<'PYTHON'
@@ -26,6 +32,18 @@ out, target = sys.argv[1], sys.argv[2]
 design = json.load(open("design.json"))
 design["files"] = [f"{out}/src/{name}" for name in design["files"]]
 design["bench"]["files"] = [f"{out}/src/{name}" for name in design["bench"]["files"]]
+added = os.environ.get("SOURCES_ADD", "").split()
+if added:
+    before = f"{out}/src/{os.environ['SOURCES_ADD_BEFORE']}"
+    if before not in design["files"]:
+        sys.exit(f"eco sources: {before} is not in the design file")
+    if any(f"{out}/src/{name}" in design["files"] for name in added):
+        sys.exit("eco sources: an added file is in the design file already")
+    at = design["files"].index(before)
+    design["files"][at:at] = [f"{out}/src/{name}" for name in added]
+macros = os.environ.get("SOURCES_MACROS", "").split()
+if macros:
+    design["macros"] = macros
 period = os.environ.get("SOURCES_CORE_PERIOD_NS")
 if period:
     for clock in design["clocks"]:
