@@ -1,0 +1,40 @@
+include = ["signoff/vta_ecc.limits.toml", "signoff/vta_ecc_design.toml"]
+name = "vta-ecc"
+design = "build/ecc/design.json"
+
+# release 1.6: release 1.4.1's function with a single-error-correcting code on
+# the key banks, laid out as a new base in its own outline; make ecc-sources
+# writes the patched copies and their design file, which names the 256x34 key
+# banks. The design file here is signoff/vta_design.toml with the key banks'
+# macro fakeram7_256x34 (make ecc-design-check holds it so), and the
+# constraints read the derivative's grade, which names that macro's typical
+# view, through VTA_GRADE: run it with make ecc-signoff-run or ecc-early.
+# clk_core at 800 MHz in func
+[vars]
+core_period = "1250"
+layout = "build/ecc/flow"
+
+[files]
+synth = "build/ecc/synth/vta.v"
+def = "$layout/vta_final.def"
+gds = "$layout/vta_final.gds"
+
+# release 1.4's 110 ps margin for metal-only changes, which the layout keeps
+# by closing at 1,140 ps
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.110
+
+# power on the TT workload, the code's logic and the wider key banks included
+[[goal]]
+figure = "power_mw"
+max = 47.0
+
+# the 800 MHz grade's 48,000 standard cells, with release 1.4's 1,144 spare
+# cells (88 groups of 13) that the spare census counts apart
+[[goal]]
+figure = "placed_cells"
+max = 49144
+
+# the derivative's own faults, tests/cases/ecc_fault_*.patch, come with the
+# code's RTL patch
