@@ -15,7 +15,12 @@ ECC_NEW_RTL := rtl/vta_key_encode.sv rtl/vta_key_decode.sv rtl/vta_error_counter
 ECC_NEW_RTL_BEFORE := rtl/vta_sram_key.sv
 ECC_RTL = $(strip $(foreach file,$(subst $(SPARE_DIR)/src/,$(ECC_DIR)/src/,$(SPARE_RTL)),\
   $(if $(filter %/$(ECC_NEW_RTL_BEFORE),$(file)),$(addprefix $(ECC_DIR)/src/,$(ECC_NEW_RTL))) $(file)))
-ECC_BENCH_SOURCES = $(addprefix $(ECC_DIR)/src/,$(BENCH_SOURCES))
+# the bench patch's checks file reaches into the key banks' models, so only
+# make ecc-bench builds it; the sign-off bench runs the injection runs alone
+ECC_BENCH_EXTRA := tb/vta_ecc_checks.sv
+ECC_BENCH_SOURCES = $(addprefix $(ECC_DIR)/src/,$(BENCH_SOURCES) $(ECC_BENCH_EXTRA))
+ECC_SIGNOFF_RUNS := test=ecc_inject test=ecc_inject_meet test=ecc_inject_reset test=ecc_ages test=ecc_meets
+ECC_CHECKS_RUNS := test=ecc_workload test=ecc_probe test=ecc_uncorrectable test=ecc_drain test=ecc_saturate
 ECC_BENCH_TB_MODELS = $(addprefix $(ECC_DIR)/src/,$(filter tb/%,$(BENCH_MODELS)))
 ECC_BENCH_DIR := $(ECC_DIR)/bench
 ECC_BENCH_MODELS = $(addprefix $(ECC_BENCH_DIR)/,$(addsuffix .v,$(ECC_MACROS))) $(ECC_BENCH_TB_MODELS)
@@ -32,6 +37,7 @@ ecc-sources:
 	  [ -f $$patch ] || { echo "ecc-sources: no $$patch (ECC_RTL_PATCHES names the code's RTL patch)"; exit 1; }; \
 	done
 	SOURCES_ADD="$(ECC_NEW_RTL)" SOURCES_ADD_BEFORE=$(ECC_NEW_RTL_BEFORE) SOURCES_MACROS="$(ECC_MACROS)" \
+	  SOURCES_RUNS="$(if $(wildcard $(ECC_TB_PATCHES)),$(ECC_SIGNOFF_RUNS))" \
 	  scripts/eco_sources.sh $(ECC_DIR) $(ECC_PATCHES)
 	python3 -c 'import json, sys; files = json.load(open(sys.argv[1]))["files"]; \
 	  sys.exit(0 if files == sys.argv[2].split() else "ecc-sources: the design file lists other sources than ECC_RTL")' \
@@ -39,7 +45,7 @@ ecc-sources:
 
 # the testbench, with its unit checks, on the copies at 1.25 ns, with the
 # kit's models of the derivative's macros
-ECC_BENCH_RUNS = $(BENCH_RUNS) $(METAL_SATURATE_RUNS)
+ECC_BENCH_RUNS = $(BENCH_RUNS) $(METAL_SATURATE_RUNS) $(ECC_SIGNOFF_RUNS) $(ECC_CHECKS_RUNS)
 ecc-bench: ecc-sources
 	$(MAKE) --no-print-directory bench-run BENCH_DIR=$(ECC_BENCH_DIR) BENCH_RTL="$(ECC_RTL)" \
 	  BENCH_SOURCES="$(ECC_BENCH_SOURCES)" BENCH_RUNS="$(ECC_BENCH_RUNS)" BENCH_MODELS="$(ECC_BENCH_MODELS)" \

@@ -12,24 +12,36 @@ REGRESS_TIMEOUT ?= 600
 REGRESS_PATCHES_spare = $(SPARE_PATCHES)
 REGRESS_PATCHES_metal = $(METAL_PATCHES)
 REGRESS_PATCHES_lite = $(LITE_PATCHES)
+REGRESS_PATCHES_ecc = $(ECC_PATCHES)
 REGRESS_PATCHES = $(REGRESS_PATCHES_$(REGRESS_CONFIG)) $(REGRESS_EXTRA_PATCHES)
 
 # periods and runs of a configuration, where they differ from the default
 REGRESS_PERIODS_lite = $(LITE_PERIOD_NS)
+REGRESS_PERIODS_ecc = $(ECC_PERIOD_NS)
 REGRESS_PERIODS = $(or $(REGRESS_PERIODS_$(REGRESS_CONFIG)),$(SPARE_PERIOD_NS) $(FAST_PERIOD_NS))
 REGRESS_RUNS_lite = $(LITE_BENCH_RUNS)
+REGRESS_RUNS_ecc = $(ECC_BENCH_RUNS)
 REGRESS_RUNS = $(or $(REGRESS_RUNS_$(REGRESS_CONFIG)),$(BENCH_RUNS))
 
+# the RTL list, the added bench files and the key banks of a configuration,
+# where they differ from release 1.4's
+REGRESS_RTL_ecc = $(subst $(ECC_DIR)/src/,$(SPARE_DIR)/src/,$(ECC_RTL))
+REGRESS_RTL = $(or $(REGRESS_RTL_$(REGRESS_CONFIG)),$(SPARE_RTL))
+REGRESS_BENCH_EXTRA_ecc = $(ECC_BENCH_EXTRA)
+REGRESS_KEY_MACRO_ecc = $(ECC_KEY_MACRO)
+REGRESS_KEY_MACRO = $(or $(REGRESS_KEY_MACRO_$(REGRESS_CONFIG)),fakeram7_256x32)
+
 # The copies are made under REGRESS_DIR from the same patch list as
-# build/spare/src, build/metal/src or build/lite/src, so that extra patches
+# build/spare/src, build/metal/src, build/lite/src or build/ecc/src, so that extra patches
 # never reach the shared copies.
 REGRESS_NAME ?= $(REGRESS_CONFIG)$(if $(strip $(REGRESS_EXTRA_PATCHES)),-extra)
 REGRESS_WORK = $(REGRESS_DIR)/$(REGRESS_NAME)
 
 # a bench target on copies: $(call regress_bench,TARGET,COPIES_DIR,BENCH_DIR)
 regress_bench = $(MAKE) --no-print-directory $(1) BENCH_THREADS=$(REGRESS_THREADS) BENCH_DIR=$(3) \
-  BENCH_RTL="$(subst $(SPARE_DIR)/src/,$(2)/src/,$(SPARE_RTL))" BENCH_SOURCES="$(addprefix $(2)/src/,$(BENCH_SOURCES))" \
-  BENCH_MODELS="$(3)/fakeram7_256x32.v $(3)/fakeram7_256x256.v $(addprefix $(2)/src/,$(filter tb/%,$(BENCH_MODELS)))"
+  BENCH_RTL="$(subst $(SPARE_DIR)/src/,$(2)/src/,$(REGRESS_RTL))" \
+  BENCH_SOURCES="$(addprefix $(2)/src/,$(BENCH_SOURCES) $(REGRESS_BENCH_EXTRA_$(REGRESS_CONFIG)))" \
+  BENCH_MODELS="$(3)/$(REGRESS_KEY_MACRO).v $(3)/fakeram7_256x256.v $(addprefix $(2)/src/,$(filter tb/%,$(BENCH_MODELS)))"
 
 .PHONY: regress regress-sources regress-build regress-fixed regress-check-test
 
