@@ -15,11 +15,15 @@ ECC_NEW_RTL := rtl/vta_key_encode.sv rtl/vta_key_decode.sv rtl/vta_error_counter
 ECC_NEW_RTL_BEFORE := rtl/vta_sram_key.sv
 ECC_RTL = $(strip $(foreach file,$(subst $(SPARE_DIR)/src/,$(ECC_DIR)/src/,$(SPARE_RTL)),\
   $(if $(filter %/$(ECC_NEW_RTL_BEFORE),$(file)),$(addprefix $(ECC_DIR)/src/,$(ECC_NEW_RTL))) $(file)))
-# the bench patch's checks file reaches into the key banks' models, so only
-# make ecc-bench builds it; the sign-off bench runs the injection runs alone
+# The bench patch's checks file reaches into the key banks' models, so only
+# make ecc-bench builds it. The sign-off bench takes at most 12 runs, so it
+# runs the injection cases as one run, ecc_field, in place of random's second
+# seed, which make ecc-bench keeps.
 ECC_BENCH_EXTRA := tb/vta_ecc_checks.sv
 ECC_BENCH_SOURCES = $(addprefix $(ECC_DIR)/src/,$(BENCH_SOURCES) $(ECC_BENCH_EXTRA))
-ECC_SIGNOFF_RUNS := test=ecc_inject test=ecc_inject_meet test=ecc_inject_reset test=ecc_ages test=ecc_meets
+ECC_SIGNOFF_RUNS := test=ecc_field
+ECC_SIGNOFF_LEFT_OUT := test=random,seed=2
+ECC_FIELD_RUNS := test=ecc_inject test=ecc_inject_meet test=ecc_inject_reset test=ecc_ages test=ecc_meets
 ECC_CHECKS_RUNS := test=ecc_workload test=ecc_probe test=ecc_uncorrectable test=ecc_drain test=ecc_saturate
 ECC_BENCH_TB_MODELS = $(addprefix $(ECC_DIR)/src/,$(filter tb/%,$(BENCH_MODELS)))
 ECC_BENCH_DIR := $(ECC_DIR)/bench
@@ -38,6 +42,7 @@ ecc-sources:
 	done
 	SOURCES_ADD="$(ECC_NEW_RTL)" SOURCES_ADD_BEFORE=$(ECC_NEW_RTL_BEFORE) SOURCES_MACROS="$(ECC_MACROS)" \
 	  SOURCES_RUNS="$(if $(wildcard $(ECC_TB_PATCHES)),$(ECC_SIGNOFF_RUNS))" \
+	  SOURCES_RUNS_LEFT_OUT="$(if $(wildcard $(ECC_TB_PATCHES)),$(ECC_SIGNOFF_LEFT_OUT))" \
 	  scripts/eco_sources.sh $(ECC_DIR) $(ECC_PATCHES)
 	python3 -c 'import json, sys; files = json.load(open(sys.argv[1]))["files"]; \
 	  sys.exit(0 if files == sys.argv[2].split() else "ecc-sources: the design file lists other sources than ECC_RTL")' \
@@ -45,7 +50,7 @@ ecc-sources:
 
 # the testbench, with its unit checks, on the copies at 1.25 ns, with the
 # kit's models of the derivative's macros
-ECC_BENCH_RUNS = $(BENCH_RUNS) $(METAL_SATURATE_RUNS) $(ECC_SIGNOFF_RUNS) $(ECC_CHECKS_RUNS)
+ECC_BENCH_RUNS = $(BENCH_RUNS) $(METAL_SATURATE_RUNS) $(ECC_SIGNOFF_RUNS) $(ECC_FIELD_RUNS) $(ECC_CHECKS_RUNS)
 ecc-bench: ecc-sources
 	$(MAKE) --no-print-directory bench-run BENCH_DIR=$(ECC_BENCH_DIR) BENCH_RTL="$(ECC_RTL)" \
 	  BENCH_SOURCES="$(ECC_BENCH_SOURCES)" BENCH_RUNS="$(ECC_BENCH_RUNS)" BENCH_MODELS="$(ECC_BENCH_MODELS)" \
@@ -65,7 +70,11 @@ ECC_PIN_TABLE := ecc/pins.txt
 ECC_SPARE_PLAN = $(SPARE_PLAN_FILE)
 # the 800 MHz grade's 48,000 standard cells, the spare cells counted apart
 ECC_CELL_LIMIT := 48000
-ECC_SETTINGS = KEY_MACRO=$(ECC_KEY_MACRO) GRADE_DIR=$(ECC_GRADE_DIR) \
+# setup repair after the tree changes only the cells of failing paths (the
+# plan's section on release 1.6, Layout settings), to keep the standard cells
+# under 48,000
+ECC_REPAIR_SETTINGS = HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS) $(REPAIR_FAILING_ONLY_ARGS)"
+ECC_SETTINGS = KEY_MACRO=$(ECC_KEY_MACRO) GRADE_DIR=$(ECC_GRADE_DIR) $(ECC_REPAIR_SETTINGS) \
   VTA_CORE_PERIOD=$(ECC_LAYOUT_PERIOD_PS) CHECK_CELL_LIMIT=$(ECC_CELL_LIMIT) CHECK_SPARE_PREFIX=spare_ \
   SCAN_SPARE_PREFIX=spare_ CORE_ROWS=$(ECC_CORE_ROWS) CORE_SITES=$(ECC_CORE_SITES) \
   $(if $(wildcard $(ECC_PIN_TABLE)),PIN_TABLE=$(abspath $(ECC_PIN_TABLE))) HOLD_ISOLATE_CELL=HB1xp67_ASAP7_75t_R \

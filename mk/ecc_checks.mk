@@ -41,7 +41,7 @@ ECC_FAULT_RUN_ecc_fault_raw_valid := test=ecc_drain
 ECC_FAULT_ERROR_ecc_fault_raw_valid := ERROR tile
 ECC_FAULT_RUN_ecc_fault_no_write_back := test=ecc_inject
 ECC_FAULT_ERROR_ecc_fault_no_write_back := ERROR no transfer
-ECC_FAULT_RUN_ecc_fault_failed_as_key := test=ecc_uncorrectable
+ECC_FAULT_RUN_ecc_fault_failed_as_key := test=ecc_inject
 ECC_FAULT_ERROR_ecc_fault_failed_as_key := ERROR CNT_UNCORRECTABLE
 ECC_FAULT_RUN_ecc_fault_no_fixed_count := test=ecc_inject
 ECC_FAULT_ERROR_ecc_fault_no_fixed_count := ERROR CNT_CORRECTED

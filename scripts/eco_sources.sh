@@ -2,7 +2,8 @@
 # patched copies of the RTL and testbench, and a design file that names them;
 # a copy is replaced only when its content changes
 # usage: [SOURCES_CORE_PERIOD_NS=1.066] [SOURCES_ADD="rtl/a.sv .." SOURCES_ADD_BEFORE=rtl/b.sv]
-#   [SOURCES_MACROS="m1 m2"] [SOURCES_RUNS="test=a test=b,seed=2"] eco_sources.sh OUT_DIR PATCH...
+#   [SOURCES_MACROS="m1 m2"] [SOURCES_RUNS="test=a test=b,seed=2"] [SOURCES_RUNS_LEFT_OUT="test=c"]
+#   eco_sources.sh OUT_DIR PATCH...
 # a grade's period goes into the design file's clk_core and every bench run;
 # files that the patches add go into the design file's list before the one
 # named, and a derivative with other macros names them in place of the design's
@@ -44,7 +45,12 @@ if added:
 macros = os.environ.get("SOURCES_MACROS", "").split()
 if macros:
     design["macros"] = macros
-# runs that the patches add to the bench, in bench-run's format
+# runs that the patches add to the bench, and runs left to make's bench, in bench-run's format
+for run in os.environ.get("SOURCES_RUNS_LEFT_OUT", "").split():
+    plusargs = "+" + run.replace(",", " +")
+    if plusargs not in design["bench"]["plusargs"]:
+        sys.exit(f"eco sources: the design file has no run {run}")
+    design["bench"]["plusargs"].remove(plusargs)
 for run in os.environ.get("SOURCES_RUNS", "").split():
     design["bench"]["plusargs"].append("+" + run.replace(",", " +"))
 period = os.environ.get("SOURCES_CORE_PERIOD_NS")

@@ -36,5 +36,29 @@ max = 47.0
 figure = "placed_cells"
 max = 49144
 
-# the derivative's own faults, tests/cases/ecc_fault_*.patch, come with the
-# code's RTL patch
+# the derivative's own faults, each caught by the injection runs of its bench
+
+[[fault]]
+patch = "tests/cases/ecc_fault_decoder_column.patch"
+build = "make ecc-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/ecc_fault_raw_valid.patch"
+build = "make ecc-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/ecc_fault_no_write_back.patch"
+build = "make ecc-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/ecc_fault_failed_as_key.patch"
+build = "make ecc-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/ecc_fault_no_fixed_count.patch"
+build = "make ecc-sources"
+fails = "bench"
