@@ -186,8 +186,9 @@ ecc-signoff-run: ecc-design-check
 	  verdict=$$(grep '^SIGNOFF ' $(ECC_OWN_DIR)/signoff.log | tail -n 1); echo "$${verdict:-no verdict in $(ECC_OWN_DIR)/signoff.log}"; \
 	  [ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS"* ]]
 
-ECC_OWN_TARGETS = ecc-bench ecc-reset-check ecc-floorplan-check scan-check clock-layers final-check ecc-census \
-  ecc-equivalence scan-check-test clock-layers-test final-check-test ecc-census-test
+ECC_OWN_TARGETS = ecc-bench ecc-code-check ecc-fault-bench ecc-reset-check ecc-floorplan-check scan-check clock-layers \
+  final-check ecc-census ecc-equivalence ecc-code-check-test scan-check-test clock-layers-test final-check-test \
+  ecc-census-test
 ecc-own-checks: ecc-synth
 	MAKE="$(MAKE)" scripts/run_checks.sh $(ECC_OWN_DIR)/logs $(ECC_SETTINGS) $(ECC_OWN_TARGETS)
 

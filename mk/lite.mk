@@ -138,6 +138,15 @@ lite-handoff-check: lite-synth
 lite-handoff-check-test: lite-synth
 	$(LITE_HANDOFF) handoff-check-test
 
+# the rebuilt release 1.5 views against the release's manifest; the GDS and
+# the SPEF carry the date of their writing and are left out
+LITE_RELEASE_MANIFEST := lite/release_1_5_manifest.txt
+.PHONY: lite-handoff-compare
+lite-handoff-compare: lite-handoff scripts/release_start_check.py
+	status=0; for view in $(SPARE_COMPARED_VIEWS); do \
+	  python3 scripts/release_start_check.py view $(LITE_RELEASE_MANIFEST) $$view $(LITE_DIR)/handoff/$$view || status=1; \
+	done; exit $$status
+
 # The pin order on each edge of the derivative's abstract against release
 # 1.4's, rebuilt by make spare-handoff; LITE_PIN_REFERENCE may name release
 # 1.4's pin table instead, where that layout is not built.

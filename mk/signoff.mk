@@ -109,8 +109,8 @@ final-check-test: $(OWN_DEF) scripts/check_cells.tcl tests/cases/cells_fault.tcl
 
 # the whole sign-off of release 1.1, of the release 1.2 ECO on its layout, of
 # the release 1.3 grade, of the release 1.4 base, of its release 1.4.1 change
-# and of the release 1.5 derivative: every stage rebuilt to GDS, each sign-off
-# run, then the own checks and their faults
+# and of the release 1.5 and 1.6 derivatives: every stage rebuilt to GDS, each
+# sign-off run, then the own checks and their faults
 signoff: $(BUILD)/synth/vta.v $(FLOW_DIR)/vta_final.def $(FLOW_DIR)/vta_final.gds
 	MAKE="$(MAKE)" scripts/run_checks.sh $(OWN_DIR)/logs OWN_STAGE=final signoff-run bench \
 	  scan-check reset-check clock-layers final-check \
@@ -120,17 +120,20 @@ signoff: $(BUILD)/synth/vta.v $(FLOW_DIR)/vta_final.def $(FLOW_DIR)/vta_final.gd
 	  $(MAKE) --no-print-directory spare-signoff SPARE_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; spare=$$?; \
 	  $(MAKE) --no-print-directory metal-signoff METAL_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; metal=$$?; \
 	  $(MAKE) --no-print-directory lite-signoff LITE_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; lite=$$?; \
+	  $(MAKE) --no-print-directory ecc-signoff ECC_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; ecc=$$?; \
 	  MAKE="$(MAKE)" scripts/run_checks.sh $(BUILD)/compare/logs eco-handoff-compare fast-handoff-compare \
-	    spare-handoff-compare metal-handoff-compare lite-pin-order lite-pin-order-test; compare=$$?; \
+	    spare-handoff-compare metal-handoff-compare lite-handoff-compare lite-pin-order lite-pin-order-test \
+	    ecc-handoff-check ecc-pin-order ecc-pin-order-test; compare=$$?; \
 	  MAKE="$(MAKE)" scripts/run_checks.sh $(BUILD)/released/logs $(RELEASED_FLOW_CHECKS); released=$$?; \
 	  [ $$release -eq 0 ] && [ $$eco -eq 0 ] && [ $$fast -eq 0 ] && [ $$spare -eq 0 ] && [ $$metal -eq 0 ] && \
-	  [ $$lite -eq 0 ] && [ $$compare -eq 0 ] && [ $$released -eq 0 ]
+	  [ $$lite -eq 0 ] && [ $$ecc -eq 0 ] && [ $$compare -eq 0 ] && [ $$released -eq 0 ]
 
-# CI's flow steps of releases 1.3, 1.4 and 1.4.1, whose sources are unchanged
-# since their release, run here to leave CI's time to the derivative
+# CI's flow steps of releases 1.3 to 1.5, whose sources are unchanged since
+# their release, run here to leave CI's time to the newest derivative
 RELEASED_FLOW_CHECKS = fast-place fast-equivalence fast-early fast-floorplan-check fast-scan-check-placed \
   spare-place spare-equivalence spare-early spare-floorplan-check spare-scan-check-placed spare-census-placed \
-  spare-census-test-placed metal-census-placed-test
+  spare-census-test-placed metal-census-placed-test lite-place lite-equivalence lite-early lite-floorplan-check \
+  lite-scan-check-placed lite-census-placed
 
 # passes only on SIGNOFF PASS; OPEN means misses that are listed as pending
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
@@ -172,3 +175,10 @@ spare-census-placed:
 
 spare-census-test-placed:
 	$(MAKE) --no-print-directory spare-census-test SPARE_PLACED_STAGE=placed
+
+.PHONY: lite-scan-check-placed lite-census-placed
+lite-scan-check-placed: lite-synth
+	$(LITE_MAKE) scan-check OWN_STAGE=placed
+
+lite-census-placed:
+	$(MAKE) --no-print-directory lite-census LITE_PLACED_STAGE=placed

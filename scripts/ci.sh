@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # every landing: function checks with coverage, the testbench with its unit checks, the flow through
 # global placement, equivalence, the early constraint run, the floorplan check, the design and bench
-# checks of releases 1.2 to 1.4.1 on their patched copies, and the release 1.5 derivative with its own
-# flow through global placement; a step that can't run fails
+# checks of releases 1.2 to 1.5 on their patched copies, and the release 1.6 derivative with its own
+# flow through detailed placement; a step that can't run fails
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -91,8 +91,8 @@ step metal_unit_checks make metal-bench
 step metal_fault make metal-fault-bench METAL_FAULTS=metal_fault_still_wraps
 
 # the release 1.5 derivative vta-lite: its design and bench checks, the bench's unit checks with the
-# queue occupancy check's fault case, one fault of the derivative, the flow through global placement
-# with equivalence, the early constraint run, the floorplan and scan checks and the spare census
+# queue occupancy check's fault case and one fault of the derivative; its flow steps run in make
+# signoff, since its sources are unchanged since its release
 lite_function() {
   make lite-sources && signoff_step signoff/vta_lite.toml build/ci/lite_function -j 8 --only lock,design,bench \
     --out build/signoff/ci_lite_function
@@ -101,13 +101,24 @@ step lite_function lite_function
 step lite_unit_checks make lite-bench
 step lite_occupancy make lite-fop-check-test
 step lite_fault make lite-fault-bench LITE_FAULTS=lite_fault_full_late
-step lite_placement make lite-place
-step lite_equivalence make lite-equivalence
-step lite_early signoff_step signoff/vta_lite.toml build/ci/lite_early -j 8 --early build/lite/flow/vta_placed.def \
-  --out build/signoff/ci_lite_early
-step lite_floorplan make lite-floorplan-check
-step lite_scan_shift make lite-scan-check OWN_STAGE=placed
-step lite_census make lite-census LITE_PLACED_STAGE=placed
+
+# the release 1.6 derivative vta-ecc: its design and bench checks, the bench's unit checks with the
+# error runs, the code check and its fault case, one fault of the derivative, the flow through
+# detailed placement with equivalence, the early constraint run, and the floorplan and scan checks
+ecc_function() {
+  make ecc-sources && signoff_step signoff/vta_ecc.toml build/ci/ecc_function -j 8 --only lock,design,bench \
+    --out build/signoff/ci_ecc_function
+}
+step ecc_function ecc_function
+step ecc_unit_checks make ecc-bench
+step ecc_code make ecc-code-check
+step ecc_code_fault make ecc-code-check-test
+step ecc_fault make ecc-fault-bench ECC_FAULTS=ecc_fault_no_write_back
+step ecc_placement make ecc-place
+step ecc_equivalence make ecc-equivalence
+step ecc_early make ecc-early
+step ecc_floorplan make ecc-floorplan-check
+step ecc_scan_shift make ecc-scan-check OWN_STAGE=placed
 
 echo
 [ $failed -eq 0 ] || echo "failed: ${failures[*]}"
