@@ -107,20 +107,20 @@ final-check-test: $(OWN_DEF) scripts/check_cells.tcl tests/cases/cells_fault.tcl
 
 .PHONY: signoff signoff-run own-checks own-checks-test
 
-# the whole sign-off of release 1.1, of the release 1.2 ECO on its layout, of
-# the release 1.3 grade, of the release 1.4 base, of its release 1.4.1 change
-# and of the release 1.5 and 1.6 derivatives: every stage rebuilt to GDS, each
-# sign-off run, then the own checks and their faults
+# the whole sign-off of release 1.1, of the release 1.6 derivative, of the
+# release 1.2 ECO on its layout, of the release 1.3 grade, of the release 1.4
+# base, of its release 1.4.1 change and of the release 1.5 derivative: every
+# stage rebuilt to GDS, each sign-off run, then the own checks and their faults
 signoff: $(BUILD)/synth/vta.v $(FLOW_DIR)/vta_final.def $(FLOW_DIR)/vta_final.gds
 	MAKE="$(MAKE)" scripts/run_checks.sh $(OWN_DIR)/logs OWN_STAGE=final signoff-run bench \
 	  scan-check reset-check clock-layers final-check \
 	  scan-check-test reset-check-test clock-layers-test final-check-test; release=$$?; \
+	  $(MAKE) --no-print-directory ecc-signoff ECC_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; ecc=$$?; \
 	  $(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; eco=$$?; \
 	  $(MAKE) --no-print-directory fast-signoff FAST_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; fast=$$?; \
 	  $(MAKE) --no-print-directory spare-signoff SPARE_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; spare=$$?; \
 	  $(MAKE) --no-print-directory metal-signoff METAL_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; metal=$$?; \
 	  $(MAKE) --no-print-directory lite-signoff LITE_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; lite=$$?; \
-	  $(MAKE) --no-print-directory ecc-signoff ECC_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; ecc=$$?; \
 	  MAKE="$(MAKE)" scripts/run_checks.sh $(BUILD)/compare/logs eco-handoff-compare fast-handoff-compare \
 	    spare-handoff-compare metal-handoff-compare lite-handoff-compare lite-pin-order lite-pin-order-test \
 	    ecc-handoff-check ecc-pin-order ecc-pin-order-test; compare=$$?; \
