@@ -7,8 +7,14 @@ const
   IFB_DEPTH: 3;
   KEY_QUEUE: 3;
   FEATURE_QUEUE: 1;
-  AGE_LIMIT: 1;
   FILLER_PATTERNS: 16;
+
+  -- key words that can have a bit error or be lost at once, none in the
+  -- released configurations
+  ERRORS: 0;
+  ERROR_CHOICES: 2 * BANKS * ERRORS;
+  EMPTY: 0;
+  LOST: 15;
 
   -- design rules, each of which a copy of the model turns off
   UPDATE_IN_PLACE: true;
@@ -18,6 +24,10 @@ const
   HOLD_KEY_WORDS: true;
   HOLD_TAKES_KEY_WRITES: true;
   FORWARD_WRITTEN_WORD: true;
+  WRITE_BACK_BEFORE_REPEAT: true;
+  IGNORE_QUEUED_SYNDROME: true;
+  REPEAT_IN_SECOND_WINDOW: true;
+  REPEAT_KEEPS_WINDOW: true;
 
   -- off in those copies, so that they fail on the table rather than the view
   CHECK_VIEW: true;
@@ -30,16 +40,21 @@ type
   live_t: 1..LIVE_KEYS;
   feature_t: 0..1;
   age_t: 0..3;
+  state_t: 0..15;
   incoming_age_t: 0..2;
   window_t: 1..2;
   sequence_t: 0..VOXELS-1;
   voxel_count_t: 0..VOXELS;
 
+  fault_t: enum { GOOD, CORRECTABLE, UNCORRECTABLE };
+  -- none, or a correctable or uncorrectable word in one bank
+  error_t: 0..ERROR_CHOICES;
+
+  -- the slot state is 1 + the true age of a slot that holds a voxel
   word_t: record
-    valid: boolean;
+    state: state_t;
     key: key_t;
-    age: age_t;
-    expired: boolean;
+    fault: fault_t;
   end;
   words_t: array [bank_t] of word_t;
 
@@ -134,14 +149,19 @@ begin
   return (hash[k] + (w - 1) * BANKS) % SLOTS;
 end;
 
-function min_age(a: age_t; b: age_t): age_t;
+function smaller(a: state_t; b: state_t): state_t;
 begin
   if a < b then return a; else return b; end;
 end;
 
-function is_expired(a: age_t): boolean;
+function holds_voxel(w: word_t): boolean;
 begin
-  return a > AGE_LIMIT;
+  return w.state != EMPTY & w.state != LOST;
+end;
+
+function age_of(w: word_t): age_t;
+begin
+  return w.state - 1;
 end;
 
 function bit_or(a: 0..7; b: 0..7): 0..7;
@@ -162,9 +182,27 @@ end;
 
 function words_equal(a: word_t; b: word_t): boolean;
 begin
-  if a.valid != b.valid then return false; end;
-  if !a.valid then return true; end;
-  return a.key = b.key & a.age = b.age & a.expired = b.expired;
+  if a.state != b.state then return false; end;
+  if !holds_voxel(a) then return true; end;
+  return a.key = b.key;
+end;
+
+function voxel_word(k: live_t; a: age_t): word_t;
+var w: word_t;
+begin
+  w.state := a + 1;
+  w.key := k;
+  w.fault := GOOD;
+  return w;
+end;
+
+function lost_word(): word_t;
+var w: word_t;
+begin
+  w.state := LOST;
+  undefine w.key;
+  w.fault := GOOD;
+  return w;
 end;
 
 function queue_index(b: bank_t; r: row_t): 0..KEY_QUEUE;
@@ -196,7 +234,7 @@ begin
     for t: slot_t do
       a := current_word(s);
       b := current_word(t);
-      if s < t & a.valid & b.valid then
+      if s < t & holds_voxel(a) & holds_voxel(b) then
         if a.key = b.key then return false; end;
       end;
     end;
@@ -219,12 +257,11 @@ begin
       for j := 0 to KEY_QUEUE - 1 do
         if j < key_queue_count[b] then
           if key_queue[b][j].row = row_of(s) then
-            if w.valid & key_queue[b][j].word.valid then
+            if holds_voxel(w) & holds_voxel(key_queue[b][j].word) then
               w.key := bit_or(w.key, key_queue[b][j].word.key);
-              w.age := bit_or(w.age, key_queue[b][j].word.age);
-              w.expired := w.expired | key_queue[b][j].word.expired;
+              w.state := bit_or(w.state, key_queue[b][j].word.state);
             else
-              if !w.valid then w := key_queue[b][j].word; end;
+              if w.state = EMPTY then w := key_queue[b][j].word; end;
             end;
           end;
         end;
@@ -276,23 +313,19 @@ begin
   found := false;
   for p := 0 to 2 * BANKS - 1 do
     s := (hash[k] + p) % SLOTS;
-    if !found & reference_key[s].valid then
+    if !found & holds_voxel(reference_key[s]) then
       if reference_key[s].key = k then
         found := true;
         if f > reference_feature[s] then reference_feature[s] := f; end;
-        reference_key[s].age := min_age(reference_key[s].age, a);
-        reference_key[s].expired := reference_key[s].expired & is_expired(a);
+        reference_key[s].state := smaller(reference_key[s].state, a + 1);
       end;
     end;
   end;
   for p := 0 to 2 * BANKS - 1 do
     s := (hash[k] + p) % SLOTS;
-    if !found & !reference_key[s].valid then
+    if !found & reference_key[s].state = EMPTY then
       found := true;
-      reference_key[s].valid := true;
-      reference_key[s].key := k;
-      reference_key[s].age := a;
-      reference_key[s].expired := is_expired(a);
+      reference_key[s] := voxel_word(k, a);
       reference_feature[s] := f;
     end;
   end;
@@ -302,8 +335,136 @@ begin
     stored_age[k] := a;
     stored_feature[k] := f;
   else
-    stored_age[k] := min_age(stored_age[k], a);
+    stored_age[k] := smaller(stored_age[k], a);
     if f > stored_feature[k] then stored_feature[k] := f; end;
+  end;
+end;
+
+-- a slot whose word cannot be corrected holds no voxel from then on
+procedure reference_loss(s: slot_t);
+begin
+  if holds_voxel(reference_key[s]) then
+    if reference_key[s].key <= LIVE_KEYS then
+      undefine stored_age[reference_key[s].key];
+      undefine stored_feature[reference_key[s].key];
+    end;
+  end;
+  reference_key[s] := lost_word();
+  undefine reference_feature[s];
+end;
+
+-- with errors the reference follows the claims, because a lost word changes
+-- the outcome of every later voxel
+procedure settle(q: sequence_t);
+var i: 0..IFB_DEPTH;
+begin
+  i := entry_index(q);
+  assert q = claimed "claim out of arrival order";
+  claimed := claimed + 1;
+  if ERRORS > 0 then reference_step(entries[i].key, entries[i].feature, entries[i].age); end;
+end;
+
+-- the slot of a window in one bank
+function bank_slot(base: slot_t; b: bank_t): slot_t;
+var s: slot_t;
+begin
+  for p := 0 to BANKS - 1 do
+    if bank_of((base + p) % SLOTS) = b then s := (base + p) % SLOTS; end;
+  end;
+  return s;
+end;
+
+-- the probe that bank issue sends in this cycle, VOXELS if none
+function issued_sequence(): voxel_count_t;
+var in_flight: 0..1; i: 0..IFB_DEPTH;
+begin
+  in_flight := 0;
+  if held | !isundefined(read_probe.sequence) then in_flight := 1; end;
+  if exists c: bank_t do key_queue_count[c] + in_flight + 1 > KEY_QUEUE end then return VOXELS; end;
+  if second_window then return second_sequence; end;
+  if held then return VOXELS; end;
+  i := oldest_waiting();
+  if i < IFB_DEPTH then return entries[i].sequence; end;
+  return VOXELS;
+end;
+
+-- words with an error or a lost state
+function faulty_words(): 0..SLOTS;
+var n: 0..SLOTS; w: word_t;
+begin
+  n := 0;
+  for s: slot_t do
+    w := current_word(s);
+    if key_bank[s].fault != GOOD | w.state = LOST then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function error_bank(e: error_t): bank_t;
+begin
+  return (e - 1) % BANKS;
+end;
+
+function error_kind(e: error_t): fault_t;
+begin
+  if e = 0 then return GOOD; end;
+  if e > BANKS then return UNCORRECTABLE; end;
+  return CORRECTABLE;
+end;
+
+-- an error hits one word of the window read in this cycle, one that has none
+-- yet; with two errors allowed, the choices above 2 BANKS repeat the others
+function error_fits(e: error_t): boolean;
+var q: voxel_count_t; i: 0..IFB_DEPTH;
+begin
+  if e = 0 then return true; end;
+  if e > 2 * BANKS | faulty_words() >= ERRORS then return false; end;
+  q := issued_sequence();
+  if q = VOXELS then return false; end;
+  i := entry_index(q);
+  return key_bank[bank_slot(window_base(entries[i].key, entries[i].window), error_bank(e))].fault = GOOD;
+end;
+
+-- the error that the compare finds on a word; a queued word hides it
+function syndrome(p: probe_t; s: slot_t): fault_t;
+var w: word_t;
+begin
+  if IGNORE_QUEUED_SYNDROME then
+    w := compare_word(p, s);
+    return w.fault;
+  end;
+  return p.words[bank_of(s)].fault;
+end;
+
+procedure queue_word(b: bank_t; r: row_t; w: word_t);
+var i: 0..KEY_QUEUE;
+begin
+  i := queue_index(b, r);
+  if i < KEY_QUEUE & UPDATE_IN_PLACE then
+    key_queue[b][i].word := w;
+  else
+    assert key_queue_count[b] < KEY_QUEUE "key write queue overflow";
+    key_queue[b][key_queue_count[b]].row := r;
+    key_queue[b][key_queue_count[b]].word := w;
+    key_queue_count[b] := key_queue_count[b] + 1;
+  end;
+end;
+
+-- write-backs and lost words of a compared window
+procedure queue_faults(p: probe_t; base: slot_t);
+var s: slot_t; w: word_t;
+begin
+  for q := 0 to BANKS - 1 do
+    s := (base + q) % SLOTS;
+    if syndrome(p, s) = UNCORRECTABLE & WRITE_BACK_BEFORE_REPEAT then
+      if queue_index(bank_of(s), row_of(s)) = KEY_QUEUE then reference_loss(s); end;
+      queue_word(bank_of(s), row_of(s), lost_word());
+    elsif syndrome(p, s) = CORRECTABLE & WRITE_BACK_BEFORE_REPEAT then
+      w := p.words[bank_of(s)];
+      w.fault := GOOD;
+      assert !CHECK_VIEW | words_equal(w, current_word(s)) "write-back differs from the slot";
+      queue_word(bank_of(s), row_of(s), w);
+    end;
   end;
 end;
 
@@ -353,13 +514,13 @@ begin
 end;
 
 -- one clock cycle; every stage reads the registers as they stood at its start
-procedure clock(offer: boolean; k: live_t; f: feature_t; a: age_t);
+procedure clock(offer: boolean; k: live_t; f: feature_t; a: age_t; e: error_t);
 var
   probe: probe_t; active: boolean; from_read: boolean;
   k_probe: live_t; base: slot_t; s: slot_t; w: word_t; truth: word_t;
-  found: boolean; insert: boolean; target: slot_t; b: bank_t; i: 0..IFB_DEPTH; qi: 0..KEY_QUEUE;
+  found: boolean; insert: boolean; faulty: boolean; target: slot_t; b: bank_t; i: 0..IFB_DEPTH;
   old: word_t; new: word_t; stall: boolean; claim_bank: bank_t; claim_row: row_t; claim_made: boolean;
-  want_second: boolean; second_of: sequence_t;
+  want_second: boolean; second_of: sequence_t; requeue: boolean; planned: voxel_count_t;
   issue_probe: boolean; issue_second: boolean; issue_write: boolean; issue_sequence: sequence_t;
   in_flight: 0..1; room: boolean;
   next_read: probe_t; next_held: boolean; next_held_probe: probe_t;
@@ -374,11 +535,13 @@ begin
   start_count := key_queue_count;
   start_feature_count := feature_queue_count;
   free_entries := IFB_DEPTH - entry_count;
+  planned := issued_sequence();
   undefine next_read;
   next_held := false;
   undefine next_held_probe;
   claim_made := false;
   want_second := false;
+  requeue := false;
 
   -- merge units issue: the operation issued in the last cycle writes in this
   -- one, and the next one issues while the bank is free, or during a write to
@@ -447,30 +610,42 @@ begin
     base := window_base(k_probe, probe.window);
     found := false;
     insert := false;
+    faulty := false;
     for p := 0 to BANKS - 1 do
       s := (base + p) % SLOTS;
       w := compare_word(probe, s);
       assert !CHECK_VIEW | words_equal(w, current_word(s)) "compare sees a stale key word";
-      if !found & w.valid then
+      if syndrome(probe, s) != GOOD then faulty := true; end;
+      if !found & holds_voxel(w) then
         if w.key = k_probe then found := true; target := s; end;
       end;
     end;
     for p := 0 to BANKS - 1 do
       s := (base + p) % SLOTS;
       w := compare_word(probe, s);
-      if !found & !w.valid then found := true; insert := true; target := s; end;
+      if !found & w.state = EMPTY then found := true; insert := true; target := s; end;
     end;
 
+    -- a faulty word cancels the outcome, and the window is asked for again
+    -- like a second window
     stall := false;
-    if !found then
+    if faulty then
+      queue_faults(probe, base);
+      if !REPEAT_KEEPS_WINDOW then entries[i].window := 2; end;
+      if REPEAT_IN_SECOND_WINDOW then
+        want_second := true;
+        second_of := probe.sequence;
+      else
+        requeue := true;
+      end;
+    elsif !found then
       if probe.window = 1 then
         want_second := true;
         second_of := probe.sequence;
         entries[i].window := 2;
       else
         overflow := overflow + 1;
-        assert entries[i].sequence = claimed "claim out of arrival order";
-        claimed := claimed + 1;
+        settle(probe.sequence);
         remove_entry(probe.sequence);
       end;
     elsif feature_queue_count[bank_of(target)] = FEATURE_QUEUE then
@@ -479,32 +654,19 @@ begin
       b := bank_of(target);
       old := compare_word(probe, target);
       truth := current_word(target);
-      assert entries[i].sequence = claimed "claim out of arrival order";
-      claimed := claimed + 1;
+      settle(probe.sequence);
       if insert then
-        assert !truth.valid "slot holds two keys";
-        new.valid := true;
-        new.key := k_probe;
-        new.age := entries[i].age;
-        new.expired := is_expired(entries[i].age);
+        assert truth.state = EMPTY "slot holds two keys";
+        new := voxel_word(k_probe, entries[i].age);
       else
-        assert truth.valid "match on an empty slot";
+        assert holds_voxel(truth) "match on an empty slot";
         assert truth.key = k_probe "match on a slot of another key";
         new := old;
-        new.age := min_age(old.age, entries[i].age);
-        new.expired := old.expired & is_expired(entries[i].age);
+        new.state := smaller(old.state, entries[i].age + 1);
       end;
 
       if !words_equal(old, new) then
-        qi := queue_index(b, row_of(target));
-        if qi < KEY_QUEUE & UPDATE_IN_PLACE then
-          key_queue[b][qi].word := new;
-        else
-          assert key_queue_count[b] < KEY_QUEUE "key write queue overflow";
-          key_queue[b][key_queue_count[b]].row := row_of(target);
-          key_queue[b][key_queue_count[b]].word := new;
-          key_queue_count[b] := key_queue_count[b] + 1;
-        end;
+        queue_word(b, row_of(target), new);
         claim_made := true;
         claim_bank := b;
         claim_row := row_of(target);
@@ -525,10 +687,9 @@ begin
         -- without the hold the words come from the key banks again, which
         -- return an unknown word after a cycle without a read
         for c: bank_t do
-          next_held_probe.words[c].valid := false;
+          next_held_probe.words[c].state := EMPTY;
           undefine next_held_probe.words[c].key;
-          undefine next_held_probe.words[c].age;
-          undefine next_held_probe.words[c].expired;
+          next_held_probe.words[c].fault := GOOD;
         end;
       end;
     end;
@@ -560,11 +721,19 @@ begin
   end;
 
   if issue_probe | issue_second then
+    assert planned = issue_sequence "bank issue differs from its forecast";
+  else
+    assert planned = VOXELS "bank issue differs from its forecast";
+  end;
+  if issue_probe | issue_second then
     i := entry_index(issue_sequence);
     entries[i].state := PROBING;
     next_read.sequence := issue_sequence;
     next_read.window := entries[i].window;
     base := window_base(entries[i].key, entries[i].window);
+    if e > 0 then
+      key_bank[bank_slot(base, error_bank(e))].fault := error_kind(e);
+    end;
     for p := 0 to BANKS - 1 do
       s := (base + p) % SLOTS;
       next_read.words[bank_of(s)] := key_bank[s];
@@ -602,7 +771,9 @@ begin
       op := merging[c].op;
       s := op.row * BANKS + c;
       w := current_word(s);
-      assert w.valid & w.key = entries[entry_index(op.sequence)].key "feature write to a slot of another key";
+      -- a slot lost after the claim takes the write, which the drain drops
+      assert w.state = LOST | (holds_voxel(w) & w.key = entries[entry_index(op.sequence)].key)
+        "feature write to a slot of another key";
       if op.insert then
         data := op.feature;
       else
@@ -628,7 +799,7 @@ begin
     entries[entry_count].window := 1;
     entry_count := entry_count + 1;
     arrived := arrived + 1;
-    reference_step(k, f, a);
+    if ERRORS = 0 then reference_step(k, f, a); end;
   end;
 
   -- stage registers
@@ -642,6 +813,7 @@ begin
     second_window := false;
     undefine second_sequence;
   end;
+  if requeue then entries[entry_index(probe.sequence)].state := WAITING; end;
   undefine last_claim;
   undefine last_claim_bank;
   if claim_made & !COMPARE_WHOLE_QUEUE then
@@ -669,14 +841,13 @@ ruleset pattern: 0..FILLER_PATTERNS-1; second_hash: slot_t do
     hash[2] := second_hash;
     m := pattern;
     for s: slot_t do
+      key_bank[s].fault := GOOD;
       if m % 2 = 1 then
-        key_bank[s].valid := true;
+        key_bank[s].state := 1;
         key_bank[s].key := LIVE_KEYS + 1 + s;
-        key_bank[s].age := 0;
-        key_bank[s].expired := false;
         feature_bank[s] := 0;
       else
-        key_bank[s].valid := false;
+        key_bank[s].state := EMPTY;
       end;
       m := m / 2;
     end;
@@ -686,19 +857,21 @@ ruleset pattern: 0..FILLER_PATTERNS-1; second_hash: slot_t do
   end;
 end;
 
-rule "cycle without a voxel"
-  phase = RUNNING & !(arrived = VOXELS & pipeline_empty())
-==>
-begin
-  clock(false, 1, 0, 0);
-end;
-
-ruleset k: live_t; f: feature_t; a: incoming_age_t do
-  rule "cycle with a voxel"
-    phase = RUNNING & arrived < VOXELS & entry_count < IFB_DEPTH
+ruleset e: error_t do
+  rule "cycle without a voxel"
+    phase = RUNNING & !(arrived = VOXELS & pipeline_empty()) & error_fits(e)
   ==>
   begin
-    clock(true, k, f, a);
+    clock(false, 1, 0, 0, e);
+  end;
+end;
+
+ruleset k: live_t; f: feature_t; a: incoming_age_t; e: error_t do
+  rule "cycle with a voxel"
+    phase = RUNNING & arrived < VOXELS & entry_count < IFB_DEPTH & error_fits(e)
+  ==>
+  begin
+    clock(true, k, f, a, e);
   end;
 end;
 
@@ -710,13 +883,13 @@ rule "tile retired"
 begin
   for s: slot_t do
     assert words_equal(key_bank[s], reference_key[s]) "key word differs from arrival order";
-    if key_bank[s].valid then
+    assert key_bank[s].fault = GOOD "error left in a probed word";
+    if holds_voxel(key_bank[s]) then
       assert !isundefined(feature_bank[s]) "valid slot without features";
       assert feature_bank[s] = reference_feature[s] "features differ from arrival order";
       if key_bank[s].key <= LIVE_KEYS then
         assert feature_bank[s] = stored_feature[key_bank[s].key] "features are not the maximum";
-        assert key_bank[s].age = stored_age[key_bank[s].key] "age is not the minimum";
-        assert key_bank[s].expired = is_expired(key_bank[s].age) "expired mark differs from the age";
+        assert age_of(key_bank[s]) = stored_age[key_bank[s].key] "age is not the minimum";
       end;
     end;
   end;

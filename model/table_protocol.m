@@ -10,11 +10,21 @@ const
   AGE_LIMIT: 1;
   FILLER_PATTERNS: 16;
 
+  -- key words that can have a bit error or be lost at once, none in the
+  -- released configurations
+  ERRORS: 0;
+  ERROR_CHOICES: 2 * BANKS * ERRORS;
+  EMPTY: 0;
+  LOST: 15;
+
   -- design rules, each of which a copy of the model turns off
   UPDATE_IN_PLACE: true;
   REWRITE_UPDATED_WORD: true;
   COMPARE_WHOLE_QUEUE: true;
   WRITE_WITHOUT_OPEN_READ: true;
+  WRITE_BACK_BEFORE_REPEAT: true;
+  IGNORE_QUEUED_SYNDROME: true;
+  CLEAR_EVERY_WORD: true;
 
   -- off in those copies, so that they fail on the table rather than the view
   CHECK_VIEW: true;
@@ -27,16 +37,21 @@ type
   live_t: 1..LIVE_KEYS;
   feature_t: 0..1;
   age_t: 0..3;
+  state_t: 0..15;
   incoming_age_t: 0..2;
   window_t: 1..2;
   count_t: 0..SLOTS;
   voxel_count_t: 0..VOXELS;
 
+  fault_t: enum { GOOD, CORRECTABLE, UNCORRECTABLE };
+  -- none, or a correctable or uncorrectable word in one bank
+  error_t: 0..ERROR_CHOICES;
+
+  -- the slot state is 1 + the true age of a slot that holds a voxel
   word_t: record
-    valid: boolean;
+    state: state_t;
     key: key_t;
-    age: age_t;
-    expired: boolean;
+    fault: fault_t;
   end;
 
   probe_state_t: enum { WAITING, READ };
@@ -89,6 +104,7 @@ var
 
   live_count: count_t;
   overflow: voxel_count_t;
+  lost_live: count_t;
 
   reference_key: array [slot_t] of word_t;
   reference_feature: array [slot_t] of feature_t;
@@ -122,7 +138,7 @@ begin
   return (hash[k] + (w - 1) * BANKS) % SLOTS;
 end;
 
-function min_age(a: age_t; b: age_t): age_t;
+function smaller(a: state_t; b: state_t): state_t;
 begin
   if a < b then return a; else return b; end;
 end;
@@ -130,6 +146,16 @@ end;
 function is_expired(a: age_t): boolean;
 begin
   return a > AGE_LIMIT;
+end;
+
+function holds_voxel(w: word_t): boolean;
+begin
+  return w.state != EMPTY & w.state != LOST;
+end;
+
+function age_of(w: word_t): age_t;
+begin
+  return w.state - 1;
 end;
 
 function bit_or(a: 0..7; b: 0..7): 0..7;
@@ -150,14 +176,33 @@ end;
 
 function words_equal(a: word_t; b: word_t): boolean;
 begin
-  if a.valid != b.valid then return false; end;
-  if !a.valid then return true; end;
-  return a.key = b.key & a.age = b.age & a.expired = b.expired;
+  if a.state != b.state then return false; end;
+  if !holds_voxel(a) then return true; end;
+  return a.key = b.key;
 end;
 
 function counts_live(w: word_t): boolean;
 begin
-  return w.valid & !w.expired;
+  if !holds_voxel(w) then return false; end;
+  return !is_expired(age_of(w));
+end;
+
+function voxel_word(k: live_t; a: age_t): word_t;
+var w: word_t;
+begin
+  w.state := a + 1;
+  w.key := k;
+  w.fault := GOOD;
+  return w;
+end;
+
+function lost_word(): word_t;
+var w: word_t;
+begin
+  w.state := LOST;
+  undefine w.key;
+  w.fault := GOOD;
+  return w;
 end;
 
 function queue_index(b: bank_t; r: row_t): 0..KEY_QUEUE;
@@ -198,12 +243,11 @@ begin
       for j := 0 to KEY_QUEUE - 1 do
         if j < key_queue_count[b] then
           if key_queue[b][j].row = row_of(s) then
-            if w.valid & key_queue[b][j].word.valid then
+            if holds_voxel(w) & holds_voxel(key_queue[b][j].word) then
               w.key := bit_or(w.key, key_queue[b][j].word.key);
-              w.age := bit_or(w.age, key_queue[b][j].word.age);
-              w.expired := w.expired | key_queue[b][j].word.expired;
+              w.state := bit_or(w.state, key_queue[b][j].word.state);
             else
-              if !w.valid then w := key_queue[b][j].word; end;
+              if w.state = EMPTY then w := key_queue[b][j].word; end;
             end;
           end;
         end;
@@ -225,7 +269,7 @@ begin
     for t: slot_t do
       a := current_word(s);
       b := current_word(t);
-      if s < t & a.valid & b.valid then
+      if s < t & holds_voxel(a) & holds_voxel(b) then
         if a.key = b.key then return false; end;
       end;
     end;
@@ -253,6 +297,60 @@ begin
   return true;
 end;
 
+-- the slot of a window in one bank
+function bank_slot(base: slot_t; b: bank_t): slot_t;
+var s: slot_t;
+begin
+  for p := 0 to BANKS - 1 do
+    if bank_of(window_slot(base, p)) = b then s := window_slot(base, p); end;
+  end;
+  return s;
+end;
+
+-- words with an error or a lost state
+function faulty_words(): 0..SLOTS;
+var n: 0..SLOTS; w: word_t;
+begin
+  n := 0;
+  for s: slot_t do
+    w := current_word(s);
+    if key_bank[s].fault != GOOD | w.state = LOST then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function error_bank(e: error_t): bank_t;
+begin
+  return (e - 1) % BANKS;
+end;
+
+function error_kind(e: error_t): fault_t;
+begin
+  if e = 0 then return GOOD; end;
+  if e > BANKS then return UNCORRECTABLE; end;
+  return CORRECTABLE;
+end;
+
+-- an error hits one word of a window, one that has none yet; with two
+-- errors allowed, the choices above 2 BANKS repeat the others
+function error_fits(base: slot_t; e: error_t): boolean;
+begin
+  if e = 0 then return true; end;
+  if e > 2 * BANKS | faulty_words() >= ERRORS then return false; end;
+  return key_bank[bank_slot(base, error_bank(e))].fault = GOOD;
+end;
+
+-- the error that the compare finds on a word; a queued word hides it
+function syndrome(v: voxel_t; s: slot_t): fault_t;
+var w: word_t;
+begin
+  if IGNORE_QUEUED_SYNDROME then
+    w := compare_word(v, s);
+    return w.fault;
+  end;
+  return v.snapshot[bank_of(s)].fault;
+end;
+
 -- one voxel at a time in arrival order, as the specification states
 procedure reference_step(k: live_t; f: feature_t; a: age_t);
 var s: slot_t; found: boolean;
@@ -260,23 +358,19 @@ begin
   found := false;
   for p := 0 to 2 * BANKS - 1 do
     s := (hash[k] + p) % SLOTS;
-    if !found & reference_key[s].valid then
+    if !found & holds_voxel(reference_key[s]) then
       if reference_key[s].key = k then
         found := true;
         if f > reference_feature[s] then reference_feature[s] := f; end;
-        reference_key[s].age := min_age(reference_key[s].age, a);
-        reference_key[s].expired := reference_key[s].expired & is_expired(a);
+        reference_key[s].state := smaller(reference_key[s].state, a + 1);
       end;
     end;
   end;
   for p := 0 to 2 * BANKS - 1 do
     s := (hash[k] + p) % SLOTS;
-    if !found & !reference_key[s].valid then
+    if !found & reference_key[s].state = EMPTY then
       found := true;
-      reference_key[s].valid := true;
-      reference_key[s].key := k;
-      reference_key[s].age := a;
-      reference_key[s].expired := is_expired(a);
+      reference_key[s] := voxel_word(k, a);
       reference_feature[s] := f;
     end;
   end;
@@ -286,8 +380,67 @@ begin
     stored_age[k] := a;
     stored_feature[k] := f;
   else
-    stored_age[k] := min_age(stored_age[k], a);
+    stored_age[k] := smaller(stored_age[k], a);
     if f > stored_feature[k] then stored_feature[k] := f; end;
+  end;
+end;
+
+-- a slot whose word cannot be corrected holds no voxel from then on
+procedure reference_loss(s: slot_t);
+begin
+  if holds_voxel(reference_key[s]) then
+    if counts_live(reference_key[s]) then lost_live := lost_live + 1; end;
+    if reference_key[s].key <= LIVE_KEYS then
+      undefine stored_age[reference_key[s].key];
+      undefine stored_feature[reference_key[s].key];
+    end;
+  end;
+  reference_key[s] := lost_word();
+  undefine reference_feature[s];
+end;
+
+procedure queue_word(b: bank_t; r: row_t; w: word_t);
+var i: 0..KEY_QUEUE;
+begin
+  i := queue_index(b, r);
+  if i < KEY_QUEUE & UPDATE_IN_PLACE then
+    key_queue[b][i].word := w;
+  else
+    assert key_queue_count[b] < KEY_QUEUE "key write queue overflow";
+    key_queue[b][key_queue_count[b]].row := r;
+    key_queue[b][key_queue_count[b]].word := w;
+    key_queue_count[b] := key_queue_count[b] + 1;
+  end;
+end;
+
+-- write-backs and lost words of the oldest voxel's window
+procedure queue_faults();
+var s: slot_t; w: word_t;
+begin
+  for p := 0 to BANKS - 1 do
+    s := window_slot(window_base(voxels[0].key, voxels[0].window), p);
+    if syndrome(voxels[0], s) = UNCORRECTABLE & WRITE_BACK_BEFORE_REPEAT then
+      if queue_index(bank_of(s), row_of(s)) = KEY_QUEUE then reference_loss(s); end;
+      queue_word(bank_of(s), row_of(s), lost_word());
+    elsif syndrome(voxels[0], s) = CORRECTABLE & WRITE_BACK_BEFORE_REPEAT then
+      w := voxels[0].snapshot[bank_of(s)];
+      w.fault := GOOD;
+      assert !CHECK_VIEW | words_equal(w, current_word(s)) "write-back differs from the slot";
+      queue_word(bank_of(s), row_of(s), w);
+    end;
+  end;
+end;
+
+-- the oldest voxel reads a window again, and every younger open read is cancelled
+procedure cancel_reads();
+begin
+  voxels[0].state := WAITING;
+  undefine voxels[0].snapshot;
+  for j := 1 to IN_FLIGHT - 1 do
+    if j < voxel_count then
+      voxels[j].state := WAITING;
+      undefine voxels[j].snapshot;
+    end;
   end;
 end;
 
@@ -312,6 +465,7 @@ begin
   undefine feature_queue;
   live_count := 0;
   overflow := 0;
+  lost_live := 0;
   undefine reference_key;
   undefine reference_feature;
   reference_overflow := 0;
@@ -322,8 +476,11 @@ begin
   expired_count := 0;
 end;
 
+-- with errors the reference follows the claims, because a lost word changes
+-- the outcome of every later voxel
 procedure retire_oldest();
 begin
+  if ERRORS > 0 then reference_step(voxels[0].key, voxels[0].feature, voxels[0].age); end;
   for i := 1 to IN_FLIGHT - 1 do
     voxels[i - 1] := voxels[i];
   end;
@@ -350,15 +507,14 @@ ruleset pattern: 0..FILLER_PATTERNS-1; second_hash: slot_t do
     hash[2] := second_hash;
     m := pattern;
     for s: slot_t do
+      key_bank[s].fault := GOOD;
       if m % 2 = 1 then
-        key_bank[s].valid := true;
+        key_bank[s].state := 1;
         key_bank[s].key := LIVE_KEYS + 1 + s;
-        key_bank[s].age := 0;
-        key_bank[s].expired := false;
         feature_bank[s] := 0;
         live_count := live_count + 1;
       else
-        key_bank[s].valid := false;
+        key_bank[s].state := EMPTY;
       end;
       m := m / 2;
     end;
@@ -381,23 +537,29 @@ ruleset k: live_t; f: feature_t; a: incoming_age_t do
     voxels[voxel_count].sequence := arrived;
     voxel_count := voxel_count + 1;
     arrived := arrived + 1;
-    reference_step(k, f, a);
+    if ERRORS = 0 then reference_step(k, f, a); end;
   end;
 end;
 
 -- probes read their windows in arrival order, never during a key write, and
--- only while every bank has room for the claims of all open reads
-ruleset i: 0..IN_FLIGHT-1 do
+-- only while every bank has room for the claims of all open reads; an error
+-- may hit one word of the window
+ruleset i: 0..IN_FLIGHT-1; e: error_t do
   rule "probe reads window"
     phase = RUNNING & i < voxel_count & !writing &
     voxels[i].state = WAITING &
     forall j: 0..IN_FLIGHT-1 do j >= i | voxels[j].state = READ end &
-    forall b: bank_t do key_queue_count[b] + open_reads() + 1 <= KEY_QUEUE end
+    forall b: bank_t do key_queue_count[b] + open_reads() + 1 <= KEY_QUEUE end &
+    error_fits(window_base(voxels[i].key, voxels[i].window), e)
   ==>
-  var s: slot_t;
+  var s: slot_t; base: slot_t;
   begin
+    base := window_base(voxels[i].key, voxels[i].window);
+    if e > 0 then
+      key_bank[bank_slot(base, error_bank(e))].fault := error_kind(e);
+    end;
     for p := 0 to BANKS - 1 do
-      s := window_slot(window_base(voxels[i].key, voxels[i].window), p);
+      s := window_slot(base, p);
       voxels[i].snapshot[bank_of(s)] := key_bank[s];
     end;
     voxels[i].state := READ;
@@ -408,37 +570,36 @@ end;
 rule "compare and claim"
   phase = RUNNING & voxel_count > 0 & voxels[0].state = READ
 ==>
-var s: slot_t; target: slot_t; found: boolean; insert: boolean; w: word_t;
-    old: word_t; new: word_t; b: bank_t; i: 0..KEY_QUEUE; k: live_t;
+var s: slot_t; target: slot_t; found: boolean; insert: boolean; faulty: boolean; w: word_t;
+    old: word_t; new: word_t; b: bank_t; k: live_t;
 begin
   k := voxels[0].key;
   found := false;
   insert := false;
+  faulty := false;
   for p := 0 to BANKS - 1 do
     s := window_slot(window_base(k, voxels[0].window), p);
     w := compare_word(voxels[0], s);
     assert !CHECK_VIEW | words_equal(w, current_word(s)) "compare sees a stale key word";
-    if !found & w.valid then
+    if syndrome(voxels[0], s) != GOOD then faulty := true; end;
+    if !found & holds_voxel(w) then
       if w.key = k then found := true; target := s; end;
     end;
   end;
   for p := 0 to BANKS - 1 do
     s := window_slot(window_base(k, voxels[0].window), p);
     w := compare_word(voxels[0], s);
-    if !found & !w.valid then found := true; insert := true; target := s; end;
+    if !found & w.state = EMPTY then found := true; insert := true; target := s; end;
   end;
 
-  if !found then
+  -- a faulty word cancels the outcome, and the same window is read again
+  if faulty then
+    queue_faults();
+    cancel_reads();
+  elsif !found then
     if voxels[0].window = 1 then
       voxels[0].window := 2;
-      voxels[0].state := WAITING;
-      undefine voxels[0].snapshot;
-      for j := 1 to IN_FLIGHT - 1 do
-        if j < voxel_count then
-          voxels[j].state := WAITING;
-          undefine voxels[j].snapshot;
-        end;
-      end;
+      cancel_reads();
     else
       overflow := overflow + 1;
       retire_oldest();
@@ -449,32 +610,20 @@ begin
     w := current_word(target);
     assert voxels[0].sequence = claimed "claim out of arrival order";
     if insert then
-      assert !w.valid "slot holds two keys";
-      new.valid := true;
-      new.key := k;
-      new.age := voxels[0].age;
-      new.expired := is_expired(voxels[0].age);
+      assert w.state = EMPTY "slot holds two keys";
+      new := voxel_word(k, voxels[0].age);
     else
-      assert w.valid "match on an empty slot";
+      assert holds_voxel(w) "match on an empty slot";
       assert w.key = k "match on a slot of another key";
       new := old;
-      new.age := min_age(old.age, voxels[0].age);
-      new.expired := old.expired & is_expired(voxels[0].age);
+      new.state := smaller(old.state, voxels[0].age + 1);
     end;
     if counts_live(old) & !counts_live(new) then live_count := live_count - 1; end;
     if !counts_live(old) & counts_live(new) then live_count := live_count + 1; end;
 
     -- a word is queued only when it changes
     if !words_equal(old, new) then
-      i := queue_index(b, row_of(target));
-      if i < KEY_QUEUE & UPDATE_IN_PLACE then
-        key_queue[b][i].word := new;
-      else
-        assert key_queue_count[b] < KEY_QUEUE "key write queue overflow";
-        key_queue[b][key_queue_count[b]].row := row_of(target);
-        key_queue[b][key_queue_count[b]].word := new;
-        key_queue_count[b] := key_queue_count[b] + 1;
-      end;
+      queue_word(b, row_of(target), new);
       if !COMPARE_WHOLE_QUEUE then
         last_claim.row := row_of(target);
         last_claim.word := new;
@@ -543,7 +692,8 @@ ruleset b: bank_t do
     op := feature_queue[b][0];
     s := op.row * BANKS + b;
     w := current_word(s);
-    assert w.valid & w.key = op.key "feature operation on a slot of another key";
+    -- a slot lost after the claim takes the operation, which the drain drops
+    assert w.state = LOST | (holds_voxel(w) & w.key = op.key) "feature operation on a slot of another key";
     if op.insert then
       assert isundefined(feature_bank[s]) "insert on a written feature slot";
       feature_bank[s] := op.feature;
@@ -567,13 +717,13 @@ rule "drain starts"
 begin
   for s: slot_t do
     assert words_equal(key_bank[s], reference_key[s]) "key word differs from arrival order";
-    if key_bank[s].valid then
+    assert key_bank[s].fault = GOOD "error left in a probed word";
+    if holds_voxel(key_bank[s]) then
       assert !isundefined(feature_bank[s]) "valid slot without features";
       assert feature_bank[s] = reference_feature[s] "features differ from arrival order";
       if key_bank[s].key <= LIVE_KEYS then
         assert feature_bank[s] = stored_feature[key_bank[s].key] "features are not the maximum";
-        assert key_bank[s].age = stored_age[key_bank[s].key] "age is not the minimum";
-        assert key_bank[s].expired = is_expired(key_bank[s].age) "expired mark differs from the age";
+        assert age_of(key_bank[s]) = stored_age[key_bank[s].key] "age is not the minimum";
       end;
     end;
   end;
@@ -581,34 +731,50 @@ begin
   phase := DRAINING;
 end;
 
-rule "drain slot"
-  phase = DRAINING & drain_slot < SLOTS
-==>
-var s: slot_t;
-begin
-  s := drain_slot;
-  assert queue_index(bank_of(s), row_of(s)) = KEY_QUEUE "drain of a slot with a queued word";
-  if key_bank[s].valid then
-    if key_bank[s].expired then
-      expired_count := expired_count + 1;
-    else
-      assert sent < live_count "drain found more live slots than counted";
-      sent := sent + 1;
+-- an error may also hit a word that the drain reads; an uncorrectable word
+-- is dropped without a beat
+ruleset e: error_t do
+  rule "drain slot"
+    phase = DRAINING & drain_slot < SLOTS & (e = 0 | (bank_of(drain_slot) = error_bank(e) &
+    error_fits(drain_slot, e)))
+  ==>
+  var s: slot_t; w: word_t;
+  begin
+    s := drain_slot;
+    assert queue_index(bank_of(s), row_of(s)) = KEY_QUEUE "drain of a slot with a queued word";
+    if e > 0 then
+      key_bank[s].fault := error_kind(e);
     end;
+    w := key_bank[s];
+    if holds_voxel(w) then
+      if w.fault = UNCORRECTABLE then
+        if counts_live(w) then lost_live := lost_live + 1; end;
+      elsif is_expired(age_of(w)) then
+        expired_count := expired_count + 1;
+      else
+        assert sent < live_count "drain found more live slots than counted";
+        sent := sent + 1;
+      end;
+    end;
+    if CLEAR_EVERY_WORD | (holds_voxel(w) & w.fault != UNCORRECTABLE) then
+      key_bank[s].state := EMPTY;
+      undefine key_bank[s].key;
+      key_bank[s].fault := GOOD;
+    end;
+    undefine feature_bank[s];
+    drain_slot := drain_slot + 1;
   end;
-  key_bank[s].valid := false;
-  undefine key_bank[s].key;
-  undefine key_bank[s].age;
-  undefine key_bank[s].expired;
-  undefine feature_bank[s];
-  drain_slot := drain_slot + 1;
 end;
 
+-- a tile whose live slot was lost ends one beat short, with the drain error
 rule "drain ends"
   phase = DRAINING & drain_slot = SLOTS
 ==>
 begin
-  assert sent = live_count "drain found fewer live slots than counted";
+  assert sent + lost_live = live_count "drain found fewer live slots than counted";
+  for s: slot_t do
+    assert key_bank[s].state = EMPTY & key_bank[s].fault = GOOD "word left after the drain";
+  end;
   phase := IDLE;
   clear_all();
 end;
