@@ -871,6 +871,100 @@ slightly shorter pitches.
 The figures of release 1.5 are those of its sign-off run, and the run record
 *Release 1.5* gives them with the hand-off.
 
+Release 1.6, the key-protected derivative vta-ecc
+-------------------------------------------------
+
+Release 1.6 is a derivative of release 1.4.1 whose key words carry a code
+that corrects one bit error, for SoCs whose safety case asks for protected
+table memories. The key banks are fakeram7_256x34, and the feature banks are
+not protected. It is a new base with spare cells in an outline of its own.
+``make ecc-handoff`` writes its views from its own layout and sign-off run
+into ``build/ecc/handoff``, with a manifest and the spare cell table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Value
+   * - Die
+     - 231.660 x 154.440 um (35,778 um2), west and east the short edges,
+       exactly 3:2
+   * - Core
+     - 229.500 x 152.280 um, 1.08 um inside every edge, 564 rows
+   * - West pins
+     - 584 on M4 and M6 in turn, from s_cur_tdata[0] at y = 2.124 um to
+       s_prior_tdata[287] at y = 152.336 um, about 0.258 um apart (0.515 um
+       a layer)
+   * - East pins
+     - 292 on M4 and M6 in turn, from m_out_tdata[0] at y = 2.268 um to
+       m_out_tdata[287] at y = 152.208 um, about 0.515 um apart (1.030 um a
+       layer)
+   * - North pins
+     - 119 on M5 and M7 at y = 154.440 um, from apb_pwdata[31] at
+       x = 0.780 um to apb_paddr[0] at x = 230.796 um, with clk_core on M7
+       at x = 115.856 um
+   * - Signal and supply layers, orientation
+     - As release 1.4.1: M1 to M7, M8 and M9 with the power pins on M9, R0
+
+``ecc/pins.txt`` lists every signal pin's layer and shape. The pin sides and
+the order of the pins along every edge are release 1.4's, which ``make
+ecc-pin-order`` checks against release 1.4's LEF. The stream pins are spread
+again over the longer west and east edges, and each north pin stands at
+release 1.4's x scaled to the new width, on a track of its layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Release 1.6 against release 1.4.1
+   * - LEF
+     - New: the outline above, the pins at their new positions in the same
+       order, and the obstructions of the new layout.
+   * - Ports
+     - The same ports, modes and resets. No port is added.
+   * - Registers
+     - CNT_CORRECTED (0x090), CNT_UNCORRECTABLE (0x094) and ECC_INJECT
+       (0x098) are added, and STATUS[20] is ECC_UNCORR_SEEN, W1C. Offsets
+       0x090 to 0x098, which end with pslverr in release 1.4.1, are now
+       mapped. The other registers are release 1.4.1's.
+   * - Function
+     - The same output for every tile without key errors. A key word with
+       one bit error is corrected and written back, and the tile's output
+       is unchanged. A word with two bit errors that the code detects is
+       dropped as a lost slot, which loses its voxel and can end the tile
+       with DRAIN_ERR (*VTA ports and registers*, section *Key protection in
+       vta-ecc*).
+   * - Throughput
+     - The drain decides each row one cycle later, which adds a few cycles
+       to a tile without errors (1,651 cycles against 1,634 in the workload
+       run), and each corrected word adds about 2 cycles. The fixed
+       latencies are the same.
+   * - Clock
+     - clk_core at 1.25 ns in func, 10 ns in shift and capture. The layout
+       was closed at 1,140 ps, as release 1.4's, so later metal-only
+       changes have the same margin to spend.
+   * - Liberty, SDC, SPEF, netlist, GDS, layer report
+     - New, from the derivative's own synthesis and layout. Each SDC sets
+       VTA_CORE_PERIOD to 1250, and the grade script names the 256x34 key
+       banks.
+   * - Scan chains
+     - The same 16 chains on the same ports and clocks, 583 or 584 flops on
+       clk_core and 74 on pclk, so a load takes about 5.84 us at 100 MHz.
+   * - Spare cells
+     - 1,144 cells in 88 groups, all free, in ``vta_spare_cells.txt``.
+
+Software can test the code in the field with ECC_INJECT. Between tiles it
+writes one enabled position below 34 and a bank, runs a tile, and checks that
+CNT_CORRECTED has grown by one and the output is as expected. A count that
+stays the same can mean that the flipped word was rewritten before it was
+read, so the test then runs again. A test of detection writes two different
+positions below 34 whose columns sum to no column (for example bits 3 and
+17), and expects CNT_UNCORRECTABLE to grow by one and ECC_UNCORR_SEEN to be
+set. Such a tile loses the slot whose word was hit, so it should carry test
+data only. The counters saturate and are cleared by a write.
+
 Open
 ----
 

@@ -2951,9 +2951,9 @@ of the window to repeat, because a repeat of a first window must read the
 first window again. The probe issued behind it is cancelled and replayed as
 behind a second window. The repeated window reads the same bad word from the
 bank, but the queued word replaces it and its syndrome is ignored. Without the
-write-back the repeat would read the bad word again and never end. A held
-corrected word would instead be stale when a write cycle wrote a queued claim
-to the same slot between the cancel and the repeat.
+write-back the repeat would read the bad word again and never end. Holding
+the corrected window for the repeat would instead leave its other words
+stale where a write cycle changes them between the cancel and the repeat.
 
 Because an uncorrectable word also cancels, the picks (match, first empty,
 second window) use the raw words as in release 1.4.1, and every flag ends in
@@ -2965,9 +2965,7 @@ repeated window is pending in the next cycle.
 The room rule needs no change. Bank issue sends a probe only while every bank
 has room for one claim beyond the claim in flight, and a window holds one slot
 of each bank, so every bank has a place for one word of the window: the claim,
-or in a cancelled window the write-back, or for an uncorrectable word the
-lost word. A window with an uncorrectable word and a claim writes them to
-different banks, because the claim takes a match or an empty slot.
+or in a cancelled window the write-back or the lost word.
 
 The timing estimate starts from release 1.4's routed layout at the layout
 period of 1,140 ps, with sign-off's slow-corner parasitics, OCV and aging.
@@ -3054,6 +3052,57 @@ and its mask decode. That is about 2,100 to 2,300 cells and about
 300 um\ :sup:`2`. ``make ecc-synth-units`` gives the count by unit beside
 release 1.4.1's (`Verification of the vta-ecc derivative`_).
 
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Cells, release 1.4.1
+     - Cells, vta-ecc
+     - Difference
+   * - Four decoders (``u_key_decode``)
+     -
+     - 622
+     - +622
+   * - Top (injection mask and XOR, error event registers)
+     - 36
+     - 360
+     - +324
+   * - Registers (``u_regs``: two counters, sticky bit, injection register)
+     - 2,573
+     - 3,076
+     - +503
+   * - Drain (``u_drain``: check stage, drops past the count)
+     - 5,938
+     - 6,246
+     - +308
+   * - Compare (``u_compare``: write-back select, cancel, state)
+     - 786
+     - 1,024
+     - +238
+   * - Bank issue (``u_issue``: four encoders, window of the repeat)
+     - 2,745
+     - 2,825
+     - +80
+   * - Four merge units
+     - 8,528
+     - 8,124
+     - -404
+   * - Other units
+     - 8,967
+     - 9,065
+     - +98
+   * - Total
+     - 29,573
+     - 31,342
+     - +1,769
+
+Each unit was synthesized apart at 1,140 ps (``make ecc-synth-units`` beside
+``make metal-synth-units``, release 1.4.1's copies). The code adds about
+2,075 cells in the units that it changes, and the merge units and the
+transform move by several hundred cells between runs, which is the spread of
+repeated synthesis. The registers grow by 208 flops to 8,838.
+
 Release 1.4 placed 43,924 standard cells from 29,958 synthesized, 1.47 times
 as many, most of the difference in setup repair at 1,140 ps. With 2,200 more
 synthesized cells the same ratio gives about 47,150 placed cells, and
@@ -3127,6 +3176,29 @@ which is release 1.4's margin for the gate and wire that a metal-only change
 adds. Sign-off times the layout at 1,250 ps, and the configuration holds setup
 to at least 110 ps as its own goal.
 
+Layout settings
+---------------
+
+The flow settings are release 1.4's, with the key banks' master and grade
+folder of the derivative, except for one. Setup repair after the clock tree
+and after global routing changes only the cells of failing paths. In the
+derivative's first layout one end failed after the tree, and the repair then
+sized the whole design again: it inserted 6,730 buffers and removed 3,397,
+where release 1.4's repair at that stage inserted 29. That layout had 51,208
+standard cells without tap, fill, decap and spare cells, over the limit of
+48,000. With the repair held to failing paths the same netlist gave 47,909
+standard cells and setup +48.5 ps at 1,140 ps (trial layout at four threads).
+The repair on placement wires keeps release 1.4's setting, because held to
+failing paths it left the placement 556 ps short.
+
+The placement itself starts further from closure than release 1.4's: 2,554
+failing ends and -568 ps before its repair, against 890 and -213 ps. The
+worst ends are release 1.4's feature bus from the in-flight buffer to the
+second pair's channel and m_out_tready to the output registers, with the
+compare's claims behind them, so the repair on placement wires adds 7,669
+cells against release 1.4's 2,815. The cause in the placement was not
+traced further.
+
 Verification of the vta-ecc derivative
 --------------------------------------
 
@@ -3142,3 +3214,25 @@ sign-off bench, which cannot reach into the macro models, exercises the code
 through the register. The table models take the new word and an error event
 on a read word (``make model``). The derivative's faults are changes of its
 RTL patch, each of which must fail the bench.
+
+``make ecc-bench`` passes all 24 runs at commit 1bb4b30: release 1.4.1's 13,
+the five injection runs, ``ecc_field`` (the five as one run, which the
+sign-off bench runs in place of random's second seed, because the sign-off
+command takes at most 12 runs) and the five runs that flip bits in the macro
+models. The workload run measures 1,651 cycles without errors, against
+1,634 in release 1.4.1, so the check stage costs 17 cycles there. The error
+workload run flips 64 single bits, 16 in each bank, half in check bits, in
+the same four standard tiles and measures 1,675 cycles for the worst of them
+(1,651 without), 24 cycles for about 16 corrections in that tile, inside the
+cost of 3 cycles a probe correction and one a drain correction. A lone prior
+voxel reaches m_out 193 cycles after acceptance in an idle tile, and 195
+with a corrected or an uncorrectable word in its window.
+
+``make ecc-code-check`` checks the copies' encoder and decoder on 200 data
+words: every single error of every word is corrected, and of the 561 double
+errors 465 are flagged and 96 corrected in a third bit, the same pairs for
+every word. ``make ecc-code-check-test`` fails it with one column of the
+decoder changed. ``make ecc-fault-bench`` catches each of the derivative's
+five faults (a decoder column, the drain's raw valid bit, no write-back, an
+uncorrectable word used as a key, a corrected count that never counts), and
+each also fails ``ecc_field`` in the sign-off bench.

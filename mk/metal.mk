@@ -38,6 +38,12 @@ METAL_OWN_DIR := $(METAL_DIR)/own
 METAL_SETTINGS = $(subst $(SPARE_DIR)/,$(METAL_DIR)/,$(SPARE_SETTINGS))
 METAL_MAKE = $(MAKE) --no-print-directory $(METAL_SETTINGS)
 
+# cells and area by unit of release 1.4.1's copies, each unit synthesized
+# apart at the layout period, beside which later derivatives count theirs
+.PHONY: metal-synth-units
+metal-synth-units: metal-sources
+	$(METAL_MAKE) synth-units
+
 .PHONY: metal-synth
 metal-synth: metal-sources
 	$(METAL_MAKE) synth
