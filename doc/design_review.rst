@@ -1164,8 +1164,9 @@ to K8).
      - serious
      - Valid, age and mark become one 4-bit state, 0 empty and 1 + T for a
        true age T of 0 to 8. The word has 28 data bits and 6 check bits.
-     - table models; the bench's age runs; ``make ecc-code-check``
-     - open
+     - table models with the state (``make model``); ``ecc_ages``;
+       ``make ecc-code-check`` (96 of 561 pairs, as specified)
+     - pass
    * - E2
      - A register after the key read lets a probe compare against a word
        that a write cycle has already taken from the queue, so a key is
@@ -1174,40 +1175,43 @@ to K8).
      - serious
      - No stage after the key read. The raw word is compared and its
        syndrome checked beside it.
-     - pipeline model; the collisions run
-     - open
+     - pipeline model; the collisions run of ``make ecc-bench``
+     - pass
    * - E3
      - A replay with a held corrected word is stale after a write cycle,
        and without a write-back the replay rereads the bad word for ever.
      - serious
      - The syndrome under a queued word is ignored, and the corrected word
        is queued as a write-back in the place kept for the claim.
-     - pipeline model with an error event; bench runs with an error under a
-       queued claim, under a second probe of one key, and an uncorrectable
-       word in a window
-     - open
+     - both models with an error event, and their copies without the
+       write-back (the tile never ends) and without the queued-word rule;
+       ``ecc_probe``, ``ecc_uncorrectable``, ``ecc_inject``
+     - pass
    * - E4
      - The drain decides its clears from the valid bits in the cycle after
        the read, with no time for a corrected bit.
      - serious
      - The drain decides a row in a check stage of its own.
-     - placed timing of the path; workload figure; bench runs with each
-       valid state flipped
-     - open
+     - the layout has no path from the key banks to their gate enables;
+       workload run 1,651 cycles; ``ecc_drain``; fault
+       ``ecc_fault_raw_valid``
+     - pass
    * - E5
      - An error in an empty word is never repaired, so it is counted and
        replayed at every read, and a second error makes it a double error.
      - serious
      - The drain clears every word that is not all zero.
-     - bench run with an error in an empty word, checked after the drain
-     - open
+     - ``ecc_drain`` (the counter and the all-zero word after the drain);
+       the message model's copy without the rule
+     - pass
    * - E6
      - A 34-bit mask does not fit the bridge's 24 bits, and "the next key
        word written" is not defined when four banks are written at once.
      - minor
      - The injection names up to two positions and a bank.
-     - the bench's injection runs
-     - open
+     - ``ecc_inject``, ``ecc_inject_meet``, ``ecc_inject_reset``, and
+       ``ecc_field`` in the sign-off bench
+     - pass
    * - K1
      - The repeat went through the second-window register, which drives
        the second window. A corrected word at slot 520 in the first window
@@ -1215,9 +1219,10 @@ to K8).
        is inserted again, so the drain sends two beats for one cell.
      - serious
      - The register holds the number of the window to repeat.
-     - bench run with a corrected word in a first window whose match is in
-       the same window
-     - open
+     - ``ecc_probe`` (three cases, each repeat checked to read the same
+       rows), ``ecc_inject``; the pipeline model's copy without the window
+       number
+     - pass
    * - K2
      - The base's assertion that a second window never meets a pending
        replay fires when a repeated first window asks for its second window
@@ -1226,7 +1231,7 @@ to K8).
      - The assertion keeps only that the second or repeated window is
        pending in the next cycle.
      - every bench run with the assertion
-     - open
+     - pass
    * - K3
      - An uncorrectable word counted as a full slot must enter the match and
        empty picks, which moves the take about 100 ps later and leaves 65
@@ -1236,15 +1241,15 @@ to K8).
        word and is seen by the repeat through the queued word, so every flag
        ends in one cancel.
      - placed timing of the key read paths
-     - open
+     - pass (release record)
    * - K4
      - The check stage costs 2 to 23 cycles on hash-placed tiles and 86 on a
        tile of rows holding 4, 1 and 1 slots in turn, not the 1 cycle stated.
      - minor
      - The documents give the measured cost. A fourth row buffer would cost
        125 flops, which the outline's area does not leave.
-     - workload figure
-     - open
+     - workload run, 1,651 cycles against 1,634 (17 added)
+     - pass
    * - K5
      - ECC_INJECT with equal positions, or a position of 34 or more, had no
        stated outcome, and the field test then predicted an uncorrectable
@@ -1252,23 +1257,25 @@ to K8).
      - minor
      - A position named twice is flipped once, positions from 34 flip
        nothing, and the field test names two different positions below 34.
-     - bench injection run with equal positions
-     - open
+     - ``ecc_inject`` (equal positions flip once, positions from 34 flip
+       nothing and are spent)
+     - pass
    * - K6
      - A flipped queued word that a claim updates in the cycle of its write
        is written again without the flip, so the field test's count stays 0.
      - minor
      - The interface states the outcome, and that the test runs again.
-     - the interface's table of requests that meet
-     - open
+     - the interface's table of requests that meet; not driven by the bench
+     - stated
    * - K7
      - A miscorrected double error can make an uncounted expired slot valid,
        so tlast comes early and beats follow it.
      - minor
      - Once the count is reached the drain drops every further valid slot
        and raises the drain error event.
-     - the drain's assertion run with a forced count (not run yet)
-     - open
+     - ``ecc_uncorrectable`` and ``ecc_inject``: miscorrected expired and
+       empty words before the last counted slot, no beat after tlast
+     - pass
    * - K8
      - Each decoder needs six syndrome trees, so the code is about 2,200
        cells, not 1,500, and with release 1.4's repair ratio the layout
@@ -1276,8 +1283,10 @@ to K8).
      - minor
      - The plan gives the count and the risk, and the layout's repair is
        watched against the limit.
-     - ``make ecc-synth-units``; the final cell count
-     - open
+     - ``make ecc-synth-units`` (+1,769 cells, about 2,075 in the changed
+       units); 47,909 standard cells in the layout after the repair setting
+       of the plan's *Layout settings*
+     - pass
 
 The other parts were worked through and found sound: the state rule against
 release 1.4.1 in every case, the code's columns, its 96 miscorrected pairs
