@@ -24,7 +24,7 @@ ECC_BENCH_SOURCES = $(addprefix $(ECC_DIR)/src/,$(BENCH_SOURCES) $(ECC_BENCH_EXT
 ECC_SIGNOFF_RUNS := test=ecc_field
 ECC_SIGNOFF_LEFT_OUT := test=random,seed=2
 ECC_FIELD_RUNS := test=ecc_inject test=ecc_inject_meet test=ecc_inject_reset test=ecc_ages test=ecc_meets
-ECC_CHECKS_RUNS := test=ecc_workload test=ecc_probe test=ecc_uncorrectable test=ecc_drain test=ecc_saturate
+ECC_CHECKS_RUNS := test=ecc_workload test=ecc_probe test=ecc_uncorrectable test=ecc_drain test=ecc_saturate test=ecc_model_cases
 ECC_BENCH_TB_MODELS = $(addprefix $(ECC_DIR)/src/,$(filter tb/%,$(BENCH_MODELS)))
 ECC_BENCH_DIR := $(ECC_DIR)/bench
 ECC_BENCH_MODELS = $(addprefix $(ECC_BENCH_DIR)/,$(addsuffix .v,$(ECC_MACROS))) $(ECC_BENCH_TB_MODELS)
