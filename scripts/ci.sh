@@ -116,7 +116,7 @@ step ecc_code_fault make ecc-code-check-test
 step ecc_fault make ecc-fault-bench ECC_FAULTS=ecc_fault_no_write_back
 step ecc_placement make ecc-place
 step ecc_equivalence make ecc-equivalence
-step ecc_early make ecc-early
+step ecc_early make ecc-early OWN_THREADS=8
 step ecc_floorplan make ecc-floorplan-check
 step ecc_scan_shift make ecc-scan-check OWN_STAGE=placed
 
