@@ -300,6 +300,33 @@ something.
      - as lite-1
      - 0 deck markers in five draws
      - 19,398
+   * - ecc-1
+     - 0371889
+     - vta-ecc's first layout, 564 rows by 4,250 sites at 1,140 ps, to GDS with release 1.4's repair settings; sign-off stopped at the design check (17 bench runs of at most 12)
+     - +43.3 (flow at 1,140 ps)
+     - 0
+     - +10.1 (flow, fast)
+     - 8 tracks on 8 gcell edges, none short
+     - 0 router
+     - 20,293 (51,208 standard cells, over 48,000)
+   * - ecc-2
+     - 65f01c5
+     - vta-ecc's layout with setup repair after the tree held to failing paths, four threads, to GDS
+     - +48.5 (flow at 1,140 ps), +166.3 (sign-off, signoff-29)
+     - 0
+     - +7.6 (flow and sign-off, fast)
+     - 6 tracks on 6 gcell edges, none short
+     - 0 router, 0 deck markers in signoff-29's draw
+     - 21,917 with taps and decaps (47,909 standard cells)
+   * - release-1.6
+     - 1bb4b30
+     - clean build of all seven configurations to GDS, sign-off signoff-28 (vta) to signoff-34 (vta-lite), vta-ecc signoff-29
+     - +166.3 (sign-off, vta-ecc)
+     - 0
+     - +7.6 (sign-off, vta-ecc)
+     - as ecc-2
+     - see the record
+     - as ecc-2
 
 The flow's own timing of the routed layout reads setup more harshly at the
 output ports than sign-off does (route-6: -0.7 ps in the flow, +24.7 ps in
@@ -313,4 +340,5 @@ first sign-off runs <routing.rst>`_, `Cells added by the layout
 <recovery.rst>`_, `Output stage beside the east pins <output_stage.rst>`_, `Drive
 strength of the scan flops <drive_strength.rst>`_, `Hold repair cells <hold.rst>`_,
 `Release 1.1 <release_1_1.rst>`_, `Release 1.2 <release_1_2.rst>`_, `Release 1.4.1 <release_1_4_1.rst>`_, `Release 1.2 at 1.066 ns
-<fast_start.rst>`_, `Release 1.3 <release_1_3.rst>`_, `Release 1.4 <release_1_4.rst>`_, `Release 1.5 <release_1_5.rst>`_.
+<fast_start.rst>`_, `Release 1.3 <release_1_3.rst>`_, `Release 1.4 <release_1_4.rst>`_, `Release 1.5 <release_1_5.rst>`_,
+`Release 1.6 <release_1_6.rst>`_.

@@ -8,45 +8,49 @@ age incremented, and drains the table to its output stream. It is one flat
 ASAP7 block, top module `vta`, with eight SRAM macros, clocked by clk_core
 with APB3 configuration on an asynchronous 100 MHz pclk. It comes as an
 800 MHz grade (release 1.4 with its metal-only change 1.4.1), a 937.5 MHz
-grade in the same footprint (release 1.3), and a smaller 800 MHz derivative
-with four in-flight entries, `vta-lite` (release 1.5).
+grade in the same footprint (release 1.3), a smaller 800 MHz derivative
+with four in-flight entries, `vta-lite` (release 1.5), and an 800 MHz
+derivative whose key words carry a single-error-correcting code, `vta-ecc`
+(release 1.6).
 
 ![placed design by unit](runs/vta_units.png)
 
 The picture shows the placed design of release 1.1, the cells coloured by
 unit (`make unit-picture`). The routed layouts are in
+[runs/ecc_layout.png](runs/ecc_layout.png) (release 1.6),
 [runs/lite_layout.png](runs/lite_layout.png) (release 1.5),
 [runs/spare_layout.png](runs/spare_layout.png) (release 1.4),
 [runs/metal_change.png](runs/metal_change.png) (release 1.4.1) and
 [runs/fast_layout.png](runs/fast_layout.png) (release 1.3).
 
-**Status: signed off, release 1.5.** A clean checkout of commit a955ac5 ran
-`make signoff` and gave SIGNOFF PASS in func, shift and capture in all six
-configurations, signoff-22 to signoff-27, and every own check passed. The
-rebuilt views of releases 1.2, 1.3 and 1.4 equal their manifests, and
-release 1.4.1's equal what its record holds (see
-[runs/release_1_5.rst](runs/release_1_5.rst)). The columns give each
-product's current release, from its sign-off run in that build. Earlier
-figures are in the run records.
+**Status: release 1.6, vta-ecc signed off; see the record for the clean
+build of all seven configurations.** A clean checkout of commit 1bb4b30
+ran `make signoff`; vta-ecc gave SIGNOFF PASS in func, shift and capture
+(signoff-29) with its own checks, and release 1.1 gave SIGNOFF PASS
+(signoff-28). The record [runs/release_1_6.rst](runs/release_1_6.rst) gives
+the other configurations of that build and the view comparisons. vta-ecc's
+mutant and coverage figures miss release 1.4.1's by a little (pending, see
+below). The columns give each product's current release, from its sign-off
+run. Earlier figures are in the run records.
 
-| Target | Limit | 800 MHz, 1.4.1 | 937.5 MHz, 1.3 | vta-lite, 1.5 |
-|---|---|---|---|---|
-| clk_core setup, SS, OCV, aging | at least 0 at 1.25 or 1.066 ns; +24.7 ps from 1.4, +110 ps for vta-lite | +100.7 ps | +42.6 ps | +122.9 ps |
-| Hold, SS and FF, every mode | at least 0 | +9.4, +8.0 ps | +13.6, +7.8 ps | +12.1, +9.6 ps |
-| Shift and capture setup, 100 MHz | at least 0 | +5,226, +5,226 ps | +5,078, +5,262 ps | +5,196, +5,244 ps |
-| Standard tile | 2,000 cycles (vta-lite 2,400) | 1,634 | 1,634 | 1,928 |
-| Latencies: merge write, drain, merge | 12, 4 and one cycle | 8, 3, one | 8, 3, one | 8, 3, one |
-| Untimed endpoints with the hand-off SDC | none, every mode and corner | 0 | 0 | 0 |
-| Transition, clock wiring below M6 | 75/45 ps; none but pin access | met; 0 | met; 0 | met; 0 |
-| Static IR drop, worst rail | at most 3% | 0.94% | 1.01% | 0.88% |
-| SLVT share | at most 25% | 7.1% | 6.8% | 6.4% |
-| Standard cells, without tap, fill, decap, spares | 48,000; 52,000; vta-lite fewer than 43,924 | 43,924 | 44,504 | 39,267 |
-| Spare cells | 1% to 3%, as planned | 1,144 (2.60%), 7 used | none | 1,144 (2.91%) |
-| Power, TT workload (estimate) | 52.0, 56.0, vta-lite 45.16 mW | 45.16 mW | 46.84 mW | 43.98 mW |
-| Die | 3:2; vta-lite 34,000 to 34,800 um2 | 229.230 x 152.820 um | the same | 226.800 x 151.200 um (34,292 um2) |
-| Scan, reset, equivalence | 16 chains; no unknown output; proved | met | met | met |
-| DRC | no class beyond a stock block's | 0, five draws | 0, five draws | 0, five draws |
-| Mutants, coverage | 85% and 70%; 90%; vta-lite at 1.4.1's levels | 29/30, 17/20; 99.8% | 29/30, 18/20; 99.8% | 28/30, 16/20 (pending); 99.8% |
+| Target | Limit | 800 MHz, 1.4.1 | 937.5 MHz, 1.3 | vta-lite, 1.5 | vta-ecc, 1.6 |
+|---|---|---|---|---|---|
+| clk_core setup, SS, OCV, aging | at least 0 at 1.25 or 1.066 ns; +24.7 ps from 1.4, +110 ps for the derivatives | +100.7 ps | +42.6 ps | +122.9 ps | +166.3 ps |
+| Hold, SS and FF, every mode | at least 0 | +9.4, +8.0 ps | +13.6, +7.8 ps | +12.1, +9.6 ps | +14.4, +7.6 ps |
+| Shift and capture setup, 100 MHz | at least 0 | +5,226, +5,226 ps | +5,078, +5,262 ps | +5,196, +5,244 ps | +5,192, +5,233 ps |
+| Standard tile | 2,000 cycles (vta-lite 2,400) | 1,634 | 1,634 | 1,928 | 1,651 |
+| Latencies: merge write, drain, merge | 12, 4 and one cycle | 8, 3, one | 8, 3, one | 8, 3, one | 8, 3, one |
+| Untimed endpoints with the hand-off SDC | none, every mode and corner | 0 | 0 | 0 | see record |
+| Transition, clock wiring below M6 | 75/45 ps; none but pin access | met; 0 | met; 0 | met; 0 | met; 0 |
+| Static IR drop, worst rail | at most 3% | 0.94% | 1.01% | 0.88% | 0.96% |
+| SLVT share | at most 25% | 7.1% | 6.8% | 6.4% | see record |
+| Standard cells, without tap, fill, decap, spares | 48,000; 52,000; vta-lite fewer than 43,924 | 43,924 | 44,504 | 39,267 | 47,909 |
+| Spare cells | 1% to 3%, as planned | 1,144 (2.60%), 7 used | none | 1,144 (2.91%) | 1,144 (2.39%) |
+| Power, TT workload (estimate) | 52.0, 56.0; vta-lite 45.16, vta-ecc 47.0 mW | 45.16 mW | 46.84 mW | 43.98 mW | 45.71 mW |
+| Die | 3:2; vta-lite 34,000 to 34,800, vta-ecc 35,400 to 36,300 um2 | 229.230 x 152.820 um | the same | 226.800 x 151.200 um (34,292 um2) | 231.660 x 154.440 um (35,778 um2) |
+| Scan, reset, equivalence | 16 chains; no unknown output; proved | met | met | met | met |
+| DRC | no class beyond a stock block's | 0, five draws | 0, five draws | 0, five draws | 0 (draws in the record) |
+| Mutants, coverage | 85% and 70%; 90%; derivatives at 1.4.1's levels | 29/30, 17/20; 99.8% | 29/30, 18/20; 99.8% | 28/30, 16/20 (pending); 99.8% | 28/30, 17/20; 99.57% (pending) |
 
 ## Releases
 
@@ -60,11 +64,12 @@ figures are in the run records.
 | 1.4 | 31e6cf4 | a new 800 MHz base with spare cells and release 1.3's refusal window | [runs/release_1_4.rst](runs/release_1_4.rst) |
 | 1.4.1 | ece8688 | saturating error counters, a metal-only change of release 1.4 | [runs/release_1_4_1.rst](runs/release_1_4_1.rst) |
 | 1.5 | a955ac5 | the four-entry derivative vta-lite, a new base in a 2.1% smaller outline | [runs/release_1_5.rst](runs/release_1_5.rst) |
+| 1.6 | 1bb4b30 | the key-protected derivative vta-ecc, 256x34 key banks with a single-error-correcting code, a new base in its own outline | [runs/release_1_6.rst](runs/release_1_6.rst) |
 
 Each release after 1.1 is built from patched copies of `rtl/` and `tb/`,
 so every earlier release still rebuilds: `eco/` (1.2), `fast/` (1.3),
-`spare/` (1.4), `metal/` (1.4.1) and `lite/` (1.5) hold the patches, pin
-tables, plans and manifests. The plan of each change is a section of
+`spare/` (1.4), `metal/` (1.4.1), `lite/` (1.5) and `ecc/` (1.6) hold the
+patches, pin tables, plans and manifests. The plan of each change is a section of
 [doc/plan.rst](doc/plan.rst), its review is in
 [doc/design_review.rst](doc/design_review.rst), and what changes for chip
 integration is in [doc/integration.rst](doc/integration.rst).
@@ -75,15 +80,16 @@ The test command is `make ci` (also `.ci/run`). It runs the sign-off
 command's function checks with coverage and mutants, the testbench with its
 unit checks, synthesis, the flow through detailed placement with the
 equivalence proof, the early sign-off run, and the floorplan, scan and
-reset checks with their fault cases. Releases 1.2 to 1.4.1 get their design
-and bench checks and unit checks on their patched copies, and vta-lite gets
-those, one fault, the queue check's fault cases and its own flow through
-detailed placement with equivalence, the early run, the floorplan and scan
-checks and the spare census. The flow steps of releases 1.3 to 1.4.1 moved
-to `make signoff`, because their sources have not changed since their
-release and the derivative needed the time. In a clean clone with an empty
-HOME its 33 steps passed in 15.0 minutes on 15 cores (at commit fc8f979;
-the later commits change only documents).
+reset checks with their fault cases. Releases 1.2 to 1.5 get their design
+and bench checks and unit checks on their patched copies (vta-lite also one
+fault and the queue check's fault cases), and vta-ecc gets those, the code
+check and its fault case, one fault, and its own flow through detailed
+placement with equivalence, the early run and the floorplan and scan checks.
+The flow steps of releases 1.3 to 1.5 moved to `make signoff`, because their
+sources have not changed since their release and the newest derivative
+needed the time. In a clean clone with an empty HOME its 37 steps passed in
+22.8 minutes on 15 cores beside a release build at commit 6bfa635; vta-ecc's
+early run then moved from 4 to 8 threads (265 s on 4).
 
 | Target | Does |
 |---|---|
@@ -91,7 +97,7 @@ the later commits change only documents).
 | `make synth`, `make place` ... `make final` | synthesis and the flow to GDS, a database after each stage |
 | `make handoff`, `make handoff-check` | the views for chip integration with a manifest, and their read back |
 | `make signoff` | every configuration rebuilt to GDS, the sign-off command and the own checks |
-| `make eco-*`, `fast-*`, `spare-*`, `metal-*`, `lite-*` | the same for releases 1.2, 1.3, 1.4, 1.4.1 and 1.5 |
+| `make eco-*`, `fast-*`, `spare-*`, `metal-*`, `lite-*`, `ecc-*` | the same for releases 1.2, 1.3, 1.4, 1.4.1, 1.5 and 1.6 |
 
 The project needs the `signoff` command (sign-off), the OpenROAD flow
 scripts, the ASAP7 kit, OpenSTA, Verilator, Yosys, KLayout, ngspice (for
@@ -109,6 +115,17 @@ census and the pin order.
 
 ## Open and known weaknesses
 
+- vta-ecc's mutants are 28 of 30 against release 1.4.1's 29 (control 17 of
+  20, equal), and its line coverage 99.57% against 99.84% (`signoff/pending`):
+  one new survivor holds a match at 1 in a term that cannot change the
+  claim, and the uncovered lines are the error counters' saturation, which
+  only the own bench reaches.
+- vta-ecc's standard cells are 47,909, 91 under the limit, with setup repair
+  after the tree held to failing paths; a larger netlist would need that
+  margin looked at again.
+- The code misses 96 of the 561 double errors by design (the fewest any 34
+  columns can), and a missed one is used as a corrected word. The feature
+  banks are not protected.
 - vta-lite's mutant figures miss release 1.4.1's by one in each draw
   (`signoff/pending`): the new survivors sit in places 2 and 3 of the
   feature operation queue, which its bound of two never fills.
