@@ -3228,6 +3228,17 @@ cost of 3 cycles a probe correction and one a drain correction. A lone prior
 voxel reaches m_out 193 cycles after acceptance in an idle tile, and 195
 with a corrected or an uncorrectable word in its window.
 
+The table models pass with an error event on a read word (``make model``,
+*Table models*), and each of their six counterexamples is a directed case
+of the run ``ecc_model_cases`` (added at commit 85167fa, after the release
+commit, so the release build ran 24 runs). ``make regress
+REGRESS_CONFIG=ecc`` ran 23 runs for seeds 1 to 100 at 1.25 ns, with 64
+random single-bit errors in each error workload run: 2,300 of 2,300 passed
+at commit 01b243b. An earlier regression failed one run (the error workload
+with seed 19), because the bench flipped a second bit in a word before any
+read had checked the first, which made it uncorrectable. The bench now keeps
+a flipped word marked until its next write.
+
 ``make ecc-code-check`` checks the copies' encoder and decoder on 200 data
 words: every single error of every word is corrected, and of the 561 double
 errors 465 are flagged and 96 corrected in a third bit, the same pairs for

@@ -93,6 +93,14 @@ Power by group, against release 1.4.1 on the same workload:
 The code's logic adds 0.38 mW of combinational power, and the wider key
 banks 0.33 mW.
 
+The derivative's own checks in the same build all passed (16 of 16): the
+bench with its unit checks (24 runs), the code check and its fault case, the
+fault bench (5 of 5 caught), the four-state reset run, the floorplan check
+(7 of 7), the scan shift of all 16 chains, the clock layers (0 faults), the
+final check (SLVT 9.5% of the standard cells), the spare census and its
+fault case, the equivalence of the placed netlist with the copies' RTL
+(EQUIVALENT), and the fault cases of the scan, clock and final checks.
+
 The code
 --------
 

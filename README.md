@@ -43,7 +43,7 @@ run. Earlier figures are in the run records.
 | Untimed endpoints with the hand-off SDC | none, every mode and corner | 0 | 0 | 0 | see record |
 | Transition, clock wiring below M6 | 75/45 ps; none but pin access | met; 0 | met; 0 | met; 0 | met; 0 |
 | Static IR drop, worst rail | at most 3% | 0.94% | 1.01% | 0.88% | 0.96% |
-| SLVT share | at most 25% | 7.1% | 6.8% | 6.4% | see record |
+| SLVT share | at most 25% | 7.1% | 6.8% | 6.4% | 9.5% |
 | Standard cells, without tap, fill, decap, spares | 48,000; 52,000; vta-lite fewer than 43,924 | 43,924 | 44,504 | 39,267 | 47,909 |
 | Spare cells | 1% to 3%, as planned | 1,144 (2.60%), 7 used | none | 1,144 (2.91%) | 1,144 (2.39%) |
 | Power, TT workload (estimate) | 52.0, 56.0; vta-lite 45.16, vta-ecc 47.0 mW | 45.16 mW | 46.84 mW | 43.98 mW | 45.71 mW |
