@@ -101,6 +101,21 @@ final check (SLVT 9.5% of the standard cells), the spare census and its
 fault case, the equivalence of the placed netlist with the copies' RTL
 (EQUIVALENT), and the fault cases of the scan, clock and final checks.
 
+Hand-off
+--------
+
+``make ecc-handoff-check`` wrote the views from the layout and signoff-29
+in the same checkout and read them back: 10 of 10 sessions read their
+views, 0 faults, and 0 unconstrained endpoints in func, shift and capture at
+both corners. The manifest lists 15 files, each equal to its SHA-256, and is
+kept as ``ecc/release_1_6_manifest.txt`` (LEF cca68c3c...). The scan table
+covers 16 chains and 8,832 of 8,832 scan flops, and the spare table passes
+the census. ``make ecc-pin-order`` found the pin order of all four edges of
+the new LEF equal to release 1.4's (the pin table of releases 1.2 to 1.4,
+ECC_PIN_REFERENCE, because release 1.4's rebuilt LEF comes later in the same
+build), and ``make ecc-pin-order-test`` fails on two swapped north pins.
+This ran beside ``make signoff``, in the same checkout, after signoff-29.
+
 The code
 --------
 

@@ -88,8 +88,9 @@ placement with equivalence, the early run and the floorplan and scan checks.
 The flow steps of releases 1.3 to 1.5 moved to `make signoff`, because their
 sources have not changed since their release and the newest derivative
 needed the time. In a clean clone with an empty HOME its 37 steps passed in
-22.8 minutes on 15 cores beside a release build at commit 6bfa635; vta-ecc's
-early run then moved from 4 to 8 threads (265 s on 4).
+24.2 minutes on 15 cores at commit d8731e4, beside a release build, four DRC
+draws and a hand-off read back that took most of the cores; the steps alone
+add up to about the same, so it was not run on an idle machine.
 
 | Target | Does |
 |---|---|
