@@ -277,6 +277,17 @@ failing ends at -568 ps against 890 at -213 ps), so its repair adds 4,854
 cells more. Setup repair after the tree is held to failing paths (the plan's
 *Layout settings*), which added no cell.
 
+DRC
+---
+
+The deck judges 77 of the die's 384 windows in each run. signoff-29's draw
+and two more draws (``--seed 2`` and ``--seed 3`` with ``--only drc``, on the
+development build's layout, whose final DEF equals the release build's)
+found 0 judged markers, against 27,931, 30,786 and 30,021 markers of the
+classes that a stock block also has. The draws for seeds 4 and 5 were
+stopped to leave the cores to the release build, so three draws ran where
+earlier releases ran five, and the draws can overlap.
+
 Attempts
 --------
 

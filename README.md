@@ -49,7 +49,7 @@ run. Earlier figures are in the run records.
 | Power, TT workload (estimate) | 52.0, 56.0; vta-lite 45.16, vta-ecc 47.0 mW | 45.16 mW | 46.84 mW | 43.98 mW | 45.71 mW |
 | Die | 3:2; vta-lite 34,000 to 34,800, vta-ecc 35,400 to 36,300 um2 | 229.230 x 152.820 um | the same | 226.800 x 151.200 um (34,292 um2) | 231.660 x 154.440 um (35,778 um2) |
 | Scan, reset, equivalence | 16 chains; no unknown output; proved | met | met | met | met |
-| DRC | no class beyond a stock block's | 0, five draws | 0, five draws | 0, five draws | 0 (draws in the record) |
+| DRC | no class beyond a stock block's | 0, five draws | 0, five draws | 0, five draws | 0, three draws |
 | Mutants, coverage | 85% and 70%; 90%; derivatives at 1.4.1's levels | 29/30, 17/20; 99.8% | 29/30, 18/20; 99.8% | 28/30, 16/20 (pending); 99.8% | 28/30, 17/20; 99.57% (pending) |
 
 ## Releases
@@ -88,9 +88,9 @@ placement with equivalence, the early run and the floorplan and scan checks.
 The flow steps of releases 1.3 to 1.5 moved to `make signoff`, because their
 sources have not changed since their release and the newest derivative
 needed the time. In a clean clone with an empty HOME its 37 steps passed in
-24.2 minutes on 15 cores at commit d8731e4, beside a release build, four DRC
-draws and a hand-off read back that took most of the cores; the steps alone
-add up to about the same, so it was not run on an idle machine.
+24.2 minutes on 15 cores at commit d8731e4, beside a release build, DRC
+draws and a hand-off read back that took most of the cores. It was not
+timed on an idle machine.
 
 | Target | Does |
 |---|---|
@@ -135,8 +135,8 @@ census and the pin order.
 - Release 1.4.1's manifest was not kept at its release. Its rebuilt views
   are held to the LEF of release 1.2 and the DEF hash prefix in its record,
   and their manifest is now kept.
-- The DRC deck judges 74 of the die's 368 windows a run; each layout passed
-  five draws, which can overlap.
+- The DRC deck judges 74 of the die's 368 windows a run (vta-ecc 77 of
+  384); each layout passed five draws, vta-ecc three, which can overlap.
 - Macro timing, power and IR drop rest on typical-only SRAM views, so those
   figures are estimates. The GDS holds the macros as empty cells.
 - Mutants 15 and 106, a drain enable mutant (93, numbered 94 in vta-lite's
