@@ -320,12 +320,12 @@ something.
      - 21,917 with taps and decaps (47,909 standard cells)
    * - release-1.6
      - 1bb4b30
-     - clean build of all seven configurations to GDS, sign-off signoff-28 (vta) to signoff-34 (vta-lite), vta-ecc signoff-29
+     - clean builds of all seven configurations to GDS (make signoff until the disk filled, then the remaining configurations' own targets), sign-off signoff-28 (vta) to signoff-34 (vta-lite), each PASS, three modes
      - +166.3 (sign-off, vta-ecc)
      - 0
      - +7.6 (sign-off, vta-ecc)
      - as ecc-2
-     - see the record
+     - 0 deck markers in three draws (vta-ecc)
      - as ecc-2
 
 The flow's own timing of the routed layout reads setup more harshly at the

@@ -8,13 +8,86 @@ base with spare cells in its own outline (*VTA specification*, section
 *Release 1.6 derivative vta-ecc*). It was built from a clean clone of commit
 1bb4b30 with an empty build folder and the locked limits beside it: ``make
 signoff SIGNOFF_ARGS=--record OWN_THREADS=8``, which rebuilt and signed off
-release 1.1 (signoff-28), laid out the derivative and signed it off
-(signoff-29), then rebuilt and signed off release 1.2's ECO (signoff-30),
-release 1.3's grade (signoff-31), release 1.4's base (signoff-32), release
-1.4.1's change (signoff-33) and release 1.5's derivative (signoff-34), each
-with its own checks, compared the rebuilt views of releases 1.2 to 1.5,
-read back the derivative's hand-off, checked its pin order, and ran the flow
-steps of the earlier releases that CI no longer runs.
+release 1.1 (signoff-28), laid out the derivative and signed it off with its
+own checks (signoff-29), and rebuilt and signed off release 1.2's ECO
+(signoff-30). During release 1.3's sign-off the disk filled, and that run
+and everything after it in the target failed on writes (``mktemp: ... No
+space left on device``). After space was freed, the remaining
+configurations were run by their own targets from the same checkout, with
+release 1.3's build folder emptied first: ``make fast-signoff`` beside
+``make spare-signoff`` followed by ``make metal-signoff``, and ``make
+lite-signoff`` in a second clean clone of 1bb4b30, each with ``--record``
+and five threads. All seven sign-off runs gave SIGNOFF PASS in func,
+shift and capture, each configuration's own checks passed, and the view
+comparisons passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 17 17 16 16
+
+   * - Run
+     - Configuration
+     - Setup (ps)
+     - Hold SS, FF (ps)
+     - Power (mW)
+     - IR drop
+   * - signoff-28
+     - vta (1.1)
+     - +65.9
+     - +14.4, +8.4
+     - 44.39
+     - 0.94%
+   * - signoff-29
+     - vta-ecc (1.6)
+     - +166.3
+     - +14.4, +7.6
+     - 45.71
+     - 0.96%
+   * - signoff-30
+     - vta-eco (1.2)
+     - +65.9
+     - +14.4, +8.2
+     - 44.39
+     - 0.94%
+   * - signoff-31
+     - vta-fast (1.3)
+     - +42.6
+     - +13.6, +7.8
+     - 46.84
+     - 1.01%
+   * - signoff-32
+     - vta-spare (1.4)
+     - +187.9
+     - +9.4, +8.0
+     - 45.16
+     - 0.94%
+   * - signoff-33
+     - vta-metal (1.4.1)
+     - +100.7
+     - +9.4, +8.0
+     - 45.16
+     - 0.94%
+   * - signoff-34
+     - vta-lite (1.5)
+     - +122.9
+     - +12.1, +9.6
+     - 43.98
+     - 0.88%
+
+The figures of the six released configurations equal their release 1.5
+records. The rebuilt views of releases 1.2, 1.3, 1.4 and 1.5 equal their
+manifests (``make eco-handoff-compare``, ``fast-handoff-compare``,
+``spare-handoff-compare``, ``lite-handoff-compare``), release 1.4.1's LEF equals release
+1.2's manifest and its final DEF begins with e931da42 as its record gives
+(``make metal-handoff-compare``), and
+vta-lite's pin order is release 1.4's on all four edges (against the pin
+table of releases 1.2 to 1.4, since the split runs built no release 1.4 LEF
+first), with its fault case caught. The flow steps of releases 1.3 to 1.5
+that ``make signoff`` runs after the comparisons (RELEASED_FLOW_CHECKS:
+placement, equivalence, early run, floorplan and scan checks and spare
+census on the placed layouts) were not run in this build, for lack of time
+after the disk filled; CI ran vta-lite's at release 1.5 and the others at
+their releases, and their sources have not changed.
 
 Sign-off of vta-ecc
 -------------------

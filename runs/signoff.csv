@@ -20,6 +20,27 @@ vta,setup_slack_ns,0.06593
 vta,synth_cells,29661
 vta,timed_endpoints,56583
 vta,wire_length_um,415629
+vta-ecc,bench_current_row0_to_out_cycles,11
+vta-ecc,bench_current_row255_to_out_cycles,266
+vta-ecc,bench_empty_tile_cycles,264
+vta-ecc,bench_init_cycles,259
+vta-ecc,bench_prior_to_out_cycles,17
+vta-ecc,bench_tile_cycles,1651
+vta-ecc,bench_tile_cycles_first,1638
+vta-ecc,bench_tile_cycles_max,1651
+vta-ecc,cell_area_um2,7480.08
+vta-ecc,core_area_um2,34948.3
+vta-ecc,die_area_um2,35777.6
+vta-ecc,excepted_endpoints,3638
+vta-ecc,exceptions,12
+vta-ecc,hold_slack_ns,0.007554
+vta-ecc,max_delays_ns,11.25
+vta-ecc,period_ns,1.25
+vta-ecc,power_mw,45.7115
+vta-ecc,setup_slack_ns,0.166324
+vta-ecc,synth_cells,31288
+vta-ecc,timed_endpoints,57927
+vta-ecc,wire_length_um,428809
 vta-eco,bench_current_row0_to_out_cycles,10
 vta-eco,bench_current_row255_to_out_cycles,265
 vta-eco,bench_empty_tile_cycles,263

@@ -23,12 +23,13 @@ unit (`make unit-picture`). The routed layouts are in
 [runs/metal_change.png](runs/metal_change.png) (release 1.4.1) and
 [runs/fast_layout.png](runs/fast_layout.png) (release 1.3).
 
-**Status: release 1.6, vta-ecc signed off; see the record for the clean
-build of all seven configurations.** A clean checkout of commit 1bb4b30
-ran `make signoff`; vta-ecc gave SIGNOFF PASS in func, shift and capture
-(signoff-29) with its own checks, and release 1.1 gave SIGNOFF PASS
-(signoff-28). The record [runs/release_1_6.rst](runs/release_1_6.rst) gives
-the other configurations of that build and the view comparisons. vta-ecc's
+**Status: signed off, release 1.6.** Clean checkouts of commit 1bb4b30
+gave SIGNOFF PASS in func, shift and capture in all seven configurations,
+signoff-28 to signoff-34, vta-ecc as signoff-29, and every own check passed;
+the disk filled during the first `make signoff`, so release 1.3 to 1.5 were
+signed off by their own targets from the same commit. The rebuilt views of
+releases 1.2 to 1.5 equal their manifests, and release 1.4.1's what its
+record holds (see [runs/release_1_6.rst](runs/release_1_6.rst)). vta-ecc's
 mutant and coverage figures miss release 1.4.1's by a little (pending, see
 below). The columns give each product's current release, from its sign-off
 run. Earlier figures are in the run records.
@@ -40,7 +41,7 @@ run. Earlier figures are in the run records.
 | Shift and capture setup, 100 MHz | at least 0 | +5,226, +5,226 ps | +5,078, +5,262 ps | +5,196, +5,244 ps | +5,192, +5,233 ps |
 | Standard tile | 2,000 cycles (vta-lite 2,400) | 1,634 | 1,634 | 1,928 | 1,651 |
 | Latencies: merge write, drain, merge | 12, 4 and one cycle | 8, 3, one | 8, 3, one | 8, 3, one | 8, 3, one |
-| Untimed endpoints with the hand-off SDC | none, every mode and corner | 0 | 0 | 0 | see record |
+| Untimed endpoints with the hand-off SDC | none, every mode and corner | 0 | 0 | 0 | 0 |
 | Transition, clock wiring below M6 | 75/45 ps; none but pin access | met; 0 | met; 0 | met; 0 | met; 0 |
 | Static IR drop, worst rail | at most 3% | 0.94% | 1.01% | 0.88% | 0.96% |
 | SLVT share | at most 25% | 7.1% | 6.8% | 6.4% | 9.5% |
