@@ -94,3 +94,7 @@ foreach {name y} [stream_heights m_out] {
   }
 }
 puts "output hold: $held output and skid registers held beside the east pins"
+
+if { [info exists ::env(CHECK_STAGE_REGISTERS)] && $::env(CHECK_STAGE_REGISTERS) ne "" } {
+  source $::env(FLOW_SCRIPTS)/check_stage.tcl
+}

@@ -5,6 +5,8 @@ estimate_parasitics -placement
 puts "place repair: before"
 report_wns
 report_tns
+puts "place repair: failing ends [sta::endpoint_violation_count max]"
+write_db $::env(RESULTS_DIR)/3_5_place_start.odb
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement

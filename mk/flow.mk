@@ -33,7 +33,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 # any change starts again from the netlist, since make is told to take it as it is
 PLACE_SCRIPTS = $(addprefix flow/,check_macros.tcl check_sdc.tcl check_supply.tcl check_timing.tcl floorplan.tcl \
   global_place_done.tcl spares.tcl \
-  macros.tcl output_hold.tcl output_release.tcl pdn.tcl pins.tcl place_repair.tcl scan_stitch.tcl scan_swap.tcl \
+  check_stage.tcl macros.tcl output_hold.tcl output_release.tcl pdn.tcl pins.tcl place_repair.tcl scan_stitch.tcl scan_swap.tcl \
   scan_util.tcl stream_pins.tcl tapcell.tcl util.tcl)
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(GRADE_DIR)/grade.tcl \
   $(PLACE_SCRIPTS) flow/config.mk $(PIN_TABLE) $(filter-out none,$(SPARE_PLAN))
@@ -248,3 +248,14 @@ FLOW_TARGET ?=
 .PHONY: flow-target
 flow-target:
 	$(FLOW_MAKE) $(FLOW_TARGET)
+
+# the placement before setup repair on placement wires, its failing ends by unit
+.PHONY: trace-start
+trace-start: $(FLOW_DIR)/trace_start.txt
+
+$(FLOW_DIR)/trace_start.txt: $(FLOW_RESULTS)/3_place.odb flow/trace_start.tcl scripts/path_units.tcl
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/trace_start.tcl RUN_LOG_NAME_STEM=trace_start REPO_SCRIPTS=$(CURDIR)/scripts \
+	  TRACE_TABLE=$(abspath $@).part TRACE_PATHS=$(abspath $(FLOW_DIR))/trace_start_paths.txt TRACE_GROUPS=12 > /dev/null 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/trace_start.log; exit 1; }
+	mv $@.part $@
+	cat $@

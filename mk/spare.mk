@@ -69,7 +69,7 @@ spare-synth: spare-sources
 	$(SPARE_MAKE) synth
 
 # flow stages, reports and checks of the base's layout
-SPARE_FLOW_TARGETS = place picture place-report floorplan-check floorplan-check-test flow-checks-test equivalence \
+SPARE_FLOW_TARGETS = place picture place-report trace-start floorplan-check floorplan-check-test flow-checks-test equivalence \
   cts grt route eco final final-picture unit-picture output-stage cell-report worst-paths \
   scan-check scan-check-test clock-layers final-check final-check-test
 .PHONY: $(addprefix spare-,$(SPARE_FLOW_TARGETS))
