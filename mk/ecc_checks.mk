@@ -31,7 +31,7 @@ ecc-code-check-test: ecc-sources ecc/key_code_check.sv tests/cases/ecc_code_faul
 # prints the expected error, so that a build error or a crash is never taken
 # for a catch.
 ECC_FAULTS ?= ecc_fault_decoder_column ecc_fault_raw_valid ecc_fault_no_write_back ecc_fault_failed_as_key \
-  ecc_fault_no_fixed_count
+  ecc_fault_no_fixed_count ecc_fault_claim_not_empty ecc_fault_claim_no_change
 ECC_FAULT_DIR = $(ECC_DIR)/faults
 ECC_FAULT_THREADS ?= 2
 
@@ -45,6 +45,13 @@ ECC_FAULT_RUN_ecc_fault_failed_as_key := test=ecc_inject
 ECC_FAULT_ERROR_ecc_fault_failed_as_key := ERROR CNT_UNCORRECTABLE
 ECC_FAULT_RUN_ecc_fault_no_fixed_count := test=ecc_inject
 ECC_FAULT_ERROR_ecc_fault_no_fixed_count := ERROR CNT_CORRECTED
+# an assertion's line starts with the simulation time
+ECC_FAULT_RUN_ecc_fault_claim_not_empty := test=ecc_inject
+ECC_FAULT_ERROR_ecc_fault_claim_not_empty := \[[0-9]*\] %Error: .*Assertion failed in .*u_compare\.g_check\[[0-3]\]\.a_claim_empty
+ECC_FAULT_CHECKS_ecc_fault_claim_not_empty := ecc/claim_check_rtl.patch
+ECC_FAULT_RUN_ecc_fault_claim_no_change := test=workload
+ECC_FAULT_ERROR_ecc_fault_claim_no_change := \[[0-9]*\] %Error: .*Assertion failed in .*u_compare\.g_check\[[0-3]\]\.a_claim_change
+ECC_FAULT_CHECKS_ecc_fault_claim_no_change := ecc/claim_check_rtl.patch
 
 # a bench target on copies: $(call ecc_copy_bench,COPIES_DIR)
 ecc_copy_bench = $(MAKE) --no-print-directory BENCH_THREADS=$(ECC_FAULT_THREADS) BENCH_DIR=$(1)/bench \
@@ -53,8 +60,13 @@ ecc_copy_bench = $(MAKE) --no-print-directory BENCH_THREADS=$(ECC_FAULT_THREADS)
   BENCH_MODELS="$(addprefix $(1)/bench/,$(addsuffix .v,$(ECC_MACROS))) $(addprefix $(1)/src/,$(filter tb/%,$(BENCH_MODELS)))" \
   BENCH_PERIOD_NS=$(ECC_PERIOD_NS)
 
+# The fault changes one of the RTL patches in a copy. A fault that only an
+# assertion catches names the patch that adds it (ECC_FAULT_CHECKS_name),
+# which is applied after the RTL patches unless they hold it already.
 ECC_FAULT_WORK = $(ECC_FAULT_DIR)/$*
-ECC_FAULT_RTL_PATCH = $(ECC_FAULT_WORK)/patches/$(ECC_RTL_PATCHES)
+ECC_FAULT_RTL_PATCHES = $(ECC_RTL_PATCHES) $(filter-out $(ECC_RTL_PATCHES),$(ECC_FAULT_CHECKS_$*))
+ECC_FAULT_PATCHES = $(filter-out $(ECC_RTL_PATCHES) $(ECC_TB_PATCHES),$(ECC_PATCHES)) \
+  $(addprefix $(ECC_FAULT_WORK)/patches/,$(ECC_FAULT_RTL_PATCHES)) $(wildcard $(ECC_TB_PATCHES))
 
 .PHONY: ecc-fault-bench
 
@@ -71,12 +83,13 @@ ecc-fault-bench:
 ecc-fault-case-%: tests/cases/%.patch $(ECC_RTL_PATCHES) $(wildcard $(ECC_TB_PATCHES))
 	@[ -n "$(ECC_FAULT_RUN_$*)" ] && [ -n "$(ECC_FAULT_ERROR_$*)" ] || { echo "$*: no run or error named for the fault"; exit 1; }
 	rm -rf $(ECC_FAULT_WORK)
-	mkdir -p $(dir $(ECC_FAULT_RTL_PATCH))
-	cp $(ECC_RTL_PATCHES) $(ECC_FAULT_RTL_PATCH)
+	mkdir -p $(ECC_FAULT_WORK)/patches
+	cp --parents $(ECC_FAULT_RTL_PATCHES) $(ECC_FAULT_WORK)/patches
 	patch --quiet -p1 -d $(ECC_FAULT_WORK)/patches < $<
-	! cmp -s $(ECC_RTL_PATCHES) $(ECC_FAULT_RTL_PATCH)
+	@for patch in $(ECC_FAULT_RTL_PATCHES); do cmp -s $$patch $(ECC_FAULT_WORK)/patches/$$patch || exit 0; done; \
+	  echo "$*: the fault changes no RTL patch"; exit 1
 	SOURCES_ADD="$(ECC_NEW_RTL)" SOURCES_ADD_BEFORE=$(ECC_NEW_RTL_BEFORE) SOURCES_MACROS="$(ECC_MACROS)" \
-	  scripts/eco_sources.sh $(ECC_FAULT_WORK) $(patsubst $(ECC_RTL_PATCHES),$(ECC_FAULT_RTL_PATCH),$(ECC_PATCHES))
+	  scripts/eco_sources.sh $(ECC_FAULT_WORK) $(ECC_FAULT_PATCHES)
 	$(call ecc_copy_bench,$(ECC_FAULT_WORK)) bench-build > $(ECC_FAULT_WORK)/build.log 2>&1 \
 	  || { tail -n 20 $(ECC_FAULT_WORK)/build.log; exit 1; }
 	@if $(call ecc_copy_bench,$(ECC_FAULT_WORK)) bench-run BENCH_RUNS="$(ECC_FAULT_RUN_$*)" \
@@ -92,3 +105,40 @@ ecc-fault-case-%: tests/cases/%.patch $(ECC_RTL_PATCHES) $(wildcard $(ECC_TB_PAT
 	  grep -m 1 '^ERROR' $$log; exit 1; \
 	fi; \
 	echo "$*: caught by the $(ECC_FAULT_RUN_$*) run: $$error"
+
+# Mutant 5 of the sign-off run holds match[3] at 1 in the claim's change term.
+# The equivalence tool proves the compare and a copy with the mutant equal on
+# every output, with the change flag taken only beside a claim and only where
+# the condition of the claim assertions holds.
+ECC_CLAIM_DIR = $(ECC_DIR)/claim_proof
+ECC_CLAIM_UNIT = $(ECC_DIR)/src/rtl/vta_compare.sv
+ECC_CLAIM_SEEN := tools/claim_seen.sv
+ECC_CLAIM_THREADS ?= 4
+
+# the unit with the mutant: $(call ecc_claim_mutant,DIR)
+ecc_claim_mutant = mkdir -p $(1) && \
+  sed "s/change\[b\] = !match\[b\] ||/change[b] = !(b == 3 ? 1'b1 : match[b]) ||/" $(ECC_CLAIM_UNIT) > $(1)/vta_compare.sv && \
+  [ "$$(diff $(ECC_CLAIM_UNIT) $(1)/vta_compare.sv | grep -c '^>')" = 1 ]
+
+.PHONY: ecc-claim-proof ecc-claim-proof-test
+
+ecc-claim-proof: ecc-sources $(ECC_CLAIM_SEEN) tools/claim_proof.tcl
+	rm -rf $(ECC_CLAIM_DIR)
+	$(call ecc_claim_mutant,$(ECC_CLAIM_DIR)/mutant)
+	tclsh tools/claim_proof.tcl $(ECC_CLAIM_DIR) $(ECC_CLAIM_UNIT) $(ECC_CLAIM_DIR)/mutant/vta_compare.sv \
+	  $(ECC_CLAIM_SEEN) $(ECC_CLAIM_THREADS)
+
+# Without the condition the mutant must show at bank 3's change flag, and
+# only where the incoming age is 15.
+ecc-claim-proof-test: ecc-sources $(ECC_CLAIM_SEEN) tools/claim_proof.tcl
+	rm -rf $(ECC_CLAIM_DIR)_test
+	$(call ecc_claim_mutant,$(ECC_CLAIM_DIR)_test/mutant)
+	sed 's/ && held\[b\];/;/' $(ECC_CLAIM_SEEN) > $(ECC_CLAIM_DIR)_test/mutant/claim_seen.sv
+	! cmp -s $(ECC_CLAIM_SEEN) $(ECC_CLAIM_DIR)_test/mutant/claim_seen.sv
+	@tclsh tools/claim_proof.tcl $(ECC_CLAIM_DIR)_test $(ECC_CLAIM_UNIT) $(ECC_CLAIM_DIR)_test/mutant/vta_compare.sv \
+	  $(ECC_CLAIM_DIR)_test/mutant/claim_seen.sv $(ECC_CLAIM_THREADS) > $(ECC_CLAIM_DIR)_test/proof.log 2>&1; status=$$?; \
+	cat $(ECC_CLAIM_DIR)_test/proof.log; \
+	[ $$status -eq 1 ] || { echo "ecc-claim-proof-test: exit $$status where 1, not equal, was due"; exit 1; }; \
+	grep -q '^claim proof: differs at claim_new\[3\] .* entry_age 1111' $(ECC_CLAIM_DIR)_test/proof.log \
+	  || { echo "ecc-claim-proof-test: no difference at claim_new[3] with entry_age 15"; exit 1; }; \
+	echo "ecc-claim-proof-test: without the condition the mutant shows at claim_new[3] with entry_age 15"
