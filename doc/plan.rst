@@ -3247,3 +3247,138 @@ decoder changed. ``make ecc-fault-bench`` catches each of the derivative's
 five faults (a decoder column, the drain's raw valid bit, no write-back, an
 uncorrectable word used as a key, a corrected count that never counts), and
 each also fails ``ecc_field`` in the sign-off bench.
+
+Release 1.6.1 layout of vta-ecc
+===============================
+
+Release 1.6.1 lays out vta-ecc again in release 1.6's footprint: the same
+outline, pins, macro places, power grid and abstract, the same function at
+the ports and registers, and the same netlist. Its RTL patch
+``ecc/claim_check_rtl.patch`` adds only assertions to the compare, which
+synthesis drops. The drain's check stage is held in a placement region under
+the key block. The configuration ``vta-ecc`` signs off release 1.6.1, with
+goals of at least 110 ps of setup slack at 1.25 ns, at most 45.50 mW and at
+most 46,000 standard cells without tap, fill, decap and spare cells (47,144
+placed cells with the 1,144 spares). ``make ecc-release-compare`` rebuilds
+release 1.6's layout with ``ECC_RELEASE=1.6`` and holds it to that release's
+views.
+
+Placement start
+---------------
+
+``make trace-start`` reads the placement that setup repair on placement
+wires starts from, which ``flow/place_repair.tcl`` saves, groups its failing
+ends by the units of their start and end, and counts the registers of each
+unit by region. All three layouts close at 1,140 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Group (start unit to end unit)
+     - Release 1.4
+     - Release 1.6
+     - Release 1.6.1
+   * - Feature operation queue to the merge units
+     - 280, -160.8 ps
+     - 993, -567.8 ps
+     - 924, -304.2 ps
+   * - Bank issue to bank issue
+     - 27, -47.8 ps
+     - 591, -224.0 ps
+     - 536, -187.2 ps
+   * - m_out_tready to the drain
+     - 310, -157.8 ps
+     - 396, -474.0 ps
+     - 345, -229.8 ps
+   * - Merge units to the banks
+     - 36, -69.9 ps
+     - 230, -128.5 ps
+     - 23, -56.7 ps
+   * - All failing ends
+     - 886, -212.6 ps
+     - 2,544, -567.8 ps
+     - 2,007, -304.2 ps
+
+The worst path of release 1.6 runs from the queue's bank select at the
+north end of the first feature channel to an in-flight buffer register of
+channel 143 in the west column, 92 um west, through nine slew buffers, and
+from there to bank 2's merge unit in the second channel, 159 um east. In
+release 1.4 the in-flight buffer's feature registers stand in the north and
+south strips of the first feature pair and in its channel, and none stand
+west of the key block. In release 1.6, 552 of them stand in the west column:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Registers
+     - Release 1.4
+     - Release 1.6
+     - Release 1.6.1
+   * - Key block: drain, bank issue, in-flight buffer
+     - 303, 8, 148
+     - 186, 115, 0
+     - 0, 165, 37
+   * - North strip of the first pair: in-flight buffer, drain
+     - 884, 81
+     - 438, 387
+     - 796, 108
+   * - West column: in-flight buffer, bank issue
+     - 0, 608
+     - 552, 446
+     - 0, 429
+   * - South strip of the first pair: drain
+     - 238
+     - 217
+     - 282
+
+The check stage's 133 registers and the decoders before them take the key
+block's room, because the decoders read the banks there. The drain's row
+buffers, which stood in the key block in release 1.4, move into the north
+strip, and the in-flight buffer's upper channels move from the north strip
+into the west column, far from both merge channels. The queue's selects then
+cross the die twice. Bank issue's new logic for the repeated window adds the
+second group, and the output register enables the third, whose buffer trees
+run beside the drain's added registers.
+
+None of the other suspects holds. The decoders and encoders stand beside
+their banks: the first loads of the key banks' read pins stand 11 to 35 um
+from them on average (release 1.4: 20 to 32 um), and the drivers of their
+write data 4 um (11 to 20 um). The error event registers end six failing
+paths, at -40 to -125 ps, and the paths from bank issue through the
+encoders and the injection to the key banks three, at -23 to -36 ps. The syndromes reach three failing ends, in bank issue's
+queue at up to -121.5 ps, and none in the drain. The wider key banks widen
+the key block and the west column by 1.14 and 1.3 um, and the stream pins
+move by at most 1.7 um. The placement settings are release 1.4's but for the
+thread count, and placed at eight threads, release 1.4's count, release 1.6
+starts at the same -567.8 ps.
+
+Check stage
+-----------
+
+The plan for release 1.6 (`Drain scan`_) put the check stage's registers
+beside the drain's capture in the south strip, where they have about 450 ps
+after the decoders. Release 1.6.1 holds them there with a placement region
+(``flow/check_stage.tcl``): the key banks' width with their halos, from the
+core's south edge to the band's halo, 18.6 to 50.5 um by 1.1 to 32.6 um in
+this outline. Only the 133 registers of the check stage (``u_drain.check_*``)
+belong to it. The decoders follow them to the strip, the row buffers return
+to the key block's side, and the in-flight buffer stays out of the west
+column. The region is part of the floorplan's regions from this release on.
+
+The path from a key bank to the check stage grows by up to 86 um, the height
+of the key block, about 60 ps with its buffers, against the 450 ps that the
+plan's estimate leaves.
+
+Layout settings
+---------------
+
+The flow settings are release 1.4's, with the key banks' master and grade
+folder of the derivative, the check stage's region, and setup repair after
+the clock tree and after global routing held to failing paths, as in
+release 1.6. With release 1.4's repair after the tree the release 1.6.1
+netlist failed at eight ends by up to 41.8 ps after the tree, and the repair
+then inserted 8,916 buffers and removed 1,118, for 50,079 standard cells.
+Held to failing paths it inserted 15 buffers, for 43,166 standard cells and
++36.3 ps at 1,140 ps.

@@ -1,13 +1,16 @@
 # Release 1.6, the key-protected derivative vta-ecc: release 1.4.1's function
 # with a single-error-correcting code on the four key banks, which become the
 # kit's fakeram7_256x34, laid out as a new 800 MHz base in its own outline.
+# Release 1.6.1 lays it out again in the same footprint, with the drain's
+# check stage held under the key block; ECC_RELEASE=1.6 rebuilds release 1.6.
+ECC_RELEASE ?= 1.6.1
 ECC_DIR := $(BUILD)/ecc
 ECC_PERIOD_NS := 1.25
 # the layout keeps release 1.4's 110 ps for later metal-only changes
 ECC_LAYOUT_PERIOD_PS := 1140
 ECC_KEY_MACRO := fakeram7_256x34
 ECC_MACROS := $(ECC_KEY_MACRO) fakeram7_256x256
-ECC_RTL_PATCHES := ecc/key_code_rtl.patch
+ECC_RTL_PATCHES := ecc/key_code_rtl.patch $(if $(filter 1.6,$(ECC_RELEASE)),,ecc/claim_check_rtl.patch)
 ECC_TB_PATCHES := ecc/bench_tb.patch
 ECC_PATCHES = $(METAL_PATCHES) $(ECC_RTL_PATCHES) $(wildcard $(ECC_TB_PATCHES))
 # the code's own files, which the RTL patch adds, stand before the key wrapper
@@ -68,16 +71,21 @@ ECC_PIN_TABLE := ecc/pins.txt
 # release 1.4's spare plan: its 88 groups cover the 4,027 control registers
 # (82 groups cover them on the first placement in this outline, 6 are spread)
 ECC_SPARE_PLAN = $(SPARE_PLAN_FILE)
-# the 800 MHz grade's 48,000 standard cells, the spare cells counted apart
-ECC_CELL_LIMIT := 48000
+# the 800 MHz grade's 48,000 standard cells, and release 1.6.1's goal of
+# 46,000, the spare cells counted apart
+ECC_CELL_LIMIT := $(if $(filter 1.6,$(ECC_RELEASE)),48000,46000)
 # setup repair after the tree changes only the cells of failing paths (the
-# plan's section on release 1.6, Layout settings), to keep the standard cells
-# under 48,000
+# plan's sections on release 1.6 and 1.6.1, Layout settings), to keep the
+# standard cells under the limit
 ECC_REPAIR_SETTINGS = HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS) $(REPAIR_FAILING_ONLY_ARGS)"
+# the drain's check stage registers in a region under the key block (the
+# plan's section on release 1.6.1, Check stage)
+ECC_CHECK_STAGE = $(if $(filter 1.6,$(ECC_RELEASE)),,CHECK_STAGE_REGISTERS='u_drain.check_*')
 # the layout repeats exactly at a fixed thread count, and its standard cell
 # count, 91 under the limit, was reached at four
 ECC_FLOW_THREADS := 4
-ECC_SETTINGS = KEY_MACRO=$(ECC_KEY_MACRO) GRADE_DIR=$(ECC_GRADE_DIR) $(ECC_REPAIR_SETTINGS) FLOW_THREADS=$(ECC_FLOW_THREADS) \
+ECC_SETTINGS = KEY_MACRO=$(ECC_KEY_MACRO) GRADE_DIR=$(ECC_GRADE_DIR) $(ECC_REPAIR_SETTINGS) $(ECC_CHECK_STAGE) \
+  FLOW_THREADS=$(ECC_FLOW_THREADS) \
   VTA_CORE_PERIOD=$(ECC_LAYOUT_PERIOD_PS) CHECK_CELL_LIMIT=$(ECC_CELL_LIMIT) CHECK_SPARE_PREFIX=spare_ \
   SCAN_SPARE_PREFIX=spare_ CORE_ROWS=$(ECC_CORE_ROWS) CORE_SITES=$(ECC_CORE_SITES) \
   $(if $(wildcard $(ECC_PIN_TABLE)),PIN_TABLE=$(abspath $(ECC_PIN_TABLE))) HOLD_ISOLATE_CELL=HB1xp67_ASAP7_75t_R \
@@ -95,7 +103,7 @@ ecc-synth-units: ecc-sources
 	$(ECC_MAKE) grade synth-units
 
 # flow stages, reports and checks of the derivative's layout
-ECC_FLOW_TARGETS = place picture place-report floorplan-check floorplan-check-test flow-checks-test equivalence \
+ECC_FLOW_TARGETS = place picture place-report trace-start floorplan-check floorplan-check-test flow-checks-test equivalence \
   cts grt route eco final final-picture unit-picture output-stage cell-report worst-paths \
   scan-check scan-check-test clock-layers final-check final-check-test
 .PHONY: $(addprefix ecc-,$(ECC_FLOW_TARGETS))
@@ -189,7 +197,7 @@ ecc-signoff-run: ecc-design-check
 	  verdict=$$(grep '^SIGNOFF ' $(ECC_OWN_DIR)/signoff.log | tail -n 1); echo "$${verdict:-no verdict in $(ECC_OWN_DIR)/signoff.log}"; \
 	  [ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS"* ]]
 
-ECC_OWN_TARGETS = ecc-bench ecc-code-check ecc-fault-bench ecc-reset-check ecc-floorplan-check scan-check clock-layers \
+ECC_OWN_TARGETS = ecc-bench ecc-code-check ecc-fault-bench ecc-claim-proof ecc-claim-proof-test ecc-reset-check ecc-floorplan-check scan-check clock-layers \
   final-check ecc-census ecc-equivalence ecc-code-check-test scan-check-test clock-layers-test final-check-test \
   ecc-census-test
 ecc-own-checks: ecc-synth
@@ -233,3 +241,22 @@ ecc-pin-order-test: ecc-handoff scripts/pin_order.py tests/cases/pin_order_fault
 	cat $(ECC_DIR)/handoff_logs/pin_order_fault.log
 	grep -q '^FAIL north: order differs' $(ECC_DIR)/handoff_logs/pin_order_fault.log
 	@echo "ecc-pin-order-test: the swapped pins are caught"
+
+# Release 1.6's layout rebuilt by its own settings in a folder of its own:
+# the netlist against its hand-off manifest, the DEF and the GDS without its
+# dates against ecc/release_1_6_layout.sha256. That file was written from the
+# first rebuild by this target, whose netlist equals the manifest and whose DEF
+# equals the release build's (69f8a2d4 in release 1.6's record); its GDS
+# differs from the manifest's in its dates, so the GDS is held without them.
+ECC_RELEASE_DIR := $(BUILD)/ecc16
+ECC_RELEASE_MANIFEST := ecc/release_1_6_manifest.txt
+ECC_RELEASE_LAYOUT := ecc/release_1_6_layout.sha256
+ECC_RELEASE_FLOW = $(ECC_RELEASE_DIR)/flow
+.PHONY: ecc-release-layout ecc-release-compare
+ecc-release-layout:
+	$(MAKE) --no-print-directory ecc-final ECC_RELEASE=1.6 ECC_DIR=$(ECC_RELEASE_DIR)
+
+ecc-release-compare: ecc-release-layout scripts/release_start_check.py
+	python3 scripts/release_start_check.py check $(ECC_RELEASE_MANIFEST) $(ECC_RELEASE_LAYOUT) \
+	  $(ECC_RELEASE_FLOW)/vta_final.def $(ECC_RELEASE_FLOW)/vta_final.gds \
+	  $(ECC_RELEASE_FLOW)/results/asap7/vta/base/6_final.v

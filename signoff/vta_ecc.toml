@@ -2,8 +2,8 @@ include = ["signoff/vta_ecc.limits.toml", "signoff/vta_ecc_design.toml"]
 name = "vta-ecc"
 design = "build/ecc/design.json"
 
-# release 1.6: release 1.4.1's function with a single-error-correcting code on
-# the key banks, laid out as a new base in its own outline; make ecc-sources
+# release 1.6.1: release 1.4.1's function with a single-error-correcting code
+# on the key banks, laid out as a new base in release 1.6's outline; make ecc-sources
 # writes the patched copies and their design file, which names the 256x34 key
 # banks. The design file here is signoff/vta_design.toml with the key banks'
 # macro fakeram7_256x34 (make ecc-design-check holds it so), and the
@@ -25,16 +25,17 @@ gds = "$layout/vta_final.gds"
 figure = "setup_slack_func_SS_ns"
 min = 0.110
 
-# power on the TT workload, the code's logic and the wider key banks included
+# release 1.6.1's power on the TT workload, the code's logic and the wider
+# key banks included
 [[goal]]
 figure = "power_mw"
-max = 47.0
+max = 45.50
 
-# the 800 MHz grade's 48,000 standard cells, with release 1.4's 1,144 spare
-# cells (88 groups of 13) that the spare census counts apart
+# release 1.6.1's 46,000 standard cells, with release 1.4's 1,144 spare cells
+# (88 groups of 13) that the spare census counts apart
 [[goal]]
 figure = "placed_cells"
-max = 49144
+max = 47144
 
 # the derivative's own faults, each caught by the injection runs of its bench
 
