@@ -1295,3 +1295,112 @@ words, the absence of deadlock even with a stuck bit, the drain's clears,
 drops and tlast for lost words, the register decode and the 24-bit write
 path, saturation with four errors in a cycle, the outline of 562 to 568 rows,
 the IR estimate, the scan chains and the spare share.
+
+Release 1.6.1 layout
+--------------------
+
+The plan's section *Release 1.6.1 layout of vta-ecc* was reviewed against
+the requirements, the block's plan and the runs behind its figures (the
+traces of the placement start of releases 1.4, 1.6 and 1.6.1, the stage
+logs, the cell census and the placed DEF) by one reviewer who had no part in
+it, before the release build. The reviewer recomputed the outline, the
+region's box and members, the tables and the cell counts from those files
+and worked the check stage's budget and the repair settings by hand. Eight
+faults were found (R1 to R8), and the section was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - The placed DEF read for the review came from release 1.6's
+       placement, written before the region existed (the flow's final
+       stage does not rewrite it), and no check held the 133 registers to
+       the region.
+     - serious
+     - The floorplan check holds every register that
+       CHECK_STAGE_REGISTERS names inside the region check_stage, and
+       fails on one moved out of it. The final DEF of release 1.6.1 holds
+       all 133 inside.
+     - ``make ecc-floorplan-check``, ``make ecc-floorplan-region-test``
+     - pass
+   * - R2
+     - The cause was stated as the check stage taking the key block and
+       the row buffers moving north, but in release 1.6 only 58 check
+       registers stand in the key block, bank issue's grow from 8 to 115
+       there, the row buffers stay, and release 1.6.1's worst path still
+       crosses the die twice.
+     - serious
+     - The section gives the counts as the traces show them, names bank
+       issue's growth, adds the channel row, and states that the rest of
+       the gap to release 1.4 was not traced.
+     - ``make ecc-trace-start``, ``make spare-trace-start``
+     - stated
+   * - R3
+     - The release 1.4 column came from an earlier trace, not from the
+       placement that the saved start gives, and the west column cell on
+       release 1.6's worst path is the in-flight buffer's select, not a
+       register.
+     - minor
+     - Figures taken from the trace of the saved start; the path described
+       through the select.
+     - ``make spare-trace-start``
+     - pass
+   * - R4
+     - The region is a fence over 1,003 um2 of the south strip, closed to
+       every other cell, so the decoders cannot follow the registers, the
+       in-flight buffer's room in the strip shrinks, and the check stage's
+       clock gate and the cells that the flow adds later stand outside it.
+     - serious
+     - The section calls it a fence and says what stays outside. Held to
+       the strip's top 20 rows instead, the placement started at -537.1 ps
+       with 263 in-flight buffer registers in the west column again, so the
+       whole strip stays closed. The spare census runs on the layout.
+     - trial layout with a 20-row region; ``make ecc-census``
+     - stated
+   * - R5
+     - The added wire to the check stage was given as 86 um, but the far
+       corner of the region is about 113 um from the highest read pin of
+       banks 2 and 3, and the stage's outputs were not budgeted.
+     - minor
+     - 113 um and 60 to 200 ps against 450 ps; both sides of the stage
+       from sign-off's path classes.
+     - ``scripts/path_classes.tcl`` on the sign-off run's parasitics
+     - pass
+   * - R6
+     - The release 1.6 plan put the check stage beside the drain's capture
+       at the channel mouths, 31 to 138 um east of the region, so the
+       region is a new place and the clock claim rested on the old one.
+     - minor
+     - The section describes the region as a new region of the floorplan;
+       the clock sinks and skew come from the final report and sign-off.
+     - final report's clock figures; sign-off's timing
+     - pass
+   * - R7
+     - The standard cell counts included the eight macros (43,166 and
+       50,079 for 43,158 and 50,071).
+     - minor
+     - Corrected.
+     - ``make ecc-cell-report``
+     - pass
+   * - R8
+     - The repair after the tree held to failing paths still resized 6,179
+       cells, 2,854 of them to another threshold voltage, which bears on the
+       SLVT share and power, and neither was given.
+     - minor
+     - The section gives the resizes, and the record gives the SLVT share
+       and the power by group.
+     - ``make ecc-final-check``; sign-off's power
+     - pass
+
+The other parts were worked through and found sound: the outline of 564
+rows by 4,250 sites and its die area, the key block and west column widths,
+the region's box against the script's log, the 133 members, release 1.6's
+worst path and the figures of the other suspects, the repair trial's
+figures, and the goal of 47,144 placed cells.

@@ -3280,19 +3280,19 @@ unit by region. All three layouts close at 1,140 ps.
      - Release 1.6
      - Release 1.6.1
    * - Feature operation queue to the merge units
-     - 280, -160.8 ps
+     - 286, -166.7 ps
      - 993, -567.8 ps
      - 924, -304.2 ps
    * - Bank issue to bank issue
-     - 27, -47.8 ps
+     - 61, -85.9 ps
      - 591, -224.0 ps
      - 536, -187.2 ps
    * - m_out_tready to the drain
-     - 310, -157.8 ps
+     - 331, -170.7 ps
      - 396, -474.0 ps
      - 345, -229.8 ps
    * - Merge units to the banks
-     - 36, -69.9 ps
+     - 49, -74.5 ps
      - 230, -128.5 ps
      - 23, -56.7 ps
    * - All failing ends
@@ -3301,12 +3301,12 @@ unit by region. All three layouts close at 1,140 ps.
      - 2,007, -304.2 ps
 
 The worst path of release 1.6 runs from the queue's bank select at the
-north end of the first feature channel to an in-flight buffer register of
-channel 143 in the west column, 92 um west, through nine slew buffers, and
-from there to bank 2's merge unit in the second channel, 159 um east. In
-release 1.4 the in-flight buffer's feature registers stand in the north and
-south strips of the first feature pair and in its channel, and none stand
-west of the key block. In release 1.6, 552 of them stand in the west column:
+north end of the first feature channel, through nine slew buffers, to the
+in-flight buffer's select for channel 143 in the west column, 93 um west,
+beside that channel's registers, and from there to bank 2's merge unit in
+the second channel, 159 um east. In release 1.4 no in-flight buffer register
+stands west of the key block. In release 1.6, 552 of them (channels 128 to
+255 of every entry) stand in the west column:
 
 .. list-table::
    :header-rows: 1
@@ -3316,6 +3316,10 @@ west of the key block. In release 1.6, 552 of them stand in the west column:
      - Release 1.4
      - Release 1.6
      - Release 1.6.1
+   * - West column: in-flight buffer, bank issue
+     - 0, 608
+     - 552, 446
+     - 0, 429
    * - Key block: drain, bank issue, in-flight buffer
      - 303, 8, 148
      - 186, 115, 0
@@ -3324,52 +3328,63 @@ west of the key block. In release 1.6, 552 of them stand in the west column:
      - 884, 81
      - 438, 387
      - 796, 108
-   * - West column: in-flight buffer, bank issue
-     - 0, 608
-     - 552, 446
-     - 0, 429
-   * - South strip of the first pair: drain
-     - 238
-     - 217
-     - 282
+   * - South strip of the first pair: in-flight buffer, drain
+     - 838, 238
+     - 1,006, 217
+     - 1,036, 282
+   * - Channels of the first pair: merge units, drain
+     - 727, 93
+     - 818, 165
+     - 582, 418
 
-The check stage's 133 registers and the decoders before them take the key
-block's room, because the decoders read the banks there. The drain's row
-buffers, which stood in the key block in release 1.4, move into the north
-strip, and the in-flight buffer's upper channels move from the north strip
-into the west column, far from both merge channels. The queue's selects then
-cross the die twice. Bank issue's new logic for the repeated window adds the
-second group, and the output register enables the third, whose buffer trees
-run beside the drain's added registers.
+Of the check stage's 133 registers, 58 stand in the key block, 43 in the
+west column and 32 north of the band in release 1.6, beside the decoders
+that read the banks, and bank issue's registers in the key block grow from
+8 to 115. The in-flight buffer's upper channels leave the north strip for the
+west column, far from both merge channels, and the queue's selects then
+cross the die twice. The drain's row buffers, 128 of the 186 drain registers
+in the key block, stay there.
 
 None of the other suspects holds. The decoders and encoders stand beside
 their banks: the first loads of the key banks' read pins stand 11 to 35 um
 from them on average (release 1.4: 20 to 32 um), and the drivers of their
 write data 4 um (11 to 20 um). The error event registers end six failing
 paths, at -40 to -125 ps, and the paths from bank issue through the
-encoders and the injection to the key banks three, at -23 to -36 ps. The syndromes reach three failing ends, in bank issue's
-queue at up to -121.5 ps, and none in the drain. The wider key banks widen
-the key block and the west column by 1.14 and 1.3 um, and the stream pins
-move by at most 1.7 um. The placement settings are release 1.4's but for the
-thread count, and placed at eight threads, release 1.4's count, release 1.6
-starts at the same -567.8 ps.
+encoders and the injection to the key banks three, at -23 to -36 ps. The
+syndromes reach three failing ends, in bank issue's queue at up to
+-121.5 ps, and none in the drain. The wider key banks widen the key block
+and the west column by 1.14 and 1.3 um, and the stream pins move by at most
+1.7 um. The placement settings are release 1.4's but for the thread count,
+and placed at eight threads, release 1.4's count, release 1.6 starts at the
+same -567.8 ps.
 
 Check stage
 -----------
 
-The plan for release 1.6 (`Drain scan`_) put the check stage's registers
-beside the drain's capture in the south strip, where they have about 450 ps
-after the decoders. Release 1.6.1 holds them there with a placement region
-(``flow/check_stage.tcl``): the key banks' width with their halos, from the
-core's south edge to the band's halo, 18.6 to 50.5 um by 1.1 to 32.6 um in
-this outline. Only the 133 registers of the check stage (``u_drain.check_*``)
-belong to it. The decoders follow them to the strip, the row buffers return
-to the key block's side, and the in-flight buffer stays out of the west
-column. The region is part of the floorplan's regions from this release on.
+Release 1.6.1 puts the check stage's registers under the key block, in a
+new region of the floorplan (``flow/check_stage.tcl``): a fence over the
+south strip within the key banks' width and halos, from the core's south
+edge to the band's halo, 18.6 to 50.5 um by 1.1 to 32.6 um in this outline,
+which the 133 registers (``u_drain.check_*``) hold alone. The decoders stay
+beside the banks, and the registers stand in the region's top 3.7 um. The
+in-flight buffer stays out of the west column, and the failing ends fall
+from 2,544 to 2,007 and the worst from -567.8 to -304.2 ps. The rest of the
+gap to release 1.4 is in the same groups, with the drain's registers moved
+into the first pair's channels, and was not traced further.
 
-The path from a key bank to the check stage grows by up to 86 um, the height
-of the key block, about 60 ps with its buffers, against the 450 ps that the
-plan's estimate leaves.
+The region works as a fence. Held to the strip's top 20 rows, with the rest
+open to other cells, the placement started at -537.1 ps with 2,255 failing
+ends, 263 in-flight buffer registers in the west column and 721 drain
+registers in the first pair's south strip (282 with the whole strip
+closed). Cells that the flow
+adds later stand outside the region, and the check stage's clock gate,
+which is no member, stands just north of it. The spare census checks the
+spare groups near the region.
+
+A key bank's read data reaches the check stage over at most about 113 um,
+from the highest read pin of banks 2 and 3 to the region's far corner, which
+costs 60 to 200 ps with its buffers against the 450 ps that the plan's
+estimate leaves. Sign-off's path classes give both sides of the stage.
 
 Layout settings
 ---------------
@@ -3379,6 +3394,7 @@ folder of the derivative, the check stage's region, and setup repair after
 the clock tree and after global routing held to failing paths, as in
 release 1.6. With release 1.4's repair after the tree the release 1.6.1
 netlist failed at eight ends by up to 41.8 ps after the tree, and the repair
-then inserted 8,916 buffers and removed 1,118, for 50,079 standard cells.
-Held to failing paths it inserted 15 buffers, for 43,166 standard cells and
-+36.3 ps at 1,140 ps.
+then inserted 8,916 buffers and removed 1,118, for 50,071 standard cells and
++45.1 ps at 1,140 ps. Held to failing paths it inserted 15 buffers and
+resized 6,179 cells (2,854 of them to another threshold voltage), for 43,158
+standard cells and +36.3 ps.

@@ -77,7 +77,6 @@ export GPL_KEEP_OVERFLOW = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/output_hold.tcl
 # registers held to a region of their own through placement (flow/check_stage.tcl), none unless a derivative names them
 export CHECK_STAGE_REGISTERS ?=
-export CHECK_STAGE_REGION_TYPE ?= INCLUSIVE
 export OUTPUT_SKID_PREFIXES = u_drain.o_ u_drain.k_
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl

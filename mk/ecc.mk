@@ -103,7 +103,7 @@ ecc-synth-units: ecc-sources
 	$(ECC_MAKE) grade synth-units
 
 # flow stages, reports and checks of the derivative's layout
-ECC_FLOW_TARGETS = place picture place-report trace-start floorplan-check floorplan-check-test flow-checks-test equivalence \
+ECC_FLOW_TARGETS = place picture place-report trace-start floorplan-check floorplan-check-test floorplan-region-test flow-checks-test equivalence \
   cts grt route eco final final-picture unit-picture output-stage cell-report worst-paths \
   scan-check scan-check-test clock-layers final-check final-check-test
 .PHONY: $(addprefix ecc-,$(ECC_FLOW_TARGETS))
@@ -197,7 +197,7 @@ ecc-signoff-run: ecc-design-check
 	  verdict=$$(grep '^SIGNOFF ' $(ECC_OWN_DIR)/signoff.log | tail -n 1); echo "$${verdict:-no verdict in $(ECC_OWN_DIR)/signoff.log}"; \
 	  [ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS"* ]]
 
-ECC_OWN_TARGETS = ecc-bench ecc-code-check ecc-fault-bench ecc-claim-proof ecc-claim-proof-test ecc-reset-check ecc-floorplan-check scan-check clock-layers \
+ECC_OWN_TARGETS = ecc-bench ecc-code-check ecc-fault-bench ecc-claim-proof ecc-claim-proof-test ecc-reset-check ecc-floorplan-check ecc-floorplan-region-test scan-check clock-layers \
   final-check ecc-census ecc-equivalence ecc-code-check-test scan-check-test clock-layers-test final-check-test \
   ecc-census-test
 ecc-own-checks: ecc-synth
@@ -208,11 +208,11 @@ ecc-signoff: ecc-synth
 	$(ECC_MAKE) final
 	MAKE="$(MAKE)" scripts/run_checks.sh $(ECC_OWN_DIR)/logs $(ECC_SETTINGS) ecc-signoff-run $(ECC_OWN_TARGETS)
 
-# release 1.6 hand-off from the derivative's layout and its sign-off run, with
+# release 1.6.1 hand-off from the derivative's layout and its sign-off run, with
 # the spare cell table; its grade and grade script name the 256x34 banks
 ECC_HANDOFF_SIGNOFF ?= $(BUILD)/signoff/vta-ecc
 ECC_HANDOFF = $(MAKE) --no-print-directory $(ECC_SETTINGS) VTA_CORE_PERIOD=1250 HANDOFF_DIR=$(ECC_DIR)/handoff \
-  HANDOFF_LOGS=$(ECC_DIR)/handoff_logs HANDOFF_SIGNOFF=$(ECC_HANDOFF_SIGNOFF) HANDOFF_RELEASE=1.6 \
+  HANDOFF_LOGS=$(ECC_DIR)/handoff_logs HANDOFF_SIGNOFF=$(ECC_HANDOFF_SIGNOFF) HANDOFF_RELEASE=$(ECC_RELEASE) \
   HANDOFF_SPARE_PLAN=$(abspath $(ECC_SPARE_PLAN))
 
 .PHONY: ecc-handoff ecc-handoff-check ecc-handoff-check-test ecc-pin-order ecc-pin-order-test
@@ -260,3 +260,8 @@ ecc-release-compare: ecc-release-layout scripts/release_start_check.py
 	python3 scripts/release_start_check.py check $(ECC_RELEASE_MANIFEST) $(ECC_RELEASE_LAYOUT) \
 	  $(ECC_RELEASE_FLOW)/vta_final.def $(ECC_RELEASE_FLOW)/vta_final.gds \
 	  $(ECC_RELEASE_FLOW)/results/asap7/vta/base/6_final.v
+
+# release 1.6.1's abstract is release 1.6's
+.PHONY: ecc-lef-check
+ecc-lef-check: ecc-handoff scripts/release_start_check.py
+	python3 scripts/release_start_check.py view $(ECC_RELEASE_MANIFEST) vta.lef $(ECC_DIR)/handoff/vta.lef

@@ -69,6 +69,7 @@ $(FLOW_DIR)/output_stage_%.txt: $(FLOW_RESULTS)/%.odb flow/report_output_stage.t
 
 # floorplan and scan targets held against the placed design and the settings
 FLOORPLAN_CHECK = CHECK_DEF=$(abspath $(FLOW_DIR)/vta_placed.def) CHECK_CONFIG=$(CURDIR)/flow/config.mk \
+  CHECK_STAGE_REGISTERS='$(CHECK_STAGE_REGISTERS)' \
   $(OPENROAD_EXE) -exit -no_splash scripts/check_floorplan.tcl
 
 floorplan-check: $(FLOW_DIR)/vta_placed.def
@@ -81,6 +82,15 @@ floorplan-check-test: $(FLOW_DIR)/vta_placed.def
 	while read -r expected; do \
 	  grep -Eq "^FAIL .*$$expected" $(FLOW_DIR)/floorplan_fault.log || { echo "not reported: $$expected"; exit 1; }; \
 	done < tests/cases/floorplan_fault.expected
+
+# a check stage register moved out of its region must fail, where a layout has the region
+.PHONY: floorplan-region-test
+floorplan-region-test: $(FLOW_DIR)/vta_placed.def tests/cases/check_stage_fault.tcl
+	@[ -n "$(CHECK_STAGE_REGISTERS)" ] || { echo "floorplan-region-test: no CHECK_STAGE_REGISTERS in this layout"; exit 1; }
+	! CHECK_EDIT=$(CURDIR)/tests/cases/check_stage_fault.tcl $(FLOORPLAN_CHECK) > $(FLOW_DIR)/check_stage_fault.log 2>&1
+	grep -E '^FAIL' $(FLOW_DIR)/check_stage_fault.log
+	grep -Eq "^FAIL .*$$(cat tests/cases/check_stage_fault.expected)" $(FLOW_DIR)/check_stage_fault.log
+	@echo "floorplan-region-test: the register outside its region is caught"
 
 # slack, worst paths and congestion of the placed design
 place-report: $(FLOW_DIR)/place_report.txt

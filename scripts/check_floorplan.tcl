@@ -465,5 +465,40 @@ if { $spare_flops > 0 } {
   puts "$spare_flops spare flops left outside the chains"
 }
 
+# registers held to a region stand inside it
+if { [info exists ::env(CHECK_STAGE_REGISTERS)] && $::env(CHECK_STAGE_REGISTERS) ne "" } {
+  set region [$block findRegion check_stage]
+  set members 0
+  set outside {}
+  foreach inst [$block getInsts] {
+    if { ![string match $::env(CHECK_STAGE_REGISTERS) [$inst getName]] } {
+      continue
+    }
+    incr members
+    set cell [$inst getBBox]
+    set inside 0
+    if { $region ne "NULL" } {
+      foreach box [$region getBoundaries] {
+        if { [$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && \
+             [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax] } {
+          set inside 1
+        }
+      }
+    }
+    if { !$inside } {
+      lappend outside [$inst getName]
+    }
+  }
+  if { $region eq "NULL" } {
+    fault "no region check_stage for $::env(CHECK_STAGE_REGISTERS)"
+  } elseif { $members == 0 } {
+    fault "no register matches $::env(CHECK_STAGE_REGISTERS)"
+  } elseif { [llength $outside] > 0 } {
+    fault "[llength $outside] of $members check stage registers stand outside the region check_stage, such as [lindex $outside 0]"
+  } else {
+    pass "all $members check stage registers inside the region check_stage"
+  }
+}
+
 puts "[expr { $passes }] passed, [llength $faults] failed"
 exit [expr { [llength $faults] > 0 }]
