@@ -105,35 +105,185 @@ final-check-test: $(OWN_DEF) scripts/check_cells.tcl tests/cases/cells_fault.tcl
 	$(call own_expect,tests/cases/cells_fault.expected,$(OWN_DIR)/cells_fault.log)
 	@echo "final-check-test: the SLVT share and the cell count are caught"
 
-.PHONY: signoff signoff-run own-checks own-checks-test
+.PHONY: signoff signoff-run vta-signoff own-checks own-checks-test
 
-# the whole sign-off of release 1.1, of the release 1.6 derivative, of the
-# release 1.2 ECO on its layout, of the release 1.3 grade, of the release 1.4
-# base, of its release 1.4.1 change and of the release 1.5 derivative: every
-# stage rebuilt to GDS, each sign-off run, then the own checks and their faults
-signoff: $(BUILD)/synth/vta.v $(FLOW_DIR)/vta_final.def $(FLOW_DIR)/vta_final.gds
+# The whole sign-off: release 1.1, the release 1.2 ECO on its layout, the
+# release 1.3 grade, the release 1.4 base with its release 1.4.1 change, the
+# release 1.5 and 1.6.1 derivatives, and release 1.6's layout rebuilt. The
+# base's and the ECO's layouts, which the others read, are built first. The
+# parts then run side by side, SIGNOFF_JOBS at a time, release 1.4.1 after
+# release 1.4. Each part is signed off with its own checks and view
+# comparisons, and its heavy files are then removed; the folders that
+# several parts read go last.
+SIGNOFF_PARTS = vta eco fast spare metal lite ecc ecc16
+SIGNOFF_JOBS ?= 4
+DISK_DIR := $(BUILD)/disk
+
+signoff: signoff-disk-check
+	mkdir -p $(DISK_DIR) $(BUILD)/released
+	rm -f $(DISK_DIR)/done $(DISK_DIR)/clean.log
+	start=$$(date +%s); \
+	  scripts/disk_watch.sh $(BUILD) $(DISK_DIR)/samples.txt $(DISK_DIR)/done $(DISK_INTERVAL_S) $$$$ & \
+	  $(MAKE) --no-print-directory $(FLOW_DIR)/vta_final.def $(FLOW_DIR)/vta_final.gds eco-layout; layouts=$$?; \
+	  parts=1; \
+	  [ $$layouts -ne 0 ] || { $(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) release-parts \
+	    ECC_PIN_REFERENCE=$(abspath $(FAST_PIN_TABLE)) LITE_PIN_REFERENCE=$(abspath $(FAST_PIN_TABLE)); parts=$$?; }; \
+	  touch $(DISK_DIR)/done; wait; \
+	  python3 scripts/disk_peaks.py peaks $(DISK_DIR)/samples.txt --wall $$(($$(date +%s) - start)) > $(DISK_DIR)/peaks.txt; \
+	  peaks=$$?; cat $(DISK_DIR)/peaks.txt; \
+	  for part in $(SIGNOFF_PARTS); do \
+	    [ -e $(BUILD)/released/$$part.pass ] || echo "signoff: part $$part failed, see $(BUILD)/released/$$part.log"; \
+	  done; \
+	  [ $$layouts -eq 0 ] && [ $$parts -eq 0 ] && [ $$peaks -eq 0 ]
+
+DISK_INTERVAL_S ?= 30
+
+# the parts side by side, and the shared folders removed once all have passed
+.PHONY: release-parts release-shared
+release-parts: release-shared
+release-shared: $(addprefix release-,$(SIGNOFF_PARTS))
+	find $(RELEASE_CLEAN_shared) -maxdepth 3 \( -name 'vta_final.def' -o -name 'vta_final.gds' -o -name 'vta.lef' \) \
+	  -exec sha256sum {} + 2>/dev/null | sed 's|$(BUILD)/||' > $(BUILD)/released/shared.sha256
+	$(call release_clean,$(RELEASE_CLEAN_shared))
+release-metal: release-spare
+
+# release 1.1: its layout, its sign-off run, then the own checks and their faults
+vta-signoff: $(BUILD)/synth/vta.v $(FLOW_DIR)/vta_final.def $(FLOW_DIR)/vta_final.gds
 	MAKE="$(MAKE)" scripts/run_checks.sh $(OWN_DIR)/logs OWN_STAGE=final signoff-run bench \
 	  scan-check reset-check clock-layers final-check \
-	  scan-check-test reset-check-test clock-layers-test final-check-test; release=$$?; \
-	  $(MAKE) --no-print-directory ecc-signoff ECC_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; ecc=$$?; \
-	  $(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; eco=$$?; \
-	  $(MAKE) --no-print-directory fast-signoff FAST_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; fast=$$?; \
-	  $(MAKE) --no-print-directory spare-signoff SPARE_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; spare=$$?; \
-	  $(MAKE) --no-print-directory metal-signoff METAL_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; metal=$$?; \
-	  $(MAKE) --no-print-directory lite-signoff LITE_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; lite=$$?; \
-	  MAKE="$(MAKE)" scripts/run_checks.sh $(BUILD)/compare/logs eco-handoff-compare fast-handoff-compare \
-	    spare-handoff-compare metal-handoff-compare lite-handoff-compare lite-pin-order lite-pin-order-test \
-	    ecc-handoff-check ecc-pin-order ecc-pin-order-test; compare=$$?; \
-	  MAKE="$(MAKE)" scripts/run_checks.sh $(BUILD)/released/logs $(RELEASED_FLOW_CHECKS); released=$$?; \
-	  [ $$release -eq 0 ] && [ $$eco -eq 0 ] && [ $$fast -eq 0 ] && [ $$spare -eq 0 ] && [ $$metal -eq 0 ] && \
-	  [ $$lite -eq 0 ] && [ $$ecc -eq 0 ] && [ $$compare -eq 0 ] && [ $$released -eq 0 ]
+	  scan-check-test reset-check-test clock-layers-test final-check-test
 
-# CI's flow steps of releases 1.3 to 1.5, whose sources are unchanged since
-# their release, run here to leave CI's time to the newest derivative
-RELEASED_FLOW_CHECKS = fast-place fast-equivalence fast-early fast-floorplan-check fast-scan-check-placed \
-  spare-place spare-equivalence spare-early spare-floorplan-check spare-scan-check-placed spare-census-placed \
-  spare-census-test-placed metal-census-placed-test lite-place lite-equivalence lite-early lite-floorplan-check \
-  lite-scan-check-placed lite-census-placed
+# sign-off target of each part
+RELEASE_SIGNOFF_vta = vta-signoff
+RELEASE_SIGNOFF_eco = eco-signoff ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
+# Release 1.2's layout is removed with the base's after its part, all but the
+# final DEF that the sign-off runs of releases 1.3 and 1.4 hold their pins
+# and outline to, so its rule must not run again.
+RELEASE_SIGNOFF_fast = fast-signoff FAST_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" -o eco-layout
+RELEASE_SIGNOFF_spare = spare-signoff SPARE_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" -o eco-layout
+RELEASE_SIGNOFF_metal = metal-signoff METAL_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
+RELEASE_SIGNOFF_lite = lite-signoff LITE_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
+RELEASE_SIGNOFF_ecc = ecc-signoff ECC_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
+
+# flow steps of releases 1.3 to 1.5, which CI leaves out since their sources
+# are unchanged since their release; they place again only where the layout
+# is out of date
+RELEASED_FLOW_CHECKS_fast = fast-place fast-equivalence fast-early fast-floorplan-check fast-scan-check-placed
+RELEASED_FLOW_CHECKS_spare = spare-place spare-equivalence spare-early spare-floorplan-check spare-scan-check-placed \
+  spare-census-placed spare-census-test-placed
+RELEASED_FLOW_CHECKS_metal = metal-census-placed-test
+RELEASED_FLOW_CHECKS_lite = lite-place lite-equivalence lite-early lite-floorplan-check lite-scan-check-placed \
+  lite-census-placed
+
+# design, bench and fault steps of releases 1.2 to 1.5, left out of CI for
+# the same reason, with the one fault of vta-metal and of vta-lite that CI ran
+RELEASED_CI_CHECKS_eco = eco-function eco-bench
+RELEASED_CI_CHECKS_fast = fast-function fast-bench
+RELEASED_CI_CHECKS_spare = spare-function spare-bench spare-window-fault
+RELEASED_CI_CHECKS_metal = METAL_FAULTS=metal_fault_still_wraps metal-function metal-bench metal-fault-bench
+RELEASED_CI_CHECKS_lite = LITE_FAULTS=lite_fault_full_late lite-function lite-bench lite-fop-check-test lite-fault-bench
+
+# view comparisons, which read the part's hand-off and sign-off run
+RELEASE_COMPARE_eco = eco-handoff-compare
+RELEASE_COMPARE_fast = fast-handoff-compare
+RELEASE_COMPARE_spare = spare-handoff-compare
+RELEASE_COMPARE_metal = metal-handoff-compare
+RELEASE_COMPARE_lite = lite-handoff-compare lite-pin-order lite-pin-order-test
+RELEASE_COMPARE_ecc = ecc-handoff-check ecc-lef-check ecc-pin-order ecc-pin-order-test
+RELEASE_COMPARE_ecc16 = ecc-release-compare
+
+# Folders cleaned after each part. The base's layout and synthesis are read
+# by release 1.2's part, and release 1.2's final DEF by the sign-off runs of
+# releases 1.3 and 1.4, so they go once every part has passed. Release 1.4's
+# whole flow is read by release 1.4.1's rules and checks, which run after it.
+# The pin order checks of releases 1.5 and 1.6.1 read release 1.4's pin table.
+RELEASE_CLEAN_vta = $(BUILD)/signoff/vta $(OWN_DIR) $(BENCH_DIR)
+RELEASE_CLEAN_eco = \
+  $(BUILD)/signoff/vta-eco $(BUILD)/signoff/eco_function
+RELEASE_CLEAN_fast = $(FAST_DIR) $(BUILD)/signoff/vta-fast $(BUILD)/signoff/fast_early $(BUILD)/signoff/fast_function
+RELEASE_CLEAN_spare = $(BUILD)/signoff/vta-spare $(BUILD)/signoff/spare_early $(BUILD)/signoff/spare_function
+RELEASE_CLEAN_metal = $(SPARE_DIR) $(METAL_DIR) $(BUILD)/signoff/vta-metal $(BUILD)/signoff/metal_function
+RELEASE_CLEAN_lite = $(LITE_DIR) $(BUILD)/signoff/vta-lite $(BUILD)/signoff/lite_early $(BUILD)/signoff/lite_function
+RELEASE_CLEAN_ecc = $(ECC_DIR) $(BUILD)/signoff/vta-ecc
+RELEASE_CLEAN_ecc16 = $(ECC_RELEASE_DIR)
+RELEASE_CLEAN_shared = $(FLOW_DIR) $(BUILD)/synth $(BUILD)/eq $(ECO_DIR)
+
+# RELEASE_CLEAN=no keeps every layout, where the disk holds them
+RELEASE_CLEAN ?= yes
+release_clean = $(if $(filter yes,$(RELEASE_CLEAN)),mkdir -p $(DISK_DIR) && \
+  BUILD=$(BUILD) scripts/release_clean.sh $(1) 2>&1 | tee -a $(DISK_DIR)/clean.log; [ $${PIPESTATUS[0]} -eq 0 ],true)
+
+RELEASE_PARTS = $(addprefix release-,$(SIGNOFF_PARTS))
+.PHONY: $(RELEASE_PARTS)
+$(RELEASE_PARTS): release-%:
+	mkdir -p $(BUILD)/released
+	rm -f $(BUILD)/released/$*.pass
+	{ status=0; \
+	  $(if $(RELEASE_SIGNOFF_$*),$(MAKE) -j1 --no-print-directory $(RELEASE_SIGNOFF_$*) || status=1;) \
+	  $(if $(RELEASED_CI_CHECKS_$*)$(RELEASED_FLOW_CHECKS_$*),MAKE="$(MAKE) -j1" scripts/run_checks.sh $(BUILD)/released/logs_$* \
+	    $(RELEASED_CI_CHECKS_$*) $(RELEASED_FLOW_CHECKS_$*) || status=1;) \
+	  $(if $(RELEASE_COMPARE_$*),MAKE="$(MAKE) -j1" scripts/run_checks.sh $(BUILD)/compare/logs_$* $(RELEASE_COMPARE_$*) || status=1;) \
+	  find $(filter-out --keep,$(RELEASE_CLEAN_$*)) -maxdepth 3 \( -name 'vta_final.def' -o -name 'vta_final.gds' -o -name 'vta.lef' \) \
+	    -exec sha256sum {} + 2>/dev/null | sed 's|$(BUILD)/||' > $(BUILD)/released/$*.sha256; \
+	  $(call release_clean,$(RELEASE_CLEAN_$*)) || status=1; \
+	  echo "part $* ended with status $$status"; \
+	  [ $$status -eq 0 ] && touch $(BUILD)/released/$*.pass; exit $$status; } > $(BUILD)/released/$*.log 2>&1
+
+.PHONY: signoff-disk-check signoff-disk-check-test release-clean-test
+
+# Free space of the build folder's file system against the need of the
+# sequence measured in the run that runs/disk_need.txt names, with nothing
+# removed where RELEASE_CLEAN=no. DISK_FREE_KIB and DISK_NEED in the
+# environment stand in for either.
+DISK_NEED ?= runs/disk_need.txt
+signoff-disk-check:
+	mkdir -p $(BUILD)/
+	python3 scripts/disk_peaks.py need $(DISK_NEED) "$(SIGNOFF_PARTS)" \
+	  $${DISK_FREE_KIB:-$$(df -Pk $(BUILD)/ | awk 'NR == 2 { print $$4 }')} --jobs $(SIGNOFF_JOBS) \
+	  $(if $(filter yes,$(RELEASE_CLEAN)),,--kept-all)
+
+# Too little free space, a table with a damaged row and a table of another
+# sequence must each fail with their figures or line, and the table itself
+# must pass with room to spare.
+DISK_CASE_DIR = $(DISK_DIR)/need_cases
+disk_case = $(1) $(MAKE) --no-print-directory signoff-disk-check $(2) > $(DISK_CASE_DIR)/$(3).log 2>&1
+signoff-disk-check-test: scripts/disk_peaks.py $(DISK_NEED) tests/cases/disk_need_fault.sed \
+  tests/cases/disk_need_fault.expected
+	rm -rf $(DISK_CASE_DIR)
+	mkdir -p $(DISK_CASE_DIR)
+	$(call disk_case,DISK_FREE_KIB=10000000000,,room) || { cat $(DISK_CASE_DIR)/room.log; exit 1; }
+	! $(call disk_case,DISK_FREE_KIB=1048576,,short)
+	sed -f tests/cases/disk_need_fault.sed $(DISK_NEED) > $(DISK_CASE_DIR)/damaged.txt
+	! cmp -s $(DISK_NEED) $(DISK_CASE_DIR)/damaged.txt
+	! $(call disk_case,DISK_FREE_KIB=10000000000 DISK_NEED=$(DISK_CASE_DIR)/damaged.txt,,damaged)
+	! $(call disk_case,DISK_FREE_KIB=10000000000,SIGNOFF_PARTS="$(filter-out ecc16,$(SIGNOFF_PARTS))",sequence)
+	grep -h -E '^(disk|FAIL)' $(addprefix $(DISK_CASE_DIR)/,room.log short.log damaged.log sequence.log)
+	$(call own_expect,tests/cases/disk_need_fault.expected,$(DISK_CASE_DIR)/*.log)
+	@echo "signoff-disk-check-test: the short space, the damaged row and the other sequence are caught"
+
+# a made-up part: its heavy files, compiled bench, simulator cache and copy of
+# the project for a fault are removed, the final DEF that it is told to keep
+# is left, its reports and logs stay, and a folder outside the build folder
+# is refused
+CLEAN_CASE = $(BUILD)/clean_case
+CLEAN_CASE_HEAVY = flow/results/5_route.odb flow/results/6_final.v flow/vta_final.gds handoff/vta_slow.spef \
+  bench/obj/vta_tb own/scan/cache/vta.image signoff/layout/final.def signoff/fault/Makefile signoff/fault/design.json signoff/fault/mk/flow.mk \
+  signoff/fault/rtl/vta.sv signoff/fault/build/grade/grade.tcl
+CLEAN_CASE_KEPT = flow/vta_final.def flow/logs/6_report.log flow/vta_clock_layers.rpt handoff/vta_manifest.txt \
+  handoff/vta.lef bench/logs/test=workload.log signoff/report.json signoff/layout/final.log signoff/timing/sta.tsv \
+  signoff/fault/build/own/signoff.log own/logs/scan-check.log
+release-clean-test: scripts/release_clean.sh
+	rm -rf $(CLEAN_CASE)
+	for file in $(CLEAN_CASE_HEAVY) $(CLEAN_CASE_KEPT); do \
+	  mkdir -p $(CLEAN_CASE)/$$(dirname $$file) && head -c 100000 /dev/zero > $(CLEAN_CASE)/$$file || exit 1; \
+	done
+	! BUILD=$(CLEAN_CASE)/flow scripts/release_clean.sh $(CLEAN_CASE)/bench
+	! BUILD=$(BUILD) scripts/release_clean.sh $(BUILD)
+	test -d $(CLEAN_CASE)/bench/obj
+	BUILD=$(BUILD) scripts/release_clean.sh --keep $(CLEAN_CASE)/flow/vta_final.def $(CLEAN_CASE)
+	for file in $(CLEAN_CASE_HEAVY); do [ ! -e $(CLEAN_CASE)/$$file ] || { echo "not removed: $$file"; exit 1; }; done
+	for file in $(CLEAN_CASE_KEPT); do [ -e $(CLEAN_CASE)/$$file ] || { echo "removed: $$file"; exit 1; }; done
+	@echo "release-clean-test: the heavy files are removed, the reports kept and the outside folder refused"
 
 # passes only on SIGNOFF PASS; OPEN means misses that are listed as pending
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
@@ -151,11 +301,18 @@ own-checks:
 own-checks-test:
 	MAKE="$(MAKE)" scripts/run_checks.sh $(OWN_DIR)/logs scan-check-test reset-check-test clock-layers-test final-check-test
 
-# an early sign-off run on a placed layout passes unless its verdict is FAIL
-# or ERROR: $(call early_run,CONFIG,DEF,NAME)
-early_run = mkdir -p $(BUILD)/released && signoff run $(1) -j $(OWN_THREADS) --early $(2) --out $(BUILD)/signoff/$(3) \
+# a sign-off run of some checks, which is no sign-off, passes unless its
+# verdict is FAIL or ERROR: $(call released_run,CONFIG,OPTIONS,NAME)
+released_run = mkdir -p $(BUILD)/released && signoff run $(1) -j $(OWN_THREADS) $(2) --out $(BUILD)/signoff/$(3) \
   > $(BUILD)/released/$(3).log 2>&1; status=$$?; tail -n 20 $(BUILD)/released/$(3).log; \
   [ $$status -eq 0 ] && tail -n 1 $(BUILD)/released/$(3).log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+early_run = $(call released_run,$(1),--early $(2),$(3))
+
+# design and bench checks of the patched copies, as CI ran them
+RELEASED_FUNCTION_CHECKS := lock,design,bench
+.PHONY: eco-function fast-function spare-function metal-function lite-function
+eco-function fast-function spare-function metal-function lite-function: %-function: %-sources
+	$(call released_run,signoff/vta_$*.toml,--only $(RELEASED_FUNCTION_CHECKS),$*_function)
 
 .PHONY: fast-early fast-scan-check-placed spare-early spare-scan-check-placed spare-census-placed spare-census-test-placed
 fast-early: fast-place
