@@ -116,7 +116,7 @@ final-check-test: $(OWN_DEF) scripts/check_cells.tcl tests/cases/cells_fault.tcl
 # comparisons, and its heavy files are then removed; the folders that
 # several parts read go last.
 SIGNOFF_PARTS = vta eco fast spare metal lite ecc ecc16
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 3
 DISK_DIR := $(BUILD)/disk
 
 signoff: signoff-disk-check
@@ -124,7 +124,8 @@ signoff: signoff-disk-check
 	rm -f $(DISK_DIR)/done $(DISK_DIR)/clean.log
 	start=$$(date +%s); \
 	  scripts/disk_watch.sh $(BUILD) $(DISK_DIR)/samples.txt $(DISK_DIR)/done $(DISK_INTERVAL_S) $$$$ & \
-	  $(MAKE) --no-print-directory $(FLOW_DIR)/vta_final.def $(FLOW_DIR)/vta_final.gds eco-layout; layouts=$$?; \
+	  $(MAKE) --no-print-directory $(FLOW_DIR)/vta_final.def $(FLOW_DIR)/vta_final.gds eco-layout $(BENCH_SHARED_MODELS); \
+	  layouts=$$?; \
 	  parts=1; \
 	  [ $$layouts -ne 0 ] || { $(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) release-parts \
 	    ECC_PIN_REFERENCE=$(abspath $(FAST_PIN_TABLE)) LITE_PIN_REFERENCE=$(abspath $(FAST_PIN_TABLE)); parts=$$?; }; \
@@ -197,7 +198,7 @@ RELEASE_COMPARE_ecc16 = ecc-release-compare
 # releases 1.3 and 1.4, so they go once every part has passed. Release 1.4's
 # whole flow is read by release 1.4.1's rules and checks, which run after it.
 # The pin order checks of releases 1.5 and 1.6.1 read release 1.4's pin table.
-RELEASE_CLEAN_vta = $(BUILD)/signoff/vta $(OWN_DIR) $(BENCH_DIR)
+RELEASE_CLEAN_vta = $(BUILD)/signoff/vta $(OWN_DIR) $(BENCH_DIR)/obj
 RELEASE_CLEAN_eco = \
   $(BUILD)/signoff/vta-eco $(BUILD)/signoff/eco_function
 RELEASE_CLEAN_fast = $(FAST_DIR) $(BUILD)/signoff/vta-fast $(BUILD)/signoff/fast_early $(BUILD)/signoff/fast_function
@@ -207,6 +208,10 @@ RELEASE_CLEAN_lite = $(LITE_DIR) $(BUILD)/signoff/vta-lite $(BUILD)/signoff/lite
 RELEASE_CLEAN_ecc = $(ECC_DIR) $(BUILD)/signoff/vta-ecc
 RELEASE_CLEAN_ecc16 = $(ECC_RELEASE_DIR)
 RELEASE_CLEAN_shared = $(FLOW_DIR) $(BUILD)/synth $(BUILD)/eq $(ECO_DIR)
+# The reset checks of releases 1.2 to 1.5 read the base's bench models, so
+# they are made before the parts and never removed: made or removed while the
+# parts run, two parts would write the same file at once.
+BENCH_SHARED_MODELS = $(BENCH_DIR)/fakeram7_256x32.v $(BENCH_DIR)/fakeram7_256x256.v
 
 # RELEASE_CLEAN=no keeps every layout, where the disk holds them
 RELEASE_CLEAN ?= yes
@@ -267,11 +272,12 @@ signoff-disk-check-test: scripts/disk_peaks.py $(DISK_NEED) tests/cases/disk_nee
 # is refused
 CLEAN_CASE = $(BUILD)/clean_case
 CLEAN_CASE_HEAVY = flow/results/5_route.odb flow/results/6_final.v flow/vta_final.gds handoff/vta_slow.spef \
-  bench/obj/vta_tb own/scan/cache/vta.image signoff/layout/final.def signoff/fault/Makefile signoff/fault/design.json signoff/fault/mk/flow.mk \
-  signoff/fault/rtl/vta.sv signoff/fault/build/grade/grade.tcl
+  bench/obj/vta_tb own/scan/cache/vta.image signoff/layout/final.def signoff/fault/Makefile signoff/fault/design.json \
+  signoff/fault/mk/flow.mk signoff/fault/rtl/vta.sv signoff/fault/build/grade/grade.tcl signoff/fault/build/eco/design.json \
+  signoff/fault/build/eco/Makefile signoff/fault/build/eco/mk/eco.mk
 CLEAN_CASE_KEPT = flow/vta_final.def flow/logs/6_report.log flow/vta_clock_layers.rpt handoff/vta_manifest.txt \
   handoff/vta.lef bench/logs/test=workload.log signoff/report.json signoff/layout/final.log signoff/timing/sta.tsv \
-  signoff/fault/build/own/signoff.log own/logs/scan-check.log
+  signoff/fault/build/own/signoff.log signoff/fault/build/signoff/vta/report.json own/logs/scan-check.log
 release-clean-test: scripts/release_clean.sh
 	rm -rf $(CLEAN_CASE)
 	for file in $(CLEAN_CASE_HEAVY) $(CLEAN_CASE_KEPT); do \

@@ -44,37 +44,43 @@ for folder in "${folders[@]}"; do
   size=$(du -sk "$path" | awk '{ print $1 }')
   freed=0
 
-  # copies of the project that the faults check planted its faults in: all but their logs
-  copies=()
-  skip=()
+  # copies of the project that the faults check planted its faults in: all but their logs and reports
+  found=()
   while IFS= read -r -d '' makefile; do
     copy=$(dirname "$makefile")
-    [ -f "$copy/design.json" ] && [ -d "$copy/mk" ] || continue
-    for outer in "${copies[@]}"; do
+    [ -f "$copy/design.json" ] && [ -d "$copy/mk" ] && found+=("$copy")
+  done < <(find "$path" -name Makefile -type f -print0)
+  copies=()
+  skip=()
+  for copy in "${found[@]}"; do
+    for outer in "${found[@]}"; do
       [[ $copy == "$outer"/* ]] && continue 2
     done
     copies+=("$copy")
     skip+=(-path "$copy" -prune -o)
-  done < <(find "$path" -name Makefile -type f -print0 | sort -z)
+  done
   for copy in "${copies[@]}"; do
-    copy_kib=$(find "$copy" -type f ! -name '*.log' -printf '%k\n' | awk '{ sum += $1 } END { print sum + 0 }')
-    echo "  ${copy#"$path"/}/  copy of the project, $(mib "$copy_kib") MiB"
+    copy_kib=$(find "$copy" -type f ! -name '*.log' ! -name report.json -printf '%k\n' | awk '{ sum += $1 } END { print sum + 0 }')
+    echo "  ${copy#"$build"/}/  copy of the project, $(mib "$copy_kib") MiB"
     if [ $dry_run = no ]; then
-      find "$copy" -type f ! -name '*.log' -delete && find "$copy" -mindepth 1 -type d -empty -delete || status=1
+      find "$copy" -type f ! -name '*.log' ! -name report.json -delete && find "$copy" -mindepth 1 -type d -empty -delete \
+        || status=1
     fi
     freed=$((freed + copy_kib))
   done
 
   for name in "${HEAVY_FOLDERS[@]}"; do
+    [ -d "$path" ] || break
     while IFS= read -r -d '' dir; do
       dir_kib=$(du -sk "$dir" | awk '{ print $1 }')
-      echo "  ${dir#"$path"/}/  $(mib "$dir_kib") MiB"
+      echo "  ${dir#"$build"/}/  $(mib "$dir_kib") MiB"
       [ $dry_run = yes ] || rm -rf "$dir" || status=1
       freed=$((freed + dir_kib))
     done < <(find "$path" "${skip[@]}" -type d -name "$name" -prune -print0)
   done
 
   for pattern in "${HEAVY_FILES[@]}"; do
+    [ -d "$path" ] || break
     count=0
     pattern_kib=0
     while IFS=$'\t' read -r -d '' file_kib file; do
