@@ -3398,3 +3398,19 @@ then inserted 8,916 buffers and removed 1,118, for 50,071 standard cells and
 +45.1 ps at 1,140 ps. Held to failing paths it inserted 15 buffers and
 resized 6,179 cells (2,854 of them to another threshold voltage), for 43,158
 standard cells and +36.3 ps.
+
+Power
+-----
+
+The goal of 45.50 mW lies 0.21 mW under release 1.6's 45.71 mW. The layout
+with the check stage's region and release 1.6's settings gave 46.18 mW in
+its sign-off run: clock tree 2.69, registers 4.89, combinational 3.38 and
+macros 35.21 mW, against 2.54, 4.73, 3.25 and 35.19 mW. Its repair on
+placement wires sized cells up instead of buffering: 717 more registers are
+SDFHx4 and 356 more SDFHx2 than in release 1.6, which costs register and
+clock power, and the region adds 3% of wire. Power recovery after the tree
+(``POWER_RECOVERY``, ``flow/cts_repair.tcl``) takes the cells of paths with
+more than 10 ps of slack at 1,140 ps down in size or to a higher threshold
+voltage, and hold is repaired again. It resized 5,708 cells and gave
+46.08 mW, with +26.5 ps at 1,140 ps. The goal stays missed and is listed as
+pending.

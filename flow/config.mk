@@ -116,6 +116,10 @@ export SETUP_SLACK_MARGIN = 0
 # the hold repair runs (make hold-margin): 11.7 ps at a feature bank pin
 export HOLD_SLACK_MARGIN = 12
 export HOLD_REPAIR_ARGS ?=
+# power recovery after the tree (flow/cts_repair.tcl), in percent of the
+# paths with slack, keeping this much setup slack in ps; none unless a layout sets it
+export POWER_RECOVERY ?= 0
+export POWER_RECOVERY_MARGIN ?= 10
 export HOLD_DELAY_CELLS = $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
 # a delay cell of its own for a macro input that hold repair leaves short
 # (flow/hold_repair.tcl); none unless a grade sets it

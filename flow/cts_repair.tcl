@@ -146,6 +146,16 @@ repair_timing_helper
 # transition limit; the repeaters put back cost those paths setup again
 repair_design_helper
 repair_timing_helper -setup -skip_buffer_removal
+
+# Power recovery: where a layout meets its setup with room, the cells of
+# paths with slack beyond the margin go down in size or to a higher threshold
+# voltage, and hold is repaired again. None unless a layout sets it.
+if { $::env(POWER_RECOVERY) > 0 } {
+  puts "clock tree: power recovery on $::env(POWER_RECOVERY)% of the paths with slack"
+  repair_timing -recover_power $::env(POWER_RECOVERY) -setup_margin $::env(POWER_RECOVERY_MARGIN)
+  repair_timing_helper -hold
+}
+
 detailed_placement
 check_placement
 global_connect

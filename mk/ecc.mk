@@ -78,9 +78,9 @@ ECC_CELL_LIMIT := $(if $(filter 1.6,$(ECC_RELEASE)),48000,46000)
 # plan's sections on release 1.6 and 1.6.1, Layout settings), to keep the
 # standard cells under the limit
 ECC_REPAIR_SETTINGS = HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS) $(REPAIR_FAILING_ONLY_ARGS)"
-# the drain's check stage registers in a region under the key block (the
-# plan's section on release 1.6.1, Check stage)
-ECC_CHECK_STAGE = $(if $(filter 1.6,$(ECC_RELEASE)),,CHECK_STAGE_REGISTERS='u_drain.check_*')
+# the drain's check stage registers in a region under the key block, and
+# power recovery after the tree (the plan's section on release 1.6.1)
+ECC_CHECK_STAGE = $(if $(filter 1.6,$(ECC_RELEASE)),,CHECK_STAGE_REGISTERS='u_drain.check_*' POWER_RECOVERY=100)
 # the layout repeats exactly at a fixed thread count, and its standard cell
 # count, 91 under the limit, was reached at four
 ECC_FLOW_THREADS := 4
