@@ -965,6 +965,20 @@ positions below 34 whose columns sum to no column (for example bits 3 and
 set. Such a tile loses the slot whose word was hit, so it should carry test
 data only. The counters saturate and are cleared by a write.
 
+Release 1.6.1, vta-ecc in release 1.6's footprint
+--------------------------------------------------
+
+Release 1.6.1 replaces release 1.6's layout of vta-ecc. The function at the
+ports and registers, the synthesized netlist, the outline, the pins, the
+macro places and the power grid are release 1.6's, and the abstract
+``vta.lef`` equals release 1.6's manifest (``make ecc-lef-check``), so the
+top-level floorplan and routing need no change. The Liberty views, SPEF,
+GDS, final netlist, scan chain table and spare cell table are new and must
+be taken together from ``build/ecc/handoff``. The scan chains keep their
+ports and clocks, and their order follows the new placement. The estimated
+power on the standard workload is higher than release 1.6's (see the release
+record), which the SoC's power budget should take.
+
 Open
 ----
 
