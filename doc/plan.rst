@@ -3412,5 +3412,8 @@ clock power, and the region adds 3% of wire. Power recovery after the tree
 (``POWER_RECOVERY``, ``flow/cts_repair.tcl``) takes the cells of paths with
 more than 10 ps of slack at 1,140 ps down in size or to a higher threshold
 voltage, and hold is repaired again. It resized 5,708 cells and gave
-46.08 mW, with +26.5 ps at 1,140 ps. The goal stays missed and is listed as
-pending.
+46.08 mW, with +26.5 ps at 1,140 ps. Held at their size through the repair
+on placement wires instead, the registers were sized up after the tree, and
+the layout gave 46.88 mW (registers 5.46 and clock tree 2.93 mW). The goal
+stays missed and is listed as pending, with the layout of power recovery as
+the release.

@@ -318,6 +318,42 @@ something.
      - 6 tracks on 6 gcell edges, none short
      - 0 router, 0 deck markers in signoff-29's draw
      - 21,917 with taps and decaps (47,909 standard cells)
+   * - ecc-3
+     - 192d110
+     - vta-ecc 1.6.1: the check stage's registers in a fence region over the south strip under the key block, release 1.6's settings, four threads, to GDS, and a full sign-off run
+     - -304.2 (placement start, 2,007 ends), +36.3 (flow at 1,140 ps), +151.7 (sign-off)
+     - 0
+     - +7.6 (flow, fast), +6.1 (sign-off)
+     - 1 track on 1 gcell edge, none short
+     - 0 router, 0 deck markers in three draws
+     - 21,933 with taps and decaps (43,158 standard cells); 46.18 mW, over the goal of 45.50
+   * - ecc-4
+     - 192d110, region changed (not kept)
+     - as ecc-3 with the region held to the strip's top 20 rows, to GDS
+     - -537.1 (placement start, 2,255 ends), +13.9 (flow at 1,140 ps)
+     - 0
+     - +10.2 (flow, fast)
+     - 1 track, none short
+     - 0 router
+     - 21,761 with taps and decaps (42,699 standard cells); dropped for its placement start
+   * - ecc-5
+     - 3d8c86a, settings on the command line
+     - as ecc-3 with release 1.4's setup repair after the tree, to GDS
+     - -41.8 after the tree (8 ends), +45.1 (flow at 1,140 ps)
+     - 0
+     - +8.3 (flow, fast)
+     - 3 tracks, none short
+     - 0 router
+     - 22,100 with taps and decaps (50,071 standard cells, 8,916 buffers from the repair after the tree)
+   * - ecc-6
+     - 44c2439
+     - as ecc-3 with power recovery after the tree, 10 ps kept at 1,140 ps, to GDS, with a power check
+     - -304.2 (placement start), +26.5 (flow at 1,140 ps)
+     - 0
+     - +6.6 (flow, fast)
+     - 2 tracks on 2 gcell edges, none short
+     - 0 router
+     - 21,905 with taps and decaps (43,112 standard cells); 46.08 mW
    * - release-1.6
      - 1bb4b30
      - clean builds of all seven configurations to GDS (make signoff until the disk filled, then the remaining configurations' own targets), sign-off signoff-28 (vta) to signoff-34 (vta-lite), each PASS, three modes
