@@ -354,6 +354,15 @@ something.
      - 2 tracks on 2 gcell edges, none short
      - 0 router
      - 21,905 with taps and decaps (43,112 standard cells); 46.08 mW
+   * - ecc-7
+     - 44c2439, registers held on the command line (not kept)
+     - as ecc-6 with the registers held at their size through the repair on placement wires, to GDS, with a power check
+     - -304.2 (placement start), +18.1 (flow at 1,140 ps)
+     - 0
+     - not read
+     - not read
+     - 0 router
+     - 22,006 with taps and decaps (43,034 standard cells); 46.88 mW, dropped
    * - release-1.6
      - 1bb4b30
      - clean builds of all seven configurations to GDS (make signoff until the disk filled, then the remaining configurations' own targets), sign-off signoff-28 (vta) to signoff-34 (vta-lite), each PASS, three modes
