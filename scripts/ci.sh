@@ -54,7 +54,7 @@ step reset_x make reset-check
 step reset_fault make reset-check-test
 step disk_faults make signoff-disk-check-test release-clean-test
 
-# the release 1.6 derivative vta-ecc: its design and bench checks, the bench's unit checks with the
+# the derivative vta-ecc (release 1.6.1): its design and bench checks, the bench's unit checks with the
 # error runs, the code check and its fault case, one fault of the derivative, the flow through
 # detailed placement with equivalence, the early constraint run, and the floorplan and scan checks
 ecc_function() {
