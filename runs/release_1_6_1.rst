@@ -437,8 +437,9 @@ What failed or went unchecked
   strip under the key block to every other cell, and the drain's registers
   moved into the first pair's channels.
 - ``.ci/run`` was timed alone only at d78b45b (25.2 minutes, 37 steps). The
-  CI of this release, 24 steps, was not timed on an idle machine; its steps
-  took about 16.0 minutes in that run.
+  CI of this release passed 24 of 24 steps in 23.6 minutes at dcb9f36
+  beside the release build, and was not timed on an idle machine; the steps
+  that it keeps took 16.0 minutes in the idle run.
 - The first run of the ECO stage of ecc-7 ended without a message in its
   log, and the same stage passed when run again.
 - The survivor 5 proof rests on the assertions, the interface document's

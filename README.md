@@ -94,8 +94,10 @@ scan checks. The design, bench, unit and fault checks and the flow steps of
 releases 1.2 to 1.5 moved to `make signoff`, because their sources have not
 changed since their release and CI took 25.2 minutes with them: 37 steps in
 a clean clone of d78b45b with an empty HOME, alone on the 15 cores at the
-start of this release's work. This release's CI, 24 steps, was not timed
-alone; the 23 steps that it keeps took 16.0 minutes in that run.
+start of this release's work. This release's CI passed 24 of 24 steps in
+23.6 minutes in a clean clone of dcb9f36 with an empty HOME, beside the
+release build; it was not timed alone, and the 23 steps that it keeps from
+the earlier CI took 16.0 minutes in the idle run.
 
 | Target | Does |
 |---|---|
