@@ -31,12 +31,18 @@ ran the eight parts three at a time.
      - signoff-37
      - SIGNOFF PASS, +42.6 ps, hold +7.8 ps, 46.84 mW; own checks, released
        flow checks and view comparison passed
-   * - vta-spare (1.4), vta-lite (1.5), vta-ecc (1.6.1)
-     - signoff-38, -40, -41
-     - running at 19:30 UTC
+   * - vta-spare (1.4)
+     - signoff-38
+     - SIGNOFF PASS, +187.9 ps, hold +8.0 ps, 45.16 mW
+   * - vta-lite (1.5)
+     - signoff-40
+     - SIGNOFF PASS, +122.9 ps, hold +9.6 ps, 43.98 mW
+   * - vta-ecc (1.6.1)
+     - signoff-41
+     - running at 20:20 UTC
    * - vta-metal (1.4.1), release 1.6 rebuilt
      - signoff-39, none
-     - waiting for release 1.4's part and a free slot
+     - waiting for release 1.4's part and a free slot at 20:20 UTC
 
 The run numbers follow the order of the parts. The figures of the released
 configurations equal their release 1.6 records.

@@ -29,8 +29,9 @@ region in grey under the key block),
 development build, `signoff/pending`); every other check of its development
 sign-off passed. The release build, one `make signoff SIGNOFF_ARGS=--record`
 in a clean clone of commit 44c2439, was running when this was written:
-vta, vta-eco and vta-fast gave SIGNOFF PASS (signoff-35 to -37) with their
-release 1.6 figures, and the other parts were still running (see
+vta, vta-eco, vta-fast, vta-spare and vta-lite gave SIGNOFF PASS
+(signoff-35 to -38 and -40) with their release 1.6 figures, and the other
+parts were still running (see
 [runs/release_1_6_1.rst](runs/release_1_6_1.rst)). Releases 1.1 to 1.6 stay
 signed off by the release 1.6 build of commit 1bb4b30 (signoff-28 to -34).
 The columns give each product's current release; vta-ecc's figures are
