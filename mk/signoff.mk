@@ -225,9 +225,9 @@ $(RELEASE_PARTS): release-%:
 	rm -f $(BUILD)/released/$*.pass
 	{ status=0; \
 	  $(if $(RELEASE_SIGNOFF_$*),$(MAKE) -j1 --no-print-directory $(RELEASE_SIGNOFF_$*) || status=1;) \
-	  $(if $(RELEASED_CI_CHECKS_$*)$(RELEASED_FLOW_CHECKS_$*),MAKE="$(MAKE) -j1" scripts/run_checks.sh $(BUILD)/released/logs_$* \
+	  $(if $(RELEASED_CI_CHECKS_$*)$(RELEASED_FLOW_CHECKS_$*),MAKE=$(CURDIR)/scripts/make_serial.sh scripts/run_checks.sh $(BUILD)/released/logs_$* \
 	    $(RELEASED_CI_CHECKS_$*) $(RELEASED_FLOW_CHECKS_$*) || status=1;) \
-	  $(if $(RELEASE_COMPARE_$*),MAKE="$(MAKE) -j1" scripts/run_checks.sh $(BUILD)/compare/logs_$* $(RELEASE_COMPARE_$*) || status=1;) \
+	  $(if $(RELEASE_COMPARE_$*),MAKE=$(CURDIR)/scripts/make_serial.sh scripts/run_checks.sh $(BUILD)/compare/logs_$* $(RELEASE_COMPARE_$*) || status=1;) \
 	  find $(filter-out --keep,$(RELEASE_CLEAN_$*)) -maxdepth 3 \( -name 'vta_final.def' -o -name 'vta_final.gds' -o -name 'vta.lef' \) \
 	    -exec sha256sum {} + 2>/dev/null | sed 's|$(BUILD)/||' > $(BUILD)/released/$*.sha256; \
 	  $(call release_clean,$(RELEASE_CLEAN_$*)) || status=1; \
