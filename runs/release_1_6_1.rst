@@ -33,16 +33,36 @@ ran the eight parts three at a time.
        flow checks and view comparison passed
    * - vta-spare (1.4)
      - signoff-38
-     - SIGNOFF PASS, +187.9 ps, hold +8.0 ps, 45.16 mW
+     - SIGNOFF PASS, +187.9 ps, hold +8.0 ps, 45.16 mW; own checks and view
+       comparison passed; the part failed in one moved CI step
    * - vta-lite (1.5)
      - signoff-40
-     - SIGNOFF PASS, +122.9 ps, hold +9.6 ps, 43.98 mW
+     - SIGNOFF PASS, +122.9 ps, hold +9.6 ps, 43.98 mW; own checks, view
+       comparison and pin order passed; the part failed in two moved CI steps
    * - vta-ecc (1.6.1)
      - signoff-41
-     - running at 20:20 UTC
-   * - vta-metal (1.4.1), release 1.6 rebuilt
-     - signoff-39, none
-     - waiting for release 1.4's part and a free slot at 20:20 UTC
+     - SIGNOFF OPEN, open only on the power goal (46.083 mW, pending);
+       +142.8 ps, hold +8.4 and +3.7 ps; final DEF equal to the development
+       build's (adc1b6e4...); own checks and hand-off were running at the
+       stop
+   * - Release 1.6 rebuilt
+     - none
+     - ``make ecc-release-compare`` passed: netlist equal to the manifest,
+       final DEF 69f8a2d4... and the GDS without its dates equal to
+       ``ecc/release_1_6_layout.sha256``
+   * - vta-metal (1.4.1)
+     - signoff-39
+     - not run, because release 1.4's part failed
+
+The moved CI steps ``spare-window-fault``, ``lite-fop-check-test`` and
+``lite-fault-bench`` failed in the parts because the parts ran them with
+``MAKE="make -j1"``, which Verilator calls as one command when it builds a
+bench (``make -j1: not found``); the same checks passed as the parts' own
+checks in the same build, and passed again through
+``scripts/make_serial.sh``, which now runs the parts' checks (commit
+73d8a0e). make signoff then held release 1.4.1's part back behind release
+1.4's, so the build ended without vta-metal, and its exit is a failure.
+Release 1.4.1's layout and views were not rebuilt in this build.
 
 The run numbers follow the order of the parts. The figures of the released
 configurations equal their release 1.6 records.
@@ -201,8 +221,55 @@ release. Global route overflow stayed at 1 to 8 tracks in every layout.
 Sign-off of vta-ecc
 -------------------
 
-The release build's vta-ecc part (signoff-41) was running when this record
-was written.
+signoff-41, the release build's run of vta-ecc, gave SIGNOFF OPEN: 28
+checks passed and the goals failed only on power, which the pending row
+lists. Its final DEF equals the development build of the release layout
+(SHA-256 adc1b6e4...), so the DRC draws below and the power check apply to
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - vta-ecc 1.6.1 (signoff-41)
+     - Release 1.6 (signoff-29)
+   * - Setup, SS, OCV, aging, 1.25 ns
+     - +142.8 ps (u_in.voxel_key[13] to u_pose.high_product[99])
+     - +166.3 ps
+   * - Hold, SS and FF, every mode
+     - +8.4, +3.7 ps
+     - +14.4, +7.6 ps
+   * - Shift and capture setup
+     - +5,230, +5,325 ps
+     - +5,192, +5,233 ps
+   * - Power, TT workload (estimate)
+     - 46.08 mW (goal 45.50 mW, pending)
+     - 45.71 mW
+   * - IR drop, worst rail
+     - 0.96%
+     - 0.96%
+   * - Placed cells, with the spares
+     - 44,256
+     - 49,053
+   * - Mutants, control mutants
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+   * - Line and branch coverage
+     - 99.57%, 99.35%
+     - 99.57%, 99.35%
+   * - Tile cycles
+     - 1,651
+     - 1,651
+   * - DRC
+     - 0 judged markers (28,533 in 12 rules that stock blocks break)
+     - 0 judged markers
+
+The part's own checks had passed the bench (25 of 25 runs) and the code
+check when the session stopped; the faults bench, claim proof, reset,
+floorplan and region checks, scan, clock layers, final check (SLVT share),
+spare census, equivalence, hand-off read back, LEF check and pin order of
+this layout were still to run, and their results are not in this record.
 
 The development layout of region A had a full sign-off run (commit
 192d110, four threads): SIGNOFF FAIL only on the power goal (46.179 mW
@@ -394,28 +461,28 @@ change flag only beside a claim, which was read from the RTL, not proved.
 Worst paths after the change
 ----------------------------
 
-In the development sign-off run of region A the worst clk_core path at SS
-starts at m_out_tready, as in release 1.6, and no key read path is among
-the worst::
+In signoff-41 the worst clk_core path at SS runs through the transform's
+multiplier, from an input register to a product register (slack
++142.8 ps); the key read paths and the queue's selects are not among the
+worst::
 
-  m_out_tready (in)            at 1.0523 ns (input delay 625 ps after the clock)
-  input731/Y   BUFx6f          1.0773
-  remap77329/Y OA21x2          1.1078
-  hold78761/Y  HB2xp67         1.1665
-  load_slew65985..65988/Y      1.2627   three buffers, fanout 7 to 13
-  u_drain._05818_/Y OAI22xp33  1.2905
-  hold78748/Y  HB3xp67         1.3633
-  u_drain.k_data[93]/D         1.3634   required 1.5151, slack 0.1517
+  u_in.voxel_key[13]$_DFF_P_/QN  SDFHx4      at 0.4813 ns, fanout 8
+  load_slew63243/Y                BUFx5       0.5209, fanout 14
+  u_pose._7971_ ... _8128_        a chain of full adders and majority gates
+  u_pose.high_product[99]/D                   1.4126, required 1.5554
 
-At placement the largest groups stay the queue to the merge units (924
-ends, -304.2 ps) and bank issue (536 ends, -187.2 ps), as the first table
-shows.
+In the development sign-off run of region A the worst path started at
+m_out_tready (+151.7 ps). At placement the largest groups stay the queue to
+the merge units (924 ends, -304.2 ps) and bank issue (536 ends, -187.2 ps),
+as the first table shows.
 
 DRC
 ---
 
-The deck judges 77 of the die's 384 windows in each run. On the release
-layout's development build (``build/ecc/b2``) the draws with ``--seed`` 2,
+The deck judges 77 of the die's 384 windows in each run. signoff-41's draw
+found 0 judged markers beside 28,533 markers of 12 rules that stock blocks
+also break. On the release layout's development build (``build/ecc/b2``,
+the same final DEF) the draws with ``--seed`` 2,
 3, 4 and 5 ran with ``--only drc``, two at a time, and found 0 judged
 markers, beside 30,251, 30,397, 29,492 and 29,426 markers of the 13 or 14
 rules that stock blocks also break. The first draw is the release sign-off run's own. The draws can
@@ -430,14 +497,40 @@ largest part peaks of ``runs/disk_need.txt`` side by side (12,228 MiB) and
 build folders and 1,564 MiB of sign-off run at its peak in an earlier run,
 and vta-ecc's sign-off run with its five faults 1,626 MiB; the other parts
 are taken as these until measured. The cleanup after release 1.2's part
-removed 2,735 MiB. The build's wall time and its peak disk use come from
-``build/disk/peaks.txt`` at its end.
+removed 2,735 MiB.
+
+The build ran from 17:10 UTC and was still running vta-ecc's own checks at
+3 h 58 min (14,298 s), when the peaks below were read from its samples
+(``scripts/disk_peaks.py peaks build/disk/samples.txt``)::
+
+  configuration   build MiB  sign-off MiB  total MiB
+  vta                 2,214         1,558      3,765
+  eco                 2,192         3,324      5,368
+  fast                2,627         3,507      6,134
+  spare               2,957         3,514      6,374
+  lite                3,059         2,484      5,543
+  ecc                 2,875         3,206      5,922
+  ecc16               1,664             0      1,664
+  file system: 43,761 MiB used at the start, peak 71,574 MiB (+27,812 MiB)
+
+The file system's figure includes the development runs, DRC draws and the
+CI run that shared the disk during the build. ``runs/disk_need.txt`` now
+holds these measured peaks (vta-metal, which did not run, keeps estimates).
+The build's total time and its end are not recorded.
 
 What failed or went unchecked
 -----------------------------
 
 - vta-ecc's power misses its goal of 45.50 mW (pending), so release 1.6.1
-  is not signed off. Three attempts are recorded above.
+  is not signed off (signoff-41: SIGNOFF OPEN). Three attempts are recorded
+  above.
+- The release build did not end within the session and will not end clean:
+  three moved CI steps failed on its own scripting (fixed in 73d8a0e), so
+  vta-metal did not run and release 1.4.1's views were not compared, and
+  vta-ecc's own checks and hand-off (read back, LEF against release 1.6's
+  manifest, pin order, SLVT share, spare census) of the release layout had
+  not ended at the stop. A clean rerun of make signoff at 73d8a0e or later
+  is the next work.
 - The rest of the gap between vta-ecc's placement start and release 1.4's
   (2,007 against 886 failing ends) was not traced. The region closes the
   strip under the key block to every other cell, and the drain's registers
