@@ -1369,10 +1369,11 @@ faults were found (R1 to R8), and the section was fixed.
        corner of the region is about 113 um from the highest read pin of
        banks 2 and 3, and the stage's outputs were not budgeted.
      - minor
-     - 113 um and 60 to 200 ps against 450 ps; both sides of the stage
-       from sign-off's path classes.
-     - ``scripts/path_classes.tcl`` on the sign-off run's parasitics
-     - pass
+     - 113 um and 60 to 200 ps against 450 ps. Sign-off's setup passed with
+       +142.8 ps at 1.25 ns, and no check stage path is among the worst;
+       the path classes on the sign-off run's parasitics were not run.
+     - signoff-41's setup; ``scripts/path_classes.tcl`` not run
+     - open
    * - R6
      - The release 1.6 plan put the check stage beside the drain's capture
        at the channel mouths, 31 to 138 um east of the region, so the
@@ -1394,10 +1395,12 @@ faults were found (R1 to R8), and the section was fixed.
        cells, 2,854 of them to another threshold voltage, which bears on the
        SLVT share and power, and neither was given.
      - minor
-     - The section gives the resizes, and the record gives the SLVT share
-       and the power by group.
-     - ``make ecc-final-check``; sign-off's power
-     - pass
+     - The section gives the resizes, and the record gives the power by
+       group. The SLVT share of the release layout was not measured, because
+       the release build had not reached its final check.
+     - sign-off's power; ``make ecc-final-check`` not run on the release
+       layout
+     - open
 
 The other parts were worked through and found sound: the outline of 564
 rows by 4,250 sites and its die area, the key block and west column widths,
