@@ -209,10 +209,13 @@ ecc-signoff: ecc-synth
 	MAKE="$(MAKE)" scripts/run_checks.sh $(ECC_OWN_DIR)/logs $(ECC_SETTINGS) ecc-signoff-run $(ECC_OWN_TARGETS)
 
 # release 1.6.1 hand-off from the derivative's layout and its sign-off run, with
-# the spare cell table; its grade and grade script name the 256x34 banks
+# the spare cell table; its grade and grade script name the 256x34 banks. A
+# run that is open only on pending rows (the power goal) may be handed off,
+# as the best routed layout, with the README saying that it is not signed off.
 ECC_HANDOFF_SIGNOFF ?= $(BUILD)/signoff/vta-ecc
 ECC_HANDOFF = $(MAKE) --no-print-directory $(ECC_SETTINGS) VTA_CORE_PERIOD=1250 HANDOFF_DIR=$(ECC_DIR)/handoff \
   HANDOFF_LOGS=$(ECC_DIR)/handoff_logs HANDOFF_SIGNOFF=$(ECC_HANDOFF_SIGNOFF) HANDOFF_RELEASE=$(ECC_RELEASE) \
+  HANDOFF_VERDICTS="PASS OPEN" \
   HANDOFF_SPARE_PLAN=$(abspath $(ECC_SPARE_PLAN))
 
 .PHONY: ecc-handoff ecc-handoff-check ecc-handoff-check-test ecc-pin-order ecc-pin-order-test

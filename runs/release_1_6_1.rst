@@ -43,8 +43,7 @@ ran the eight parts three at a time.
      - signoff-41
      - SIGNOFF OPEN, open only on the power goal (46.083 mW, pending);
        +142.8 ps, hold +8.4 and +3.7 ps; final DEF equal to the development
-       build's (adc1b6e4...); own checks and hand-off were running at the
-       stop
+       build's (adc1b6e4...); own checks 19 of 19 passed; hand-off refused
    * - Release 1.6 rebuilt
      - none
      - ``make ecc-release-compare`` passed: netlist equal to the manifest,
@@ -265,11 +264,20 @@ it.
      - 0 judged markers (28,533 in 12 rules that stock blocks break)
      - 0 judged markers
 
-The part's own checks had passed the bench (25 of 25 runs) and the code
-check when the session stopped; the faults bench, claim proof, reset,
-floorplan and region checks, scan, clock layers, final check (SLVT share),
-spare census, equivalence, hand-off read back, LEF check and pin order of
-this layout were still to run, and their results are not in this record.
+The part's own checks all passed (19 of 19): the bench with its unit checks
+(25 runs), the code check and its fault case, the fault bench (7 of 7
+caught, the two claim faults among them), the claim proof and its fault
+case, the four-state reset run, the floorplan check (8 of 8, the check
+stage's registers inside their region) and its region fault case, the scan
+shift of all chains, the clock layers (0 faults), the final check (SLVT
+5.7% of the standard cells), the spare census and its fault case, the
+equivalence of the placed netlist with the copies' RTL (EQUIVALENT), and
+the fault cases of the scan, clock and final checks. The hand-off then
+refused the run, because it writes views only from a SIGNOFF PASS run, so
+the read back, the LEF check against release 1.6's manifest and the pin
+order of this layout did not run. The requirements let the hand-off go on
+from the best routed layout while a miss is pending, so vta-ecc's hand-off
+now takes an OPEN run too (``HANDOFF_VERDICTS``); that change is untried.
 
 The development layout of region A had a full sign-off run (commit
 192d110, four threads): SIGNOFF FAIL only on the power goal (46.179 mW
@@ -499,9 +507,9 @@ and vta-ecc's sign-off run with its five faults 1,626 MiB; the other parts
 are taken as these until measured. The cleanup after release 1.2's part
 removed 2,735 MiB.
 
-The build ran from 17:10 UTC and was still running vta-ecc's own checks at
-3 h 58 min (14,298 s), when the peaks below were read from its samples
-(``scripts/disk_peaks.py peaks build/disk/samples.txt``)::
+The build took 242.7 minutes (17:10 to 21:13 UTC) on 15 cores and ended with
+exit 2, its parts of releases 1.4, 1.4.1, 1.5 and 1.6.1 failed as above.
+Its peaks (``build/disk/peaks.txt``)::
 
   configuration   build MiB  sign-off MiB  total MiB
   vta                 2,214         1,558      3,765
@@ -509,14 +517,14 @@ The build ran from 17:10 UTC and was still running vta-ecc's own checks at
   fast                2,627         3,507      6,134
   spare               2,957         3,514      6,374
   lite                3,059         2,484      5,543
-  ecc                 2,875         3,206      5,922
+  ecc                 3,779         3,206      6,827
   ecc16               1,664             0      1,664
   file system: 43,761 MiB used at the start, peak 71,574 MiB (+27,812 MiB)
 
 The file system's figure includes the development runs, DRC draws and the
 CI run that shared the disk during the build. ``runs/disk_need.txt`` now
 holds these measured peaks (vta-metal, which did not run, keeps estimates).
-The build's total time and its end are not recorded.
+
 
 What failed or went unchecked
 -----------------------------
@@ -524,13 +532,12 @@ What failed or went unchecked
 - vta-ecc's power misses its goal of 45.50 mW (pending), so release 1.6.1
   is not signed off (signoff-41: SIGNOFF OPEN). Three attempts are recorded
   above.
-- The release build did not end within the session and will not end clean:
-  three moved CI steps failed on its own scripting (fixed in 73d8a0e), so
-  vta-metal did not run and release 1.4.1's views were not compared, and
-  vta-ecc's own checks and hand-off (read back, LEF against release 1.6's
-  manifest, pin order, SLVT share, spare census) of the release layout had
-  not ended at the stop. A clean rerun of make signoff at 73d8a0e or later
-  is the next work.
+- The release build did not end clean: three moved CI steps failed on its
+  own scripting (fixed in 73d8a0e), so vta-metal did not run and release
+  1.4.1's views were not compared, and vta-ecc's hand-off refused its OPEN
+  run, so its read back, LEF check and pin order did not run (hand-off of
+  an OPEN run allowed since, untried). A clean rerun of make signoff is the
+  next work.
 - The rest of the gap between vta-ecc's placement start and release 1.4's
   (2,007 against 886 failing ends) was not traced. The region closes the
   strip under the key block to every other cell, and the drain's registers

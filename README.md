@@ -26,19 +26,19 @@ region in grey under the key block),
 
 **Status: release 1.6.1 is not signed off.** vta-ecc's layout of release
 1.6.1 misses its power goal of 45.50 mW (46.08 mW in signoff-41,
-`signoff/pending`); every other check of its sign-off passed. The release
-build, one `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit
-44c2439, gave SIGNOFF PASS for vta, vta-eco, vta-fast, vta-spare and vta-
-lite with their release 1.6 figures (signoff-35 to -38 and -40), and release
-1.6's rebuilt layout equals its record. It did not end clean: three moved CI
-steps failed on a fault of the build's own scripting, fixed since in
-73d8a0e, so release 1.4.1's part did not run, and vta-ecc's own checks and
-hand-off had not ended when these figures were taken (see
-[runs/release_1_6_1.rst](runs/release_1_6_1.rst)). Releases 1.1 to 1.6 stay
-signed off by the release 1.6 build of commit 1bb4b30 (signoff-28 to -34).
-The columns give each product's current release; vta-ecc's figures are
-signoff-41's, and rows marked not reached come from own checks that the
-build had not run yet. Earlier figures are in the run records.
+`signoff/pending`); every other check of its sign-off and all its own checks
+passed. The release build, one `make signoff SIGNOFF_ARGS=--record` in a
+clean clone of commit 44c2439 (242.7 minutes), gave SIGNOFF PASS for vta,
+vta-eco, vta-fast, vta-spare and vta-lite with their release 1.6 figures
+(signoff-35 to -38 and -40), and release 1.6's rebuilt layout equals its
+record. It did not end clean: three moved CI steps failed on a fault of the
+build's own scripting, fixed since in 73d8a0e, so release 1.4.1's part did
+not run, and vta-ecc's hand-off refused its OPEN run, which it now takes,
+untried (see [runs/release_1_6_1.rst](runs/release_1_6_1.rst)). Releases 1.1
+to 1.6 stay signed off by the release 1.6 build of commit 1bb4b30
+(signoff-28 to -34). The columns give each product's current release;
+vta-ecc's figures are signoff-41's and its part's own checks. Earlier
+figures are in the run records.
 
 | Target | Limit | 800 MHz, 1.4.1 | 937.5 MHz, 1.3 | vta-lite, 1.5 | vta-ecc, 1.6.1 |
 |---|---|---|---|---|---|
@@ -47,15 +47,15 @@ build had not run yet. Earlier figures are in the run records.
 | Shift and capture setup, 100 MHz | at least 0 | +5,226, +5,226 ps | +5,078, +5,262 ps | +5,196, +5,244 ps | +5,230, +5,325 ps |
 | Standard tile | 2,000 cycles (vta-lite 2,400) | 1,634 | 1,634 | 1,928 | 1,651 |
 | Latencies: merge write, drain, merge | 12, 4 and one cycle | 8, 3, one | 8, 3, one | 8, 3, one | 8, 3, one |
-| Untimed endpoints with the hand-off SDC | none, every mode and corner | 0 | 0 | 0 | not reached |
-| Transition, clock wiring below M6 | 75/45 ps; none but pin access | met; 0 | met; 0 | met; 0 | met; clock wiring not reached |
+| Untimed endpoints with the hand-off SDC | none, every mode and corner | 0 | 0 | 0 | not reached (hand-off refused the OPEN run) |
+| Transition, clock wiring below M6 | 75/45 ps; none but pin access | met; 0 | met; 0 | met; 0 | met; 0 |
 | Static IR drop, worst rail | at most 3% | 0.94% | 1.01% | 0.88% | 0.96% |
-| SLVT share | at most 25% | 7.1% | 6.8% | 6.4% | not reached |
+| SLVT share | at most 25% | 7.1% | 6.8% | 6.4% | 5.7% |
 | Standard cells, without tap, fill, decap, spares | 48,000; 52,000; vta-lite fewer than 43,924, vta-ecc 46,000 | 43,924 | 44,504 | 39,267 | 43,112 |
 | Spare cells | 1% to 3%, as planned | 1,144 (2.60%), 7 used | none | 1,144 (2.91%) | 1,144 (2.65%) |
 | Power, TT workload (estimate) | 52.0, 56.0; vta-lite 45.16, vta-ecc 45.50 mW | 45.16 mW | 46.84 mW | 43.98 mW | **46.08 mW, over its goal** (pending) |
 | Die | 3:2; vta-lite 34,000 to 34,800, vta-ecc 35,400 to 36,300 um2 | 229.230 x 152.820 um | the same | 226.800 x 151.200 um (34,292 um2) | 231.660 x 154.440 um (35,778 um2), release 1.6's |
-| Scan, reset, equivalence | 16 chains; no unknown output; proved | met | met | met | not reached (development: met) |
+| Scan, reset, equivalence | 16 chains; no unknown output; proved | met | met | met | met |
 | DRC | no class beyond a stock block's | 0, five draws | 0, five draws | 0, five draws | 0, five draws |
 | Mutants, coverage | 85% and 70%; 90%; derivatives at 1.4.1's levels | 29/30, 17/20; 99.8% | 29/30, 18/20; 99.8% | 28/30, 16/20 (pending); 99.8% | 28/30, 17/20; 99.57% (pending) |
 
