@@ -274,8 +274,17 @@ APB reset during operation
 --------------------------
 
 A pclk reset alone leaves the core running with its registers and counters.
-An access in progress is abandoned. If it was a write, read the register
-back after the reset, because the write may or may not have taken effect.
+An access in progress ends as *VTA ports and registers*, section *APB
+bridge at resets*, gives. If it was a write, read the register back after
+the reset, because the write may or may not have taken effect.
+
+A read-back cannot serve COMMIT, which reads 0. STATUS.COMMIT_PENDING reads
+0 both when a cut write to COMMIT had no effect and when a prior phase that
+waited for it consumed it at once, and a second commit in that case gives
+every later tile the pose of the tile before it. A cut write to COMMIT has
+taken effect if COMMIT_PENDING reads 1, or if the prior phase that waited
+for it no longer waits (POSE_WAIT reads 0, or PHASE or TILE_COUNT shows that
+the tile has gone past that phase). Otherwise COMMIT can be written again.
 
 
 Programming

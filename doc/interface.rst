@@ -38,7 +38,7 @@ to the clock named in the table and active-high unless its name ends in
      - 1
      -
      - Core clock, 1.25 ns in func mode (1.066 ns in the 937.5 MHz
-       grade), 10 ns in shift mode
+       grade), 10 ns in shift and capture modes
    * - rst_core_n
      - in
      - 1
@@ -173,12 +173,12 @@ to the clock named in the table and active-high unless its name ends in
      - in
      - 1
      - static
-     - Scan enable, 0 in func mode, 1 in shift mode
+     - Scan enable, 0 in func and capture modes, 1 in shift mode
    * - test_mode
      - in
      - 1
      - static
-     - Test mode, 0 in func mode, 1 in shift mode
+     - Test mode, 0 in func mode, 1 in shift and capture modes
    * - scan_in
      - in
      - 16
@@ -273,10 +273,11 @@ the phases below, and STATUS.PHASE shows the phase.
        including the beat with tlast. s_prior_tready is 0.
    * - Prior
      - 2
-     - Starts after the s_cur beat with tlast has been accepted. The pose of
-       the tile is loaded first (see `Pose double buffer`_). s_prior is then
-       ready, subject to space in the in-flight buffer, up to and including
-       the beat with tlast. s_cur_tready is 0.
+     - Starts in the cycle after the s_cur beat with tlast has been
+       accepted. The pose of the tile is loaded first (see
+       `Pose double buffer`_). s_prior is then ready, subject to space in
+       the in-flight buffer, up to and including the beat with tlast.
+       s_cur_tready is 0.
    * - Drain
      - 3
      - Starts when the s_prior beat with tlast has been accepted and every
@@ -348,6 +349,8 @@ same key (a match). If there is none, it takes the first empty slot (an
 insert). If the 8 slots are all valid with other keys, the voxel is dropped
 and CNT_OVERFLOW is incremented. This applies to both streams. An expired
 slot is valid, so it matches its own key and is never taken by another key.
+A tile may hold more than 640 distinct cells. A voxel whose 8 slots then
+hold other keys is dropped and counted in CNT_OVERFLOW as above.
 
 Current voxels
 --------------
@@ -503,8 +506,8 @@ to 1.4 wrap all four counters. A write of any value clears a counter to 0,
 a saturated one too. CNT_OVERFLOW and CNT_RANGE count one for each dropped
 voxel and CNT_EXPIRED one for each dropped slot. CNT_TILES counts one for
 each completed drain, after the beat with tlast of that tile has been
-accepted and before the next s_cur beat is accepted. TILE_COUNT in STATUS is
-bits [7:0] of CNT_TILES, so it is cleared with it.
+accepted and before s_cur_tready rises for the next tile. TILE_COUNT in
+STATUS is bits [7:0] of CNT_TILES, so it is cleared with it.
 
 STATUS
 ------
@@ -609,7 +612,8 @@ Clocks
 
 clk_core runs at 1.25 ns in func mode, or at 1.066 ns in the 937.5 MHz
 grade (release 1.3). pclk runs at 10 ns and has no phase relation to
-clk_core. In shift mode both clocks run at 10 ns. Every cycle count in this
+clk_core. pclk may stop between APB accesses while presetn is high. In shift
+and capture modes both clocks run at 10 ns. Every cycle count in this
 document holds in both grades.
 
 Resets
@@ -620,7 +624,8 @@ synchronizer of two plain flops in its own domain, on assertion as well as on
 release, and only the synchronizer output resets the logic and gates the
 ports. A reset therefore takes effect two to three cycles of its own clock
 after the pin falls and ends two to three cycles after it rises. In shift
-mode (test_mode = 1) each reset drives its domain straight from the pin.
+and capture modes (test_mode = 1) each reset drives its domain straight from
+the pin.
 
 .. list-table::
    :header-rows: 1
@@ -652,8 +657,8 @@ tile. After init the VTA expects a new tile on s_cur and nothing else.
 
 The pclk reset alone leaves the core running with its registers and counters,
 the sticky STATUS bits included, since they sit in the clk_core domain.
-An APB access in progress is abandoned. While the pclk domain is in reset,
-apb_pready and apb_pslverr are 0.
+An APB access in progress ends as `APB bridge at resets`_ gives. While the
+pclk domain is in reset, apb_pready and apb_pslverr are 0.
 
 APB bridge at resets
 --------------------
@@ -688,8 +693,13 @@ follows rst_core_n by two to three pclk cycles.
        until the request falls. When the minimum reset length is kept, the
        request falls before the core leaves reset, so this is a safeguard.
    * - pclk reset during an access
-     - The access is abandoned and the master sees no response. A write
-       already taken by the core may or may not have taken effect.
+     - An access that ends before the reset takes effect, two to three pclk
+       cycles after presetn falls, ends normally with apb_pready. Any other
+       access is abandoned and the master sees no response. A write already
+       taken by the core may or may not have taken effect.
+   * - Access that the master holds through a pclk reset
+     - Served once the pclk domain has left reset, as an access that starts
+       then. A write that the core had already taken takes effect twice.
    * - Access in the first pclk cycle after presetn rises
      - Held with wait states (apb_pready = 0) until the pclk domain has left
        reset, then served normally.
@@ -730,9 +740,15 @@ Modes
      - 1
      - 10 ns
      - 10 ns
+   * - capture
+     - 0
+     - 1
+     - 10 ns
+     - 10 ns
 
 Only func mode has a function at the stream and APB ports. Shift mode shifts
-the 16 scan chains, chains 0 to 14 on clk_core and chain 15 on pclk.
+the 16 scan chains, chains 0 to 14 on clk_core and chain 15 on pclk. In
+capture mode the flops take their functional data.
 
 
 Performance
@@ -867,7 +883,7 @@ register or port, with the outcome or the statement that the order is free.
    * - Core reset during an APB access
      - See `APB bridge at resets`_.
    * - pclk reset during an APB access
-     - Abandoned. A write may or may not have taken effect.
+     - See `APB bridge at resets`_.
    * - Core reset during a tile
      - The tile is lost. The sources restart it after the reset and the
        consumer discards the partial output.
