@@ -20,6 +20,7 @@ if {$vta_role ni {slow fast typical}} { error "vta.sdc: unknown corner role $vta
 set vta_grade [file join [file dirname [info script]] .. build grade grade.tcl]
 if {[info exists ::env(FLOW_SCRIPTS)]} { set vta_grade [file join $::env(FLOW_SCRIPTS) .. build grade grade.tcl] }
 if {[info exists ::env(VTA_GRADE)]} { set vta_grade $::env(VTA_GRADE) }
+if {[info exists ::VTA_GRADE]} { set vta_grade $::VTA_GRADE }
 if {![file exists $vta_grade]} { error "vta.sdc: $vta_grade is missing, run make grade" }
 source $vta_grade
 
@@ -91,12 +92,24 @@ set_timing_derate -early -cell_delay $grade(derate,$vta_role,cell_early)
 set_timing_derate -late -cell_delay $grade(derate,$vta_role,cell_late)
 set_timing_derate -early -net_delay $grade(derate,$vta_role,net_early)
 set_timing_derate -late -net_delay $grade(derate,$vta_role,net_late)
+
+# typical-view macros
+# A grade whose macros are not the design's is refused, since a macro that it
+# leaves out keeps the cell derate. Unlisted memories are counted, not queried,
+# because the flow's constraints check fails a query that matches nothing.
 foreach macro $grade(typical_view_macros) {
   set cells [get_lib_cells -quiet */$macro]
-  if {[llength $cells]} {
-    set_timing_derate -early -cell_delay $grade(derate,$vta_role,macro_early) $cells
-    set_timing_derate -late -cell_delay $grade(derate,$vta_role,macro_late) $cells
-  }
+  if {![llength $cells]} { error "vta.sdc: $macro, a typical-view macro of $vta_grade, matches no loaded library cell" }
+  set_timing_derate -early -cell_delay $grade(derate,$vta_role,macro_early) $cells
+  set_timing_derate -late -cell_delay $grade(derate,$vta_role,macro_late) $cells
+}
+set typical_view_filter [join [lmap macro $grade(typical_view_macros) {string cat "ref_name == $macro"}] " || "]
+set memories [get_cells -quiet -hierarchical -filter "is_memory == 1" *]
+set typical_view_memories [get_cells -quiet -hierarchical -filter "is_memory == 1 && ($typical_view_filter)" *]
+if {[llength $typical_view_memories] < [llength $memories]} {
+  set other_memories [get_cells -quiet -hierarchical -filter "is_memory == 1 && !($typical_view_filter)" *]
+  set masters [lsort -unique [lmap cell $other_memories {get_property $cell ref_name}]]
+  error "vta.sdc: $vta_grade does not list the design's [join $masters {, }] as a typical-view macro"
 }
 
 # port budgets from the mean clock arrival
@@ -138,7 +151,8 @@ for {set chain 0} {$chain < 15} {incr chain} {
 set apb_scan_in [get_ports {scan_in[15]}]
 set apb_scan_out [get_ports {scan_out[15]}]
 
-# scan ports keep 40% of the core period outside in every mode, though in func they carry nothing
+# scan budget: a fixed 500 ps in func, which carries nothing there, and
+# 4,000 ps, 40% of the 10 ns period, in shift and capture
 set scan_budget [expr {$vta_mode eq "func" ? 500 : 4000}]
 set_input_delay {*}$core -max $scan_budget $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in

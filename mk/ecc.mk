@@ -169,15 +169,21 @@ ecc-census-test: ecc-synth
 	@echo "ecc-census-test: every damage of the copy is caught"
 
 # The sign-off design file is signoff/vta_design.toml with the key banks'
-# macro named fakeram7_256x34, and must differ from it nowhere else.
+# macro named fakeram7_256x34 and the derivative's grade in every mode, and
+# must differ from it nowhere else.
 .PHONY: ecc-design-check
-ecc-design-check: signoff/vta_ecc_design.toml signoff/vta_design.toml
-	sed 's/^name = "$(ECC_KEY_MACRO)"$$/name = "fakeram7_256x32"/' signoff/vta_ecc_design.toml | cmp -s - signoff/vta_design.toml \
-	  || { echo "signoff/vta_ecc_design.toml differs from signoff/vta_design.toml beyond the key banks' macro"; exit 1; }
+ecc-design-check: signoff/vta_ecc_design.toml signoff/vta_design.toml signoff/vta_ecc.toml
+	sed -e 's/^name = "$(ECC_KEY_MACRO)"$$/name = "fakeram7_256x32"/' -e 's/, VTA_GRADE = "\$$grade" }$$/ }/' \
+	  signoff/vta_ecc_design.toml | cmp -s - signoff/vta_design.toml \
+	  || { echo "signoff/vta_ecc_design.toml differs from signoff/vta_design.toml beyond the key banks' macro and the grade"; exit 1; }
 	grep -qx 'name = "$(ECC_KEY_MACRO)"' signoff/vta_ecc_design.toml
+	[ "$$(grep -c '^vars = ' signoff/vta_ecc_design.toml)" = "$$(grep -c '^vars = .*, VTA_GRADE = "\$$grade" }$$' signoff/vta_ecc_design.toml)" ] \
+	  || { echo "signoff/vta_ecc_design.toml: a mode without the derivative's grade"; exit 1; }
+	grep -qx 'grade = "$(ECC_GRADE_DIR)/grade.tcl"' signoff/vta_ecc.toml \
+	  || { echo "signoff/vta_ecc.toml: the grade is not $(ECC_GRADE_DIR)/grade.tcl"; exit 1; }
 
-# Sign-off reads the derivative's grade, which names the 256x34 banks, through VTA_GRADE.
-ECC_SIGNOFF = VTA_GRADE=$(abspath $(ECC_GRADE_DIR)/grade.tcl) signoff run signoff/vta_ecc.toml -j $(OWN_THREADS)
+# the configuration names the derivative's grade, which lists the 256x34 banks
+ECC_SIGNOFF = signoff run signoff/vta_ecc.toml -j $(OWN_THREADS)
 
 # early sign-off run on the placed layout
 .PHONY: ecc-early

@@ -142,3 +142,22 @@ ecc-claim-proof-test: ecc-sources $(ECC_CLAIM_SEEN) tools/claim_proof.tcl
 	grep -q '^claim proof: differs at claim_new\[3\] .* entry_age 1111' $(ECC_CLAIM_DIR)_test/proof.log \
 	  || { echo "ecc-claim-proof-test: no difference at claim_new[3] with entry_age 15"; exit 1; }; \
 	echo "ecc-claim-proof-test: without the condition the mutant shows at claim_new[3] with entry_age 15"
+
+# The constraints on the derivative's netlist: its own grade is accepted with
+# the macro derate on both masters, and the base grade is refused, with the
+# base key bank master unloaded and with it loaded beside the design's.
+ECC_GRADE_CASE_DIR = $(ECC_DIR)/grade_case
+
+.PHONY: ecc-grade-test
+
+ecc-grade-test: ecc-synth constraints/vta.sdc scripts/kit_views.tcl tests/cases/grade_fault.tcl tests/cases/grade_fault.expected
+	$(MAKE) --no-print-directory KEY_MACRO=fakeram7_256x32 GRADE_DIR=$(BUILD)/grade grade
+	rm -rf $(ECC_GRADE_CASE_DIR)
+	mkdir -p $(ECC_GRADE_CASE_DIR)
+	KEY_MACRO=$(ECC_KEY_MACRO) CASE_NETLIST=$(abspath $(ECC_DIR)/synth/vta.v) CASE_OWN_GRADE=$(abspath $(ECC_GRADE_DIR)/grade.tcl) \
+	  CASE_BASE_GRADE=$(abspath $(BUILD)/grade/grade.tcl) CASE_DIR=$(abspath $(ECC_GRADE_CASE_DIR)) \
+	  $(OWN_TOOL) tests/cases/grade_fault.tcl > $(ECC_GRADE_CASE_DIR)/grade_fault.log 2>&1 \
+	  || { tail -n 20 $(ECC_GRADE_CASE_DIR)/grade_fault.log; exit 1; }
+	grep -E '^(own|base|base_loaded): ' $(ECC_GRADE_CASE_DIR)/grade_fault.log
+	$(call own_expect,tests/cases/grade_fault.expected,$(ECC_GRADE_CASE_DIR)/grade_fault.log)
+	@echo "ecc-grade-test: the base grade is refused on the derivative's netlist"

@@ -65,6 +65,7 @@ step ecc_function ecc_function
 step ecc_unit_checks make ecc-bench
 step ecc_code make ecc-code-check
 step ecc_code_fault make ecc-code-check-test
+step ecc_grade make ecc-grade-test
 step ecc_fault make ecc-fault-bench ECC_FAULTS=ecc_fault_no_write_back
 step ecc_placement make ecc-place
 step ecc_equivalence make ecc-equivalence

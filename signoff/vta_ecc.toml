@@ -6,13 +6,14 @@ design = "build/ecc/design.json"
 # on the key banks, laid out as a new base in release 1.6's outline; make ecc-sources
 # writes the patched copies and their design file, which names the 256x34 key
 # banks. The design file here is signoff/vta_design.toml with the key banks'
-# macro fakeram7_256x34 (make ecc-design-check holds it so), and the
-# constraints read the derivative's grade, which names that macro's typical
-# view, through VTA_GRADE: run it with make ecc-signoff-run or ecc-early.
+# macro fakeram7_256x34 and the derivative's grade in each mode (make
+# ecc-design-check holds it so). That grade lists the macro's typical view,
+# and make ecc-synth writes it.
 # clk_core at 800 MHz in func
 [vars]
 core_period = "1250"
 layout = "build/ecc/flow"
+grade = "build/ecc/grade/grade.tcl"
 
 [files]
 synth = "build/ecc/synth/vta.v"

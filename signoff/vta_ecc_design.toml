@@ -3,17 +3,17 @@
 [[mode]]
 name = "func"
 sdc = ["constraints/vta.sdc"]
-vars = { VTA_MODE = "func", VTA_CORE_PERIOD = "$core_period" }
+vars = { VTA_MODE = "func", VTA_CORE_PERIOD = "$core_period", VTA_GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/vta.sdc"]
-vars = { VTA_MODE = "shift" }
+vars = { VTA_MODE = "shift", VTA_GRADE = "$grade" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/vta.sdc"]
-vars = { VTA_MODE = "capture" }
+vars = { VTA_MODE = "capture", VTA_GRADE = "$grade" }
 
 # shift and capture keep the functional port budgets, as the neighbours stay where they are
 [[timing.port]]
