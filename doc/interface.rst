@@ -335,14 +335,33 @@ order, and every counter, equal the reference exactly.
 Hash and probe order
 --------------------
 
-The key of a voxel is {z, y, x} (24 bits). Its 10-bit hash is::
+The key of a voxel is {z, y, x} (24 bits). Each bit of its 10-bit hash h is
+the parity of the key bits that three masks select::
 
-   h = {2'b00, x} ^ {y, 2'b00} ^ {z[4:0], z[7:3]}
+   h[i] = ^(x & X[i]) ^ ^(y & Y[i]) ^ ^(z & Z[i])
 
-The probe visits slots h, h+1, ..., h+7, modulo 1024. The first window is
-h to h+3 and the second is h+4 to h+7. Each window holds one slot of every
-bank. For example, x = 0x12, y = 0x34, z = 0x56 gives h = 520, which is
-bank 0, row 130.
+=====  ======  ======  ======
+Bit    X[i]    Y[i]    Z[i]
+=====  ======  ======  ======
+0      0x07    0xDB    0x4D
+1      0x93    0x03    0x5B
+2      0x57    0x0B    0xCC
+3      0x7A    0x29    0x3D
+4      0x3F    0x61    0xA8
+5      0x37    0x54    0x54
+6      0xBE    0x51    0x43
+7      0x60    0x37    0xAC
+8      0xB2    0x3E    0x96
+9      0x19    0xBE    0x29
+=====  ======  ======  ======
+
+Each coordinate reaches the bank bits h[1:0], and the five low bits of any
+two coordinates select 1,024 different hashes, so a compact tile (a patch, a
+box or the arcs of a ring) spreads over the table like cells drawn at
+random. The probe visits slots h, h+1, ..., h+7, modulo 1024. The
+first window is h to h+3 and the second is h+4 to h+7. Each window holds one
+slot of every bank. For example, x = 0x12, y = 0x34, z = 0x56 gives h = 122,
+which is bank 2, row 30.
 
 Along the probe, the voxel takes the first slot that is valid and holds the
 same key (a match). If there is none, it takes the first empty slot (an

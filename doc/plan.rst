@@ -3417,3 +3417,127 @@ on placement wires instead, the registers were sized up after the tree, and
 the layout gave 46.88 mW (registers 5.46 and clock tree 2.93 mW). The goal
 stays missed and is listed as pending, with the layout of power recovery as
 the release.
+
+
+Release 1.7 table changes
+=========================
+
+Release 1.7 changes the hash table of every delivered configuration, the
+800 MHz grade (release 1.4.1's function), the 937.5 MHz grade (release
+1.3's), vta-lite and vta-ecc, and lays each one out again in its own
+outline. Two faults are mended. A compact tile, such as a ground patch of 24
+by 24 cells at one z, reached only about 4 W hashes for W by W cells, so
+that 413 of its 576 voxels were dropped. A standard tile whose cells fall in
+one bank in turn took 2,103 to 2,113 cycles, because every key write of such
+a tile waited for a cycle without a window. The layout and constraint
+changes of the same release are the constraints' check of the grade's
+typical-view macros against the design's memories and vta-ecc's own grade in
+its sign-off configuration.
+
+Sources and settings
+--------------------
+
+``table/hash_rtl.patch`` replaces the hash, and
+``table/occupancy_rtl.patch`` adds the map of taken slots to bank issue and
+the probe without a window to bank issue and the compare. vta-ecc takes
+``table/ecc_occupancy_rtl.patch``, the same change on its key word.
+``table/tiles_tb.patch`` adds the compact tiles to the overflow run and the
+one-bank standard tiles to the workload run, and ``table/hash_tb.patch``
+puts the new hash into the reference model and builds the directed cases'
+keys from it. Each configuration's patches end with these
+(``mk/table.mk``), and its flow settings are those of its last release. The
+800 MHz grade is laid out again as a new base with spare cells
+(``make spare-final``), which takes release 1.4.1's function directly, so
+release 1.4.1's metal-only change and release 1.6's rebuild leave the build.
+
+Slot hash
+---------
+
+Each bit of the new hash is the parity of 11 to 13 of the 24 key bits, an
+XOR tree of four levels (*VTA ports and registers*, section *Hash and probe
+order*). The masks were chosen among matrices whose columns for the five low
+bits of any two coordinates, and for the three low bits of x and y with the
+four low bits of z, have full rank, so that an aligned patch of 32 by 32
+cells or box of 8 by 8 by 16 cells fills every slot once. Among those, the
+choice lost the fewest voxels on tiles of 576 cells placed at random in the
+grid: patches of 24 by 24 cells at one z, walls of 24 by 24 cells at one x
+or one y, boxes of 8 by 8 by 9 cells, shells of boxes of 22 by 9 by 8 cells,
+arcs of lidar rings at one z, and cells drawn at random. Over 180 such tiles
+the worst loss was 10 voxels (a ring), and 7 for cells drawn at random,
+where the old hash lost 473 of a patch. The keys with z = 0 reach every hash
+exactly 64 times, which the bench uses to build keys on a chosen slot. The
+hash costs no cells at synthesis (29,928 against 29,958 for release 1.4.1's
+sources) and sits between the hash stage's input select and its register.
+
+Probes without a window
+-----------------------
+
+A single-port key bank takes one read or one write per cycle, and every
+window reads all four banks. A tile whose inserts fall in one bank therefore
+needs a cycle without a window for each insert, and the current phase of
+input B below took two cycles a voxel. Bank issue now keeps a map of the
+taken slots of the tile, one bit for two rows of a bank (512 bits). A claim
+sets the bit of its slot, and the map is cleared while the init sweep or the
+drain runs. Because no slot is freed during a tile, a key sits at or after
+its first slot, so a probe whose first slot is empty can only insert there.
+A first window whose bit is clear therefore issues without reading the key
+banks. The compare sees every slot of such a window as empty and claims the
+first slot, and bank issue makes a key write cycle in the same cycle, so the
+banks' write and the probe share the cycle. The claim of the probe in the
+compare stage is in the map only from the next cycle, so a probe whose first
+slot lies in that window reads its window. A second window and a repeated
+window always read.
+
+A bit for two rows keeps the map at half the size of one for each slot at
+the same throughput (input B 1,573 cycles either way at depth 7), while a bit
+for four rows gave 1,823 cycles and one for eight rows 1,965. The map and its
+decoder add about 2,100 cells at synthesis. The map's lookup runs from the
+probe queue's head through the hash code select to the key banks' selects,
+beside the row adder that already drives their addresses.
+
+In vta-ecc a probe without a window reads no word, so an error in the empty
+slot that it claims is overwritten by its insert without being checked or
+counted (*VTA ports and registers*, section *Key protection in vta-ecc*).
+The words that a tile reads are checked as before. Four runs of the
+derivative's own bench expect such errors to be counted and stay as listed
+misses.
+
+Throughput
+----------
+
+The workload run takes the largest tile over four tiles of random cells,
+input A (three lines of 192 cells along y at one x, on three z values whose
+lines fall in three banks under the old hash, the current part two lines and
+the prior part half of each with the third line) and input B (cell i on
+hash base + 4 (i mod 256) + (i div 256), 256 cells in one bank, 256 in the
+next and 64 in the third). The figures are the bench's, in cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Configuration
+     - Random
+     - Input A
+     - Input B
+     - Limit
+   * - Release 1.4.1
+     - 1,634
+     - 2,105
+     - 2,103
+     - 2,000
+   * - Release 1.7, 800 MHz and 937.5 MHz
+     - 1,488
+     - 1,545
+     - 1,573
+     - 2,000
+   * - Release 1.7, vta-ecc
+     - 1,503
+     - 1,546
+     - 1,574
+     - 2,000
+   * - Release 1.7, vta-lite (depth 4)
+     - 1,880
+     - 1,871
+     - 1,838
+     - 2,400

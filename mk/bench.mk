@@ -40,9 +40,15 @@ $(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_RTL)
 
 # a run passes when it exits 0, prints no error and its last own line is BENCH PASS;
 # the unit checks print their figures after it, at the end of the run
+# A run named in BENCH_MISSES is a miss that signoff/pending lists: it must
+# fail, and the target fails once it passes, so that the row is removed.
+BENCH_MISSES ?=
 bench-run: $(BENCH_BINARY)
 	mkdir -p $(BENCH_DIR)/logs
-	@passed=0; failed=0; start=$$(date +%s.%N); \
+	@passed=0; failed=0; missed=0; start=$$(date +%s.%N); \
+	for miss in $(BENCH_MISSES); do \
+	  [[ " $(BENCH_RUNS) " == *" $$miss "* ]] || { echo "listed miss $$miss is not a run of this bench"; exit 1; }; \
+	done; \
 	for run in $(BENCH_RUNS); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)"; \
 	  log=$(BENCH_DIR)/logs/$$run.log; \
@@ -51,12 +57,16 @@ bench-run: $(BENCH_BINARY)
 	  t1=$$(date +%s.%N); \
 	  last=$$(grep -v -e '^- ' -e '^FIGURE ' $$log | tail -n 1); \
 	  if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '^%Error' -e 'Assertion failed' $$log; then \
-	    passed=$$((passed + 1)); verdict=pass; \
+	    verdict=pass; \
 	  else \
-	    failed=$$((failed + 1)); verdict=FAIL; \
+	    verdict=FAIL; \
 	  fi; \
+	  if [[ " $(BENCH_MISSES) " == *" $$run "* ]]; then \
+	    [ $$verdict = FAIL ] && verdict=miss || verdict=PASS-listed-miss; \
+	  fi; \
+	  case $$verdict in pass) passed=$$((passed + 1));; miss) missed=$$((missed + 1));; *) failed=$$((failed + 1));; esac; \
 	  printf '%-28s %-4s %6.2f s  %s\n' "$$run" "$$verdict" "$$(echo "$$t1 - $$t0" | bc)" "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; \
 	printf 'all runs %.2f s\n' "$$(echo "$$(date +%s.%N) - $$start" | bc)"; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed$$([ $$missed -eq 0 ] || echo ", $$missed listed misses failed as listed")"; \
 	[ $$failed -eq 0 ]

@@ -2,8 +2,9 @@
 # with a single-error-correcting code on the four key banks, which become the
 # kit's fakeram7_256x34, laid out as a new 800 MHz base in its own outline.
 # Release 1.6.1 lays it out again in the same footprint, with the drain's
-# check stage held under the key block; ECC_RELEASE=1.6 rebuilds release 1.6.
-ECC_RELEASE ?= 1.6.1
+# check stage held under the key block, and release 1.7 takes the table's
+# new hash; ECC_RELEASE=1.6 or 1.6.1 rebuilds those releases.
+ECC_RELEASE ?= 1.7
 ECC_DIR := $(BUILD)/ecc
 ECC_PERIOD_NS := 1.25
 # the layout keeps release 1.4's 110 ps for later metal-only changes
@@ -12,7 +13,8 @@ ECC_KEY_MACRO := fakeram7_256x34
 ECC_MACROS := $(ECC_KEY_MACRO) fakeram7_256x256
 ECC_RTL_PATCHES := ecc/key_code_rtl.patch $(if $(filter 1.6,$(ECC_RELEASE)),,ecc/claim_check_rtl.patch)
 ECC_TB_PATCHES := ecc/bench_tb.patch
-ECC_PATCHES = $(METAL_PATCHES) $(ECC_RTL_PATCHES) $(wildcard $(ECC_TB_PATCHES))
+ECC_TABLE_PATCHES = $(if $(filter 1.6 1.6.1,$(ECC_RELEASE)),,$(TABLE_ECC_RTL_PATCHES) $(TABLE_TB_PATCHES))
+ECC_PATCHES = $(METAL_PATCHES) $(ECC_RTL_PATCHES) $(wildcard $(ECC_TB_PATCHES)) $(ECC_TABLE_PATCHES)
 # the code's own files, which the RTL patch adds, stand before the key wrapper
 ECC_NEW_RTL := rtl/vta_key_encode.sv rtl/vta_key_decode.sv rtl/vta_error_counter.sv
 ECC_NEW_RTL_BEFORE := rtl/vta_sram_key.sv

@@ -65,8 +65,8 @@ ecc_copy_bench = $(MAKE) --no-print-directory BENCH_THREADS=$(ECC_FAULT_THREADS)
 # which is applied after the RTL patches unless they hold it already.
 ECC_FAULT_WORK = $(ECC_FAULT_DIR)/$*
 ECC_FAULT_RTL_PATCHES = $(ECC_RTL_PATCHES) $(filter-out $(ECC_RTL_PATCHES),$(ECC_FAULT_CHECKS_$*))
-ECC_FAULT_PATCHES = $(filter-out $(ECC_RTL_PATCHES) $(ECC_TB_PATCHES),$(ECC_PATCHES)) \
-  $(addprefix $(ECC_FAULT_WORK)/patches/,$(ECC_FAULT_RTL_PATCHES)) $(wildcard $(ECC_TB_PATCHES))
+ECC_FAULT_PATCHES = $(filter-out $(ECC_RTL_PATCHES) $(ECC_TB_PATCHES) $(ECC_TABLE_PATCHES),$(ECC_PATCHES)) \
+  $(addprefix $(ECC_FAULT_WORK)/patches/,$(ECC_FAULT_RTL_PATCHES)) $(wildcard $(ECC_TB_PATCHES)) $(ECC_TABLE_PATCHES)
 
 .PHONY: ecc-fault-bench
 

@@ -3,7 +3,7 @@
 METAL_DIR := $(BUILD)/metal
 METAL_RTL_PATCHES := metal/saturate_rtl.patch
 METAL_TB_PATCHES := metal/saturate_tb.patch metal/regress_tb.patch
-METAL_PATCHES = $(SPARE_PATCHES) $(METAL_RTL_PATCHES) $(wildcard $(METAL_TB_PATCHES))
+METAL_PATCHES = $(SPARE_1_4_PATCHES) $(METAL_RTL_PATCHES) $(wildcard $(METAL_TB_PATCHES))
 METAL_RTL = $(subst $(SPARE_DIR)/src/,$(METAL_DIR)/src/,$(SPARE_RTL))
 METAL_BENCH_SOURCES = $(addprefix $(METAL_DIR)/src/,$(BENCH_SOURCES))
 METAL_BENCH_TB_MODELS = $(addprefix $(METAL_DIR)/src/,$(filter tb/%,$(BENCH_MODELS)))

@@ -6,8 +6,10 @@ SPARE_PERIOD_NS := 1.25
 # synthesis and layout close 110 ps inside the period, which the spare plan
 # keeps for the gate and wire that a later metal-only change adds
 SPARE_LAYOUT_PERIOD_PS := 1140
-SPARE_PATCHES = $(ECO_PATCHES) fast/expired_sweep_phase_tb.patch fast/reset_refuse_window_rtl.patch \
+SPARE_1_4_PATCHES = $(ECO_PATCHES) fast/expired_sweep_phase_tb.patch fast/reset_refuse_window_rtl.patch \
   spare/reset_trials_tb.patch
+# release 1.7 of the grade: release 1.4.1's function with the table's changes
+SPARE_PATCHES = $(METAL_PATCHES) $(TABLE_RTL_PATCHES) $(TABLE_TB_PATCHES)
 SPARE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | \
   sed 's|[^ ]*|$(SPARE_DIR)/src/&|g')
 SPARE_BENCH_SOURCES = $(addprefix $(SPARE_DIR)/src/,$(BENCH_SOURCES))
@@ -31,17 +33,18 @@ SPARE_MAKE = $(MAKE) --no-print-directory $(SPARE_SETTINGS)
 spare-sources:
 	scripts/eco_sources.sh $(SPARE_DIR) $(SPARE_PATCHES)
 
-# the testbench, with its unit checks, on the copies at 1.25 ns
+# the testbench, with its unit checks, the saturation trials and the
+# regression's seeds, on the copies at 1.25 ns
 spare-bench: spare-sources
 	$(MAKE) --no-print-directory bench-run BENCH_DIR=$(SPARE_DIR)/bench BENCH_RTL="$(SPARE_RTL)" \
-	  BENCH_SOURCES="$(SPARE_BENCH_SOURCES)" BENCH_MODELS="$(SPARE_BENCH_MODELS)"
+	  BENCH_SOURCES="$(SPARE_BENCH_SOURCES)" BENCH_MODELS="$(SPARE_BENCH_MODELS)" BENCH_RUNS="$(METAL_BENCH_RUNS)"
 
 # the same copies at the 937.5 MHz grade's 1.066 ns, since both grades run this RTL
 spare-bench-fast: spare-sources
 	$(MAKE) --no-print-directory bench-run BENCH_DIR=$(SPARE_DIR)/bench_fast BENCH_RTL="$(SPARE_RTL)" \
 	  BENCH_SOURCES="$(SPARE_BENCH_SOURCES)" BENCH_MODELS="$(SPARE_DIR)/bench_fast/fakeram7_256x32.v \
 	  $(SPARE_DIR)/bench_fast/fakeram7_256x256.v $(addprefix $(SPARE_DIR)/src/,$(filter tb/%,$(BENCH_MODELS)))" \
-	  BENCH_PERIOD_NS=$(FAST_PERIOD_NS)
+	  BENCH_RUNS="$(METAL_BENCH_RUNS_FAST)" BENCH_PERIOD_NS=$(FAST_PERIOD_NS)
 
 # the refusal window cut to one cycle must fail the bench at both periods
 SPARE_WINDOW_FAULT := tests/cases/fast_fault_short_refuse.patch
