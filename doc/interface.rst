@@ -1023,7 +1023,10 @@ The compare uses the word read from the bank, or the queued word of the
 slot, as in release 1.4.1. The syndrome of each word read from a bank is
 checked in the same cycle. A word that a queued word replaces is not checked,
 because the queued word will overwrite it. A window that bank issue cancels
-(behind a second window or a replay) is not checked.
+(behind a second window or a replay) is not checked. A probe whose first
+slot is empty in the tile takes it as an insert without reading the key
+banks (release 1.7), so an error in that empty word is overwritten by the
+insert and is neither corrected nor counted.
 
 .. list-table::
    :header-rows: 1
@@ -1106,8 +1109,9 @@ A word is counted when the probe or drain that checks it acts on it: a
 corrected word in the window that queues its write-back, an uncorrectable
 word in the window that queues its lost word, and either kind in the drain
 when its row is decided. Because the fixed word is queued at once and the
-drain clears every faulty word, each error is counted once, unless the same
-word is hit again.
+drain clears every faulty word, each error is counted at most once, unless
+the same word is hit again. It is not counted when a probe takes its empty
+word as an insert before a window or the drain reads it.
 
 Error injection
 ---------------
@@ -1166,7 +1170,8 @@ Requests that meet in vta-ecc
    * - Write to ECC_INJECT during the init sweep
      - The sweep's next write to that bank is flipped, which leaves an error
        in an empty word. The first probe window or drain that reads it
-       corrects or counts it.
+       corrects or counts it. A probe that takes the slot as an insert
+       first overwrites it uncounted.
    * - A corrected and an uncorrectable word in one window
      - Both are counted and queued, and the window is repeated once.
    * - ECC_INJECT with EN_A and EN_B set and POS_A = POS_B

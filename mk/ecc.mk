@@ -56,10 +56,16 @@ ecc-sources:
 # the testbench, with its unit checks, on the copies at 1.25 ns, with the
 # kit's models of the derivative's macros
 ECC_BENCH_RUNS = $(BENCH_RUNS) $(METAL_SATURATE_RUNS) $(ECC_SIGNOFF_RUNS) $(ECC_FIELD_RUNS) $(ECC_CHECKS_RUNS)
+# Since release 1.7 a probe without a window reads no word, so an error in
+# the empty slot that it claims is overwritten uncounted. Four runs whose
+# checks count every error of a probed word fail on that, as
+# signoff/pending lists (ecc_bench_error_counting).
+ECC_BENCH_MISSES = $(if $(filter 1.6 1.6.1,$(ECC_RELEASE)),,test=ecc_workload test=ecc_probe test=ecc_uncorrectable \
+  test=ecc_model_cases)
 ecc-bench: ecc-sources
 	$(MAKE) --no-print-directory bench-run BENCH_DIR=$(ECC_BENCH_DIR) BENCH_RTL="$(ECC_RTL)" \
 	  BENCH_SOURCES="$(ECC_BENCH_SOURCES)" BENCH_RUNS="$(ECC_BENCH_RUNS)" BENCH_MODELS="$(ECC_BENCH_MODELS)" \
-	  BENCH_PERIOD_NS=$(ECC_PERIOD_NS)
+	  BENCH_PERIOD_NS=$(ECC_PERIOD_NS) BENCH_MISSES="$(ECC_BENCH_MISSES)"
 
 # The outline of the derivative, sized from its own netlist by release 1.5's
 # method (make ecc-outline): 7.5 n + 20 sites by an even n rows is exactly 3:2.

@@ -144,15 +144,13 @@ $(ECO_DIR)/eco_cells.png: $(ECO_FLOW_DIR)/vta_final.def eco/picture.py
 # the rebuilt release 1.2 views against the release's manifest
 # (eco/release_1_2_manifest.txt, written by make eco-handoff at commit a93533c);
 # the GDS and the SPEF carry the date of their writing and are left out, and
-# the SDC files are compared with their period lines as release 1.2 wrote them
+# so are the SDC files, whose constraints check the grade's macros since
+# release 1.7 (make eco-handoff-compare at commit 9529671 compares them)
 ECO_HANDOFF_MANIFEST := eco/release_1_2_manifest.txt
 ECO_COMPARED_VIEWS = vta.lef vta_slow.lib vta_fast.lib vta.v grade.tcl write_grade.tcl vta_clock_layers.rpt \
   vta_scan_chains.txt
-ECO_COMPARED_SDC = vta_func.sdc vta_shift.sdc vta_capture.sdc
 .PHONY: eco-handoff-compare
 eco-handoff-compare: eco-handoff scripts/release_start_check.py
 	status=0; for view in $(ECO_COMPARED_VIEWS); do \
 	  python3 scripts/release_start_check.py view $(ECO_HANDOFF_MANIFEST) $$view $(ECO_DIR)/handoff/$$view || status=1; \
-	done; for view in $(ECO_COMPARED_SDC); do \
-	  python3 scripts/release_start_check.py sdc $(ECO_HANDOFF_MANIFEST) $$view $(ECO_DIR)/handoff/$$view || status=1; \
 	done; exit $$status

@@ -107,15 +107,14 @@ final-check-test: $(OWN_DEF) scripts/check_cells.tcl tests/cases/cells_fault.tcl
 
 .PHONY: signoff signoff-run vta-signoff own-checks own-checks-test
 
-# The whole sign-off: release 1.1, the release 1.2 ECO on its layout, the
-# release 1.3 grade, the release 1.4 base with its release 1.4.1 change, the
-# release 1.5 and 1.6.1 derivatives, and release 1.6's layout rebuilt. The
-# base's and the ECO's layouts, which the others read, are built first. The
-# parts then run side by side, SIGNOFF_JOBS at a time, release 1.4.1 after
-# release 1.4. Each part is signed off with its own checks and view
-# comparisons, and its heavy files are then removed; the folders that
-# several parts read go last.
-SIGNOFF_PARTS = vta eco fast spare metal lite ecc ecc16
+# The whole sign-off: release 1.1, the release 1.2 ECO on its layout, and
+# release 1.7 of the 937.5 MHz grade, the 800 MHz grade, vta-lite and
+# vta-ecc. The base's and the ECO's layouts, which the others read, are built
+# first. The parts then run side by side, SIGNOFF_JOBS at a time. Each part
+# is signed off with its own checks and view comparisons, and its heavy files
+# are then removed; the folders that several parts read go last. Release
+# 1.4.1's metal-only change and release 1.6's rebuild run at commit 9529671.
+SIGNOFF_PARTS = vta eco fast spare lite ecc
 SIGNOFF_JOBS ?= 3
 DISK_DIR := $(BUILD)/disk
 
@@ -146,7 +145,6 @@ release-shared: $(addprefix release-,$(SIGNOFF_PARTS))
 	find $(RELEASE_CLEAN_shared) -maxdepth 3 \( -name 'vta_final.def' -o -name 'vta_final.gds' -o -name 'vta.lef' \) \
 	  -exec sha256sum {} + 2>/dev/null | sed 's|$(BUILD)/||' > $(BUILD)/released/shared.sha256
 	$(call release_clean,$(RELEASE_CLEAN_shared))
-release-metal: release-spare
 
 # release 1.1: its layout, its sign-off run, then the own checks and their faults
 vta-signoff: $(BUILD)/synth/vta.v $(FLOW_DIR)/vta_final.def $(FLOW_DIR)/vta_final.gds
@@ -162,51 +160,43 @@ RELEASE_SIGNOFF_eco = eco-signoff ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
 # and outline to, so its rule must not run again.
 RELEASE_SIGNOFF_fast = fast-signoff FAST_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" -o eco-layout
 RELEASE_SIGNOFF_spare = spare-signoff SPARE_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" -o eco-layout
-RELEASE_SIGNOFF_metal = metal-signoff METAL_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
 RELEASE_SIGNOFF_lite = lite-signoff LITE_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
 RELEASE_SIGNOFF_ecc = ecc-signoff ECC_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
 
-# flow steps of releases 1.3 to 1.5, which CI leaves out since their sources
-# are unchanged since their release; they place again only where the layout
-# is out of date
+# flow steps of the release 1.7 configurations, which CI leaves out for its
+# time; they place again only where the layout is out of date
 RELEASED_FLOW_CHECKS_fast = fast-place fast-equivalence fast-early fast-floorplan-check fast-scan-check-placed
 RELEASED_FLOW_CHECKS_spare = spare-place spare-equivalence spare-early spare-floorplan-check spare-scan-check-placed \
   spare-census-placed spare-census-test-placed
-RELEASED_FLOW_CHECKS_metal = metal-census-placed-test
 RELEASED_FLOW_CHECKS_lite = lite-place lite-equivalence lite-early lite-floorplan-check lite-scan-check-placed \
   lite-census-placed
 
-# design, bench and fault steps of releases 1.2 to 1.5, left out of CI for
-# the same reason, with the one fault of vta-metal and of vta-lite that CI ran
+# design, bench and fault steps of release 1.2, whose sources are unchanged
+# since its release, and the faults of the 800 MHz grade's saturating
+# counters and of vta-lite that CI leaves out for its time
 RELEASED_CI_CHECKS_eco = eco-function eco-bench
-RELEASED_CI_CHECKS_fast = fast-function fast-bench
-RELEASED_CI_CHECKS_spare = spare-function spare-bench spare-window-fault
-RELEASED_CI_CHECKS_metal = METAL_FAULTS=metal_fault_still_wraps metal-function metal-bench metal-fault-bench
-RELEASED_CI_CHECKS_lite = LITE_FAULTS=lite_fault_full_late lite-function lite-bench lite-fop-check-test lite-fault-bench
+RELEASED_CI_CHECKS_spare = spare-window-fault METAL_FAULTS=metal_fault_still_wraps metal-fault-bench
+RELEASED_CI_CHECKS_lite = LITE_FAULTS=lite_fault_full_late lite-fop-check-test lite-fault-bench
 
 # view comparisons, which read the part's hand-off and sign-off run
 RELEASE_COMPARE_eco = eco-handoff-compare
-RELEASE_COMPARE_fast = fast-handoff-compare
-RELEASE_COMPARE_spare = spare-handoff-compare
-RELEASE_COMPARE_metal = metal-handoff-compare
-RELEASE_COMPARE_lite = lite-handoff-compare lite-pin-order lite-pin-order-test
+RELEASE_COMPARE_fast = fast-handoff-check fast-lef-check
+RELEASE_COMPARE_spare = spare-handoff-check spare-lef-check
+RELEASE_COMPARE_lite = lite-handoff-check lite-pin-order lite-pin-order-test
 RELEASE_COMPARE_ecc = ecc-handoff-check ecc-lef-check ecc-pin-order ecc-pin-order-test
-RELEASE_COMPARE_ecc16 = ecc-release-compare
 
 # Folders cleaned after each part. The base's layout and synthesis are read
 # by release 1.2's part, and release 1.2's final DEF by the sign-off runs of
-# releases 1.3 and 1.4, so they go once every part has passed. Release 1.4's
-# whole flow is read by release 1.4.1's rules and checks, which run after it.
-# The pin order checks of releases 1.5 and 1.6.1 read release 1.4's pin table.
+# the 937.5 and 800 MHz grades, so they go once every part has passed. The
+# pin order checks of vta-lite and vta-ecc read release 1.4's pin table.
 RELEASE_CLEAN_vta = $(BUILD)/signoff/vta $(OWN_DIR) $(BENCH_DIR)/obj
 RELEASE_CLEAN_eco = \
   $(BUILD)/signoff/vta-eco $(BUILD)/signoff/eco_function
 RELEASE_CLEAN_fast = $(FAST_DIR) $(BUILD)/signoff/vta-fast $(BUILD)/signoff/fast_early $(BUILD)/signoff/fast_function
-RELEASE_CLEAN_spare = $(BUILD)/signoff/vta-spare $(BUILD)/signoff/spare_early $(BUILD)/signoff/spare_function
-RELEASE_CLEAN_metal = $(SPARE_DIR) $(METAL_DIR) $(BUILD)/signoff/vta-metal $(BUILD)/signoff/metal_function
+RELEASE_CLEAN_spare = $(SPARE_DIR) $(METAL_DIR) $(BUILD)/signoff/vta-spare $(BUILD)/signoff/spare_early \
+  $(BUILD)/signoff/spare_function
 RELEASE_CLEAN_lite = $(LITE_DIR) $(BUILD)/signoff/vta-lite $(BUILD)/signoff/lite_early $(BUILD)/signoff/lite_function
 RELEASE_CLEAN_ecc = $(ECC_DIR) $(BUILD)/signoff/vta-ecc
-RELEASE_CLEAN_ecc16 = $(ECC_RELEASE_DIR)
 RELEASE_CLEAN_shared = $(FLOW_DIR) $(BUILD)/synth $(BUILD)/eq $(ECO_DIR)
 # The reset checks of releases 1.2 to 1.5 read the base's bench models, so
 # they are made before the parts and never removed: made or removed while the
@@ -261,7 +251,7 @@ signoff-disk-check-test: scripts/disk_peaks.py $(DISK_NEED) tests/cases/disk_nee
 	sed -f tests/cases/disk_need_fault.sed $(DISK_NEED) > $(DISK_CASE_DIR)/damaged.txt
 	! cmp -s $(DISK_NEED) $(DISK_CASE_DIR)/damaged.txt
 	! $(call disk_case,DISK_FREE_KIB=10000000000 DISK_NEED=$(DISK_CASE_DIR)/damaged.txt,,damaged)
-	! $(call disk_case,DISK_FREE_KIB=10000000000,SIGNOFF_PARTS="$(filter-out ecc16,$(SIGNOFF_PARTS))",sequence)
+	! $(call disk_case,DISK_FREE_KIB=10000000000,SIGNOFF_PARTS="$(filter-out ecc,$(SIGNOFF_PARTS))",sequence)
 	grep -h -E '^(disk|FAIL)' $(addprefix $(DISK_CASE_DIR)/,room.log short.log damaged.log sequence.log)
 	$(call own_expect,tests/cases/disk_need_fault.expected,$(DISK_CASE_DIR)/*.log)
 	@echo "signoff-disk-check-test: the short space, the damaged row and the other sequence are caught"

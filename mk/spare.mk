@@ -46,6 +46,12 @@ spare-bench-fast: spare-sources
 	  $(SPARE_DIR)/bench_fast/fakeram7_256x256.v $(addprefix $(SPARE_DIR)/src/,$(filter tb/%,$(BENCH_MODELS)))" \
 	  BENCH_RUNS="$(METAL_BENCH_RUNS_FAST)" BENCH_PERIOD_NS=$(FAST_PERIOD_NS)
 
+# the saturation trials alone, which the faults of the saturating counters fail
+.PHONY: spare-bench-saturate
+spare-bench-saturate: spare-sources
+	$(MAKE) --no-print-directory bench-run BENCH_DIR=$(SPARE_DIR)/bench BENCH_RTL="$(SPARE_RTL)" \
+	  BENCH_SOURCES="$(SPARE_BENCH_SOURCES)" BENCH_MODELS="$(SPARE_BENCH_MODELS)" BENCH_RUNS="$(METAL_SATURATE_RUNS)"
+
 # the refusal window cut to one cycle must fail the bench at both periods
 SPARE_WINDOW_FAULT := tests/cases/fast_fault_short_refuse.patch
 .PHONY: spare-window-fault

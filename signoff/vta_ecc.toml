@@ -2,8 +2,9 @@ include = ["signoff/vta_ecc.limits.toml", "signoff/vta_ecc_design.toml"]
 name = "vta-ecc"
 design = "build/ecc/design.json"
 
-# release 1.6.1: release 1.4.1's function with a single-error-correcting code
-# on the key banks, laid out as a new base in release 1.6's outline; make ecc-sources
+# release 1.7 of vta-ecc: release 1.4.1's function with a single-error-correcting
+# code on the key banks and the table's new hash and probes without a window,
+# laid out as a new base in release 1.6's outline; make ecc-sources
 # writes the patched copies and their design file, which names the 256x34 key
 # banks. The design file here is signoff/vta_design.toml with the key banks'
 # macro fakeram7_256x34 and the derivative's grade in each mode (make

@@ -2,8 +2,10 @@ include = ["signoff/vta_fast.limits.toml", "signoff/vta_design.toml"]
 name = "vta-fast"
 design = "build/fast/design.json"
 
-# release 1.3: release 1.2's function and sources with clk_core at 937.5 MHz
-# in func; make fast-sources writes the patched copies and their design file
+# release 1.7 of the 937.5 MHz grade: release 1.3's function (release 1.2's
+# with the refusal window after a core reset) with the table's new hash and
+# probes without a window, clk_core at 937.5 MHz in func; make fast-sources
+# writes the patched copies and their design file
 [vars]
 core_period = "1066"
 # the layout judged; -D layout=build/eco/flow times release 1.2's against the grade

@@ -2,9 +2,10 @@ include = ["signoff/vta_lite.limits.toml", "signoff/vta_design.toml"]
 name = "vta-lite"
 design = "build/lite/design.json"
 
-# release 1.5: release 1.4.1's function with a four-entry in-flight buffer,
-# laid out as a new base in its own outline; make lite-sources writes the
-# patched copies and their design file
+# release 1.7 of vta-lite: release 1.4.1's function with a four-entry
+# in-flight buffer and the table's new hash and probes without a window,
+# laid out as a new base in release 1.5's outline; make lite-sources writes
+# the patched copies and their design file
 # clk_core at 800 MHz in func
 [vars]
 core_period = "1250"

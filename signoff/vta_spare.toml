@@ -2,9 +2,11 @@ include = ["signoff/vta.limits.toml", "signoff/vta_design.toml"]
 name = "vta-spare"
 design = "build/spare/design.json"
 
-# release 1.4: release 1.2's function with release 1.3's refusal window after
-# a core reset, laid out again with spare cells; make spare-sources writes the
-# patched copies and their design file
+# release 1.7 of the 800 MHz grade: release 1.4.1's function (release 1.2's
+# with release 1.3's refusal window after a core reset and saturating error
+# counters) with the table's new hash and probes without a window, laid out as
+# a new base with spare cells; make spare-sources writes the patched copies
+# and their design file
 # clk_core at 800 MHz in func
 [vars]
 core_period = "1250"
@@ -60,3 +62,29 @@ fails = "bench"
 patch = "tests/cases/fast_fault_short_refuse.patch"
 build = "make spare-sources"
 fails = "bench"
+
+# release 1.4.1's faults of the saturating counters, each caught by the
+# saturation trials of the own bench, which alone can preload a counter
+[[fault]]
+patch = "tests/cases/metal_fault_still_wraps.patch"
+build = "make spare-sources"
+command = "make spare-bench-saturate"
+says = "0 passed, 1 failed"
+
+[[fault]]
+patch = "tests/cases/metal_fault_tiles_saturate.patch"
+build = "make spare-sources"
+command = "make spare-bench-saturate"
+says = "0 passed, 1 failed"
+
+[[fault]]
+patch = "tests/cases/metal_fault_one_short.patch"
+build = "make spare-sources"
+command = "make spare-bench-saturate"
+says = "0 passed, 1 failed"
+
+[[fault]]
+patch = "tests/cases/metal_fault_no_clear.patch"
+build = "make spare-sources"
+command = "make spare-bench-saturate"
+says = "0 passed, 1 failed"
