@@ -27,8 +27,8 @@ lite-bench: lite-sources
 
 # the outline of the derivative, sized from its own netlist (the plan's
 # section on release 1.5): 7.5 n + 20 sites by an even n rows is exactly 3:2
-LITE_CORE_ROWS := 552
-LITE_CORE_SITES := 4160
+LITE_CORE_ROWS := 556
+LITE_CORE_SITES := 4190
 LITE_PIN_TABLE := lite/pins.txt
 # release 1.4's spare plan: the same 88 groups cover the control registers
 LITE_SPARE_PLAN = $(SPARE_PLAN_FILE)

@@ -1,10 +1,9 @@
 # Release 1.7 of every delivered configuration: a slot hash that spreads
 # compact tiles, and probes whose first slot is empty issued without a
-# window, so that their cycle writes the key banks. vta-ecc takes the hash
-# alone, since its probes read every word of their window to count its
-# errors (the plan's section Release 1.7). The bench patches add the
-# compact tiles and the one-bank standard tiles, and the new hash to the
-# reference model.
+# window, so that their cycle writes the key banks (the plan's section
+# Release 1.7 table changes). vta-ecc takes the same change on its key word.
+# The bench patches add the compact tiles and the one-bank standard tiles,
+# and the new hash to the reference model.
 TABLE_RTL_PATCHES := table/hash_rtl.patch table/occupancy_rtl.patch
 TABLE_ECC_RTL_PATCHES := table/hash_rtl.patch table/ecc_occupancy_rtl.patch
 TABLE_TB_PATCHES := table/tiles_tb.patch table/hash_tb.patch
