@@ -13,7 +13,7 @@ ECC_KEY_MACRO := fakeram7_256x34
 ECC_MACROS := $(ECC_KEY_MACRO) fakeram7_256x256
 ECC_RTL_PATCHES := ecc/key_code_rtl.patch $(if $(filter 1.6,$(ECC_RELEASE)),,ecc/claim_check_rtl.patch)
 ECC_TB_PATCHES := ecc/bench_tb.patch
-ECC_TABLE_PATCHES = $(if $(filter 1.6 1.6.1,$(ECC_RELEASE)),,$(TABLE_ECC_RTL_PATCHES) $(TABLE_TB_PATCHES))
+ECC_TABLE_PATCHES = $(if $(filter 1.6 1.6.1,$(ECC_RELEASE)),,$(TABLE_ECC_RTL_PATCHES) $(TABLE_TB_PATCHES) $(TABLE_ECC_TB_PATCHES))
 ECC_PATCHES = $(METAL_PATCHES) $(ECC_RTL_PATCHES) $(wildcard $(ECC_TB_PATCHES)) $(ECC_TABLE_PATCHES)
 # the code's own files, which the RTL patch adds, stand before the key wrapper
 ECC_NEW_RTL := rtl/vta_key_encode.sv rtl/vta_key_decode.sv rtl/vta_error_counter.sv
@@ -29,7 +29,8 @@ ECC_BENCH_SOURCES = $(addprefix $(ECC_DIR)/src/,$(BENCH_SOURCES) $(ECC_BENCH_EXT
 ECC_SIGNOFF_RUNS := test=ecc_field
 ECC_SIGNOFF_LEFT_OUT := test=random,seed=2
 ECC_FIELD_RUNS := test=ecc_inject test=ecc_inject_meet test=ecc_inject_reset test=ecc_ages test=ecc_meets
-ECC_CHECKS_RUNS := test=ecc_workload test=ecc_probe test=ecc_uncorrectable test=ecc_drain test=ecc_saturate test=ecc_model_cases
+ECC_CHECKS_RUNS = test=ecc_workload test=ecc_probe test=ecc_uncorrectable test=ecc_drain test=ecc_saturate test=ecc_model_cases \
+  $(if $(filter 1.6 1.6.1,$(ECC_RELEASE)),,test=ecc_map_rows)
 ECC_BENCH_TB_MODELS = $(addprefix $(ECC_DIR)/src/,$(filter tb/%,$(BENCH_MODELS)))
 ECC_BENCH_DIR := $(ECC_DIR)/bench
 ECC_BENCH_MODELS = $(addprefix $(ECC_BENCH_DIR)/,$(addsuffix .v,$(ECC_MACROS))) $(ECC_BENCH_TB_MODELS)
