@@ -1407,3 +1407,110 @@ rows by 4,250 sites and its die area, the key block and west column widths,
 the region's box against the script's log, the 133 members, release 1.6's
 worst path and the figures of the other suspects, the repair trial's
 figures, and the goal of 47,144 placed cells.
+
+Release 1.7 table changes
+-------------------------
+
+The plan's section *Release 1.7 table changes* was reviewed against the
+requirements, the block's plan and interface, and the RTL patches by one
+reviewer who had no part in it, before the release layouts. The reviewer
+worked ordering, queue and error cases through the change on copies of the
+bench, recomputed the throughput and size figures, and read the development
+layouts' floorplan and timing logs. Eight faults were found (T1 to T8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - T1
+     - vta-ecc: one window reads a corrected word in bank 3, row 31, and an
+       uncorrectable word in bank 0, row 32. Both go back to their queues,
+       but the map decoded one claim row for all banks and marked bank 0's
+       rows 30 and 31, so a later voxel on hash 128 took the lost word's
+       slot without a window, and the tile sent 11 beats for 10.
+     - serious
+     - vta-ecc's map decodes each bank's own claim row, since write-backs
+       and lost words are claims too. The plan says so.
+     - run ``ecc_map_rows`` of ``make ecc-bench`` (fails on 8b54f8f)
+     - pass
+   * - T2
+     - A standard tile whose current part puts four keys behind four others
+       on each of 48 groups of hashes, and whose prior part matches the
+       second four and inserts 192 keys that need their second windows,
+       takes 2,507 cycles at depth 7 (2,554 without the map) and 2,555 in
+       vta-lite, because every second window costs two issue cycles.
+     - serious
+     - Not mended, and older than release 1.7. The interface's section
+       *Throughput* states that the limits hold for tiles whose voxels
+       seldom need their second window, and gives this tile's cost.
+     - the reviewer's copy of the bench; not a run of the project's bench
+     - stated
+   * - T3
+     - vta-lite's floorplan stops at 53.0% in release 1.5's outline.
+     - serious
+     - The outline is 556 rows (34,784 um2, 52.2%), inside the band.
+       vta-ecc's start of 53.1% in release 1.6's outline gives 568 rows,
+       the largest even count in its band, at 52.4%.
+     - the floorplan step and ``make lite-floorplan-check``
+     - pass
+   * - T4
+     - vta-ecc's development layout had 52,176 placed cells against the goal
+       of 47,144, and 3,129 failing ends at the placement start, because the
+       compare's claim drove the 512 map registers. The plan gave no budget
+       of cells, power or scan for the layouts, and the map has no clock
+       gate.
+     - serious
+     - Claims reach the map a cycle late from registers of bank issue, each
+       bank's map has a clock gate, and setup repair after the tree is held
+       to failing paths in every configuration. The plan gives each
+       layout's figures.
+     - the release 1.7 layouts and their sign-off runs
+     - open
+   * - T5
+     - The interface said that an error in an empty first slot is never
+       counted, but a probe still reads its window when the other slot of
+       the pair is taken or the slot lies in the window of the probe in the
+       compare, and then counts it.
+     - minor
+     - The interface says that whether such an error is counted is free.
+     - the reviewer's run of both cases
+     - pass
+   * - T6
+     - The map's lookup is the worst path to the key banks' clock gate
+       enables, about 30 cells and +84.8 ps at 1,140 ps in the 800 MHz
+       development layout, which leaves about 11 to 26 ps at 1,066 ps.
+     - minor
+     - The 937.5 MHz grade's layout times it. The plan gives the figure.
+     - the 937.5 MHz grade's sign-off run
+     - open
+   * - T7
+     - The plan said that a bit for two rows keeps input B's throughput,
+       but tiles that insert on the second row of taken pairs cost more:
+       1,733 against 1,573 cycles when the inserts come first.
+     - minor
+     - The plan quotes the worst measured figure.
+     - the reviewer's tiles
+     - pass
+   * - T8
+     - The interface's throughput table and the make include's comment
+       were stale, and the plan's ordering rules and models did not name
+       the map.
+     - minor
+     - Corrected.
+     - reading
+     - pass
+
+The other parts were worked through and found sound: the hash's masks,
+example and spread (patterns with strides of 2 to 16, tilted planes and
+boxes), the throughput figures of random and one-bank tiles, ordering with
+second windows, replays, back-to-back probes of one key, an update in the
+write cycle of its word and queue room, the map's clear at the drain, the
+init sweep and a core reset, range drops, overflows and expired inserts, the
+feature operation of an insert without a window, vta-ecc's repeated windows,
+and the latencies of 8, 3 and one cycle.

@@ -812,6 +812,13 @@ cell and 192 on distinct other cells. Both sources offer a beat every cycle
 and m_out_tready is held at 1. The tile time runs from the acceptance of the
 first s_cur beat to the acceptance of the m_out beat with tlast.
 
+The limits hold for standard tiles whose voxels seldom need their second
+window, as with cells drawn at random, compact tiles and tiles whose cells
+fall in one bank after another. Each voxel that needs its second window
+adds two issue cycles, so a standard tile built for second windows can take
+longer (about 2,500 cycles at depth 7 when every voxel of the prior part
+and half of the current part need one).
+
 .. list-table::
    :header-rows: 1
    :widths: 20 25 55
@@ -821,7 +828,7 @@ first s_cur beat to the acceptance of the m_out beat with tlast.
      - Result
    * - 7 (default)
      - 2,000 cycles
-     - 1,634 cycles, workload run
+     - 1,823 cycles, workload run
    * - 6
      - 2,000 cycles
      - 1,788 cycles, cycle model
@@ -830,11 +837,13 @@ first s_cur beat to the acceptance of the m_out beat with tlast.
      - 1,895 cycles, cycle model
    * - 4 (vta-lite)
      - 2,400 cycles
-     - 1,928 cycles, workload run (2,103 cycles, cycle model)
+     - 1,931 cycles, workload run
 
 The workload run of the testbench prints ``FIGURE tile_cycles N`` for the
-largest tile time of the run. Depths 5 and 6 are not run. Their figures
-come from the cycle model (*VTA specification*, section *Throughput*), which
+largest tile time over four tiles of cells drawn at random and two tiles
+whose cells fall in one bank after another (three lines along y at one x,
+and cells on hash base + 4 (i mod 256) + (i div 256)). Depths 5 and 6 are
+not run. Their figures come from the cycle model (*VTA specification*, section *Throughput*), which
 counts 1,731 cycles at depth 7.
 
 
@@ -1024,9 +1033,10 @@ slot, as in release 1.4.1. The syndrome of each word read from a bank is
 checked in the same cycle. A word that a queued word replaces is not checked,
 because the queued word will overwrite it. A window that bank issue cancels
 (behind a second window or a replay) is not checked. A probe whose first
-slot is empty in the tile takes it as an insert without reading the key
-banks (release 1.7), so an error in that empty word is overwritten by the
-insert and is neither corrected nor counted.
+slot is empty can take it as an insert without reading the key banks
+(release 1.7). An error in that empty word is then overwritten by the
+insert and is neither corrected nor counted, so whether an error in an
+empty first slot is counted before the insert is free.
 
 .. list-table::
    :header-rows: 1
@@ -1110,8 +1120,8 @@ corrected word in the window that queues its write-back, an uncorrectable
 word in the window that queues its lost word, and either kind in the drain
 when its row is decided. Because the fixed word is queued at once and the
 drain clears every faulty word, each error is counted at most once, unless
-the same word is hit again. It is not counted when a probe takes its empty
-word as an insert before a window or the drain reads it.
+the same word is hit again. It may go uncounted when a probe takes its
+empty word as an insert before a window or the drain reads it.
 
 Error injection
 ---------------
@@ -1171,7 +1181,7 @@ Requests that meet in vta-ecc
      - The sweep's next write to that bank is flipped, which leaves an error
        in an empty word. The first probe window or drain that reads it
        corrects or counts it. A probe that takes the slot as an insert
-       first overwrites it uncounted.
+       without a window first overwrites it uncounted.
    * - A corrected and an uncorrectable word in one window
      - Both are counted and queued, and the window is repeated once.
    * - ECC_INJECT with EN_A and EN_B set and POS_A = POS_B

@@ -3476,24 +3476,37 @@ A single-port key bank takes one read or one write per cycle, and every
 window reads all four banks. A tile whose inserts fall in one bank therefore
 needs a cycle without a window for each insert, and the current phase of
 input B below took two cycles a voxel. Bank issue now keeps a map of the
-taken slots of the tile, one bit for two rows of a bank (512 bits). A claim
+taken slots of the tile, one bit for four rows of a bank (256 bits). A claim
 sets the bit of its slot, and the map is cleared while the init sweep or the
 drain runs. Because no slot is freed during a tile, a key sits at or after
 its first slot, so a probe whose first slot is empty can only insert there.
 A first window whose bit is clear therefore issues without reading the key
 banks. The compare sees every slot of such a window as empty and claims the
 first slot, and bank issue makes a key write cycle in the same cycle, so the
-banks' write and the probe share the cycle. The claim of the probe in the
-compare stage is in the map only from the next cycle, so a probe whose first
-slot lies in that window reads its window. A second window and a repeated
+banks' write and the probe share the cycle. A second window and a repeated
 window always read.
 
-A bit for two rows keeps the map at half the size of one for each slot at
-the same throughput (input B 1,573 cycles either way at depth 7), while a bit
-for four rows gave 1,823 cycles and one for eight rows 1,965. The map and its
-decoder add about 2,100 cells at synthesis. The map's lookup runs from the
-probe queue's head through the hash code select to the key banks' selects,
-beside the row adder that already drives their addresses.
+The compare's claim is registered in bank issue and reaches the map in the
+cycle after, so that the compare does not drive the map's registers (with
+the claim written straight into the map, vta-ecc's placement started with
+1,107 failing ends from the compare to bank issue). A probe therefore reads
+its window when its first slot lies in the window of the probe in the
+compare or in the rows of the registered claim. Each bank's part of the map
+has a clock gate that its claims and the clear open. In vta-ecc, write-backs
+and lost words are claims too, and one window can queue them in several
+banks at two rows, so each bank decodes its own claim row there.
+
+The map's size was chosen by the tiles below and by the floorplan. A bit for
+each slot or for two rows gave input B 1,573 cycles at depth 7, a bit for
+four rows 1,823 and one for eight rows 1,965, against 2,103 without the map.
+With a bit for two rows the 937.5 MHz grade's netlist started at 53.01% in
+release 1.2's frozen footprint, above the point allowed around 52%, and
+vta-lite and vta-ecc needed larger outlines, while a bit for four rows keeps
+every configuration in its own outline. Tiles made against the map's rows
+cost more than input B: the worst of the review's, 192 prior merges in one
+feature bank ahead of the inserts, took 1,840 cycles. The map's lookup runs
+from the probe queue's head through the hash code select to the key banks'
+selects, beside the row adder that already drives their addresses.
 
 In vta-ecc a probe without a window reads no word, so an error in the empty
 slot that it claims is overwritten by its insert without being checked or
@@ -3527,17 +3540,17 @@ next and 64 in the third). The figures are the bench's, in cycles.
      - 2,103
      - 2,000
    * - Release 1.7, 800 MHz and 937.5 MHz
-     - 1,488
-     - 1,545
-     - 1,573
+     - 1,513
+     - 1,628
+     - 1,823
      - 2,000
    * - Release 1.7, vta-ecc
-     - 1,503
-     - 1,546
-     - 1,574
+     - 1,528
+     - 1,629
+     - 1,824
      - 2,000
    * - Release 1.7, vta-lite (depth 4)
-     - 1,880
-     - 1,871
-     - 1,838
+     - 1,882
+     - 1,893
+     - 1,931
      - 2,400

@@ -27,12 +27,12 @@ lite-bench: lite-sources
 
 # the outline of the derivative, sized from its own netlist (the plan's
 # section on release 1.5): 7.5 n + 20 sites by an even n rows is exactly 3:2
-LITE_CORE_ROWS := 556
-LITE_CORE_SITES := 4190
+LITE_CORE_ROWS := 552
+LITE_CORE_SITES := 4160
 LITE_PIN_TABLE := lite/pins.txt
 # release 1.4's spare plan: the same 88 groups cover the control registers
 LITE_SPARE_PLAN = $(SPARE_PLAN_FILE)
-LITE_SETTINGS = VTA_CORE_PERIOD=$(LITE_LAYOUT_PERIOD_PS) CHECK_CELL_LIMIT=56000 CHECK_SPARE_PREFIX=spare_ \
+LITE_SETTINGS = VTA_CORE_PERIOD=$(LITE_LAYOUT_PERIOD_PS) CHECK_CELL_LIMIT=56000 CHECK_SPARE_PREFIX=spare_ $(TABLE_REPAIR_SETTINGS) \
   SCAN_SPARE_PREFIX=spare_ CORE_ROWS=$(LITE_CORE_ROWS) CORE_SITES=$(LITE_CORE_SITES) \
   $(if $(wildcard $(LITE_PIN_TABLE)),PIN_TABLE=$(abspath $(LITE_PIN_TABLE))) HOLD_ISOLATE_CELL=HB1xp67_ASAP7_75t_R \
   SPARE_PLAN=$(abspath $(LITE_SPARE_PLAN)) \

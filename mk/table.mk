@@ -9,3 +9,7 @@ TABLE_ECC_RTL_PATCHES := table/hash_rtl.patch table/ecc_occupancy_rtl.patch
 TABLE_TB_PATCHES := table/tiles_tb.patch table/hash_tb.patch
 # vta-ecc's own case of faulty words in two rows of one window
 TABLE_ECC_TB_PATCHES := table/ecc_tb.patch
+
+# setup repair after the clock tree changes only the cells of failing paths,
+# as vta-ecc's does since release 1.6
+TABLE_REPAIR_SETTINGS = HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS) $(REPAIR_FAILING_ONLY_ARGS)"
