@@ -831,10 +831,10 @@ and half of the current part need one).
      - 1,823 cycles, workload run
    * - 6
      - 2,000 cycles
-     - 1,788 cycles, cycle model
+     - 1,737 cycles, cycle model
    * - 5
      - 2,000 cycles
-     - 1,895 cycles, cycle model
+     - 1,823 cycles, cycle model
    * - 4 (vta-lite)
      - 2,400 cycles
      - 1,931 cycles, workload run
@@ -844,7 +844,7 @@ largest tile time over four tiles of cells drawn at random and two tiles
 whose cells fall in one bank after another (three lines along y at one x,
 and cells on hash base + 4 (i mod 256) + (i div 256)). Depths 5 and 6 are
 not run. Their figures come from the cycle model (*VTA specification*, section *Throughput*), which
-counts 1,731 cycles at depth 7.
+counts 1,698 cycles at depth 7 over the same three kinds of tile.
 
 
 Requests that meet

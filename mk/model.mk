@@ -7,7 +7,7 @@ MODEL_PYTHON ?= python3
 # each design rule that a copy of a model turns off, to show its counterexample
 MODEL_RULES_table_protocol := UPDATE_IN_PLACE REWRITE_UPDATED_WORD COMPARE_WHOLE_QUEUE WRITE_WITHOUT_OPEN_READ
 MODEL_RULES_table_pipeline := UPDATE_IN_PLACE CANCEL_YOUNGER REWRITE_UPDATED_WORD COMPARE_WHOLE_QUEUE HOLD_KEY_WORDS \
-  HOLD_TAKES_KEY_WRITES FORWARD_WRITTEN_WORD
+  HOLD_TAKES_KEY_WRITES FORWARD_WRITTEN_WORD SKIP_CHECKS_COMPARE
 
 # the hold hazard needs a fourth voxel behind a stalled claim
 MODEL_EDITS_table_pipeline-HOLD_KEY_WORDS := -e 's/^  VOXELS: 3;/  VOXELS: 4;/' -e 's/^  IFB_DEPTH: 3;/  IFB_DEPTH: 4;/'
@@ -22,7 +22,7 @@ MODEL_ECC_EDITS := -e 's/^  ERRORS: 0;/  ERRORS: 1;/' -e 's/^  feature_t: 0..1;/
 MODEL_ECC_TWO_EDITS := $(MODEL_ECC_EDITS) -e 's/^  ERRORS: 1;/  ERRORS: 2;/' -e '/^liveness/,+1d'
 MODEL_ECC_RULES_table_protocol := WRITE_BACK_BEFORE_REPEAT IGNORE_QUEUED_SYNDROME CLEAR_EVERY_WORD
 MODEL_ECC_RULES_table_pipeline := WRITE_BACK_BEFORE_REPEAT IGNORE_QUEUED_SYNDROME REPEAT_IN_SECOND_WINDOW \
-  REPEAT_KEEPS_WINDOW
+  REPEAT_KEEPS_WINDOW MAP_TAKES_WRITE_BACKS
 MODEL_ECC_COPIES := $(foreach m,table_protocol table_pipeline,$(addprefix $(m)-,$(MODEL_ECC_RULES_$(m))))
 
 .PHONY: model model-protocol model-pipeline model-rules model-ecc model-ecc-protocol model-ecc-pipeline \

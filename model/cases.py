@@ -14,16 +14,16 @@ TIMING_SWEEP = ("Run the case once back to back and once with 1, 2, 3 and 4 idle
                 "voxel after the first, so that a key write cycle falls in the compare cycle of a later voxel.")
 
 
+KEYS_ON_HASH = {}
+
+
 def key_for(slot_hash, index):
-    """The index-th coordinate with this hash (x and y vary, z is 0)."""
-    found = []
-    for y in range(256):
-        x = slot_hash ^ (y << 2)
-        if 0 <= x <= 255:
-            found.append((x, y, 0))
-        if len(found) > index:
-            return found[index]
-    raise ValueError(slot_hash)
+    """The index-th coordinate with this hash, by y and then x, with z = 0."""
+    if not KEYS_ON_HASH:
+        for y in range(256):
+            for x in range(256):
+                KEYS_ON_HASH.setdefault(ref.slot_hash(x, y, 0), []).append((x, y, 0))
+    return KEYS_ON_HASH[slot_hash % ref.SLOTS][index]
 
 
 def features(seed):
@@ -122,6 +122,17 @@ def merge_behind_merge():
             [tile(current, prior)])
 
 
+def probe_behind_claim():
+    first = key_for(HOME, 0)
+    second = key_for(HOME, 1)
+    return ("Two voxels on one hash reach an empty table back to back. The first takes slot %d without reading "
+            "its window, and the second issues while the first is in the compare stage, before its claim is in "
+            "the map of occupied slots. The second must read its window and take slot %d. In the second tile "
+            "both voxels are on one cell, and the second must merge into slot %d." % (HOME, HOME + 1, HOME),
+            TIMING_BACK_TO_BACK,
+            [tile([voxel(first, 100), voxel(second, 101)], []), tile([voxel(first, 102), voxel(first, 103)], [])])
+
+
 CASES = {
     "second_window_claim": second_window_claim,
     "second_window_replay": second_window_replay,
@@ -130,6 +141,7 @@ CASES = {
     "held_compare": held_compare,
     "hold_and_write": hold_and_write,
     "merge_behind_merge": merge_behind_merge,
+    "probe_behind_claim": probe_behind_claim,
 }
 
 

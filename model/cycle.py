@@ -27,8 +27,22 @@ DRAIN_QUEUE = 3 * BANKS
 DRAIN_LATENCY = 4
 
 
+# three lines along y at one x, whose z values put them in banks 0, 1 and 2
+# under the hash of release 1.6
+LINE_X = 64
+LINE_Z = (32, 40, 48)
+LINE_LENGTH = 192
+
+# rows of a bank that share a bit of the map of taken slots
+MAP_ROWS = 4
+
+# masks of hash bits 0 to 9 over {z, y, x}
+HASH_MASKS = (0x4DDB07, 0x5B0393, 0xCC0B57, 0x3D297A, 0xA8613F, 0x545437, 0x4351BE, 0xAC3760, 0x963EB2, 0x29BE19)
+
+
 def slot_hash(x, y, z):
-    return (x ^ (y << 2) ^ (((z & 0x1F) << 5) | (z >> 3))) & (SLOTS - 1)
+    key = (z << 16) | (y << 8) | x
+    return sum((bin(key & mask).count("1") & 1) << bit for bit, mask in enumerate(HASH_MASKS))
 
 
 def standard_tile(seed=SEED):
@@ -47,15 +61,51 @@ def standard_tile(seed=SEED):
     return [(c, None) for c in current], prior
 
 
+def line_tile(seed=SEED):
+    """The first two lines as current voxels by y, and as prior voxels the first half of each of them
+    and the whole third line, all in slot order."""
+    rng = random.Random(seed)
+    lines = [[(LINE_X, y, z) for y in range(LINE_LENGTH)] for z in LINE_Z]
+    current = lines[0] + lines[1]
+    half = LINE_LENGTH // 2
+    cells = sorted(lines[0][:half] + lines[1][:half] + lines[2], key=lambda c: slot_hash(*c))
+    prior = [(c, rng.randrange(3)) for c in cells]
+    return [(c, None) for c in current], prior
+
+
+def bank_tile(seed=SEED):
+    """Cell i on hash 4 (i mod 256) + i div 256, the first key of that hash with z = 0 by y and then x.
+    The current voxels are cells 0 to 383 and the prior voxels cells 192 to 575, in that order."""
+    rng = random.Random(seed)
+    first_key = {}
+    for y in range(256):
+        for x in range(256):
+            first_key.setdefault(slot_hash(x, y, 0), (x, y, 0))
+    cells = [first_key[(BANKS * (i % ROWS) + i // ROWS) % SLOTS]
+             for i in range(CURRENT_VOXELS + PRIOR_VOXELS - MATCHING)]
+    current = cells[:CURRENT_VOXELS]
+    prior = [(c, rng.randrange(3)) for c in cells[CURRENT_VOXELS - MATCHING:]]
+    return [(c, None) for c in current], prior
+
+
+TILES = (("Random tile", standard_tile), ("Line tile", line_tile), ("Bank tile", bank_tile))
+
+
+def map_bit(slot):
+    return slot % BANKS, slot // BANKS // MAP_ROWS
+
+
 class Voxel:
     def __init__(self, index, key, age, prior, accepted):
         self.index = index
         self.key = key
+        self.home = slot_hash(*key)
         self.prior = prior
         self.age = age
         self.accepted = accepted
         self.ready = accepted + (ISSUE_DELAY_PRIOR if prior else ISSUE_DELAY_CURRENT)
         self.window = 1
+        self.without_window = False
         self.written = None
 
 
@@ -64,6 +114,8 @@ class Pipeline:
         self.ifb_depth = ifb_depth
         self.key_queue_depth = key_queue_depth
         self.table = [None] * SLOTS
+        self.occupied = set()
+        self.claim = None
         self.key_queue = [[] for _ in range(BANKS)]
         self.feature_queue = [[] for _ in range(BANKS)]
         self.merging = [None] * BANKS
@@ -77,10 +129,15 @@ class Pipeline:
 
     # claim of one window, by the table as it stands (the compare sees it through the queues)
     def compare(self, voxel, cycle):
-        start = (slot_hash(*voxel.key) + WINDOW * (voxel.window - 1)) % SLOTS
+        start = (voxel.home + WINDOW * (voxel.window - 1)) % SLOTS
         slots = [(start + p) % SLOTS for p in range(WINDOW)]
         target = next((s for s in slots if self.table[s] is not None and self.table[s][0] == voxel.key), None)
         insert = False
+        if voxel.without_window:
+            # it takes its first slot as an insert, which the table must bear out
+            chain = [self.table[(start + p) % SLOTS] for p in range(2 * WINDOW)]
+            assert chain[0] is None and all(e is None or e[0] != voxel.key for e in chain), \
+                "probe without a window finds its slot taken"
         if target is None:
             target = next((s for s in slots if self.table[s] is None), None)
             insert = target is not None
@@ -100,6 +157,7 @@ class Pipeline:
             new = (key, min(age, incoming), old_expired and expired)
         changed = new != self.table[target]
         self.table[target] = new
+        self.claim = target
 
         bank, row = target % BANKS, target // BANKS
         if changed:
@@ -112,8 +170,21 @@ class Pipeline:
         self.feature_queue[bank].append((voxel, row, not insert, cycle + 1))
         return "claim"
 
+    # a first window whose first slot is empty in the map and in the windows of
+    # both probes ahead, whose claims are not yet in the map
+    def needs_no_window(self, voxel):
+        if voxel.window != 1 or map_bit(voxel.home) in self.occupied:
+            return False
+        for ahead in self.stages:
+            if ahead is not None:
+                start = (ahead.home + WINDOW * (ahead.window - 1)) % SLOTS
+                if (voxel.home - start) % SLOTS < WINDOW:
+                    return False
+        return True
+
     def step(self, cycle):
         self.updated = set()
+        self.claim = None
 
         # compare stage
         probe = self.stages[1]
@@ -146,14 +217,18 @@ class Pipeline:
             if candidate is not None and room:
                 issued = candidate
                 self.waiting.remove(candidate)
-        if issued is None:
+        if issued is not None:
+            issued.without_window = self.needs_no_window(issued)
+        if issued is None or issued.without_window:
             if any(self.key_queue):
                 self.pending_writes = [(b, q[0]) for b, q in enumerate(self.key_queue) if q]
                 self.counts["write"] += 1
-                if self.second is not None or candidate is not None:
+                if issued is None and (self.second is not None or candidate is not None):
                     self.counts["forced"] += 1
-            else:
+            elif issued is None:
                 self.counts["idle"] += 1
+        if self.claim is not None:
+            self.occupied.add(map_bit(self.claim))
 
         # a second window cancels the younger probes behind it
         next_stages = [issued, self.stages[0]]
@@ -180,7 +255,7 @@ class Pipeline:
             if queue:
                 voxel, row, merge, ready = queue[0]
                 if ready <= cycle:
-                    if writing is None or (merge and writing[1] == row):
+                    if writing is None or not merge or writing[1] == row:
                         self.merging[bank] = (voxel, row)
                         self.counts["conflict"] += cycle - ready
                         queue.pop(0)
@@ -191,8 +266,8 @@ class Pipeline:
                 and self.second is None and all(s is None for s in self.stages))
 
 
-def run(ifb_depth, key_queue_depth, seed=SEED):
-    current, prior = standard_tile(seed)
+def run(tile, ifb_depth, key_queue_depth):
+    current, prior = tile
     pipeline = Pipeline(ifb_depth, key_queue_depth)
     stream = current
     position = 0
@@ -287,24 +362,27 @@ def main():
     parser.add_argument("--seed", type=int, default=SEED)
     arguments = parser.parse_args()
 
-    print("Cycle model of the standard tile (384 current, 384 prior of which 192 match, identity pose, seed %d)."
-          % arguments.seed)
+    print("Cycle model of three tiles of 384 current and 384 prior voxels, of which 192 match, with identity pose "
+          "(seed %d)." % arguments.seed)
     print("It is a model of the pipeline rules, not a measurement of the RTL.")
-    print()
     header = ("depth", "queue", "tile", "current", "prior", "drain", "write", "forced", "second", "replay",
               "conflict", "residence", "limit")
-    print("%5s %5s %6s %7s %6s %6s %6s %6s %6s %6s %8s %9s %6s" % header)
     failures = []
-    for depth in (4, 5, 6, 7):
-        limit = 2400 if depth == 4 else 2000
-        for queue in (2, 3, 4, 6):
-            c = run(depth, queue, arguments.seed)
-            print("%5d %5d %6d %7d %6d %6d %6d %6d %6d %6d %8d %9.2f %6d" % (
-                depth, queue, c["tile"], c["current"], c["prior"], c["drain"], c["write"], c["forced"], c["second"],
-                c["replay"], c["conflict"], c["residence"], limit))
-            if queue == 4 and c["tile"] > limit:
-                failures.append("depth %d with queue depth 4: %d cycles over the limit of %d"
-                                % (depth, c["tile"], limit))
+    for name, build in TILES:
+        tile = build(arguments.seed)
+        print()
+        print(name)
+        print("%5s %5s %6s %7s %6s %6s %6s %6s %6s %6s %8s %9s %6s" % header)
+        for depth in (4, 5, 6, 7):
+            limit = 2400 if depth == 4 else 2000
+            for queue in (2, 3, 4, 6):
+                c = run(tile, depth, queue)
+                print("%5d %5d %6d %7d %6d %6d %6d %6d %6d %6d %8d %9.2f %6d" % (
+                    depth, queue, c["tile"], c["current"], c["prior"], c["drain"], c["write"], c["forced"],
+                    c["second"], c["replay"], c["conflict"], c["residence"], limit))
+                if queue == 4 and c["tile"] > limit:
+                    failures.append("%s, depth %d with queue depth 4: %d cycles over the limit of %d"
+                                    % (name.lower(), depth, c["tile"], limit))
     print()
     for line in failures:
         print(line)

@@ -37,8 +37,13 @@ class Slot:
         self.expired = expired
 
 
+# masks of hash bits 0 to 9 over {z, y, x}
+HASH_MASKS = (0x4DDB07, 0x5B0393, 0xCC0B57, 0x3D297A, 0xA8613F, 0x545437, 0x4351BE, 0xAC3760, 0x963EB2, 0x29BE19)
+
+
 def slot_hash(x, y, z):
-    return (x ^ (y << 2) ^ (((z & 0x1F) << 5) | (z >> 3))) & (SLOTS - 1)
+    key = (z << 16) | (y << 8) | x
+    return sum((bin(key & mask).count("1") & 1) << bit for bit, mask in enumerate(HASH_MASKS))
 
 
 def signed(value, bits):

@@ -28,6 +28,12 @@ const
   IGNORE_QUEUED_SYNDROME: true;
   REPEAT_IN_SECOND_WINDOW: true;
   REPEAT_KEEPS_WINDOW: true;
+  SKIP_CHECKS_COMPARE: true;
+  MAP_TAKES_WRITE_BACKS: true;
+
+  -- a first window whose first slot is free in the map may go unread, as
+  -- the RTL's coarser map and late claims skip only some of them
+  PROBE_WITHOUT_WINDOW: true;
 
   -- off in those copies, so that they fail on the table rather than the view
   CHECK_VIEW: true;
@@ -72,6 +78,7 @@ type
   probe_t: record
     sequence: sequence_t;
     window: window_t;
+    without_window: boolean;
     words: words_t;
   end;
 
@@ -99,6 +106,8 @@ var
   phase: phase_t;
   hash: array [live_t] of slot_t;
   key_bank: array [slot_t] of word_t;
+  -- slots claimed in the tile, kept by bank issue
+  occupied: array [slot_t] of boolean;
   feature_bank: array [slot_t] of feature_t;
 
   entries: array [0..IFB_DEPTH-1] of entry_t;
@@ -196,6 +205,15 @@ begin
   return w;
 end;
 
+function empty_word(): word_t;
+var w: word_t;
+begin
+  w.state := EMPTY;
+  undefine w.key;
+  w.fault := GOOD;
+  return w;
+end;
+
 function lost_word(): word_t;
 var w: word_t;
 begin
@@ -246,6 +264,7 @@ end;
 function compare_word(p: probe_t; s: slot_t): word_t;
 var b: bank_t; i: 0..KEY_QUEUE; w: word_t;
 begin
+  if p.without_window then return empty_word(); end;
   b := bank_of(s);
   w := p.words[b];
   if COMPARE_WHOLE_QUEUE then
@@ -459,11 +478,13 @@ begin
     if syndrome(p, s) = UNCORRECTABLE & WRITE_BACK_BEFORE_REPEAT then
       if queue_index(bank_of(s), row_of(s)) = KEY_QUEUE then reference_loss(s); end;
       queue_word(bank_of(s), row_of(s), lost_word());
+      if PROBE_WITHOUT_WINDOW & MAP_TAKES_WRITE_BACKS then occupied[s] := true; end;
     elsif syndrome(p, s) = CORRECTABLE & WRITE_BACK_BEFORE_REPEAT then
       w := p.words[bank_of(s)];
       w.fault := GOOD;
       assert !CHECK_VIEW | words_equal(w, current_word(s)) "write-back differs from the slot";
       queue_word(bank_of(s), row_of(s), w);
+      if PROBE_WITHOUT_WINDOW & MAP_TAKES_WRITE_BACKS then occupied[s] := true; end;
     end;
   end;
 end;
@@ -484,6 +505,7 @@ procedure clear_all();
 begin
   undefine hash;
   undefine key_bank;
+  undefine occupied;
   undefine feature_bank;
   undefine entries;
   entry_count := 0;
@@ -514,7 +536,7 @@ begin
 end;
 
 -- one clock cycle; every stage reads the registers as they stood at its start
-procedure clock(offer: boolean; k: live_t; f: feature_t; a: age_t; e: error_t);
+procedure clock(offer: boolean; k: live_t; f: feature_t; a: age_t; e: error_t; read_anyway: boolean);
 var
   probe: probe_t; active: boolean; from_read: boolean;
   k_probe: live_t; base: slot_t; s: slot_t; w: word_t; truth: word_t;
@@ -522,7 +544,8 @@ var
   old: word_t; new: word_t; stall: boolean; claim_bank: bank_t; claim_row: row_t; claim_made: boolean;
   want_second: boolean; second_of: sequence_t; requeue: boolean; planned: voxel_count_t;
   issue_probe: boolean; issue_second: boolean; issue_write: boolean; issue_sequence: sequence_t;
-  in_flight: 0..1; room: boolean;
+  in_flight: 0..1; room: boolean; without_window: boolean; home: slot_t; compare_base: slot_t;
+  start_occupied: array [slot_t] of boolean;
   next_read: probe_t; next_held: boolean; next_held_probe: probe_t;
   start_queue: array [bank_t] of array [0..KEY_QUEUE-1] of key_entry_t;
   start_count: array [bank_t] of 0..KEY_QUEUE;
@@ -533,6 +556,7 @@ var
 begin
   start_queue := key_queue;
   start_count := key_queue_count;
+  start_occupied := occupied;
   start_feature_count := feature_queue_count;
   free_entries := IFB_DEPTH - entry_count;
   planned := issued_sequence();
@@ -608,13 +632,17 @@ begin
     i := entry_index(probe.sequence);
     k_probe := entries[i].key;
     base := window_base(k_probe, probe.window);
+    compare_base := base;
     found := false;
     insert := false;
     faulty := false;
     for p := 0 to BANKS - 1 do
       s := (base + p) % SLOTS;
       w := compare_word(probe, s);
-      assert !CHECK_VIEW | words_equal(w, current_word(s)) "compare sees a stale key word";
+      -- a probe without a window decides on its first slot alone
+      if !probe.without_window | p = 0 then
+        assert !CHECK_VIEW | words_equal(w, current_word(s)) "compare sees a stale key word";
+      end;
       if syndrome(probe, s) != GOOD then faulty := true; end;
       if !found & holds_voxel(w) then
         if w.key = k_probe then found := true; target := s; end;
@@ -655,6 +683,7 @@ begin
       old := compare_word(probe, target);
       truth := current_word(target);
       settle(probe.sequence);
+      if PROBE_WITHOUT_WINDOW then occupied[target] := true; end;
       if insert then
         assert truth.state = EMPTY "slot holds two keys";
         new := voxel_word(k_probe, entries[i].age);
@@ -716,7 +745,25 @@ begin
       issue_sequence := entries[i].sequence;
     end;
   end;
-  if !issue_second & !issue_probe then
+
+  -- probe without a window, beside a key write cycle
+  without_window := false;
+  if issue_probe & PROBE_WITHOUT_WINDOW then
+    i := entry_index(issue_sequence);
+    home := hash[entries[i].key];
+    if entries[i].window = 1 & !start_occupied[home] then
+      without_window := true;
+      -- the claim in compare is not yet in the map
+      if SKIP_CHECKS_COMPARE & active then
+        for p := 0 to BANKS - 1 do
+          if (compare_base + p) % SLOTS = home then without_window := false; end;
+        end;
+      end;
+    end;
+  end;
+
+  if read_anyway then without_window := false; end;
+  if (!issue_second & !issue_probe) | without_window then
     if exists c: bank_t do start_count[c] > 0 end then issue_write := true; end;
   end;
 
@@ -730,13 +777,16 @@ begin
     entries[i].state := PROBING;
     next_read.sequence := issue_sequence;
     next_read.window := entries[i].window;
-    base := window_base(entries[i].key, entries[i].window);
-    if e > 0 then
-      key_bank[bank_slot(base, error_bank(e))].fault := error_kind(e);
-    end;
-    for p := 0 to BANKS - 1 do
-      s := (base + p) % SLOTS;
-      next_read.words[bank_of(s)] := key_bank[s];
+    next_read.without_window := without_window;
+    if !without_window then
+      base := window_base(entries[i].key, entries[i].window);
+      if e > 0 then
+        key_bank[bank_slot(base, error_bank(e))].fault := error_kind(e);
+      end;
+      for p := 0 to BANKS - 1 do
+        s := (base + p) % SLOTS;
+        next_read.words[bank_of(s)] := key_bank[s];
+      end;
     end;
   end;
 
@@ -747,7 +797,7 @@ begin
       if start_count[c] > 0 then
         s := start_queue[c][0].row * BANKS + c;
         key_bank[s] := start_queue[c][0].word;
-        if next_held & HOLD_TAKES_KEY_WRITES then
+        if next_held & HOLD_TAKES_KEY_WRITES & !next_held_probe.without_window then
           base := window_base(entries[entry_index(next_held_probe.sequence)].key, next_held_probe.window);
           for p := 0 to BANKS - 1 do
             if (base + p) % SLOTS = s then next_held_probe.words[c] := start_queue[c][0].word; end;
@@ -849,6 +899,7 @@ ruleset pattern: 0..FILLER_PATTERNS-1; second_hash: slot_t do
       else
         key_bank[s].state := EMPTY;
       end;
+      if PROBE_WITHOUT_WINDOW then occupied[s] := m % 2 = 1; end;
       m := m / 2;
     end;
     reference_key := key_bank;
@@ -857,21 +908,21 @@ ruleset pattern: 0..FILLER_PATTERNS-1; second_hash: slot_t do
   end;
 end;
 
-ruleset e: error_t do
+ruleset e: error_t; read_anyway: boolean do
   rule "cycle without a voxel"
     phase = RUNNING & !(arrived = VOXELS & pipeline_empty()) & error_fits(e)
   ==>
   begin
-    clock(false, 1, 0, 0, e);
+    clock(false, 1, 0, 0, e, read_anyway);
   end;
 end;
 
-ruleset k: live_t; f: feature_t; a: incoming_age_t; e: error_t do
+ruleset k: live_t; f: feature_t; a: incoming_age_t; e: error_t; read_anyway: boolean do
   rule "cycle with a voxel"
     phase = RUNNING & arrived < VOXELS & entry_count < IFB_DEPTH & error_fits(e)
   ==>
   begin
-    clock(true, k, f, a, e);
+    clock(true, k, f, a, e, read_anyway);
   end;
 end;
 

@@ -25,13 +25,25 @@ def decoded(beats):
     return [ref.unpack_beat(data)[:4] + (last, user) for data, last, user in beats]
 
 
+def keys_on(slot_hash, count):
+    """The first keys with this hash and z = 0, by y and then x."""
+    keys = []
+    for y in range(256):
+        for x in range(256):
+            if ref.slot_hash(x, y, 0) == slot_hash:
+                keys.append((x, y, 0))
+                if len(keys) == count:
+                    return keys
+    raise ValueError(slot_hash)
+
+
 def main():
     # hash, worked by hand
-    check("hash x", ref.slot_hash(1, 0, 0), 1)
-    check("hash y", ref.slot_hash(0, 1, 0), 4)
-    check("hash z low", ref.slot_hash(0, 0, 1), 32)
-    check("hash z high", ref.slot_hash(0, 0, 8), 257)
-    check("hash all ones", ref.slot_hash(255, 255, 255), 252)
+    check("hash example", ref.slot_hash(0x12, 0x34, 0x56), 122)
+    check("hash x", ref.slot_hash(1, 0, 0), 567)
+    check("hash y", ref.slot_hash(0, 1, 0), 223)
+    check("hash z", ref.slot_hash(0, 0, 1), 587)
+    check("hash all ones", ref.slot_hash(255, 255, 255), 427)
 
     # pose: rounding half up with an arithmetic shift
     identity = ref.IDENTITY_ROTATION
@@ -81,8 +93,8 @@ def main():
         beats, counters = ref.run_tile(ref.Tile([], [ref.Voxel(9, 0, 0, flat(1), age=7)], age_limit=limit))
         check("age 7 limit %d" % limit, counters["expired"], 1)
     table = ref.Table()
-    table.apply(9, 0, 0, flat(1), 7, True)
-    check("age field saturates", table.slots[9].age, 7)
+    slot = table.apply(9, 0, 0, flat(1), 7, True)
+    check("age field saturates", table.slots[slot].age, 7)
 
     # range drop
     tile = ref.Tile([], [ref.Voxel(255, 0, 0, flat(1))], translation=(1 << 14, 0, 0))
@@ -91,7 +103,7 @@ def main():
     check("range beat", beats, [(0, 1, 1)])
 
     # nine keys on one hash: eight slots, one overflow, output in slot order
-    keys = [(40 ^ (y << 2), y, 0) for y in range(9)]
+    keys = keys_on(40, 9)
     check("one hash", {ref.slot_hash(*k) for k in keys}, {40})
     beats, counters = ref.run_tile(ref.Tile([ref.Voxel(x, y, z, flat(y)) for x, y, z in keys], []))
     check("overflow", counters["overflow"], 1)
@@ -99,7 +111,7 @@ def main():
     check("tlast", [b[4] for b in decoded(beats)], [0] * 7 + [1])
 
     # probe wraps at slot 1023
-    keys = [(28 ^ (y << 2), y, 31) for y in range(3)]
+    keys = keys_on(1023, 3)
     table = ref.Table()
     for x, y, z in keys:
         table.apply(x, y, z, flat(0), 0, False)
