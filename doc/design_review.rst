@@ -1454,10 +1454,13 @@ layouts' floorplan and timing logs. Eight faults were found (T1 to T8).
    * - T3
      - vta-lite's floorplan stops at 53.0% in release 1.5's outline.
      - serious
-     - The outline is 556 rows (34,784 um2, 52.2%), inside the band.
-       vta-ecc's start of 53.1% in release 1.6's outline gives 568 rows,
-       the largest even count in its band, at 52.4%.
-     - the floorplan step and ``make lite-floorplan-check``
+     - The map keeps one bit for four rows, and every configuration starts
+       in its own outline: 52.6% for the 800 MHz grade and 52.5% for the
+       937.5 MHz grade in release 1.2's footprint, 52.5% for vta-lite and
+       52.6% for vta-ecc. With a bit for two rows vta-lite needed 556 rows,
+       vta-ecc 570 (outside its band) and the 937.5 MHz grade stopped at
+       53.01%.
+     - the floorplan step of each layout
      - pass
    * - T4
      - vta-ecc's development layout had 52,176 placed cells against the goal
