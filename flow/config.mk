@@ -160,9 +160,6 @@ export CLOCK_DRIVER_SIZES = $(CTS_BUFFERS)
 export BANK_CLOCK_GATE_SIZES = $(foreach size,1 2 3 4 5 6p67DC 8DC,ICGx$(size)_ASAP7_75t_R) \
   ICGx8DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_SL
 export ECO_PORT_BUFFER = BUFx16f_ASAP7_75t_L
-# setup that the eco's sizing aims for at the slow corner, beyond the gap of
-# about 2 ps between the flow's extraction and sign-off's
-export ECO_SETUP_MARGIN = 10
 
 # final
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_setup.tcl

@@ -49,30 +49,6 @@ foreach gate $gates_sized {
 }
 set resized [concat $resized $gates_sized]
 
-# setup misses that routing left at the slow corner, sized away on their
-# failing paths only; the cells that change are legalized and routed again
-# with the clock drivers
-if { [worst_slack -max -scene slow] < 0 } {
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters $inst [[$inst getMaster] getName]
-  }
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence {size vt_swap} -skip_cell_moves \
-    {*}$::env(ECO_REPAIR_ARGS)
-  set timing_sized {}
-  foreach inst [$block getInsts] {
-    if { [dict exists $masters $inst] && [dict get $masters $inst] ne [[$inst getMaster] getName] } {
-      lappend timing_sized $inst
-    }
-  }
-  puts "eco: [llength $timing_sized] cells resized for setup"
-  foreach inst $timing_sized {
-    if { [lsearch -exact $resized $inst] < 0 } {
-      lappend resized $inst
-    }
-  }
-}
-
 if { [llength $resized] > 0 } {
   # legalize the resized cells alone, with the fillers out of the way
   # The fillers are taken out by name, since the decap cells are spacers as
