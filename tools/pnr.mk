@@ -9,8 +9,5 @@ export HOLD_REPAIR_ARGS := -hold_missed_only
 # failing end after the tree has the whole design sized again
 REPAIR_FAILING_ONLY_ARGS := -few_cells
 
-# the eco's setup sizing on the routed database, held to failing paths too
-export ECO_REPAIR_ARGS := -few_cells
-
 # the router's per-net layer range for the clock nets above the leaf buffers
 export CLOCK_TRUNK_LAYERS_TCL := $(abspath tools/pnr_clock_layers.tcl)
