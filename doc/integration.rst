@@ -988,6 +988,33 @@ ports and clocks, and their order follows the new placement. The estimated
 power on the standard workload is higher than release 1.6's (see the release
 record), which the SoC's power budget should take.
 
+Release 1.7, the table changes of every product
+------------------------------------------------
+
+Release 1.7 replaces the layouts of the 800 MHz grade (release 1.4.1), the
+937.5 MHz grade (release 1.3), vta-lite (release 1.5) and vta-ecc (release
+1.6.1), with the same function at the ports and registers but for the slot
+hash and the throughput. The new hash (*VTA ports and registers*, section
+*Hash and probe order*) changes which slot a voxel takes, so the order of a
+tile's output beats, which follows the slot order, differs from earlier
+releases for the same input. Every consumer of the output stream must take
+the beats of a tile in any order, or be held to the new hash. Compact tiles
+no longer lose voxels to overflow, and standard tiles whose cells fall in one
+bank after another meet the tile limit (*VTA ports and registers*, section
+*Throughput*). In vta-ecc an error in an empty slot that a voxel takes
+without reading it is overwritten uncounted, so CNT_CORRECTED and
+CNT_UNCORRECTABLE can count fewer errors than release 1.6.1 for the same
+upsets.
+
+Each product keeps its outline, pins and pin order: the 800 MHz and 937.5
+MHz grades in release 1.2's footprint, vta-lite and vta-ecc in their own
+(``make spare-lef-check``, ``fast-lef-check``, ``lite-lef-check`` and
+``ecc-lef-check``). Every other view is new and must be taken together from
+the product's ``handoff`` folder. The 800 MHz grade is a new base with spare
+cells, so release 1.4.1's metal-only change is part of its netlist. The
+hand-off constraints refuse a grade whose typical-view macros are not the
+design's memories, and vta-ecc's sign-off configuration names its own grade.
+
 Open
 ----
 

@@ -147,6 +147,11 @@ lite-handoff-compare: lite-handoff scripts/release_start_check.py
 	  python3 scripts/release_start_check.py view $(LITE_RELEASE_MANIFEST) $$view $(LITE_DIR)/handoff/$$view || status=1; \
 	done; exit $$status
 
+# the abstract must equal release 1.5's, whose outline and pins it keeps
+.PHONY: lite-lef-check
+lite-lef-check: lite-handoff scripts/release_start_check.py
+	python3 scripts/release_start_check.py view $(LITE_RELEASE_MANIFEST) vta.lef $(LITE_DIR)/handoff/vta.lef
+
 # The pin order on each edge of the derivative's abstract against release
 # 1.4's, rebuilt by make spare-handoff; LITE_PIN_REFERENCE may name release
 # 1.4's pin table instead, where that layout is not built.

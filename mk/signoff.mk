@@ -182,7 +182,7 @@ RELEASED_CI_CHECKS_lite = LITE_FAULTS=lite_fault_full_late lite-fop-check-test l
 RELEASE_COMPARE_eco = eco-handoff-compare
 RELEASE_COMPARE_fast = fast-handoff-check fast-lef-check
 RELEASE_COMPARE_spare = spare-handoff-check spare-lef-check
-RELEASE_COMPARE_lite = lite-handoff-check lite-pin-order lite-pin-order-test
+RELEASE_COMPARE_lite = lite-handoff-check lite-lef-check lite-pin-order lite-pin-order-test
 RELEASE_COMPARE_ecc = ecc-handoff-check ecc-lef-check ecc-pin-order ecc-pin-order-test
 
 # Folders cleaned after each part. The base's layout and synthesis are read
