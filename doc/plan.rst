@@ -3515,6 +3515,60 @@ The words that a tile reads are checked as before. Four runs of the
 derivative's own bench expect such errors to be counted and stay as listed
 misses.
 
+Layouts
+-------
+
+Each configuration is laid out in its own outline with its last release's
+settings, and setup repair after the tree and after global routing is held
+to failing paths in all of them, as in vta-ecc since release 1.6. With
+release 1.4's repair after the tree the 800 MHz layout inserted 6,731
+buffers for five ends that missed by up to 30 ps, for 51,176 standard
+cells. The figures below are the development layouts' (run record *Release
+1.7*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 22 14 14 14
+
+   * - Configuration
+     - Start
+     - Placement start
+     - Standard cells
+     - Limit or goal
+     - SLVT
+   * - 800 MHz grade
+     - 52.6%
+     - 2,032 ends, -250.2 ps
+     - 43,147
+     - 48,000
+     - 9.4%
+   * - 937.5 MHz grade
+     - 52.5%
+     - 2,375 ends, -417.7 ps
+     - 47,018
+     - 52,000
+     - 9.3%
+   * - vta-lite
+     - 52.5%
+     - 1,815 ends, -319.7 ps
+     - 40,700
+     - 43,924
+     - 8.3%
+   * - vta-ecc
+     - 52.6%
+     - 2,074 ends, -386.6 ps
+     - 45,718
+     - 46,000
+     - 8.2%
+
+The 937.5 MHz grade misses setup by 6.9 ps at two of the in-flight entries'
+feature gate enables, from s_cur_tuser (pending). That class was the
+grade's tightest in release 1.3 too (`Path classes at 1,066 ps`_), because a
+gate's enable is timed at its own clock pin, about 80 ps before the
+registers' mean arrival from which the west inputs' 500 ps are counted. The
+repairs of the flow and an eco stage that sized the failing paths on the
+routed database changed no cell on it.
+
 Throughput
 ----------
 
