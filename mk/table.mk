@@ -6,7 +6,7 @@
 # and the new hash to the reference model.
 TABLE_RTL_PATCHES := table/hash_rtl.patch table/occupancy_rtl.patch
 TABLE_ECC_RTL_PATCHES := table/hash_rtl.patch table/ecc_occupancy_rtl.patch
-TABLE_TB_PATCHES := table/tiles_tb.patch table/hash_tb.patch
+TABLE_TB_PATCHES := table/tiles_tb.patch table/hash_tb.patch table/map_check_tb.patch
 # vta-ecc's own case of faulty words in two rows of one window
 TABLE_ECC_TB_PATCHES := table/ecc_tb.patch
 
