@@ -1046,7 +1046,7 @@ The hold buffers are counted for 1,232 macro inputs (266 on each feature bank,
 
 The outline was not sized from this estimate but from the netlist frozen at
 RTL freeze, with every flop at the area of its scan flop, and it is held
-since (see `Outline`_). That netlist had 4,569.3 um2 of cells, and each of
+since (see the section *Outline* of `Floorplan`_). That netlist had 4,569.3 um2 of cells, and each of
 its 8,704 flops grows by 0.0729 um2 (five sites) as a scan flop::
 
    A_cells = 4,569.3 + 8,704 x 0.0729 = 5,203.8 um2
@@ -2702,7 +2702,7 @@ flops and 328 um\ :sup:`2` fewer.
 Outline
 -------
 
-The outline is sized by the method of `Outline`_, from the derivative's
+The outline is sized by the method of the section *Outline* of `Floorplan`_, from the derivative's
 flat netlist with every flop at its scan flop's area. The floorplan step
 gives 4,810.6 um\ :sup:`2` of cells and 12,576.5 um\ :sup:`2` of macros. An
 exact 3:2 die on the site grid (0.054 by 0.27 um, with the 1.08 um margin)
@@ -3113,7 +3113,7 @@ cells is therefore at risk, and the layout's repair is watched against it.
 Outline
 -------
 
-The outline is sized by the method of release 1.5 (`Outline`_ in *Release 1.5
+The outline is sized by the method of release 1.5 (the section *Outline* of `Floorplan`_ in *Release 1.5
 derivative vta-lite*): the floorplan step's cell area of the derivative's
 netlist with every flop at its scan flop's area, the macros, a 52% start, an
 exact 3:2 die of 7.5 n + 20 sites by an even n rows, and spare cells not
@@ -3569,8 +3569,8 @@ registers' mean arrival from which the west inputs' 500 ps are counted. The
 repairs of the flow and an eco stage that sized the failing paths on the
 routed database changed no cell on it.
 
-Throughput
-----------
+Tile cycles
+-----------
 
 The workload run takes the largest tile over four tiles of random cells,
 input A (three lines of 192 cells along y at one x, on three z values whose
