@@ -7,6 +7,7 @@ module vta_compare_seen (
   input  logic                  probe_window,
   input  logic [1:0]            probe_offset,
   input  logic [3:0][7:0]       probe_row,
+  input  logic                  probe_skip,
 
   output logic                  compare_valid,
   output logic [2:0]            compare_entry,
