@@ -372,6 +372,51 @@ something.
      - as ecc-2
      - 0 deck markers in three draws (vta-ecc)
      - as ecc-2
+   * - t17-1
+     - 8b54f8f
+     - release 1.7's first layouts, the compare's claim written straight into a map of one bit for two rows, 800 MHz grade and vta-ecc to GDS; vta-lite stopped at the floorplan at 53.0%
+     - -307.2 and -727.2 (placement start), +28.5 and +35.9 (flow at 1,140 ps)
+     - 0
+     - not read
+     - not read
+     - not read
+     - 43,726 and 51,032 standard cells
+   * - t17-2
+     - bdb33eb
+     - claims registered before the map, a clock gate for each bank's map, vta-ecc's map by each bank's row; 800 MHz grade and vta-lite (556 rows) to GDS; vta-ecc (53.1%) and the 937.5 MHz grade (53.01%) stopped at the floorplan
+     - -250 (800 MHz placement start), +30.5 and +35.5 (flow at 1,140 ps)
+     - 0
+     - not read
+     - not read
+     - not read
+     - 51,176 (6,731 buffers after the tree for five ends) and 41,573 standard cells
+   * - t17-3
+     - 041c32d
+     - one bit for four rows, setup repair after the tree held to failing paths, the four configurations to GDS in their own outlines, and their sign-off runs
+     - +25.6, -5.1 (937.5 MHz at 1,066 ps), +29.2, +24.9 (flow); +143.2, -6.9, +137.7, +137.6 (sign-off)
+     - -9.2 (937.5 MHz, flow)
+     - +7.1, +10.7, +9.1, +7.7 (sign-off, SS)
+     - not read
+     - 0 deck markers judged (one draw each)
+     - 43,147, 47,018, 40,700 and 45,718 standard cells
+   * - t17-4
+     - 4c1e5b0 (taken out in 23a70c5)
+     - setup sizing in the eco stage of the 937.5 MHz layout, held to failing paths, then with buffer removal
+     - -5.1 (flow), unchanged: every move taken back
+     - -9.2
+     - +11.9 (flow, slow)
+     - not read
+     - not read
+     - 47,018 standard cells
+   * - release-1.7
+     - 93a8de1
+     - make signoff in a clean clone: vta, vta-eco, vta-spare and vta-lite SIGNOFF PASS, vta-fast FAIL on setup, vta-ecc OPEN on power, 108 minutes
+     - +143.2, -6.9, +137.7, +136.4 (sign-off, 800 MHz, 937.5 MHz, vta-lite, vta-ecc)
+     - -12.6 (vta-fast, two ends)
+     - +7.1, +10.7, +19.1, +13.7 (sign-off, SS)
+     - not read
+     - 0 deck markers judged (one draw each)
+     - 43,147, 47,018, 40,700 and 44,967 standard cells; 45.08, 46.71, 43.65 and 46.07 mW
 
 The flow's own timing of the routed layout reads setup more harshly at the
 output ports than sign-off does (route-6: -0.7 ps in the flow, +24.7 ps in
@@ -386,4 +431,4 @@ first sign-off runs <routing.rst>`_, `Cells added by the layout
 strength of the scan flops <drive_strength.rst>`_, `Hold repair cells <hold.rst>`_,
 `Release 1.1 <release_1_1.rst>`_, `Release 1.2 <release_1_2.rst>`_, `Release 1.4.1 <release_1_4_1.rst>`_, `Release 1.2 at 1.066 ns
 <fast_start.rst>`_, `Release 1.3 <release_1_3.rst>`_, `Release 1.4 <release_1_4.rst>`_, `Release 1.5 <release_1_5.rst>`_,
-`Release 1.6 <release_1_6.rst>`_.
+`Release 1.6 <release_1_6.rst>`_, `Release 1.6.1 <release_1_6_1.rst>`_, `Release 1.7 <release_1_7.rst>`_.

@@ -123,6 +123,61 @@ gave +143.2 ps, hold +7.1 ps and 45.09 mW; vta-lite +137.7 ps, hold +9.1 ps
 and 43.65 mW; vta-ecc +137.6 ps, hold +7.7 ps and 45.85 mW, over its goal of
 45.50 mW (pending).
 
+Release build
+-------------
+
+The release build is one ``make signoff SIGNOFF_ARGS=--record`` in a clean
+clone of commit 93a8de1 with an empty build folder, which took 108 minutes
+and ended with exit 2. It built the base's and release 1.2's layouts, then
+ran the six parts three at a time. The layouts of the 800 MHz and 937.5 MHz
+grades and vta-lite equal the development layouts above (the final DEFs'
+SHA-256 agree), and vta-ecc's follows the compare's last change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Part
+     - Result
+   * - vta (1.1)
+     - SIGNOFF PASS; own checks passed
+   * - vta-eco (1.2)
+     - SIGNOFF PASS; own checks, design and bench checks and view comparison
+       passed
+   * - vta-fast (1.7)
+     - SIGNOFF FAIL on setup only: -6.9 ps at SS in func, two ends; hold
+       +10.7 and +9.0 ps, 46.71 mW, 47,018 standard cells; own checks and
+       flow checks passed; hand-off refused
+   * - vta-spare (1.7)
+     - SIGNOFF PASS: +143.2 ps, hold +7.1 and +8.9 ps, 45.08 mW, 43,147
+       standard cells and 1,144 spares, IR drop 0.89%; own checks, the
+       saturating counters' faults, hand-off read back (0 untimed ends) and
+       release 1.2's abstract passed
+   * - vta-lite (1.7)
+     - SIGNOFF PASS: +137.7 ps, hold +19.1 and +9.1 ps, 43.65 mW, 40,700
+       standard cells; own checks, faults, hand-off read back, release 1.5's
+       abstract and pin order passed
+   * - vta-ecc (1.7)
+     - SIGNOFF OPEN on the power goal alone: 46.07 mW (registers 5.18, clock
+       tree 2.67, combinational 3.66, macros 34.57 mW); +136.4 ps, hold +13.7
+       and +7.5 ps, 44,967 standard cells, SLVT 12.7%; hand-off read back,
+       release 1.6's abstract and pin order passed; the claim proof and the
+       scan cut case failed on scripts that predate the change (mended in
+       4dbbea8 and 5e68f63 and run again outside a release build)
+
+::
+
+    SIGNOFF PASS vta-spare: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+    SIGNOFF PASS vta-lite: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+    SIGNOFF FAIL vta-fast (not signed off): 28 passed; failed: slack; ...
+      fail setup/func/SS: -0.006875 ns (at least 0), s_cur_tuser to u_ifb.g_entry[4].u_feature_gate.u_cell/ENA
+    SIGNOFF OPEN vta-ecc (not signed off): 27 passed; open: goals; ...
+      fail power_mw: 46.07 (at most 45.5)
+
+The lock comparison does not apply in a clone outside the project's home,
+and the record of figures was written by the build (``runs/signoff.csv``).
+The disk peaked 20.0 GB above the start.
+
 The 937.5 MHz grade
 -------------------
 
@@ -161,7 +216,8 @@ Not run or open
 ---------------
 
 * The 937.5 MHz grade's setup miss above (pending).
-* vta-ecc's power goal (pending).
+* vta-ecc's power goal (pending), 46.07 mW in the release build against
+  45.85 mW in the development layout.
 * The standard tile that the review built for second windows takes about
   2,500 cycles (T2); the interface bounds the throughput claim.
 * Four runs of vta-ecc's own bench fail on error counting and are listed

@@ -20,27 +20,40 @@ vta,setup_slack_ns,0.06593
 vta,synth_cells,29661
 vta,timed_endpoints,56583
 vta,wire_length_um,415629
+vta-ecc,bench_compact_overflow_box,0
+vta-ecc,bench_compact_overflow_max,7
+vta-ecc,bench_compact_overflow_patch0,0
+vta-ecc,bench_compact_overflow_patch1,0
+vta-ecc,bench_compact_overflow_patch2,0
+vta-ecc,bench_compact_overflow_patch3,0
+vta-ecc,bench_compact_overflow_random,7
+vta-ecc,bench_compact_overflow_rings,4
+vta-ecc,bench_compact_overflow_shell,1
 vta-ecc,bench_current_row0_to_out_cycles,11
 vta-ecc,bench_current_row255_to_out_cycles,266
 vta-ecc,bench_empty_tile_cycles,264
 vta-ecc,bench_init_cycles,259
 vta-ecc,bench_prior_to_out_cycles,17
-vta-ecc,bench_tile_cycles,1651
-vta-ecc,bench_tile_cycles_first,1638
-vta-ecc,bench_tile_cycles_max,1651
-vta-ecc,cell_area_um2,7480.08
+vta-ecc,bench_random_end_ns,9452.9
+vta-ecc,bench_tile_cycles,1824
+vta-ecc,bench_tile_cycles_bank,1824
+vta-ecc,bench_tile_cycles_first,1524
+vta-ecc,bench_tile_cycles_line,1629
+vta-ecc,bench_tile_cycles_max,1824
+vta-ecc,bench_tile_cycles_random,1528
+vta-ecc,cell_area_um2,7628.42
 vta-ecc,core_area_um2,34948.3
 vta-ecc,die_area_um2,35777.6
-vta-ecc,excepted_endpoints,3638
+vta-ecc,excepted_endpoints,3674
 vta-ecc,exceptions,12
-vta-ecc,hold_slack_ns,0.007554
+vta-ecc,hold_slack_ns,0.007498
 vta-ecc,max_delays_ns,11.25
 vta-ecc,period_ns,1.25
-vta-ecc,power_mw,45.7115
-vta-ecc,setup_slack_ns,0.166324
-vta-ecc,synth_cells,31288
-vta-ecc,timed_endpoints,57927
-vta-ecc,wire_length_um,428809
+vta-ecc,power_mw,46.0698
+vta-ecc,setup_slack_ns,0.136432
+vta-ecc,synth_cells,32838
+vta-ecc,timed_endpoints,59851
+vta-ecc,wire_length_um,474807
 vta-eco,bench_current_row0_to_out_cycles,10
 vta-eco,bench_current_row255_to_out_cycles,265
 vta-eco,bench_empty_tile_cycles,263
@@ -62,48 +75,74 @@ vta-eco,setup_slack_ns,0.065928
 vta-eco,synth_cells,30058
 vta-eco,timed_endpoints,56589
 vta-eco,wire_length_um,415774
+vta-fast,bench_compact_overflow_box,0
+vta-fast,bench_compact_overflow_max,7
+vta-fast,bench_compact_overflow_patch0,0
+vta-fast,bench_compact_overflow_patch1,0
+vta-fast,bench_compact_overflow_patch2,0
+vta-fast,bench_compact_overflow_patch3,0
+vta-fast,bench_compact_overflow_random,7
+vta-fast,bench_compact_overflow_rings,4
+vta-fast,bench_compact_overflow_shell,1
 vta-fast,bench_current_row0_to_out_cycles,10
 vta-fast,bench_current_row255_to_out_cycles,265
 vta-fast,bench_empty_tile_cycles,263
 vta-fast,bench_init_cycles,259
 vta-fast,bench_prior_to_out_cycles,16
-vta-fast,bench_tile_cycles,1634
-vta-fast,bench_tile_cycles_first,1625
-vta-fast,bench_tile_cycles_max,1634
-vta-fast,cell_area_um2,6944.61
+vta-fast,bench_random_end_ns,8222.9
+vta-fast,bench_tile_cycles,1823
+vta-fast,bench_tile_cycles_bank,1823
+vta-fast,bench_tile_cycles_first,1509
+vta-fast,bench_tile_cycles_line,1628
+vta-fast,bench_tile_cycles_max,1823
+vta-fast,bench_tile_cycles_random,1513
+vta-fast,cell_area_um2,7206.31
 vta-fast,core_area_um2,34210.4
 vta-fast,die_area_um2,35030.9
-vta-fast,excepted_endpoints,3278
+vta-fast,excepted_endpoints,3314
 vta-fast,exceptions,12
-vta-fast,hold_slack_ns,0.007793
+vta-fast,hold_slack_ns,0.00901
 vta-fast,max_delays_ns,11.066
 vta-fast,period_ns,1.066
-vta-fast,power_mw,46.843
-vta-fast,setup_slack_ns,0.042647
-vta-fast,synth_cells,29328
-vta-fast,timed_endpoints,56607
-vta-fast,wire_length_um,402489
+vta-fast,power_mw,46.7139
+vta-fast,setup_slack_ns,-0.006875
+vta-fast,synth_cells,30698
+vta-fast,timed_endpoints,58423
+vta-fast,wire_length_um,404404
+vta-lite,bench_compact_overflow_box,0
+vta-lite,bench_compact_overflow_max,7
+vta-lite,bench_compact_overflow_patch0,0
+vta-lite,bench_compact_overflow_patch1,0
+vta-lite,bench_compact_overflow_patch2,0
+vta-lite,bench_compact_overflow_patch3,0
+vta-lite,bench_compact_overflow_random,7
+vta-lite,bench_compact_overflow_rings,4
+vta-lite,bench_compact_overflow_shell,1
 vta-lite,bench_current_row0_to_out_cycles,10
 vta-lite,bench_current_row255_to_out_cycles,265
 vta-lite,bench_empty_tile_cycles,263
 vta-lite,bench_init_cycles,259
 vta-lite,bench_prior_to_out_cycles,16
-vta-lite,bench_tile_cycles,1928
-vta-lite,bench_tile_cycles_first,1922
-vta-lite,bench_tile_cycles_max,1928
-vta-lite,cell_area_um2,6686.81
+vta-lite,bench_random_end_ns,11232.9
+vta-lite,bench_tile_cycles,1931
+vta-lite,bench_tile_cycles_bank,1931
+vta-lite,bench_tile_cycles_first,1882
+vta-lite,bench_tile_cycles_line,1893
+vta-lite,bench_tile_cycles_max,1931
+vta-lite,bench_tile_cycles_random,1882
+vta-lite,cell_area_um2,6835.5
 vta-lite,core_area_um2,33480.3
 vta-lite,die_area_um2,34292.2
-vta-lite,excepted_endpoints,3226
+vta-lite,excepted_endpoints,3262
 vta-lite,exceptions,12
-vta-lite,hold_slack_ns,0.009578
+vta-lite,hold_slack_ns,0.009108
 vta-lite,max_delays_ns,11.25
 vta-lite,period_ns,1.25
-vta-lite,power_mw,43.9812
-vta-lite,setup_slack_ns,0.122881
-vta-lite,synth_cells,28363
-vta-lite,timed_endpoints,51108
-vta-lite,wire_length_um,409027
+vta-lite,power_mw,43.6458
+vta-lite,setup_slack_ns,0.137741
+vta-lite,synth_cells,29303
+vta-lite,timed_endpoints,52924
+vta-lite,wire_length_um,407336
 vta-metal,bench_current_row0_to_out_cycles,10
 vta-metal,bench_current_row255_to_out_cycles,265
 vta-metal,bench_empty_tile_cycles,263
@@ -125,24 +164,37 @@ vta-metal,setup_slack_ns,0.100676
 vta-metal,synth_cells,29950
 vta-metal,timed_endpoints,56607
 vta-metal,wire_length_um,431896
+vta-spare,bench_compact_overflow_box,0
+vta-spare,bench_compact_overflow_max,7
+vta-spare,bench_compact_overflow_patch0,0
+vta-spare,bench_compact_overflow_patch1,0
+vta-spare,bench_compact_overflow_patch2,0
+vta-spare,bench_compact_overflow_patch3,0
+vta-spare,bench_compact_overflow_random,7
+vta-spare,bench_compact_overflow_rings,4
+vta-spare,bench_compact_overflow_shell,1
 vta-spare,bench_current_row0_to_out_cycles,10
 vta-spare,bench_current_row255_to_out_cycles,265
 vta-spare,bench_empty_tile_cycles,263
 vta-spare,bench_init_cycles,259
 vta-spare,bench_prior_to_out_cycles,16
-vta-spare,bench_tile_cycles,1634
-vta-spare,bench_tile_cycles_first,1625
-vta-spare,bench_tile_cycles_max,1634
-vta-spare,cell_area_um2,7196.44
+vta-spare,bench_random_end_ns,9382.9
+vta-spare,bench_tile_cycles,1823
+vta-spare,bench_tile_cycles_bank,1823
+vta-spare,bench_tile_cycles_first,1509
+vta-spare,bench_tile_cycles_line,1628
+vta-spare,bench_tile_cycles_max,1823
+vta-spare,bench_tile_cycles_random,1513
+vta-spare,cell_area_um2,7331.39
 vta-spare,core_area_um2,34210.4
 vta-spare,die_area_um2,35030.9
-vta-spare,excepted_endpoints,3278
+vta-spare,excepted_endpoints,3314
 vta-spare,exceptions,12
-vta-spare,hold_slack_ns,0.008005
+vta-spare,hold_slack_ns,0.007056
 vta-spare,max_delays_ns,11.25
 vta-spare,period_ns,1.25
-vta-spare,power_mw,45.1636
-vta-spare,setup_slack_ns,0.187865
-vta-spare,synth_cells,30467
-vta-spare,timed_endpoints,56607
-vta-spare,wire_length_um,431774
+vta-spare,power_mw,45.0848
+vta-spare,setup_slack_ns,0.143207
+vta-spare,synth_cells,31576
+vta-spare,timed_endpoints,58423
+vta-spare,wire_length_um,444747

@@ -6,58 +6,58 @@ into a 1,024-slot hash table, moves every prior-frame voxel by the ego-motion
 pose, merges it into its match by per-channel maximum or inserts it with its
 age incremented, and drains the table to its output stream. It is one flat
 ASAP7 block, top module `vta`, with eight SRAM macros, clocked by clk_core
-with APB3 configuration on an asynchronous 100 MHz pclk. It comes as an
-800 MHz grade (release 1.4 with its metal-only change 1.4.1), a 937.5 MHz
-grade in the same footprint (release 1.3), a smaller 800 MHz derivative
-with four in-flight entries, `vta-lite` (release 1.5), and an 800 MHz
-derivative whose key words carry a single-error-correcting code, `vta-ecc`
-(release 1.6.1, laid out again in release 1.6's footprint).
+with APB3 configuration on an asynchronous 100 MHz pclk. Release 1.7 is its
+current release in four products: an 800 MHz grade with spare cells, a
+937.5 MHz grade in the same footprint, a smaller 800 MHz derivative with four
+in-flight entries, `vta-lite`, and an 800 MHz derivative whose key words
+carry a single-error-correcting code, `vta-ecc`, each in its earlier
+release's outline.
 
 ![placed design by unit](runs/vta_units.png)
 
 The picture shows the placed design of release 1.1, the cells coloured by
-unit (`make unit-picture`). The routed layouts are in
-[runs/ecc_layout.png](runs/ecc_layout.png) (release 1.6.1, its check stage's
-region in grey under the key block),
-[runs/lite_layout.png](runs/lite_layout.png) (release 1.5),
-[runs/spare_layout.png](runs/spare_layout.png) (release 1.4),
-[runs/metal_change.png](runs/metal_change.png) (release 1.4.1) and
-[runs/fast_layout.png](runs/fast_layout.png) (release 1.3).
+unit (`make unit-picture`). The routed layouts of release 1.7 are in
+[runs/spare_layout.png](runs/spare_layout.png) (800 MHz),
+[runs/fast_layout.png](runs/fast_layout.png) (937.5 MHz),
+[runs/lite_layout.png](runs/lite_layout.png) (vta-lite) and
+[runs/ecc_layout.png](runs/ecc_layout.png) (vta-ecc, its check stage's
+region in grey under the key block).
 
-**Status: release 1.6.1 is not signed off.** vta-ecc's layout of release
-1.6.1 misses its power goal of 45.50 mW (46.08 mW in signoff-41,
-`signoff/pending`); every other check of its sign-off and all its own checks
-passed. The release build, one `make signoff SIGNOFF_ARGS=--record` in a
-clean clone of commit 44c2439 (242.7 minutes), gave SIGNOFF PASS for vta,
-vta-eco, vta-fast, vta-spare and vta-lite with their release 1.6 figures
-(signoff-35 to -38 and -40), and release 1.6's rebuilt layout equals its
-record. It did not end clean: three moved CI steps failed on a fault of the
-build's own scripting, fixed since in 73d8a0e, so release 1.4.1's part did
-not run, and vta-ecc's hand-off refused its OPEN run, which it now takes,
-untried (see [runs/release_1_6_1.rst](runs/release_1_6_1.rst)). Releases 1.1
-to 1.6 stay signed off by the release 1.6 build of commit 1bb4b30
-(signoff-28 to -34). The columns give each product's current release;
-vta-ecc's figures are signoff-41's and its part's own checks. Earlier
-figures are in the run records.
+**Status: release 1.7 is signed off for the 800 MHz grade and vta-lite, and
+not for the 937.5 MHz grade and vta-ecc.** Release 1.7 replaces the slot
+hash, so that compact tiles no longer lose voxels, and lets a probe whose
+first slot is empty go without a window, so that tiles whose cells fall in
+one bank meet the tile limit (see [runs/release_1_7.rst](runs/release_1_7.rst)).
+The release build, one `make signoff SIGNOFF_ARGS=--record` in a clean clone
+of commit 93a8de1 (108 minutes), gave SIGNOFF PASS for vta, vta-eco,
+vta-spare and vta-lite, each with its own checks and view comparisons
+passed. vta-fast fails setup by 6.9 ps at two of the in-flight entries'
+feature gate enables from s_cur_tuser, so its hand-off was refused, while
+its own checks passed. vta-ecc is open only on its power goal (46.07 mW
+against 45.50 mW); three of its own checks failed on the scripts' side and
+were mended after the build (the claim proof's wrapper and the scan cut
+case's expected chain length, 4dbbea8 and 5e68f63), and were not
+run again in a release build. Both misses are listed in `signoff/pending`.
+The columns give each product's release 1.7 figures from that build.
 
-| Target | Limit | 800 MHz, 1.4.1 | 937.5 MHz, 1.3 | vta-lite, 1.5 | vta-ecc, 1.6.1 |
+| Target | Limit | 800 MHz | 937.5 MHz | vta-lite | vta-ecc |
 |---|---|---|---|---|---|
-| clk_core setup, SS, OCV, aging | at least 0 at 1.25 or 1.066 ns; +24.7 ps from 1.4, +110 ps for the derivatives | +100.7 ps | +42.6 ps | +122.9 ps | +142.8 ps |
-| Hold, SS and FF, every mode | at least 0 | +9.4, +8.0 ps | +13.6, +7.8 ps | +12.1, +9.6 ps | +8.4, +3.7 ps |
-| Shift and capture setup, 100 MHz | at least 0 | +5,226, +5,226 ps | +5,078, +5,262 ps | +5,196, +5,244 ps | +5,230, +5,325 ps |
-| Standard tile | 2,000 cycles (vta-lite 2,400) | 1,634 | 1,634 | 1,928 | 1,651 |
+| clk_core setup, SS, OCV, aging | at least 0 at 1.25 or 1.066 ns; +24.7 ps for the 800 MHz grade, +110 ps for the derivatives | +143.2 ps | **-6.9 ps** (pending) | +137.7 ps | +136.4 ps |
+| Hold, SS and FF, every mode | at least 0 | +7.1, +8.9 ps | +10.7, +9.0 ps | +19.1, +9.1 ps | +13.7, +7.5 ps |
+| Shift and capture setup, 100 MHz | at least 0 | +5,205, +5,248 ps | +5,101, +5,101 ps | +5,210, +5,260 ps | +5,144, +5,275 ps |
+| Standard tile, largest of random and one-bank tiles | 2,000 cycles (vta-lite 2,400) | 1,823 | 1,823 | 1,931 | 1,824 |
 | Latencies: merge write, drain, merge | 12, 4 and one cycle | 8, 3, one | 8, 3, one | 8, 3, one | 8, 3, one |
-| Untimed endpoints with the hand-off SDC | none, every mode and corner | 0 | 0 | 0 | not reached (hand-off refused the OPEN run) |
-| Transition, clock wiring below M6 | 75/45 ps; none but pin access | met; 0 | met; 0 | met; 0 | met; 0 |
-| Static IR drop, worst rail | at most 3% | 0.94% | 1.01% | 0.88% | 0.96% |
-| SLVT share | at most 25% | 7.1% | 6.8% | 6.4% | 5.7% |
-| Standard cells, without tap, fill, decap, spares | 48,000; 52,000; vta-lite fewer than 43,924, vta-ecc 46,000 | 43,924 | 44,504 | 39,267 | 43,112 |
-| Spare cells | 1% to 3%, as planned | 1,144 (2.60%), 7 used | none | 1,144 (2.91%) | 1,144 (2.65%) |
-| Power, TT workload (estimate) | 52.0, 56.0; vta-lite 45.16, vta-ecc 45.50 mW | 45.16 mW | 46.84 mW | 43.98 mW | **46.08 mW, over its goal** (pending) |
-| Die | 3:2; vta-lite 34,000 to 34,800, vta-ecc 35,400 to 36,300 um2 | 229.230 x 152.820 um | the same | 226.800 x 151.200 um (34,292 um2) | 231.660 x 154.440 um (35,778 um2), release 1.6's |
+| Compact tiles lost to overflow | at most 28 of 576 | 7 | 7 | 7 | 7 |
+| Untimed endpoints with the hand-off SDC | none, every mode and corner | 0 | not reached (hand-off refused) | 0 | 0 |
+| Static IR drop, worst rail | at most 3% | 0.89% | 0.95% | 0.84% | 0.91% |
+| SLVT share | at most 25% | 9.4% | 9.3% | 8.3% | 12.7% |
+| Standard cells, without tap, fill, decap, spares | 48,000; 52,000; vta-lite fewer than 43,924, vta-ecc 46,000 | 43,147 | 47,018 | 40,700 | 44,967 |
+| Spare cells | 1% to 3%, as planned | 1,144 (2.65%) | none | 1,144 (2.81%) | 1,144 (2.54%) |
+| Power, TT workload (estimate) | 52.0, 56.0; vta-lite 45.16, vta-ecc 45.50 mW | 45.08 mW | 46.71 mW | 43.65 mW | **46.07 mW, over its goal** (pending) |
+| Die | 3:2; vta-lite 34,000 to 34,800, vta-ecc 35,400 to 36,300 um2 | 229.230 x 152.820 um, release 1.2's | the same | 226.800 x 151.200 um (34,292 um2), release 1.5's | 231.660 x 154.440 um (35,778 um2), release 1.6's |
 | Scan, reset, equivalence | 16 chains; no unknown output; proved | met | met | met | met |
-| DRC | no class beyond a stock block's | 0, five draws | 0, five draws | 0, five draws | 0, five draws |
-| Mutants, coverage | 85% and 70%; 90%; derivatives at 1.4.1's levels | 29/30, 17/20; 99.8% | 29/30, 18/20; 99.8% | 28/30, 16/20 (pending); 99.8% | 28/30, 17/20; 99.57% (pending) |
+| DRC | no class beyond a stock block's | 0, one draw | 0, one draw | 0, one draw | 0, one draw |
+| Mutants, coverage | 85% and 70%; 90%; derivatives at 1.4.1's levels | 29/30, 17/20; 99.8% | 29/30, 18/20; 99.8% | 28/30, 16/20 (pending); 99.8% | 28/30, 17/20; 99.58% (pending) |
 
 ## Releases
 
@@ -73,11 +73,15 @@ figures are in the run records.
 | 1.5 | a955ac5 | the four-entry derivative vta-lite, a new base in a 2.1% smaller outline | [runs/release_1_5.rst](runs/release_1_5.rst) |
 | 1.6 | 1bb4b30 | the key-protected derivative vta-ecc, 256x34 key banks with a single-error-correcting code, a new base in its own outline | [runs/release_1_6.rst](runs/release_1_6.rst) |
 | 1.6.1 | 44c2439 | vta-ecc laid out again in release 1.6's footprint: the placement start traced, the check stage held under the key block, 4,797 fewer standard cells; power over its goal (pending), release build not ended clean | [runs/release_1_6_1.rst](runs/release_1_6_1.rst) |
+| 1.7 | 93a8de1 | every product laid out again in its outline with a hash that spreads compact tiles and probes without a window for one-bank tiles; 800 MHz and vta-lite signed off, 937.5 MHz setup and vta-ecc power pending | [runs/release_1_7.rst](runs/release_1_7.rst) |
 
-Each release after 1.1 is built from patched copies of `rtl/` and `tb/`,
-so every earlier release still rebuilds: `eco/` (1.2), `fast/` (1.3),
-`spare/` (1.4), `metal/` (1.4.1), `lite/` (1.5) and `ecc/` (1.6 and 1.6.1) hold the
-patches, pin tables, plans and manifests. The plan of each change is a section of
+Each release after 1.1 is built from patched copies of `rtl/` and `tb/`:
+`eco/` (1.2), `fast/` (1.3), `spare/` (1.4), `metal/` (1.4.1), `lite/` (1.5),
+`ecc/` (1.6 and 1.6.1) and `table/` (1.7) hold the patches, pin tables,
+plans and manifests. Release 1.7 adds `table/`'s patches at the end of
+every product's chain, so releases 1.3 to 1.6.1 rebuild at commit 9529671
+(`make metal-*`, `make ecc-release-compare` and the view comparisons with
+their manifests), where their scripts and patches stay. The plan of each change is a section of
 [doc/plan.rst](doc/plan.rst), its review is in
 [doc/design_review.rst](doc/design_review.rst), and what changes for chip
 integration is in [doc/integration.rst](doc/integration.rst).
@@ -92,14 +96,11 @@ reset checks with their fault cases, the start check and cleanup of
 `make signoff` with their fault cases, and for vta-ecc its design and bench
 checks, unit checks, code check, one fault, and its own flow through
 detailed placement with equivalence, the early run and the floorplan and
-scan checks. The design, bench, unit and fault checks and the flow steps of
-releases 1.2 to 1.5 moved to `make signoff`, because their sources have not
-changed since their release and CI took 25.2 minutes with them: 37 steps in
-a clean clone of d78b45b with an empty HOME, alone on the 15 cores at the
-start of this release's work. This release's CI passed 24 of 24 steps in
-23.6 minutes in a clean clone of dcb9f36 with an empty HOME, beside the
-release build; it was not timed alone, and the 23 steps that it keeps from
-the earlier CI took 16.0 minutes in the idle run.
+scan checks, and the design and bench checks and benches of release 1.7's
+800 MHz grade, 937.5 MHz grade and vta-lite. Their flows and faults and
+release 1.2's checks run in `make signoff`. CI passed 31 of 31 steps in
+13.4 minutes in a clean clone of 9832e3b with an empty HOME, beside four
+sign-off runs; it was not timed alone.
 
 | Target | Does |
 |---|---|
@@ -107,7 +108,8 @@ the earlier CI took 16.0 minutes in the idle run.
 | `make synth`, `make place` ... `make final` | synthesis and the flow to GDS, a database after each stage |
 | `make handoff`, `make handoff-check` | the views for chip integration with a manifest, and their read back |
 | `make signoff` | every configuration rebuilt to GDS, the sign-off command, the own checks and view comparisons, three parts side by side; it checks the free space first, removes each part's heavy files after it, and writes `build/disk/peaks.txt` |
-| `make eco-*`, `fast-*`, `spare-*`, `metal-*`, `lite-*`, `ecc-*` | the same for releases 1.2, 1.3, 1.4, 1.4.1, 1.5 and 1.6.1 (`ECC_RELEASE=1.6` or `make ecc-release-compare` for release 1.6) |
+| `make eco-*`, `fast-*`, `spare-*`, `lite-*`, `ecc-*` | the same for release 1.2 and release 1.7's 937.5 MHz grade, 800 MHz grade, vta-lite and vta-ecc |
+| `make model`, `make cycle-model` | the table models (outside CI) and the cycle model of the tiles |
 
 The project needs the `signoff` command (sign-off), the OpenROAD flow
 scripts, the ASAP7 kit, OpenSTA, Verilator, Yosys, KLayout, ngspice (for
@@ -125,38 +127,43 @@ census and the pin order.
 
 ## Open and known weaknesses
 
-- vta-ecc's power is 46.08 mW against its goal of 45.50 mW, over release
-  1.6's 45.71 mW (`signoff/pending`), so release 1.6.1 is not signed off:
-  the layout with its check stage held under the key block sizes registers
-  up in its repair, and three attempts did not bring the power down.
-- vta-ecc's placement still starts further from closure than release 1.4's
-  (2,007 failing ends at -304.2 ps against 886 at -212.6 ps); the rest of
-  that gap was not traced.
-- vta-ecc's mutants are 28 of 30 against release 1.4.1's 29 (control 17 of
-  20, equal), and its line coverage 99.57% against 99.84% (`signoff/pending`):
-  survivor 5 holds a match at 1 in a term that the claim assertions and an
-  equivalence proof under their condition show cannot change the claim, and
-  the uncovered lines are the error counters' saturation, which only the own
-  bench reaches.
+- The 937.5 MHz grade misses setup by 6.9 ps at the slow corner from
+  s_cur_tuser to two in-flight entries' feature gate enables
+  (`signoff/pending`): a gate's enable is timed at its own clock pin, about
+  80 ps before the registers' mean arrival from which the west inputs' 500
+  ps are counted, and neither the flow's repairs nor setup sizing on the
+  routed database changed a cell on the paths. An enable that does not wait
+  for tuser, or the enable logic placed beside the gates, was not tried.
+- vta-ecc's power is 46.07 mW against its goal of 45.50 mW
+  (`signoff/pending`), below release 1.6.1's 46.08 mW and above release
+  1.6's 45.71 mW.
+- A standard tile built so that its voxels need their second windows takes
+  about 2,500 cycles (design review T2); the interface bounds the
+  throughput claim to tiles that seldom need them.
+- In vta-ecc a probe without a window overwrites an error in the empty slot
+  that it takes without counting it, and four runs of its own bench that
+  count every flipped word fail as listed misses (`signoff/pending`); their
+  directed cases of repeated windows are no longer reached by those runs.
+- The map's clock gate of one bank stopped with the map set only slows
+  one-bank tiles within the limit, so that mutant survives the sign-off
+  bench; the own bench's map check catches it.
+- The placements start further from closure than release 1.4's (2,032 to
+  2,375 failing ends at -250 to -418 ps, against 886 at -212.6 ps); the gap
+  was not traced.
+- vta-ecc's mutants are 28 of 30 against release 1.4.1's 29 and vta-lite's
+  28 of 30 and 16 of 20 (`signoff/pending`), with the reasons given there.
 - The code misses 96 of the 561 double errors by design (the fewest any 34
   columns can), and a missed one is used as a corrected word. The feature
   banks are not protected.
-- vta-lite's mutant figures miss release 1.4.1's by one in each draw
-  (`signoff/pending`): the new survivors sit in places 2 and 3 of the
-  feature operation queue, which its bound of two never fills.
 - The fault asked for as one stall cycle per prior voxel cannot break the
   2,400-cycle budget (1,985 cycles), so vta-lite's fault stalls three.
-- Release 1.4.1's manifest was not kept at its release. Its rebuilt views
-  are held to the LEF of release 1.2 and the DEF hash prefix in its record,
-  and their manifest is now kept.
 - The DRC deck judges 74 of the die's 368 windows a run (vta-ecc 77 of
-  384); each layout passed five draws, which can overlap.
+  384); each release 1.7 layout passed one draw.
 - Macro timing, power and IR drop rest on typical-only SRAM views, so those
   figures are estimates. The GDS holds the macros as empty cells.
-- Mutants 15 and 106, a drain enable mutant (93, numbered 94 in vta-lite's
-  draw) and, from release 1.4.1, CNT_RANGE's all-ones term (90, caught by
-  the own bench's saturation trials) survive the sign-off bench. No formal
-  proof closed.
+- A drain enable mutant, the merge's forwarding term and CNT_RANGE's
+  all-ones term (caught by the own bench's saturation trials) survive the
+  sign-off bench. No formal proof closed.
 - The refusal window after a core reset does not cover an access that waits
   for the previous acknowledge, nor one answered before a short reset, and a
   read cut by a reset shorter than the minimum can change just before
