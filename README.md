@@ -99,8 +99,8 @@ detailed placement with equivalence, the early run and the floorplan and
 scan checks, and the design and bench checks and benches of release 1.7's
 800 MHz grade, 937.5 MHz grade and vta-lite. Their flows and faults and
 release 1.2's checks run in `make signoff`. CI passed 31 of 31 steps in
-13.4 minutes in a clean clone of 9832e3b with an empty HOME, beside four
-sign-off runs; it was not timed alone.
+15.0 minutes in a clean clone of 825c400 with an empty HOME, alone on the
+15 cores.
 
 | Target | Does |
 |---|---|
