@@ -197,8 +197,10 @@ changed no cell on these paths. Setup sizing in the eco stage on the routed
 database, held to the failing paths and then with buffer removal allowed,
 took back every move, so it was removed again. The miss is listed as
 pending. The class needs the enable logic placed beside the gates or an
-enable that does not wait for tuser, which changes every configuration's
-RTL, and was not tried.
+enable that does not wait for tuser, which changes the RTL, and neither was
+tried. On the routed layout, timed by the flow's extraction, the paths from
+s_cur_tuser and s_cur_tvalid to entry 4's gate enable have -4.1 and +7.2 ps,
+so an enable from tvalid alone would keep about 11 ps over today's.
 
 Models
 ------
