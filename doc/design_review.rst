@@ -1489,9 +1489,10 @@ layouts' floorplan and timing logs. Eight faults were found (T1 to T8).
        enables, about 30 cells and +84.8 ps at 1,140 ps in the 800 MHz
        development layout, which leaves about 11 to 26 ps at 1,066 ps.
      - minor
-     - The 937.5 MHz grade's layout times it. The plan gives the figure.
+     - The 937.5 MHz grade's layout times it. The plan gives the figure,
+       at least +114.4 ps at 1,066 ps.
      - the 937.5 MHz grade's sign-off run
-     - open
+     - pass
    * - T7
      - The plan said that a bit for two rows keeps input B's throughput,
        but tiles that insert on the second row of taken pairs cost more:

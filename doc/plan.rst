@@ -3449,6 +3449,9 @@ keys from it. Each configuration's patches end with these
 800 MHz grade is laid out again as a new base with spare cells
 (``make spare-final``), which takes release 1.4.1's function directly, so
 release 1.4.1's metal-only change and release 1.6's rebuild leave the build.
+The 937.5 MHz grade also takes ``fast/feature_gate_ready_rtl.patch``, which
+enables the free in-flight entry's feature gate from its stream's ready
+flop alone (see `Layouts`_).
 
 Slot hash
 ---------
@@ -3506,7 +3509,9 @@ every configuration in its own outline. Tiles made against the map's rows
 cost more than input B: the worst of the review's, 192 prior merges in one
 feature bank ahead of the inserts, took 1,840 cycles. The map's lookup runs
 from the probe queue's head through the hash code select to the key banks'
-selects, beside the row adder that already drives their addresses.
+selects, beside the row adder that already drives their addresses. In the
+937.5 MHz grade's sign-off run of release 1.7.1 every path to the key banks'
+gate enables keeps at least +114.4 ps.
 
 In vta-ecc a probe without a window reads no word, so an error in the empty
 slot that it claims is overwritten by its insert without being checked or
@@ -3561,13 +3566,21 @@ cells. The figures below are the development layouts' (run record *Release
      - 46,000
      - 8.2%
 
-The 937.5 MHz grade misses setup by 6.9 ps at two of the in-flight entries'
-feature gate enables, from s_cur_tuser (pending). That class was the
-grade's tightest in release 1.3 too (`Path classes at 1,066 ps`_), because a
-gate's enable is timed at its own clock pin, about 80 ps before the
-registers' mean arrival from which the west inputs' 500 ps are counted. The
-repairs of the flow and an eco stage that sized the failing paths on the
-routed database changed no cell on it.
+In the 937.5 MHz grade the feature gate of an in-flight entry was enabled
+by the voxel's acceptance, which waits for s_cur_tvalid and s_cur_tuser
+from the west edge. A gate's enable is timed at the gate's own clock pin,
+about 80 ps before the registers' mean arrival from which the west inputs'
+500 ps are counted, so this class was the grade's tightest in release 1.3
+too (`Path classes at 1,066 ps`_), and the layout of the table change missed
+setup by 6.9 ps there. The grade's patch now enables the gate of the entry
+that the next voxel would take whenever its stream is ready, so that the
+entry loads the offered beat in every such cycle, accepted or not. An entry
+is read only after it is taken and is free until then, so the loads of
+beats that are not accepted change nothing at the ports. The enable now
+starts at the stream's ready flop and the busy flags, whose paths had at
+least 145 ps of slack, and the grade's layout closes at +35.8 ps. The gate
+opens in more cycles only where a stream is ready and offers no voxel,
+which the workload run, with beats offered every cycle, does not measure.
 
 Tile cycles
 -----------
