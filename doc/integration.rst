@@ -1015,6 +1015,12 @@ cells, so release 1.4.1's metal-only change is part of its netlist. The
 hand-off constraints refuse a grade whose typical-view macros are not the
 design's memories, and vta-ecc's sign-off configuration names its own grade.
 
+Release 1.7.1 replaces the 937.5 MHz grade's views again, with the same
+ports, pins and function. Its in-flight entries load the beat that a ready
+stream offers whether or not it is accepted, so the grade's clock power can
+be higher than release 1.7's while a stream is ready and idle. The other
+products' views are release 1.7's.
+
 Open
 ----
 

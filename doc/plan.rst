@@ -3528,8 +3528,8 @@ settings, and setup repair after the tree and after global routing is held
 to failing paths in all of them, as in vta-ecc since release 1.6. With
 release 1.4's repair after the tree the 800 MHz layout inserted 6,731
 buffers for five ends that missed by up to 30 ps, for 51,176 standard
-cells. The figures below are the development layouts' (run record *Release
-1.7*).
+cells. The figures below are the development layouts' (run records *Release
+1.7* and, for the 937.5 MHz grade, *Release 1.7.1*).
 
 .. list-table::
    :header-rows: 1
@@ -3548,11 +3548,11 @@ cells. The figures below are the development layouts' (run record *Release
      - 48,000
      - 9.4%
    * - 937.5 MHz grade
-     - 52.5%
-     - 2,375 ends, -417.7 ps
-     - 47,018
+     - 52.6%
+     - 2,675 ends, -353.1 ps
+     - 46,807
      - 52,000
-     - 9.3%
+     - 8.8%
    * - vta-lite
      - 52.5%
      - 1,815 ends, -319.7 ps

@@ -417,6 +417,15 @@ something.
      - not read
      - 0 deck markers judged (one draw each)
      - 43,147, 47,018, 40,700 and 44,967 standard cells; 45.08, 46.71, 43.65 and 46.07 mW
+   * - t17-5
+     - 9f57683
+     - the 937.5 MHz grade's in-flight entry feature gates enabled by the stream's ready flop, laid out from synthesis with release 1.7's settings and signed off (development)
+     - -353.1 (placement start), +25.5 (flow at 1,066 ps), +35.8 (sign-off)
+     - 0
+     - +18.9 (sign-off, SS)
+     - not read
+     - 0 deck markers judged (one draw)
+     - 46,807 standard cells
 
 The flow's own timing of the routed layout reads setup more harshly at the
 output ports than sign-off does (route-6: -0.7 ps in the flow, +24.7 ps in
@@ -431,4 +440,4 @@ first sign-off runs <routing.rst>`_, `Cells added by the layout
 strength of the scan flops <drive_strength.rst>`_, `Hold repair cells <hold.rst>`_,
 `Release 1.1 <release_1_1.rst>`_, `Release 1.2 <release_1_2.rst>`_, `Release 1.4.1 <release_1_4_1.rst>`_, `Release 1.2 at 1.066 ns
 <fast_start.rst>`_, `Release 1.3 <release_1_3.rst>`_, `Release 1.4 <release_1_4.rst>`_, `Release 1.5 <release_1_5.rst>`_,
-`Release 1.6 <release_1_6.rst>`_, `Release 1.6.1 <release_1_6_1.rst>`_, `Release 1.7 <release_1_7.rst>`_.
+`Release 1.6 <release_1_6.rst>`_, `Release 1.6.1 <release_1_6_1.rst>`_, `Release 1.7 <release_1_7.rst>`_, `Release 1.7.1 <release_1_7_1.rst>`_.

@@ -96,19 +96,19 @@ vta-fast,bench_tile_cycles_first,1509
 vta-fast,bench_tile_cycles_line,1628
 vta-fast,bench_tile_cycles_max,1823
 vta-fast,bench_tile_cycles_random,1513
-vta-fast,cell_area_um2,7206.31
+vta-fast,cell_area_um2,7179.69
 vta-fast,core_area_um2,34210.4
 vta-fast,die_area_um2,35030.9
 vta-fast,excepted_endpoints,3314
 vta-fast,exceptions,12
-vta-fast,hold_slack_ns,0.00901
+vta-fast,hold_slack_ns,0.008962
 vta-fast,max_delays_ns,11.066
 vta-fast,period_ns,1.066
-vta-fast,power_mw,46.7139
-vta-fast,setup_slack_ns,-0.006875
-vta-fast,synth_cells,30698
+vta-fast,power_mw,46.8937
+vta-fast,setup_slack_ns,0.035756
+vta-fast,synth_cells,30974
 vta-fast,timed_endpoints,58423
-vta-fast,wire_length_um,404404
+vta-fast,wire_length_um,426575
 vta-lite,bench_compact_overflow_box,0
 vta-lite,bench_compact_overflow_max,7
 vta-lite,bench_compact_overflow_patch0,0

@@ -6,8 +6,8 @@ into a 1,024-slot hash table, moves every prior-frame voxel by the ego-motion
 pose, merges it into its match by per-channel maximum or inserts it with its
 age incremented, and drains the table to its output stream. It is one flat
 ASAP7 block, top module `vta`, with eight SRAM macros, clocked by clk_core
-with APB3 configuration on an asynchronous 100 MHz pclk. Release 1.7 is its
-current release in four products: an 800 MHz grade with spare cells, a
+with APB3 configuration on an asynchronous 100 MHz pclk. Release 1.7.1 is
+its current release in four products: an 800 MHz grade with spare cells, a
 937.5 MHz grade in the same footprint, a smaller 800 MHz derivative with four
 in-flight entries, `vta-lite`, and an 800 MHz derivative whose key words
 carry a single-error-correcting code, `vta-ecc`, each in its earlier
@@ -16,44 +16,44 @@ release's outline.
 ![placed design by unit](runs/vta_units.png)
 
 The picture shows the placed design of release 1.1, the cells coloured by
-unit (`make unit-picture`). The routed layouts of release 1.7 are in
+unit (`make unit-picture`). The routed layouts of release 1.7.1 are in
 [runs/spare_layout.png](runs/spare_layout.png) (800 MHz),
 [runs/fast_layout.png](runs/fast_layout.png) (937.5 MHz),
 [runs/lite_layout.png](runs/lite_layout.png) (vta-lite) and
 [runs/ecc_layout.png](runs/ecc_layout.png) (vta-ecc, its check stage's
 region in grey under the key block).
 
-**Status: release 1.7 is signed off for the 800 MHz grade and vta-lite, and
-not for the 937.5 MHz grade and vta-ecc.** Release 1.7 replaces the slot
-hash, so that compact tiles no longer lose voxels, and lets a probe whose
-first slot is empty go without a window, so that tiles whose cells fall in
-one bank meet the tile limit (see [runs/release_1_7.rst](runs/release_1_7.rst)).
+**Status: release 1.7.1 is signed off for the 800 MHz grade, the
+937.5 MHz grade and vta-lite, and not for vta-ecc, which is open on its
+power goal alone.** Release 1.7 replaced the slot hash, so that compact
+tiles no longer lose voxels, and let a probe whose first slot is empty go
+without a window, so that tiles whose cells fall in one bank meet the tile
+limit (see [runs/release_1_7.rst](runs/release_1_7.rst)). Release 1.7.1
+enables the 937.5 MHz grade's in-flight entry feature gates from the
+stream's ready flop, so that its layout meets setup (see
+[runs/release_1_7_1.rst](runs/release_1_7_1.rst)).
 The release build, one `make signoff SIGNOFF_ARGS=--record` in a clean clone
-of commit 93a8de1 (108 minutes), gave SIGNOFF PASS for vta, vta-eco,
-vta-spare and vta-lite, each with its own checks and view comparisons
-passed. vta-fast fails setup by 6.9 ps at two of the in-flight entries'
-feature gate enables from s_cur_tuser, so its hand-off was refused, while
-its own checks passed. vta-ecc is open only on its power goal (46.07 mW
-against 45.50 mW); three of its own checks failed on the scripts' side and
-were mended after the build (the claim proof's wrapper and the scan cut
-case's expected chain length, 4dbbea8 and 5e68f63), and were not
-run again in a release build. Both misses are listed in `signoff/pending`.
-The columns give each product's release 1.7 figures from that build.
+of commit 9f57683 (128 minutes), gave SIGNOFF PASS for vta, vta-eco,
+vta-spare, vta-fast and vta-lite, each with its own checks and view
+comparisons passed. vta-ecc is open only on its power goal (46.07 mW
+against 45.50 mW, listed in `signoff/pending`), and its own checks passed.
+The columns give each product's figures from that build, which for every
+product but the 937.5 MHz grade equal release 1.7's.
 
 | Target | Limit | 800 MHz | 937.5 MHz | vta-lite | vta-ecc |
 |---|---|---|---|---|---|
-| clk_core setup, SS, OCV, aging | at least 0 at 1.25 or 1.066 ns; +24.7 ps for the 800 MHz grade, +110 ps for the derivatives | +143.2 ps | **-6.9 ps** (pending) | +137.7 ps | +136.4 ps |
-| Hold, SS and FF, every mode | at least 0 | +7.1, +8.9 ps | +10.7, +9.0 ps | +19.1, +9.1 ps | +13.7, +7.5 ps |
-| Shift and capture setup, 100 MHz | at least 0 | +5,205, +5,248 ps | +5,101, +5,101 ps | +5,210, +5,260 ps | +5,144, +5,275 ps |
+| clk_core setup, SS, OCV, aging | at least 0 at 1.25 or 1.066 ns; +24.7 ps for the 800 MHz grade, +110 ps for the derivatives | +143.2 ps | +35.8 ps | +137.7 ps | +136.4 ps |
+| Hold, SS and FF, every mode | at least 0 | +7.1, +8.9 ps | +18.9, +9.0 ps | +19.1, +9.1 ps | +13.7, +7.5 ps |
+| Shift and capture setup, 100 MHz | at least 0 | +5,205, +5,248 ps | +5,011, +5,255 ps | +5,210, +5,260 ps | +5,144, +5,275 ps |
 | Standard tile, largest of random and one-bank tiles | 2,000 cycles (vta-lite 2,400) | 1,823 | 1,823 | 1,931 | 1,824 |
 | Latencies: merge write, drain, merge | 12, 4 and one cycle | 8, 3, one | 8, 3, one | 8, 3, one | 8, 3, one |
 | Compact tiles lost to overflow | at most 28 of 576 | 7 | 7 | 7 | 7 |
-| Untimed endpoints with the hand-off SDC | none, every mode and corner | 0 | not reached (hand-off refused) | 0 | 0 |
+| Untimed endpoints with the hand-off SDC | none, every mode and corner | 0 | 0 | 0 | 0 |
 | Static IR drop, worst rail | at most 3% | 0.89% | 0.95% | 0.84% | 0.91% |
-| SLVT share | at most 25% | 9.4% | 9.3% | 8.3% | 12.7% |
-| Standard cells, without tap, fill, decap, spares | 48,000; 52,000; vta-lite fewer than 43,924, vta-ecc 46,000 | 43,147 | 47,018 | 40,700 | 44,967 |
+| SLVT share | at most 25% | 9.4% | 8.8% | 8.3% | 12.7% |
+| Standard cells, without tap, fill, decap, spares | 48,000; 52,000; vta-lite fewer than 43,924, vta-ecc 46,000 | 43,147 | 46,807 | 40,700 | 44,967 |
 | Spare cells | 1% to 3%, as planned | 1,144 (2.65%) | none | 1,144 (2.81%) | 1,144 (2.54%) |
-| Power, TT workload (estimate) | 52.0, 56.0; vta-lite 45.16, vta-ecc 45.50 mW | 45.08 mW | 46.71 mW | 43.65 mW | **46.07 mW, over its goal** (pending) |
+| Power, TT workload (estimate) | 52.0, 56.0; vta-lite 45.16, vta-ecc 45.50 mW | 45.08 mW | 46.89 mW | 43.65 mW | **46.07 mW, over its goal** (pending) |
 | Die | 3:2; vta-lite 34,000 to 34,800, vta-ecc 35,400 to 36,300 um2 | 229.230 x 152.820 um, release 1.2's | the same | 226.800 x 151.200 um (34,292 um2), release 1.5's | 231.660 x 154.440 um (35,778 um2), release 1.6's |
 | Scan, reset, equivalence | 16 chains; no unknown output; proved | met | met | met | met |
 | DRC | no class beyond a stock block's | 0, one draw | 0, one draw | 0, one draw | 0, one draw |
@@ -74,12 +74,14 @@ The columns give each product's release 1.7 figures from that build.
 | 1.6 | 1bb4b30 | the key-protected derivative vta-ecc, 256x34 key banks with a single-error-correcting code, a new base in its own outline | [runs/release_1_6.rst](runs/release_1_6.rst) |
 | 1.6.1 | 44c2439 | vta-ecc laid out again in release 1.6's footprint: the placement start traced, the check stage held under the key block, 4,797 fewer standard cells; power over its goal (pending), release build not ended clean | [runs/release_1_6_1.rst](runs/release_1_6_1.rst) |
 | 1.7 | 93a8de1 | every product laid out again in its outline with a hash that spreads compact tiles and probes without a window for one-bank tiles; 800 MHz and vta-lite signed off, 937.5 MHz setup and vta-ecc power pending | [runs/release_1_7.rst](runs/release_1_7.rst) |
+| 1.7.1 | 9f57683 | the 937.5 MHz grade laid out again with its in-flight entry feature gates enabled by the stream's ready flop, signed off at +35.8 ps; vta-ecc power pending | [runs/release_1_7_1.rst](runs/release_1_7_1.rst) |
 
 Each release after 1.1 is built from patched copies of `rtl/` and `tb/`:
-`eco/` (1.2), `fast/` (1.3), `spare/` (1.4), `metal/` (1.4.1), `lite/` (1.5),
+`eco/` (1.2), `fast/` (1.3 and 1.7.1), `spare/` (1.4), `metal/` (1.4.1), `lite/` (1.5),
 `ecc/` (1.6 and 1.6.1) and `table/` (1.7) hold the patches, pin tables,
 plans and manifests. Release 1.7 adds `table/`'s patches at the end of
-every product's chain, so releases 1.3 to 1.6.1 rebuild at commit 9529671
+every product's chain, and release 1.7.1 one more at the end of the
+937.5 MHz grade's, so releases 1.3 to 1.6.1 rebuild at commit 9529671
 (`make metal-*`, `make ecc-release-compare` and the view comparisons with
 their manifests), where their scripts and patches stay. The plan of each change is a section of
 [doc/plan.rst](doc/plan.rst), its review is in
@@ -127,13 +129,6 @@ census and the pin order.
 
 ## Open and known weaknesses
 
-- The 937.5 MHz grade misses setup by 6.9 ps at the slow corner from
-  s_cur_tuser to two in-flight entries' feature gate enables
-  (`signoff/pending`): a gate's enable is timed at its own clock pin, about
-  80 ps before the registers' mean arrival from which the west inputs' 500
-  ps are counted, and neither the flow's repairs nor setup sizing on the
-  routed database changed a cell on the paths. An enable that does not wait
-  for tuser, or the enable logic placed beside the gates, was not tried.
 - vta-ecc's power is 46.07 mW against its goal of 45.50 mW
   (`signoff/pending`), below release 1.6.1's 46.08 mW and above release
   1.6's 45.71 mW.
@@ -147,9 +142,13 @@ census and the pin order.
 - The map's clock gate of one bank stopped with the map set only slows
   one-bank tiles within the limit, so that mutant survives the sign-off
   bench; the own bench's map check catches it.
-- The placements start further from closure than release 1.4's (2,032 to
-  2,375 failing ends at -250 to -418 ps, against 886 at -212.6 ps); the gap
+- The placements start further from closure than release 1.4's (1,815 to
+  2,675 failing ends at -250 to -387 ps, against 886 at -212.6 ps); the gap
   was not traced.
+- In the 937.5 MHz grade an in-flight entry's feature gate opens in every
+  cycle in which its stream is ready, also when no voxel is offered. The
+  workload run offers a beat every cycle, so the power of an idle, ready
+  stream is not measured.
 - vta-ecc's mutants are 28 of 30 against release 1.4.1's 29 and vta-lite's
   28 of 30 and 16 of 20 (`signoff/pending`), with the reasons given there.
 - The code misses 96 of the 561 double errors by design (the fewest any 34
