@@ -426,6 +426,15 @@ something.
      - not read
      - 0 deck markers judged (one draw)
      - 46,807 standard cells
+   * - release-1.7.1
+     - 9f57683
+     - make signoff in a clean clone: vta, vta-eco, vta-spare, vta-fast and vta-lite SIGNOFF PASS, vta-ecc OPEN on power, 128 minutes
+     - +143.2, +35.8, +137.7, +136.4 (sign-off, 800 MHz, 937.5 MHz, vta-lite, vta-ecc)
+     - 0
+     - +7.1, +18.9, +19.1, +13.7 (sign-off, SS)
+     - not read
+     - 0 deck markers judged (one draw each)
+     - 43,147, 46,807, 40,700 and 44,967 standard cells; 45.08, 46.89, 43.65 and 46.07 mW
 
 The flow's own timing of the routed layout reads setup more harshly at the
 output ports than sign-off does (route-6: -0.7 ps in the flow, +24.7 ps in

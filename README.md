@@ -101,7 +101,7 @@ detailed placement with equivalence, the early run and the floorplan and
 scan checks, and the design and bench checks and benches of release 1.7's
 800 MHz grade, 937.5 MHz grade and vta-lite. Their flows and faults and
 release 1.2's checks run in `make signoff`. CI passed 31 of 31 steps in
-15.0 minutes in a clean clone of 825c400 with an empty HOME, alone on the
+17.5 minutes in a clean clone of 15d42b3 with an empty HOME, alone on the
 15 cores.
 
 | Target | Does |
