@@ -335,10 +335,14 @@ order, and every counter, equal the reference exactly.
 Hash and probe order
 --------------------
 
-The key of a voxel is {z, y, x} (24 bits). Each bit of its 10-bit hash h is
-the parity of the key bits that three masks select::
+The key of a voxel is {z, y, x} (24 bits). Its 10-bit hash h is the sum,
+modulo 1024, of a parity word p and the three coordinates, each with its own
+weight::
 
-   h[i] = ^(x & X[i]) ^ ^(y & Y[i]) ^ ^(z & Z[i])
+   p[i] = ^(x & X[i]) ^ ^(y & Y[i]) ^ ^(z & Z[i])
+   h    = (33*p + 37*x + 91*y + 13*z) mod 1024
+
+Each bit of p is the parity of the key bits that three masks select.
 
 =====  ======  ======  ======
 Bit    X[i]    Y[i]    Z[i]
@@ -355,13 +359,25 @@ Bit    X[i]    Y[i]    Z[i]
 9      0x19    0xBE    0x29
 =====  ======  ======  ======
 
-Each coordinate reaches the bank bits h[1:0], and the five low bits of any
-two coordinates select 1,024 different hashes, so a compact tile (a patch, a
-box or the arcs of a ring) spreads over the table like cells drawn at
-random. The probe visits slots h, h+1, ..., h+7, modulo 1024. The
-first window is h to h+3 and the second is h+4 to h+7. Each window holds one
-slot of every bank. For example, x = 0x12, y = 0x34, z = 0x56 gives h = 122,
-which is bank 2, row 30.
+The weights of x, y and z are odd, so each coordinate alone is a bijection
+modulo 1024 on its range, and each reaches the bank bits h[1:0]. The parity
+word follows the XOR differences of the cells of a tile, and the sum follows
+their arithmetic differences, so a box whose range crosses a multiple of a
+power of two is no longer folded onto few slots. The weight 33 adds the five
+low bits of p to its five high bits. A compact tile (a box, a wall, a patch
+with a stride of 1 to 4, a sloped surface or the arcs of a ring) then loses
+about as many voxels as cells drawn at random. In the default run of
+``model/hash_tiles.py`` (tiles of 576 cells, 256 random positions of each
+box shape) every family loses 4.3 to 5.5 voxels on average, against 5.1 for
+cells drawn at random, and no tile loses more than 25. With 1,024 positions,
+4 of about 343,000 tiles lose more than 28: three patches with strides of 2
+cells in x and 3 in y (30, 31 and 35) and a box of 32 by 3 by 6 cells (30).
+
+The probe visits slots h, h+1, ..., h+7, modulo 1024. The first window is h
+to h+3 and the second is h+4 to h+7. Each window holds one slot of every
+bank. For example, x = 0x12, y = 0x34, z = 0x56 gives p = 122, so 33p mod
+1024 = 954, and 37x + 91y + 13z = 6,516, so h = (954 + 6,516) mod 1024 = 302,
+which is bank 2, row 75.
 
 Along the probe, the voxel takes the first slot that is valid and holds the
 same key (a match). If there is none, it takes the first empty slot (an

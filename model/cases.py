@@ -15,15 +15,25 @@ TIMING_SWEEP = ("Run the case once back to back and once with 1, 2, 3 and 4 idle
 
 
 KEYS_ON_HASH = {}
+KEYS_SEARCHED = []
 
 
 def key_for(slot_hash, index):
-    """The index-th coordinate with this hash, by y and then x, with z = 0."""
-    if not KEYS_ON_HASH:
+    """The index-th coordinate with this hash, by z, then y, then x.
+
+    The keys with z = 0 reach every hash 35 to 89 times, not equally often, so a
+    plane of z is searched only when the planes below it hold too few keys.
+    """
+    slot_hash %= ref.SLOTS
+    while len(KEYS_ON_HASH.get(slot_hash, [])) <= index:
+        z = len(KEYS_SEARCHED)
+        if z == 256:
+            raise ValueError("no key %d on hash %d" % (index, slot_hash))
         for y in range(256):
             for x in range(256):
-                KEYS_ON_HASH.setdefault(ref.slot_hash(x, y, 0), []).append((x, y, 0))
-    return KEYS_ON_HASH[slot_hash % ref.SLOTS][index]
+                KEYS_ON_HASH.setdefault(ref.slot_hash(x, y, z), []).append((x, y, z))
+        KEYS_SEARCHED.append(z)
+    return KEYS_ON_HASH[slot_hash][index]
 
 
 def features(seed):

@@ -37,13 +37,24 @@ class Slot:
         self.expired = expired
 
 
-# masks of hash bits 0 to 9 over {z, y, x}
+# masks of parity bits 0 to 9 over {z, y, x}
 HASH_MASKS = (0x4DDB07, 0x5B0393, 0xCC0B57, 0x3D297A, 0xA8613F, 0x545437, 0x4351BE, 0xAC3760, 0x963EB2, 0x29BE19)
+
+# weights of the parity word and of x, y and z in the sum modulo 1024
+PARITY_WEIGHT = 33
+COORDINATE_WEIGHTS = (37, 91, 13)
+
+
+def mask_parity(x, y, z):
+    key = (z << 16) | (y << 8) | x
+    return sum((bin(key & mask).count("1") & 1) << bit for bit, mask in enumerate(HASH_MASKS))
 
 
 def slot_hash(x, y, z):
-    key = (z << 16) | (y << 8) | x
-    return sum((bin(key & mask).count("1") & 1) << bit for bit, mask in enumerate(HASH_MASKS))
+    total = PARITY_WEIGHT * mask_parity(x, y, z)
+    for weight, value in zip(COORDINATE_WEIGHTS, (x, y, z)):
+        total += weight * value
+    return total % SLOTS
 
 
 def signed(value, bits):

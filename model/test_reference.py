@@ -39,11 +39,12 @@ def keys_on(slot_hash, count):
 
 def main():
     # hash, worked by hand
-    check("hash example", ref.slot_hash(0x12, 0x34, 0x56), 122)
-    check("hash x", ref.slot_hash(1, 0, 0), 567)
-    check("hash y", ref.slot_hash(0, 1, 0), 223)
-    check("hash z", ref.slot_hash(0, 0, 1), 587)
-    check("hash all ones", ref.slot_hash(255, 255, 255), 427)
+    check("parity example", ref.mask_parity(0x12, 0x34, 0x56), 122)
+    check("hash example", ref.slot_hash(0x12, 0x34, 0x56), 302)
+    check("hash x", ref.slot_hash(1, 0, 0), 316)
+    check("hash y", ref.slot_hash(0, 1, 0), 282)
+    check("hash z", ref.slot_hash(0, 0, 1), 952)
+    check("hash all ones", ref.slot_hash(255, 255, 255), 894)
 
     # pose: rounding half up with an arithmetic shift
     identity = ref.IDENTITY_ROTATION
