@@ -1,12 +1,13 @@
-# Release 1.7 of every delivered configuration: a slot hash that spreads
-# compact tiles, and probes whose first slot is empty issued without a
-# window, so that their cycle writes the key banks (the plan's section
-# Release 1.7 table changes). vta-ecc takes the same change on its key word.
-# The bench patches add the compact tiles and the one-bank standard tiles,
-# and the new hash to the reference model.
-TABLE_RTL_PATCHES := table/hash_rtl.patch table/occupancy_rtl.patch table/bank_ports_rtl.patch
-TABLE_ECC_RTL_PATCHES := table/hash_rtl.patch table/ecc_occupancy_rtl.patch table/ecc_bank_ports_rtl.patch
-TABLE_TB_PATCHES := table/tiles_tb.patch table/hash_tb.patch table/map_check_tb.patch table/map_rows_tb.patch
+# Releases 1.7 and 1.8 of every delivered configuration: a slot hash that
+# spreads compact tiles and thin boxes, windows that read the key banks only
+# up to the first slot that the map finds free, and key writes in every bank
+# that no window reads (the plan's sections Release 1.7 table changes and
+# Release 1.8 table changes). vta-ecc takes the same changes on its key word.
+# The bench patches add the compact tiles, thin boxes and walls, the one-bank,
+# chain and group standard tiles, and the new hash to the reference model.
+TABLE_RTL_PATCHES := table/hash_rtl.patch table/occupancy_rtl.patch table/bank_ports_rtl.patch table/hash_sum_rtl.patch
+TABLE_ECC_RTL_PATCHES := table/hash_rtl.patch table/ecc_occupancy_rtl.patch table/ecc_bank_ports_rtl.patch table/hash_sum_rtl.patch
+TABLE_TB_PATCHES := table/tiles_tb.patch table/hash_tb.patch table/map_check_tb.patch table/map_rows_tb.patch table/hash_sum_tb.patch table/dense_tiles_tb.patch table/box_tiles_tb.patch
 # vta-ecc's own case of faulty words in two rows of one window
 TABLE_ECC_TB_PATCHES := table/ecc_tb.patch table/ecc_queue_tb.patch
 
