@@ -1,8 +1,13 @@
 #!/usr/bin/env python3
 
 import argparse
+import os
 import random
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import reference as ref
 
 BANKS = 4
 ROWS = 256
@@ -13,11 +18,13 @@ CURRENT_VOXELS = 384
 PRIOR_VOXELS = 384
 MATCHING = 192
 SEED = 2024
+RANDOM_TILES = 4
 AGE_LIMIT = 3
+FEATURE_QUEUE = 5
 
-# stages after acceptance at which a voxel can issue its probe
-ISSUE_DELAY_CURRENT = 1
-ISSUE_DELAY_PRIOR = 4
+# cycles from acceptance to the read of the first window
+READ_DELAY_CURRENT = 2
+READ_DELAY_PRIOR = 5
 # cycles from the s_cur tlast beat to the first s_prior beat (pose load)
 POSE_LOAD = 2
 # drain: key row scan and clear take 2 cycles per row, the valid slot queue
@@ -26,6 +33,12 @@ DRAIN_ROW_CYCLES = 2
 DRAIN_QUEUE = 3 * BANKS
 DRAIN_LATENCY = 4
 
+# design settings and limits
+MAP_ROWS = 2
+QUEUE_DEPTH = 3
+DEPTHS = (4, 5, 6, 7)
+LIMIT = 2000
+LITE_LIMIT = 2400
 
 # three lines along y at one x, whose z values put them in banks 0, 1 and 2
 # under the hash of release 1.6
@@ -33,120 +46,177 @@ LINE_X = 64
 LINE_Z = (32, 40, 48)
 LINE_LENGTH = 192
 
-# rows of a bank that share a bit of the map of taken slots
-MAP_ROWS = 4
 
-# masks of hash bits 0 to 9 over {z, y, x}
-HASH_MASKS = (0x4DDB07, 0x5B0393, 0xCC0B57, 0x3D297A, 0xA8613F, 0x545437, 0x4351BE, 0xAC3760, 0x963EB2, 0x29BE19)
-
-
-def slot_hash(x, y, z):
-    key = (z << 16) | (y << 8) | x
-    return sum((bin(key & mask).count("1") & 1) << bit for bit, mask in enumerate(HASH_MASKS))
+# cells are (key, hash), so that tiles built on hashes need no key search
+def coordinate_cell(x, y, z):
+    return (x, y, z), ref.slot_hash(x, y, z)
 
 
-def standard_tile(seed=SEED):
-    """384 current voxels, 384 prior voxels of which 192 land on current ones, identity pose."""
+def hash_cell(slot_hash, index):
+    slot_hash %= SLOTS
+    return ("hash", slot_hash, index), slot_hash
+
+
+def with_ages(cells, rng):
+    return [(c, rng.randrange(3)) for c in cells]
+
+
+def random_tile(seed):
     rng = random.Random(seed)
     cells = set()
     while len(cells) < CURRENT_VOXELS + PRIOR_VOXELS - MATCHING:
         cells.add((rng.randrange(256), rng.randrange(256), rng.randrange(256)))
     cells = sorted(cells)
     rng.shuffle(cells)
+    cells = [coordinate_cell(*c) for c in cells]
     current = cells[:CURRENT_VOXELS]
-    fresh = cells[CURRENT_VOXELS:]
-    prior = [(c, rng.randrange(3)) for c in rng.sample(current, MATCHING)]
-    prior += [(c, rng.randrange(3)) for c in fresh]
+    prior = with_ages(rng.sample(current, MATCHING) + cells[CURRENT_VOXELS:], rng)
     rng.shuffle(prior)
-    return [(c, None) for c in current], prior
+    return current, prior
 
 
-def line_tile(seed=SEED):
-    """The first two lines as current voxels by y, and as prior voxels the first half of each of them
-    and the whole third line, all in slot order."""
+def line_tile(seed):
     rng = random.Random(seed)
-    lines = [[(LINE_X, y, z) for y in range(LINE_LENGTH)] for z in LINE_Z]
-    current = lines[0] + lines[1]
+    lines = [[coordinate_cell(LINE_X, y, z) for y in range(LINE_LENGTH)] for z in LINE_Z]
     half = LINE_LENGTH // 2
-    cells = sorted(lines[0][:half] + lines[1][:half] + lines[2], key=lambda c: slot_hash(*c))
-    prior = [(c, rng.randrange(3)) for c in cells]
-    return [(c, None) for c in current], prior
+    current = lines[0] + lines[1]
+    prior = []
+    for part in (lines[0][:half], lines[1][:half], lines[2]):
+        prior += sorted(part, key=lambda c: c[1])
+    return current, with_ages(prior, rng)
 
 
-def bank_tile(seed=SEED):
-    """Cell i on hash 4 (i mod 256) + i div 256, the first key of that hash with z = 0 by y and then x.
-    The current voxels are cells 0 to 383 and the prior voxels cells 192 to 575, in that order."""
+def bank_tile(seed):
     rng = random.Random(seed)
-    first_key = {}
-    for y in range(256):
-        for x in range(256):
-            first_key.setdefault(slot_hash(x, y, 0), (x, y, 0))
-    cells = [first_key[(BANKS * (i % ROWS) + i // ROWS) % SLOTS]
-             for i in range(CURRENT_VOXELS + PRIOR_VOXELS - MATCHING)]
-    current = cells[:CURRENT_VOXELS]
-    prior = [(c, rng.randrange(3)) for c in cells[CURRENT_VOXELS - MATCHING:]]
-    return [(c, None) for c in current], prior
+    cells = [hash_cell(BANKS * (i % ROWS) + i // ROWS, 0) for i in range(CURRENT_VOXELS + PRIOR_VOXELS - MATCHING)]
+    return cells[:CURRENT_VOXELS], with_ages(cells[CURRENT_VOXELS - MATCHING:], rng)
 
 
-TILES = (("Random tile", standard_tile), ("Line tile", line_tile), ("Bank tile", bank_tile))
+# two cells on each first slot of bank b, and a third on each in the prior part
+def shared_slot_tile(seed, bank):
+    rng = random.Random(seed)
+    hashes = [BANKS * r + bank for r in range(MATCHING)]
+    current = [hash_cell(h, 0) for h in hashes] + [hash_cell(h, 1) for h in hashes]
+    prior = [hash_cell(h, 0) for h in hashes] + [hash_cell(h, 2) for h in hashes]
+    return current, with_ages(prior, rng)
 
 
-def map_bit(slot):
-    return slot % BANKS, slot // BANKS // MAP_ROWS
+# cells in rows whose group of four rows is already marked in the map
+def marked_group_tile(seed, bank):
+    rng = random.Random(seed)
+    markers = [hash_cell(BANKS * 4 * g + bank, 0) for g in range(64)]
+    filled = [hash_cell(BANKS * (4 * g + j) + bank, 0) for g in range(64) for j in (1, 2, 3)]
+    second = [hash_cell(BANKS * (4 * g + j) + bank, 1) for g in range(64) for j in (1, 2)]
+    beside = [hash_cell(BANKS * (4 * g + j) + bank + 1, 0) for g in range(64) for j in (0, 3)]
+    third = [hash_cell(BANKS * (4 * g + 1) + bank, 2) for g in range(64)]
+    return markers + filled + second, with_ages(filled + beside + third, rng)
+
+
+# groups of two rows: the first claim of a group marks it in the map, and the
+# second then reads and writes the same key bank. Bank b fills every row and
+# the other banks only the first rows, so the drain ends on rows of one slot.
+def two_row_tile(seed, bank):
+    rng = random.Random(seed)
+    home = [(bank, g) for g in range(ROWS // 2)]
+    others = [((bank + k) % BANKS, g) for k, count in ((1, 54), (2, 54), (3, 52)) for g in range(count)]
+
+    def cells(groups, row):
+        return [hash_cell(BANKS * (2 * g + row) + b, 0) for b, g in groups]
+
+    current = cells(home, 0) + cells(home, 1) + cells(others[:64], 0) + cells(others[:64], 1)
+    merges = cells(home, 1) + cells(home[:64], 0)
+    inserts = cells(others[64:], 0) + cells(others[64:], 1)
+    return current, with_ages(merges + inserts, rng)
+
+
+def tiles(seed):
+    found = [("Random tile, seed %d" % (seed + n), random_tile(seed + n)) for n in range(RANDOM_TILES)]
+    found += [("Input A", line_tile(seed)), ("Input B", bank_tile(seed))]
+    for build, name in ((shared_slot_tile, "C"), (marked_group_tile, "D"), (two_row_tile, "E")):
+        found += [("Input %s, bank %d" % (name, bank), build(seed, bank)) for bank in (0, 1)]
+    return found
 
 
 class Voxel:
-    def __init__(self, index, key, age, prior, accepted):
-        self.index = index
-        self.key = key
-        self.home = slot_hash(*key)
+    def __init__(self, cell, age, prior, accepted):
+        self.key, self.home = cell
         self.prior = prior
         self.age = age
         self.accepted = accepted
-        self.ready = accepted + (ISSUE_DELAY_PRIOR if prior else ISSUE_DELAY_CURRENT)
-        self.window = 1
-        self.without_window = False
+        self.ready = accepted + (READ_DELAY_PRIOR if prior else READ_DELAY_CURRENT)
         self.written = None
 
 
 class Pipeline:
-    def __init__(self, ifb_depth, key_queue_depth):
+    def __init__(self, ifb_depth, queue_depth, map_rows, prefix):
         self.ifb_depth = ifb_depth
-        self.key_queue_depth = key_queue_depth
+        self.queue_depth = queue_depth
+        self.map_rows = map_rows
+        self.prefix = prefix
         self.table = [None] * SLOTS
-        self.occupied = set()
-        self.claim = None
+        self.taken = set()
         self.key_queue = [[] for _ in range(BANKS)]
-        self.feature_queue = [[] for _ in range(BANKS)]
-        self.merging = [None] * BANKS
-        self.writing_row = [None] * BANKS
-        self.stages = [None, None]
+        self.operations = []
+        self.writing = [None] * BANKS
+        self.compared = None
         self.second = None
+        self.replay = None
         self.waiting = []
         self.entries = []
-        self.pending_writes = None
-        self.counts = {"write": 0, "forced": 0, "replay": 0, "second": 0, "conflict": 0, "overflow": 0, "idle": 0}
+        self.updated = set()
+        self.counts = dict.fromkeys(("windows", "bare", "reads", "writes", "held", "second", "replay", "conflict",
+                                     "overflow"), 0)
 
-    # claim of one window, by the table as it stands (the compare sees it through the queues)
-    def compare(self, voxel, cycle):
-        start = (voxel.home + WINDOW * (voxel.window - 1)) % SLOTS
-        slots = [(start + p) % SLOTS for p in range(WINDOW)]
-        target = next((s for s in slots if self.table[s] is not None and self.table[s][0] == voxel.key), None)
-        insert = False
-        if voxel.without_window:
-            # it takes its first slot as an insert, which the table must bear out
-            chain = [self.table[(start + p) % SLOTS] for p in range(2 * WINDOW)]
-            assert chain[0] is None and all(e is None or e[0] != voxel.key for e in chain), \
-                "probe without a window finds its slot taken"
+    def map_bit(self, slot):
+        return slot % BANKS, slot // BANKS // self.map_rows
+
+    @staticmethod
+    def window(voxel, number):
+        start = (voxel.home + WINDOW * (number - 1)) % SLOTS
+        return [(start + p) % SLOTS for p in range(WINDOW)]
+
+    # the map holds every claim up to the last cycle's, and the probe in
+    # compare may claim any slot of its window
+    def maybe_taken(self, slot):
+        if self.map_bit(slot) in self.taken:
+            return True
+        return self.compared is not None and slot in self.window(self.compared[0], self.compared[1])
+
+    def slots_read(self, voxel, number):
+        slots = self.window(voxel, number)
+        if number == 2:
+            return slots
+        if not self.prefix:
+            return slots if self.maybe_taken(slots[0]) else []
+        read = []
+        for slot in slots:
+            if not self.maybe_taken(slot):
+                break
+            read.append(slot)
+        return read
+
+    def compare(self, voxel, number, read, cycle):
+        slots = self.window(voxel, number)
+
+        # unread slots look empty, which must not change the outcome
+        outcome = []
+        for words in ([self.table[s] for s in slots], [self.table[s] if s in read else None for s in slots]):
+            target = next((s for s, w in zip(slots, words) if w is not None and w[0] == voxel.key), None)
+            insert = target is None
+            if insert:
+                target = next((s for s, w in zip(slots, words) if w is None), None)
+            outcome.append((target, insert))
+        assert outcome[0] == outcome[1], "a window that stops early claims another slot"
+        target, insert = outcome[0]
+
         if target is None:
-            target = next((s for s in slots if self.table[s] is None), None)
-            insert = target is not None
-        if target is None:
-            if voxel.window == 1:
-                return "second"
+            if number == 1:
+                self.second = voxel
+                self.counts["second"] += 1
+                return None
             self.counts["overflow"] += 1
             self.entries.remove(voxel)
-            return "overflow"
+            return None
 
         incoming = 0 if not voxel.prior else min(voxel.age + 1, 7)
         expired = voxel.prior and voxel.age + 1 > AGE_LIMIT
@@ -157,7 +227,6 @@ class Pipeline:
             new = (key, min(age, incoming), old_expired and expired)
         changed = new != self.table[target]
         self.table[target] = new
-        self.claim = target
 
         bank, row = target % BANKS, target // BANKS
         if changed:
@@ -166,151 +235,134 @@ class Pipeline:
                 self.updated.add((bank, row))
             else:
                 queue.append(row)
-                assert len(queue) <= self.key_queue_depth, "key write queue overflow"
-        self.feature_queue[bank].append((voxel, row, not insert, cycle + 1))
-        return "claim"
+                assert len(queue) <= self.queue_depth, "key write queue overflow"
+        self.operations.append((voxel, bank, row, not insert, cycle + 1))
+        assert len(self.operations) <= min(self.ifb_depth, FEATURE_QUEUE), "feature operation queue overflow"
+        return target
 
-    # a first window whose first slot is empty in the map and in the windows of
-    # both probes ahead, whose claims are not yet in the map
-    def needs_no_window(self, voxel):
-        if voxel.window != 1 or map_bit(voxel.home) in self.occupied:
-            return False
-        for ahead in self.stages:
-            if ahead is not None:
-                start = (ahead.home + WINDOW * (ahead.window - 1)) % SLOTS
-                if (voxel.home - start) % SLOTS < WINDOW:
-                    return False
-        return True
+    def issue(self, cycle, cancel):
+        in_flight = self.compared is not None and not cancel
+        room = all(len(q) + in_flight < self.queue_depth for q in self.key_queue)
+        if self.second is not None:
+            voxel, number = self.second, 2
+        elif self.replay is not None:
+            voxel, number = self.replay, 1
+        elif self.waiting and self.waiting[0].ready <= cycle:
+            voxel, number = self.waiting[0], 1
+        else:
+            return None
+        if not room:
+            self.counts["held"] += 1
+            return None
+
+        if number == 2:
+            self.second = None
+        elif voxel is self.replay:
+            self.replay = None
+        else:
+            self.waiting.pop(0)
+        read = self.slots_read(voxel, number)
+        self.counts["windows" if read else "bare"] += 1
+        self.counts["reads"] += len(read)
+        return voxel, number, read
 
     def step(self, cycle):
+        heads = [q[0] if q else None for q in self.key_queue]
         self.updated = set()
-        self.claim = None
 
-        # compare stage
-        probe = self.stages[1]
-        ask_second = False
-        if probe is not None:
-            outcome = self.compare(probe, cycle)
-            if outcome == "second":
-                probe.window = 2
-                ask_second = True
-
-        # key write cycle issued in the last cycle writes now; a word updated
-        # by this cycle's claim stays queued
-        if self.pending_writes is not None:
-            for bank, row in self.pending_writes:
-                if (bank, row) not in self.updated:
-                    self.key_queue[bank].remove(row)
-            self.pending_writes = None
-
-        # bank issue
-        in_flight = sum(1 for s in self.stages if s is not None)
-        room = all(len(q) + in_flight + 1 <= self.key_queue_depth for q in self.key_queue)
-        issued = None
-        candidate = None
-        if self.second is not None:
-            if room:
-                issued = self.second
-                self.second = None
-        else:
-            candidate = next((v for v in self.waiting if v.ready <= cycle), None)
-            if candidate is not None and room:
-                issued = candidate
-                self.waiting.remove(candidate)
-        if issued is not None:
-            issued.without_window = self.needs_no_window(issued)
-        if issued is None or issued.without_window:
-            if any(self.key_queue):
-                self.pending_writes = [(b, q[0]) for b, q in enumerate(self.key_queue) if q]
-                self.counts["write"] += 1
-                if issued is None and (self.second is not None or candidate is not None):
-                    self.counts["forced"] += 1
-            elif issued is None:
-                self.counts["idle"] += 1
-        if self.claim is not None:
-            self.occupied.add(map_bit(self.claim))
-
-        # a second window cancels the younger probes behind it
-        next_stages = [issued, self.stages[0]]
-        if ask_second:
-            self.counts["second"] += 1
-            cancelled = [v for v in (self.stages[0], issued) if v is not None]
-            self.counts["replay"] += len(cancelled)
-            for v in reversed(cancelled):
-                self.waiting.insert(0, v)
-            self.waiting.sort(key=lambda v: v.index)
-            next_stages = [None, None]
-            self.second = probe
-        self.stages = next_stages
-
-        # merge units
+        # feature writes, then one start on the feature bus
         for bank in range(BANKS):
-            writing = self.merging[bank]
-            if writing is not None:
-                voxel = writing[0]
+            if self.writing[bank] is not None:
+                voxel = self.writing[bank][0]
                 voxel.written = cycle
                 self.entries.remove(voxel)
-            queue = self.feature_queue[bank]
-            self.merging[bank] = None
-            if queue:
-                voxel, row, merge, ready = queue[0]
-                if ready <= cycle:
-                    if writing is None or not merge or writing[1] == row:
-                        self.merging[bank] = (voxel, row)
-                        self.counts["conflict"] += cycle - ready
-                        queue.pop(0)
+        writing = self.writing
+        self.writing = [None] * BANKS
+        seen = set()
+        for operation in self.operations:
+            voxel, bank, row, merge, ready = operation
+            if bank in seen:
+                continue
+            seen.add(bank)
+            if ready <= cycle and (writing[bank] is None or not merge or writing[bank][1] == row):
+                self.writing[bank] = (voxel, row)
+                self.counts["conflict"] += cycle - ready
+                self.operations.remove(operation)
+                break
+
+        # bank issue, before the compare changes the queues and the map
+        cancel = self.second is not None
+        issued = self.issue(cycle, cancel)
+
+        # compare; the probe behind a second window is replayed after it
+        claim = None
+        if self.compared is not None:
+            voxel, number, read = self.compared
+            if cancel:
+                assert self.replay is None, "replay register taken"
+                self.replay = voxel
+                self.counts["replay"] += 1
+            else:
+                claim = self.compare(voxel, number, read, cycle)
+
+        # every bank that no window reads writes its oldest word. A word
+        # updated by this cycle's claim stays queued, because the bank takes
+        # the old one.
+        read_banks = {s % BANKS for s in issued[2]} if issued is not None else set()
+        for bank, row in enumerate(heads):
+            if row is not None and bank not in read_banks:
+                self.counts["writes"] += 1
+                if (bank, row) not in self.updated:
+                    self.key_queue[bank].remove(row)
+
+        if claim is not None:
+            self.taken.add(self.map_bit(claim))
+        self.compared = issued
 
     def empty(self):
-        return (not self.entries and not any(self.key_queue) and not any(self.feature_queue)
-                and all(m is None for m in self.merging) and self.pending_writes is None
-                and self.second is None and all(s is None for s in self.stages))
+        return (not self.entries and not any(self.key_queue) and not self.operations
+                and all(w is None for w in self.writing) and self.second is None and self.replay is None
+                and self.compared is None)
 
 
-def run(tile, ifb_depth, key_queue_depth):
+def run(tile, ifb_depth, queue_depth=QUEUE_DEPTH, map_rows=MAP_ROWS, prefix=True):
     current, prior = tile
-    pipeline = Pipeline(ifb_depth, key_queue_depth)
-    stream = current
+    pipeline = Pipeline(ifb_depth, queue_depth, map_rows, prefix)
     position = 0
-    index = 0
     phase = "current"
     prior_start = None
-    residences = []
     voxels = []
     cycle = 0
     phase_cycles = {}
 
     while True:
-        free = pipeline.ifb_depth - len(pipeline.entries)
         pipeline.step(cycle)
 
-        # input stage: one beat per cycle while an entry is free
+        # input stage: one beat per cycle while an entry is free, counting
+        # the entries written at this edge
+        free = pipeline.ifb_depth - len(pipeline.entries)
+        beat = None
         if phase == "current" and free > 0:
-            key, age = current[position]
-            voxel = Voxel(index, key, age, False, cycle)
+            beat = (current[position], 0, False)
+        elif phase == "pose" and cycle >= prior_start:
+            phase = "prior"
+        if phase == "prior" and free > 0:
+            beat = (prior[position][0], prior[position][1], True)
+        if beat is not None:
+            voxel = Voxel(beat[0], beat[1], beat[2], cycle)
             pipeline.entries.append(voxel)
             pipeline.waiting.append(voxel)
             voxels.append(voxel)
-            index += 1
             position += 1
-            if position == len(current):
+            if phase == "current" and position == len(current):
                 phase = "pose"
                 prior_start = cycle + 1 + POSE_LOAD
                 phase_cycles["current"] = cycle + 1
                 position = 0
-        elif phase == "pose" and cycle >= prior_start:
-            phase = "prior"
-        if phase == "prior" and free > 0 and cycle >= prior_start:
-            key, age = prior[position]
-            voxel = Voxel(index, key, age, True, cycle)
-            pipeline.entries.append(voxel)
-            pipeline.waiting.append(voxel)
-            voxels.append(voxel)
-            index += 1
-            position += 1
-            if position == len(prior):
+            elif phase == "prior" and position == len(prior):
                 phase = "retire"
+                phase_cycles["prior"] = cycle + 1
         if phase == "retire" and pipeline.empty():
-            phase_cycles["prior"] = cycle + 1
             break
         cycle += 1
         if cycle > 20000:
@@ -341,48 +393,94 @@ def run(tile, ifb_depth, key_queue_depth):
         t += 1
     tile_cycles = last + 1
 
-    for v in voxels:
-        if v.written is not None:
-            residences.append(v.written - v.accepted + 1)
-
+    residences = [v.written - v.accepted for v in voxels if v.written is not None]
     counts = dict(pipeline.counts)
     counts.update({
         "tile": tile_cycles,
         "current": phase_cycles["current"],
         "prior": phase_cycles["prior"] - phase_cycles["current"],
-        "drain": tile_cycles - drain_start,
+        "drain": tile_cycles - phase_cycles["prior"],
         "residence": sum(residences) / len(residences),
         "valid": len(valid),
     })
     return counts
 
 
+def limit_of(depth, arguments):
+    return arguments.lite_limit if depth == 4 else arguments.limit
+
+
+def print_tile(name, tile, arguments):
+    header = ("depth", "tile", "current", "prior", "drain", "windows", "bare", "reads", "writes", "held",
+              "second", "replay", "conflict", "residence", "limit")
+    print()
+    print(name)
+    print("%5s %5s %7s %5s %5s %7s %5s %5s %6s %5s %6s %6s %8s %9s %5s" % header)
+    results = {}
+    for depth in DEPTHS:
+        c = run(tile, depth, arguments.queue_depth, arguments.map_rows, not arguments.whole_windows)
+        results[depth] = c
+        print("%5d %5d %7d %5d %5d %7d %5d %5d %6d %5d %6d %6d %8d %9.2f %5d" % (
+            depth, c["tile"], c["current"], c["prior"], c["drain"], c["windows"], c["bare"], c["reads"],
+            c["writes"], c["held"], c["second"], c["replay"], c["conflict"], c["residence"],
+            limit_of(depth, arguments)))
+    return results
+
+
+def sweep(found):
+    settings = [("prefix", m, q) for m in (1, 2, 4) for q in (3, 4)] + [("whole", 4, 4)]
+    depths = " ".join("%5s" % ("D%d" % d) for d in DEPTHS)
+    for name, tile in found:
+        print()
+        print(name)
+        print("%6s %8s %5s %s" % ("reads", "map rows", "queue", depths))
+        for rule, map_rows, queue in settings:
+            cycles = [run(tile, d, queue, map_rows, rule == "prefix")["tile"] for d in DEPTHS]
+            print("%6s %8d %5d %s" % (rule, map_rows, queue, " ".join("%5d" % c for c in cycles)))
+
+
 def main():
     parser = argparse.ArgumentParser(description="cycle model of the standard tile")
     parser.add_argument("--seed", type=int, default=SEED)
+    parser.add_argument("--map-rows", type=int, default=MAP_ROWS, help="rows of a bank per bit of the map")
+    parser.add_argument("--queue-depth", type=int, default=QUEUE_DEPTH, help="key write queue entries per bank")
+    parser.add_argument("--whole-windows", action="store_true",
+                        help="release 1.7 issue: a first window reads all four banks unless its first slot is "
+                             "clear, and key words are written only in cycles without a window")
+    parser.add_argument("--limit", type=int, default=LIMIT, help="tile cycles allowed at depths 5 to 7")
+    parser.add_argument("--lite-limit", type=int, default=LITE_LIMIT, help="tile cycles allowed at depth 4")
+    parser.add_argument("--sweep", action="store_true",
+                        help="tile cycles for map rows 1, 2 and 4, queue depths 3 and 4, and release 1.7 issue")
     arguments = parser.parse_args()
 
-    print("Cycle model of three tiles of 384 current and 384 prior voxels, of which 192 match, with identity pose "
+    found = tiles(arguments.seed)
+    print("Cycle model of tiles of 384 current and 384 prior voxels, of which 192 match, with identity pose "
           "(seed %d)." % arguments.seed)
     print("It is a model of the pipeline rules, not a measurement of the RTL.")
-    header = ("depth", "queue", "tile", "current", "prior", "drain", "write", "forced", "second", "replay",
-              "conflict", "residence", "limit")
+    if arguments.sweep:
+        sweep(found)
+        return 0
+
+    if arguments.whole_windows:
+        print("Release 1.7 issue, one map bit for %d rows, key write queues of %d."
+              % (arguments.map_rows, arguments.queue_depth))
+    else:
+        print("Windows read up to the first free slot, one map bit for %d rows, key write queues of %d."
+              % (arguments.map_rows, arguments.queue_depth))
     failures = []
-    for name, build in TILES:
-        tile = build(arguments.seed)
-        print()
-        print(name)
-        print("%5s %5s %6s %7s %6s %6s %6s %6s %6s %6s %8s %9s %6s" % header)
-        for depth in (4, 5, 6, 7):
-            limit = 2400 if depth == 4 else 2000
-            for queue in (2, 3, 4, 6):
-                c = run(tile, depth, queue)
-                print("%5d %5d %6d %7d %6d %6d %6d %6d %6d %6d %8d %9.2f %6d" % (
-                    depth, queue, c["tile"], c["current"], c["prior"], c["drain"], c["write"], c["forced"],
-                    c["second"], c["replay"], c["conflict"], c["residence"], limit))
-                if queue == 4 and c["tile"] > limit:
-                    failures.append("%s, depth %d with queue depth 4: %d cycles over the limit of %d"
-                                    % (name.lower(), depth, c["tile"], limit))
+    summary = []
+    for name, tile in found:
+        results = print_tile(name, tile, arguments)
+        summary.append((name, [results[d]["tile"] for d in DEPTHS]))
+        for depth in DEPTHS:
+            if results[depth]["tile"] > limit_of(depth, arguments):
+                failures.append("%s, depth %d: %d cycles over the limit of %d"
+                                % (name, depth, results[depth]["tile"], limit_of(depth, arguments)))
+
+    print()
+    print("%-22s %s" % ("tile cycles", " ".join("%5s" % ("D%d" % d) for d in DEPTHS)))
+    for name, cycles in summary:
+        print("%-22s %s" % (name, " ".join("%5d" % c for c in cycles)))
     print()
     for line in failures:
         print(line)

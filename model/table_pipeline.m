@@ -29,11 +29,13 @@ const
   REPEAT_IN_SECOND_WINDOW: true;
   REPEAT_KEEPS_WINDOW: true;
   SKIP_CHECKS_COMPARE: true;
+  SKIP_CHECKS_LAST_CLAIM: true;
+  SKIP_CHECKS_EVERY_SLOT: true;
   MAP_TAKES_WRITE_BACKS: true;
 
-  -- a first window whose first slot is free in the map may go unread, as
-  -- the RTL's coarser map and late claims skip only some of them
-  PROBE_WITHOUT_WINDOW: true;
+  -- a first window reads its banks only up to the first slot that no claim
+  -- may hold, and the banks that it leaves write their queues
+  STOP_AT_FREE_SLOT: true;
 
   -- off in those copies, so that they fail on the table rather than the view
   CHECK_VIEW: true;
@@ -78,7 +80,7 @@ type
   probe_t: record
     sequence: sequence_t;
     window: window_t;
-    without_window: boolean;
+    read: array [bank_t] of boolean;
     words: words_t;
   end;
 
@@ -106,9 +108,14 @@ var
   phase: phase_t;
   hash: array [live_t] of slot_t;
   key_bank: array [slot_t] of word_t;
-  -- slots claimed in the tile, kept by bank issue
+  -- slots claimed in the tile, kept by bank issue, and the claims of the
+  -- last compare, which reach the map a cycle later
   occupied: array [slot_t] of boolean;
+  claimed_slot: array [slot_t] of boolean;
   feature_bank: array [slot_t] of feature_t;
+  -- a faulty bank word whose syndrome a compare has checked; a word that
+  -- only a cancelled window read keeps its error until the drain
+  fault_seen: array [slot_t] of boolean;
 
   entries: array [0..IFB_DEPTH-1] of entry_t;
   entry_count: 0..IFB_DEPTH;
@@ -264,8 +271,8 @@ end;
 function compare_word(p: probe_t; s: slot_t): word_t;
 var b: bank_t; i: 0..KEY_QUEUE; w: word_t;
 begin
-  if p.without_window then return empty_word(); end;
   b := bank_of(s);
+  if !p.read[b] then return empty_word(); end;
   w := p.words[b];
   if COMPARE_WHOLE_QUEUE then
     if UPDATE_IN_PLACE then
@@ -407,6 +414,48 @@ begin
   return VOXELS;
 end;
 
+-- a slot of the window that the compare stage takes in this cycle
+function in_compare_window(s: slot_t): boolean;
+var base: slot_t;
+begin
+  if held then
+    base := window_base(entries[entry_index(held_probe.sequence)].key, held_probe.window);
+  elsif !isundefined(read_probe.sequence) & (!second_window | !CANCEL_YOUNGER) then
+    base := window_base(entries[entry_index(read_probe.sequence)].key, read_probe.window);
+  else
+    return false;
+  end;
+  for p := 0 to BANKS - 1 do
+    if (base + p) % SLOTS = s then return true; end;
+  end;
+  return false;
+end;
+
+-- a slot that a claim may hold: its bit in the map, the registered claim of
+-- the last compare or the window in compare, whose claims are not in the map
+function maybe_taken(s: slot_t; first: boolean): boolean;
+begin
+  if occupied[s] then return true; end;
+  if first | SKIP_CHECKS_EVERY_SLOT then
+    if SKIP_CHECKS_LAST_CLAIM & claimed_slot[s] then return true; end;
+    if SKIP_CHECKS_COMPARE & in_compare_window(s) then return true; end;
+  end;
+  return false;
+end;
+
+-- the stop is the count of slots that the issued window reads from its first
+-- one. The RTL's map has a bit for two rows of a bank, so its read can go on
+-- past a free slot and stop at any later free slot or at the end of the window.
+function stop_fits(stop: 0..BANKS): boolean;
+var q: voxel_count_t; i: 0..IFB_DEPTH;
+begin
+  q := issued_sequence();
+  if q = VOXELS | second_window | !STOP_AT_FREE_SLOT then return stop = BANKS; end;
+  i := entry_index(q);
+  if entries[i].window = 2 | stop = BANKS then return stop = BANKS; end;
+  return !maybe_taken((hash[entries[i].key] + stop) % SLOTS, stop = 0);
+end;
+
 -- words with an error or a lost state
 function faulty_words(): 0..SLOTS;
 var n: 0..SLOTS; w: word_t;
@@ -431,17 +480,20 @@ begin
   return CORRECTABLE;
 end;
 
--- an error hits one word of the window read in this cycle, one that has none
--- yet; with two errors allowed, the choices above 2 BANKS repeat the others
-function error_fits(e: error_t): boolean;
-var q: voxel_count_t; i: 0..IFB_DEPTH;
+-- an error hits one word that the window reads in this cycle, one that has
+-- none yet; with two errors allowed, the choices above 2 BANKS repeat the others
+function error_fits(e: error_t; stop: 0..BANKS): boolean;
+var q: voxel_count_t; i: 0..IFB_DEPTH; base: slot_t; s: slot_t;
 begin
   if e = 0 then return true; end;
   if e > 2 * BANKS | faulty_words() >= ERRORS then return false; end;
   q := issued_sequence();
   if q = VOXELS then return false; end;
   i := entry_index(q);
-  return key_bank[bank_slot(window_base(entries[i].key, entries[i].window), error_bank(e))].fault = GOOD;
+  base := window_base(entries[i].key, entries[i].window);
+  s := bank_slot(base, error_bank(e));
+  if (s + SLOTS - base) % SLOTS >= stop then return false; end;
+  return key_bank[s].fault = GOOD;
 end;
 
 -- the error that the compare finds on a word; a queued word hides it
@@ -452,6 +504,7 @@ begin
     w := compare_word(p, s);
     return w.fault;
   end;
+  if !p.read[bank_of(s)] then return GOOD; end;
   return p.words[bank_of(s)].fault;
 end;
 
@@ -478,13 +531,13 @@ begin
     if syndrome(p, s) = UNCORRECTABLE & WRITE_BACK_BEFORE_REPEAT then
       if queue_index(bank_of(s), row_of(s)) = KEY_QUEUE then reference_loss(s); end;
       queue_word(bank_of(s), row_of(s), lost_word());
-      if PROBE_WITHOUT_WINDOW & MAP_TAKES_WRITE_BACKS then occupied[s] := true; end;
+      if STOP_AT_FREE_SLOT & MAP_TAKES_WRITE_BACKS then claimed_slot[s] := true; end;
     elsif syndrome(p, s) = CORRECTABLE & WRITE_BACK_BEFORE_REPEAT then
       w := p.words[bank_of(s)];
       w.fault := GOOD;
       assert !CHECK_VIEW | words_equal(w, current_word(s)) "write-back differs from the slot";
       queue_word(bank_of(s), row_of(s), w);
-      if PROBE_WITHOUT_WINDOW & MAP_TAKES_WRITE_BACKS then occupied[s] := true; end;
+      if STOP_AT_FREE_SLOT & MAP_TAKES_WRITE_BACKS then claimed_slot[s] := true; end;
     end;
   end;
 end;
@@ -506,6 +559,8 @@ begin
   undefine hash;
   undefine key_bank;
   undefine occupied;
+  undefine claimed_slot;
+  undefine fault_seen;
   undefine feature_bank;
   undefine entries;
   entry_count := 0;
@@ -536,16 +591,15 @@ begin
 end;
 
 -- one clock cycle; every stage reads the registers as they stood at its start
-procedure clock(offer: boolean; k: live_t; f: feature_t; a: age_t; e: error_t; read_anyway: boolean);
+procedure clock(offer: boolean; k: live_t; f: feature_t; a: age_t; e: error_t; stop: 0..BANKS);
 var
   probe: probe_t; active: boolean; from_read: boolean;
   k_probe: live_t; base: slot_t; s: slot_t; w: word_t; truth: word_t;
   found: boolean; insert: boolean; faulty: boolean; target: slot_t; b: bank_t; i: 0..IFB_DEPTH;
   old: word_t; new: word_t; stall: boolean; claim_bank: bank_t; claim_row: row_t; claim_made: boolean;
   want_second: boolean; second_of: sequence_t; requeue: boolean; planned: voxel_count_t;
-  issue_probe: boolean; issue_second: boolean; issue_write: boolean; issue_sequence: sequence_t;
-  in_flight: 0..1; room: boolean; without_window: boolean; home: slot_t; compare_base: slot_t;
-  start_occupied: array [slot_t] of boolean;
+  issue_probe: boolean; issue_second: boolean; issue_sequence: sequence_t;
+  in_flight: 0..1; room: boolean; unread_seen: boolean; reading: array [bank_t] of boolean;
   next_read: probe_t; next_held: boolean; next_held_probe: probe_t;
   start_queue: array [bank_t] of array [0..KEY_QUEUE-1] of key_entry_t;
   start_count: array [bank_t] of 0..KEY_QUEUE;
@@ -556,7 +610,6 @@ var
 begin
   start_queue := key_queue;
   start_count := key_queue_count;
-  start_occupied := occupied;
   start_feature_count := feature_queue_count;
   free_entries := IFB_DEPTH - entry_count;
   planned := issued_sequence();
@@ -566,6 +619,14 @@ begin
   claim_made := false;
   want_second := false;
   requeue := false;
+
+  -- claims of the last compare reach the map
+  if STOP_AT_FREE_SLOT then
+    for s: slot_t do
+      if claimed_slot[s] then occupied[s] := true; end;
+      claimed_slot[s] := false;
+    end;
+  end;
 
   -- merge units issue: the operation issued in the last cycle writes in this
   -- one, and the next one issues while the bank is free, or during a write to
@@ -632,18 +693,22 @@ begin
     i := entry_index(probe.sequence);
     k_probe := entries[i].key;
     base := window_base(k_probe, probe.window);
-    compare_base := base;
     found := false;
     insert := false;
     faulty := false;
+    unread_seen := false;
     for p := 0 to BANKS - 1 do
       s := (base + p) % SLOTS;
       w := compare_word(probe, s);
-      -- a probe without a window decides on its first slot alone
-      if !probe.without_window | p = 0 then
+      -- the first slot left unread is taken as empty, and must be
+      if probe.read[bank_of(s)] | !unread_seen then
         assert !CHECK_VIEW | words_equal(w, current_word(s)) "compare sees a stale key word";
       end;
-      if syndrome(probe, s) != GOOD then faulty := true; end;
+      if !probe.read[bank_of(s)] then unread_seen := true; end;
+      if syndrome(probe, s) != GOOD then
+        faulty := true;
+        fault_seen[s] := true;
+      end;
       if !found & holds_voxel(w) then
         if w.key = k_probe then found := true; target := s; end;
       end;
@@ -683,7 +748,7 @@ begin
       old := compare_word(probe, target);
       truth := current_word(target);
       settle(probe.sequence);
-      if PROBE_WITHOUT_WINDOW then occupied[target] := true; end;
+      if STOP_AT_FREE_SLOT then claimed_slot[target] := true; end;
       if insert then
         assert truth.state = EMPTY "slot holds two keys";
         new := voxel_word(k_probe, entries[i].age);
@@ -716,23 +781,24 @@ begin
         -- without the hold the words come from the key banks again, which
         -- return an unknown word after a cycle without a read
         for c: bank_t do
-          next_held_probe.words[c].state := EMPTY;
-          undefine next_held_probe.words[c].key;
-          next_held_probe.words[c].fault := GOOD;
+          if next_held_probe.read[c] then
+            next_held_probe.words[c].state := EMPTY;
+            undefine next_held_probe.words[c].key;
+            next_held_probe.words[c].fault := GOOD;
+          end;
         end;
       end;
     end;
   end;
 
-  -- bank issue: the second window, else the oldest waiting probe, else a key
-  -- write cycle; a probe issues only while every queue has room for the
-  -- claim of the probe in the compare stage and its own
+  -- bank issue: the second window, else the oldest waiting probe; a probe
+  -- issues only while every queue has room for the claim of the probe in the
+  -- compare stage and its own
   in_flight := 0;
   if held | !isundefined(read_probe.sequence) then in_flight := 1; end;
   room := forall c: bank_t do start_count[c] + in_flight + 1 <= KEY_QUEUE end;
   issue_probe := false;
   issue_second := false;
-  issue_write := false;
   if second_window then
     if room then
       issue_second := true;
@@ -746,70 +812,52 @@ begin
     end;
   end;
 
-  -- probe without a window, beside a key write cycle
-  without_window := false;
-  if issue_probe & PROBE_WITHOUT_WINDOW then
-    i := entry_index(issue_sequence);
-    home := hash[entries[i].key];
-    if entries[i].window = 1 & !start_occupied[home] then
-      without_window := true;
-      -- the claim in compare is not yet in the map
-      if SKIP_CHECKS_COMPARE & active then
-        for p := 0 to BANKS - 1 do
-          if (compare_base + p) % SLOTS = home then without_window := false; end;
-        end;
-      end;
-    end;
-  end;
-
-  if read_anyway then without_window := false; end;
-  if (!issue_second & !issue_probe) | without_window then
-    if exists c: bank_t do start_count[c] > 0 end then issue_write := true; end;
-  end;
-
   if issue_probe | issue_second then
     assert planned = issue_sequence "bank issue differs from its forecast";
   else
     assert planned = VOXELS "bank issue differs from its forecast";
   end;
+
+  -- key read, from the first slot up to the stop
+  for c: bank_t do reading[c] := false; end;
   if issue_probe | issue_second then
     i := entry_index(issue_sequence);
     entries[i].state := PROBING;
     next_read.sequence := issue_sequence;
     next_read.window := entries[i].window;
-    next_read.without_window := without_window;
-    if !without_window then
-      base := window_base(entries[i].key, entries[i].window);
-      if e > 0 then
-        key_bank[bank_slot(base, error_bank(e))].fault := error_kind(e);
-      end;
-      for p := 0 to BANKS - 1 do
-        s := (base + p) % SLOTS;
-        next_read.words[bank_of(s)] := key_bank[s];
-      end;
+    base := window_base(entries[i].key, entries[i].window);
+    if e > 0 then
+      key_bank[bank_slot(base, error_bank(e))].fault := error_kind(e);
+      fault_seen[bank_slot(base, error_bank(e))] := false;
+    end;
+    for p := 0 to BANKS - 1 do
+      s := (base + p) % SLOTS;
+      reading[bank_of(s)] := p < stop;
+      next_read.read[bank_of(s)] := p < stop;
+      if p < stop then next_read.words[bank_of(s)] := key_bank[s]; end;
     end;
   end;
 
-  -- key write cycle: the head word of every queue; a word that the compare
-  -- stage updated in this cycle stays queued and is written again
-  if issue_write then
-    for c: bank_t do
-      if start_count[c] > 0 then
-        s := start_queue[c][0].row * BANKS + c;
-        key_bank[s] := start_queue[c][0].word;
-        if next_held & HOLD_TAKES_KEY_WRITES & !next_held_probe.without_window then
-          base := window_base(entries[entry_index(next_held_probe.sequence)].key, next_held_probe.window);
-          for p := 0 to BANKS - 1 do
-            if (base + p) % SLOTS = s then next_held_probe.words[c] := start_queue[c][0].word; end;
-          end;
+  -- key writes: every bank that no window reads writes the head word of its
+  -- queue; a word that the compare stage updated in this cycle stays queued
+  -- and is written again
+  for c: bank_t do
+    if start_count[c] > 0 & !reading[c] then
+      s := start_queue[c][0].row * BANKS + c;
+      key_bank[s] := start_queue[c][0].word;
+      undefine fault_seen[s];
+      if next_held & HOLD_TAKES_KEY_WRITES & next_held_probe.read[c] then
+        base := window_base(entries[entry_index(next_held_probe.sequence)].key, next_held_probe.window);
+        for p := 0 to BANKS - 1 do
+          if (base + p) % SLOTS = s then next_held_probe.words[c] := start_queue[c][0].word; end;
         end;
-        if !REWRITE_UPDATED_WORD | words_equal(key_queue[c][0].word, start_queue[c][0].word) then
-          for j := 0 to KEY_QUEUE - 1 do
-            if j > 0 then key_queue[c][j - 1] := key_queue[c][j]; end;
-          end;
-          undefine key_queue[c][KEY_QUEUE - 1];
-          key_queue_count[c] := key_queue_count[c] - 1;
+      end;
+      if !REWRITE_UPDATED_WORD | words_equal(key_queue[c][0].word, start_queue[c][0].word) then
+        for j := 0 to KEY_QUEUE - 1 do
+          if j > 0 then key_queue[c][j - 1] := key_queue[c][j]; end;
         end;
+        undefine key_queue[c][KEY_QUEUE - 1];
+        key_queue_count[c] := key_queue_count[c] - 1;
       end;
     end;
   end;
@@ -899,7 +947,10 @@ ruleset pattern: 0..FILLER_PATTERNS-1; second_hash: slot_t do
       else
         key_bank[s].state := EMPTY;
       end;
-      if PROBE_WITHOUT_WINDOW then occupied[s] := m % 2 = 1; end;
+      if STOP_AT_FREE_SLOT then
+        occupied[s] := m % 2 = 1;
+        claimed_slot[s] := false;
+      end;
       m := m / 2;
     end;
     reference_key := key_bank;
@@ -908,21 +959,21 @@ ruleset pattern: 0..FILLER_PATTERNS-1; second_hash: slot_t do
   end;
 end;
 
-ruleset e: error_t; read_anyway: boolean do
+ruleset e: error_t; stop: 0..BANKS do
   rule "cycle without a voxel"
-    phase = RUNNING & !(arrived = VOXELS & pipeline_empty()) & error_fits(e)
+    phase = RUNNING & !(arrived = VOXELS & pipeline_empty()) & stop_fits(stop) & error_fits(e, stop)
   ==>
   begin
-    clock(false, 1, 0, 0, e, read_anyway);
+    clock(false, 1, 0, 0, e, stop);
   end;
 end;
 
-ruleset k: live_t; f: feature_t; a: incoming_age_t; e: error_t; read_anyway: boolean do
+ruleset k: live_t; f: feature_t; a: incoming_age_t; e: error_t; stop: 0..BANKS do
   rule "cycle with a voxel"
-    phase = RUNNING & arrived < VOXELS & entry_count < IFB_DEPTH & error_fits(e)
+    phase = RUNNING & arrived < VOXELS & entry_count < IFB_DEPTH & stop_fits(stop) & error_fits(e, stop)
   ==>
   begin
-    clock(true, k, f, a, e, read_anyway);
+    clock(true, k, f, a, e, stop);
   end;
 end;
 
@@ -934,7 +985,7 @@ rule "tile retired"
 begin
   for s: slot_t do
     assert words_equal(key_bank[s], reference_key[s]) "key word differs from arrival order";
-    assert key_bank[s].fault = GOOD "error left in a probed word";
+    assert key_bank[s].fault = GOOD | !fault_seen[s] "error left in a checked word";
     if holds_voxel(key_bank[s]) then
       assert !isundefined(feature_bank[s]) "valid slot without features";
       assert feature_bank[s] = reference_feature[s] "features differ from arrival order";
