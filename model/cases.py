@@ -143,6 +143,41 @@ def probe_behind_claim():
             [tile([voxel(first, 100), voxel(second, 101)], []), tile([voxel(first, 102), voxel(first, 103)], [])])
 
 
+def registered_claim():
+    first = key_for(HOME, 0)
+    second = key_for(HOME, 1)
+    between = voxel(key_for(HOME + 100, 0), 112)
+    return ("Two voxels on one hash reach an empty table two cycles apart. The second issues while the claim "
+            "of the first is registered but not yet in the map of occupied slots, so it must read slot %d. "
+            "In the first tile both voxels are on one cell and the second merges into slot %d. In the second "
+            "tile they are on two cells and the second takes slot %d. The third tile has the two voxels of "
+            "the first on one cell in the prior stream, with incoming ages 3 and 1, and the slot ends with "
+            "age 1." % (HOME, HOME, HOME + 1),
+            "Send the current voxels back to back. The current voxel on slot %d puts two cycles between "
+            "the two on slot %d. Run the tiles once back to back and once with 1, 2, 3 and 4 idle cycles "
+            "before each prior voxel after the first, so that with 1 idle cycle the prior voxels are two "
+            "cycles apart." % (HOME + 100, HOME),
+            [tile([voxel(first, 110), between, voxel(first, 111)], []),
+             tile([voxel(first, 113), between, voxel(second, 114)], []),
+             tile([], [voxel(first, 115, age=2), voxel(first, 116, age=0)])])
+
+
+def claim_on_next_slot():
+    first = key_for(HOME, 0)
+    second = key_for(HOME, 1)
+    return ("Three voxels of two keys on one hash reach an empty table back to back, the third on the cell "
+            "of the second. The first takes slot %d and the second slot %d, which lies beyond the first slot "
+            "of the third voxel's window. The third issues while the second's claim is in the compare stage "
+            "and the first's claim is registered, so it must read slot %d as well as slot %d and merge into "
+            "slot %d. The second tile sends the same keys as prior voxels with incoming ages 2, 1 and 1."
+            % (HOME, HOME + 1, HOME + 1, HOME, HOME + 1),
+            "Send the current voxels back to back. Run the tiles once back to back and once with 1, 2, 3 "
+            "and 4 idle cycles before each prior voxel after the first. The prior voxels meet the hazard "
+            "in the run without idle cycles.",
+            [tile([voxel(first, 120), voxel(second, 121), voxel(second, 122)], []),
+             tile([], [voxel(first, 123, age=1), voxel(second, 124, age=0), voxel(second, 125, age=0)])])
+
+
 CASES = {
     "second_window_claim": second_window_claim,
     "second_window_replay": second_window_replay,
@@ -152,6 +187,8 @@ CASES = {
     "hold_and_write": hold_and_write,
     "merge_behind_merge": merge_behind_merge,
     "probe_behind_claim": probe_behind_claim,
+    "registered_claim": registered_claim,
+    "claim_on_next_slot": claim_on_next_slot,
 }
 
 
