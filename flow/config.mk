@@ -116,6 +116,9 @@ export SETUP_SLACK_MARGIN = 0
 # the hold repair runs (make hold-margin): 11.7 ps at a feature bank pin
 export HOLD_SLACK_MARGIN = 12
 export HOLD_REPAIR_ARGS ?=
+# setup repair on placement wires sizes first and buffers only failing ends
+# (flow/place_repair.tcl); off unless a layout sets it
+export PLACE_REPAIR_SIZING_FIRST ?= 0
 # power recovery after the tree (flow/cts_repair.tcl), in percent of the
 # paths with slack, keeping this much setup slack in ps; none unless a layout sets it
 export POWER_RECOVERY ?= 0

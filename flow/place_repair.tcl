@@ -7,7 +7,17 @@ report_wns
 report_tns
 puts "place repair: failing ends [sta::endpoint_violation_count max]"
 write_db $::env(RESULTS_DIR)/3_5_place_start.odb
-repair_timing -setup -repair_tns 100
+if { $::env(PLACE_REPAIR_SIZING_FIRST) } {
+  # Sizing alone, and buffers only where ends still miss. After a sizing pass
+  # that has met timing, the buffering pass added 6,000 to 7,000 buffers for
+  # slack that the later repairs do not need.
+  repair_timing -setup -repair_tns 100 -sequence size,swap,vt_swap
+  if { [worst_slack -max] < 0 } {
+    repair_timing -setup -repair_tns 100 -few_cells
+  }
+} else {
+  repair_timing -setup -repair_tns 100
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement

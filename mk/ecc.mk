@@ -85,8 +85,10 @@ ECC_SPARE_PLAN = $(SPARE_PLAN_FILE)
 ECC_CELL_LIMIT := $(if $(filter 1.6,$(ECC_RELEASE)),48000,46000)
 # setup repair after the tree changes only the cells of failing paths (the
 # plan's sections on release 1.6 and 1.6.1, Layout settings), to keep the
-# standard cells under the limit
-ECC_REPAIR_SETTINGS = HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS) $(REPAIR_FAILING_ONLY_ARGS)"
+# standard cells under the limit, and from release 1.8 setup repair on
+# placement wires sizes first
+ECC_REPAIR_SETTINGS = HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS) $(REPAIR_FAILING_ONLY_ARGS)" \
+  $(if $(filter 1.6 1.6.1,$(ECC_RELEASE)),,PLACE_REPAIR_SIZING_FIRST=1)
 # the drain's check stage registers in a region under the key block, and
 # power recovery after the tree (the plan's section on release 1.6.1)
 ECC_CHECK_STAGE = $(if $(filter 1.6,$(ECC_RELEASE)),,CHECK_STAGE_REGISTERS='u_drain.check_*' POWER_RECOVERY=100)
