@@ -21,7 +21,7 @@ SPARE_PLAN_FILE := spare/plan.txt
 
 # the shared targets run for the base with these settings; the pins are
 # release 1.2's, and the spare cells are left out of the cell count
-SPARE_SETTINGS = VTA_CORE_PERIOD=$(SPARE_LAYOUT_PERIOD_PS) CHECK_CELL_LIMIT=48000 CHECK_SPARE_PREFIX=spare_ $(TABLE_REPAIR_SETTINGS) \
+SPARE_SETTINGS = VTA_CORE_PERIOD=$(SPARE_LAYOUT_PERIOD_PS) CHECK_CELL_LIMIT=48000 CHECK_SPARE_PREFIX=spare_ $(TABLE_REPAIR_SETTINGS) $(TABLE_SIZING_FIRST) \
   SCAN_SPARE_PREFIX=spare_ PIN_TABLE=$(abspath $(FAST_PIN_TABLE)) HOLD_ISOLATE_CELL=HB1xp67_ASAP7_75t_R \
   SPARE_PLAN=$(if $(filter none,$(SPARE_PLAN_FILE)),none,$(abspath $(SPARE_PLAN_FILE))) \
   SYNTH_DIR=$(SPARE_DIR)/synth RTL_FILES="$(SPARE_RTL)" FLOW_DIR=$(SPARE_FLOW_DIR) FLOW_NETLIST=$(SPARE_DIR)/synth/vta.v \

@@ -12,6 +12,9 @@ TABLE_TB_PATCHES := table/tiles_tb.patch table/hash_tb.patch table/map_check_tb.
 TABLE_ECC_TB_PATCHES := table/ecc_tb.patch table/ecc_queue_tb.patch
 
 # setup repair after the clock tree changes only the cells of failing paths,
-# as vta-ecc's does since release 1.6, and setup repair on placement wires
-# sizes first and buffers only the ends that still miss
-TABLE_REPAIR_SETTINGS = HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS) $(REPAIR_FAILING_ONLY_ARGS)" PLACE_REPAIR_SIZING_FIRST=1
+# as vta-ecc's does since release 1.6
+TABLE_REPAIR_SETTINGS = HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS) $(REPAIR_FAILING_ONLY_ARGS)"
+# Setup repair on placement wires sizes first and buffers only the ends that
+# still miss, at 1,140 ps. The 937.5 MHz grade keeps the full repair, whose
+# buffers it needs at 1,066 ps.
+TABLE_SIZING_FIRST := PLACE_REPAIR_SIZING_FIRST=1
