@@ -119,6 +119,10 @@ export HOLD_REPAIR_ARGS ?=
 # setup repair on placement wires sizes first and buffers only failing ends
 # (flow/place_repair.tcl); off unless a layout sets it
 export PLACE_REPAIR_SIZING_FIRST ?= 0
+# transition repair on global routes keeps this share of the transition limit
+# in hand, in percent (flow/global_route_repair.tcl); the stock margin unless
+# a layout sets it
+export GRT_SLEW_MARGIN ?=
 # power recovery after the tree (flow/cts_repair.tcl), in percent of the
 # paths with slack, keeping this much setup slack in ps; none unless a layout sets it
 export POWER_RECOVERY ?= 0

@@ -1,4 +1,9 @@
 source $::env(FLOW_SCRIPTS)/report_stage.tcl
+# a layout whose routes wind through crowded rows keeps more of the
+# transition limit in hand than the estimate of global routes shows
+if { $::env(GRT_SLEW_MARGIN) ne "" } {
+  set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
+}
 
 # timing repair on global routes takes out or shrinks repeaters on a few long
 # nets, so the transition and load limits are repaired once more, the setup

@@ -6,6 +6,11 @@ SPARE_PERIOD_NS := 1.25
 # synthesis and layout close 110 ps inside the period, which the spare plan
 # keeps for the gate and wire that a later metal-only change adds
 SPARE_LAYOUT_PERIOD_PS := 1140
+# The repair on global routes keeps 30% of the transition limit in hand. With
+# the stock margin the routes of three nets from the in-flight entries to the
+# feature bus select wound through crowded rows of the north strip and
+# reached 80 to 99 ps against 75 ps.
+SPARE_GRT_SLEW_MARGIN := 30
 SPARE_1_4_PATCHES = $(ECO_PATCHES) fast/expired_sweep_phase_tb.patch fast/reset_refuse_window_rtl.patch \
   spare/reset_trials_tb.patch
 # release 1.7 of the grade: release 1.4.1's function with the table's changes
@@ -21,7 +26,7 @@ SPARE_PLAN_FILE := spare/plan.txt
 
 # the shared targets run for the base with these settings; the pins are
 # release 1.2's, and the spare cells are left out of the cell count
-SPARE_SETTINGS = VTA_CORE_PERIOD=$(SPARE_LAYOUT_PERIOD_PS) CHECK_CELL_LIMIT=48000 CHECK_SPARE_PREFIX=spare_ $(TABLE_REPAIR_SETTINGS) $(TABLE_SIZING_FIRST) \
+SPARE_SETTINGS = VTA_CORE_PERIOD=$(SPARE_LAYOUT_PERIOD_PS) CHECK_CELL_LIMIT=48000 CHECK_SPARE_PREFIX=spare_ $(TABLE_REPAIR_SETTINGS) $(TABLE_SIZING_FIRST) GRT_SLEW_MARGIN=$(SPARE_GRT_SLEW_MARGIN) \
   SCAN_SPARE_PREFIX=spare_ PIN_TABLE=$(abspath $(FAST_PIN_TABLE)) HOLD_ISOLATE_CELL=HB1xp67_ASAP7_75t_R \
   SPARE_PLAN=$(if $(filter none,$(SPARE_PLAN_FILE)),none,$(abspath $(SPARE_PLAN_FILE))) \
   SYNTH_DIR=$(SPARE_DIR)/synth RTL_FILES="$(SPARE_RTL)" FLOW_DIR=$(SPARE_FLOW_DIR) FLOW_NETLIST=$(SPARE_DIR)/synth/vta.v \
