@@ -1518,3 +1518,99 @@ write cycle of its word and queue room, the map's clear at the drain, the
 init sweep and a core reset, range drops, overflows and expired inserts, the
 feature operation of an insert without a window, vta-ecc's repeated windows,
 and the latencies of 8, 3 and one cycle.
+
+Release 1.8 table changes
+-------------------------
+
+The plan's section *Release 1.8 table changes* was reviewed against the
+requirements, the block's plan and interface, and the RTL patches by one
+reviewer who had no part in it, after the development layouts and before
+the release layouts. The reviewer worked ordering, queue, map and error
+cases through the change on copies of the bench at depths 4 to 7,
+recomputed the throughput, size and hash figures, and read the development
+layouts' timing logs. Six faults were found (U1 to U6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - U1
+     - Input E of the cycle model, a standard tile in which no voxel needs
+       its second window (288 inserts on free slots of marked groups of two
+       rows, 192 merges back to back in one feature bank, 148 last rows of
+       one slot each), takes 2,003 cycles at depth 6 and 2,029 at depth 5 in
+       copies of the bench, against the limit of 2,000 (1,983 at depth 7,
+       2,118 at depth 4). The plan named the miss at depth 5 only.
+     - serious
+     - Not mended. Its drain of rows that hold one slot is set by the
+       single-port key banks, and a bit for every slot does not fit the
+       frozen outlines. The plan and the interface state the miss at depths
+       5 and 6, which no configuration uses, it stands in
+       ``signoff/pending``, and the workload run adds input E, which meets
+       the limits at depths 7 and 4.
+     - the workload run (input E in banks 0 and 1) and ``make
+       cycle-model``
+     - open
+   * - U2
+     - ``make ecc-claim-proof`` and ``ecc-claim-proof-test`` stopped before
+       the proof, because the compare's wrapper kept the input probe_skip
+       and key write queues of four places.
+     - serious
+     - The wrapper takes the window's read mask and queues of three places.
+     - ``make ecc-claim-proof`` and ``ecc-claim-proof-test``
+     - pass
+   * - U3
+     - vta-ecc: a corrected word in slot 401 and an uncorrectable one in slot
+       403, then a new key on hash 401. Its first window stops at the free
+       slot 402, the repeat reads all four banks and finds slot 403, and the
+       window issues three times, where the interface said once. Its error
+       cost still counted a key write cycle.
+     - minor
+     - The interface gives both cases and the key write of a faulty word.
+     - the reviewer's case on a copy of vta-ecc's bench
+     - pass
+   * - U4
+     - The four listed misses of ``make ecc-bench`` fail on more checks than
+       with release 1.7.1's sources (an error beside a match is now counted
+       by the drain, and ecc_workload counts 53 of 63 flipped words), and
+       the pending row named only some kinds of failure.
+     - minor
+     - The pending row names every kind. The runs stay listed misses.
+     - ``make ecc-bench``
+     - open
+   * - U5
+     - The lookup of the window's four slots drives each key bank's select
+       and address, and in the 937.5 MHz grade's development layout it
+       carries the grade's worst path in the flow (+25.3 ps at 1,066 ps to key
+       bank 3's address), with the gate enables at +45.6 ps or more against
+       +114.4 ps in release 1.7.1. The plan gave no figure.
+     - minor
+     - The plan gives the grade's figures.
+     - the 937.5 MHz grade's sign-off run
+     - pass
+   * - U6
+     - The plan gave 1,853 cycles at depth 4 where the cycle model prints
+       1,872, and its link to the layouts reached release 1.7's table.
+     - minor
+     - Corrected, and release 1.8's layouts have their own table.
+     - reading, and ``python3 model/cycle.py``
+     - pass
+
+The other parts were worked through and found sound: ordering with windows
+that stop at a free slot and key writes in the banks they leave (a claim in
+the compare, the registered claim, a write to one bank in the cycle in which
+another is read, second windows and replays, back-to-back probes of one key,
+a claim that updates its word in the cycle in which it is written), 4,000
+dense tiles with heavy overflow at each of depths 5 and 7, the collisions,
+overflow, ages and backpressure runs at depths 4 to 7, the map's clear at
+the drain and the init sweep, the room rule with three places, vta-ecc's
+write-backs and lost words in each bank's own row, unread words taken as
+empty without a syndrome, the hash's worked example and spread, the bench's
+figures of inputs A to D, the map sizes, the starts of 52.7% to 52.8% in the
+frozen outlines and the development layouts' setup.

@@ -1021,6 +1021,20 @@ stream offers whether or not it is accepted, so the grade's clock power can
 be higher than release 1.7's while a stream is ready and idle. The other
 products' views are release 1.7's.
 
+Release 1.8, the table changes of every product again
+-----------------------------------------------------
+
+Release 1.8 replaces the views of all four products again, with the same
+ports, pins, pin order and registers. The slot hash changes again (*VTA
+ports and registers*, section *Hash and probe order*), so a tile's output
+beats come in another order than in release 1.7 for the same input, and a
+consumer held to the hash must take the new one. Thin boxes no longer lose
+voxels to overflow, and standard tiles whose inserts read their windows meet
+the tile limit (*VTA ports and registers*, section *Throughput*). In vta-ecc a
+window reads its key banks only up to the first slot that is free, so an
+error in an empty slot that a voxel takes can go uncounted in more cases
+than in release 1.7.
+
 Open
 ----
 

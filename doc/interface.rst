@@ -829,11 +829,20 @@ and m_out_tready is held at 1. The tile time runs from the acceptance of the
 first s_cur beat to the acceptance of the m_out beat with tlast.
 
 The limits hold for standard tiles whose voxels seldom need their second
-window, as with cells drawn at random, compact tiles and tiles whose cells
-fall in one bank after another. Each voxel that needs its second window
-adds two issue cycles, so a standard tile built for second windows can take
-longer (about 2,500 cycles at depth 7 when every voxel of the prior part
-and half of the current part need one).
+window, as with cells drawn at random, compact tiles, tiles whose cells fall
+in one bank after another, and tiles whose inserts fill the free rows of
+groups that earlier cells have marked in bank issue's map of taken slots.
+Each voxel that needs its second window adds two issue cycles, so a
+standard tile built for second windows can take longer (about 2,500 cycles
+at depth 7 when every voxel of the prior part and half of the current part
+need one). An insert into a free slot whose group of two rows in the map
+holds a taken slot reads and writes the same key bank. The worst such tile
+found, input E of the cycle model, puts 288 of its inserts on such slots and
+leaves its last 148 rows with one slot each, which the drain scans at two
+cycles a row. It takes 1,976 cycles at depth 7 and 2,111 at depth 4 in the
+cycle model, within the limits, but 2,022 at depth 5 and 1,996 at depth 6,
+about 7 cycles under the bench on the same tile, so at depths 5 and 6 the
+limit does not hold for every standard tile.
 
 .. list-table::
    :header-rows: 1
@@ -844,23 +853,28 @@ and half of the current part need one).
      - Result
    * - 7 (default)
      - 2,000 cycles
-     - 1,823 cycles, workload run
+     - 1,745 cycles, workload run (vta-ecc 1,746); 1,976 for input E,
+       cycle model
    * - 6
      - 2,000 cycles
-     - 1,737 cycles, cycle model
+     - 1,759 cycles, cycle model; 1,996 for input E, about 2,003 in the
+       bench, over the limit
    * - 5
      - 2,000 cycles
-     - 1,823 cycles, cycle model
+     - 1,778 cycles, cycle model; 2,022 for input E, over the limit
    * - 4 (vta-lite)
      - 2,400 cycles
-     - 1,931 cycles, workload run
+     - 1,891 cycles, workload run; 2,111 for input E, cycle model
 
 The workload run of the testbench prints ``FIGURE tile_cycles N`` for the
-largest tile time over four tiles of cells drawn at random and two tiles
-whose cells fall in one bank after another (three lines along y at one x,
-and cells on hash base + 4 (i mod 256) + (i div 256)). Depths 5 and 6 are
-not run. Their figures come from the cycle model (*VTA specification*, section *Throughput*), which
-counts 1,698 cycles at depth 7 over the same three kinds of tile.
+largest tile time over four tiles of cells drawn at random and six tiles
+whose inserts fall in one bank after another: three lines along y at one x,
+cells on hash base + 4 (i mod 256) + (i div 256), and inputs C and D (two
+and three cells on each first slot of one bank, and cells on the free rows
+of marked groups) in banks 0 and 1. Input E is not run. Depths 5 and 6 are
+not run either. Their figures come from the cycle model (*VTA
+specification*, section *Release 1.8 table changes*), which counts 1,744
+cycles at depth 7 over the tiles other than input E.
 
 
 Requests that meet
@@ -1048,11 +1062,15 @@ The compare uses the word read from the bank, or the queued word of the
 slot, as in release 1.4.1. The syndrome of each word read from a bank is
 checked in the same cycle. A word that a queued word replaces is not checked,
 because the queued word will overwrite it. A window that bank issue cancels
-(behind a second window or a replay) is not checked. A probe whose first
-slot is empty can take it as an insert without reading the key banks
-(release 1.7). An error in that empty word is then overwritten by the
-insert and is neither corrected nor counted, so whether an error in an
-empty first slot is counted before the insert is free.
+(behind a second window or a replay) is not checked. A first window reads
+its banks only up to the first slot that bank issue's map of taken slots
+finds free, and takes that slot as empty without reading it (release 1.8).
+An error in a word that no window reads is neither corrected nor counted by
+that window. The insert overwrites it where the window takes the slot, and
+a later window or the drain finds it where the slot holds a key past the
+free one. This holds also for a word that only a cancelled window read,
+because its replay can stop at a free slot before it. Whether an error in an empty slot is counted before an insert
+takes it is therefore free.
 
 .. list-table::
    :header-rows: 1
@@ -1137,7 +1155,7 @@ word in the window that queues its lost word, and either kind in the drain
 when its row is decided. Because the fixed word is queued at once and the
 drain clears every faulty word, each error is counted at most once, unless
 the same word is hit again. It may go uncounted when a probe takes its
-empty word as an insert before a window or the drain reads it.
+empty word as an insert without reading it.
 
 Error injection
 ---------------
@@ -1166,8 +1184,9 @@ Error cost
 ----------
 
 A faulty word in a probe, corrected or not, adds 2 issue cycles to the tile
-(the cancelled window and the cancelled younger probe) and at most one key
-write cycle, and adds 2 cycles to the latency of its voxel. An error in the
+(the cancelled window and the cancelled younger probe) and one key write to
+its bank, in a cycle in which no window reads that bank, and adds 2 cycles
+to the latency of its voxel. An error in the
 drain adds at most one clear cycle, for a row that has no other word to
 clear. The drain's check stage adds 1 cycle before the first decision, and
 because a row in the check stage holds a row buffer place, the scan runs one
@@ -1197,9 +1216,13 @@ Requests that meet in vta-ecc
      - The sweep's next write to that bank is flipped, which leaves an error
        in an empty word. The first probe window or drain that reads it
        corrects or counts it. A probe that takes the slot as an insert
-       without a window first overwrites it uncounted.
+       without reading it first overwrites it uncounted.
    * - A corrected and an uncorrectable word in one window
-     - Both are counted and queued, and the window is repeated once.
+     - Both are counted and queued, and the window is repeated once, where
+       the window reads both. A first window that stops at a free slot
+       before the second word reads only the first. Its repeat reads all
+       four banks, finds the second word and is repeated once more, so each
+       word is counted in the window that reads it.
    * - ECC_INJECT with EN_A and EN_B set and POS_A = POS_B
      - The bit is flipped once.
    * - A flipped queued word updated by a claim in the cycle of its write

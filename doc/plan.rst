@@ -3425,7 +3425,9 @@ Release 1.7 table changes
 Release 1.7 changes the hash table of every delivered configuration, the
 800 MHz grade (release 1.4.1's function), the 937.5 MHz grade (release
 1.3's), vta-lite and vta-ecc, and lays each one out again in its own
-outline. Two faults are mended. A compact tile, such as a ground patch of 24
+outline. Release 1.8 adds a sum to its hash and replaces its probes without
+a window and its map of one bit for four rows (`Release 1.8 table
+changes`_), so the subsections below describe release 1.7 as released. Two faults are mended. A compact tile, such as a ground patch of 24
 by 24 cells at one z, reached only about 4 W hashes for W by W cells, so
 that 413 of its 576 voxels were dropped. A standard tile whose cells fall in
 one bank in turn took 2,103 to 2,113 cycles, because every key write of such
@@ -3621,3 +3623,201 @@ next and 64 in the third). The figures are the bench's, in cycles.
      - 1,893
      - 1,931
      - 2,400
+
+
+Release 1.8 table changes
+=========================
+
+Release 1.8 changes the hash table of every delivered configuration again,
+the 800 MHz grade, the 937.5 MHz grade, vta-lite and vta-ecc, and lays each
+one out again in its own outline. Two faults of release 1.7 are mended. A
+box two cells thick whose range crosses a multiple of 16 reached few hashes
+under the parity hash, so that the box of 48 by 2 by 6 cells at x = 102,
+y = 105, z = 206 lost 101 of its 576 voxels. A standard tile whose inserts
+read their windows, with the inserts falling in one bank after another,
+took up to 2,046 cycles, because every window still read all four key banks
+and each insert waited for a cycle without a window.
+
+Sources and settings
+--------------------
+
+``table/hash_sum_rtl.patch`` adds the sum to the hash, and
+``table/bank_ports_rtl.patch`` changes the window reads, the key writes, the
+map and the key write queues of bank issue and the compare. vta-ecc takes
+``table/ecc_bank_ports_rtl.patch``, the same change on its key word. The
+unit checks follow the map and the queues (``table/map_rows_tb.patch``, and
+``table/ecc_queue_tb.patch`` for vta-ecc's own checks). The testbench takes
+the new hash in its reference model and its key search
+(``table/hash_sum_tb.patch``), inputs C and D in the workload run
+(``table/dense_tiles_tb.patch``) and thin boxes and walls in the overflow run
+(``table/box_tiles_tb.patch``). Each configuration's patches end with these
+after release 1.7's (``mk/table.mk``), and its flow settings are those of
+release 1.7.1.
+
+Slot hash
+---------
+
+The hash adds the three coordinates with odd weights and the parity word of
+release 1.7 times 33, modulo 1024 (*VTA ports and registers*, section *Hash
+and probe order*). The parity word alone is linear over XOR, so the hashes
+of a tile's cells follow the XOR differences of their coordinates, and a box
+whose x range crosses a multiple of 16 while y and z vary in a few low bits
+has differences that the masks map onto few values (248 hashes for the 576
+cells of the box above). The sum follows the arithmetic differences instead,
+and each odd weight alone maps a coordinate onto 256 different hashes. A sum
+without the parity word lost up to 218 voxels of sloped planes that line up
+with its weights, and the weight 33 carries the five low bits of the parity
+word into its five high bits.
+
+``model/hash_tiles.py`` checks the hash on tiles of 576 cells: boxes of every
+shape at 256 random positions each (the four boxes of the fault also at
+their own positions), walls two cells thick and 36 to 72 cells long,
+patches of 24 by 24 cells with strides of 1 to 4, sloped surfaces, arcs of
+lidar rings and cells drawn at random. No tile loses more than 25 voxels,
+and every family loses 4.3 to 5.5 on average, against 5.1 for cells drawn
+at random. With the release 1.7 hash the same check finds 171 and exits 1.
+With 1,024 positions per shape, 4 of about 343,000 tiles lose 30 to 35
+(patches with strides of 2 cells in x and 3 in y, and one box of 32 by 3 by
+6 cells), so the limit of 28 holds for compact tiles as for cells drawn at
+random, almost always rather than always.
+
+The hash stage gains a carry-save tree of 13 operands and a 10-bit adder
+after the parity tree, between the stage's input select and the in-flight
+entry's hash register.
+
+Window reads and key writes
+---------------------------
+
+Release 1.7 let a probe go without a window only when its first slot was
+free, and every other window read all four key banks. A key write then had
+to wait for a cycle in which no window issued, one word per bank, so a tile
+whose inserts fell in one bank after another spent a cycle of its own on
+each insert. Input C (two and three cells on each first slot of one bank)
+and input D (cells on the free rows of groups whose map bit an earlier cell
+had set) took 2,016 and 2,046 cycles in the 800 MHz grade of release 1.7.1.
+
+A single-port bank that a window does not read is free for a write in the
+same cycle. Because no slot is freed during a tile, no key sits past an
+empty slot of its probe, so a window needs the words of its slots only up to
+the first empty one. Bank issue therefore looks up the map for each of the
+four slots of a first window. A slot may be taken when its map bit is set,
+when its rows are those of the registered claim, which reaches the map a
+cycle later, or when it lies in the window of the probe in the compare,
+whose rows the compare holds. The window reads the bank of each slot from
+its first slot on while the slots may be taken, and stops at the first slot
+that is free. The compare sees that slot and every later slot of the window
+as empty, so it takes the free slot as an insert unless an earlier slot
+matches. A window whose first slot is free reads no bank, as in release 1.7.
+A second window, and in vta-ecc a repeated window, reads all four banks.
+
+Every bank that no window reads in a cycle writes the oldest word of its key
+write queue, so key write cycles are gone. The ordering rules of `Key write
+queues and claims`_ hold per bank: a bank that a window reads writes nothing
+in that cycle, so the window reads every word written before it, and the
+compare finds the rest in the queues. The rule for queue room is unchanged.
+
+The map keeps one bit for two rows of a bank (512 bits). A coarser map makes
+a window read a free slot whose group holds a taken one, and the insert then
+reads and writes the same bank. With this port rule the cycle model gives
+input D 1,872 cycles at depth 7 and 1,906 at depth 5 with one bit for four
+rows, 1,744 and 1,778 with one bit for two rows, and 1,575 and 1,665 with a
+bit for every slot (``python3 model/cycle.py --sweep``). A bit for every slot
+would add 512 registers to the two-row map's 512, about 230 um2 with scan,
+which no frozen outline holds below 53% at the start. The key write queues
+keep three places instead of four, because a bank now writes whenever no
+window reads it, and the compare's registered rows replace the copy that
+bank issue kept. Both pay for the larger map and the hash's adders, and
+every configuration starts at 52.7% to 52.8% in its outline (`Layouts`_).
+Queues of three cost the cycle model up to 24 cycles at depth 7 against
+queues of four.
+
+The compare asserts that no queued word exists for a slot that the map found
+free and the compare takes as empty (``a_unread_free``). The unit check of the
+map (``vta_map_check``) checks that every claim sets its bit.
+
+In vta-ecc a word that a window does not read is not checked, so an error in
+a free slot that the window takes is overwritten by its insert uncounted,
+and an error in a taken slot past the first free one waits for a later
+window or the drain (*VTA ports and registers*, section *Key protection in
+vta-ecc*).
+
+Tile cycles
+-----------
+
+The workload run takes the largest tile over four tiles of random cells,
+inputs A and B of release 1.7, and inputs C and D in banks 0 and 1 (the
+same counts in both). The figures are the bench's, in cycles, on release
+1.7.1's sources and on release 1.8's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Configuration
+     - Random
+     - Input A
+     - Input B
+     - Input C
+     - Input D
+     - Limit
+   * - Release 1.7.1, 800 MHz and 937.5 MHz
+     - 1,513
+     - 1,628
+     - 1,823
+     - 2,016
+     - 2,046
+     - 2,000
+   * - Release 1.7.1, vta-ecc
+     - 1,528
+     - 1,629
+     - 1,824
+     - 2,017
+     - 2,047
+     - 2,000
+   * - Release 1.7.1, vta-lite (depth 4)
+     - 1,882
+     - 1,893
+     - 1,931
+     - 2,024
+     - 2,071
+     - 2,400
+   * - Release 1.8, 800 MHz and 937.5 MHz
+     - 1,516
+     - 1,481
+     - 1,573
+     - 1,576
+     - 1,745
+     - 2,000
+   * - Release 1.8, vta-ecc
+     - 1,533
+     - 1,494
+     - 1,574
+     - 1,577
+     - 1,746
+     - 2,000
+   * - Release 1.8, vta-lite (depth 4)
+     - 1,891
+     - 1,859
+     - 1,838
+     - 1,838
+     - 1,854
+     - 2,400
+
+The cycle model (*Table models*, section *Cycle model*) follows the RTL's
+timing within 1 to 3 cycles on inputs C and D and counts the depths that no
+configuration uses. With the design's map and queues it gives, at depths
+4, 5, 6 and 7, 1,872, 1,778, 1,759 and 1,744 cycles for the largest of
+random tiles and inputs A to D. Its input E is made against the map's groups
+of two rows: 288 inserts on free slots of marked groups, 192 merges back to
+back in one feature bank, and 148 last rows that hold one slot each, which
+the drain scans at two cycles a row. It takes 2,111, 2,022, 1,996 and 1,976
+cycles in the model. The bench counts about 7 cycles more on it, all in the
+drain (the review's copies of the bench at each depth gave 2,118, 2,029,
+2,003 and 1,983), so the limit of 2,000 does not hold for it at depths 5
+and 6, which no configuration uses. Its drain of 733 cycles against 589 for
+inputs C and D comes from the single-port key banks, which read and clear a
+row of one slot in two cycles, and its current part from the map's groups.
+With a bit for every slot it would take 1,802 cycles at depth 5 in the
+model, but the 512 more map registers do not fit the frozen outlines
+(`Window reads and key writes`_). The miss stays listed in
+``signoff/pending``.
