@@ -839,10 +839,10 @@ need one). An insert into a free slot whose group of two rows in the map
 holds a taken slot reads and writes the same key bank. The worst such tile
 found, input E of the cycle model, puts 288 of its inserts on such slots and
 leaves its last 148 rows with one slot each, which the drain scans at two
-cycles a row. It takes 1,976 cycles at depth 7 and 2,111 at depth 4 in the
-cycle model, within the limits, but 2,022 at depth 5 and 1,996 at depth 6,
-about 7 cycles under the bench on the same tile, so at depths 5 and 6 the
-limit does not hold for every standard tile.
+cycles a row. It takes 1,983 cycles at depth 7 and 2,118 at depth 4 in the
+workload run, within the limits, but 2,022 at depth 5 and 1,996 at depth 6
+in the cycle model, which counts about 7 cycles less than the bench on this
+tile, so at depths 5 and 6 the limit does not hold for every standard tile.
 
 .. list-table::
    :header-rows: 1
@@ -853,8 +853,8 @@ limit does not hold for every standard tile.
      - Result
    * - 7 (default)
      - 2,000 cycles
-     - 1,745 cycles, workload run (vta-ecc 1,746); 1,976 for input E,
-       cycle model
+     - 1,983 cycles, workload run, input E (vta-ecc 1,984); 1,745 for the
+       other tiles
    * - 6
      - 2,000 cycles
      - 1,759 cycles, cycle model; 1,996 for input E, about 2,003 in the
@@ -864,17 +864,17 @@ limit does not hold for every standard tile.
      - 1,778 cycles, cycle model; 2,022 for input E, over the limit
    * - 4 (vta-lite)
      - 2,400 cycles
-     - 1,891 cycles, workload run; 2,111 for input E, cycle model
+     - 2,118 cycles, workload run, input E; 1,891 for the other tiles
 
 The workload run of the testbench prints ``FIGURE tile_cycles N`` for the
-largest tile time over four tiles of cells drawn at random and six tiles
+largest tile time over four tiles of cells drawn at random and eight tiles
 whose inserts fall in one bank after another: three lines along y at one x,
-cells on hash base + 4 (i mod 256) + (i div 256), and inputs C and D (two
-and three cells on each first slot of one bank, and cells on the free rows
-of marked groups) in banks 0 and 1. Input E is not run. Depths 5 and 6 are
-not run either. Their figures come from the cycle model (*VTA
-specification*, section *Release 1.8 table changes*), which counts 1,744
-cycles at depth 7 over the tiles other than input E.
+cells on hash base + 4 (i mod 256) + (i div 256), and inputs C, D and E
+(two and three cells on each first slot of one bank, cells on the free rows
+of marked groups, and input E above) in banks 0 and 1. Depths 5 and 6 are
+not run. Their figures come from the cycle model (*VTA specification*,
+section *Release 1.8 table changes*), which counts 1,744 cycles at depth 7
+over the tiles other than input E.
 
 
 Requests that meet

@@ -3727,7 +3727,7 @@ which no frozen outline holds below 53% at the start. The key write queues
 keep three places instead of four, because a bank now writes whenever no
 window reads it, and the compare's registered rows replace the copy that
 bank issue kept. Both pay for the larger map and the hash's adders, and
-every configuration starts at 52.7% to 52.8% in its outline (`Layouts`_).
+every configuration starts at 52.7% to 52.8% in its outline (`Release 1.8 layouts`_).
 Queues of three cost the cycle model up to 24 cycles at depth 7 against
 queues of four.
 
@@ -3741,13 +3741,86 @@ and an error in a taken slot past the first free one waits for a later
 window or the drain (*VTA ports and registers*, section *Key protection in
 vta-ecc*).
 
+Release 1.8 layouts
+-------------------
+
+Each configuration is laid out again in its own outline with release
+1.7.1's settings and two changes of the repair, each argued from the
+development layouts' logs. Setup repair on placement wires first sizes
+cells, swaps pins and thresholds, and buffers only ends that still miss
+(``PLACE_REPAIR_SIZING_FIRST``), in the 800 MHz grade, vta-lite and vta-ecc.
+With the stock repair, the sizing pass of the 800 MHz layout met timing at
++26.8 ps, and the buffering pass after it added 7,180 buffers (48,690
+standard cells against the limit of 48,000), vta-lite's added 6,451 after
++24.5 ps and vta-ecc's 6,331 for 46 failing ends (50,632 against the goal of
+46,000). Release 1.7.1's layouts had met timing at about +51 ps after sizing
+and taken that pass back. The 937.5 MHz grade keeps the stock repair,
+because with sizing first its layout missed setup by 15.7 ps in the flow at
+1,066 ps. The 800 MHz grade's repair on global routes also keeps 30% of the
+transition limit in hand (``SPARE_GRT_SLEW_MARGIN``): with the stock margin
+the routes of three nets from in-flight entry flops in the west column to
+feature bus select gates 40 um east wound through crowded rows of the north
+strip and reached 80 to 99 ps against 75 ps. The figures are the development
+layouts' (table of runs, rows t18-1 and t18-2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 22 14 14 10 10
+
+   * - Configuration
+     - Start
+     - Placement start
+     - Standard cells
+     - Limit or goal
+     - SLVT
+     - Setup
+   * - 800 MHz grade
+     - 52.7%
+     - 2,025 ends, -321.3 ps
+     - 45,899
+     - 48,000
+     - 11.8%
+     - +129.1 ps
+   * - 937.5 MHz grade
+     - 52.8%
+     - 2,576 ends, -372.8 ps
+     - 47,127
+     - 52,000
+     - 14.6%
+     - +33.7 ps
+   * - vta-lite
+     - 52.8%
+     - 1,493 ends, -247.4 ps
+     - 41,646
+     - 43,924
+     - 8.5%
+     - +148.0 ps
+   * - vta-ecc
+     - 52.8%
+     - 2,207 ends, -465.0 ps
+     - 45,706
+     - 46,000
+     - 14.0%
+     - +119.1 ps
+
+The setup column is sign-off's slack check at SS (1.25 ns, or 1.066 ns for
+the 937.5 MHz grade). In the 937.5 MHz grade the window's lookup of the map
+carries the grade's worst path in the flow, +25.3 ps at 1,066 ps from the
+probe queue to key bank 3's address, and the key banks' gate enables keep
++45.6 ps or more, against +114.4 ps in release 1.7.1. vta-ecc's power is
+44.46 mW against its goal of 45.50 mW. The workload run that gives the
+activity now also sends inputs C, D and E, each from a core reset, so it
+lasts 26.9 us against 15.6 us in release 1.7.1, and its mean power is lower
+for that reason as well as for the layout. The figure is therefore not
+comparable with release 1.7.1's 46.07 mW.
+
 Tile cycles
 -----------
 
 The workload run takes the largest tile over four tiles of random cells,
-inputs A and B of release 1.7, and inputs C and D in banks 0 and 1 (the
+inputs A and B of release 1.7, and inputs C, D and E in banks 0 and 1 (the
 same counts in both). The figures are the bench's, in cycles, on release
-1.7.1's sources and on release 1.8's.
+1.7.1's sources and on release 1.8's, and input E's follow below.
 
 .. list-table::
    :header-rows: 1
@@ -3820,4 +3893,6 @@ row of one slot in two cycles, and its current part from the map's groups.
 With a bit for every slot it would take 1,802 cycles at depth 5 in the
 model, but the 512 more map registers do not fit the frozen outlines
 (`Window reads and key writes`_). The miss stays listed in
-``signoff/pending``.
+``signoff/pending``. The workload run sends input E in banks 0 and 1, so
+its tile figure is 1,983 cycles at depth 7 (vta-ecc 1,984) and 2,118 in
+vta-lite.

@@ -435,6 +435,24 @@ something.
      - not read
      - 0 deck markers judged (one draw each)
      - 43,147, 46,807, 40,700 and 44,967 standard cells; 45.08, 46.89, 43.65 and 46.07 mW
+   * - t18-1
+     - 07c8f08
+     - release 1.8's sources in the four configurations with release 1.7.1's settings, laid out from synthesis, sign-off's slack and electrical checks (development)
+     - -321.3, -372.8, -247.4, -465.0 (placement start); +140.1, +33.7, +163.0, +144.0 (sign-off, 800 MHz, 937.5 MHz, vta-lite, vta-ecc)
+     - 0
+     - +7.4, +9.1, +9.0, +8.3 (sign-off)
+     - not read
+     - not run
+     - 48,690 (over 48,000), 47,127, 46,135 and 50,632 (over 46,000) standard cells
+   * - t18-2
+     - 9ef3218
+     - setup repair on placement wires sizing first (800 MHz, vta-lite, vta-ecc) and 30% of the transition limit kept on global routes (800 MHz), slack and electrical checks (development)
+     - +129.1, +33.7, +148.0, +119.1 (sign-off)
+     - 0
+     - +2.0, +9.1, +6.1, +8.5 (sign-off)
+     - not read
+     - not run
+     - 45,899, 47,127, 41,646 and 45,706 standard cells; vta-ecc 44.46 mW
 
 The flow's own timing of the routed layout reads setup more harshly at the
 output ports than sign-off does (route-6: -0.7 ps in the flow, +24.7 ps in
