@@ -7,7 +7,7 @@
 # chain and group standard tiles, and the new hash to the reference model.
 TABLE_RTL_PATCHES := table/hash_rtl.patch table/occupancy_rtl.patch table/bank_ports_rtl.patch table/hash_sum_rtl.patch
 TABLE_ECC_RTL_PATCHES := table/hash_rtl.patch table/ecc_occupancy_rtl.patch table/ecc_bank_ports_rtl.patch table/hash_sum_rtl.patch
-TABLE_TB_PATCHES := table/tiles_tb.patch table/hash_tb.patch table/map_check_tb.patch table/map_rows_tb.patch table/hash_sum_tb.patch table/dense_tiles_tb.patch table/box_tiles_tb.patch table/sparse_tiles_tb.patch table/claim_cases_tb.patch
+TABLE_TB_PATCHES := table/tiles_tb.patch table/hash_tb.patch table/map_check_tb.patch table/map_rows_tb.patch table/hash_sum_tb.patch table/dense_tiles_tb.patch table/box_tiles_tb.patch table/sparse_tiles_tb.patch table/claim_cases_tb.patch table/map_exact_tb.patch
 # vta-ecc's own case of faulty words in two rows of one window
 TABLE_ECC_TB_PATCHES := table/ecc_tb.patch table/ecc_queue_tb.patch
 
