@@ -453,6 +453,15 @@ something.
      - not read
      - not run
      - 45,899, 47,127, 41,646 and 45,706 standard cells; vta-ecc 44.46 mW
+   * - release-1.8
+     - df8f4fd
+     - make signoff in a clean clone: vta, vta-eco, vta-spare, vta-fast, vta-lite and vta-ecc SIGNOFF PASS, 120 minutes
+     - +129.1, +33.7, +148.0, +119.1 (sign-off, 800 MHz, 937.5 MHz, vta-lite, vta-ecc)
+     - 0
+     - +2.8, +13.1, +8.0, +17.4 (sign-off, SS); +2.0, +9.1, +6.1, +8.5 (FF)
+     - not read
+     - 0 deck markers judged (one draw each)
+     - 45,899, 47,127, 41,646 and 45,706 standard cells; 43.33, 45.20, 42.02 and 44.46 mW
 
 The flow's own timing of the routed layout reads setup more harshly at the
 output ports than sign-off does (route-6: -0.7 ps in the flow, +24.7 ps in

@@ -146,4 +146,57 @@ grade alone.
 Release build
 -------------
 
-(to be written from the release build)
+One ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit
+df8f4fd took 120 minutes on the 15 cores. Every product was rebuilt
+from synthesis to GDS and signed off, and the final DEFs of the four
+delivered products equal the development layouts' (SHA-256).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Part
+     - Result
+   * - vta (1.1)
+     - SIGNOFF PASS; own checks passed
+   * - vta-eco (1.2)
+     - SIGNOFF PASS; own checks, design and bench checks and view comparison
+       passed
+   * - vta-spare (800 MHz)
+     - SIGNOFF PASS; setup +129.1 ps, hold +2.8 ps SS and +2.0 ps FF,
+       45,899 standard cells and 1,144 spares, SLVT 11.8%, 43.33 mW, IR
+       drop 0.83%, mutants 29/30 and 17/20, coverage 99.85% and 99.66%;
+       own checks, the refusal window's fault and the spare census passed
+   * - vta-fast (937.5 MHz)
+     - SIGNOFF PASS; setup +33.7 ps, hold +13.1 ps SS and +9.1 ps FF,
+       47,127 standard cells, SLVT 14.6%, 45.20 mW, IR drop 0.88%, mutants
+       29/30 and 18/20; own checks, equivalence, hand-off read back (10 of
+       10) and LEF equal to release 1.2's passed
+   * - vta-lite
+     - SIGNOFF PASS; setup +148.0 ps, hold +8.0 ps SS and +6.1 ps FF,
+       41,646 standard cells and 1,144 spares, SLVT 8.5%, 42.02 mW, IR drop
+       0.78%, mutants 27/30 and 16/20 (pending against release 1.4.1's 29
+       and 17); own checks, faults, hand-off read back, LEF and pin order
+       passed
+   * - vta-ecc
+     - SIGNOFF PASS; setup +119.1 ps, hold +17.4 ps SS and +8.5 ps FF,
+       45,706 standard cells and 1,144 spares, SLVT 14.0%, 44.46 mW (goal
+       45.50), IR drop 0.84%, mutants 29/30 and 17/20 (release 1.4.1's
+       levels), coverage 99.59% and 99.37% (pending)
+
+Every product's workload run gives 1,983 cycles as its tile figure (input
+E; vta-lite 2,118, vta-ecc 1,984), and the overflow run loses at most 10
+of 576 voxels. The power figures are lower than release 1.7.1's (45.08,
+46.89, 43.65 and 46.07 mW) partly because the workload run now sends the
+chain, group and sparse tiles from core resets, which lowers the mean
+activity. The mutant survivor that holds a map bit at 1 (survivor 21 in
+every product) only makes windows read banks they could leave. The own
+bench's map check catches it since commit 9b21eab, after the release
+build; the sign-off bench does not load unit checks.
+
+CI (``.ci/run``) passed 31 of 31 steps in 14.5 minutes in a clean clone of
+commit 78c9f2f with an empty HOME, beside the end of the release build.
+
+Not checked: the throughput at IFB_DEPTH 5 and 6 in the bench (the review's
+copies aside), and the power of release 1.8's layouts on release 1.7.1's
+workload run.

@@ -20,40 +20,59 @@ vta,setup_slack_ns,0.06593
 vta,synth_cells,29661
 vta,timed_endpoints,56583
 vta,wire_length_um,415629
-vta-ecc,bench_compact_overflow_box,0
-vta-ecc,bench_compact_overflow_max,7
-vta-ecc,bench_compact_overflow_patch0,0
-vta-ecc,bench_compact_overflow_patch1,0
-vta-ecc,bench_compact_overflow_patch2,0
-vta-ecc,bench_compact_overflow_patch3,0
-vta-ecc,bench_compact_overflow_random,7
+vta-ecc,bench_compact_overflow_box,2
+vta-ecc,bench_compact_overflow_max,8
+vta-ecc,bench_compact_overflow_patch0,1
+vta-ecc,bench_compact_overflow_patch1,6
+vta-ecc,bench_compact_overflow_patch2,3
+vta-ecc,bench_compact_overflow_patch3,5
+vta-ecc,bench_compact_overflow_random,5
 vta-ecc,bench_compact_overflow_rings,4
-vta-ecc,bench_compact_overflow_shell,1
+vta-ecc,bench_compact_overflow_shell,8
+vta-ecc,bench_compact_overflow_thin_box0,2
+vta-ecc,bench_compact_overflow_thin_box0_moved,8
+vta-ecc,bench_compact_overflow_thin_box1,4
+vta-ecc,bench_compact_overflow_thin_box1_moved,10
+vta-ecc,bench_compact_overflow_thin_box2,8
+vta-ecc,bench_compact_overflow_thin_box2_moved,2
+vta-ecc,bench_compact_overflow_thin_box3,8
+vta-ecc,bench_compact_overflow_thin_box3_moved,8
+vta-ecc,bench_compact_overflow_wall0,7
+vta-ecc,bench_compact_overflow_wall1,4
+vta-ecc,bench_compact_overflow_wall2,0
+vta-ecc,bench_compact_overflow_wall3,2
 vta-ecc,bench_current_row0_to_out_cycles,11
 vta-ecc,bench_current_row255_to_out_cycles,266
 vta-ecc,bench_empty_tile_cycles,264
 vta-ecc,bench_init_cycles,259
 vta-ecc,bench_prior_to_out_cycles,17
-vta-ecc,bench_random_end_ns,9452.9
-vta-ecc,bench_tile_cycles,1824
-vta-ecc,bench_tile_cycles_bank,1824
-vta-ecc,bench_tile_cycles_first,1524
-vta-ecc,bench_tile_cycles_line,1629
-vta-ecc,bench_tile_cycles_max,1824
-vta-ecc,bench_tile_cycles_random,1528
-vta-ecc,cell_area_um2,7628.42
+vta-ecc,bench_random_end_ns,9432.9
+vta-ecc,bench_thin_box_overflow_max,10
+vta-ecc,bench_tile_cycles,1984
+vta-ecc,bench_tile_cycles_bank,1574
+vta-ecc,bench_tile_cycles_chain_bank0,1577
+vta-ecc,bench_tile_cycles_chain_bank1,1577
+vta-ecc,bench_tile_cycles_first,1533
+vta-ecc,bench_tile_cycles_group_bank0,1746
+vta-ecc,bench_tile_cycles_group_bank1,1746
+vta-ecc,bench_tile_cycles_line,1494
+vta-ecc,bench_tile_cycles_max,1984
+vta-ecc,bench_tile_cycles_random,1533
+vta-ecc,bench_tile_cycles_sparse_bank0,1984
+vta-ecc,bench_tile_cycles_sparse_bank1,1984
+vta-ecc,cell_area_um2,7720.74
 vta-ecc,core_area_um2,34948.3
 vta-ecc,die_area_um2,35777.6
-vta-ecc,excepted_endpoints,3674
+vta-ecc,excepted_endpoints,3654
 vta-ecc,exceptions,12
-vta-ecc,hold_slack_ns,0.007498
+vta-ecc,hold_slack_ns,0.008467
 vta-ecc,max_delays_ns,11.25
 vta-ecc,period_ns,1.25
-vta-ecc,power_mw,46.0698
-vta-ecc,setup_slack_ns,0.136432
-vta-ecc,synth_cells,32838
-vta-ecc,timed_endpoints,59851
-vta-ecc,wire_length_um,474807
+vta-ecc,power_mw,44.4606
+vta-ecc,setup_slack_ns,0.119104
+vta-ecc,synth_cells,33025
+vta-ecc,timed_endpoints,60343
+vta-ecc,wire_length_um,469764
 vta-eco,bench_current_row0_to_out_cycles,10
 vta-eco,bench_current_row255_to_out_cycles,265
 vta-eco,bench_empty_tile_cycles,263
@@ -75,74 +94,112 @@ vta-eco,setup_slack_ns,0.065928
 vta-eco,synth_cells,30058
 vta-eco,timed_endpoints,56589
 vta-eco,wire_length_um,415774
-vta-fast,bench_compact_overflow_box,0
-vta-fast,bench_compact_overflow_max,7
-vta-fast,bench_compact_overflow_patch0,0
-vta-fast,bench_compact_overflow_patch1,0
-vta-fast,bench_compact_overflow_patch2,0
-vta-fast,bench_compact_overflow_patch3,0
-vta-fast,bench_compact_overflow_random,7
+vta-fast,bench_compact_overflow_box,2
+vta-fast,bench_compact_overflow_max,8
+vta-fast,bench_compact_overflow_patch0,1
+vta-fast,bench_compact_overflow_patch1,6
+vta-fast,bench_compact_overflow_patch2,3
+vta-fast,bench_compact_overflow_patch3,5
+vta-fast,bench_compact_overflow_random,5
 vta-fast,bench_compact_overflow_rings,4
-vta-fast,bench_compact_overflow_shell,1
+vta-fast,bench_compact_overflow_shell,8
+vta-fast,bench_compact_overflow_thin_box0,2
+vta-fast,bench_compact_overflow_thin_box0_moved,8
+vta-fast,bench_compact_overflow_thin_box1,4
+vta-fast,bench_compact_overflow_thin_box1_moved,10
+vta-fast,bench_compact_overflow_thin_box2,8
+vta-fast,bench_compact_overflow_thin_box2_moved,2
+vta-fast,bench_compact_overflow_thin_box3,8
+vta-fast,bench_compact_overflow_thin_box3_moved,8
+vta-fast,bench_compact_overflow_wall0,7
+vta-fast,bench_compact_overflow_wall1,4
+vta-fast,bench_compact_overflow_wall2,0
+vta-fast,bench_compact_overflow_wall3,2
 vta-fast,bench_current_row0_to_out_cycles,10
 vta-fast,bench_current_row255_to_out_cycles,265
 vta-fast,bench_empty_tile_cycles,263
 vta-fast,bench_init_cycles,259
 vta-fast,bench_prior_to_out_cycles,16
-vta-fast,bench_random_end_ns,8222.9
-vta-fast,bench_tile_cycles,1823
-vta-fast,bench_tile_cycles_bank,1823
-vta-fast,bench_tile_cycles_first,1509
-vta-fast,bench_tile_cycles_line,1628
-vta-fast,bench_tile_cycles_max,1823
-vta-fast,bench_tile_cycles_random,1513
-vta-fast,cell_area_um2,7179.69
+vta-fast,bench_random_end_ns,8202.9
+vta-fast,bench_thin_box_overflow_max,10
+vta-fast,bench_tile_cycles,1983
+vta-fast,bench_tile_cycles_bank,1573
+vta-fast,bench_tile_cycles_chain_bank0,1576
+vta-fast,bench_tile_cycles_chain_bank1,1576
+vta-fast,bench_tile_cycles_first,1516
+vta-fast,bench_tile_cycles_group_bank0,1745
+vta-fast,bench_tile_cycles_group_bank1,1745
+vta-fast,bench_tile_cycles_line,1481
+vta-fast,bench_tile_cycles_max,1983
+vta-fast,bench_tile_cycles_random,1516
+vta-fast,bench_tile_cycles_sparse_bank0,1983
+vta-fast,bench_tile_cycles_sparse_bank1,1983
+vta-fast,cell_area_um2,7192.02
 vta-fast,core_area_um2,34210.4
 vta-fast,die_area_um2,35030.9
-vta-fast,excepted_endpoints,3314
+vta-fast,excepted_endpoints,3294
 vta-fast,exceptions,12
-vta-fast,hold_slack_ns,0.008962
+vta-fast,hold_slack_ns,0.009095
 vta-fast,max_delays_ns,11.066
 vta-fast,period_ns,1.066
-vta-fast,power_mw,46.8937
-vta-fast,setup_slack_ns,0.035756
-vta-fast,synth_cells,30974
-vta-fast,timed_endpoints,58423
-vta-fast,wire_length_um,426575
-vta-lite,bench_compact_overflow_box,0
-vta-lite,bench_compact_overflow_max,7
-vta-lite,bench_compact_overflow_patch0,0
-vta-lite,bench_compact_overflow_patch1,0
-vta-lite,bench_compact_overflow_patch2,0
-vta-lite,bench_compact_overflow_patch3,0
-vta-lite,bench_compact_overflow_random,7
+vta-fast,power_mw,45.2018
+vta-fast,setup_slack_ns,0.033698
+vta-fast,synth_cells,31609
+vta-fast,timed_endpoints,58873
+vta-fast,wire_length_um,426511
+vta-lite,bench_compact_overflow_box,2
+vta-lite,bench_compact_overflow_max,8
+vta-lite,bench_compact_overflow_patch0,1
+vta-lite,bench_compact_overflow_patch1,6
+vta-lite,bench_compact_overflow_patch2,3
+vta-lite,bench_compact_overflow_patch3,5
+vta-lite,bench_compact_overflow_random,5
 vta-lite,bench_compact_overflow_rings,4
-vta-lite,bench_compact_overflow_shell,1
+vta-lite,bench_compact_overflow_shell,8
+vta-lite,bench_compact_overflow_thin_box0,2
+vta-lite,bench_compact_overflow_thin_box0_moved,8
+vta-lite,bench_compact_overflow_thin_box1,4
+vta-lite,bench_compact_overflow_thin_box1_moved,10
+vta-lite,bench_compact_overflow_thin_box2,8
+vta-lite,bench_compact_overflow_thin_box2_moved,2
+vta-lite,bench_compact_overflow_thin_box3,8
+vta-lite,bench_compact_overflow_thin_box3_moved,8
+vta-lite,bench_compact_overflow_wall0,7
+vta-lite,bench_compact_overflow_wall1,4
+vta-lite,bench_compact_overflow_wall2,0
+vta-lite,bench_compact_overflow_wall3,2
 vta-lite,bench_current_row0_to_out_cycles,10
 vta-lite,bench_current_row255_to_out_cycles,265
 vta-lite,bench_empty_tile_cycles,263
 vta-lite,bench_init_cycles,259
 vta-lite,bench_prior_to_out_cycles,16
-vta-lite,bench_random_end_ns,11232.9
-vta-lite,bench_tile_cycles,1931
-vta-lite,bench_tile_cycles_bank,1931
-vta-lite,bench_tile_cycles_first,1882
-vta-lite,bench_tile_cycles_line,1893
-vta-lite,bench_tile_cycles_max,1931
-vta-lite,bench_tile_cycles_random,1882
-vta-lite,cell_area_um2,6835.5
+vta-lite,bench_random_end_ns,11262.9
+vta-lite,bench_thin_box_overflow_max,10
+vta-lite,bench_tile_cycles,2118
+vta-lite,bench_tile_cycles_bank,1838
+vta-lite,bench_tile_cycles_chain_bank0,1838
+vta-lite,bench_tile_cycles_chain_bank1,1838
+vta-lite,bench_tile_cycles_first,1887
+vta-lite,bench_tile_cycles_group_bank0,1854
+vta-lite,bench_tile_cycles_group_bank1,1854
+vta-lite,bench_tile_cycles_line,1859
+vta-lite,bench_tile_cycles_max,2118
+vta-lite,bench_tile_cycles_random,1891
+vta-lite,bench_tile_cycles_sparse_bank0,2118
+vta-lite,bench_tile_cycles_sparse_bank1,2118
+vta-lite,cell_area_um2,6903.85
 vta-lite,core_area_um2,33480.3
 vta-lite,die_area_um2,34292.2
-vta-lite,excepted_endpoints,3262
+vta-lite,excepted_endpoints,3242
 vta-lite,exceptions,12
-vta-lite,hold_slack_ns,0.009108
+vta-lite,hold_slack_ns,0.006075
 vta-lite,max_delays_ns,11.25
 vta-lite,period_ns,1.25
-vta-lite,power_mw,43.6458
-vta-lite,setup_slack_ns,0.137741
-vta-lite,synth_cells,29303
-vta-lite,timed_endpoints,52924
-vta-lite,wire_length_um,407336
+vta-lite,power_mw,42.0191
+vta-lite,setup_slack_ns,0.148044
+vta-lite,synth_cells,30014
+vta-lite,timed_endpoints,53374
+vta-lite,wire_length_um,430571
 vta-metal,bench_current_row0_to_out_cycles,10
 vta-metal,bench_current_row255_to_out_cycles,265
 vta-metal,bench_empty_tile_cycles,263
@@ -164,37 +221,56 @@ vta-metal,setup_slack_ns,0.100676
 vta-metal,synth_cells,29950
 vta-metal,timed_endpoints,56607
 vta-metal,wire_length_um,431896
-vta-spare,bench_compact_overflow_box,0
-vta-spare,bench_compact_overflow_max,7
-vta-spare,bench_compact_overflow_patch0,0
-vta-spare,bench_compact_overflow_patch1,0
-vta-spare,bench_compact_overflow_patch2,0
-vta-spare,bench_compact_overflow_patch3,0
-vta-spare,bench_compact_overflow_random,7
+vta-spare,bench_compact_overflow_box,2
+vta-spare,bench_compact_overflow_max,8
+vta-spare,bench_compact_overflow_patch0,1
+vta-spare,bench_compact_overflow_patch1,6
+vta-spare,bench_compact_overflow_patch2,3
+vta-spare,bench_compact_overflow_patch3,5
+vta-spare,bench_compact_overflow_random,5
 vta-spare,bench_compact_overflow_rings,4
-vta-spare,bench_compact_overflow_shell,1
+vta-spare,bench_compact_overflow_shell,8
+vta-spare,bench_compact_overflow_thin_box0,2
+vta-spare,bench_compact_overflow_thin_box0_moved,8
+vta-spare,bench_compact_overflow_thin_box1,4
+vta-spare,bench_compact_overflow_thin_box1_moved,10
+vta-spare,bench_compact_overflow_thin_box2,8
+vta-spare,bench_compact_overflow_thin_box2_moved,2
+vta-spare,bench_compact_overflow_thin_box3,8
+vta-spare,bench_compact_overflow_thin_box3_moved,8
+vta-spare,bench_compact_overflow_wall0,7
+vta-spare,bench_compact_overflow_wall1,4
+vta-spare,bench_compact_overflow_wall2,0
+vta-spare,bench_compact_overflow_wall3,2
 vta-spare,bench_current_row0_to_out_cycles,10
 vta-spare,bench_current_row255_to_out_cycles,265
 vta-spare,bench_empty_tile_cycles,263
 vta-spare,bench_init_cycles,259
 vta-spare,bench_prior_to_out_cycles,16
-vta-spare,bench_random_end_ns,9382.9
-vta-spare,bench_tile_cycles,1823
-vta-spare,bench_tile_cycles_bank,1823
-vta-spare,bench_tile_cycles_first,1509
-vta-spare,bench_tile_cycles_line,1628
-vta-spare,bench_tile_cycles_max,1823
-vta-spare,bench_tile_cycles_random,1513
-vta-spare,cell_area_um2,7331.39
+vta-spare,bench_random_end_ns,9352.9
+vta-spare,bench_thin_box_overflow_max,10
+vta-spare,bench_tile_cycles,1983
+vta-spare,bench_tile_cycles_bank,1573
+vta-spare,bench_tile_cycles_chain_bank0,1576
+vta-spare,bench_tile_cycles_chain_bank1,1576
+vta-spare,bench_tile_cycles_first,1516
+vta-spare,bench_tile_cycles_group_bank0,1745
+vta-spare,bench_tile_cycles_group_bank1,1745
+vta-spare,bench_tile_cycles_line,1481
+vta-spare,bench_tile_cycles_max,1983
+vta-spare,bench_tile_cycles_random,1516
+vta-spare,bench_tile_cycles_sparse_bank0,1983
+vta-spare,bench_tile_cycles_sparse_bank1,1983
+vta-spare,cell_area_um2,7684.05
 vta-spare,core_area_um2,34210.4
 vta-spare,die_area_um2,35030.9
-vta-spare,excepted_endpoints,3314
+vta-spare,excepted_endpoints,3294
 vta-spare,exceptions,12
-vta-spare,hold_slack_ns,0.007056
+vta-spare,hold_slack_ns,0.002009
 vta-spare,max_delays_ns,11.25
 vta-spare,period_ns,1.25
-vta-spare,power_mw,45.0848
-vta-spare,setup_slack_ns,0.143207
-vta-spare,synth_cells,31576
-vta-spare,timed_endpoints,58423
-vta-spare,wire_length_um,444747
+vta-spare,power_mw,43.329
+vta-spare,setup_slack_ns,0.129058
+vta-spare,synth_cells,31382
+vta-spare,timed_endpoints,58873
+vta-spare,wire_length_um,485258
