@@ -3652,7 +3652,7 @@ the new hash in its reference model and its key search
 (``table/dense_tiles_tb.patch``) and thin boxes and walls in the overflow run
 (``table/box_tiles_tb.patch``). Each configuration's patches end with these
 after release 1.7's (``mk/table.mk``), and its flow settings are those of
-release 1.7.1.
+release 1.7.1 but for two repair settings (`Release 1.8 layouts`_).
 
 Slot hash
 ---------
