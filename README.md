@@ -33,8 +33,10 @@ tiles whose inserts read their windows meet the tile limit (see
 `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit df8f4fd
 (120 minutes), gave SIGNOFF PASS for vta, vta-eco, vta-spare,
 vta-fast, vta-lite and vta-ecc, each with its own checks and view
-comparisons passed. The columns give each product's figures from that
-build. The power figures come from the workload run, which since release
+comparisons passed. Four of the project's own targets stay open in
+`signoff/pending`: vta-lite's mutant levels, vta-ecc's coverage level, four
+runs of vta-ecc's own bench, and input E at IFB_DEPTH 5 and 6, which no
+product uses. The columns give each product's figures from that build. The power figures come from the workload run, which since release
 1.8 also sends the chain, group and sparse tiles, each from a core reset,
 so they are lower than release 1.7.1's for that reason as well.
 
