@@ -104,8 +104,8 @@ detailed placement with equivalence, the early run and the floorplan and
 scan checks, and the design and bench checks and benches of release 1.8's
 800 MHz grade, 937.5 MHz grade and vta-lite. Their flows and faults and
 release 1.2's checks run in `make signoff`. CI passed 31 of 31 steps in
-14.5 minutes in a clean clone of 78c9f2f with an empty HOME, beside the
-end of the release build.
+14.5 minutes in a clean clone of 9fd912a with an empty HOME, alone on the
+15 cores; the commits after it change only the documents.
 
 | Target | Does |
 |---|---|
