@@ -14,7 +14,7 @@ SPARE_GRT_SLEW_MARGIN := 30
 SPARE_1_4_PATCHES = $(ECO_PATCHES) fast/expired_sweep_phase_tb.patch fast/reset_refuse_window_rtl.patch \
   spare/reset_trials_tb.patch
 # release 1.7 of the grade: release 1.4.1's function with the table's changes
-SPARE_PATCHES = $(METAL_PATCHES) $(TABLE_RTL_PATCHES) $(TABLE_TB_PATCHES)
+SPARE_PATCHES = $(METAL_PATCHES) $(TABLE_RTL_PATCHES) $(TABLE_TB_PATCHES) $(TABLE_DRAIN_TB_PATCHES)
 SPARE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | \
   sed 's|[^ ]*|$(SPARE_DIR)/src/&|g')
 SPARE_BENCH_SOURCES = $(addprefix $(SPARE_DIR)/src/,$(BENCH_SOURCES))
@@ -127,7 +127,7 @@ spare-signoff-run:
 	  verdict=$$(grep '^SIGNOFF ' $(SPARE_OWN_DIR)/signoff.log | tail -n 1); echo "$${verdict:-no verdict in $(SPARE_OWN_DIR)/signoff.log}"; \
 	  [ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS"* ]]
 
-SPARE_OWN_TARGETS = spare-bench spare-bench-fast spare-window-fault spare-reset-check scan-check clock-layers final-check \
+SPARE_OWN_TARGETS = spare-bench spare-bench-fast table-depths spare-window-fault spare-reset-check scan-check clock-layers final-check \
   spare-census scan-check-test clock-layers-test final-check-test spare-census-test
 spare-own-checks: spare-synth
 	MAKE="$(MAKE)" scripts/run_checks.sh $(SPARE_OWN_DIR)/logs $(SPARE_SETTINGS) $(SPARE_OWN_TARGETS)

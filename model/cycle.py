@@ -27,9 +27,11 @@ READ_DELAY_CURRENT = 2
 READ_DELAY_PRIOR = 5
 # cycles from the s_cur tlast beat to the first s_prior beat (pose load)
 POSE_LOAD = 2
-# drain: key row scan and clear take 2 cycles per row, the valid slot queue
-# holds 3 rows, and a slot leaves the east edge 4 cycles after its read
-DRAIN_ROW_CYCLES = 2
+# drain: a row is read and cleared in one cycle, a block of 4 groups or a
+# group without a map bit in any bank is passed in one cycle, the valid slot
+# queue holds 3 rows, and a slot leaves the east edge 4 cycles after its
+# read. Release 1.8 took 2 cycles for a row with a used slot and passed none.
+DRAIN_BLOCK_GROUPS = 4
 DRAIN_QUEUE = 3 * BANKS
 DRAIN_LATENCY = 4
 
@@ -129,10 +131,44 @@ def two_row_tile(seed, bank):
     return current, with_ages(merges + inserts, rng)
 
 
+# input E's pattern with the rows reversed: the other banks hold their last
+# groups, so the drain starts on rows of one slot
+def two_row_first_tile(seed, bank):
+    rng = random.Random(seed)
+    home = [(bank, g) for g in range(ROWS // 2)]
+    others = [((bank + k) % BANKS, g) for k, count in ((1, 54), (2, 54), (3, 52))
+              for g in range(ROWS // 2 - count, ROWS // 2)]
+
+    def cells(groups, row):
+        return [hash_cell(BANKS * (2 * g + row) + b, 0) for b, g in groups]
+
+    current = cells(home, 0) + cells(home, 1) + cells(others[:64], 0) + cells(others[:64], 1)
+    merges = cells(home, 1) + cells(home[:64], 0)
+    inserts = cells(others[64:], 0) + cells(others[64:], 1)
+    return current, with_ages(merges + inserts, rng)
+
+
+# input E's pattern packed into rows 112 to 255, so the drain starts on 112
+# empty rows: the 72 groups of bank b from group 56 on, then the first 120
+# of those of the next three banks
+def packed_tile(seed, bank):
+    rng = random.Random(seed)
+    groups = [((bank + k) % BANKS, g) for k in range(BANKS) for g in range(56, ROWS // 2)]
+
+    def cells(chosen, row):
+        return [hash_cell(BANKS * (2 * g + row) + b, 0) for b, g in chosen]
+
+    current = cells(groups[:72], 0) + cells(groups[:72], 1) + cells(groups[72:192], 0) + cells(groups[72:192], 1)
+    merges = cells(groups[:72], 1) + cells(groups[:72], 0) + cells(groups[72:120], 0)
+    inserts = cells(groups[192:], 0) + cells(groups[192:], 1)
+    return current, with_ages(merges + inserts, rng)
+
+
 def tiles(seed):
     found = [("Random tile, seed %d" % (seed + n), random_tile(seed + n)) for n in range(RANDOM_TILES)]
     found += [("Input A", line_tile(seed)), ("Input B", bank_tile(seed))]
-    for build, name in ((shared_slot_tile, "C"), (marked_group_tile, "D"), (two_row_tile, "E")):
+    for build, name in ((shared_slot_tile, "C"), (marked_group_tile, "D"), (two_row_tile, "E"),
+                        (packed_tile, "F"), (two_row_first_tile, "G")):
         found += [("Input %s, bank %d" % (name, bank), build(seed, bank)) for bank in (0, 1)]
     return found
 
@@ -325,7 +361,7 @@ class Pipeline:
                 and self.compared is None)
 
 
-def run(tile, ifb_depth, queue_depth=QUEUE_DEPTH, map_rows=MAP_ROWS, prefix=True):
+def run(tile, ifb_depth, queue_depth=QUEUE_DEPTH, map_rows=MAP_ROWS, prefix=True, drain_1_8=False):
     current, prior = tile
     pipeline = Pipeline(ifb_depth, queue_depth, map_rows, prefix)
     position = 0
@@ -372,6 +408,9 @@ def run(tile, ifb_depth, queue_depth=QUEUE_DEPTH, map_rows=MAP_ROWS, prefix=True
     drain_start = cycle + 1
     valid = [s for s in range(SLOTS) if pipeline.table[s] is not None and not pipeline.table[s][2]]
     by_row = [sum(1 for s in valid if s // BANKS == r) for r in range(ROWS)]
+    used = [sum(1 for b in range(BANKS) if pipeline.table[BANKS * r + b] is not None) for r in range(ROWS)]
+    used_row_cycles = 2 if drain_1_8 else 1
+    block_rows = DRAIN_BLOCK_GROUPS * map_rows
     queued = 0
     sent = 0
     t = drain_start
@@ -380,11 +419,16 @@ def run(tile, ifb_depth, queue_depth=QUEUE_DEPTH, map_rows=MAP_ROWS, prefix=True
     last = None
     arrivals = []
     while sent < len(valid):
-        if row < ROWS and t >= next_scan and queued + by_row[row] <= DRAIN_QUEUE:
+        block_free = row % block_rows == 0 and not any(used[row:row + block_rows])
+        group_free = row % map_rows == 0 and not any(used[row:row + map_rows])
+        if row < ROWS and t >= next_scan and (block_free or group_free) and not drain_1_8:
+            row += block_rows if block_free else map_rows
+            next_scan = t + 1
+        elif row < ROWS and t >= next_scan and queued + by_row[row] <= DRAIN_QUEUE:
             queued += by_row[row]
             arrivals.extend([t] * by_row[row])
+            next_scan = t + (used_row_cycles if used[row] else 1)
             row += 1
-            next_scan = t + DRAIN_ROW_CYCLES
         if arrivals and arrivals[0] < t:
             arrivals.pop(0)
             queued -= 1

@@ -63,6 +63,7 @@ step fast_function make fast-function
 step fast_unit_checks make fast-bench
 step lite_function make lite-function
 step lite_unit_checks make lite-bench
+step table_depths make table-depths
 
 # the derivative vta-ecc (release 1.7): its design and bench checks, the bench's unit checks with the
 # error runs, the code check and its fault case, one fault of the derivative, the flow through
