@@ -6,7 +6,7 @@ FAST_PERIOD_PS := 1066
 FAST_PERIOD_NS := 1.066
 FAST_CLOCK_MHZ := 937.5
 FAST_PATCHES = $(ECO_PATCHES) fast/expired_sweep_phase_tb.patch fast/reset_refuse_window_rtl.patch \
-  $(TABLE_RTL_PATCHES) $(TABLE_TB_PATCHES) $(TABLE_DRAIN_TB_PATCHES) fast/feature_gate_ready_rtl.patch
+  $(TABLE_RTL_PATCHES) $(TABLE_DRAIN_RTL_PATCHES) $(TABLE_TB_PATCHES) $(TABLE_DRAIN_TB_PATCHES) fast/feature_gate_ready_rtl.patch
 FAST_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | \
   sed 's|[^ ]*|$(FAST_DIR)/src/&|g')
 FAST_BENCH_SOURCES = $(addprefix $(FAST_DIR)/src/,$(BENCH_SOURCES))

@@ -14,7 +14,7 @@ SPARE_GRT_SLEW_MARGIN := 30
 SPARE_1_4_PATCHES = $(ECO_PATCHES) fast/expired_sweep_phase_tb.patch fast/reset_refuse_window_rtl.patch \
   spare/reset_trials_tb.patch
 # release 1.7 of the grade: release 1.4.1's function with the table's changes
-SPARE_PATCHES = $(METAL_PATCHES) $(TABLE_RTL_PATCHES) $(TABLE_TB_PATCHES) $(TABLE_DRAIN_TB_PATCHES)
+SPARE_PATCHES = $(METAL_PATCHES) $(TABLE_RTL_PATCHES) $(TABLE_DRAIN_RTL_PATCHES) $(TABLE_TB_PATCHES) $(TABLE_DRAIN_TB_PATCHES)
 SPARE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | \
   sed 's|[^ ]*|$(SPARE_DIR)/src/&|g')
 SPARE_BENCH_SOURCES = $(addprefix $(SPARE_DIR)/src/,$(BENCH_SOURCES))

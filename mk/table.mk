@@ -1,18 +1,20 @@
-# Releases 1.7 to 1.9 of every delivered configuration: a slot hash that
-# spreads compact tiles and thin boxes, windows that read the key banks only
-# up to the first slot that the map finds free, key writes in every bank
-# that no window reads, and a drain that reads and clears a row in one cycle
-# and passes the groups that the map leaves clear (the plan's sections
-# Release 1.7 table changes, Release 1.8 table changes and Release 1.9
-# drain). vta-ecc takes the changes of releases 1.7 and 1.8 on its key word.
+# Releases 1.7 to 1.9: a slot hash that spreads compact tiles and thin
+# boxes, windows that read the key banks only up to the first slot that the
+# map finds free, and key writes in every bank that no window reads, in
+# every delivered configuration, and in release 1.9 a drain that reads and
+# clears a row in one cycle and passes the groups that the map leaves clear
+# (the plan's sections Release 1.7 table changes, Release 1.8 table changes
+# and Release 1.9 drain). vta-ecc takes the changes of releases 1.7 and 1.8
+# on its key word.
 # The bench patches add the compact tiles, thin boxes and walls, the one-bank,
 # chain, group, sparse and packed standard tiles, and the new hash to the
 # reference model.
-TABLE_RTL_PATCHES := table/hash_rtl.patch table/occupancy_rtl.patch table/bank_ports_rtl.patch table/hash_sum_rtl.patch \
-  table/drain_pass_rtl.patch
-# the map's unit check with the map cleared at the end of the drain, for the
-# configurations whose drain reads and clears a row in one cycle (vta-ecc
-# keeps release 1.8's drain at IFB_DEPTH 7)
+TABLE_RTL_PATCHES := table/hash_rtl.patch table/occupancy_rtl.patch table/bank_ports_rtl.patch table/hash_sum_rtl.patch
+# Release 1.9's drain, for the 800 MHz and 937.5 MHz grades, whose IFB_DEPTH
+# may be 4 to 7. vta-lite and vta-ecc, built only at depths 4 and 7, keep
+# release 1.8's drain. The bench patches add the packed tiles and the map's
+# unit check with the map cleared at the end of the drain.
+TABLE_DRAIN_RTL_PATCHES := table/drain_pass_rtl.patch
 TABLE_DRAIN_TB_PATCHES := table/drain_pass_tb.patch table/packed_tiles_tb.patch
 TABLE_ECC_RTL_PATCHES := table/hash_rtl.patch table/ecc_occupancy_rtl.patch table/ecc_bank_ports_rtl.patch table/hash_sum_rtl.patch
 TABLE_TB_PATCHES := table/tiles_tb.patch table/hash_tb.patch table/map_check_tb.patch table/map_rows_tb.patch table/hash_sum_tb.patch table/dense_tiles_tb.patch table/box_tiles_tb.patch table/sparse_tiles_tb.patch table/claim_cases_tb.patch table/map_exact_tb.patch

@@ -27,11 +27,10 @@ READ_DELAY_CURRENT = 2
 READ_DELAY_PRIOR = 5
 # cycles from the s_cur tlast beat to the first s_prior beat (pose load)
 POSE_LOAD = 2
-# drain: a row is read and cleared in one cycle, a block of 4 groups or a
-# group without a map bit in any bank is passed in one cycle, the valid slot
-# queue holds 3 rows, and a slot leaves the east edge 4 cycles after its
-# read. Release 1.8 took 2 cycles for a row with a used slot and passed none.
-DRAIN_BLOCK_GROUPS = 4
+# drain: a row is read and cleared in one cycle, a group without a map bit
+# in any bank is passed in one cycle, the valid slot queue holds 3 rows, and
+# a slot leaves the east edge 4 cycles after its read. Release 1.8 took 2
+# cycles for a row with a used slot and passed no group.
 DRAIN_QUEUE = 3 * BANKS
 DRAIN_LATENCY = 4
 
@@ -410,7 +409,6 @@ def run(tile, ifb_depth, queue_depth=QUEUE_DEPTH, map_rows=MAP_ROWS, prefix=True
     by_row = [sum(1 for s in valid if s // BANKS == r) for r in range(ROWS)]
     used = [sum(1 for b in range(BANKS) if pipeline.table[BANKS * r + b] is not None) for r in range(ROWS)]
     used_row_cycles = 2 if drain_1_8 else 1
-    block_rows = DRAIN_BLOCK_GROUPS * map_rows
     queued = 0
     sent = 0
     t = drain_start
@@ -419,10 +417,9 @@ def run(tile, ifb_depth, queue_depth=QUEUE_DEPTH, map_rows=MAP_ROWS, prefix=True
     last = None
     arrivals = []
     while sent < len(valid):
-        block_free = row % block_rows == 0 and not any(used[row:row + block_rows])
         group_free = row % map_rows == 0 and not any(used[row:row + map_rows])
-        if row < ROWS and t >= next_scan and (block_free or group_free) and not drain_1_8:
-            row += block_rows if block_free else map_rows
+        if row < ROWS and t >= next_scan and group_free and not drain_1_8:
+            row += map_rows
             next_scan = t + 1
         elif row < ROWS and t >= next_scan and queued + by_row[row] <= DRAIN_QUEUE:
             queued += by_row[row]
@@ -462,7 +459,8 @@ def print_tile(name, tile, arguments):
     print("%5s %5s %7s %5s %5s %7s %5s %5s %6s %5s %6s %6s %8s %9s %5s" % header)
     results = {}
     for depth in DEPTHS:
-        c = run(tile, depth, arguments.queue_depth, arguments.map_rows, not arguments.whole_windows)
+        c = run(tile, depth, arguments.queue_depth, arguments.map_rows, not arguments.whole_windows,
+                arguments.release_1_8_drain)
         results[depth] = c
         print("%5d %5d %7d %5d %5d %7d %5d %5d %6d %5d %6d %6d %8d %9.2f %5d" % (
             depth, c["tile"], c["current"], c["prior"], c["drain"], c["windows"], c["bare"], c["reads"],
@@ -491,6 +489,9 @@ def main():
     parser.add_argument("--whole-windows", action="store_true",
                         help="release 1.7 issue: a first window reads all four banks unless its first slot is "
                              "clear, and key words are written only in cycles without a window")
+    parser.add_argument("--release-1-8-drain", action="store_true",
+                        help="release 1.8's drain, which vta-ecc keeps: two cycles for a row with a used slot, "
+                             "and no group passed")
     parser.add_argument("--limit", type=int, default=LIMIT, help="tile cycles allowed at depths 5 to 7")
     parser.add_argument("--lite-limit", type=int, default=LITE_LIMIT, help="tile cycles allowed at depth 4")
     parser.add_argument("--sweep", action="store_true",
