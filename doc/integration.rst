@@ -1035,6 +1035,21 @@ window reads its key banks only up to the first slot that is free, so an
 error in an empty slot that a voxel takes can go uncounted in more cases
 than in release 1.7.
 
+Release 1.9, the drain of the 800 MHz and 937.5 MHz grades
+-----------------------------------------------------------
+
+Release 1.9 replaces the views of the 800 MHz and 937.5 MHz grades, with the
+same ports, pins, pin order, registers and output order. The drain reads a
+key row and writes zeros into it in the same cycle, and passes the rows of a
+group that no claim of the tile has marked, so standard tiles meet the limit
+at IFB_DEPTH 5 and 6 as well (*VTA ports and registers*, section
+*Throughput*). It uses the word that the key macro returns in that write
+cycle, the row's word from before the edge, which is what fakeram7_256x32
+gives. A macro that replaces the key banks must return the old word of the
+row in a write cycle. The drain still lasts at least 256 cycles, so the
+earliest s_cur_tready after a tile is unchanged. vta-lite and vta-ecc keep
+release 1.8's views.
+
 Open
 ----
 

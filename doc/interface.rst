@@ -287,8 +287,9 @@ the phases below, and STATUS.PHASE shows the phase.
 s_prior_tready is 0 in every cycle up to and including the one in which the
 s_cur beat with tlast is accepted. s_cur_tready is 0 from the cycle after its
 tlast beat is accepted until the drain has ended. The drain ends when all 256
-rows have been cleared and the beat with tlast has been accepted on m_out.
-The current phase of the next tile then begins.
+rows have been cleared, the beat with tlast has been accepted on m_out and at
+least 256 cycles have passed since it began. The current phase of the next
+tile then begins.
 
 Init takes about 260 cycles from the release of rst_core_n. s_cur_tready
 rises within 300 cycles of the release.
@@ -832,17 +833,17 @@ The limits hold for standard tiles whose voxels seldom need their second
 window, as with cells drawn at random, compact tiles, tiles whose cells fall
 in one bank after another, and tiles whose inserts fill the free rows of
 groups that earlier cells have marked in bank issue's map of taken slots.
-Each voxel that needs its second window adds two issue cycles, so a
-standard tile built for second windows can take longer (about 2,500 cycles
-at depth 7 when every voxel of the prior part and half of the current part
-need one). An insert into a free slot whose group of two rows in the map
-holds a taken slot reads and writes the same key bank. The worst such tile
-found, input E of the cycle model, puts 288 of its inserts on such slots and
-leaves its last 148 rows with one slot each, which the drain scans at two
-cycles a row. It takes 1,983 cycles at depth 7 and 2,118 at depth 4 in the
-workload run, within the limits, but 2,022 at depth 5 and 1,996 at depth 6
-in the cycle model, which counts about 7 cycles less than the bench on this
-tile, so at depths 5 and 6 the limit does not hold for every standard tile.
+Each voxel that needs its second window adds two issue cycles, so a standard
+tile built for second windows can take longer (about 2,500 cycles at depth 7
+when every voxel of the prior part and half of the current part need one).
+An insert into a free slot whose group of two rows in the map holds a taken
+slot reads and writes the same key bank, two cycles of that bank for one
+insert (about 180 cycles of input E's current part). The drain of the 800
+MHz and 937.5 MHz grades reads and clears a key row in one cycle and passes
+a group of two rows with no taken slot in one cycle, so its time is set by
+the 576 beats and by the rows ahead of the first full ones. vta-lite and
+vta-ecc take two cycles for a row that holds a slot, so rows that hold one
+slot each add one cycle per row.
 
 .. list-table::
    :header-rows: 1
@@ -853,28 +854,29 @@ tile, so at depths 5 and 6 the limit does not hold for every standard tile.
      - Result
    * - 7 (default)
      - 2,000 cycles
-     - 1,983 cycles, workload run, input E (vta-ecc 1,984); 1,745 for the
-       other tiles
+     - 1,890 cycles, workload run, input F; vta-ecc 1,988, input G
    * - 6
      - 2,000 cycles
-     - 1,759 cycles, cycle model; 1,996 for input E, about 2,003 in the
-       bench, over the limit
+     - 1,912 cycles, workload run on copies at this depth, input F
    * - 5
      - 2,000 cycles
-     - 1,778 cycles, cycle model; 2,022 for input E, over the limit
+     - 1,940 cycles, workload run on copies at this depth, input F
    * - 4 (vta-lite)
      - 2,400 cycles
-     - 2,118 cycles, workload run, input E; 1,891 for the other tiles
+     - 2,122 cycles, workload run, input G
 
 The workload run of the testbench prints ``FIGURE tile_cycles N`` for the
-largest tile time over four tiles of cells drawn at random and eight tiles
+largest tile time over four tiles of cells drawn at random and twelve tiles
 whose inserts fall in one bank after another: three lines along y at one x,
-cells on hash base + 4 (i mod 256) + (i div 256), and inputs C, D and E
-(two and three cells on each first slot of one bank, cells on the free rows
-of marked groups, and input E above) in banks 0 and 1. Depths 5 and 6 are
-not run. Their figures come from the cycle model (*VTA specification*,
-section *Release 1.8 table changes*), which counts 1,744 cycles at depth 7
-over the tiles other than input E.
+cells on hash base + 4 (i mod 256) + (i div 256), and inputs C to G of the
+cycle model in banks 0 and 1 (*VTA specification*, section *Release
+1.9 drain*). Input C puts two and three cells on each first slot of one
+bank, input D cells on the free rows of marked groups, and input E fills
+the free rows of 288 marked groups, with 192 merges back to back in one
+feature bank and its last 148 rows holding one slot each. Input F packs the
+groups of input E into rows 112 to 255, and input G puts input E's rows of
+one slot first. ``make table-depths`` runs it on copies of the 800 MHz
+grade's sources built with IFB_DEPTH 5 and 6.
 
 
 Requests that meet

@@ -181,8 +181,9 @@ Each macro's clock passes a gate that its select (ce_in) opens, so a bank
 sees a clock edge only in a cycle in which it is selected. Its read data
 then holds the last word read, or after a write the old word of the written
 row, until the next selected edge. Read data is used only in the cycle after
-its read, and anything that must survive longer is registered. These are
-its consumers.
+its read, or, for the drain's key scan from release 1.9, after its write of
+zeros, and anything that must survive longer is registered. These are its
+consumers.
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +195,8 @@ its consumers.
      - The key words of a window, in the cycle after bank issue reads them
    * - Drain key scan
      - The key words of a row, in the cycle after its read, to form the
-       clear selects or the read of the next row
+       clear selects or the read of the next row (from release 1.9, in the
+       cycle after the read and clear of the row, to fill a row buffer)
    * - Merge
      - The slot's features, in the write cycle that follows the merge's read
    * - Drain capture
@@ -202,7 +204,8 @@ its consumers.
 
 ``make bench`` replaces each bank's read data by a random word in every
 cycle that does not follow a read of that bank (an unknown word in the
-four-state simulator), so a consumer of held data fails. A drain that uses
+four-state simulator), so a consumer of held data fails. From release 1.9 a
+key bank's write of zeros counts as a read. A drain that uses
 its key words one cycle late, with no bank access between, fails every run
 with it, and passes 9 of the 12 runs without it.
 
@@ -3877,22 +3880,126 @@ same counts in both). The figures are the bench's, in cycles, on release
      - 2,400
 
 The cycle model (*Table models*, section *Cycle model*) follows the RTL's
-timing within 1 to 3 cycles on inputs C and D and counts the depths that no
-configuration uses. With the design's map and queues it gives, at depths
-4, 5, 6 and 7, 1,872, 1,778, 1,759 and 1,744 cycles for the largest of
-random tiles and inputs A to D. Its input E is made against the map's groups
-of two rows: 288 inserts on free slots of marked groups, 192 merges back to
-back in one feature bank, and 148 last rows that hold one slot each, which
-the drain scans at two cycles a row. It takes 2,111, 2,022, 1,996 and 1,976
-cycles in the model. The bench counts about 7 cycles more on it, all in the
-drain (the review's copies of the bench at each depth gave 2,118, 2,029,
-2,003 and 1,983), so the limit of 2,000 does not hold for it at depths 5
-and 6, which no configuration uses. Its drain of 733 cycles against 589 for
-inputs C and D comes from the single-port key banks, which read and clear a
-row of one slot in two cycles, and its current part from the map's groups.
-With a bit for every slot it would take 1,802 cycles at depth 5 in the
-model, but the 512 more map registers do not fit the frozen outlines
-(`Window reads and key writes`_). The miss stays listed in
-``signoff/pending``. The workload run sends input E in banks 0 and 1, so
-its tile figure is 1,983 cycles at depth 7 (vta-ecc 1,984) and 2,118 in
-vta-lite.
+timing within 1 to 3 cycles on inputs C and D. With release 1.8's drain,
+which vta-ecc keeps at IFB_DEPTH 7, input E takes 1,976 cycles at depth 7 in
+the model (1,984 in vta-ecc's workload run), and input G, the groups of
+input E with the rows of one slot first, 1,986 in the model, which vta-ecc's
+bench does not run. At depths 5 and 6 release 1.8's drain takes more than
+2,000 cycles on inputs E and G, and `Release 1.9 drain`_ removes that cause
+in the configurations that offer those depths.
+
+
+Release 1.9 drain
+=================
+
+Release 1.9 changes the drain's key scan of the 800 MHz and 937.5 MHz grades
+and of vta-lite. vta-ecc, which is built only with IFB_DEPTH 7, keeps release
+1.8's drain with its check stage.
+
+A key bank that writes a row returns the word that the row held before the
+edge (`Memories and ordering`_). The scan therefore reads a row and writes
+zeros into it in the same cycle, in all four key banks, and a row takes one
+cycle whether or not it holds a used slot. The next row is read in the next
+cycle while one of the three row buffers is free. Release 1.8 cleared the
+used words of a row in a second cycle, so rows of one slot each left the
+output idle in every other cycle.
+
+The scan also passes the two rows of a group whose bit in the map of taken
+slots is clear in all four banks, in one cycle and without a read. No key
+word is written outside a claimed group during a tile, and every row that a
+drain reads it also clears, so such a group holds only empty words. The map
+therefore keeps the tile's claims until the end of the drain, and is cleared
+then and during the init sweep. The scan of an empty table passes its 128
+groups in 128 cycles, while the ports show at least 256 cycles from the
+s_prior tlast to the next s_cur_tready (*VTA ports and registers*, section
+*Tile phases*), so a drain lasts at least 256 cycles from its start.
+
+The drain's scan is the one consumer of read data from a write cycle.
+``make bench`` still replaces the read data by a random word after every
+other write. A macro
+that replaces a key bank must return the old word of the row in a write
+cycle (*VTA integration notes*).
+
+A standard tile's drain is now bound by its 576 beats, except for rows
+without a beat that come before the rows that hold most slots. Input F of
+the cycle model puts the groups of input E into rows 112 to 255, the most
+empty rows ahead of full ones that a standard tile can have, and the scan
+passes them in 56 cycles. A group with one slot in one of its rows and none
+in the other costs two cycles for one beat, and a standard tile can put at
+most 64 such groups ahead of its full rows, which gives a drain of about 640
+cycles. The current and prior parts are unchanged, so input E's costs from
+the map's groups remain (567 and 726 cycles at depth 5 in the model). Input
+G puts input E's rows of one slot first, where no lead of the row buffers
+can cover them. The workload run gives these figures in cycles, at depth 7
+in ``make spare-bench`` (the same RTL as the 937.5 MHz grade), at depths 5
+and 6 in ``make table-depths``, which builds copies of the 800 MHz grade's
+sources at those depths, and in ``make lite-bench`` and ``make ecc-bench``
+for the derivatives, which keep release 1.8's drain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 10 10 10 10 10 10
+
+   * - Configuration, IFB_DEPTH
+     - Random
+     - Input D
+     - Input E
+     - Input F
+     - Input G
+     - Largest
+     - Limit
+     - Model
+   * - 800 and 937.5 MHz, 7
+     - 1,503
+     - 1,745
+     - 1,839
+     - 1,890
+     - 1,839
+     - 1,890
+     - 2,000
+     - 1,889
+   * - 800 MHz copies, 6
+     - 1,555
+     - 1,760
+     - 1,859
+     - 1,912
+     - 1,859
+     - 1,912
+     - 2,000
+     - 1,911
+   * - 800 MHz copies, 5
+     - 1,646
+     - 1,779
+     - 1,885
+     - 1,940
+     - 1,885
+     - 1,940
+     - 2,000
+     - 1,939
+   * - vta-ecc, 7
+     - 1,533
+     - 1,746
+     - 1,984
+     - 1,947
+     - 1,988
+     - 1,988
+     - 2,000
+     - 1,986
+   * - vta-lite, 4
+     - 1,891
+     - 1,854
+     - 2,118
+     - 2,086
+     - 2,122
+     - 2,122
+     - 2,400
+     - 2,121
+
+The Model column is the largest tile of ``make cycle-model``, with
+``--release-1-8-drain`` for the derivatives. vta-lite and vta-ecc are built
+only at IFB_DEPTH 4 and 7, where release 1.8's drain meets the limits, so
+their RTL and layouts stay release 1.8's.
+
+The latencies stay at 8, 3 and one cycle. The change adds the OR of each
+group's four map bits in bank issue, a 128-to-1 select of them in the drain
+and a 9-bit count, about 15 um2.

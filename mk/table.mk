@@ -12,12 +12,13 @@
 TABLE_RTL_PATCHES := table/hash_rtl.patch table/occupancy_rtl.patch table/bank_ports_rtl.patch table/hash_sum_rtl.patch
 # Release 1.9's drain, for the 800 MHz and 937.5 MHz grades, whose IFB_DEPTH
 # may be 4 to 7. vta-lite and vta-ecc, built only at depths 4 and 7, keep
-# release 1.8's drain. The bench patches add the packed tiles and the map's
-# unit check with the map cleared at the end of the drain.
+# release 1.8's drain. The bench patch holds the map's unit check with the
+# map cleared at the end of the drain.
 TABLE_DRAIN_RTL_PATCHES := table/drain_pass_rtl.patch
-TABLE_DRAIN_TB_PATCHES := table/drain_pass_tb.patch table/packed_tiles_tb.patch
+TABLE_DRAIN_TB_PATCHES := table/drain_pass_tb.patch
 TABLE_ECC_RTL_PATCHES := table/hash_rtl.patch table/ecc_occupancy_rtl.patch table/ecc_bank_ports_rtl.patch table/hash_sum_rtl.patch
-TABLE_TB_PATCHES := table/tiles_tb.patch table/hash_tb.patch table/map_check_tb.patch table/map_rows_tb.patch table/hash_sum_tb.patch table/dense_tiles_tb.patch table/box_tiles_tb.patch table/sparse_tiles_tb.patch table/claim_cases_tb.patch table/map_exact_tb.patch
+TABLE_TB_PATCHES := table/tiles_tb.patch table/hash_tb.patch table/map_check_tb.patch table/map_rows_tb.patch table/hash_sum_tb.patch table/dense_tiles_tb.patch table/box_tiles_tb.patch table/sparse_tiles_tb.patch table/claim_cases_tb.patch table/map_exact_tb.patch \
+  table/packed_tiles_tb.patch
 # vta-ecc's own case of faulty words in two rows of one window
 TABLE_ECC_TB_PATCHES := table/ecc_tb.patch table/ecc_queue_tb.patch
 

@@ -115,28 +115,13 @@ def marked_group_tile(seed, bank):
 
 # groups of two rows: the first claim of a group marks it in the map, and the
 # second then reads and writes the same key bank. Bank b fills every row and
-# the other banks only the first rows, so the drain ends on rows of one slot.
-def two_row_tile(seed, bank):
-    rng = random.Random(seed)
-    home = [(bank, g) for g in range(ROWS // 2)]
-    others = [((bank + k) % BANKS, g) for k, count in ((1, 54), (2, 54), (3, 52)) for g in range(count)]
-
-    def cells(groups, row):
-        return [hash_cell(BANKS * (2 * g + row) + b, 0) for b, g in groups]
-
-    current = cells(home, 0) + cells(home, 1) + cells(others[:64], 0) + cells(others[:64], 1)
-    merges = cells(home, 1) + cells(home[:64], 0)
-    inserts = cells(others[64:], 0) + cells(others[64:], 1)
-    return current, with_ages(merges + inserts, rng)
-
-
-# input E's pattern with the rows reversed: the other banks hold their last
-# groups, so the drain starts on rows of one slot
-def two_row_first_tile(seed, bank):
+# the other banks only the first rows, so the drain ends on rows of one slot,
+# or with last_groups only the last rows, so the drain starts on them.
+def two_row_tile(seed, bank, last_groups=False):
     rng = random.Random(seed)
     home = [(bank, g) for g in range(ROWS // 2)]
     others = [((bank + k) % BANKS, g) for k, count in ((1, 54), (2, 54), (3, 52))
-              for g in range(ROWS // 2 - count, ROWS // 2)]
+              for g in (range(ROWS // 2 - count, ROWS // 2) if last_groups else range(count))]
 
     def cells(groups, row):
         return [hash_cell(BANKS * (2 * g + row) + b, 0) for b, g in groups]
@@ -167,7 +152,7 @@ def tiles(seed):
     found = [("Random tile, seed %d" % (seed + n), random_tile(seed + n)) for n in range(RANDOM_TILES)]
     found += [("Input A", line_tile(seed)), ("Input B", bank_tile(seed))]
     for build, name in ((shared_slot_tile, "C"), (marked_group_tile, "D"), (two_row_tile, "E"),
-                        (packed_tile, "F"), (two_row_first_tile, "G")):
+                        (packed_tile, "F"), (lambda s, b: two_row_tile(s, b, True), "G")):
         found += [("Input %s, bank %d" % (name, bank), build(seed, bank)) for bank in (0, 1)]
     return found
 
@@ -469,7 +454,8 @@ def print_tile(name, tile, arguments):
     return results
 
 
-def sweep(found):
+# release 1.7's issue runs with its own drain, release 1.8's
+def sweep(found, drain_1_8):
     settings = [("prefix", m, q) for m in (1, 2, 4) for q in (3, 4)] + [("whole", 4, 4)]
     depths = " ".join("%5s" % ("D%d" % d) for d in DEPTHS)
     for name, tile in found:
@@ -477,7 +463,8 @@ def sweep(found):
         print(name)
         print("%6s %8s %5s %s" % ("reads", "map rows", "queue", depths))
         for rule, map_rows, queue in settings:
-            cycles = [run(tile, d, queue, map_rows, rule == "prefix")["tile"] for d in DEPTHS]
+            cycles = [run(tile, d, queue, map_rows, rule == "prefix", drain_1_8 or rule == "whole")["tile"]
+                      for d in DEPTHS]
             print("%6s %8d %5d %s" % (rule, map_rows, queue, " ".join("%5d" % c for c in cycles)))
 
 
@@ -503,7 +490,7 @@ def main():
           "(seed %d)." % arguments.seed)
     print("It is a model of the pipeline rules, not a measurement of the RTL.")
     if arguments.sweep:
-        sweep(found)
+        sweep(found, arguments.release_1_8_drain)
         return 0
 
     if arguments.whole_windows:
