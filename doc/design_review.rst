@@ -1548,15 +1548,14 @@ layouts' timing logs. Six faults were found (U1 to U6).
        copies of the bench, against the limit of 2,000 (1,983 at depth 7,
        2,118 at depth 4). The plan named the miss at depth 5 only.
      - serious
-     - Not mended. Its drain of rows that hold one slot is set by the
-       single-port key banks, and a bit for every slot does not fit the
-       frozen outlines. The plan and the interface state the miss at depths
-       5 and 6, which no configuration uses, it stands in
-       ``signoff/pending``, and the workload run adds input E, which meets
-       the limits at depths 7 and 4.
-     - the workload run (input E in banks 0 and 1) and ``make
-       cycle-model``
-     - open
+     - Mended in release 1.9 for the 800 MHz and 937.5 MHz grades, whose
+       drain reads and clears a row in one cycle and passes free groups
+       (*VTA specification*, section *Release 1.9 drain*; review W1 to
+       W4). vta-lite and vta-ecc, built only at depths 4 and 7, keep
+       release 1.8's drain and meet their limits there.
+     - ``make table-depths`` (input E 1,885 and 1,859 cycles at depths 5
+       and 6) and ``make cycle-model``
+     - pass
    * - U2
      - ``make ecc-claim-proof`` and ``ecc-claim-proof-test`` stopped before
        the proof, because the compare's wrapper kept the input probe_skip
@@ -1614,3 +1613,84 @@ write-backs and lost words in each bank's own row, unread words taken as
 empty without a syndrome, the hash's worked example and spread, the bench's
 figures of inputs A to D, the map sizes, the starts of 52.7% to 52.8% in the
 frozen outlines and the development layouts' setup.
+
+
+Release 1.9 drain
+-----------------
+
+The plan's section *Release 1.9 drain* was reviewed against the
+requirements, the plan, the interface and the RTL before and after the
+patch by one reviewer who had no part in it, before the release layouts.
+The reviewer worked claims in the last cycles before a drain, matches that
+change nothing, expired inserts, second windows, replays, core resets in
+mid-drain and back-to-back tiles through the change, ran the bench at depth
+5, and recomputed the throughput with tiles of its own in the cycle model.
+No functional fault was found. Four findings were made (W1 to W4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - W1
+     - The plan said that vta-lite takes the new drain, while its sources
+       keep release 1.8's.
+     - serious
+     - The plan names the 800 MHz and 937.5 MHz grades only, and gives the
+       derivatives' figures under release 1.8's drain (vta-lite 2,122
+       cycles at depth 4, vta-ecc 1,988 at depth 7, input G).
+     - ``make lite-bench``, ``make ecc-bench``
+     - pass
+   * - W2
+     - A key macro that passes the write data to its read data in a write
+       cycle makes every scanned word read as empty, so a drain sends no
+       beat, then the empty beat with tlast, and sets DRAIN_ERR. One that
+       holds its last read data sends the previous row's words under the
+       next row.
+     - serious
+     - The integration notes state that a replacement for the key banks
+       must return the row's old word in a write cycle. The kit's
+       fakeram7_256x32 does, and every drain of the bench depends on it.
+     - *VTA integration notes*, section *Release 1.9, the drain of the
+       800 MHz and 937.5 MHz grades*; every run of the bench
+     - open for a replacement macro
+   * - W3
+     - The read data check counts every key write of zeros as a read, the
+       init sweep's as well as the drain's, so a consumer of key read data
+       after the init sweep would go unseen. No such consumer exists.
+     - minor
+     - None. The plan names both writes.
+     - ``make bench``
+     - accepted
+   * - W4
+     - The review's brief quoted the packed tile at 1,898 cycles at depth 5,
+       a figure of a scan that passed blocks of four groups, which the
+       release does not keep.
+     - minor
+     - The plan gives 1,940 (depth 5) and 1,912 (depth 6).
+     - ``make table-depths``
+     - pass
+
+The other parts were worked through and found sound: a claim in cycle t
+reaches the map at t + 2 while the drain starts at t + 3 at the earliest,
+so no passed group holds a word, and a match that changes nothing touches
+a slot whose bit is set; expired inserts set their bit; the map's clear at
+the end of the drain comes at least three cycles before the next tile's
+first claim; a core reset clears the map and sweeps every row; the row
+buffer room rule with reads back to back; tlast, DRAIN_ERR and the empty
+beat after a scan of 128 groups; the minimum length of 256 cycles with
+back-to-back tiles and after a reset; the drain latency of 4 cycles; and the
+throughput, where a group with one slot costs two scan cycles for one beat
+but cannot also hold one of input E's costly inserts, so tiles with 64 such
+groups ahead of 256 full pairs take 1,915 to 1,931 cycles at depth 5 in the
+cycle model, below input F. The new path from the map to the key bank
+selects was not timed by the reviewer. At depth 5 the collisions run's unit
+check of a full feature operation queue fails with release 1.8's sources as
+with these, because at depths of 5 or less no push can meet a full queue
+that starts (review V1), so ``make table-depths`` runs the workload run
+only.

@@ -1046,7 +1046,8 @@ at IFB_DEPTH 5 and 6 as well (*VTA ports and registers*, section
 *Throughput*). It uses the word that the key macro returns in that write
 cycle, the row's word from before the edge, which is what fakeram7_256x32
 gives. A macro that replaces the key banks must return the old word of the
-row in a write cycle. The drain still lasts at least 256 cycles, so the
+row in a write cycle, or the grades need release 1.8's drain, which clears a
+row in a second cycle. The drain still lasts at least 256 cycles, so the
 earliest s_cur_tready after a tile is unchanged. vta-lite and vta-ecc keep
 release 1.8's views.
 

@@ -205,7 +205,8 @@ consumers.
 ``make bench`` replaces each bank's read data by a random word in every
 cycle that does not follow a read of that bank (an unknown word in the
 four-state simulator), so a consumer of held data fails. From release 1.9 a
-key bank's write of zeros counts as a read. A drain that uses
+key bank's write of zeros, the drain's or the init sweep's, counts as a
+read. A drain that uses
 its key words one cycle late, with no bank access between, fails every run
 with it, and passes 9 of the 12 runs without it.
 
@@ -3892,9 +3893,10 @@ in the configurations that offer those depths.
 Release 1.9 drain
 =================
 
-Release 1.9 changes the drain's key scan of the 800 MHz and 937.5 MHz grades
-and of vta-lite. vta-ecc, which is built only with IFB_DEPTH 7, keeps release
-1.8's drain with its check stage.
+Release 1.9 changes the drain's key scan of the 800 MHz and 937.5 MHz
+grades, whose RTL takes IFB_DEPTH 4 to 7. vta-lite and vta-ecc, built only
+with IFB_DEPTH 4 and 7, keep release 1.8's drain, under which they meet
+their limits (below).
 
 A key bank that writes a row returns the word that the row held before the
 edge (`Memories and ordering`_). The scan therefore reads a row and writes
@@ -3914,11 +3916,9 @@ groups in 128 cycles, while the ports show at least 256 cycles from the
 s_prior tlast to the next s_cur_tready (*VTA ports and registers*, section
 *Tile phases*), so a drain lasts at least 256 cycles from its start.
 
-The drain's scan is the one consumer of read data from a write cycle.
-``make bench`` still replaces the read data by a random word after every
-other write. A macro
-that replaces a key bank must return the old word of the row in a write
-cycle (*VTA integration notes*).
+The drain's scan is the one consumer of read data from a write cycle
+(`Memories and ordering`_). A macro that replaces a key bank must return
+the old word of the row in a write cycle (*VTA integration notes*).
 
 A standard tile's drain is now bound by its 576 beats, except for rows
 without a beat that come before the rows that hold most slots. Input F of
