@@ -137,11 +137,15 @@ census and the pin order.
   sparse tiles from core resets (26.9 us of activity against 15.6 us).
   Release 1.7.1's layout gave 46.07 mW on its shorter run, and release 1.8's
   layout was not measured on that run.
-- A standard tile made against the map's groups of two rows with a sparse
-  drain (input E) takes 1,983 cycles at IFB_DEPTH 7 and 2,118 at depth 4,
-  within the limits, but about 2,003 and 2,029 at depths 6 and 5, which no
-  product uses (design review U1, `signoff/pending`); `make cycle-model`
-  fails on it at depth 5.
+- vta-lite and vta-ecc keep release 1.8's drain, which takes two cycles for
+  a row that holds a slot. At their only depths they meet the limits, but
+  vta-ecc's largest standard tile found, input G, takes 1,988 of its 2,000
+  cycles at depth 7 (vta-lite 2,122 of 2,400 at depth 4).
+- The grades' drain uses the row's old word that the key macro returns in a
+  write cycle. A replacement macro must do the same (design review W2).
+- The own bench's collisions run fails its unit check of a full feature
+  operation queue at IFB_DEPTH 5 (review V1), so depths 5 and 6 run the
+  workload run only (`make table-depths`).
 - With 1,024 positions per shape, 4 of about 343,000 compact tiles of
   `model/hash_tiles.py` lose 30 to 35 of 576 voxels (patches with strides of
   2 by 3 and one box of 32 by 3 by 6 cells), so the limit of 28 holds for
