@@ -4002,4 +4002,11 @@ their RTL and layouts stay release 1.8's.
 
 The latencies stay at 8, 3 and one cycle. The change adds the OR of each
 group's four map bits in bank issue, a 128-to-1 select of them in the drain
-and a 9-bit count, about 15 um2.
+and a 9-bit count, about 15 um2, and removes the clear cycle's selects. Both
+grades are laid out again from synthesis with release 1.8's settings. The
+800 MHz grade starts at 53.0% and the 937.5 MHz grade at 52.9% in their
+outline, within a point of 52%. The group select drives the key banks'
+gate enables beside the read data of the last row, and in the 937.5 MHz
+grade's flow at 1,066 ps the worst gate enable has +83.4 ps (release 1.8:
++45.6 ps) and the path from the banks' read data to the gate enables
++144.3 ps (+171.3 ps).

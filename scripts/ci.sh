@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # Every landing: function checks with coverage, the testbench with its unit checks, the flow through
 # global placement, equivalence, the early constraint run, the floorplan check, the start check of
-# make signoff and its cleanup, the design and bench checks of release 1.7's 800 MHz and 937.5 MHz
-# grades and vta-lite, and vta-ecc with its own flow through detailed placement. The flows of the
-# other release 1.7 configurations and release 1.2's checks run in make signoff. A step that can't
-# run fails.
+# make signoff and its cleanup, the design and bench checks of the current release's 800 MHz and
+# 937.5 MHz grades and vta-lite, the workload run at IFB_DEPTH 5 and 6, and vta-ecc with its own flow
+# through detailed placement. The flows of the other configurations and release 1.2's checks run in
+# make signoff. A step that can't run fails.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -55,7 +55,7 @@ step reset_x make reset-check
 step reset_fault make reset-check-test
 step disk_faults make signoff-disk-check-test release-clean-test
 
-# release 1.7 of the 800 MHz and 937.5 MHz grades and vta-lite: design and bench checks, and the
+# the 800 MHz and 937.5 MHz grades and vta-lite of the current release: design and bench checks, and the
 # testbench with its unit checks
 step spare_function make spare-function
 step spare_unit_checks make spare-bench
@@ -65,7 +65,7 @@ step lite_function make lite-function
 step lite_unit_checks make lite-bench
 step table_depths make table-depths
 
-# the derivative vta-ecc (release 1.7): its design and bench checks, the bench's unit checks with the
+# the derivative vta-ecc: its design and bench checks, the bench's unit checks with the
 # error runs, the code check and its fault case, one fault of the derivative, the flow through
 # detailed placement with equivalence, the early constraint run, and the floorplan and scan checks
 ecc_function() {

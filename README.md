@@ -101,11 +101,12 @@ reset checks with their fault cases, the start check and cleanup of
 `make signoff` with their fault cases, and for vta-ecc its design and bench
 checks, unit checks, code check, one fault, and its own flow through
 detailed placement with equivalence, the early run and the floorplan and
-scan checks, and the design and bench checks and benches of release 1.8's
-800 MHz grade, 937.5 MHz grade and vta-lite. Their flows and faults and
-release 1.2's checks run in `make signoff`. CI passed 31 of 31 steps in
-14.5 minutes in a clean clone of 9fd912a with an empty HOME, alone on the
-15 cores; the commits after it change only the documents.
+scan checks, the design and bench checks and benches of release 1.9's
+800 MHz grade, 937.5 MHz grade and vta-lite, and the workload run on copies
+of the grades' sources at IFB_DEPTH 5 and 6 (`make table-depths`). Their
+flows and faults and release 1.2's checks run in `make signoff`. CI passed
+32 of 32 steps in 16.8 minutes in a clean clone of 1fc39cf with an empty
+HOME, beside the release build.
 
 | Target | Does |
 |---|---|
