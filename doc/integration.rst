@@ -1048,7 +1048,9 @@ cycle, the row's word from before the edge, which is what fakeram7_256x32
 gives. A macro that replaces the key banks must return the old word of the
 row in a write cycle, or the grades need release 1.8's drain, which clears a
 row in a second cycle. The drain still lasts at least 256 cycles, so the
-earliest s_cur_tready after a tile is unchanged. vta-lite and vta-ecc keep
+earliest s_cur_tready after a tile is unchanged, while the empty beat of a
+table without a live slot now leaves about 134 cycles after the s_prior
+tlast instead of about 263 (the empty tile run of the release build). vta-lite and vta-ecc keep
 release 1.8's views.
 
 Open

@@ -462,6 +462,42 @@ something.
      - not read
      - 0 deck markers judged (one draw each)
      - 45,899, 47,127, 41,646 and 45,706 standard cells; 43.33, 45.20, 42.02 and 44.46 mW
+   * - t19-0
+     - uncommitted
+     - release 1.8's sources with a map bit for every slot (800 MHz), stopped at the floorplan step: 53.8% at the start, more than a point from 52%
+     - not placed
+     - not placed
+     - not placed
+     - not placed
+     - not run
+     - 17,525.5 um2 synthesized (release 1.8: 17,208.4)
+   * - t19-1
+     - 1111f3b
+     - drain that reads and clears a row in one cycle and passes blocks of four free groups: 800 MHz laid out (development), 937.5 MHz stopped at the floorplan step above 53.0%
+     - +19.0 (flow, 800 MHz at 1,140 ps)
+     - 0
+     - +10.3, +8.9 (flow, SS, FF)
+     - not read
+     - not run
+     - 17,281.7 um2 synthesized (937.5 MHz; release 1.8: 17,218.4)
+   * - t19-2
+     - c45d6ed
+     - the same drain passing one group at a time, both grades laid out from synthesis, sign-off's slack and electrical checks (development); vta-lite with the change stopped at the floorplan step above 53.0%
+     - +131.8, +34.0 (sign-off, 800 MHz, 937.5 MHz)
+     - 0
+     - +3.8, +9.3 (sign-off)
+     - not read
+     - not run
+     - starts 53.0% and 52.9%
+   * - release-1.9
+     - 1fc39cf
+     - make signoff in a clean clone: vta, vta-eco, vta-spare, vta-fast, vta-lite and vta-ecc SIGNOFF PASS, 116 minutes
+     - +131.8, +34.0, +148.0, +119.1 (sign-off, 800 MHz, 937.5 MHz, vta-lite, vta-ecc)
+     - 0
+     - +3.8, +10.9, +8.0, +17.4 (sign-off, SS); +6.3, +9.3, +6.1, +8.5 (FF)
+     - not read
+     - 0 deck markers judged (one draw each)
+     - 47,489, 48,031, 41,646 and 45,706 standard cells; 42.52, 43.91, 41.93 and 44.22 mW
 
 The flow's own timing of the routed layout reads setup more harshly at the
 output ports than sign-off does (route-6: -0.7 ps in the flow, +24.7 ps in

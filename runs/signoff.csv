@@ -48,7 +48,7 @@ vta-ecc,bench_init_cycles,259
 vta-ecc,bench_prior_to_out_cycles,17
 vta-ecc,bench_random_end_ns,9432.9
 vta-ecc,bench_thin_box_overflow_max,10
-vta-ecc,bench_tile_cycles,1984
+vta-ecc,bench_tile_cycles,1988
 vta-ecc,bench_tile_cycles_bank,1574
 vta-ecc,bench_tile_cycles_chain_bank0,1577
 vta-ecc,bench_tile_cycles_chain_bank1,1577
@@ -56,10 +56,14 @@ vta-ecc,bench_tile_cycles_first,1533
 vta-ecc,bench_tile_cycles_group_bank0,1746
 vta-ecc,bench_tile_cycles_group_bank1,1746
 vta-ecc,bench_tile_cycles_line,1494
-vta-ecc,bench_tile_cycles_max,1984
+vta-ecc,bench_tile_cycles_max,1988
+vta-ecc,bench_tile_cycles_packed_bank0,1947
+vta-ecc,bench_tile_cycles_packed_bank1,1947
 vta-ecc,bench_tile_cycles_random,1533
 vta-ecc,bench_tile_cycles_sparse_bank0,1984
 vta-ecc,bench_tile_cycles_sparse_bank1,1984
+vta-ecc,bench_tile_cycles_sparse_first_bank0,1988
+vta-ecc,bench_tile_cycles_sparse_first_bank1,1988
 vta-ecc,cell_area_um2,7720.74
 vta-ecc,core_area_um2,34948.3
 vta-ecc,die_area_um2,35777.6
@@ -68,7 +72,7 @@ vta-ecc,exceptions,12
 vta-ecc,hold_slack_ns,0.008467
 vta-ecc,max_delays_ns,11.25
 vta-ecc,period_ns,1.25
-vta-ecc,power_mw,44.4606
+vta-ecc,power_mw,44.2219
 vta-ecc,setup_slack_ns,0.119104
 vta-ecc,synth_cells,33025
 vta-ecc,timed_endpoints,60343
@@ -116,37 +120,41 @@ vta-fast,bench_compact_overflow_wall1,4
 vta-fast,bench_compact_overflow_wall2,0
 vta-fast,bench_compact_overflow_wall3,2
 vta-fast,bench_current_row0_to_out_cycles,10
-vta-fast,bench_current_row255_to_out_cycles,265
-vta-fast,bench_empty_tile_cycles,263
+vta-fast,bench_current_row255_to_out_cycles,138
+vta-fast,bench_empty_tile_cycles,134
 vta-fast,bench_init_cycles,259
 vta-fast,bench_prior_to_out_cycles,16
-vta-fast,bench_random_end_ns,8202.9
+vta-fast,bench_random_end_ns,8152.9
 vta-fast,bench_thin_box_overflow_max,10
-vta-fast,bench_tile_cycles,1983
+vta-fast,bench_tile_cycles,1890
 vta-fast,bench_tile_cycles_bank,1573
 vta-fast,bench_tile_cycles_chain_bank0,1576
 vta-fast,bench_tile_cycles_chain_bank1,1576
-vta-fast,bench_tile_cycles_first,1516
+vta-fast,bench_tile_cycles_first,1497
 vta-fast,bench_tile_cycles_group_bank0,1745
 vta-fast,bench_tile_cycles_group_bank1,1745
-vta-fast,bench_tile_cycles_line,1481
-vta-fast,bench_tile_cycles_max,1983
-vta-fast,bench_tile_cycles_random,1516
-vta-fast,bench_tile_cycles_sparse_bank0,1983
-vta-fast,bench_tile_cycles_sparse_bank1,1983
-vta-fast,cell_area_um2,7192.02
+vta-fast,bench_tile_cycles_line,1474
+vta-fast,bench_tile_cycles_max,1890
+vta-fast,bench_tile_cycles_packed_bank0,1890
+vta-fast,bench_tile_cycles_packed_bank1,1890
+vta-fast,bench_tile_cycles_random,1503
+vta-fast,bench_tile_cycles_sparse_bank0,1839
+vta-fast,bench_tile_cycles_sparse_bank1,1839
+vta-fast,bench_tile_cycles_sparse_first_bank0,1839
+vta-fast,bench_tile_cycles_sparse_first_bank1,1839
+vta-fast,cell_area_um2,7409.15
 vta-fast,core_area_um2,34210.4
 vta-fast,die_area_um2,35030.9
 vta-fast,excepted_endpoints,3294
 vta-fast,exceptions,12
-vta-fast,hold_slack_ns,0.009095
+vta-fast,hold_slack_ns,0.009342
 vta-fast,max_delays_ns,11.066
 vta-fast,period_ns,1.066
-vta-fast,power_mw,45.2018
-vta-fast,setup_slack_ns,0.033698
-vta-fast,synth_cells,31609
-vta-fast,timed_endpoints,58873
-vta-fast,wire_length_um,426511
+vta-fast,power_mw,43.9115
+vta-fast,setup_slack_ns,0.033998
+vta-fast,synth_cells,31737
+vta-fast,timed_endpoints,58927
+vta-fast,wire_length_um,416325
 vta-lite,bench_compact_overflow_box,2
 vta-lite,bench_compact_overflow_max,8
 vta-lite,bench_compact_overflow_patch0,1
@@ -175,7 +183,7 @@ vta-lite,bench_init_cycles,259
 vta-lite,bench_prior_to_out_cycles,16
 vta-lite,bench_random_end_ns,11262.9
 vta-lite,bench_thin_box_overflow_max,10
-vta-lite,bench_tile_cycles,2118
+vta-lite,bench_tile_cycles,2122
 vta-lite,bench_tile_cycles_bank,1838
 vta-lite,bench_tile_cycles_chain_bank0,1838
 vta-lite,bench_tile_cycles_chain_bank1,1838
@@ -183,10 +191,14 @@ vta-lite,bench_tile_cycles_first,1887
 vta-lite,bench_tile_cycles_group_bank0,1854
 vta-lite,bench_tile_cycles_group_bank1,1854
 vta-lite,bench_tile_cycles_line,1859
-vta-lite,bench_tile_cycles_max,2118
+vta-lite,bench_tile_cycles_max,2122
+vta-lite,bench_tile_cycles_packed_bank0,2086
+vta-lite,bench_tile_cycles_packed_bank1,2086
 vta-lite,bench_tile_cycles_random,1891
 vta-lite,bench_tile_cycles_sparse_bank0,2118
 vta-lite,bench_tile_cycles_sparse_bank1,2118
+vta-lite,bench_tile_cycles_sparse_first_bank0,2122
+vta-lite,bench_tile_cycles_sparse_first_bank1,2122
 vta-lite,cell_area_um2,6903.85
 vta-lite,core_area_um2,33480.3
 vta-lite,die_area_um2,34292.2
@@ -195,7 +207,7 @@ vta-lite,exceptions,12
 vta-lite,hold_slack_ns,0.006075
 vta-lite,max_delays_ns,11.25
 vta-lite,period_ns,1.25
-vta-lite,power_mw,42.0191
+vta-lite,power_mw,41.9315
 vta-lite,setup_slack_ns,0.148044
 vta-lite,synth_cells,30014
 vta-lite,timed_endpoints,53374
@@ -243,34 +255,38 @@ vta-spare,bench_compact_overflow_wall1,4
 vta-spare,bench_compact_overflow_wall2,0
 vta-spare,bench_compact_overflow_wall3,2
 vta-spare,bench_current_row0_to_out_cycles,10
-vta-spare,bench_current_row255_to_out_cycles,265
-vta-spare,bench_empty_tile_cycles,263
+vta-spare,bench_current_row255_to_out_cycles,138
+vta-spare,bench_empty_tile_cycles,134
 vta-spare,bench_init_cycles,259
 vta-spare,bench_prior_to_out_cycles,16
-vta-spare,bench_random_end_ns,9352.9
+vta-spare,bench_random_end_ns,9302.9
 vta-spare,bench_thin_box_overflow_max,10
-vta-spare,bench_tile_cycles,1983
+vta-spare,bench_tile_cycles,1890
 vta-spare,bench_tile_cycles_bank,1573
 vta-spare,bench_tile_cycles_chain_bank0,1576
 vta-spare,bench_tile_cycles_chain_bank1,1576
-vta-spare,bench_tile_cycles_first,1516
+vta-spare,bench_tile_cycles_first,1497
 vta-spare,bench_tile_cycles_group_bank0,1745
 vta-spare,bench_tile_cycles_group_bank1,1745
-vta-spare,bench_tile_cycles_line,1481
-vta-spare,bench_tile_cycles_max,1983
-vta-spare,bench_tile_cycles_random,1516
-vta-spare,bench_tile_cycles_sparse_bank0,1983
-vta-spare,bench_tile_cycles_sparse_bank1,1983
-vta-spare,cell_area_um2,7684.05
+vta-spare,bench_tile_cycles_line,1474
+vta-spare,bench_tile_cycles_max,1890
+vta-spare,bench_tile_cycles_packed_bank0,1890
+vta-spare,bench_tile_cycles_packed_bank1,1890
+vta-spare,bench_tile_cycles_random,1503
+vta-spare,bench_tile_cycles_sparse_bank0,1839
+vta-spare,bench_tile_cycles_sparse_bank1,1839
+vta-spare,bench_tile_cycles_sparse_first_bank0,1839
+vta-spare,bench_tile_cycles_sparse_first_bank1,1839
+vta-spare,cell_area_um2,7722.92
 vta-spare,core_area_um2,34210.4
 vta-spare,die_area_um2,35030.9
 vta-spare,excepted_endpoints,3294
 vta-spare,exceptions,12
-vta-spare,hold_slack_ns,0.002009
+vta-spare,hold_slack_ns,0.003803
 vta-spare,max_delays_ns,11.25
 vta-spare,period_ns,1.25
-vta-spare,power_mw,43.329
-vta-spare,setup_slack_ns,0.129058
-vta-spare,synth_cells,31382
-vta-spare,timed_endpoints,58873
-vta-spare,wire_length_um,485258
+vta-spare,power_mw,42.52
+vta-spare,setup_slack_ns,0.131787
+vta-spare,synth_cells,32482
+vta-spare,timed_endpoints,58927
+vta-spare,wire_length_um,460113
