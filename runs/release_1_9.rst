@@ -152,7 +152,8 @@ groups of an empty table; its drain still ends 256 cycles or more after it
 starts, as the locked bench's port check requires.
 
 CI (``.ci/run``) passed 32 of 32 steps in 16.8 minutes in a clean clone of
-commit 1fc39cf with an empty HOME, beside the release build.
+commit 1fc39cf with an empty HOME, beside the release build, and in 16.6
+minutes in a clean clone of commit 215fa29, alone.
 
 Not checked: the grades' RTL at IFB_DEPTH 4, which no product builds (the
 cycle model gives 2,029 cycles against the limit of 2,400); the collisions

@@ -110,9 +110,10 @@ scan checks, the design and bench checks and benches of release 1.9's
 800 MHz grade, 937.5 MHz grade and vta-lite, and the workload run on copies
 of the grades' sources at IFB_DEPTH 5 and 6 (`make table-depths`). Their
 flows and faults and release 1.2's checks run in `make signoff`. CI passed
-32 of 32 steps in 16.8 minutes in a clean clone of 1fc39cf with an empty
-HOME, beside the release build; the commits after it change only documents
-and comments.
+32 of 32 steps in 16.6 minutes in a clean clone of 215fa29 with an empty
+HOME, alone on the 15 cores (and in 16.8 minutes on 1fc39cf, the release
+sources, beside the release build); the commits after it change only
+documents.
 
 | Target | Does |
 |---|---|
